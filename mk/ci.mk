@@ -1,0 +1,17 @@
+# Continuous integration and sign-off entry points
+
+SIGNOFF_CONFIG := signoff/ipred.toml
+SIGNOFF_JOBS ?= 8
+CI_CHECKS ?= lock,design,bench
+
+.PHONY: ci ci-signoff signoff-lock
+
+# run the bench checks of the sign-off command
+ci-signoff:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci
+
+# compare the project with the locked limits
+signoff-lock:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock --out $(BUILD)/signoff/lock
+
+ci: ci-signoff
