@@ -1,0 +1,977 @@
+=============================
+Mendozite-IPRED specification
+=============================
+
+Mendozite-IPRED is the intra prediction and reconstruction unit of one decode
+core in a broadcast set-top decoder for AVS3. The entropy decoder sends it
+commands for coding units (CUs), and the inverse transform sends it residuals.
+For every intra CU the block predicts each sample from the reconstructed
+samples around it, adds the residual, clips the sum to the bit depth and passes
+eight reconstructed samples a cycle to deblocking. It also keeps the neighbor
+samples that later CUs are predicted from. The SoC carries two of these blocks,
+one per decode core, and each must sustain an 8K60 4:2:0 10-bit stream.
+
+The top module is ``ipred``. It runs on one clock of 943 ps (1.06 GHz), is
+built flat on ASAP7 with sixteen ``fakeram_256x128`` macros, and is signed off
+as one level named ``ipred``. Sequence and picture parameters arrive in the
+command stream as configuration packets, so the block has no register port. It
+has no error port either, and it reads every illegal value as a legal one. The
+ports, packets and handshakes are specified in *Mendozite-IPRED interface*.
+
+The arithmetic follows the intra prediction of AVS3 (IEEE 1857.10, the intra
+prediction clauses) as this specification restates it. No conformance streams
+are available to the project. The filter coefficients, the angle table, the IPF
+and SAWP weights, the TSCPM model and the other tables in this specification
+are this block's own, and the reference model and the testbench are written
+from this specification. Conformance to the standard is not claimed beyond what
+this specification states.
+
+
+Data flow
+=========
+
+A command enters the command decoder, which holds it in a skid buffer,
+legalizes its fields and keeps the configuration registers. The block sequencer
+splits each CU into blocks and each block into beats, tracks which block
+depends on which, and starts the reference load of the next block while the
+current one is predicted. The reference builder assembles each block's
+reference samples from the neighbor stores and the line SRAMs, pads the
+unavailable ones and accumulates the DC, plane and bilinear sums. The window
+shifter gives each of the eight angular lanes its four taps, the weighting stage
+applies IPF or the SAWP blend, and the cross-component stage computes TSCPM
+chroma from the owner's reconstructed luma. Reconstruction adds the residual
+beat from the residual buffer, clips the sum, updates the neighbor stores and
+drives pix\_.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 56
+
+   * - unit
+     - module
+     - job
+   * - command decoder
+     - ``command_decoder``
+     - cmd\_ skid buffer, packet decode, legalization, configuration registers
+   * - block sequencer
+     - ``block_sequencer``
+     - blocks and beats, dependency tracking, reference loads, chroma owners
+   * - neighbor store
+     - ``neighbor_store``
+     - column, row and corner stores, decoded depth, line SRAM control, TSCPM luma capture
+   * - reference builder
+     - ``reference_builder``
+     - availability, substitution, reference array (two copies), DC, plane and bilinear sums
+   * - window shifter
+     - ``window_shifter``
+     - shift of the reference array to the beat's window, per-lane tap select
+   * - angular predictor
+     - ``angular_predictor``, ``angular_lane``
+     - eight four-tap interpolation lanes
+   * - weighting
+     - ``weighting``
+     - IPF and SAWP blend
+   * - cross-component
+     - ``cross_component``
+     - TSCPM model fit, luma-derived chroma, CCP buffer control
+   * - residual buffer
+     - ``residual_buffer``
+     - residual FIFO in six macros, bypass window
+   * - reconstruction
+     - ``reconstruction``
+     - add, clip, store updates, bypass writes, pix\_ output
+   * - memory BIST
+     - ``memory_bist``
+     - March C- controller, comparators, status
+   * - wrappers
+     - ``sram_256x128``, ``clock_gate``, ``clock_mux``
+     - macro with its BIST mux, clock gate, test clock mux
+
+``LANES`` is a parameter of ``ipred``, and 8 is its only legal value. The res\_
+and pix\_ ports carry eight samples a cycle, a 64x64 luma block must take 512
+cycles, and beats of 8 samples tile every block width from 4 to 64.
+
+
+Blocks and beats
+================
+
+A block is one transform block of one color component. Blocks are predicted and
+reconstructed one at a time, each from the reconstruction of every block before
+it, in this order:
+
+#. the luma blocks of CU n (one, or four for a derived-tree CU),
+#. the Cb block and then the Cr block of CU n, if the CU carries chroma,
+#. the luma blocks of CU n+1, and so on.
+
+A chroma-only node gives its Cb and Cr blocks when its command arrives, which
+is after the last luma CU of the node.
+
+Every sample is reconstructed as ``rec = clip(pred + res)``, where ``clip``
+limits a value to ``[0, (1 << bd) - 1]`` and ``bd`` is the bit depth (10 or 8).
+A block whose coded-block flag is 0 uses a residual of 0.
+
+
+Derived-tree CUs
+----------------
+
+A derived-tree CU is predicted one transform block at a time. The 3/4 PU of the
+asymmetric splits is three transform blocks, so every derived-tree CU gives
+exactly four luma blocks, and each is predicted from the reconstruction of the
+one before. Derived tree is legal for W and H in {16, 32, 64}.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 14 24 40
+
+   * - dt_split
+     - split
+     - luma block
+     - block i at
+     - mode of block i
+   * - 0
+     - none
+     - W x H
+     - (x0, y0), one block
+     - mode0
+   * - 1
+     - 2NxhN
+     - W x H/4
+     - (x0, y0 + i*H/4)
+     - mode_i (mode0 to mode3)
+   * - 2
+     - 2NxnU
+     - W x H/4
+     - (x0, y0 + i*H/4)
+     - block 0 mode0, blocks 1 to 3 mode1
+   * - 3
+     - 2NxnD
+     - W x H/4
+     - (x0, y0 + i*H/4)
+     - blocks 0 to 2 mode0, block 3 mode1
+   * - 4
+     - hNx2N
+     - W/4 x H
+     - (x0 + i*W/4, y0)
+     - mode_i (mode0 to mode3)
+   * - 5
+     - nLx2N
+     - W/4 x H
+     - (x0 + i*W/4, y0)
+     - block 0 mode0, blocks 1 to 3 mode1
+   * - 6
+     - nRx2N
+     - W/4 x H
+     - (x0 + i*W/4, y0)
+     - blocks 0 to 2 mode0, block 3 mode1
+
+The coded-block flag of luma block i is ``cbf_luma[i]``. A CU without derived
+tree uses ``cbf_luma[0]``.
+
+
+Chroma-only nodes and chroma owners
+-----------------------------------
+
+AVS3 codes chroma once for some small nodes, its chroma-only nodes (an 8x8
+quad split, 8x16 and 16x8 binary splits, and extended quad-tree splits of a
+node 16 wide or 16 high). The luma CUs of such a node carry no chroma, and a
+chroma-only node command follows the last of them.
+
+Every chroma block belongs to a chroma owner. A CU with ``has_chroma = 1`` is its
+own owner. A CU with ``has_chroma = 0`` belongs to a chroma-only node. The first
+such CU after an owner boundary opens the node, and its position is the node's
+origin. An owner boundary is a CU with chroma, a chroma-only node command, a
+configuration packet or a reset. The chroma-only node command closes the node
+and gives its two chroma blocks, which take the packet's own position, size and
+modes. In a legal stream that position equals the node's origin, and the node is
+8, 16 or 32 luma samples in each direction.
+
+The chroma blocks of an owner with luma size W x H at (x0, y0) are
+W/2 x H/2 at (x0/2, y0/2), in chroma samples (4:2:0).
+
+
+Beats
+-----
+
+A beat is 8 samples of one block in raster order. In a block at least 8 wide,
+beats run over rows y = 0 to H-1, and within a row over x = 0, 8, 16 and so on.
+Sample k of the beat is (x+k, y). In a block 4 wide, beats run over row pairs
+y = 0, 2, 4 and so on. Samples 0 to 3 are (0..3, y) and samples 4 to 7 are
+(0..3, y+1). Residual beats follow the same order, so residual sample k meets
+predicted sample k.
+
+
+Prediction modes
+================
+
+Each luma block has a mode from 0 to 65. Modes 0, 1 and 2 are DC, plane and
+bilinear. Modes 3 to 65 are angular, and modes 33 to 65 are the extended modes,
+which ``eipm_en`` enables. An angular mode has a class and an angle A. A
+vertical-class mode (V) predicts from the top edge, with A in 1/32 sample per
+row. A horizontal-class mode (H) predicts from the left edge, with A in 1/32
+sample per column. A positive angle points up and to the right (V) or down and
+to the left (H). A negative angle points up and to the left, and the mode reads
+both edges.
+
+======  ======  =====  ======  ======  =====  ======  ======  =====  ======  ======  =====
+mode    class   A      mode    class   A      mode    class   A      mode    class   A
+======  ======  =====  ======  ======  =====  ======  ======  =====  ======  ======  =====
+3       V       88     19      H       -26    35      V       54     51      H       -16
+4       V       64     20      H       -19    36      V       38     52      H       -10
+5       V       44     21      H       -13    37      V       29     53      H       -6
+6       V       32     22      H       -8     38      V       22     54      H       -2
+7       V       26     23      H       -4     39      V       16     55      H       2
+8       V       19     24      H       0      40      V       10     56      H       6
+9       V       13     25      H       4      41      V       6      57      H       10
+10      V       8      26      H       8      42      V       2      58      H       16
+11      V       4      27      H       13     43      V       -2     59      H       22
+12      V       0      28      H       19     44      V       -6     60      H       29
+13      V       -4     29      H       26     45      V       -10    61      H       38
+14      V       -8     30      H       32     46      V       -16    62      H       54
+15      V       -13    31      H       44     47      V       -22    63      H       76
+16      V       -19    32      H       64     48      V       -29    64      H       82
+17      V       -26    33      V       82     49      H       -29    65      H       88
+18      V       -32    34      V       76     50      H       -22
+======  ======  =====  ======  ======  =====  ======  ======  =====  ======  ======  =====
+
+For a negative angle, the inverse angle is ``invA = (8192 + |A|/2) / |A|``
+(integer division), which is 8192 / ``|A|`` rounded to the nearest integer.
+
+A chroma block takes its mode from ``chroma_mode``. Chroma never uses IPF or
+SAWP.
+
+===========  ==========  ==================================================
+chroma_mode  name        prediction
+===========  ==========  ==================================================
+0            DM          the owner's luma mode (below)
+1            DC          mode 0
+2            horizontal  mode 24
+3            vertical    mode 12
+4            bilinear    mode 2
+5            TSCPM       luma-derived, section TSCPM
+===========  ==========  ==================================================
+
+For DM, a CU owner uses its ``mode0`` after legalization, and a chroma-only node
+uses its ``dm_mode``, legalized like a luma mode. The legalization of every
+field is given in *Mendozite-IPRED interface*, section Illegal values.
+
+
+Reference samples
+=================
+
+Reference array
+---------------
+
+For a block at (x0, y0) of size W x H, in its component's coordinates, the
+reference array holds these samples:
+
+* ``T[i]``, i = 0 to 2W-1, the sample (x0+i, y0-1),
+* ``L[j]``, j = 0 to 2H-1, the sample (x0-1, y0+j),
+* ``C``, the corner (x0-1, y0-1).
+
+Availability
+------------
+
+A sample is available when it lies inside the picture of its component (picW x
+picH for luma, picW/2 x picH/2 for chroma) and the block of that component that
+contains it was reconstructed earlier in block order. This is the rule that the
+reference model checks against a full picture store. The hardware reaches the
+same answer from the decoded depth D of section Neighbor stores, using luma D
+at twice the coordinates for chroma:
+
+* C is available when x0 > 0 and y0 > 0.
+* T[i] for i < W is available when y0 > 0. T[i] for i >= W is available when
+  y0 > 0 and the sample is inside the picture and decoded. Inside the CTU the D
+  rule decides. Beyond the CTU's right edge the sample is available only when y0
+  is the CTU's top row.
+* L[j] for j < H is available when x0 > 0. L[j] for j >= H is available when
+  x0 > 0 and the sample is inside the picture and decoded. Inside the CTU the D
+  rule decides. At the CTU's left edge the rows of the left CTU that lie inside
+  this CTU row are available.
+
+Substitution
+------------
+
+Unavailable samples are filled in the scan order L[2H-1], ..., L[0], C, T[0],
+..., T[2W-1]. If no sample is available, every sample is ``1 << (bd-1)``.
+Otherwise the first position in scan order, if it is unavailable, takes the
+value of the first available sample in scan order, and then every unavailable
+sample takes the value of its predecessor in scan order. Every mode uses the
+substituted array.
+
+Main array and extension
+------------------------
+
+Angular modes read a one-dimensional main array ``ref[]``. For a V-class mode:
+
+* ``ref[0] = C``,
+* ``ref[i] = T[i-1]`` for i = 1 to 2W,
+* ``ref[i] = T[2W-1]`` for i > 2W.
+
+For A < 0 the main array is extended beyond the corner by the left edge,
+sampled at the mode's inverse angle, for i = -1 down to -64::
+
+    ref[i] = L[clamp((((-i) * invA + 128) >> 8) - 1, 0, 2H-1)]
+
+An H-class mode uses the same rules with T and L exchanged: ``ref[i] = L[i-1]``,
+the extension is taken from T, and its clamp limit is 2W-1. For A >= 0 negative
+indices are never read. With the extension, every vertical-class mode keeps one
+integer offset per row, also when it points up and to the left, and no lane
+reads the side edge directly. The steepest negative angle (-32) over 64 rows
+reaches ``ref[-64]``, so 64 entries are enough.
+
+
+Prediction arithmetic
+=====================
+
+All shifts are arithmetic, divisions are integer divisions, and ``clip`` is the
+clip to ``[0, (1 << bd) - 1]`` of section Blocks and beats.
+
+Filter sets
+-----------
+
+The angular lanes use four-tap filters with 32 phases, whose coefficients sum
+to 64. Luma blocks with W*H <= 256 use set 0. Larger luma blocks and every
+chroma block use set 1. Set 0 (sharp) is this table, where row f gives c0 to
+c3:
+
+====  ====  ====  ====  ====  ====  ====  ====  ====  ====
+f     c0    c1    c2    c3    f     c0    c1    c2    c3
+====  ====  ====  ====  ====  ====  ====  ====  ====  ====
+0     0     64    0     0     16    -4    36    36    -4
+1     -1    64    1     0     17    -4    33    39    -4
+2     -2    64    2     0     18    -3    30    41    -4
+3     -2    62    4     0     19    -3    28    44    -5
+4     -3    61    6     0     20    -3    25    47    -5
+5     -4    61    8     -1    21    -2    22    49    -5
+6     -4    59    10    -1    22    -2    20    51    -5
+7     -4    57    12    -1    23    -2    17    54    -5
+8     -4    56    14    -2    24    -2    14    56    -4
+9     -5    54    17    -2    25    -1    12    57    -4
+10    -5    51    20    -2    26    -1    10    59    -4
+11    -5    49    22    -2    27    -1    8     61    -4
+12    -5    47    25    -3    28    0     6     61    -3
+13    -5    44    28    -3    29    0     4     62    -2
+14    -4    41    30    -3    30    0     2     64    -2
+15    -4    39    33    -4    31    0     1     64    -1
+====  ====  ====  ====  ====  ====  ====  ====  ====  ====
+
+Set 1 (smooth) is computed::
+
+    c0 = 16 - (f >> 1)    c1 = 32 - ((f + 1) >> 1)
+    c2 = 16 + (f >> 1)    c3 = (f + 1) >> 1
+
+Angular prediction
+------------------
+
+For sample (x, y) of the block::
+
+    V class:  p = (y + 1) * A    b = x + (p >> 5) + 1
+    H class:  p = (x + 1) * A    b = y + (p >> 5) + 1
+    f = p & 31
+    pred = clip((c0*ref[b-1] + c1*ref[b] + c2*ref[b+1] + c3*ref[b+2] + 32) >> 6)
+
+DC
+--
+
+The top is available when y0 > 0 and the left when x0 > 0. With
+``sT = T[0] + ... + T[W-1]`` and ``sL = L[0] + ... + L[H-1]``::
+
+    both:       dc = ((sT << log2H) + (sL << log2W) + W*H) >> (log2W + log2H + 1)
+    top only:   dc = (sT + W/2) >> log2W
+    left only:  dc = (sL + H/2) >> log2H
+    neither:    dc = 1 << (bd-1)
+
+Plane
+-----
+
+With ``T[-1] = C`` and ``L[-1] = C``::
+
+    gh = sum over i = -1 .. W-1 of (i - W/2 + 1) * T[i]
+    gv = sum over j = -1 .. H-1 of (j - H/2 + 1) * L[j]
+    MUL = {13, 17, 5, 11, 23}    SH = {7, 10, 11, 15, 19}    (index log2(size) - 2)
+    b = (gh * MUL[log2W-2] + (1 << (SH[log2W-2] - 1))) >> SH[log2W-2]
+    c = (gv * MUL[log2H-2] + (1 << (SH[log2H-2] - 1))) >> SH[log2H-2]
+    a = (L[H-1] + T[W-1]) << 4
+    pred = clip((a + b*(x - W/2 + 1) + c*(y - H/2 + 1) + 16) >> 5)
+
+Bilinear
+--------
+
+::
+
+    TR = T[W]    BL = L[H]
+    wx = ((x + 1) << 5) >> log2W    wy = ((y + 1) << 5) >> log2H
+    pred = ((32 - wx)*L[y] + wx*TR + (32 - wy)*T[x] + wy*BL + 32) >> 6
+
+IPF
+---
+
+IPF is the post-prediction filter of luma blocks. It is on for a CU's luma
+blocks when ``ipf_en`` and ``ipf_flag`` are set and SAWP is off. With
+``w(d) = 24, 12, 6, 3, 1`` for d = 0 to 4 and 0 for d >= 5:
+
+==================  ========  ========
+mode                wl        wt
+==================  ========  ========
+0, 1, 2             w(x)      w(y)
+V class             w(x)      0
+H class             0         w(y)
+==================  ========  ========
+
+::
+
+    pred' = (wl*L[y] + wt*T[x] + (64 - wl - wt)*pred + 32) >> 6
+
+Here ``pred`` is the clipped prediction, and ``pred'`` needs no clip.
+
+SAWP
+----
+
+SAWP blends two angular predictions of a luma block. ``pA`` is the clipped
+prediction of ``mode0`` and ``pB`` that of ``mode1``, neither with IPF. For
+partition p (0 to 55), ``ai = p / 7`` and ``s = p % 7``::
+
+    DX = {2, 2, 1, 1, 0, -1, -1, -2}    DY = {0, 1, 1, 2, 2, 2, 1, 1}    (index ai)
+    d = (2x + 1 - W)*DX[ai] + (2y + 1 - H)*DY[ai]
+    off = ((s - 3) * (W*|DX[ai]| + H*|DY[ai]|)) >> 2
+    wgt = min(max((d - off + 8) >> 1, 0), 8)
+    pred = (wgt*pA + (8 - wgt)*pB + 4) >> 3
+
+A SAWP beat passes the lanes twice, direction A and then direction B in the next
+cycle. The weighting stage holds the first result and blends, so a SAWP block
+takes two cycles a beat. SAWP is on only when the conditions of *Mendozite-IPRED
+interface*, section Illegal values, hold.
+
+TSCPM
+-----
+
+TSCPM (chroma mode 5) predicts chroma from the owner's reconstructed luma with a
+linear model fitted to neighbor samples.
+
+The luma neighbors of the model are captured when the owner's first luma block
+is issued. For an owner with luma origin (ox, oy), the capture takes
+``LT[k] = luma(ox + k, oy - 1)`` and ``LL[k] = luma(ox - 1, oy + k)`` for k in
+{0, 4, 8, 16, 32} from the column and row stores. The capture is needed because
+the owner's own luma blocks overwrite those store entries before the chroma
+blocks start. In an 8x8 chroma-only node of four 4x4 CUs at (8, 8), for example,
+the four CUs replace columns 8 to 15 of the column store and rows 8 to 15 of
+the row store, and a derived-tree CU loses its upper row in the same way. The
+capture must read the same store values as that block's reference load, which
+starts only once every block two or more places ahead is reconstructed. The
+block just before an owner's first luma block is a chroma block of the previous
+owner (or there is none), so every luma sample that the capture reads is then
+reconstructed.
+
+For a chroma block of Wc x Hc at (cx, cy), the four model points pair a chroma
+sample of the block's own (substituted) reference array with a captured luma
+sample, at twice the chroma offset:
+
+===========  ==============  =============
+point        chroma          luma
+===========  ==============  =============
+top0         T[0]            LT[0]
+top1         T[Wc/2]         LT[Wc]
+left0        L[0]            LL[0]
+left1        L[Hc/2]         LL[Hc]
+===========  ==============  =============
+
+The top is available when cy > 0 and the left when cx > 0. With both, the points
+are top0, top1, left0, left1. With the top only they are top0, top1, top0, top1,
+and with the left only left0, left1, left0, left1. With neither, ``alpha = 0``
+and ``beta = 1 << (bd-1)``. Otherwise::
+
+    sort the four points by luma, ascending and stable (equal luma keeps point order)
+    xMin = (l0 + l1 + 1) >> 1    yMin = (c0 + c1 + 1) >> 1     (first two points)
+    xMax = (l2 + l3 + 1) >> 1    yMax = (c2 + c3 + 1) >> 1     (last two points)
+    if xMax == xMin:  alpha = 0
+    else:             n = (yMax - yMin) * 32    dl = xMax - xMin
+                      alpha = sign(n) * ((|n| + dl/2) / dl), clipped to [-128, 127]
+    beta = yMin - ((alpha * xMin) >> 5)
+    S(x, y) = luma(2x, 2y) + luma(2x+1, 2y) + luma(2x, 2y+1) + luma(2x+1, 2y+1)
+    pred(x, y) = clip(((alpha * S(x, y) + 64) >> 7) + beta)
+
+In S, the luma positions are relative to the chroma block's co-located luma
+position, and the samples are the owner's reconstructed luma from the CCP
+buffer. The fit may take several cycles, and the sequencer waits for it and for
+the owner's luma to be completely written to the CCP buffer before the first
+TSCPM beat. TSCPM reads two luma rows of 8 a cycle, so TSCPM chroma runs at 4
+samples a cycle. Other chroma runs at 8.
+
+
+Neighbor stores
+===============
+
+The macros have no write masks, so a word is always written whole. The line
+SRAMs therefore hold only the row above the current CTU row, and the neighbors
+inside a CTU row come from registers. CTUs are 32, 64 or 128 luma samples wide,
+and the stores are sized for 128. Each component has its own column store, row
+store and corner stores, indexed in its own samples. Chroma uses luma D.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - store
+     - content
+   * - line SRAM
+     - the bottom row of the previous CTU row, luma in three macros and chroma in three
+   * - column store T
+     - the latest reconstructed sample of each column of the current CTU (128 luma, 64 Cb,
+       64 Cr), the sample left of the CTU and the first 64 luma (32 chroma) samples right of
+       it, the last two from the line SRAM
+   * - row store R
+     - the latest reconstructed sample of each row of the current CTU row (128 luma, 64 Cb,
+       64 Cr), so at a CTU's left edge it holds the left CTU's right column
+   * - decoded depth D
+     - for each 4-column group of the CTU, how many 4-row groups are decoded
+   * - CornerRow, RowTop
+     - one entry per 4-row group of the CTU row, persisting across CTUs
+   * - CornerCol
+     - one entry per 4-column group of the CTU
+
+Availability follows decoding order, not reconstruction. D, RowTop and both
+corner stores are updated when a block is issued, from its geometry and its
+reference array. A corner sample that reaches the reference array through the
+bypass is saved when the bypass writes it. T and R take sample values at
+reconstruction.
+
+Decoded depth
+-------------
+
+A column of a CTU is decoded from top to bottom in any quad, binary or extended
+quad-tree order. A sample (c, r) of the CTU is therefore available exactly when
+``r/4 < D[c/4]``. D is cleared at the start of each CTU, and a block raises D of
+its 4-column groups to the row group below its bottom edge.
+
+Line SRAM
+---------
+
+A luma word holds 12 samples, sample k in bits [10k+9 : 10k]. A chroma word holds
+six Cb and Cr pairs, pair k with Cb in bits [20k+9 : 20k] and Cr in bits
+[20k+19 : 20k+10]. Bits 120 to 127 are not used. Words are aligned to CTUs.
+Word w of CTU c holds luma samples c*S + 12w to c*S + 12w + 11 for a CTU S wide,
+and chroma pairs c*S/2 + 6w to c*S/2 + 6w + 5.
+
+=========  ===============  ==================================
+CTU size   words a CTU      widest picture (8,192) in words
+=========  ===============  ==================================
+32         3                768
+64         6                768
+128        11               704
+=========  ===============  ==================================
+
+The linear word ``a = c * (words a CTU) + w`` lies in macro ``a % 3`` of its
+group at address ``a / 3``. Consecutive words sit in consecutive macros, so the
+line SRAMs read and write three words a cycle, and 768 words fill the three
+macros of a group exactly.
+
+CTU transitions
+---------------
+
+When the first block of a new CTU is issued, the finished CTU's bottom row is
+written from T into the line SRAMs, once its last block is reconstructed. Then,
+unless the new CTU lies in the first CTU row, T of the new CTU is read from the
+line SRAMs, together with the sample left of the CTU and the first 64 luma (32
+chroma) samples right of it. The line SRAMs are read only at a CTU start, and
+that read never begins before the pending bottom-row write has completed. In a
+picture one or two CTUs wide, the words that the read needs can be the ones
+being written, so an earlier read would return the row above the wrong CTU row.
+
+Corner stores
+-------------
+
+When a block at (x0, y0) starts, with x0 > 0 and y0 > 0, both the sample left
+of its top-left sample and the sample above its top-right sample have been
+decoded, since every quad, binary and extended quad-tree order decodes them
+first. Once they are reconstructed, T holds a sample of column x0-1 at row y0 or
+below, and R holds a sample of row y0-1 at column x0+W-1 or further right.
+Neither can be relied on to hold the corner (x0-1, y0-1), so two small stores
+keep it.
+
+A block at (xB, yB) of size WB x HB saves two samples of its own reference array
+when it is issued. Its ``T[WB-1]``, the sample (xB+WB-1, yB-1) above its
+top-right sample, goes into ``CornerRow[yB/4]``. Its ``L[HB-1]``, the sample
+(xB-1, yB+HB-1) left of its bottom-left sample, goes into ``CornerCol[xB/4]``.
+``RowTop[y/4]`` records whether the last block to cover row group y/4 in R had
+its top edge in that group. The corner of a block at (x0, y0) is
+``CornerRow[y0/4]`` when ``RowTop[y0/4]`` is set, and ``CornerCol[x0/4]``
+otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - case
+     - where the corner lies
+     - store that holds it
+   * - the block to the left starts at row y0 (RowTop set)
+     - above that block's top-right sample
+     - CornerRow[y0/4], saved by that block
+   * - the block to the left starts above row y0 (RowTop clear)
+     - left of the bottom-left sample of the block above, which starts at column x0
+     - CornerCol[x0/4], saved by the block above
+   * - first block of a CTU, not in the first CTU column or row
+     - above the top-right sample of the left CTU's block on the CTU's top row
+     - CornerRow[y0/4], which persists across CTUs
+   * - x0 = 0 or y0 = 0
+     - outside the picture
+     - none, the corner is substituted
+
+In the first case, the last block to cover row group y0/4 is the block to the
+left of (x0, y0). No other block with its top edge at y0 is issued between the
+two, because such a block lies either left of that block, and so comes earlier,
+or right of x0, and so comes later. In the second case, the sample (x0-1, y0-1)
+belongs to the block to the left, so the block that holds (x0, y0-1) starts at
+column x0 and ends at row y0-1. That block saved the corner into
+``CornerCol[x0/4]``, and no block between it and the current one starts at
+column x0. It lies in the same CTU, since a block on a CTU's top row is always
+the first case. The same reasoning holds for the blocks of a derived-tree CU and
+of extended quad-tree splits, whose blocks also start on 4-sample boundaries.
+The reference model checks every block's reference array, corner included,
+against a full picture store.
+
+
+Loading and the bypass
+======================
+
+The reference array has two copies. Each holds the corner, 128 T samples, 128 L
+samples and two extensions of 64 samples (one for each SAWP direction, the
+first serving every other mode), 10 bits a sample. The current block is
+predicted from one copy while the next block is loaded into the other, 16
+samples a cycle, from the stores and the line SRAMs.
+
+A block's load never starts before every block two or more places ahead of it
+in block order is completely reconstructed. The block right before it may still
+be in reconstruction. When the next block depends on it, reconstruction writes
+that block's reconstructed bottom row and right column straight into the next
+copy, and into the extension entries that map to them (the bypass). The
+sequencer issues the first beat of the dependent block as soon as the last of
+those samples is written. The DC, plane and bilinear sums are accumulated as
+the edge is written, so this holds for every mode. The copy in use stays
+unchanged while its beats are issued.
+
+
+Pipeline
+========
+
+A beat is issued to the lanes at most once a cycle. The predicted beat reaches
+reconstruction exactly 5 cycles after its issue for every mode (for SAWP, 5
+cycles after its second pass). ``PIX_DEPTH = 2``: a predicted beat presented to
+reconstruction in cycle t leaves on pix\_ in cycle t+2, and the residual beat
+that it meets was accepted on res\_ in cycle t-2 at the latest. The RTL asserts
+``PIX_DEPTH``.
+
+Window size
+-----------
+
+Vertical-class modes share one integer offset per row, so the 8 lanes of a row
+beat need 8 + 3 = 11 consecutive samples. Horizontal-class modes, and the two
+rows of a 4-wide beat, have one offset per lane, so the window shifter delivers
+a window of ``WINDOW`` samples from which each lane selects its four taps. The
+steepest angle is ``|A| = 88/32`` (modes 3 and 65). In a horizontal-class row beat,
+lanes 0 and 7 are 7 columns apart, so their positions differ by 7 * 88/32 =
+19.25 samples and their integer offsets by at most 20. Four taps add 3 more
+samples, so ``WINDOW = 20 + 3 + 1 = 24``. The other beats need less:
+
+===================  ==========  ================
+beat                 class       samples needed
+===================  ==========  ================
+row of 8             V           11
+two rows of 4        V           10
+two rows of 4        H           14
+row of 8             H           24
+===================  ==========  ================
+
+The negative angles, at most 32/32, need less than the positive ones, because
+the extension keeps them on the main array.
+
+Derived-tree loop
+-----------------
+
+The block right after a derived-tree block depends on its last reconstructed
+edge, so reconstruction, the reference write, window selection and filtering
+form one loop. The bound is 11 cycles from the handshake of a block's last
+residual beat to the first predicted sample of the block that depends on it. The
+plan takes 8 cycles, which leaves 3 spare:
+
+=======  ==============================================================
+cycle    stage
+=======  ==============================================================
+0        block n's last residual beat is accepted on res\_
+1        res\_ port register
+2        bypass register beside reconstruction, add and clip
+3        reconstructed edge written into the next reference copy, T and R,
+         and the first beat of block n+1 issued
+4, 5     window shifter and tap select
+6, 7     filter products, sum, round and clip
+8        IPF, predicted sample of block n+1 at reconstruction
+=======  ==============================================================
+
+For consecutive luma blocks n and n+1 of a derived-tree CU the interval is
+measured at the ports::
+
+    E = (cycle of the first pix_valid of block n+1) - PIX_DEPTH
+    S = max(Hn, (cycle of the last pix_valid of block n) - PIX_DEPTH - 2)
+    interval = E - S, at most 11
+
+``Hn`` is the cycle of the handshake of block n's last residual beat. It is
+left out when block n's coded-block flag is 0, and S then counts from the cycle
+two before block n's last predicted beat reaches reconstruction, which is when
+its last residual would have been accepted. No register can be added inside
+the loop without adding a cycle to the interval.
+
+
+Memories
+========
+
+=============  ======  ========================  ==========================================
+group          macros  word                      content
+=============  ======  ========================  ==========================================
+luma line      3       12 samples                row above the CTU row, luma
+chroma line    3       6 Cb and Cr pairs         row above the CTU row, chroma
+CCP luma       4       2 rows x 4 samples        reconstructed luma of one chroma owner a
+                                                 half, two halves of 2 macros
+residual       6       8 residuals (96 bits)     residual FIFO, two halves of 3 macros
+=============  ======  ========================  ==========================================
+
+Every macro is an ``sram_256x128`` wrapper around a ``fakeram_256x128``
+(instance ``u_macro``). Every macro input is driven by a flop, an existing
+pipeline register where one serves, through the BIST mux of its wrapper, and
+read data reaches a flop through at most one mux or adder. Read data is valid
+in the cycle after the read and holds while the macro is not enabled. The kit's
+model of the macro ORs writes into the word, so the project uses its own model
+of ``fakeram_256x128`` in simulation.
+
+CCP luma buffer
+---------------
+
+The two halves alternate by chroma owner, and every luma block of an owner is
+written to the owner's half, addressed within the owner. Owner-relative luma
+(x, y) lies in macro ``(x >> 2) & 1`` of the half, at address
+``(y >> 1) * 8 + (x >> 3)``. In the word, sample ``x & 3`` of row ``y & 1`` is
+in bits [40*(y&1) + 10*(x&3) + 9 : 40*(y&1) + 10*(x&3)]. Bits 80 to 127 are not
+used. A 4-wide beat is one word. A block 8 wide or more holds each even row (at
+most 64 samples) in a staging register and writes it with the odd row, two
+words at once, one in each macro of the half. A TSCPM read takes one word from
+each macro of the half.
+
+Residual buffer
+---------------
+
+The residual buffer is a FIFO of 1,536 beats in stream order. Accepted beat i
+(counted from reset, modulo 1,536) lies in half ``(i / 768) % 2``, macro
+``i % 3`` of that half, at address ``(i % 768) / 3``, with residual k in bits
+[12k+11 : 12k] and bits 96 to 127 unused. Writes take priority over reads on a
+macro, and the reader fetches out of order among its next two beats, so the
+buffer is written and read at full rate at once. The last four accepted beats
+are also held in flops, so a beat accepted in cycle c can reach reconstruction
+in cycle c+2.
+
+
+Clocks, reset and modes
+=======================
+
+There is one functional clock domain, ``clk``, at 943 ps. ``scan_clk`` (10 ns)
+reaches the registers only through ``clock_mux`` with ``test_mode`` high, and
+only for scan shift. Every unit has one ``clock_gate``, an ICG cell whose test
+enable is ``scan_en``. ``clock_gate`` ORs the internal reset into its enable, so
+a reset reaches every register, also in a unit whose clock is gated off.
+
+==========  ================  =========  =======  =========  =======
+mode        clock             test_mode  scan_en  bist_mode  rst_n
+==========  ================  =========  =======  =========  =======
+func        clk, 943 ps       0          0        0          free
+bist        clk, 943 ps       0          0        1          free
+shift       scan_clk, 10 ns   1          1        0          1
+==========  ================  =========  =======  =========  =======
+
+Reset
+-----
+
+``rst_n`` is synchronous to ``clk``, active low, and is registered at the
+boundary by one flop, which drives the internal reset. There is one reset for
+the one functional clock domain. ``scan_clk`` has none, since ``rst_n`` is held
+at 1 in shift.
+
+The minimum reset length is 4 cycles of ``clk`` with ``rst_n`` low at the port.
+The logic needs two of them, one for the boundary register and one for the
+internal reset to clear every register, and the other two are margin. A reset
+of that length brings the block from any register state to its reset state.
+
+A reset clears every register. The configuration registers take their reset
+values, and the picture state, the command skid buffer, the residual buffer's
+pointers and bypass window, the reference copies, the pipeline, the BIST status
+and the pix\_ outputs are cleared. The SRAM contents are not cleared, and a
+picture writes every word that it reads before reading it. A transfer in the cycle in which ``rst_n`` is first sampled low is
+void, cmd_ready and res_ready are low from the next cycle, and they rise in the
+second cycle after ``rst_n`` is first sampled high. *Mendozite-IPRED interface*,
+section Reset, gives every cycle.
+
+Memory BIST
+-----------
+
+Memory BIST runs March C- on all sixteen macros in parallel at the main clock:
+up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0), with all-0 and
+all-1 words of 128 bits. That is 10 operations a word, 2,560 cycles for 256
+words, and about 2,600 cycles a run with the controller's start and end. Every
+read is compared with the expected word, and a mismatch sets the macro's sticky
+``bist_fail`` bit.
+
+=========  ===================  ===================================
+bist_fail  macro group          instances
+=========  ===================  ===================================
+0 to 2     luma line            ``u_mem_luma_line0`` to ``2``
+3 to 5     chroma line          ``u_mem_chroma_line0`` to ``2``
+6, 7       CCP half 0           ``u_mem_ccp0``, ``u_mem_ccp1``
+8, 9       CCP half 1           ``u_mem_ccp2``, ``u_mem_ccp3``
+10 to 12   residual half 0      ``u_mem_residual0`` to ``2``
+13 to 15   residual half 1      ``u_mem_residual3`` to ``5``
+=========  ===================  ===================================
+
+BIST is entered only when the block is idle, and it leaves every macro holding
+the March background, so a reset must follow before traffic resumes. The port
+behavior is in *Mendozite-IPRED interface*, section Modes and BIST.
+
+Scan
+----
+
+Every register is a plain flop and takes a scan twin. The 16 chains are
+stitched by location after global placement and balanced to within one flop.
+``scan_out`` is tied low in the RTL and is connected by scan insertion. Shift
+runs at 10 ns from ``scan_clk``.
+
+
+Configuration
+=============
+
+A configuration packet starts a new picture. It is held in the command decoder
+until every block before it has left on pix\_, and the commands after it wait
+too. Then it loads the configuration registers and clears the picture state
+(decoded depth, corner stores, chroma owner tracking and CTU position). Blocks
+before it use the old configuration and blocks after it the new one. Only a
+configuration packet clears the picture state, so every picture must begin with
+one, even when its parameters are unchanged.
+
+===============  ======================
+register         value after reset
+===============  ======================
+bit depth        10
+CTU size         64
+picture          3840 x 2160
+ipf_en           0
+sawp_en          0
+tscpm_en         0
+dt_en            0
+eipm_en          0
+===============  ======================
+
+Illegal values are read as legal ones in the command decoder, and the reference
+model does the same. *Mendozite-IPRED interface*, section Illegal values, lists
+every rule.
+
+
+Throughput
+==========
+
+8K60 4:2:0 10-bit is 7,680 x 4,320 x 1.5 x 60 = 2,985,984,000 samples a second,
+which is 2.817 samples a cycle at 1.06 GHz. The datapath gives 8 samples a
+cycle, so it has a margin of 2.84 over the stream for the cases that run below
+full rate:
+
+* a 64x64 luma CU with one direction takes 512 cycles back to back, and a whole
+  64x64 CU in 4:2:0 takes 768 cycles (6,144 samples at 8 a cycle),
+* a SAWP block takes two cycles a beat, and TSCPM chroma runs at 4 samples a
+  cycle,
+* a block whose mode reads the last rows or columns of the block just before
+  it waits for the loop of section Pipeline, which weighs most on small blocks,
+* a CTU start waits for the bottom-row write and the line read.
+
+The testbench measures the sustained rate on an intra region of random splits
+down to 4x4, section Verification.
+
+
+Timing budgets
+==============
+
+The limits are the specification's: 943 ps at SS, 0.63 V, 100 C, with 5% OCV,
+setup uncertainty 28 ps and hold uncertainty 8 ps, and hold checked at SS and
+FF. Every port is registered at the boundary, and cmd_ready and res_ready come
+straight from flops. The budget of a port path is the period less its external
+delay and the setup uncertainty. With the 5% late derate on the path inside the
+block, the path itself gets that budget divided by 1.05.
+
+============.. list-table::
+   :header-rows: 1
+   :widths: 22 12 50 16
+
+   * - figure
+     - run
+     - measured
+     - target
+   * - samples_per_cycle
+     - workload
+     - output samples over (last pix_valid cycle - first command handshake cycle + 1)
+     - at least 2.817
+   * - cu64_cycles
+     - cu64
+     - the largest (last - first + 1) over the luma beats of each 64x64 one-direction CU,
+       back to back with vertical-class modes
+     - at most 512
+   * - dt_loop_cycles
+     - dt
+     - the largest loop interval of section Pipeline over all derived-tree block transitions
+     - at most 11
+   * - bist_macros_passed
+     - bist
+     - macros whose March C- run passed
+     - 16
+
+=========  ===================================================================================
+run        covers
+=========  ===================================================================================
+smoke      a short stream of every block kind, every pix\_ field on every beat
+modes      every luma and chroma mode at every size and CTU size, at picture and CTU edges,
+           small blocks at CTU edges
+dt         all six derived-tree splits at 16, 32 and 64, blocks with coded-block flag 0,
+           dt_loop_cycles
+sawp       SAWP over all partitions and direction pairs, including negative angles
+tscpm      TSCPM with derived-tree CUs and chroma-only nodes from quad, binary and extended
+           quad-tree splits
+cu64       back-to-back 64x64 one-direction CUs, cu64_cycles
+workload   an intra region of at least eight 64x64 CTUs with random splits down to 4x4, all
+           tools where legal, residuals offered every cycle, samples_per_cycle and activity
+stalls     random gaps on cmd_valid and res_valid, residuals far ahead of their commands
+reset      resets in mid-traffic at the minimum length, transfers in the first reset cycle and
+           in the first cycle after reset (segments reset_a and reset_b)
+bist       traffic, BIST entered after it, reset, traffic again (segments bist_a and bist_b),
+           bist_macros_passed, and a stuck bit in the macro model that must fail
+config     configuration changes with blocks in flight, illegal values, the widest picture at
+           each CTU size with the last CTU of a row
+narrow     pictures one and two CTUs wide at each CTU size
+=========  ===================================================================================
+
+The project's own scripts add a scan shift simulation through all 16 chains on
+the final netlist, a four-state simulation in which no control output is
+unknown after reset, the SLVT share (at most 25% of cells), the utilization,
+and clock slew and skew where the constraints limit them.
+
+
+Known risks
+===========
+
+* Sixteen macros at 56% leave thin channels. Each carries the nets of two facing
+  macros, so the macro nets also leave over the macros on M5 to M7, the straps
+  over the band are coarse, and global-route overflow at the channel mouths is
+  checked on every layout.
+* Every SRAM read carries the 218 ps access on a typical-only view, the wire out
+  of the macro band and at most one mux or adder, and every macro input carries
+  the BIST mux. Both budgets above rest on the early offset of the macro clock,
+  which the clock tree must deliver at SS and FF.
+* The window shifter feeds every lane's taps from the reference array and sits
+  between the line macros and the lanes, where congestion is expected. Its
+  region has a density limit.
+* The derived-tree loop ties reconstruction, the reference write, window
+  selection and filtering into one loop of 8 cycles against a bound of 11.
+  More pipelining cannot break it, because every register added inside the loop
+  adds a cycle to the interval. A stage that misses timing can take at most the
+  3 spare cycles.
