@@ -1,0 +1,184 @@
+=============================
+Mendozite-IPRED design review
+=============================
+
+Before any design work, the plan was reviewed against the requirements by
+working concrete cases through it: area and pin counts against the floorplan,
+timing budgets across boundaries and corners, the clock and power plans, and
+the design's own hazards. Only faults that could be shown with a failing case
+were kept. The plan was then fixed, and *Mendozite-IPRED specification*
+describes the fixed design. Rows S1 to S3 are cases found the same way after
+the plan was fixed, in the reference builder and the neighbor stores.
+
+R1 and R3 rest on a reading of the AVS3 derived-tree and chroma-only rules.
+The specification restates those rules as this block's own, and without
+conformance streams they are not confirmed against the standard.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - A 64x64 nRx2N derived-tree CU has a 48-wide PU of three 16x64 transform blocks.
+       Its residuals arrive block by block, but the PU was predicted in 48-wide rows, so
+       the next PU starts about 259 cycles after the last residual. A 16x16 nLx2N CU has a
+       12-wide PU that fits no beat.
+     - serious
+     - One block per transform block, so every derived-tree CU is four luma blocks, each
+       predicted from the one before.
+     - dt run: all six splits at 16, 32 and 64, every transition timed and checked against
+       the model
+   * - R2
+     - Back-to-back 64x64 CUs in 4:2:0 are 768 beats apart (512 luma and 256 chroma) on
+       8-sample ports, so a limit of 512 cycles on the whole CU could never pass.
+     - serious
+     - cu64_cycles is the span of the luma block, first to last luma beat plus one. The
+       768-cycle whole CU is stated separately.
+     - cu64 run
+   * - R3
+     - A 16x16 hNx2N CU with TSCPM. Its 4-wide beats write half of an 8-sample row word,
+       and the next PU's whole-word write destroys that half. Four 4x4 CUs under one
+       chroma-only node land in alternating halves and overwrite each other.
+     - serious
+     - CCP words of 2 rows x 4 samples, alternate 4-column groups in the two macros of a
+       half, even rows of wider blocks staged for one row. Halves alternate by chroma owner
+       and are addressed within the owner.
+     - tscpm run, with derived-tree CUs and chroma-only nodes from quad, binary and extended
+       quad-tree splits
+   * - R4
+     - Four 4x4 CUs in a CTU's first 8x8. CU1's reference is loaded before CU0 is
+       reconstructed, so RowTop, CornerRow and D are stale and CU1 takes the left CTU's
+       corner. A derived-tree block sees the block before it as unavailable.
+     - serious
+     - D, RowTop and the corner stores are updated at issue, in decoding order. A corner
+       sample that arrives through the bypass is saved when it is written.
+     - the model's check of every block's reference array against a full picture store, in
+       the smoke, modes and workload runs, with small blocks at CTU edges
+   * - R5
+     - res_valid held low in the middle of a CU leaves a unit holding valid state behind a
+       closed clock gate. A reset then never clocks those flops, and the stale beat leaves
+       on pix\_ after the reset.
+     - serious
+     - clock_gate ORs the internal reset into its enable, and the minimum reset length
+       counts from the boundary register.
+     - reset run (reset while a gated unit holds state), and the four-state simulation
+       after reset in the sign-off
+   * - R6
+     - bist_mode rises in the middle of a picture. March C- leaves every macro at 0, the CUs
+       in flight read zeros, and a frozen pix\_ register repeats one beat for the whole run.
+     - serious
+     - bist_mode may rise only when the block is idle, it forces cmd_ready, res_ready and
+       pix_valid to 0, and a reset must follow.
+     - bist run, with BIST entered after traffic and the handshakes and the reset rule
+       checked
+   * - R7
+     - The flops that the plan names come to about 16,500, which alone fill the 6,000 um2
+       first given to all logic. A core of 320 x 160 um would start at 61%.
+     - serious
+     - Logic taken as 9,000 um2 from the flop count, core about 335 x 167 um, channels
+       about 8 um, logic band 83 um. Pipeline registers serve as macro input flops where
+       they can.
+     - synthesis: cells, area and flop count in the run table, and the floorplan derived
+       from them
+   * - R8
+     - Macros placed with rd_out nearest the logic put clk 84 um up a routing-only channel.
+       The clock slew is about 72 to 130 ps against 60 ps, and the early offset falls to 6 to
+       14 ps at FF, which leaves no hold margin at the macro inputs.
+     - serious
+     - MX and R180 only, so clk, ce_in, we_in and addr_in face the logic. The offset is set
+       for about 50 ps at FF.
+     - sign-off: SRAM clock arrival and slew at SS, TT and FF after the clock tree, and hold
+       slack at the macro inputs
+   * - R9
+     - A channel of 6.5 um carries the 534 nets of two facing macros over about 416
+       vertical tracks.
+     - minor
+     - The macro nets also leave over the macros on M5 to M7, and the straps over the band
+       are kept coarse.
+     - placement and sign-off: global-route congestion at the channel mouths on every
+       layout
+   * - R10
+     - With the locked limit of 100,000 cells and the sign-off's size ratio of 1.5, a
+       synthesized netlist of up to 150,000 cells passes.
+     - minor
+     - Not changed. The limit is a ceiling at twice the estimate, because synthesis settings
+       alone move the count by half and R7 already puts the design above 50,000. The
+       planned size is corrected in the specification from the first synthesis.
+     - synthesis, and the size check of every sign-off
+   * - R11
+     - LANES = 12 tiles no row of 8, 16, 32 or 64, and the ports carry 8 samples.
+     - minor
+     - 8 is the only legal value.
+     - sign-off design check: the top's default is 8
+   * - R12
+     - 32-wide CTUs in a picture 8,192 wide need 1,024 chroma line words when Cb and Cr
+       have separate words, against 768 in three macros.
+     - serious
+     - Chroma words hold six Cb and Cr pairs, so a CTU 32, 64 or 128 wide takes 3, 6 or 11
+       words, at most 768 in all.
+     - config run: the widest picture at each CTU size, with the last CTU of a row
+   * - R13
+     - Beat 0 of a 4x8 block and of an 8x8 block at (0, 0) look alike on pix\_.
+     - minor
+     - pix_shape output.
+     - every bench run, from smoke on, checks pix_shape on every beat
+   * - R14
+     - A 64x64 CU after an 8x8 one, or a derived-tree CU. Reconstruction reads one half of
+       the residual buffer while residuals are written to it, and a single-port macro
+       collides for about 238 cycles.
+     - minor
+     - Beats interleaved over the half's three macros, writes first, the reader out of order
+       among its next two beats, and a window of the last four beats in flops for the
+       bypass.
+     - dt and workload runs: res_ready never low and no reconstruction bubble in a
+       stall-free stream
+   * - R15
+     - A derived-tree block with no residual gives the loop bound no start point.
+     - minor
+     - The interval then counts from the cycle in which the block's last residual would
+       have been accepted, two cycles before its last predicted beat reaches
+       reconstruction.
+     - dt run, with blocks whose coded-block flag is 0
+   * - R16
+     - cmd_ready and res_ready come from flops, so a transfer can be accepted in the cycle
+       in which rst_n first falls. Gating ready with the raw rst_n cannot meet 519 + 519 ps.
+     - minor
+     - Such a transfer is void, and ready is low from the next cycle until the reset has
+       ended.
+     - reset run: a transfer in the first reset cycle and in the first cycle after the reset
+   * - S1
+     - The luma neighbors that the TSCPM fit needs are overwritten before chroma starts. An
+       8x8 chroma-only node of four 4x4 CUs at (8, 8) replaces them in the column and row
+       stores, and a derived-tree CU loses its upper row the same way.
+     - serious
+     - Luma capture: five top and five left luma samples are captured when the owner's
+       first luma block is issued (specification, section TSCPM).
+     - tscpm run
+   * - S2
+     - Near-vertical modes that point up and to the left cannot use one offset per row if
+       they read the left column directly (64x64, mode 13).
+     - serious
+     - The main array is extended beyond the corner by the side edge sampled at the mode's
+       inverse angle, so vertical-class modes keep one offset per row and the window stays
+       WINDOW wide. The bypass also writes the extension.
+     - modes, dt and sawp runs
+   * - S3
+     - In pictures one or two CTUs wide, an early reference load could read the line SRAM
+       before the previous CTU's bottom row is written.
+     - serious
+     - The line SRAM is read only at a CTU start, which waits for the pending bottom-row
+       write.
+     - narrow run
+
+
+Runs passed so far
+==================
+
+None of the runs named above has been run yet, so none has passed. The bench
+runs are smoke, modes, dt, sawp, tscpm, cu64, workload, stalls, reset, bist,
+config and narrow, and the flow runs are synthesis, placement and the sign-off.
