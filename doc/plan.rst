@@ -273,7 +273,7 @@ Availability
 
 A sample is available when it lies inside the picture of its component (picW x
 picH for luma, picW/2 x picH/2 for chroma) and the block of that component that
-contains it was reconstructed earlier in block order. This is the rule that the
+contains it comes earlier in block order. This is the rule that the
 reference model checks against a full picture store. The hardware reaches the
 same answer from the decoded depth D of section Neighbor stores, using luma D
 at twice the coordinates for chroma:
@@ -406,9 +406,10 @@ Bilinear
 IPF
 ---
 
-IPF is the post-prediction filter of luma blocks. It is on for a CU's luma
-blocks when ``ipf_en`` and ``ipf_flag`` are set and SAWP is off. With
-``w(d) = 24, 12, 6, 3, 1`` for d = 0 to 4 and 0 for d >= 5:
+IPF is the post-prediction filter of luma blocks. It is applied to the luma
+blocks of a CU for which it is on by the rules of *Mendozite-IPRED interface*,
+section Illegal values. With ``w(d) = 24, 12, 6, 3, 1`` for d = 0 to 4 and 0
+for d >= 5:
 
 ==================  ========  ========
 mode                wl        wt
@@ -540,8 +541,9 @@ Decoded depth
 
 A column of a CTU is decoded from top to bottom in any quad, binary or extended
 quad-tree order. A sample (c, r) of the CTU is therefore available exactly when
-``r/4 < D[c/4]``. D is cleared at the start of each CTU, and a block raises D of
-its 4-column groups to the row group below its bottom edge.
+``r/4 < D[c/4]``. D is cleared at the start of each CTU, and a block at
+(xB, yB) of height HB sets D of each of its 4-column groups to (yB + HB)/4,
+with yB counted from the CTU's top.
 
 Line SRAM
 ---------
@@ -670,8 +672,9 @@ rows of a 4-wide beat, have one offset per lane, so the window shifter delivers
 a window of ``WINDOW`` samples from which each lane selects its four taps. The
 steepest angle is ``|A| = 88/32`` (modes 3 and 65). In a horizontal-class row beat,
 lanes 0 and 7 are 7 columns apart, so their positions differ by 7 * 88/32 =
-19.25 samples and their integer offsets by at most 20. Four taps add 3 more
-samples, so ``WINDOW = 20 + 3 + 1 = 24``. The other beats need less:
+19.25 samples and their integer offsets by at most 20. With four taps a lane,
+the beat then spans 20 + 4 samples, so ``WINDOW = 24``. The other beats need
+less:
 
 ===================  ==========  ================
 beat                 class       samples needed
@@ -682,8 +685,8 @@ two rows of 4        H           14
 row of 8             H           24
 ===================  ==========  ================
 
-The negative angles, at most 32/32, need less than the positive ones, because
-the extension keeps them on the main array.
+The negative angles have ``|A|`` of at most 32/32 and need less, and the
+extension keeps their taps inside the same window.
 
 Derived-tree loop
 -----------------
@@ -802,8 +805,10 @@ A reset clears every register. The configuration registers take their reset
 values, and the picture state, the command skid buffer, the residual buffer's
 pointers and bypass window, the reference copies, the pipeline, the BIST status
 and the pix\_ outputs are cleared. The SRAM contents are not cleared, and a
-picture writes every word that it reads before reading it. A transfer in the cycle in which ``rst_n`` is first sampled low is
-void, cmd_ready and res_ready are low from the next cycle, and they rise in the
+picture writes every word that it reads before reading it.
+
+A transfer in the cycle in which ``rst_n`` is first sampled low is void,
+cmd_ready and res_ready are low from the next cycle, and they rise in the
 second cycle after ``rst_n`` is first sampled high. *Mendozite-IPRED interface*,
 section Reset, gives every cycle.
 
@@ -900,7 +905,133 @@ straight from flops. The budget of a port path is the period less its external
 delay and the setup uncertainty. With the 5% late derate on the path inside the
 block, the path itself gets that budget divided by 1.05.
 
-============.. list-table::
+=================================  ========  ===========  ===============
+path                               external  budget       after derate
+=================================  ========  ===========  ===============
+cmd_valid, cmd_data to flop        519 ps    396 ps       377 ps
+rst_n to flop                      519 ps    396 ps       377 ps
+flop to cmd_ready                  519 ps    396 ps       377 ps
+res_valid, res_data to flop        377 ps    538 ps       512 ps
+flop to res_ready                  377 ps    538 ps       512 ps
+flop to pix\_                      424 ps    491 ps       468 ps
+bist\_ to or from flop             472 ps    443 ps       422 ps
+=================================  ========  ===========  ===============
+
+An input budget covers the wire from the pin, any buffers and the setup of the
+first flop, and the clock latency at that flop adds to it. An output budget
+covers the clock latency at the last flop, its clock-to-output delay and the
+wire to the pin. The test pins, and every port in shift, have 40% of their
+clock's period outside. The minimum external delay is 0 on every port, so an
+input path must be longer than the capture flop's clock latency plus its hold
+time plus 8 ps. The port flops are kept close to their pins and on a short
+clock branch to limit that hold repair.
+
+The macro view is typical only (25 C, 0.7 V), so every macro figure is derated
+by 10% and every result that rests on it is an estimate.
+
+==================  ==================================================================
+SRAM path           budget at SS
+==================  ==================================================================
+read                218 ps access plus 10% is 240 ps, which leaves 943 - 28 - 240 =
+                    675 ps (643 ps after the 5% derate) for the wire out of the macro
+                    band (up to 84 um from rd_out), at most one mux or adder and the
+                    flop's setup. The macro clock's early offset adds to it.
+write and inputs    flop, BIST mux and wire to the macro pin, against a setup of 50 ps
+                    plus 10% (55 ps) and the macro clock's early offset of about 90 ps:
+                    943 - 28 - 55 - 90 = 770 ps (733 ps after derate).
+hold at the macro   hold of 50 ps plus 10% and 8 ps uncertainty, less the early offset
+                    of about 50 ps at FF, leaves 13 ps that the flop and BIST mux cover
+                    without delay cells.
+==================  ==================================================================
+
+The macro clock pins are taken off a separate macro tree and hung on the
+register tree with a planned early offset. The offset buys hold at the macro
+inputs and helps the read path, and only the write setup pays for it. It
+shrinks at the fast corner, where the buffers are faster and the hold need is
+not, so it is set for about 50 ps at FF, which is about 90 ps at SS.
+
+
+Floorplan
+=========
+
+The numbers below are the first estimate. The outline will be derived from the
+first synthesis, when its cell count, area and flop count replace the
+estimated ones, and it is fixed at RTL freeze. The flops that this
+specification names come to about 16,500 (stores, both reference copies, macro
+interfaces and ports), so the logic is taken as about 9,000 um2 at 50,000
+cells.
+
+.. list-table:: First estimate
+   :header-rows: 1
+   :widths: 24 76
+
+   * - item
+     - value
+   * - macros
+     - 16 x ``fakeram_256x128`` of 16.72 x 84.0 um, 22,472 um2
+   * - logic
+     - 50,000 cells, about 9,000 um2
+   * - core
+     - about 56,000 um2, 335 x 167 um (2:1), 56% utilization (cells and macros over core)
+   * - macro band
+     - one row of 16 along the north edge, 84 um deep
+   * - orientation
+     - MX and R180 only, so clk, ce_in, we_in and addr_in face south to the logic
+   * - pairs
+     - 8 pairs, the two macros of a pair facing each other across a channel, backs of
+       neighboring pairs abutting, outer macros flush with the core edge
+   * - channel
+     - about 8.4 um ((335 - 16 x 16.72) / 8), routing only (hard placement blockage)
+   * - macro order, west to east
+     - residual 0 to 5, luma line 0 to 2, chroma line 0 to 2, CCP 0 to 3
+   * - logic band
+     - about 335 x 83 um below the macro band
+   * - loop cluster
+     - reconstruction, reference array, window shifter, lanes and weighting as one compact
+       region below the line macros, with a density limit on the shifter
+   * - pins
+     - cmd\_, res\_ and rst_n on the west edge, pix\_ on the east edge, scan, BIST and test
+       pins on the south edge, clk and scan_clk at the south centre
+   * - power grid
+     - M1 and M2 follow-pin rails, M5 and M6 straps, M8 and M9 straps over the whole block
+       (the M9 straps are the supply pins), M5 straps of a macro grid across the macros'
+       M4 pins, coarse strap pitch over the macro band
+   * - IR drop
+     - static, within 3% of each rail, with 1.5 mW a macro
+   * - SRAM clock
+     - macro clock pins on the register tree, early offset about 50 ps at FF (90 ps at SS)
+
+::
+
+   north | res res | res res | res res | luL luL | luL chL | chL chL | ccp ccp | ccp ccp |
+         |-------------------------------------------------------------------------------|
+   west  | cmd, res |  seq | neighbor stores, | window, lanes,  | cross-    | pix out | east
+   cmd_  |  write   |      | reference array  | weighting, recon| component |         | pix_
+   res_  |          |      |                  |  (loop cluster) |           |         |
+   south |            scan, BIST status, clk and scan_clk at the centre                 |
+
+The residual macros sit at the west end next to the res\_ pins, the line macros
+in the middle above the reference builder and the shifter, and the CCP macros
+toward the east next to the cross-component stage. The macro pins of the ASAP7
+macro lie on one long side, with clk, ce_in, we_in and addr_in at one end, so
+MX and R180 put those pins at the south end of each macro, next to the logic.
+The read data then leaves at the north end, which is why the read path is
+budgeted for up to 84 um of wire. The channels are too narrow for rows with
+taps, so they carry routing only, and the macro nets also leave over the macros
+on M5 to M7. Signals are routed on M1 to M7, and M8 and M9 carry only power.
+The clock enters at the south centre.
+
+
+Verification
+============
+
+The reference model reads a command and residual stream and writes the expected
+pix\_ beats, and it checks every block's reference array against one built from
+a full picture store. The self-checking testbench is written from this
+specification and *Mendozite-IPRED interface*, compares every pix\_ beat with the
+model, and reads its cases from ``tests/cases/``. Its runs print these figures:
+
+.. list-table::
    :header-rows: 1
    :widths: 22 12 50 16
 
