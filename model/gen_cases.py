@@ -465,7 +465,7 @@ def case_workload(case):
 
 def case_stalls(case):
     tools = Tools(case.rng, ipf=0.4, sawp=0.2, dt=0.2, tscpm=0.3)
-    case.picture(MIXED_PROFILE, tools, 32, 128, 64)
+    case.picture(MIXED_PROFILE, tools, 32, 128, 96)
 
 
 def case_reset_a(case):
