@@ -5,3 +5,39 @@ lint_off -rule DECLFILENAME -file "*tb/unit/kit_cells.v"
 
 // The clock gate model is a latch by function
 lint_off -rule LATCH -file "*tb/unit/kit_cells.v"
+
+// The residual buffer stores 96-bit beats in 128-bit words, so the top 32 read bits are unused
+lint_off -rule UNUSEDSIGNAL -file "*rtl/residual_buffer.v" -match "*mem_rdata*"
+
+// The low bits of the predicted window index only carry into its group of eight
+lint_off -rule UNUSEDSIGNAL -file "*rtl/window_shifter.v" -match "*next_index*"
+// The top bits of the smaller angle multiples are zero and only lanes 6 and 7 need ten bits
+lint_off -rule UNUSEDSIGNAL -file "*rtl/window_shifter.v" -match "*multiples*"
+// Bilinear weights are at most 32, so the scaled positions have zero top bits
+lint_off -rule UNUSEDSIGNAL -file "*rtl/angular_lane.v" -match "*_scaled*"
+// The rounded tap sum drops its six fraction bits
+lint_off -rule UNUSEDSIGNAL -file "*rtl/angular_lane.v" -match "*'total'*"
+// Arithmetic shifts of the SAWP weight and the rounded blend drop their low bits
+lint_off -rule UNUSEDSIGNAL -file "*rtl/weighting.v" -match "*'offset_scaled'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/weighting.v" -match "*'shifted'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/weighting.v" -match "*'total'*"
+// Plane gradients stay within 11 bits (at most 312 in magnitude), so their top bits go unread
+lint_off -rule UNUSEDSIGNAL -file "*rtl/angular_predictor.v" -match "*'plane_*'[15:11]*"
+// CCP writes are four-sample aligned and TSCPM chroma rows stay below 32
+lint_off -rule UNUSEDSIGNAL -file "*rtl/cross_component.v" -match "*'ccp_wr_x'[1:0]*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/cross_component.v" -match "*'beat_y'[5]*"
+// A CCP word holds 80 bits of the macro's 128
+lint_off -rule UNUSEDSIGNAL -file "*rtl/cross_component.v" -match "*'ccp_mem_rdata'*"
+// Rounded averages and arithmetic shifts of the model drop their low bits
+lint_off -rule UNUSEDSIGNAL -file "*rtl/cross_component.v" -match "*_sum'[0]*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/cross_component.v" -match "*'alpha_luma'[4:0]*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/cross_component.v" -match "*'scaled'[6:0]*"
+
+// Scan chains are connected to scan_in by scan insertion
+lint_off -rule UNUSEDSIGNAL -file "*rtl/ipred.v" -match "*scan_in*"
+
+// The beat tag carries the descriptor slot in its two low bits
+lint_off -rule UNUSEDSIGNAL -file "*rtl/reconstruction.v" -match "*pred_tag*"
+
+// No packet type defines cmd_data bits 10 to 0, so the skid buffer does not store them
+lint_off -rule UNUSEDSIGNAL -file "*rtl/command_decoder.v" -match "*cmd_data*"
