@@ -7,3 +7,8 @@ rtl/block_sequencer.v
 rtl/neighbor_store.v
 rtl/reference_builder.v
 rtl/reconstruction.v
+rtl/window_shifter.v
+rtl/angular_lane.v
+rtl/angular_predictor.v
+rtl/weighting.v
+rtl/cross_component.v

@@ -27,7 +27,10 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/angular_predictor.v" -match "*'plane_*'[
 lint_off -rule UNUSEDSIGNAL -file "*rtl/cross_component.v" -match "*'ccp_wr_x'[1:0]*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/cross_component.v" -match "*'beat_y'[5]*"
 // A CCP word holds 80 bits of the macro's 128
-lint_off -rule UNUSEDSIGNAL -file "*rtl/cross_component.v" -match "*'ccp_mem_rdata'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/cross_component.v" -match "*'mem_rdata'*"
+// The fit reads the chroma points T[0], T[2], T[4], T[8], T[16] and the same of L only
+lint_off -rule UNUSEDSIGNAL -file "*rtl/cross_component.v" -match "*'ref_top'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/cross_component.v" -match "*'ref_left'*"
 // Rounded averages and arithmetic shifts of the model drop their low bits
 lint_off -rule UNUSEDSIGNAL -file "*rtl/cross_component.v" -match "*_sum'[0]*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/cross_component.v" -match "*'alpha_luma'[4:0]*"

@@ -1,0 +1,395 @@
+// Cross-component prediction
+
+module cross_component (
+  input              clk,
+  input              rst_n,
+  input              ccp_wr_valid,
+  input              ccp_wr_half,
+  input        [5:0] ccp_wr_x,
+  input        [5:0] ccp_wr_y,
+  input              ccp_wr_shape,
+  input       [79:0] ccp_wr_data,
+  input              fit_start,
+  input              blk_ccp_half,
+  input       [49:0] capture_top,
+  input       [49:0] capture_left,
+  input     [1279:0] ref_top,
+  input     [1279:0] ref_left,
+  input        [2:0] blk_log2w,
+  input        [2:0] blk_log2h,
+  input              blk_bd10,
+  input              blk_top_avail,
+  input              blk_left_avail,
+  input              blk_tscpm,
+  input              beat_valid,
+  input        [5:0] beat_x,
+  input        [5:0] beat_y,
+  input              beat_shape,
+  input              beat_last,
+  output reg         fit_done,
+  output             ccp_owner_written,
+  output reg   [3:0] mem_ce,
+  output reg   [3:0] mem_we,
+  output      [31:0] mem_addr,
+  output     [511:0] mem_wdata,
+  input      [511:0] mem_rdata,
+  output      [79:0] tscpm_samples,
+  output             busy
+);
+
+  localparam [2:0] STATE_IDLE = 3'd0;
+  localparam [2:0] STATE_AVERAGE = 3'd1;
+  localparam [2:0] STATE_PREPARE = 3'd2;
+  localparam [2:0] STATE_DIVIDE = 3'd3;
+  localparam [2:0] STATE_ALPHA = 3'd4;
+  localparam [2:0] STATE_BETA = 3'd5;
+  localparam [2:0] STATE_FETCH = 3'd6;
+  localparam [2:0] STATE_WAIT = 3'd7;
+
+  genvar k;
+
+  // Stage even rows, write with the odd row
+  reg [79:0] staging [0:7];
+
+  wire write_word = ccp_wr_valid && (ccp_wr_shape || ccp_wr_y[0]);
+  wire [79:0] staged = staging[ccp_wr_x[5:3]];
+
+  always @(posedge clk) begin
+    if (ccp_wr_valid && !ccp_wr_shape && !ccp_wr_y[0])
+      staging[ccp_wr_x[5:3]] <= ccp_wr_data;
+  end
+
+  // Count the beats of each half that have reached a macro
+  reg  [9:0] written_half0;
+  reg  [9:0] written_half1;
+  reg  [9:0] needed;
+  reg        read_half;
+  wire       owner_ready;
+
+  wire       owner_start = (ccp_wr_x == 6'd0) && (ccp_wr_y == 6'd0);
+  wire [9:0] written_beats = ccp_wr_shape ? 10'd1 : 10'd2;
+
+  always @(posedge clk) begin
+    if (ccp_wr_valid && !ccp_wr_half && owner_start)
+      written_half0 <= ccp_wr_shape ? 10'd1 : 10'd0;
+    else if (write_word && !ccp_wr_half)
+      written_half0 <= written_half0 + written_beats;
+    if (ccp_wr_valid && ccp_wr_half && owner_start)
+      written_half1 <= ccp_wr_shape ? 10'd1 : 10'd0;
+    else if (write_word && ccp_wr_half)
+      written_half1 <= written_half1 + written_beats;
+  end
+
+  assign owner_ready = (read_half ? written_half1 : written_half0) == needed;
+  assign ccp_owner_written = owner_ready;
+
+  // Choose the read of this cycle
+  reg        prefetch_pending;
+  reg  [7:0] prefetch_address;
+  reg  [2:0] state;
+
+  wire       beat_read = beat_valid && blk_tscpm;
+  wire [7:0] beat_address = {beat_y[4:0], beat_x[4:2]};
+  wire [7:0] second_address = beat_shape ? beat_address + 8'd8 : beat_address + 8'd1;
+  wire       fit_read = (state == STATE_FETCH) && owner_ready;
+  wire       prefetch_read = prefetch_pending || fit_read;
+  wire       read = beat_read || prefetch_read;
+  wire [7:0] read_address = beat_read ? second_address : (fit_read ? 8'd0 : prefetch_address);
+
+  // Predict the first half of the next beat
+  wire [5:0] last_x = (6'd1 << blk_log2w) - 6'd8;
+  wire       row_end = beat_shape || (beat_x == last_x);
+  wire [4:0] next_row = beat_y[4:0] + {3'd0, beat_shape, row_end & ~beat_shape};
+  wire [2:0] next_group = row_end ? 3'd0 : beat_x[4:2] + 3'd2;
+
+  always @(posedge clk) begin
+    prefetch_address <= {next_row, next_group};
+  end
+
+  // Drive the macro inputs from flops
+  reg  [7:0] address_half0;
+  reg  [7:0] address_half1;
+  reg [79:0] data_even;
+  reg [79:0] data_odd;
+
+  wire [7:0] write_address = {ccp_wr_y[5:1], ccp_wr_x[5:3]};
+
+  generate
+    for (k = 0; k < 4; k = k + 1) begin : macro
+      localparam [0:0] HALF = (k >= 2) ? 1'b1 : 1'b0;
+      localparam [0:0] ODD = (k % 2 == 1) ? 1'b1 : 1'b0;
+      wire write_here = write_word && (ccp_wr_half == HALF) && (!ccp_wr_shape || (ccp_wr_x[2] == ODD));
+      wire read_here = read && (read_half == HALF);
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          mem_ce[k] <= 1'b0;
+          mem_we[k] <= 1'b0;
+        end
+        else begin
+          mem_ce[k] <= write_here || read_here;
+          mem_we[k] <= write_here;
+        end
+      end
+    end
+  endgenerate
+
+  wire write_half0 = write_word && !ccp_wr_half;
+  wire write_half1 = write_word && ccp_wr_half;
+
+  always @(posedge clk) begin
+    if (write_half0 || (read && !read_half))
+      address_half0 <= write_half0 ? write_address : read_address;
+    if (write_half1 || (read && read_half))
+      address_half1 <= write_half1 ? write_address : read_address;
+    if (write_word) begin
+      data_even <= ccp_wr_shape ? ccp_wr_data : {ccp_wr_data[39:0], staged[39:0]};
+      data_odd <= ccp_wr_shape ? ccp_wr_data : {ccp_wr_data[79:40], staged[79:40]};
+    end
+  end
+
+  assign mem_addr = {address_half1, address_half1, address_half0, address_half0};
+  assign mem_wdata = {48'd0, data_odd, 48'd0, data_even, 48'd0, data_odd, 48'd0, data_even};
+
+  // Track reads to their data
+  reg        second_issued;
+  reg        second_returned;
+  reg        prefetch_issued;
+  reg        prefetch_returned;
+  reg        second_half_issued;
+  reg        second_half_returned;
+  reg        prefetch_half_issued;
+  reg        prefetch_half_returned;
+  reg        sum_pending;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      prefetch_pending <= 1'b0;
+      second_issued <= 1'b0;
+      second_returned <= 1'b0;
+      prefetch_issued <= 1'b0;
+      prefetch_returned <= 1'b0;
+      sum_pending <= 1'b0;
+    end
+    else begin
+      prefetch_pending <= beat_read && !beat_last;
+      second_issued <= beat_read;
+      second_returned <= second_issued;
+      prefetch_issued <= prefetch_read;
+      prefetch_returned <= prefetch_issued;
+      sum_pending <= second_returned;
+    end
+  end
+
+  always @(posedge clk) begin
+    second_half_issued <= read_half;
+    second_half_returned <= second_half_issued;
+    prefetch_half_issued <= read_half;
+    prefetch_half_returned <= prefetch_half_issued;
+  end
+
+  // Capture the two words of each read
+  reg [159:0] first_words;
+  reg [159:0] second_words;
+
+  wire [159:0] half0_words = {mem_rdata[207:128], mem_rdata[79:0]};
+  wire [159:0] half1_words = {mem_rdata[463:384], mem_rdata[335:256]};
+
+  always @(posedge clk) begin
+    if (prefetch_returned)
+      first_words <= prefetch_half_returned ? half1_words : half0_words;
+    if (second_returned)
+      second_words <= second_half_returned ? half1_words : half0_words;
+  end
+
+  // Sum the four luma samples of each chroma sample
+  reg [95:0] luma_sums;
+
+  wire [319:0] words = {second_words, first_words};
+
+  generate
+    for (k = 0; k < 8; k = k + 1) begin : lane
+      localparam integer BASE = 160 * (k / 4) + 80 * ((k % 4) / 2) + 20 * (k % 2);
+      wire [11:0] sum = {2'd0, words[BASE +: 10]} + {2'd0, words[BASE+10 +: 10]}
+                      + {2'd0, words[BASE+40 +: 10]} + {2'd0, words[BASE+50 +: 10]};
+      always @(posedge clk) begin
+        luma_sums[12*k +: 12] <= sum;
+      end
+    end
+  endgenerate
+
+  // Capture the model points
+  reg   [9:0] point_luma0;
+  reg   [9:0] point_luma1;
+  reg   [9:0] point_luma2;
+  reg   [9:0] point_luma3;
+  reg   [9:0] point_chroma0;
+  reg   [9:0] point_chroma1;
+  reg   [9:0] point_chroma2;
+  reg   [9:0] point_chroma3;
+  reg         bd10;
+
+  wire [2:0] width_entry = blk_log2w - 3'd1;
+  wire [2:0] height_entry = blk_log2h - 3'd1;
+  wire [49:0] chroma_top = {ref_top[169:160], ref_top[89:80], ref_top[49:40], ref_top[29:20], ref_top[9:0]};
+  wire [49:0] chroma_left = {ref_left[169:160], ref_left[89:80], ref_left[49:40], ref_left[29:20], ref_left[9:0]};
+  wire [9:0] top_luma0 = capture_top[9:0];
+  wire [9:0] top_luma1 = capture_top[10*width_entry +: 10];
+  wire [9:0] top_chroma0 = chroma_top[9:0];
+  wire [9:0] top_chroma1 = chroma_top[10*width_entry +: 10];
+  wire [9:0] left_luma0 = capture_left[9:0];
+  wire [9:0] left_luma1 = capture_left[10*height_entry +: 10];
+  wire [9:0] left_chroma0 = chroma_left[9:0];
+  wire [9:0] left_chroma1 = chroma_left[10*height_entry +: 10];
+  wire [9:0] middle = blk_bd10 ? 10'd512 : 10'd128;
+  wire       none = !blk_top_avail && !blk_left_avail;
+
+  // With no neighbor every point is (0, middle), so the fit gives alpha 0 and beta middle
+  always @(posedge clk) begin
+    if (fit_start) begin
+      bd10 <= blk_bd10;
+      read_half <= blk_ccp_half;
+      needed <= 10'd1 << (blk_log2w + blk_log2h - 3'd1);
+      point_luma0 <= none ? 10'd0 : (blk_top_avail ? top_luma0 : left_luma0);
+      point_luma1 <= none ? 10'd0 : (blk_top_avail ? top_luma1 : left_luma1);
+      point_luma2 <= none ? 10'd0 : (blk_left_avail ? left_luma0 : top_luma0);
+      point_luma3 <= none ? 10'd0 : (blk_left_avail ? left_luma1 : top_luma1);
+      point_chroma0 <= none ? middle : (blk_top_avail ? top_chroma0 : left_chroma0);
+      point_chroma1 <= none ? middle : (blk_top_avail ? top_chroma1 : left_chroma1);
+      point_chroma2 <= none ? middle : (blk_left_avail ? left_chroma0 : top_chroma0);
+      point_chroma3 <= none ? middle : (blk_left_avail ? left_chroma1 : top_chroma1);
+    end
+  end
+
+  // Rank the points, equal luma keeping point order
+  wire below01 = point_luma1 < point_luma0;
+  wire below02 = point_luma2 < point_luma0;
+  wire below03 = point_luma3 < point_luma0;
+  wire below12 = point_luma2 < point_luma1;
+  wire below13 = point_luma3 < point_luma1;
+  wire below23 = point_luma3 < point_luma2;
+  wire [1:0] rank0 = {1'b0, below01} + {1'b0, below02} + {1'b0, below03};
+  wire [1:0] rank1 = {1'b0, !below01} + {1'b0, below12} + {1'b0, below13};
+  wire [1:0] rank2 = {1'b0, !below02} + {1'b0, !below12} + {1'b0, below23};
+  wire [1:0] rank3 = {1'b0, !below03} + {1'b0, !below13} + {1'b0, !below23};
+  wire low0 = rank0 < 2'd2;
+  wire low1 = rank1 < 2'd2;
+  wire low2 = rank2 < 2'd2;
+  wire low3 = rank3 < 2'd2;
+
+  // Sums are kept modulo 2048, which holds each pair exactly
+  wire [10:0] luma_total = {1'd0, point_luma0} + {1'd0, point_luma1} + {1'd0, point_luma2} + {1'd0, point_luma3};
+  wire [10:0] chroma_total = {1'd0, point_chroma0} + {1'd0, point_chroma1} + {1'd0, point_chroma2} + {1'd0, point_chroma3};
+  wire [10:0] luma_low = (low0 ? {1'd0, point_luma0} : 11'd0) + (low1 ? {1'd0, point_luma1} : 11'd0)
+                       + (low2 ? {1'd0, point_luma2} : 11'd0) + (low3 ? {1'd0, point_luma3} : 11'd0);
+  wire [10:0] chroma_low = (low0 ? {1'd0, point_chroma0} : 11'd0) + (low1 ? {1'd0, point_chroma1} : 11'd0)
+                         + (low2 ? {1'd0, point_chroma2} : 11'd0) + (low3 ? {1'd0, point_chroma3} : 11'd0);
+  wire [10:0] luma_high = luma_total - luma_low;
+  wire [10:0] chroma_high = chroma_total - chroma_low;
+
+  // Averages, difference and divider
+  reg  [10:0] luma_min_sum;
+  reg  [10:0] chroma_min_sum;
+  reg  [10:0] luma_max_sum;
+  reg  [10:0] chroma_max_sum;
+  reg  [15:0] quotient;
+  reg   [9:0] remainder;
+  reg   [9:0] divisor;
+  reg         negative;
+  reg         flat;
+  reg   [3:0] count;
+  reg   [7:0] alpha;
+  reg  [21:0] bias;
+
+  wire  [9:0] luma_min = luma_min_sum[10:1];
+  wire  [9:0] chroma_min = chroma_min_sum[10:1];
+  wire  [9:0] luma_max = luma_max_sum[10:1];
+  wire  [9:0] chroma_max = chroma_max_sum[10:1];
+  wire [10:0] chroma_difference = {1'b0, chroma_max} - {1'b0, chroma_min};
+  wire [10:0] chroma_magnitude = chroma_difference[10] ? 11'd0 - chroma_difference : chroma_difference;
+  wire  [9:0] luma_difference = luma_max - luma_min;
+  wire [10:0] trial = {remainder, quotient[15]};
+  wire [10:0] reduced = trial - {1'b0, divisor};
+  wire        fits = !reduced[10];
+  wire  [7:0] alpha_next = flat ? 8'd0
+                         : (negative ? ((quotient > 16'd128) ? 8'h80 : 8'd0 - quotient[7:0])
+                                     : ((quotient > 16'd127) ? 8'h7f : quotient[7:0]));
+  wire signed [18:0] alpha_luma = $signed({{11{alpha[7]}}, alpha}) * $signed({9'd0, luma_min});
+  wire signed [13:0] beta = $signed({4'd0, chroma_min}) - $signed(alpha_luma[18:5]);
+
+  always @(posedge clk) begin
+    case (state)
+      STATE_AVERAGE: begin
+        luma_min_sum <= luma_low + 11'd1;
+        chroma_min_sum <= chroma_low + 11'd1;
+        luma_max_sum <= luma_high + 11'd1;
+        chroma_max_sum <= chroma_high + 11'd1;
+      end
+      STATE_PREPARE: begin
+        quotient <= {chroma_magnitude[10:0], 5'd0} + {7'd0, luma_difference[9:1]};
+        remainder <= 10'd0;
+        divisor <= luma_difference;
+        negative <= chroma_difference[10];
+        flat <= (luma_difference == 10'd0);
+        count <= 4'd15;
+      end
+      STATE_DIVIDE: begin
+        quotient <= {quotient[14:0], fits};
+        remainder <= fits ? reduced[9:0] : trial[9:0];
+        count <= count - 4'd1;
+      end
+      STATE_ALPHA: begin
+        alpha <= alpha_next;
+      end
+      STATE_BETA: begin
+        bias <= {beta, 7'd0} + 22'd64;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // Step the fit
+  reg [1:0] fetch_wait;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      state <= STATE_IDLE;
+      fit_done <= 1'b0;
+      fetch_wait <= 2'd0;
+    end
+    else if (fit_start) begin
+      state <= STATE_AVERAGE;
+      fit_done <= 1'b0;
+    end
+    else begin
+      case (state)
+        STATE_AVERAGE: state <= STATE_PREPARE;
+        STATE_PREPARE: state <= STATE_DIVIDE;
+        STATE_DIVIDE: state <= (count == 4'd0) ? STATE_ALPHA : STATE_DIVIDE;
+        STATE_ALPHA: state <= STATE_BETA;
+        STATE_BETA: state <= STATE_FETCH;
+        STATE_FETCH: state <= owner_ready ? STATE_WAIT : STATE_FETCH;
+        STATE_WAIT: state <= (fetch_wait == 2'd1) ? STATE_IDLE : STATE_WAIT;
+        default: state <= STATE_IDLE;
+      endcase
+      fetch_wait <= (state == STATE_WAIT) ? fetch_wait + 2'd1 : 2'd0;
+      if (state == STATE_WAIT && fetch_wait == 2'd1)
+        fit_done <= 1'b1;
+    end
+  end
+
+  // Predict each chroma sample
+  generate
+    for (k = 0; k < 8; k = k + 1) begin : predict
+      wire signed [21:0] scaled = $signed({{14{alpha[7]}}, alpha}) * $signed({10'd0, luma_sums[12*k +: 12]}) + $signed(bias);
+      wire signed [14:0] value = scaled[21:7];
+      wire               above = bd10 ? (value[14:10] != 5'd0) : (value[14:8] != 7'd0);
+      assign tscpm_samples[10*k +: 10] = value[14] ? 10'd0 : (above ? (bd10 ? 10'd1023 : 10'd255) : value[9:0]);
+    end
+  endgenerate
+
+  assign busy = fit_start || (state != STATE_IDLE) || ccp_wr_valid || beat_read || prefetch_pending
+              || (mem_ce != 4'd0) || second_issued || second_returned || prefetch_issued
+              || prefetch_returned || sum_pending;
+
+endmodule
