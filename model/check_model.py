@@ -71,7 +71,7 @@ def main():
     parser.add_argument('--only', nargs='*', help='case names (default: all)')
     parser.add_argument('--perturb', help='add one to the expected value of a hand sample')
     parser.add_argument('--flip-expected', metavar='CASE:LINE',
-                        help='change bit 0 of one expected pix line')
+                        help='change bit 0 of one expected pix line (file line number)')
     parser.add_argument('--fault', choices=['corner'], help='plant a store fault in every case')
     parser.add_argument('--trace-dir', help='write a per-block trace of every case here')
     parser.add_argument('--no-self-test', action='store_true',

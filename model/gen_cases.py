@@ -266,8 +266,10 @@ def leaves_to_words(leaves, tools, edit=None):
                 node_first = cu
             specs.append(('cu', cu))
         else:
-            _, x, y, w, h, _split = leaf
-            specs.append(('node', tools.node(x, y, w, h, node_first['modes'][0])))
+            _, x, y, w, h, split = leaf
+            node = tools.node(x, y, w, h, node_first['modes'][0])
+            node['split'] = split
+            specs.append(('node', node))
             node_first = None
     if edit is not None:
         edit(specs)
@@ -425,24 +427,46 @@ def case_sawp(case):
         raise SystemExit('sawp: partitions covered %d of 56' % len(parts))
 
 
+def tscpm_coverage(specs, ctus):
+    # List what the TSCPM owners of the case still lack
+    found = set()
+    for (kind, spec), ctu in zip(specs, ctus):
+        if spec['chroma_mode'] != 5 or (kind == 'cu' and not spec['chroma']):
+            continue
+        if kind == 'node':
+            found.add(('node', spec['split'], spec['w'], spec['h']))
+        elif spec['dt']:
+            found.add(('derived tree',))
+        x, y = spec['x'], spec['y']
+        found.add(('picture left',) if x == 0 else ('CTU left',) if x % ctu == 0 else ('inside',))
+        found.add(('picture top',) if y == 0 else ('CTU top',) if y % ctu == 0 else ('inside',))
+        if x == 0 and y == 0:
+            found.add(('picture corner',))
+    wanted = {('node',) + kind for kind in NODE_SPLITS}
+    wanted |= {('derived tree',), ('picture left',), ('CTU left',), ('picture top',), ('CTU top',),
+               ('picture corner',), ('inside',)}
+    return wanted - found
+
+
 def case_tscpm(case):
     rng = case.rng
     stats = {}
     tools = Tools(rng, ipf=0.3, dt=0.4, tscpm=0.9, sawp=0.2)
-    case.picture(FINE_PROFILE, tools, 64, 200, 72, stats)
-    case.picture(FINE_PROFILE, tools, 32, 104, 72, stats, bit_depth=8)
-    # Add small pictures until every kind of chroma-only node has occurred
+    specs = case.picture(FINE_PROFILE, tools, 64, 200, 72, stats)
+    ctus = [64] * len(specs)
+    more = case.picture(FINE_PROFILE, tools, 32, 104, 72, stats, bit_depth=8)
+    specs += more
+    ctus += [32] * len(more)
+    # Add small pictures until every kind of chroma-only node has occurred with TSCPM
     for _ in range(8):
-        if not model_node_kinds() - stats.get('nodes', set()):
+        if not tscpm_coverage(specs, ctus):
             break
-        case.picture(FINE_PROFILE, tools, 64, 64, 64, stats)
-    missing = model_node_kinds() - stats.get('nodes', set())
+        more = case.picture(FINE_PROFILE, tools, 64, 64, 64, stats)
+        specs += more
+        ctus += [64] * len(more)
+    missing = tscpm_coverage(specs, ctus)
     if missing:
-        raise SystemExit('tscpm: node kinds missing %s' % sorted(missing))
-
-
-def model_node_kinds():
-    return set(NODE_SPLITS)
+        raise SystemExit('tscpm: TSCPM coverage missing %s' % sorted(missing))
 
 
 def case_cu64(case):
