@@ -48,8 +48,8 @@ def check_case(cases_dir, name, flip=None, fault=None, trace_dir=None):
             else:
                 print('FAIL %s: %s has %d lines, file %d' % (name, key, len(got), len(expected)))
             return 1
-    print('%-9s %6d pix beats %5d blocks, references agree, files match'
-          % (name, len(sim.pix), len(sim.blocks)))
+    print('%-9s %6d pix beats %5d blocks %5d bypassed, references agree, files match'
+          % (name, len(sim.pix), len(sim.blocks), sim.bypass_count))
     return 0
 
 
@@ -72,7 +72,7 @@ def main():
     parser.add_argument('--perturb', help='add one to the expected value of a hand sample')
     parser.add_argument('--flip-expected', metavar='CASE:LINE',
                         help='change bit 0 of one expected pix line (file line number)')
-    parser.add_argument('--fault', choices=['corner'], help='plant a store fault in every case')
+    parser.add_argument('--fault', choices=model.FAULTS, help='plant a store fault in every case')
     parser.add_argument('--trace-dir', help='write a per-block trace of every case here')
     parser.add_argument('--no-self-test', action='store_true',
                         help='skip the runs on bad inputs')
@@ -107,6 +107,8 @@ def main():
             (['--perturb', 'dc both', '--only', 'smoke'], 'FAIL arithmetic dc both'),
             (['--flip-expected', 'smoke:6', '--only', 'smoke'], 'FAIL smoke: pix line 6'),
             (['--fault', 'corner', '--only', 'smoke'], 'corner stores'),
+            (['--fault', 'no-bypass', '--only', 'smoke'], 'left[0] stores None'),
+            (['--fault', 'line-early', '--only', 'narrow'], 'comp Cr'),
         ]
         for arguments, message in checks:
             if expect_failure(['--cases', args.cases] + arguments, message):

@@ -58,6 +58,7 @@ HEAD = (64, 32)
 COMP_NAMES = ('Y', 'Cb', 'Cr')
 
 KIND_LUMA = 0
+FAULTS = ['corner', 'no-bypass', 'line-early']
 KIND_LUMA_DT = 1
 KIND_CHROMA = 2
 
@@ -921,6 +922,7 @@ class Model:
         self.residual_words = []
         self.command_count = 0
         self.block_count = 0
+        self.bypass_count = 0
         self.set_config(Config())
 
     def set_config(self, cfg):
@@ -931,6 +933,7 @@ class Model:
         self.chroma_line.__init__()
         self.stores = NeighborStores(cfg, self.luma_line, self.chroma_line, self.fault)
         self.ccp = CcpBuffer()
+        self.in_flight = []
         self.owner = None
         self.owner_count = 0
         if self.trace:
@@ -970,6 +973,8 @@ class Model:
         if (col, row) != (self.stores.ctu_col, self.stores.ctu_row):
             if self.owner is not None and self.owner.is_node:
                 raise ModelError('chroma-only node at (%d, %d) left its CTU' % (self.owner.x0, self.owner.y0))
+            # Write the bottom row only after the CTU's last block is reconstructed
+            self.retire_blocks(1 if self.fault == 'line-early' else 0)
             self.stores.enter_ctu(col, row)
 
     def open_owner(self, x0, y0, is_node):
@@ -998,8 +1003,6 @@ class Model:
             owner = self.owner
         for block in self.luma_blocks(cu):
             block.owner = owner
-            if owner.capture is None:
-                self.capture_luma(owner)
             self.process_block(block)
 
         if cu.has_chroma:
@@ -1056,11 +1059,43 @@ class Model:
 
     # One block
 
+    def retire_blocks(self, keep):
+        # Move reconstructed edges into T and R, except those of the last keep blocks
+        while len(self.in_flight) > keep:
+            block, rows = self.in_flight.pop(0)
+            self.stores.reconstructed(block, rows)
+
+    def bypass(self, ref, block, previous, rows):
+        # Write the previous block's bottom row and right column into the entries that map to them
+        bottom = previous.y0 + previous.height - 1
+        right = previous.x0 + previous.width - 1
+        used = False
+        if block.y0 - 1 == bottom:
+            for i in range(2 * block.width):
+                x = block.x0 + i
+                if ref.top_avail[i] and previous.x0 <= x <= right:
+                    ref.top[i] = rows[-1][x - previous.x0]
+                    used = True
+        if block.x0 - 1 == right:
+            for j in range(2 * block.height):
+                y = block.y0 + j
+                if ref.left_avail[j] and previous.y0 <= y <= bottom:
+                    ref.left[j] = rows[y - previous.y0][-1]
+                    used = True
+        self.bypass_count += used
+
     def process_block(self, block):
         cfg = self.cfg
         bd = cfg.bit_depth
         comp = block.comp
+
+        # Load the reference while the block right before is still being reconstructed
+        self.retire_blocks(1)
+        if comp == 0 and block.owner.capture is None:
+            self.capture_luma(block.owner)
         stores_ref = self.stores.reference(comp, block.x0, block.y0, block.width, block.height)
+        if self.in_flight and self.in_flight[-1][0].comp == comp and self.fault != 'no-bypass':
+            self.bypass(stores_ref, block, *self.in_flight[-1])
         truth_ref = self.picture.reference(comp, block.x0, block.y0, block.width, block.height)
         compare_references(stores_ref, truth_ref, block)
         ref = substitute(truth_ref, bd)
@@ -1089,7 +1124,7 @@ class Model:
         self.block_count += 1
 
         self.picture.write_block(comp, block.x0, block.y0, rec)
-        self.stores.reconstructed(block, rec)
+        self.in_flight.append((block, rec))
         if comp == 0:
             owner = block.owner
             self.ccp.write_block(owner.half, block.x0 - owner.x0, block.y0 - owner.y0, rec)
@@ -1253,7 +1288,7 @@ def main():
     parser.add_argument('--expect', action='store_true',
                         help='compare with the case files at the prefix')
     parser.add_argument('--trace', help='per-block trace file')
-    parser.add_argument('--fault', choices=['corner'], help='plant a store fault')
+    parser.add_argument('--fault', choices=FAULTS, help='plant a store fault')
     parser.add_argument('--flip-expected', type=int, metavar='LINE',
                         help='change bit 0 of one expected pix line (file line number)')
     args = parser.parse_args()
