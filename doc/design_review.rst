@@ -121,7 +121,8 @@ conformance streams they are not confirmed against the standard.
      - serious
      - Chroma words hold six Cb and Cr pairs, so a CTU 32, 64 or 128 wide takes 3, 6 or 11
        words, at most 768 in all.
-     - config run: the widest picture at each CTU size, with the last CTU of a row
+     - config run: a picture 8,192 wide at CTU 32 in whole CTU rows, which writes and
+       reads line words 765 to 767. The widest picture at CTU 64 and 128 is not run.
    * - R13
      - Beat 0 of a 4x8 block and of an 8x8 block at (0, 0) look alike on pix\_.
      - minor
@@ -157,7 +158,7 @@ conformance streams they are not confirmed against the standard.
        stores, and a derived-tree CU loses its upper row the same way.
      - serious
      - Luma capture: five top and five left luma samples are captured when the owner's
-       first luma block is issued (specification, section TSCPM).
+       first luma block is issued, at its reference load (specification, section TSCPM).
      - tscpm run
    * - S2
      - Near-vertical modes that point up and to the left cannot use one offset per row if

@@ -340,9 +340,10 @@ least 8 wide gives row segments of 8 (pix_shape = 0), sample k at (pix_x + k,
 pix_y). A block 4 wide gives two rows of 4 (pix_shape = 1), samples 0 to 3 at
 (pix_x .. pix_x + 3, pix_y) and samples 4 to 7 at (pix_x .. pix_x + 3, pix_y +
 1). pix_x and pix_y are picture coordinates in the beat's own component, so
-chroma positions are in chroma samples. pix_last is 1 on the last beat of each
-block. In 8-bit pictures the samples stay below 256, in the low bits of each
-10-bit field.
+chroma positions are in chroma samples. pix_x is a multiple of 4 but not always
+of 8, since some 8-wide luma CUs of chroma-only nodes start at an x of 4 mod 8.
+pix_last is 1 on the last beat of each block. In 8-bit pictures the samples stay
+below 256, in the low bits of each 10-bit field.
 
 While pix_valid is 0, pix_data, pix_comp, pix_x, pix_y, pix_shape and pix_last
 hold the values of the last beat. After reset they are all 0. The beats of one
@@ -406,13 +407,14 @@ cmd_ready, res_ready and pix_valid are 0, from the second cycle after bist_mode
 is first sampled 1 at the latest, and every SRAM wrapper takes the BIST side of
 its mux. Raise bist_start while bist_mode is 1 and no run is in progress. Its
 rising edge, as sampled by the boundary register, starts March C- on all sixteen
-macros. bist_done falls at the start and rises when the run ends, about 2,600
-cycles later. bist_fail[i] is set on any mismatch of macro i during the run and
-holds until the next start or a reset. bist_done and bist_fail hold between
-runs.
+macros. bist_done falls within 8 cycles of that edge and rises when the run
+ends, about 2,600 cycles after the start and always within 4,000. bist_fail[i]
+is set on any mismatch of macro i during the run and holds until the next start
+or a reset. bist_done and bist_fail hold between runs.
 
 A run leaves every macro holding the March background. After bist_mode falls,
-assert a reset before any traffic.
+cmd_ready and res_ready may return to 1, but you must assert a reset before any
+traffic.
 
 In shift, scan_clk drives every register through the clock mux, scan_en is 1
 and rst_n is held at 1. scan_in and scan_out carry the 16 chains, balanced to
@@ -441,7 +443,11 @@ Where requests meet
      - cmd_ready is 0, and the words offered wait
    * - a CU word 0 without a word 1
      - word 0 is dropped, and the next packet is decoded normally. A second word 0 starts
-       a new CU, and a configuration packet takes effect as usual.
+       a new CU, and a configuration packet takes effect as usual. A word 0 does nothing
+       until the next packet arrives, so a word 0 at the end of a stream is never
+       executed.
+   * - a configuration packet while a chroma-only node is open
+     - the node is closed without chroma, and the new picture starts clean
    * - a CU word 1 without a word 0
      - dropped
    * - BIST entry
@@ -476,14 +482,19 @@ Where requests meet
 Streams outside this specification
 ==================================
 
-The block does not check these, and for them the outcome at pix\_ is not
-specified:
+The block does not check these, and the reference model refuses them. For them
+the outcome at pix\_ is not specified:
 
-* CUs that do not tile the picture in a legal decoding order, overlap, or reach
-  past the picture's edge,
-* a chroma-only node packet with no open node, or with a position other than
-  the node's origin,
-* a CU with chroma that arrives while a chroma-only node is open,
+* a CU or chroma-only node that reaches past the picture's edge or crosses a
+  CTU boundary, so that a CU is never larger than the CTU,
+* CUs that do not tile the picture in a legal decoding order. Every picture
+  starts at CTU (0, 0) and goes through its CTUs in raster order without
+  skipping one, though it may end early at the next configuration packet.
+* a chroma-only node packet with no open node, with a position other than the
+  node's origin, or outside the current CTU,
+* a CU with chroma (after legalization) that arrives while a chroma-only node is
+  open,
 * a picture that does not begin with a configuration packet, other than the
   first picture after a reset,
-* more or fewer residual beats than the blocks' coded-block flags call for.
+* fewer residual beats than the blocks' coded-block flags call for, or beats
+  left over after the last command.

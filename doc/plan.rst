@@ -171,10 +171,16 @@ tree uses ``cbf_luma[0]``.
 Chroma-only nodes and chroma owners
 -----------------------------------
 
-AVS3 codes chroma once for some small nodes, its chroma-only nodes (an 8x8
-quad split, 8x16 and 16x8 binary splits, and extended quad-tree splits of a
-node 16 wide or 16 high). The luma CUs of such a node carry no chroma, and a
-chroma-only node command follows the last of them.
+AVS3 codes chroma once for a node whose split makes a luma CU narrower or
+lower than 8. Such a chroma-only node comes from one of these splits only:
+
+* a quad split of 8x8,
+* a vertical binary split of 8x8 or 8x16, or a horizontal one of 8x8 or 16x8,
+* a vertical extended quad-tree split of 16x16 or 16x32, or a horizontal one of
+  16x16 or 32x16.
+
+The luma CUs of such a node carry no chroma, and a chroma-only node command
+follows the last of them.
 
 Every chroma block belongs to a chroma owner. A CU with ``has_chroma = 1`` is its
 own owner. A CU with ``has_chroma = 0`` belongs to a chroma-only node. The first
@@ -183,10 +189,16 @@ origin. An owner boundary is a CU with chroma, a chroma-only node command, a
 configuration packet or a reset. The chroma-only node command closes the node
 and gives its two chroma blocks, which take the packet's own position, size and
 modes. In a legal stream that position equals the node's origin, and the node is
-8, 16 or 32 luma samples in each direction.
+8, 16 or 32 luma samples in each direction. A configuration packet that arrives
+while a node is open closes it without chroma.
 
 The chroma blocks of an owner with luma size W x H at (x0, y0) are
-W/2 x H/2 at (x0/2, y0/2), in chroma samples (4:2:0).
+W/2 x H/2 at (x0/2, y0/2), in chroma samples (4:2:0). A CU with chroma is at
+least 8x8 and a chroma-only node is aligned to its size, so an owner's luma
+origin is a multiple of 8 and its chroma blocks start on 4-sample boundaries.
+The chroma stores rely on that alignment. Luma blocks need not be aligned to 8.
+The 8x8 CUs in the middle of a vertical extended quad-tree split of 16x16, for
+example, start at x0 + 4.
 
 
 Beats
@@ -360,6 +372,10 @@ Set 1 (smooth) is computed::
     c0 = 16 - (f >> 1)    c1 = 32 - ((f + 1) >> 1)
     c2 = 16 + (f >> 1)    c3 = (f + 1) >> 1
 
+At phase 0 set 1 is (16, 32, 16, 0), so modes 12 and 24 on luma blocks above
+256 samples and on every chroma block smooth the edge with a 1-2-1 filter
+instead of copying it. This is intended.
+
 Angular prediction
 ------------------
 
@@ -423,14 +439,17 @@ H class             0         w(y)
 
     pred' = (wl*L[y] + wt*T[x] + (64 - wl - wt)*pred + 32) >> 6
 
-Here ``pred`` is the clipped prediction, and ``pred'`` needs no clip.
+Here ``pred`` is the clipped prediction, and ``pred'`` needs no clip. In a
+derived-tree CU, IPF applies to each of the four blocks with the class of that
+block's own mode.
 
 SAWP
 ----
 
 SAWP blends two angular predictions of a luma block. ``pA`` is the clipped
-prediction of ``mode0`` and ``pB`` that of ``mode1``, neither with IPF. For
-partition p (0 to 55), ``ai = p / 7`` and ``s = p % 7``::
+prediction of ``mode0`` and ``pB`` that of ``mode1``, neither with IPF, and both
+use the block's own filter set. For partition p (0 to 55), ``ai = p / 7`` and
+``s = p % 7``::
 
     DX = {2, 2, 1, 1, 0, -1, -1, -2}    DY = {0, 1, 1, 2, 2, 2, 1, 1}    (index ai)
     d = (2x + 1 - W)*DX[ai] + (2y + 1 - H)*DY[ai]
@@ -450,18 +469,17 @@ TSCPM (chroma mode 5) predicts chroma from the owner's reconstructed luma with a
 linear model fitted to neighbor samples.
 
 The luma neighbors of the model are captured when the owner's first luma block
-is issued. For an owner with luma origin (ox, oy), the capture takes
-``LT[k] = luma(ox + k, oy - 1)`` and ``LL[k] = luma(ox - 1, oy + k)`` for k in
-{0, 4, 8, 16, 32} from the column and row stores. The capture is needed because
-the owner's own luma blocks overwrite those store entries before the chroma
-blocks start. In an 8x8 chroma-only node of four 4x4 CUs at (8, 8), for example,
-the four CUs replace columns 8 to 15 of the column store and rows 8 to 15 of
-the row store, and a derived-tree CU loses its upper row in the same way. The
-capture must read the same store values as that block's reference load, which
-starts only once every block two or more places ahead is reconstructed. The
-block just before an owner's first luma block is a chroma block of the previous
-owner (or there is none), so every luma sample that the capture reads is then
-reconstructed.
+is issued, at that block's reference load. For an owner with luma origin
+(ox, oy), the capture takes ``LT[k] = luma(ox + k, oy - 1)`` and
+``LL[k] = luma(ox - 1, oy + k)`` for k in {0, 4, 8, 16, 32} from the column and
+row stores. The capture is needed because the owner's own luma blocks overwrite those store
+entries before the chroma blocks start. In an 8x8 chroma-only node of four 4x4
+CUs at (8, 8), for example, the four CUs replace columns 8 to 15 of the column
+store and rows 8 to 15 of the row store, and a derived-tree CU loses its upper
+row in the same way. The reference load starts only once every block two or more
+places ahead is reconstructed, and the block just before an owner's first luma
+block is the previous owner's Cr block (or there is none), so every luma sample
+that the capture reads is then in the stores.
 
 For a chroma block of Wc x Hc at (cx, cy), the four model points pair a chroma
 sample of the block's own (substituted) reference array with a captured luma
@@ -476,10 +494,12 @@ left0        L[0]            LL[0]
 left1        L[Hc/2]         LL[Hc]
 ===========  ==============  =============
 
-The top is available when cy > 0 and the left when cx > 0. With both, the points
-are top0, top1, left0, left1. With the top only they are top0, top1, top0, top1,
-and with the left only left0, left1, left0, left1. With neither, ``alpha = 0``
-and ``beta = 1 << (bd-1)``. Otherwise::
+The Cb and Cr blocks each fit their own alpha and beta from their own reference
+array, with the same luma capture. The top is available when cy > 0 and the left
+when cx > 0. With both, the points are top0, top1, left0, left1. With the top
+only they are top0, top1, top0, top1, and with the left only left0, left1,
+left0, left1. With neither, ``alpha = 0`` and ``beta = 1 << (bd-1)``.
+Otherwise::
 
     sort the four points by luma, ascending and stable (equal luma keeps point order)
     xMin = (l0 + l1 + 1) >> 1    yMin = (c0 + c1 + 1) >> 1     (first two points)
@@ -518,8 +538,8 @@ store and corner stores, indexed in its own samples. Chroma uses luma D.
      - the bottom row of the previous CTU row, luma in three macros and chroma in three
    * - column store T
      - the latest reconstructed sample of each column of the current CTU (128 luma, 64 Cb,
-       64 Cr), the sample left of the CTU and the first 64 luma (32 chroma) samples right of
-       it, the last two from the line SRAM
+       64 Cr), and the first 64 luma (32 chroma) samples right of the CTU, from the line
+       SRAM
    * - row store R
      - the latest reconstructed sample of each row of the current CTU row (128 luma, 64 Cb,
        64 Cr), so at a CTU's left edge it holds the left CTU's right column
@@ -532,9 +552,9 @@ store and corner stores, indexed in its own samples. Chroma uses luma D.
 
 Availability follows decoding order, not reconstruction. D, RowTop and both
 corner stores are updated when a block is issued, from its geometry and its
-reference array. A corner sample that reaches the reference array through the
-bypass is saved when the bypass writes it. T and R take sample values at
-reconstruction.
+reference array. A sample to be saved into a corner store that reaches the
+block's reference array through the bypass is saved when the bypass writes it.
+T and R take sample values at reconstruction.
 
 Decoded depth
 -------------
@@ -552,7 +572,8 @@ A luma word holds 12 samples, sample k in bits [10k+9 : 10k]. A chroma word hold
 six Cb and Cr pairs, pair k with Cb in bits [20k+9 : 20k] and Cr in bits
 [20k+19 : 20k+10]. Bits 120 to 127 are not used. Words are aligned to CTUs.
 Word w of CTU c holds luma samples c*S + 12w to c*S + 12w + 11 for a CTU S wide,
-and chroma pairs c*S/2 + 6w to c*S/2 + 6w + 5.
+and chroma pairs c*S/2 + 6w to c*S/2 + 6w + 5. The samples of a CTU's last word
+that lie beyond the CTU are never read.
 
 =========  ===============  ==================================
 CTU size   words a CTU      widest picture (8,192) in words
@@ -571,13 +592,17 @@ CTU transitions
 ---------------
 
 When the first block of a new CTU is issued, the finished CTU's bottom row is
-written from T into the line SRAMs, once its last block is reconstructed. Then,
-unless the new CTU lies in the first CTU row, T of the new CTU is read from the
-line SRAMs, together with the sample left of the CTU and the first 64 luma (32
-chroma) samples right of it. The line SRAMs are read only at a CTU start, and
-that read never begins before the pending bottom-row write has completed. In a
-picture one or two CTUs wide, the words that the read needs can be the ones
-being written, so an earlier read would return the row above the wrong CTU row.
+written from T into the line SRAMs. The write waits until the CTU's last block
+is reconstructed into T, since that block is the Cr block right before the new
+CTU's first block, and at issue its bottom row has only reached the bypass.
+Then, unless the new CTU lies in the first CTU row, T of the new CTU is read
+from the line SRAMs, together with the first 64 luma (32 chroma) samples right
+of it, which come from the next CTU (and the one after it for CTUs 32 wide).
+Head samples beyond the last CTU of a row are never needed. The line SRAMs are
+read only at a CTU start, and that read never begins before the pending
+bottom-row write has completed. In a picture one or two CTUs wide, the words
+that the read needs can be the ones being written, so an earlier read would
+return the row above the wrong CTU row.
 
 Corner stores
 -------------
@@ -629,8 +654,13 @@ column x0 and ends at row y0-1. That block saved the corner into
 column x0. It lies in the same CTU, since a block on a CTU's top row is always
 the first case. The same reasoning holds for the blocks of a derived-tree CU and
 of extended quad-tree splits, whose blocks also start on 4-sample boundaries.
-The reference model checks every block's reference array, corner included,
-against a full picture store.
+The corner never lies in the block right before. In the first case it lies in a
+block that comes before the block to the left, and in the second it lies in the
+block to the left, which comes before the block above. The bypass therefore
+never delivers a corner, and the column store needs no sample left of the CTU,
+since the first block of a CTU takes its corner from CornerRow. The reference
+model checks every block's reference array, corner included, against a full
+picture store.
 
 
 Loading and the bypass
@@ -647,10 +677,10 @@ in block order is completely reconstructed. The block right before it may still
 be in reconstruction. When the next block depends on it, reconstruction writes
 that block's reconstructed bottom row and right column straight into the next
 copy, and into the extension entries that map to them (the bypass). The
-sequencer issues the first beat of the dependent block as soon as the last of
-those samples is written. The DC, plane and bilinear sums are accumulated as
-the edge is written, so this holds for every mode. The copy in use stays
-unchanged while its beats are issued.
+sequencer issues the first beat of the dependent block once the last of those
+samples is in the copy, and a DC or plane block once the sums of the edge are
+also complete (section Derived-tree loop). The copy in use stays unchanged while
+its beats are issued.
 
 
 Pipeline
@@ -694,21 +724,32 @@ Derived-tree loop
 The block right after a derived-tree block depends on its last reconstructed
 edge, so reconstruction, the reference write, window selection and filtering
 form one loop. The bound is 11 cycles from the handshake of a block's last
-residual beat to the first predicted sample of the block that depends on it. The
-plan takes 8 cycles, which leaves 3 spare:
+residual beat to the first predicted sample of the block that depends on it.
+The plan's schedule takes 8 cycles. In the RTL, the residual buffer's output
+mux, the 12-bit add and clip, the bypass write select, the padding of the tail
+entries and the gather of both extensions do not fit into one cycle of 943 ps,
+and the window shifter reads the copy in the cycle in which a beat is issued.
+Reconstruction therefore registers the beat before the reference write, which
+adds one cycle. The table gives the cycle in which each result is available.
 
-=======  ==============================================================
-cycle    stage
-=======  ==============================================================
-0        block n's last residual beat is accepted on res\_
-1        res\_ port register
-2        bypass register beside reconstruction, add and clip
-3        reconstructed edge written into the next reference copy, T and R,
-         and the first beat of block n+1 issued
-4, 5     window shifter and tap select
-6, 7     filter products, sum, round and clip
-8        IPF, predicted sample of block n+1 at reconstruction
-=======  ==============================================================
+==============================================================  ======  ======
+stage                                                           plan    RTL
+==============================================================  ======  ======
+block n's last residual beat accepted on res\_                  0       0
+res\_ port register                                             1       1
+bypass register beside reconstruction, add and clip             2       2
+reconstruction register                                         (none)  3
+edge of block n in the next reference copy, T and R             3       4
+first beat of block n+1 issued                                  3       4
+window shifter and tap select                                   4, 5    5, 6
+filter products, sum, round and clip                            6, 7    7, 8
+IPF, predicted sample of block n+1 at reconstruction            8       9
+==============================================================  ======  ======
+
+Angular and bilinear blocks thus take 9 cycles. The DC and plane sums of the
+new edge take two more stages after the reconstruction register, so a DC or
+plane block that depends on the block before it is issued two cycles later and
+takes 11 cycles, which is the bound with no cycle to spare.
 
 For consecutive luma blocks n and n+1 of a derived-tree CU the interval is
 measured at the ports::
@@ -748,15 +789,17 @@ of ``fakeram_256x128`` in simulation.
 CCP luma buffer
 ---------------
 
-The two halves alternate by chroma owner, and every luma block of an owner is
-written to the owner's half, addressed within the owner. Owner-relative luma
-(x, y) lies in macro ``(x >> 2) & 1`` of the half, at address
-``(y >> 1) * 8 + (x >> 3)``. In the word, sample ``x & 3`` of row ``y & 1`` is
-in bits [40*(y&1) + 10*(x&3) + 9 : 40*(y&1) + 10*(x&3)]. Bits 80 to 127 are not
-used. A 4-wide beat is one word. A block 8 wide or more holds each even row (at
-most 64 samples) in a staging register and writes it with the odd row, two
-words at once, one in each macro of the half. A TSCPM read takes one word from
-each macro of the half.
+The two halves alternate by chroma owner. Owners are counted from 0 after each
+configuration packet or reset, and owner n uses half n % 2. Every luma block of
+an owner is written to the owner's half, addressed within the owner.
+Owner-relative luma (x, y) lies in macro ``(x >> 2) & 1`` of the half, at
+address ``(y >> 1) * 8 + (x >> 3)``. In the word, sample ``x & 3`` of row
+``y & 1`` is in bits [40*(y&1) + 10*(x&3) + 9 : 40*(y&1) + 10*(x&3)]. Bits 80 to
+127 are not used. A 4-wide beat is one word. A block 8 wide or more holds each even
+row (at most 64 samples) in a staging register and writes it with the odd row,
+two words at once, one in each macro of the half. A beat that starts at an x of
+4 mod 8 writes its samples 0 to 3 to macro 1 at word a and its samples 4 to 7 to
+macro 0 at word a + 1. A TSCPM read takes one word from each macro of the half.
 
 Residual buffer
 ---------------
@@ -887,8 +930,9 @@ full rate:
   64x64 CU in 4:2:0 takes 768 cycles (6,144 samples at 8 a cycle),
 * a SAWP block takes two cycles a beat, and TSCPM chroma runs at 4 samples a
   cycle,
-* a block whose mode reads the last rows or columns of the block just before
-  it waits for the loop of section Pipeline, which weighs most on small blocks,
+* a block whose mode reads the last row or column of the block just before it
+  waits for the loop of section Derived-tree loop (9 cycles, 11 for DC and
+  plane), which weighs most on small blocks,
 * a CTU start waits for the bottom-row write and the line read.
 
 The testbench measures the sustained rate on an intra region of random splits
@@ -923,8 +967,8 @@ covers the clock latency at the last flop, its clock-to-output delay and the
 wire to the pin. The test pins, and every port in shift, have 40% of their
 clock's period outside. The minimum external delay is 0 on every port, so an
 input path must be longer than the capture flop's clock latency plus its hold
-time plus 8 ps. The port flops are kept close to their pins and on a short
-clock branch to limit that hold repair.
+time plus 8 ps. Port flops close to their pins, on a short clock branch, keep
+that hold repair small.
 
 The macro view is typical only (25 C, 0.7 V), so every macro figure is derated
 by 10% and every result that rests on it is an estimate.
@@ -1050,41 +1094,94 @@ model, and reads its cases from ``tests/cases/``. Its runs print these figures:
      - at most 512
    * - dt_loop_cycles
      - dt
-     - the largest loop interval of section Pipeline over all derived-tree block transitions
+     - the largest loop interval of section Derived-tree loop over all derived-tree block
+       transitions
      - at most 11
    * - bist_macros_passed
      - bist
      - macros whose March C- run passed
      - 16
 
-=========  ===================================================================================
+=========  ===========================================================================
 run        covers
-=========  ===================================================================================
-smoke      a short stream of every block kind, every pix\_ field on every beat
-modes      every luma and chroma mode at every size and CTU size, at picture and CTU edges,
-           small blocks at CTU edges
-dt         all six derived-tree splits at 16, 32 and 64, blocks with coded-block flag 0,
-           dt_loop_cycles
-sawp       SAWP over all partitions and direction pairs, including negative angles
-tscpm      TSCPM with derived-tree CUs and chroma-only nodes from quad, binary and extended
-           quad-tree splits
-cu64       back-to-back 64x64 one-direction CUs, cu64_cycles
-workload   an intra region of at least eight 64x64 CTUs with random splits down to 4x4, all
-           tools where legal, residuals offered every cycle, samples_per_cycle and activity
-stalls     random gaps on cmd_valid and res_valid, residuals far ahead of their commands
-reset      resets in mid-traffic at the minimum length, transfers in the first reset cycle and
-           in the first cycle after reset (segments reset_a and reset_b)
-bist       traffic, BIST entered after it, reset, traffic again (segments bist_a and bist_b),
+=========  ===========================================================================
+smoke      a short stream of every block kind, every field of every beat
+modes      every luma mode with IPF off and on, and every chroma mode, at 8 and 10
+           bits, blocks from 4x4 to 64x64, picture and CTU edges
+dt         all six derived-tree splits at 16, 32 and 64, blocks with coded-block
+           flag 0, dt_loop_cycles
+sawp       SAWP over all 56 partitions, direction pairs with negative angles
+tscpm      TSCPM with derived-tree owners and every kind of chroma-only node, partial
+           CTUs at the picture edges
+cu64       six back-to-back 64x64 one-direction CUs, cu64_cycles
+workload   an intra region of eight 64x64 CTUs with random splits down to 4x4, every
+           tool, residuals offered every cycle, samples_per_cycle and the activity
+           for power
+stalls     random gaps on cmd_valid and res_valid, residuals ahead of and behind
+           their commands
+reset      four resets in mid-traffic at the minimum length, with a transfer in the
+           first reset cycle, one reset while a gated unit holds state, and the first
+           cycle after each reset (segments reset_a and reset_b)
+bist       traffic, two BIST runs, reset, traffic again (segments bist_a and bist_b),
            bist_macros_passed, and a stuck bit in the macro model that must fail
-config     configuration changes with blocks in flight, illegal values, the widest picture at
-           each CTU size with the last CTU of a row
+config     configuration changes with blocks in flight, illegal values and dropped
+           packets, the widest picture at CTU 32
 narrow     pictures one and two CTUs wide at each CTU size
-=========  ===================================================================================
+=========  ===========================================================================
+
+The widest picture is run at CTU 32 only, where the line SRAM words of the last
+CTU of a row (765 to 767) are written and read back. Pictures 8,192 wide at CTU
+64 and 128 are not in the cases, since each further CTU row costs about 110,000
+or 209,000 beats.
 
 The project's own scripts add a scan shift simulation through all 16 chains on
 the final netlist, a four-state simulation in which no control output is
 unknown after reset, the SLVT share (at most 25% of cells), the utilization,
 and clock slew and skew where the constraints limit them.
+
+Case files
+----------
+
+The model's generator writes each case NAME into ``tests/cases/`` as five files
+of one hexadecimal value a line. The first line of every file is a comment that
+names the generator, which ``$readmemh`` skips.
+
+=================  ==============================================================
+file               content
+=================  ==============================================================
+``NAME.cmd.hex``   one 64-bit command word a line (16 digits), in the order sent
+``NAME.res.hex``   one 96-bit residual beat a line (24 digits)
+``NAME.pix.hex``   one expected beat a line, 110 bits in 28 digits (top 2 bits 0)
+``NAME.len.hex``   four 32-bit counts (8 digits each): command words, residual
+                   beats, pix beats, blocks
+``NAME.blk.hex``   one 32-bit line (8 digits) per block, in output order
+=================  ==============================================================
+
+=============  ===========  =====================================================
+expected beat  field        meaning
+=============  ===========  =====================================================
+[109:108]      pix_comp     0 Y, 1 Cb, 2 Cr
+[107:95]       pix_x        position of sample 0
+[94:82]        pix_y
+[81]           pix_shape    1 for two rows of 4
+[80]           pix_last     last beat of the block
+[79:0]         pix_data     sample k in bits [10k+9 : 10k]
+=============  ===========  =====================================================
+
+=============  =================================================================
+block line     field
+=============  =================================================================
+[31:28]        kind: 0 luma block of a CU without derived tree, 1 luma block of
+               a derived-tree CU, 2 chroma block
+[27:26]        component
+[25:23]        log2 of the block width in its component
+[22:20]        log2 of the block height
+[19:18]        derived-tree block index
+[17]           coded-block flag (0: the block has no residual beats)
+[16]           0
+[15:0]         beats in the block
+=============  =================================================================
+
 
 
 Known risks
@@ -1102,7 +1199,9 @@ Known risks
   between the line macros and the lanes, where congestion is expected. Its
   region has a density limit.
 * The derived-tree loop ties reconstruction, the reference write, window
-  selection and filtering into one loop of 8 cycles against a bound of 11.
-  More pipelining cannot break it, because every register added inside the loop
-  adds a cycle to the interval. A stage that misses timing can take at most the
-  3 spare cycles.
+  selection and filtering into one loop against a bound of 11 cycles. More
+  pipelining cannot break it, because every register added inside the loop adds
+  a cycle to the interval. The plan's 8 cycles became 9 for angular and bilinear
+  blocks and 11 for DC and plane blocks, so DC and plane have no cycle left. If
+  the angular predictor took the DC and plane values one cycle after the beat's
+  issue, they would take 10.
