@@ -205,9 +205,9 @@ bits        field           meaning
 
 A configuration packet waits in the command decoder until every block before
 it has left on pix\_, and then loads the configuration and clears the picture
-state. Every picture must begin with one. The values after reset are 10-bit,
-CTU 64, 3840 x 2160 and every tool disabled, and a stream that starts right
-after a reset may use them without a configuration packet.
+state. Every picture must begin with one, except that the first picture after
+a reset may use the values after reset: 10-bit, CTU 64, 3840 x 2160 and every
+tool disabled.
 
 CU word 0 (type 1)
 ------------------
@@ -239,7 +239,7 @@ CU word 1 (type 2)
 bits        field           meaning
 ==========  ==============  ===============================================
 [59:53]     mode0           luma mode, SAWP direction A
-[52:46]     mode1           mode of the later derived-tree blocks, or SAWP
+[52:46]     mode1           second mode of a derived-tree CU, or SAWP
                             direction B
 [45:39]     mode2           mode of derived-tree block 2 (splits 1 and 4)
 [38:32]     mode3           mode of derived-tree block 3 (splits 1 and 4)
