@@ -26,3 +26,6 @@ SIGNOFF ?= signoff
 # testbench runs: compile and run a bench at once ($(1) top module, $(2) cache folder)
 SIM_BENCH = $(SIM) --threads $(SIM_THREADS) --timescale 1ns/1ps --cache $(2) --top $(1)
 SIM_LIBRARY ?= -v
+
+# own checks: gate-level runs without timing
+SIM_NO_TIMING ?= -nospecify
