@@ -1,0 +1,82 @@
+# Own verification checks
+
+CHECKS_BUILD := $(BUILD)/checks
+CHECK_TIMEOUT ?= 1800
+FLOW_BUILD ?= $(BUILD)/flow
+FLOW_HOME ?= /opt/orfs/flow
+KIT_VERILOG := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
+
+# Latest layout stage first; the chains exist from global placement on
+LAYOUT_STAGES ?= final route cts place gplace pdn floorplan
+STITCHED_STAGES ?= final route cts place gplace
+ROUTED_STAGES ?= final route
+latest = $(firstword $(foreach stage,$(1),$(wildcard $(FLOW_BUILD)/$(stage)/$(2))) $(FLOW_BUILD)/$(lastword $(1))/$(2))
+SCAN_NETLIST ?= $(call latest,$(STITCHED_STAGES),ipred.v)
+LAYOUT_DEF ?= $(call latest,$(LAYOUT_STAGES),ipred.def)
+FLOORPLAN_DEF ?= $(FLOW_BUILD)/floorplan/ipred.def
+ROUTED_DEF ?= $(call latest,$(ROUTED_STAGES),ipred.def)
+CELL_LEFS = $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
+	$(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT_LEF)/fakeram_256x128.lef
+
+.PHONY: check-scan check-scan-bad
+
+# Fail with a plain message where an input file is missing (1 file, 2 what makes it)
+define need_file
+	@if [ ! -f $(1) ]; then echo "checks: $(1) is missing; $(2)"; exit 1; fi
+endef
+
+# Run a check that must fail on its bad input (1 name, 2 command)
+define expect_fail
+	@echo "checks-bad: $(1)"
+	@if ( $(2) ); then \
+	  echo "checks-bad: $(1) PASSED its bad input, which is a fault of the check"; exit 1; \
+	else \
+	  echo "checks-bad: $(1) failed on its bad input, as expected"; \
+	fi
+endef
+
+# Kit cell models for every threshold voltage. The kit ships RVT models only, and the other
+# flavours have the same function, so copies are made with the cell names renamed.
+CELL_MODELS := $(foreach vt,L R SL,$(CHECKS_BUILD)/cells/asap7_$(vt).v)
+$(CHECKS_BUILD)/cells/asap7_%.v: mk/checks.mk
+	@mkdir -p $(dir $@)
+	@cat $(KIT_VERILOG)/asap7sc7p5t_AO_RVT_*.v $(KIT_VERILOG)/asap7sc7p5t_INVBUF_RVT_*.v \
+	  $(KIT_VERILOG)/asap7sc7p5t_OA_RVT_*.v $(KIT_VERILOG)/asap7sc7p5t_SEQ_RVT_*.v \
+	  $(KIT_VERILOG)/asap7sc7p5t_SIMPLE_RVT_*.v $(KIT_VERILOG)/empty.v \
+	  | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@.tmp && mv $@.tmp $@
+	@echo "checks: wrote $@ from $(KIT_VERILOG)"
+
+# Shift run of the stitched netlist (1 netlist, 2 chain data, 3 log)
+define scan_sim
+	timeout $(CHECK_TIMEOUT) $(call SIM_BENCH,scan_shift_tb,$(CHECKS_BUILD)/scan/cache) $(SIM_NO_TIMING) \
+	  $(foreach model,$(CELL_MODELS),$(SIM_LIBRARY) $(model)) tb/fakeram_256x128.v $(1) scripts/scan_shift_tb.sv \
+	  +chains=$(2) > $(3) 2>&1; status=$$?; \
+	grep -v '^scan: cycle' $(3) | tail -n 20; \
+	[ $$status -eq 0 ] && [ "$$(tail -n 1 $(3))" = "SCAN PASS" ]
+endef
+
+# Scan shift through all 16 chains. The order is compared with the flow's chain list where
+# one stands beside the netlist (scan_chains.txt), else only traced from the netlist.
+SCAN_RECORD = $(wildcard $(dir $(SCAN_NETLIST))scan_chains.txt)
+check-scan: $(CELL_MODELS)
+	$(call need_file,$(SCAN_NETLIST),the stitched netlist comes from make gplace)
+	@mkdir -p $(CHECKS_BUILD)/scan
+	@echo "check-scan: $(SCAN_NETLIST)$(if $(SCAN_RECORD),, (no chain list beside it, order traced from the netlist alone))"
+	@$(PYTHON) scripts/scan_chains.py $(SCAN_NETLIST) $(if $(SCAN_RECORD),--record $(SCAN_RECORD)) \
+	  --write-record $(CHECKS_BUILD)/scan/chains.txt --bench-data $(CHECKS_BUILD)/scan/chains.hex
+	@echo "check-scan: shifting, log in $(CHECKS_BUILD)/scan/shift.log"
+	@$(call scan_sim,$(SCAN_NETLIST),$(CHECKS_BUILD)/scan/chains.hex,$(CHECKS_BUILD)/scan/shift.log)
+
+# Bad input: a copy of the netlist with the SI nets of two flops of one chain exchanged, which
+# cuts the flops between them out of the chain. The trace and the shift run must both fail.
+check-scan-bad: $(CELL_MODELS)
+	$(call need_file,$(SCAN_NETLIST),the stitched netlist comes from make gplace)
+	@mkdir -p $(CHECKS_BUILD)/scan_bad
+	@$(PYTHON) scripts/scan_chains.py $(SCAN_NETLIST) --write-record $(CHECKS_BUILD)/scan_bad/chains.txt \
+	  --bench-data $(CHECKS_BUILD)/scan_bad/chains.hex > $(CHECKS_BUILD)/scan_bad/trace.log
+	@$(PYTHON) scripts/scan_chains.py $(SCAN_NETLIST) --spoil $(CHECKS_BUILD)/scan_bad/ipred.v | tail -n 1
+	$(call expect_fail,scan trace of the swapped netlist,$(PYTHON) scripts/scan_chains.py $(CHECKS_BUILD)/scan_bad/ipred.v \
+	  --record $(CHECKS_BUILD)/scan_bad/chains.txt > $(CHECKS_BUILD)/scan_bad/trace_bad.log; status=$$?; \
+	  grep -E 'MISS|FAIL|PASS' $(CHECKS_BUILD)/scan_bad/trace_bad.log; exit $$status)
+	$(call expect_fail,scan shift of the swapped netlist,$(call scan_sim,$(CHECKS_BUILD)/scan_bad/ipred.v,$(CHECKS_BUILD)/scan_bad/chains.hex,$(CHECKS_BUILD)/scan_bad/shift.log))
