@@ -521,6 +521,7 @@ module ipred #(
     .beat_x            (beat_x),
     .beat_y            (beat_y),
     .beat_shape        (beat_shape),
+    .beat_last         (beat_last),
     .blk_log2w         (blk_log2w),
     .blk_log2h         (blk_log2h),
     .blk_tscpm         (blk_tscpm),
@@ -670,7 +671,7 @@ module ipred #(
 
   clock_gate u_cg_reconstruction (
     .clk         (clk_root),
-    .enable      (datapath_active),
+    .enable      (datapath_active | rec_valid | pix_valid),
     .test_enable (scan_en),
     .rst_n       (reset_n_q),
     .gated_clk   (clk_reconstruction)

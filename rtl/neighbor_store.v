@@ -1,72 +1,537 @@
-// Neighbor stores
+// Neighbor stores and line SRAM control
 
 module neighbor_store (
-  input            clk,
-  input            rst_n,
-  input  [1:0]     cfg_ctu_size,
-  input            picture_start,
-  input            rec_valid,
-  input  [1:0]     rec_comp,
-  input  [12:0]    rec_x,
-  input  [12:0]    rec_y,
-  input            rec_shape,
-  input  [79:0]    rec_data,
-  input  [1:0]     store_comp,
-  input            store_left,
-  input  [5:0]     store_group,
-  output [159:0]   store_data,
-  input  [1:0]     corner_comp,
-  input  [4:0]     corner_x4,
-  input  [4:0]     corner_y4,
-  output [9:0]     corner_value,
-  output [191:0]   depth,
-  input            act_valid,
-  input  [1:0]     act_comp,
-  input  [6:0]     act_x,
-  input  [6:0]     act_y,
-  input  [2:0]     act_log2w,
-  input  [2:0]     act_log2h,
-  input            act_capture,
-  input  [9:0]     save_top_right,
-  input  [9:0]     save_bottom_left,
-  output [49:0]    capture_top,
-  output [49:0]    capture_left,
-  input            ctu_request,
-  input            ctu_write,
-  input            ctu_read,
-  input  [7:0]     ctu_old,
-  input  [7:0]     ctu_new,
-  output           ctu_done,
-  output [5:0]     line_ce,
-  output [5:0]     line_we,
-  output [47:0]    line_addr,
-  output [767:0]   line_wdata,
-  input  [767:0]   line_rdata,
-  output           active
+  input              clk,
+  input              rst_n,
+  input      [1:0]   cfg_ctu_size,
+  input              picture_start,
+  input              rec_valid,
+  input      [1:0]   rec_comp,
+  input      [12:0]  rec_x,
+  input      [12:0]  rec_y,
+  input              rec_shape,
+  input      [79:0]  rec_data,
+  input      [1:0]   store_comp,
+  input              store_left,
+  input      [5:0]   store_group,
+  output     [159:0] store_data,
+  input      [1:0]   corner_comp,
+  input      [4:0]   corner_x4,
+  input      [4:0]   corner_y4,
+  output     [9:0]   corner_value,
+  output     [191:0] depth,
+  input              act_valid,
+  input      [1:0]   act_comp,
+  input      [6:0]   act_x,
+  input      [6:0]   act_y,
+  input      [2:0]   act_log2w,
+  input      [2:0]   act_log2h,
+  input              act_capture,
+  input      [9:0]   save_top_right,
+  input      [9:0]   save_bottom_left,
+  output reg [49:0]  capture_top,
+  output reg [49:0]  capture_left,
+  input              ctu_request,
+  input              ctu_write,
+  input              ctu_read,
+  input      [7:0]   ctu_old,
+  input      [7:0]   ctu_new,
+  output             ctu_done,
+  output     [5:0]   line_ce,
+  output     [5:0]   line_we,
+  output     [47:0]  line_addr,
+  output     [767:0] line_wdata,
+  input      [767:0] line_rdata,
+  output             active
 );
 
-  reg [1291:0] state;
-  wire [965:0] inputs = {rst_n, cfg_ctu_size, picture_start, rec_valid, rec_comp, rec_x, rec_y, rec_shape, rec_data, store_comp, store_left, store_group, corner_comp, corner_x4, corner_y4, act_valid, act_comp, act_x, act_y, act_log2w, act_log2h, act_capture, save_top_right, save_bottom_left, ctu_request, ctu_write, ctu_read, ctu_old, ctu_new, line_rdata};
-  integer i;
-  reg [1291:0] fold;
-  always @* begin
-    fold = state;
-    for (i = 0; i < 966; i = i + 1)
-      fold[i % 1292] = fold[i % 1292] ^ inputs[i];
+  genvar g;
+  genvar t;
+
+  // Column stores hold the CTU's columns and the head right of it, row stores the CTU row
+  reg [1919:0] column_y;
+  reg [959:0]  column_cb;
+  reg [959:0]  column_cr;
+  reg [1279:0] row_y;
+  reg [639:0]  row_cb;
+  reg [639:0]  row_cr;
+
+  // Reconstructed beat position inside the CTU of its component
+  wire       rec_chroma = rec_comp != 2'd0;
+  wire [6:0] ctu_mask = (cfg_ctu_size == 2'd2) ? 7'd127 : ((cfg_ctu_size == 2'd0) ? 7'd31 : 7'd63);
+  wire [6:0] comp_mask = rec_chroma ? {1'b0, ctu_mask[6:1]} : ctu_mask;
+  wire [6:0] rec_column = rec_x[6:0] & comp_mask;
+  wire [6:0] rec_row = rec_y[6:0] & comp_mask;
+  wire [4:0] rec_group = rec_column[6:2];
+  wire [9:0] rec_right0 = rec_shape ? rec_data[39:30] : rec_data[79:70];
+
+  // Line SRAM read return, one word of each group a cycle
+  reg         read_capture_valid;
+  reg  [4:0]  read_capture_word;
+  reg  [119:0] read_luma;
+  reg  [119:0] read_chroma;
+
+  // Map a column store entry to its line word and sample for the CTU size
+  function [4:0] luma_word(input integer entry, input [1:0] size);
+    integer ctu;
+    begin
+      ctu = (size == 2'd0) ? 32 : ((size == 2'd2) ? 128 : 64);
+      if (entry < ctu)
+        luma_word = entry / 12;
+      else if (ctu == 32 && entry >= 64)
+        luma_word = 6 + (entry - 64) / 12;
+      else if (ctu == 32)
+        luma_word = 3 + (entry - 32) / 12;
+      else
+        luma_word = ((ctu == 128) ? 11 : 6) + (entry - ctu) / 12;
+    end
+  endfunction
+
+  function [3:0] luma_sample(input integer entry, input [1:0] size);
+    integer ctu;
+    begin
+      ctu = (size == 2'd0) ? 32 : ((size == 2'd2) ? 128 : 64);
+      if (entry < ctu)
+        luma_sample = entry % 12;
+      else if (ctu == 32 && entry >= 64)
+        luma_sample = (entry - 64) % 12;
+      else
+        luma_sample = (entry - ctu) % 12;
+    end
+  endfunction
+
+  function [4:0] chroma_word(input integer entry, input [1:0] size);
+    integer ctu;
+    begin
+      ctu = (size == 2'd0) ? 16 : ((size == 2'd2) ? 64 : 32);
+      if (entry < ctu)
+        chroma_word = entry / 6;
+      else if (ctu == 16 && entry >= 32)
+        chroma_word = 6 + (entry - 32) / 6;
+      else if (ctu == 16)
+        chroma_word = 3 + (entry - 16) / 6;
+      else
+        chroma_word = ((ctu == 64) ? 11 : 6) + (entry - ctu) / 6;
+    end
+  endfunction
+
+  function [2:0] chroma_sample(input integer entry, input [1:0] size);
+    integer ctu;
+    begin
+      ctu = (size == 2'd0) ? 16 : ((size == 2'd2) ? 64 : 32);
+      if (entry < ctu)
+        chroma_sample = entry % 6;
+      else if (ctu == 16 && entry >= 32)
+        chroma_sample = (entry - 32) % 6;
+      else
+        chroma_sample = (entry - ctu) % 6;
+    end
+  endfunction
+
+  // Write the luma column store from beats and line reads
+  generate
+    for (t = 0; t < 192; t = t + 1) begin : luma_column
+      localparam [4:0] WORD32 = luma_word(t, 2'd0);
+      localparam [4:0] WORD64 = luma_word(t, 2'd1);
+      localparam [4:0] WORD128 = luma_word(t, 2'd2);
+      localparam [3:0] SAMPLE32 = luma_sample(t, 2'd0);
+      localparam [3:0] SAMPLE64 = luma_sample(t, 2'd1);
+      localparam [3:0] SAMPLE128 = luma_sample(t, 2'd2);
+      localparam [4:0] GROUP = t / 4;
+      localparam integer LANE = t % 4;
+      wire [4:0] word = (cfg_ctu_size == 2'd0) ? WORD32 : ((cfg_ctu_size == 2'd2) ? WORD128 : WORD64);
+      wire [3:0] sample = (cfg_ctu_size == 2'd0) ? SAMPLE32 : ((cfg_ctu_size == 2'd2) ? SAMPLE128 : SAMPLE64);
+      wire       beat_low = !rec_shape && (rec_group == GROUP);
+      wire       beat_high = rec_shape ? (rec_group == GROUP) : (rec_group + 5'd1 == GROUP);
+      wire       beat_write = rec_valid && !rec_chroma && (t < 128) && (beat_low || beat_high);
+      wire       line_write = read_capture_valid && (read_capture_word == word);
+      always @(posedge clk) begin
+        if (beat_write)
+          column_y[10*t +: 10] <= beat_high ? rec_data[40 + 10*LANE +: 10] : rec_data[10*LANE +: 10];
+        else if (line_write)
+          column_y[10*t +: 10] <= read_luma[10*sample +: 10];
+      end
+    end
+  endgenerate
+
+  // Write the chroma column stores
+  generate
+    for (t = 0; t < 96; t = t + 1) begin : chroma_column
+      localparam [4:0] WORD16 = chroma_word(t, 2'd0);
+      localparam [4:0] WORD32 = chroma_word(t, 2'd1);
+      localparam [4:0] WORD64 = chroma_word(t, 2'd2);
+      localparam [2:0] SAMPLE16 = chroma_sample(t, 2'd0);
+      localparam [2:0] SAMPLE32 = chroma_sample(t, 2'd1);
+      localparam [2:0] SAMPLE64 = chroma_sample(t, 2'd2);
+      localparam [4:0] GROUP = t / 4;
+      localparam integer LANE = t % 4;
+      wire [4:0] word = (cfg_ctu_size == 2'd0) ? WORD16 : ((cfg_ctu_size == 2'd2) ? WORD64 : WORD32);
+      wire [2:0] sample = (cfg_ctu_size == 2'd0) ? SAMPLE16 : ((cfg_ctu_size == 2'd2) ? SAMPLE64 : SAMPLE32);
+      wire       beat_low = !rec_shape && (rec_group == GROUP);
+      wire       beat_high = rec_shape ? (rec_group == GROUP) : (rec_group + 5'd1 == GROUP);
+      wire       beat_hit = rec_valid && (t < 64) && (beat_low || beat_high);
+      wire [9:0] beat_sample = beat_high ? rec_data[40 + 10*LANE +: 10] : rec_data[10*LANE +: 10];
+      wire       line_write = read_capture_valid && (read_capture_word == word);
+      always @(posedge clk) begin
+        if (beat_hit && rec_comp == 2'd1)
+          column_cb[10*t +: 10] <= beat_sample;
+        else if (line_write)
+          column_cb[10*t +: 10] <= read_chroma[20*sample +: 10];
+        if (beat_hit && rec_comp == 2'd2)
+          column_cr[10*t +: 10] <= beat_sample;
+        else if (line_write)
+          column_cr[10*t +: 10] <= read_chroma[20*sample + 10 +: 10];
+      end
+    end
+  endgenerate
+
+  // Write the row stores with the rightmost sample of each beat row
+  generate
+    for (t = 0; t < 128; t = t + 1) begin : row_entry
+      localparam [6:0] ROW = t;
+      wire first = rec_row == ROW;
+      wire second = rec_shape && (rec_row + 7'd1 == ROW);
+      wire [9:0] sample = second ? rec_data[79:70] : rec_right0;
+      always @(posedge clk) begin
+        if (rec_valid && !rec_chroma && (first || second))
+          row_y[10*t +: 10] <= sample;
+        if (t < 64 && rec_valid && rec_comp == 2'd1 && (first || second))
+          row_cb[10*(t%64) +: 10] <= sample;
+        if (t < 64 && rec_valid && rec_comp == 2'd2 && (first || second))
+          row_cr[10*(t%64) +: 10] <= sample;
+      end
+    end
+  endgenerate
+
+  // Read 16 samples from four banks of 4-sample groups, then rotate into order
+  wire [159:0] bank_data;
+
+  generate
+    for (g = 0; g < 4; g = g + 1) begin : bank
+      localparam [1:0] BANK = g;
+      wire [1:0] lift = BANK - store_group[1:0];
+      wire [5:0] group = store_group + {4'd0, lift};
+      wire [3:0] index = group[5:2];
+      reg  [39:0] data;
+      always @(*) begin
+        case ({store_left, store_comp})
+          3'b000: data = column_y[40*(4*index + g) +: 40];
+          3'b001: data = column_cb[40*(4*index[2:0] + g) +: 40];
+          3'b010: data = column_cr[40*(4*index[2:0] + g) +: 40];
+          3'b100: data = row_y[40*(4*index[2:0] + g) +: 40];
+          3'b101: data = row_cb[40*(4*index[1:0] + g) +: 40];
+          default: data = row_cr[40*(4*index[1:0] + g) +: 40];
+        endcase
+      end
+      assign bank_data[40*g +: 40] = data;
+    end
+  endgenerate
+
+  generate
+    for (g = 0; g < 4; g = g + 1) begin : slot
+      wire [1:0] source = store_group[1:0] + g;
+      assign store_data[40*g +: 40] = bank_data[40*source +: 40];
+    end
+  endgenerate
+
+  // Corner stores and RowTop, one set a component
+  reg [319:0] corner_row_y;
+  reg [159:0] corner_row_cb;
+  reg [159:0] corner_row_cr;
+  reg [319:0] corner_col_y;
+  reg [159:0] corner_col_cb;
+  reg [159:0] corner_col_cr;
+  reg [31:0]  row_top_y;
+  reg [15:0]  row_top_cb;
+  reg [15:0]  row_top_cr;
+
+  reg [9:0] corner_row_pick;
+  reg [9:0] corner_col_pick;
+  reg       row_top_pick;
+
+  always @(*) begin
+    case (corner_comp)
+      2'd0: begin
+        corner_row_pick = corner_row_y[10*corner_y4 +: 10];
+        corner_col_pick = corner_col_y[10*corner_x4 +: 10];
+        row_top_pick = row_top_y[corner_y4];
+      end
+      2'd1: begin
+        corner_row_pick = corner_row_cb[10*corner_y4[3:0] +: 10];
+        corner_col_pick = corner_col_cb[10*corner_x4[3:0] +: 10];
+        row_top_pick = row_top_cb[corner_y4[3:0]];
+      end
+      default: begin
+        corner_row_pick = corner_row_cr[10*corner_y4[3:0] +: 10];
+        corner_col_pick = corner_col_cr[10*corner_x4[3:0] +: 10];
+        row_top_pick = row_top_cr[corner_y4[3:0]];
+      end
+    endcase
   end
+
+  assign corner_value = row_top_pick ? corner_row_pick : corner_col_pick;
+
+  // Save the corners of a block when it is issued
+  wire [4:0] act_row_group = act_y[6:2];
+  wire [4:0] act_col_group = act_x[6:2];
+  wire [5:0] act_rows = 6'd1 << (act_log2h - 3'd2);
+  wire [5:0] act_columns = 6'd1 << (act_log2w - 3'd2);
+
+  generate
+    for (g = 0; g < 32; g = g + 1) begin : corner_entry
+      localparam [5:0] GROUP = g;
+      wire row_hit = act_valid && (act_row_group == GROUP[4:0]);
+      wire row_cover = act_valid && (GROUP >= {1'b0, act_row_group}) && (GROUP < {1'b0, act_row_group} + act_rows);
+      wire col_hit = act_valid && (act_col_group == GROUP[4:0]);
+      always @(posedge clk) begin
+        if (row_hit && act_comp == 2'd0)
+          corner_row_y[10*g +: 10] <= save_top_right;
+        if (col_hit && act_comp == 2'd0)
+          corner_col_y[10*g +: 10] <= save_bottom_left;
+        if (g < 16 && row_hit && act_comp == 2'd1)
+          corner_row_cb[10*(g%16) +: 10] <= save_top_right;
+        if (g < 16 && col_hit && act_comp == 2'd1)
+          corner_col_cb[10*(g%16) +: 10] <= save_bottom_left;
+        if (g < 16 && row_hit && act_comp == 2'd2)
+          corner_row_cr[10*(g%16) +: 10] <= save_top_right;
+        if (g < 16 && col_hit && act_comp == 2'd2)
+          corner_col_cr[10*(g%16) +: 10] <= save_bottom_left;
+      end
+      always @(posedge clk) begin
+        if (!rst_n || picture_start) begin
+          row_top_y[g] <= 1'b0;
+          if (g < 16) begin
+            row_top_cb[g%16] <= 1'b0;
+            row_top_cr[g%16] <= 1'b0;
+          end
+        end
+        else if (row_cover) begin
+          if (act_comp == 2'd0)
+            row_top_y[g] <= row_hit;
+          if (g < 16 && act_comp == 2'd1)
+            row_top_cb[g%16] <= row_hit;
+          if (g < 16 && act_comp == 2'd2)
+            row_top_cr[g%16] <= row_hit;
+        end
+      end
+    end
+  endgenerate
+
+  // Raise the decoded depth of a luma block's columns when it is issued
+  reg  [191:0] depth_q;
+  wire [5:0]   act_bottom = {1'b0, act_row_group} + act_rows;
+
+  generate
+    for (g = 0; g < 32; g = g + 1) begin : depth_entry
+      localparam [5:0] GROUP = g;
+      wire covered = act_valid && (act_comp == 2'd0) && (GROUP >= {1'b0, act_col_group}) && (GROUP < {1'b0, act_col_group} + act_columns);
+      always @(posedge clk) begin
+        if (!rst_n || picture_start || ctu_request)
+          depth_q[6*g +: 6] <= 6'd0;
+        else if (covered)
+          depth_q[6*g +: 6] <= act_bottom;
+      end
+    end
+  endgenerate
+
+  assign depth = depth_q;
+
+  // Capture the owner's luma neighbors for TSCPM
+  wire [3:0] capture_column = act_x[6:3];
+
   always @(posedge clk) begin
-    state <= {fold[1290:0], fold[1291]};
+    if (act_valid && act_capture) begin
+      capture_top <= {column_y[10*(8*capture_column + 32) +: 10], column_y[10*(8*capture_column + 16) +: 10],
+                      column_y[10*(8*capture_column + 8) +: 10], column_y[10*(8*capture_column + 4) +: 10],
+                      column_y[10*(8*capture_column) +: 10]};
+      capture_left <= {row_y[10*((act_y + 7'd32) & 7'd127) +: 10], row_y[10*((act_y + 7'd16) & 7'd127) +: 10],
+                       row_y[10*((act_y + 7'd8) & 7'd127) +: 10], row_y[10*((act_y + 7'd4) & 7'd127) +: 10],
+                       row_y[10*act_y +: 10]};
+    end
   end
-  assign store_data = state[159:0];
-  assign corner_value = state[169:160];
-  assign depth = state[361:170];
-  assign capture_top = state[411:362];
-  assign capture_left = state[461:412];
-  assign ctu_done = state[462:462];
-  assign line_ce = state[468:463];
-  assign line_we = state[474:469];
-  assign line_addr = state[522:475];
-  assign line_wdata = state[1290:523];
-  assign active = state[1291:1291];
+
+  // Line SRAM transfer at a CTU change: bottom-row write of the old CTU, then the read of the new one
+  localparam [1:0] LINE_IDLE = 2'd0;
+  localparam [1:0] LINE_WRITE = 2'd1;
+  localparam [1:0] LINE_READ = 2'd2;
+  localparam [1:0] LINE_DRAIN = 2'd3;
+
+  reg  [1:0] line_state;
+  reg  [4:0] line_word;
+  reg        line_read_pending;
+  reg  [1:0] line_macro;
+  reg  [7:0] line_address;
+  reg  [1:0] drain_count;
+  reg        done_q;
+
+  wire [4:0] words_per_ctu = (cfg_ctu_size == 2'd0) ? 5'd3 : ((cfg_ctu_size == 2'd2) ? 5'd11 : 5'd6);
+  wire [4:0] read_words = (cfg_ctu_size == 2'd0) ? 5'd9 : ((cfg_ctu_size == 2'd2) ? 5'd17 : 5'd12);
+
+  // Place word 0 of a CTU: the linear word c * words_per_ctu lies in macro a % 3 at a / 3
+  function [9:0] word_place(input [7:0] ctu, input [1:0] size);
+    reg [8:0] twice;
+    reg [8:0] third;
+    reg [8:0] remainder;
+    begin
+      twice = {ctu, 1'b0};
+      third = twice / 9'd3;
+      remainder = twice - 9'd3 * third;
+      case (size)
+        2'd0: word_place = {ctu, 2'd0};
+        2'd2: word_place = {ctu[5:0] * 8'd3 + third[7:0], remainder[1:0]};
+        default: word_place = {twice[7:0], 2'd0};
+      endcase
+    end
+  endfunction
+
+  wire [9:0] old_place = word_place(ctu_old, cfg_ctu_size);
+  wire [9:0] new_place = word_place(ctu_new, cfg_ctu_size);
+  wire       line_last = line_state == LINE_WRITE ? (line_word + 5'd1 == words_per_ctu) : (line_word + 5'd1 == read_words);
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      line_state <= LINE_IDLE;
+      line_word <= 5'd0;
+      line_read_pending <= 1'b0;
+      line_macro <= 2'd0;
+      line_address <= 8'd0;
+      drain_count <= 2'd0;
+      done_q <= 1'b0;
+    end
+    else begin
+      done_q <= 1'b0;
+      case (line_state)
+        LINE_IDLE: begin
+          if (ctu_request) begin
+            line_word <= 5'd0;
+            line_read_pending <= ctu_read;
+            if (ctu_write) begin
+              line_state <= LINE_WRITE;
+              line_macro <= old_place[1:0];
+              line_address <= old_place[9:2];
+            end
+            else if (ctu_read) begin
+              line_state <= LINE_READ;
+              line_macro <= new_place[1:0];
+              line_address <= new_place[9:2];
+            end
+            else begin
+              line_state <= LINE_DRAIN;
+              drain_count <= 2'd0;
+            end
+          end
+        end
+        LINE_WRITE, LINE_READ: begin
+          line_word <= line_word + 5'd1;
+          line_macro <= (line_macro == 2'd2) ? 2'd0 : line_macro + 2'd1;
+          if (line_macro == 2'd2)
+            line_address <= line_address + 8'd1;
+          if (line_last) begin
+            line_word <= 5'd0;
+            if (line_state == LINE_WRITE && line_read_pending) begin
+              line_state <= LINE_READ;
+              line_macro <= new_place[1:0];
+              line_address <= new_place[9:2];
+            end
+            else begin
+              line_state <= LINE_DRAIN;
+              drain_count <= 2'd0;
+            end
+          end
+        end
+        default: begin
+          drain_count <= drain_count + 2'd1;
+          if (drain_count == 2'd2) begin
+            line_state <= LINE_IDLE;
+            done_q <= 1'b1;
+          end
+        end
+      endcase
+    end
+  end
+
+  // Gather the bottom-row word from the column stores
+  reg [119:0] write_luma;
+  reg [119:0] write_chroma;
+
+  always @(*) begin
+    write_luma = column_y[120*line_word +: 120];
+  end
+
+  generate
+    for (g = 0; g < 6; g = g + 1) begin : write_pair
+      always @(*) begin
+        write_chroma[20*g +: 10] = column_cb[10*(6*line_word + g) +: 10];
+        write_chroma[20*g + 10 +: 10] = column_cr[10*(6*line_word + g) +: 10];
+      end
+    end
+  endgenerate
+
+  // Drive the macros from flops
+  reg [2:0]   macro_ce;
+  reg         macro_we;
+  reg [7:0]   macro_address;
+  reg [119:0] macro_luma;
+  reg [119:0] macro_chroma;
+  reg [2:0]   read_select;
+  reg [2:0]   read_select_d;
+  reg         read_valid;
+  reg         read_valid_d;
+  reg [4:0]   read_word_q;
+  reg [4:0]   read_word_d;
+
+  wire issue = (line_state == LINE_WRITE) || (line_state == LINE_READ);
+
+  // Follow a read for the two cycles until its word is at rd_out
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      macro_ce <= 3'd0;
+      macro_we <= 1'b0;
+      macro_address <= 8'd0;
+      read_select <= 3'd0;
+      read_select_d <= 3'd0;
+      read_valid <= 1'b0;
+      read_valid_d <= 1'b0;
+      read_word_q <= 5'd0;
+      read_word_d <= 5'd0;
+      read_capture_valid <= 1'b0;
+      read_capture_word <= 5'd0;
+    end
+    else begin
+      macro_ce <= issue ? (3'd1 << line_macro) : 3'd0;
+      macro_we <= line_state == LINE_WRITE;
+      macro_address <= line_address;
+      read_select <= (line_state == LINE_READ) ? (3'd1 << line_macro) : 3'd0;
+      read_select_d <= read_select;
+      read_valid <= line_state == LINE_READ;
+      read_valid_d <= read_valid;
+      read_word_q <= line_word;
+      read_word_d <= read_word_q;
+      read_capture_valid <= read_valid_d;
+      read_capture_word <= read_word_d;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (line_state == LINE_WRITE) begin
+      macro_luma <= write_luma;
+      macro_chroma <= write_chroma;
+    end
+  end
+
+  // Capture the read word through one AND-OR level
+  always @(posedge clk) begin
+    if (read_valid_d) begin
+      read_luma <= (line_rdata[119:0] & {120{read_select_d[0]}}) | (line_rdata[247:128] & {120{read_select_d[1]}}) | (line_rdata[375:256] & {120{read_select_d[2]}});
+      read_chroma <= (line_rdata[503:384] & {120{read_select_d[0]}}) | (line_rdata[631:512] & {120{read_select_d[1]}}) | (line_rdata[759:640] & {120{read_select_d[2]}});
+    end
+  end
+
+  assign line_ce = {macro_ce, macro_ce};
+  assign line_we = {6{macro_we}};
+  assign line_addr = {6{macro_address}};
+  assign line_wdata = {{2{8'd0, macro_chroma}}, 8'd0, macro_chroma, {2{8'd0, macro_luma}}, 8'd0, macro_luma};
+  assign ctu_done = done_q;
+  assign active = rec_valid | act_valid | ctu_request | picture_start | (line_state != LINE_IDLE) | done_q | read_valid | read_valid_d | read_capture_valid;
 
 endmodule

@@ -1,82 +1,660 @@
 // Reference builder
 
 module reference_builder (
-  input            clk,
-  input            rst_n,
-  input  [1:0]     cfg_ctu_size,
-  input  [13:0]    cfg_pic_width,
-  input  [13:0]    cfg_pic_height,
-  input            load_start,
-  input  [1:0]     load_comp,
-  input  [12:0]    load_x,
-  input  [12:0]    load_y,
-  input  [2:0]     load_log2w,
-  input  [2:0]     load_log2h,
-  input  [6:0]     load_mode0,
-  input  [6:0]     load_mode1,
-  input            load_dependent,
-  input            load_bd10,
-  output           load_done,
-  output           load_linked,
-  input            activate,
-  output [1:0]     store_comp,
-  output           store_left,
-  output [5:0]     store_group,
-  input  [159:0]   store_data,
-  output [1:0]     corner_comp,
-  output [4:0]     corner_x4,
-  output [4:0]     corner_y4,
-  input  [9:0]     corner_value,
-  input  [191:0]   depth,
-  output [9:0]     save_top_right,
-  output [9:0]     save_bottom_left,
-  input            rec_valid,
-  input  [1:0]     rec_comp,
-  input  [12:0]    rec_x,
-  input  [12:0]    rec_y,
-  input            rec_shape,
-  input  [79:0]    rec_data,
-  output [9:0]     ref_corner,
-  output [1279:0]  ref_top,
-  output [1279:0]  ref_left,
-  output [639:0]   ref_ext0,
-  output [639:0]   ref_ext1,
-  output [9:0]     dc_value,
-  output [15:0]    plane_a,
-  output [15:0]    plane_b,
-  output [15:0]    plane_c
+  input               clk,
+  input               rst_n,
+  input      [1:0]    cfg_ctu_size,
+  input      [13:0]   cfg_pic_width,
+  input      [13:0]   cfg_pic_height,
+  input               load_start,
+  input      [1:0]    load_comp,
+  input      [12:0]   load_x,
+  input      [12:0]   load_y,
+  input      [2:0]    load_log2w,
+  input      [2:0]    load_log2h,
+  input      [6:0]    load_mode0,
+  input      [6:0]    load_mode1,
+  input               load_dependent,
+  input               load_bd10,
+  output              load_done,
+  output              load_linked,
+  input               activate,
+  output     [1:0]    store_comp,
+  output              store_left,
+  output     [5:0]    store_group,
+  input      [159:0]  store_data,
+  output     [1:0]    corner_comp,
+  output     [4:0]    corner_x4,
+  output     [4:0]    corner_y4,
+  input      [9:0]    corner_value,
+  input      [191:0]  depth,
+  output     [9:0]    save_top_right,
+  output     [9:0]    save_bottom_left,
+  input               rec_valid,
+  input      [1:0]    rec_comp,
+  input      [12:0]   rec_x,
+  input      [12:0]   rec_y,
+  input               rec_shape,
+  input      [79:0]   rec_data,
+  output reg [9:0]    ref_corner,
+  output reg [1279:0] ref_top,
+  output reg [1279:0] ref_left,
+  output reg [639:0]  ref_ext0,
+  output reg [639:0]  ref_ext1,
+  output reg [9:0]    dc_value,
+  output reg [15:0]   plane_a,
+  output reg [15:0]   plane_b,
+  output reg [15:0]   plane_c
 );
 
-  reg [3950:0] state;
-  wire [554:0] inputs = {rst_n, cfg_ctu_size, cfg_pic_width, cfg_pic_height, load_start, load_comp, load_x, load_y, load_log2w, load_log2h, load_mode0, load_mode1, load_dependent, load_bd10, activate, store_data, corner_value, depth, rec_valid, rec_comp, rec_x, rec_y, rec_shape, rec_data};
-  integer i;
-  reg [3950:0] fold;
-  always @* begin
-    fold = state;
-    for (i = 0; i < 555; i = i + 1)
-      fold[i % 3951] = fold[i % 3951] ^ inputs[i];
+  genvar i;
+  genvar k;
+
+  localparam [2:0] STATE_IDLE = 3'd0;
+  localparam [2:0] STATE_SETUP = 3'd1;
+  localparam [2:0] STATE_TOP = 3'd2;
+  localparam [2:0] STATE_LEFT = 3'd3;
+  localparam [2:0] STATE_FLUSH = 3'd4;
+  localparam [2:0] STATE_READY = 3'd5;
+
+  // Block in the next copy
+  reg  [2:0]  state;
+  reg  [2:0]  phase;
+  reg  [1:0]  block_comp;
+  reg  [12:0] block_x;
+  reg  [12:0] block_y;
+  reg  [2:0]  block_log2w;
+  reg  [2:0]  block_log2h;
+  reg  [6:0]  block_mode0;
+  reg  [6:0]  block_mode1;
+  reg         block_dependent;
+  reg         block_bd10;
+
+  // Sizes of the block in its component
+  wire        chroma = block_comp != 2'd0;
+  wire [7:0]  ctu = (cfg_ctu_size == 2'd0) ? 8'd32 : ((cfg_ctu_size == 2'd2) ? 8'd128 : 8'd64);
+  wire [7:0]  ctu_comp = chroma ? {1'b0, ctu[7:1]} : ctu;
+  wire [6:0]  ctu_mask = ctu_comp[6:0] - 7'd1;
+  wire [6:0]  column = block_x[6:0] & ctu_mask;
+  wire [6:0]  row = block_y[6:0] & ctu_mask;
+  wire [7:0]  width = 8'd1 << block_log2w;
+  wire [7:0]  height = 8'd1 << block_log2h;
+  wire [13:0] picture_width = chroma ? {1'b0, cfg_pic_width[13:1]} : cfg_pic_width;
+  wire [13:0] picture_height = chroma ? {1'b0, cfg_pic_height[13:1]} : cfg_pic_height;
+  wire        top_ok = block_y != 13'd0;
+  wire        left_ok = block_x != 13'd0;
+  wire [9:0]  middle = block_bd10 ? 10'd512 : 10'd128;
+
+  // Decoded 4-column groups at the row above the block
+  wire [5:0]  depth_threshold = chroma ? row[6:1] : {1'b0, row[6:2]};
+  wire [47:0] group_decoded;
+
+  generate
+    for (i = 0; i < 48; i = i + 1) begin : decoded
+      localparam [7:0] GROUP_COLUMN = 4 * i;
+      wire [5:0] luma_depth = depth[6*(i%32) +: 6];
+      wire [5:0] chroma_depth = depth[6*((2*i)%32) +: 6];
+      wire       in_ctu = GROUP_COLUMN < ctu_comp;
+      wire [5:0] group_depth = chroma ? chroma_depth : luma_depth;
+      assign group_decoded[i] = in_ctu ? (group_depth >= depth_threshold) : (row == 7'd0);
+    end
+  endgenerate
+
+  // Count the above-right groups that are available, as a prefix
+  wire [5:0]  right_group = column[6:2] + {1'b0, width[6:2]};
+  wire [47:0] right_shifted = group_decoded >> right_group;
+  wire [13:0] right_room = picture_width - block_x - {6'd0, width};
+  reg  [4:0]  right_groups;
+  reg         right_run;
+  integer     m;
+
+  always @(*) begin
+    right_groups = 5'd0;
+    right_run = 1'b1;
+    for (m = 0; m < 16; m = m + 1) begin
+      if (right_run && right_shifted[m] && (m < width[6:2]) && !right_room[13] && ({m[11:0], 2'd0} < right_room))
+        right_groups = m[4:0] + 5'd1;
+      else
+        right_run = 1'b0;
+    end
   end
+
+  // Count the below-left rows that are available
+  wire [4:0]  left_depth_group = chroma ? (column[6:1] - 6'd1) : {1'b0, column[6:2] - 5'd1};
+  wire [5:0]  left_depth = depth[6*left_depth_group +: 6];
+  wire [7:0]  left_limit = (column == 7'd0) ? ctu_comp : (chroma ? {1'b0, left_depth, 1'b0} : {left_depth, 2'd0});
+  wire signed [14:0] rows_ctu = $signed({7'd0, left_limit}) - $signed({8'd0, row}) - $signed({7'd0, height});
+  wire signed [14:0] rows_picture = $signed({1'b0, picture_height}) - $signed({2'd0, block_y}) - $signed({7'd0, height});
+  wire signed [14:0] rows_room = (rows_ctu < rows_picture) ? rows_ctu : rows_picture;
+  wire [7:0]  left_extra = (rows_room < 15'sd0) ? 8'd0 : ((rows_room > $signed({7'd0, height})) ? height : rows_room[7:0]);
+
+  wire [7:0]  top_count = top_ok ? width + {1'b0, right_groups, 2'd0} : 8'd0;
+  wire [7:0]  left_count = left_ok ? height + left_extra : 8'd0;
+
+  function signed [8:0] clamp_offset(input signed [14:0] offset);
+    begin
+      if (offset < -15'sd128)
+        clamp_offset = -9'sd128;
+      else if (offset > 15'sd255)
+        clamp_offset = 9'sd255;
+      else
+        clamp_offset = offset[8:0];
+    end
+  endfunction
+
+  // Relation to the block loaded before, whose edge arrives through the bypass
+  wire [7:0]  load_width = 8'd1 << load_log2w;
+  wire [7:0]  load_height = 8'd1 << load_log2h;
+  wire [13:0] previous_right = {1'b0, block_x} + (14'd1 << block_log2w);
+  wire [13:0] previous_bottom = {1'b0, block_y} + (14'd1 << block_log2h);
+  wire        previous_same = load_dependent && (block_comp == load_comp);
+  wire        relation_top = previous_same && (previous_bottom == {1'b0, load_y}) && ({1'b0, block_x} < {1'b0, load_x} + {5'd0, load_width, 1'b0}) && (previous_right > {1'b0, load_x});
+  wire        relation_left = previous_same && (previous_right == {1'b0, load_x}) && ({1'b0, block_y} < {1'b0, load_y} + {5'd0, load_height, 1'b0}) && (previous_bottom > {1'b0, load_y});
+  wire signed [14:0] top_low = $signed({2'd0, block_x}) - $signed({2'd0, load_x});
+  wire signed [14:0] top_high = $signed({1'b0, previous_right}) - $signed({2'd0, load_x});
+  wire signed [14:0] left_low = $signed({2'd0, block_y}) - $signed({2'd0, load_y});
+  wire signed [14:0] left_high = $signed({1'b0, previous_bottom}) - $signed({2'd0, load_y});
+
+  reg         linked_top;
+  reg         linked_left;
+  reg  signed [8:0] excluded_top_low;
+  reg  signed [8:0] excluded_top_high;
+  reg  signed [8:0] excluded_left_low;
+  reg  signed [8:0] excluded_left_high;
+  reg  [7:0]  count_top;
+  reg  [7:0]  count_left;
+  reg  [9:0]  corner;
+
+  // Step through setup, the top groups and the left groups
+  wire [2:0]  top_phases = (count_top == 8'd0) ? 3'd0 : (count_top - 8'd1) >> 4;
+  wire [2:0]  left_phases = (count_left == 8'd0) ? 3'd0 : (count_left - 8'd1) >> 4;
+  wire        loading_top = state == STATE_TOP;
+  wire        loading_left = state == STATE_LEFT;
+
   always @(posedge clk) begin
-    state <= {fold[3949:0], fold[3950]};
+    if (!rst_n) begin
+      state <= STATE_IDLE;
+      phase <= 3'd0;
+      linked_top <= 1'b0;
+      linked_left <= 1'b0;
+    end
+    else begin
+      case (state)
+        STATE_SETUP: begin
+          phase <= 3'd0;
+          if (top_count != 8'd0)
+            state <= STATE_TOP;
+          else if (left_count != 8'd0)
+            state <= STATE_LEFT;
+          else
+            state <= STATE_FLUSH;
+        end
+        STATE_TOP: begin
+          phase <= phase + 3'd1;
+          if (phase == top_phases) begin
+            phase <= 3'd0;
+            state <= (count_left != 8'd0) ? STATE_LEFT : STATE_FLUSH;
+          end
+        end
+        STATE_LEFT: begin
+          phase <= phase + 3'd1;
+          if (phase == left_phases)
+            state <= STATE_FLUSH;
+        end
+        STATE_FLUSH: state <= STATE_READY;
+        default: begin
+          if (activate)
+            state <= STATE_IDLE;
+        end
+      endcase
+      if (load_start) begin
+        state <= STATE_SETUP;
+        linked_top <= relation_top;
+        linked_left <= relation_left;
+      end
+      else if (activate) begin
+        linked_top <= 1'b0;
+        linked_left <= 1'b0;
+      end
+    end
   end
-  assign load_done = state[0:0];
-  assign load_linked = state[1:1];
-  assign store_comp = state[3:2];
-  assign store_left = state[4:4];
-  assign store_group = state[10:5];
-  assign corner_comp = state[12:11];
-  assign corner_x4 = state[17:13];
-  assign corner_y4 = state[22:18];
-  assign save_top_right = state[32:23];
-  assign save_bottom_left = state[42:33];
-  assign ref_corner = state[52:43];
-  assign ref_top = state[1332:53];
-  assign ref_left = state[2612:1333];
-  assign ref_ext0 = state[3252:2613];
-  assign ref_ext1 = state[3892:3253];
-  assign dc_value = state[3902:3893];
-  assign plane_a = state[3918:3903];
-  assign plane_b = state[3934:3919];
-  assign plane_c = state[3950:3935];
+
+  always @(posedge clk) begin
+    if (load_start) begin
+      excluded_top_low <= relation_top ? clamp_offset(top_low) : 9'sd0;
+      excluded_top_high <= relation_top ? clamp_offset(top_high) : 9'sd0;
+      excluded_left_low <= relation_left ? clamp_offset(left_low) : 9'sd0;
+      excluded_left_high <= relation_left ? clamp_offset(left_high) : 9'sd0;
+      block_comp <= load_comp;
+      block_x <= load_x;
+      block_y <= load_y;
+      block_log2w <= load_log2w;
+      block_log2h <= load_log2h;
+      block_mode0 <= load_mode0;
+      block_mode1 <= load_mode1;
+      block_dependent <= load_dependent;
+      block_bd10 <= load_bd10;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (state == STATE_SETUP) begin
+      count_top <= top_count;
+      count_left <= left_count;
+      corner <= corner_value;
+    end
+  end
+
+  assign store_comp = block_comp;
+  assign store_left = loading_left;
+  assign store_group = (loading_left ? {1'b0, row[6:2]} : {1'b0, column[6:2]}) + {1'b0, phase, 2'd0};
+  assign corner_comp = block_comp;
+  assign corner_x4 = column[6:2];
+  assign corner_y4 = row[6:2];
+  assign load_done = state == STATE_READY;
+  assign load_linked = linked_top | linked_left;
+
+  // Bypass of the reconstructed edge of the block before
+  wire        bypass_match = rec_valid && (rec_comp == block_comp) && (state != STATE_IDLE) && (state != STATE_SETUP);
+  wire [12:0] rec_bottom = rec_y + {12'd0, rec_shape};
+  wire [12:0] rec_right = rec_x + (rec_shape ? 13'd3 : 13'd7);
+  wire        bypass_top = bypass_match && linked_top && (rec_bottom + 13'd1 == block_y);
+  wire        bypass_left = bypass_match && linked_left && (rec_right + 13'd1 == block_x);
+  wire signed [11:0] bypass_group = $signed({1'b0, rec_x[12:2]}) - $signed({1'b0, block_x[12:2]});
+  wire signed [14:0] bypass_row = $signed({2'd0, rec_y}) - $signed({2'd0, block_y});
+
+  // Next copy: loaded groups and bypassed edges, and the samples that padding copies
+  reg  [1279:0] next_top;
+  reg  [1279:0] next_left;
+  wire [1279:0] next_top_d;
+  wire [1279:0] next_left_d;
+  wire [127:0]  top_write;
+  wire [127:0]  left_write;
+
+  generate
+    for (i = 0; i < 128; i = i + 1) begin : top_entry
+      localparam signed [11:0] GROUP = i / 4;
+      localparam integer LANE = i % 4;
+      localparam [2:0] PHASE = i / 16;
+      wire       low = !rec_shape && (bypass_group == GROUP);
+      wire       high = rec_shape ? (bypass_group == GROUP) : (bypass_group + 12'sd1 == GROUP);
+      wire       bypass_hit = bypass_top && (low || high);
+      wire       load_hit = loading_top && (phase == PHASE);
+      wire [9:0] bypass_sample = high ? rec_data[40 + 10*LANE +: 10] : rec_data[10*LANE +: 10];
+      assign top_write[i] = bypass_hit | load_hit;
+      assign next_top_d[10*i +: 10] = bypass_hit ? bypass_sample : (load_hit ? store_data[10*(i%16) +: 10] : next_top[10*i +: 10]);
+      always @(posedge clk) begin
+        if (bypass_hit || load_hit)
+          next_top[10*i +: 10] <= next_top_d[10*i +: 10];
+      end
+    end
+  endgenerate
+
+  generate
+    for (i = 0; i < 128; i = i + 1) begin : left_entry
+      localparam signed [14:0] ROW = i;
+      localparam [2:0] PHASE = i / 16;
+      wire       first = bypass_row == ROW;
+      wire       second = rec_shape && (bypass_row + 15'sd1 == ROW);
+      wire       bypass_hit = bypass_left && (first || second);
+      wire       load_hit = loading_left && (phase == PHASE);
+      wire [9:0] bypass_sample = (rec_shape && !second) ? rec_data[39:30] : rec_data[79:70];
+      assign left_write[i] = bypass_hit | load_hit;
+      assign next_left_d[10*i +: 10] = bypass_hit ? bypass_sample : (load_hit ? store_data[10*(i%16) +: 10] : next_left[10*i +: 10]);
+      always @(posedge clk) begin
+        if (bypass_hit || load_hit)
+          next_left[10*i +: 10] <= next_left_d[10*i +: 10];
+      end
+    end
+  endgenerate
+
+  // Follow the first and last available samples of each edge
+  reg  [9:0] top_first;
+  reg  [9:0] top_last;
+  reg  [9:0] left_first;
+  reg  [9:0] left_last;
+  wire [6:0] top_last_index = count_top[6:0] - 7'd1;
+  wire [6:0] left_last_index = count_left[6:0] - 7'd1;
+  wire [9:0] top_first_d = top_write[0] ? next_top_d[9:0] : top_first;
+  wire [9:0] top_last_d = top_write[top_last_index] ? next_top_d[10*top_last_index +: 10] : top_last;
+  wire [9:0] left_first_d = left_write[0] ? next_left_d[9:0] : left_first;
+  wire [9:0] left_last_d = left_write[left_last_index] ? next_left_d[10*left_last_index +: 10] : left_last;
+
+  always @(posedge clk) begin
+    top_first <= top_first_d;
+    top_last <= top_last_d;
+    left_first <= left_first_d;
+    left_last <= left_last_d;
+  end
+
+  // Substitute the unavailable samples, in scan order from L[2H-1] to T[2W-1]
+  wire       corner_ok = top_ok && left_ok;
+  wire [9:0] corner_d = corner_ok ? corner : (left_ok ? left_first_d : (top_ok ? top_first_d : middle));
+  wire [9:0] top_fill = (count_top != 8'd0) ? top_last_d : (left_ok ? left_first_d : middle);
+  wire [9:0] left_fill = (count_left != 8'd0) ? left_last_d : (top_ok ? top_first_d : middle);
+  wire [1279:0] top_final;
+  wire [1279:0] left_final;
+
+  generate
+    for (i = 0; i < 128; i = i + 1) begin : substitute
+      localparam [7:0] INDEX = i;
+      assign top_final[10*i +: 10] = (INDEX < count_top) ? next_top_d[10*i +: 10] : top_fill;
+      assign left_final[10*i +: 10] = (INDEX < count_left) ? next_left_d[10*i +: 10] : left_fill;
+    end
+  endgenerate
+
+  // Save the corner samples of the block when it is issued
+  assign save_top_right = top_final[10*(width[6:0] - 7'd1) +: 10];
+  assign save_bottom_left = left_final[10*(height[6:0] - 7'd1) +: 10];
+
+  // Look up the class and inverse-angle index of a negative-angle mode
+  function [4:0] negative_mode(input [6:0] mode);
+    begin
+      case (mode)
+        7'd13: negative_mode = {1'b0, 4'd1};
+        7'd14: negative_mode = {1'b0, 4'd3};
+        7'd15: negative_mode = {1'b0, 4'd5};
+        7'd16: negative_mode = {1'b0, 4'd7};
+        7'd17: negative_mode = {1'b0, 4'd9};
+        7'd18: negative_mode = {1'b0, 4'd11};
+        7'd19: negative_mode = {1'b1, 4'd9};
+        7'd20: negative_mode = {1'b1, 4'd7};
+        7'd21: negative_mode = {1'b1, 4'd5};
+        7'd22: negative_mode = {1'b1, 4'd3};
+        7'd23: negative_mode = {1'b1, 4'd1};
+        7'd43: negative_mode = {1'b0, 4'd0};
+        7'd44: negative_mode = {1'b0, 4'd2};
+        7'd45: negative_mode = {1'b0, 4'd4};
+        7'd46: negative_mode = {1'b0, 4'd6};
+        7'd47: negative_mode = {1'b0, 4'd8};
+        7'd48: negative_mode = {1'b0, 4'd10};
+        7'd49: negative_mode = {1'b1, 4'd10};
+        7'd50: negative_mode = {1'b1, 4'd8};
+        7'd51: negative_mode = {1'b1, 4'd6};
+        7'd52: negative_mode = {1'b1, 4'd4};
+        7'd53: negative_mode = {1'b1, 4'd2};
+        7'd54: negative_mode = {1'b1, 4'd0};
+        default: negative_mode = 5'd0;
+      endcase
+    end
+  endfunction
+
+  // Side entry that extension entry k samples for inverse-angle index a, capped at 127
+  function integer extension_source(input integer entry, input integer angle_index);
+    integer magnitude;
+    integer inverse;
+    integer source;
+    begin
+      case (angle_index)
+        0: magnitude = 2;
+        1: magnitude = 4;
+        2: magnitude = 6;
+        3: magnitude = 8;
+        4: magnitude = 10;
+        5: magnitude = 13;
+        6: magnitude = 16;
+        7: magnitude = 19;
+        8: magnitude = 22;
+        9: magnitude = 26;
+        10: magnitude = 29;
+        default: magnitude = 32;
+      endcase
+      inverse = (8192 + magnitude / 2) / magnitude;
+      source = ((entry * inverse + 128) >> 8) - 1;
+      if (entry > 2 * magnitude)
+        extension_source = -1;
+      else if (source > 127)
+        extension_source = 127;
+      else
+        extension_source = source;
+    end
+  endfunction
+
+  // Gather both extensions from the substituted side of each mode's class
+  wire [4:0]    mode0_info = negative_mode(block_mode0);
+  wire [4:0]    mode1_info = negative_mode(block_mode1);
+  wire [649:0]  side0;
+  wire [649:0]  side1;
+  wire [639:0]  extension0;
+  wire [639:0]  extension1;
+
+  generate
+    for (i = 0; i < 65; i = i + 1) begin : side
+      assign side0[10*i +: 10] = mode0_info[4] ? top_final[10*i +: 10] : left_final[10*i +: 10];
+      assign side1[10*i +: 10] = mode1_info[4] ? top_final[10*i +: 10] : left_final[10*i +: 10];
+    end
+  endgenerate
+
+  generate
+    for (k = 1; k <= 64; k = k + 1) begin : extension
+      localparam integer S0 = extension_source(k, 0);
+      localparam integer S1 = extension_source(k, 1);
+      localparam integer S2 = extension_source(k, 2);
+      localparam integer S3 = extension_source(k, 3);
+      localparam integer S4 = extension_source(k, 4);
+      localparam integer S5 = extension_source(k, 5);
+      localparam integer S6 = extension_source(k, 6);
+      localparam integer S7 = extension_source(k, 7);
+      localparam integer S8 = extension_source(k, 8);
+      localparam integer S9 = extension_source(k, 9);
+      localparam integer S10 = extension_source(k, 10);
+      localparam integer S11 = extension_source(k, 11);
+      reg [9:0] sample0;
+      reg [9:0] sample1;
+      always @(*) begin
+        sample0 = side0[10*S11 +: 10];
+        sample1 = side1[10*S11 +: 10];
+        if (S0 >= 0 && mode0_info[3:0] == 4'd0) sample0 = side0[10*(S0 < 0 ? 0 : S0) +: 10];
+        if (S1 >= 0 && mode0_info[3:0] == 4'd1) sample0 = side0[10*(S1 < 0 ? 0 : S1) +: 10];
+        if (S2 >= 0 && mode0_info[3:0] == 4'd2) sample0 = side0[10*(S2 < 0 ? 0 : S2) +: 10];
+        if (S3 >= 0 && mode0_info[3:0] == 4'd3) sample0 = side0[10*(S3 < 0 ? 0 : S3) +: 10];
+        if (S4 >= 0 && mode0_info[3:0] == 4'd4) sample0 = side0[10*(S4 < 0 ? 0 : S4) +: 10];
+        if (S5 >= 0 && mode0_info[3:0] == 4'd5) sample0 = side0[10*(S5 < 0 ? 0 : S5) +: 10];
+        if (S6 >= 0 && mode0_info[3:0] == 4'd6) sample0 = side0[10*(S6 < 0 ? 0 : S6) +: 10];
+        if (S7 >= 0 && mode0_info[3:0] == 4'd7) sample0 = side0[10*(S7 < 0 ? 0 : S7) +: 10];
+        if (S8 >= 0 && mode0_info[3:0] == 4'd8) sample0 = side0[10*(S8 < 0 ? 0 : S8) +: 10];
+        if (S9 >= 0 && mode0_info[3:0] == 4'd9) sample0 = side0[10*(S9 < 0 ? 0 : S9) +: 10];
+        if (S10 >= 0 && mode0_info[3:0] == 4'd10) sample0 = side0[10*(S10 < 0 ? 0 : S10) +: 10];
+        if (S0 >= 0 && mode1_info[3:0] == 4'd0) sample1 = side1[10*(S0 < 0 ? 0 : S0) +: 10];
+        if (S1 >= 0 && mode1_info[3:0] == 4'd1) sample1 = side1[10*(S1 < 0 ? 0 : S1) +: 10];
+        if (S2 >= 0 && mode1_info[3:0] == 4'd2) sample1 = side1[10*(S2 < 0 ? 0 : S2) +: 10];
+        if (S3 >= 0 && mode1_info[3:0] == 4'd3) sample1 = side1[10*(S3 < 0 ? 0 : S3) +: 10];
+        if (S4 >= 0 && mode1_info[3:0] == 4'd4) sample1 = side1[10*(S4 < 0 ? 0 : S4) +: 10];
+        if (S5 >= 0 && mode1_info[3:0] == 4'd5) sample1 = side1[10*(S5 < 0 ? 0 : S5) +: 10];
+        if (S6 >= 0 && mode1_info[3:0] == 4'd6) sample1 = side1[10*(S6 < 0 ? 0 : S6) +: 10];
+        if (S7 >= 0 && mode1_info[3:0] == 4'd7) sample1 = side1[10*(S7 < 0 ? 0 : S7) +: 10];
+        if (S8 >= 0 && mode1_info[3:0] == 4'd8) sample1 = side1[10*(S8 < 0 ? 0 : S8) +: 10];
+        if (S9 >= 0 && mode1_info[3:0] == 4'd9) sample1 = side1[10*(S9 < 0 ? 0 : S9) +: 10];
+        if (S10 >= 0 && mode1_info[3:0] == 4'd10) sample1 = side1[10*(S10 < 0 ? 0 : S10) +: 10];
+      end
+      assign extension0[10*(k-1) +: 10] = sample0;
+      assign extension1[10*(k-1) +: 10] = sample1;
+    end
+  endgenerate
+
+  // Sums of the DC and plane modes, from loaded groups and bypassed samples
+  wire        dc_both = top_ok && left_ok;
+  wire [3:0]  top_shift = dc_both ? {1'b0, block_log2h} : 4'd0;
+  wire [3:0]  left_shift = dc_both ? {1'b0, block_log2w} : 4'd0;
+  wire        corner_from_top = top_ok && !left_ok;
+  wire        corner_from_left = left_ok && !top_ok;
+  wire signed [8:0] top_limit = $signed({1'b0, width});
+  wire signed [8:0] left_limit_sum = $signed({1'b0, height});
+
+  // Load contribution: 16 samples of one edge
+  wire signed [8:0] load_base = {2'd0, phase, 4'd0};
+  reg  [13:0] load_sum;
+  reg  [17:0] load_moment;
+  reg  [9:0]  load_first;
+  integer     n;
+
+  always @(*) begin
+    load_sum = 14'd0;
+    load_moment = 18'd0;
+    load_first = 10'd0;
+    for (n = 0; n < 16; n = n + 1) begin
+      if ((loading_top && (load_base + n < top_limit) && !((load_base + n >= excluded_top_low) && (load_base + n < excluded_top_high)))
+          || (loading_left && (load_base + n < left_limit_sum) && !((load_base + n >= excluded_left_low) && (load_base + n < excluded_left_high)))) begin
+        load_sum = load_sum + {4'd0, store_data[10*n +: 10]};
+        load_moment = load_moment + n[3:0] * store_data[10*n +: 10];
+        if (n == 0 && load_base == 9'sd0)
+          load_first = store_data[9:0];
+      end
+    end
+  end
+
+  // Bypass contribution: the beat's samples that fall on the edge
+  reg  [79:0] bypass_samples;
+  reg  [7:0]  bypass_mask;
+  reg  signed [8:0] bypass_base;
+  reg  [13:0] bypass_sum;
+  reg  [16:0] bypass_moment;
+  reg  [9:0]  bypass_first;
+
+  always @(*) begin
+    if (bypass_top) begin
+      bypass_samples = rec_shape ? {40'd0, rec_data[79:40]} : rec_data;
+      bypass_mask = rec_shape ? 8'h0f : 8'hff;
+      bypass_base = clamp_offset({bypass_group[11], bypass_group, 2'd0});
+    end
+    else begin
+      bypass_samples = rec_shape ? {60'd0, rec_data[79:70], rec_data[39:30]} : {70'd0, rec_data[79:70]};
+      bypass_mask = rec_shape ? 8'h03 : 8'h01;
+      bypass_base = clamp_offset(bypass_row);
+    end
+    bypass_sum = 14'd0;
+    bypass_moment = 17'd0;
+    bypass_first = 10'd0;
+    for (n = 0; n < 8; n = n + 1) begin
+      if (bypass_mask[n] && (bypass_base + n >= 9'sd0) && (bypass_base + n < (bypass_top ? top_limit : left_limit_sum))) begin
+        bypass_sum = bypass_sum + {4'd0, bypass_samples[10*n +: 10]};
+        bypass_moment = bypass_moment + n[2:0] * bypass_samples[10*n +: 10];
+        if (bypass_base + n == 9'sd0)
+          bypass_first = bypass_samples[10*n +: 10];
+      end
+    end
+  end
+
+  // Register both contributions, then accumulate
+  reg               load_valid_q;
+  reg               load_top_q;
+  reg  signed [8:0] load_base_q;
+  reg  [13:0]       load_sum_q;
+  reg  [17:0]       load_moment_q;
+  reg  [9:0]        load_first_q;
+  reg               bypass_valid_q;
+  reg               bypass_top_q;
+  reg  signed [8:0] bypass_base_q;
+  reg  [13:0]       bypass_sum_q;
+  reg  [16:0]       bypass_moment_q;
+  reg  [9:0]        bypass_first_q;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      load_valid_q <= 1'b0;
+      bypass_valid_q <= 1'b0;
+    end
+    else begin
+      load_valid_q <= loading_top | loading_left;
+      bypass_valid_q <= bypass_top | bypass_left;
+    end
+  end
+
+  always @(posedge clk) begin
+    load_top_q <= loading_top;
+    load_base_q <= load_base;
+    load_sum_q <= load_sum;
+    load_moment_q <= load_moment;
+    load_first_q <= load_first;
+    bypass_top_q <= bypass_top;
+    bypass_base_q <= bypass_base;
+    bypass_sum_q <= bypass_sum;
+    bypass_moment_q <= bypass_moment;
+    bypass_first_q <= bypass_first;
+  end
+
+  // The plane weight of entry e is e + 1 - size/2; the corner adds -size/2 to entry 0 where it copies it
+  wire signed [8:0]  top_offset = 9'sd1 - $signed({2'd0, width[7:1]});
+  wire signed [8:0]  left_offset = 9'sd1 - $signed({2'd0, height[7:1]});
+  wire signed [9:0]  load_weight = load_base_q + (load_top_q ? top_offset : left_offset);
+  wire signed [9:0]  bypass_weight = bypass_base_q + (bypass_top_q ? top_offset : left_offset);
+  wire signed [24:0] load_gradient = load_weight * $signed({1'b0, load_sum_q}) + $signed({7'd0, load_moment_q})
+                                     - ((load_top_q ? corner_from_top : corner_from_left) ? ($signed({15'd0, load_first_q}) <<< (load_top_q ? block_log2w - 3'd1 : block_log2h - 3'd1)) : 25'sd0);
+  wire signed [24:0] bypass_gradient = bypass_weight * $signed({1'b0, bypass_sum_q}) + $signed({8'd0, bypass_moment_q})
+                                       - ((bypass_top_q ? corner_from_top : corner_from_left) ? ($signed({15'd0, bypass_first_q}) <<< (bypass_top_q ? block_log2w - 3'd1 : block_log2h - 3'd1)) : 25'sd0);
+  wire [24:0] load_dc = {11'd0, load_sum_q} << (load_top_q ? top_shift : left_shift);
+  wire [24:0] bypass_dc = {11'd0, bypass_sum_q} << (bypass_top_q ? top_shift : left_shift);
+
+  reg  [24:0]        dc_sum;
+  reg  signed [24:0] gradient_top;
+  reg  signed [24:0] gradient_left;
+
+  // Start the sums with the rounding term and the corner, when the corner is a real sample
+  wire [24:0]        dc_start = dc_both ? (25'd1 << ({1'b0, block_log2w} + {1'b0, block_log2h})) : (top_ok ? {17'd0, width[7:1]} : {17'd0, height[7:1]});
+  wire signed [24:0] corner_top = corner_ok ? -($signed({15'd0, corner_value}) <<< (block_log2w - 3'd1)) : 25'sd0;
+  wire signed [24:0] corner_left = corner_ok ? -($signed({15'd0, corner_value}) <<< (block_log2h - 3'd1)) : 25'sd0;
+
+  always @(posedge clk) begin
+    if (state == STATE_SETUP) begin
+      dc_sum <= dc_start;
+      gradient_top <= corner_top;
+      gradient_left <= corner_left;
+    end
+    else begin
+      dc_sum <= dc_sum + (load_valid_q ? load_dc : 25'd0) + (bypass_valid_q ? bypass_dc : 25'd0);
+      gradient_top <= gradient_top + ((load_valid_q && load_top_q) ? load_gradient : 25'sd0) + ((bypass_valid_q && bypass_top_q) ? bypass_gradient : 25'sd0);
+      gradient_left <= gradient_left + ((load_valid_q && !load_top_q) ? load_gradient : 25'sd0) + ((bypass_valid_q && !bypass_top_q) ? bypass_gradient : 25'sd0);
+    end
+  end
+
+  // Form DC and plane values as the block becomes active
+  function [4:0] plane_multiplier(input [2:0] size);
+    begin
+      case (size)
+        3'd2: plane_multiplier = 5'd13;
+        3'd3: plane_multiplier = 5'd17;
+        3'd4: plane_multiplier = 5'd5;
+        3'd5: plane_multiplier = 5'd11;
+        default: plane_multiplier = 5'd23;
+      endcase
+    end
+  endfunction
+
+  function [4:0] plane_shift(input [2:0] size);
+    begin
+      case (size)
+        3'd2: plane_shift = 5'd7;
+        3'd3: plane_shift = 5'd10;
+        3'd4: plane_shift = 5'd11;
+        3'd5: plane_shift = 5'd15;
+        default: plane_shift = 5'd19;
+      endcase
+    end
+  endfunction
+
+  wire [3:0]         dc_shift = dc_both ? block_log2w + block_log2h + 4'd1 : (top_ok ? {1'b0, block_log2w} : {1'b0, block_log2h});
+  wire [24:0]        dc_scaled = dc_sum >> dc_shift;
+  wire signed [24:0] plane_top = top_ok ? gradient_top : 25'sd0;
+  wire signed [24:0] plane_left = left_ok ? gradient_left : 25'sd0;
+  wire signed [30:0] plane_top_product = plane_top * $signed({1'b0, plane_multiplier(block_log2w)}) + (31'sd1 <<< (plane_shift(block_log2w) - 5'd1));
+  wire signed [30:0] plane_left_product = plane_left * $signed({1'b0, plane_multiplier(block_log2h)}) + (31'sd1 <<< (plane_shift(block_log2h) - 5'd1));
+  wire signed [30:0] plane_top_scaled = plane_top_product >>> plane_shift(block_log2w);
+  wire signed [30:0] plane_left_scaled = plane_left_product >>> plane_shift(block_log2h);
+  wire [10:0]        plane_corners = {1'b0, left_final[10*(height[6:0] - 7'd1) +: 10]} + {1'b0, top_final[10*(width[6:0] - 7'd1) +: 10]};
+
+  // Swap the next copy into the copy that the lanes read
+  always @(posedge clk) begin
+    if (activate) begin
+      ref_corner <= corner_d;
+      ref_top <= top_final;
+      ref_left <= left_final;
+      ref_ext0 <= extension0;
+      ref_ext1 <= extension1;
+      dc_value <= (top_ok || left_ok) ? dc_scaled[9:0] : middle;
+      plane_a <= {1'b0, plane_corners, 4'd0};
+      plane_b <= plane_top_scaled[15:0];
+      plane_c <= plane_left_scaled[15:0];
+    end
+  end
 
 endmodule
