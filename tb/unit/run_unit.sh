@@ -92,10 +92,12 @@ models="$root/tb/unit/kit_cells.v"
 lint sram_256x128 rtl/sram_256x128.v tb/fakeram_256x128.v
 lint clock_gate rtl/clock_gate.v tb/unit/kit_cells.v
 lint clock_mux rtl/clock_mux.v tb/unit/kit_cells.v
+lint residual_buffer rtl/residual_buffer.v
 
 synthesis sram_256x128 rtl/sram_256x128.v
 synthesis clock_gate rtl/clock_gate.v
 synthesis clock_mux rtl/clock_mux.v
+synthesis residual_buffer rtl/residual_buffer.v
 
 sram="$root/rtl/sram_256x128.v $model $root/tb/unit/sram_256x128_tb.v"
 two_state sram_v pass sram_256x128_tb "" $sram
@@ -113,6 +115,19 @@ four_state clock_4s pass clock_tb "" $clock $models
 four_state clock_kit_cells pass clock_tb "" $clock \
   -v "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" -v "$cells/asap7sc7p5t_AO_RVT_TT_201020.v" \
   -v "$cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v"
+
+residual="$root/rtl/residual_buffer.v $root/rtl/sram_256x128.v $root/rtl/clock_gate.v $models"
+two_state residual_v1 pass residual_buffer_tb +seed=1 $residual $model "$root/tb/unit/residual_buffer_tb.v"
+for seed in 2 3 4; do
+  echo "verilator residual_v$seed"
+  "$build/residual_v1/sim" +seed=$seed > "$build/residual_v$seed.log" 2>&1
+  judge "residual_v$seed" pass $?
+done
+four_state residual_4s pass residual_buffer_tb +seed=5 $residual $model "$root/tb/unit/residual_buffer_tb.v"
+
+# Show that the bench rejects the kit's model
+four_state residual_kit_model_rejected fail residual_buffer_tb +seed=1 $residual \
+  "$kit/verilog/fakeram_256x128.v" "$root/tb/unit/residual_buffer_tb.v"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
