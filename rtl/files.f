@@ -12,3 +12,4 @@ rtl/angular_lane.v
 rtl/angular_predictor.v
 rtl/weighting.v
 rtl/cross_component.v
+rtl/residual_buffer.v
