@@ -19,7 +19,7 @@ ROUTED_DEF ?= $(call latest,$(ROUTED_STAGES),ipred.def)
 CELL_LEFS = $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
 	$(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT_LEF)/fakeram_256x128.lef
 
-.PHONY: check-scan check-scan-bad
+.PHONY: check-scan check-scan-bad check-slvt check-slvt-bad check-util check-util-bad
 
 # Fail with a plain message where an input file is missing (1 file, 2 what makes it)
 define need_file
@@ -80,3 +80,33 @@ check-scan-bad: $(CELL_MODELS)
 	  --record $(CHECKS_BUILD)/scan_bad/chains.txt > $(CHECKS_BUILD)/scan_bad/trace_bad.log; status=$$?; \
 	  grep -E 'MISS|FAIL|PASS' $(CHECKS_BUILD)/scan_bad/trace_bad.log; exit $$status)
 	$(call expect_fail,scan shift of the swapped netlist,$(call scan_sim,$(CHECKS_BUILD)/scan_bad/ipred.v,$(CHECKS_BUILD)/scan_bad/chains.hex,$(CHECKS_BUILD)/scan_bad/shift.log))
+
+# SLVT share of the latest layout's cells
+SLVT_MAX_PCT ?= 25
+check-slvt:
+	$(call need_file,$(LAYOUT_DEF),the layout comes from make floorplan and the later stages)
+	@$(PYTHON) scripts/check_slvt.py $(LAYOUT_DEF) --max-pct $(SLVT_MAX_PCT)
+
+# Bad input: a copy of the latest DEF with every other cell made SLVT
+check-slvt-bad:
+	$(call need_file,$(LAYOUT_DEF),the layout comes from make floorplan and the later stages)
+	@mkdir -p $(CHECKS_BUILD)/slvt_bad
+	@$(PYTHON) scripts/check_slvt.py $(LAYOUT_DEF) --spoil $(CHECKS_BUILD)/slvt_bad/ipred.def | tail -n 1
+	$(call expect_fail,SLVT share of the spoiled DEF,$(PYTHON) scripts/check_slvt.py $(CHECKS_BUILD)/slvt_bad/ipred.def --max-pct $(SLVT_MAX_PCT))
+
+# Utilization at the floorplan, and the outline of the latest layout. Set OUTLINE_FROZEN to
+# --die-um W H --core-um W H once the outline is frozen.
+OUTLINE_FROZEN ?=
+check-util:
+	$(call need_file,$(FLOORPLAN_DEF),the floorplan comes from make floorplan)
+	$(call need_file,$(LAYOUT_DEF),the layout comes from make floorplan and the later stages)
+	@$(PYTHON) scripts/check_outline.py $(FLOORPLAN_DEF) $(LAYOUT_DEF) --lef $(CELL_LEFS) $(OUTLINE_FROZEN)
+
+# Bad input: a copy of the floorplan DEF whose rows are 10% wider, so its core is wrong
+check-util-bad:
+	$(call need_file,$(FLOORPLAN_DEF),the floorplan comes from make floorplan)
+	@mkdir -p $(CHECKS_BUILD)/util_bad
+	@$(PYTHON) scripts/check_outline.py $(FLOORPLAN_DEF) $(FLOORPLAN_DEF) --lef $(CELL_LEFS) --spoil $(CHECKS_BUILD)/util_bad/ipred.def
+	$(call expect_fail,utilization and outline of the spoiled DEF,$(PYTHON) scripts/check_outline.py \
+	  $(CHECKS_BUILD)/util_bad/ipred.def $(LAYOUT_DEF) --lef $(CELL_LEFS) > $(CHECKS_BUILD)/util_bad/check.log; status=$$?; \
+	  grep -E 'floorplan core|MISS|FAIL|PASS' $(CHECKS_BUILD)/util_bad/check.log; exit $$status)
