@@ -19,7 +19,7 @@ ROUTED_DEF ?= $(call latest,$(ROUTED_STAGES),ipred.def)
 CELL_LEFS = $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
 	$(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT_LEF)/fakeram_256x128.lef
 
-.PHONY: check-scan check-scan-bad check-slvt check-slvt-bad check-util check-util-bad
+.PHONY: check-scan check-scan-bad check-slvt check-slvt-bad check-util check-util-bad check-xprop check-xprop-bad
 
 # Fail with a plain message where an input file is missing (1 file, 2 what makes it)
 define need_file
@@ -110,3 +110,26 @@ check-util-bad:
 	$(call expect_fail,utilization and outline of the spoiled DEF,$(PYTHON) scripts/check_outline.py \
 	  $(CHECKS_BUILD)/util_bad/ipred.def $(LAYOUT_DEF) --lef $(CELL_LEFS) > $(CHECKS_BUILD)/util_bad/check.log; status=$$?; \
 	  grep -E 'floorplan core|MISS|FAIL|PASS' $(CHECKS_BUILD)/util_bad/check.log; exit $$status)
+
+# Four-state run of the RTL from an unknown start: no control output unknown after reset,
+# pix_valid 0 until the first beat (1 log, 2 plusargs)
+XCHECK_RTL = $(shell sed -e 's/[#].*//' -e 's://.*::' rtl/files.f)
+XCHECK_CASE ?= smoke
+define xcheck_sim
+	timeout $(CHECK_TIMEOUT) $(call SIM_BENCH,xcheck_tb,$(CHECKS_BUILD)/xcheck/cache) $(SIM_NO_TIMING) \
+	  $(SIM_LIBRARY) $(CHECKS_BUILD)/cells/asap7_R.v tb/fakeram_256x128.v $(XCHECK_RTL) tests/xcheck/xcheck_tb.sv \
+	  +case=$(XCHECK_CASE) +period_ns=$(XCHECK_PERIOD_NS) $(2) > $(1) 2>&1; status=$$?; \
+	grep -v 'warning' $(1) | tail -n 16; \
+	[ $$status -eq 0 ] && [ "$$(tail -n 1 $(1))" = "XCHECK PASS" ]
+endef
+XCHECK_PERIOD_NS = $(shell $(PYTHON) -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
+
+check-xprop: $(CHECKS_BUILD)/cells/asap7_R.v
+	@mkdir -p $(CHECKS_BUILD)/xcheck
+	@echo "check-xprop: RTL of rtl/files.f, case $(XCHECK_CASE), log in $(CHECKS_BUILD)/xcheck/run.log"
+	@$(call xcheck_sim,$(CHECKS_BUILD)/xcheck/run.log,)
+
+# Bad input: cmd_valid and res_valid driven unknown for one cycle after reset
+check-xprop-bad: $(CHECKS_BUILD)/cells/asap7_R.v
+	@mkdir -p $(CHECKS_BUILD)/xcheck
+	$(call expect_fail,reset X check with an unknown input after reset,$(call xcheck_sim,$(CHECKS_BUILD)/xcheck/bad.log,+inject_x=40))
