@@ -225,7 +225,9 @@ module block_sequencer (
   assign command_ready = generate_block && last_part;
 
   // Blocks activated and not yet completely reconstructed
-  reg  [1:0] in_flight;
+  reg  [2:0] in_flight;
+  reg  [1:0] oldest_comp;
+  reg  [1:0] newest_comp;
   reg        oldest_started;
   reg  [1:0] done_age;
   wire       completing = rec_valid && rec_last;
@@ -254,9 +256,12 @@ module block_sequencer (
 
   wire        same_comp = previous_valid && (previous_comp == pending[F_COMP +: 2]);
   wire        started = oldest_started || rec_valid;
-  wire        interlock_ok = (in_flight == 2'd0) || ((in_flight == 2'd1) && !(same_comp && started));
+  // Wait for every block of the same component two or more places ahead; the predecessor may still
+  // be reconstructed only if it has not started, so that its whole edge goes through the bypass
+  wire        interlock_ok = (in_flight == 3'd0) || ((in_flight == 3'd1) && !(same_comp && started))
+                             || ((in_flight == 3'd2) && (oldest_comp != pending[F_COMP +: 2]));
   wire        can_load = pending_valid && !next_valid && !transfer_busy && !request_q;
-  wire        start_transfer = can_load && ctu_change && (in_flight == 2'd0);
+  wire        start_transfer = can_load && ctu_change && (in_flight == 3'd0);
   assign      pending_taken = can_load && !ctu_change && interlock_ok;
 
   always @(posedge clk) begin
@@ -305,7 +310,7 @@ module block_sequencer (
   assign load_log2h = pending[F_LOG2H +: 3];
   assign load_mode0 = pending[F_MODE0 +: 7];
   assign load_mode1 = pending[F_MODE1 +: 7];
-  assign load_dependent = same_comp && (in_flight == 2'd1) && !started;
+  assign load_dependent = same_comp && ((in_flight == 3'd2) || ((in_flight == 3'd1) && !started));
 
   // Active block: beats are issued from it
   reg  [BITS-1:0] current;
@@ -322,8 +327,8 @@ module block_sequencer (
   wire [6:0]  next_mode = next[F_MODE0 +: 7];
   wire        next_smooth = (next_mode == 7'd0) || (next_mode == 7'd1);
   wire        next_needs_sums = next_smooth && !next[F_TSCPM];
-  wire        linked_ready = next_needs_sums ? ((in_flight == 2'd0) && (done_age == 2'd2))
-                                             : ((in_flight == 2'd0) || ((in_flight == 2'd1) && completing));
+  wire        linked_ready = next_needs_sums ? ((in_flight == 3'd0) && (done_age == 2'd2))
+                                             : ((in_flight == 3'd0) || ((in_flight == 3'd1) && completing));
   wire        credit_ok = credits != 12'd0;
   wire        first_ok = next[F_TSCPM] || !next[F_CBF] || credit_ok;
   wire        activation = next_valid && load_done && !issuing && (!load_linked || linked_ready) && first_ok;
@@ -500,7 +505,8 @@ module block_sequencer (
   assign desc_ccp_y = next[F_CCP_Y +: 6];
 
   // Neighbor store updates of the block as it becomes active
-  wire [6:0] comp_mask = (next[F_COMP +: 2] == 2'd0) ? ({4'd0, 3'b111} << (ctu_log2 - 3'd3)) | 7'd7 : ({4'd0, 3'b111} << (ctu_log2 - 3'd4)) | 7'd7;
+  wire [6:0] luma_mask = {cfg_ctu_size == 2'd2, cfg_ctu_size != 2'd0, 5'b11111};
+  wire [6:0] comp_mask = (next[F_COMP +: 2] == 2'd0) ? luma_mask : {1'b0, luma_mask[6:1]};
   assign act_valid = activation;
   assign act_comp = next[F_COMP +: 2];
   assign act_x = next[F_X +: 7] & comp_mask;
@@ -512,12 +518,18 @@ module block_sequencer (
   // Track reconstruction of the active blocks
   always @(posedge clk) begin
     if (!rst_n) begin
-      in_flight <= 2'd0;
+      in_flight <= 3'd0;
       oldest_started <= 1'b0;
       done_age <= 2'd2;
+      oldest_comp <= 2'd0;
+      newest_comp <= 2'd0;
     end
     else begin
-      in_flight <= in_flight + {1'b0, activation} - {1'b0, completing};
+      in_flight <= in_flight + {2'd0, activation} - {2'd0, completing};
+      if (activation) begin
+        newest_comp <= next[F_COMP +: 2];
+        oldest_comp <= newest_comp;
+      end
       if (completing)
         oldest_started <= 1'b0;
       else if (rec_valid)
@@ -531,7 +543,7 @@ module block_sequencer (
 
   // Report an empty pipeline one cycle after the last beat, when it has left on pix_
   reg idle_q;
-  wire idle_now = !command_valid && !pending_valid && !next_valid && !issuing && (in_flight == 2'd0) && !transfer_busy && !request_q && !beat_valid && !rec_valid;
+  wire idle_now = !command_valid && !pending_valid && !next_valid && !issuing && (in_flight == 3'd0) && !transfer_busy && !request_q && !beat_valid && !rec_valid;
 
   always @(posedge clk) begin
     if (!rst_n)
@@ -541,8 +553,8 @@ module block_sequencer (
   end
 
   assign drain_idle = idle_q & idle_now;
-  assign active = command_valid | pending_valid | next_valid | issuing | (in_flight != 2'd0) | (done_age != 2'd2) | transfer_busy | request_q
+  assign active = command_valid | pending_valid | next_valid | issuing | (in_flight != 3'd0) | (done_age != 2'd2) | transfer_busy | request_q
                   | beat_valid | res_accept | (fit_state == 2'd1) | (fit_state == 2'd2) | picture_start | (idle_q ^ idle_now);
-  assign datapath_active = pending_valid | next_valid | issuing | beat_valid | (in_flight != 2'd0) | transfer_busy | request_q | picture_start;
+  assign datapath_active = pending_valid | next_valid | issuing | beat_valid | (in_flight != 3'd0) | transfer_busy | request_q | picture_start;
 
 endmodule

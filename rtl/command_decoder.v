@@ -149,8 +149,8 @@ module command_decoder (
   endfunction
 
   // Legalize a CU
-  wire [2:0] cu_size_w = (word0[37:35] > 3'd4) ? 3'd0 : word0[37:35];
-  wire [2:0] cu_size_h = (word0[34:32] > 3'd4) ? 3'd0 : word0[34:32];
+  wire [2:0] cu_size_w = (word0[37:35] > 3'd4) ? 3'd4 : word0[37:35];
+  wire [2:0] cu_size_h = (word0[34:32] > 3'd4) ? 3'd4 : word0[34:32];
   wire       dt_size_ok = (cu_size_w >= 3'd2) && (cu_size_w <= 3'd4) && (cu_size_h >= 3'd2) && (cu_size_h <= 3'd4);
   wire [2:0] cu_dt = (cfg_dt && dt_size_ok && word0[31:29] != 3'd7) ? word0[31:29] : 3'd0;
   wire [6:0] cu_mode0 = luma_mode(head[59:53], cfg_eipm);

@@ -255,7 +255,7 @@ module reference_builder (
   assign load_linked = linked_top | linked_left;
 
   // Bypass of the reconstructed edge of the block before
-  wire        bypass_match = rec_valid && (rec_comp == block_comp) && (state != STATE_IDLE) && (state != STATE_SETUP);
+  wire        bypass_match = rec_valid && (rec_comp == block_comp) && (state != STATE_IDLE);
   wire [12:0] rec_bottom = rec_y + {12'd0, rec_shape};
   wire [12:0] rec_right = rec_x + (rec_shape ? 13'd3 : 13'd7);
   wire        bypass_top = bypass_match && linked_top && (rec_bottom + 13'd1 == block_y);
