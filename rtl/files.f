@@ -13,3 +13,4 @@ rtl/angular_predictor.v
 rtl/weighting.v
 rtl/cross_component.v
 rtl/residual_buffer.v
+rtl/memory_bist.v

@@ -93,11 +93,13 @@ lint sram_256x128 rtl/sram_256x128.v tb/fakeram_256x128.v
 lint clock_gate rtl/clock_gate.v tb/unit/kit_cells.v
 lint clock_mux rtl/clock_mux.v tb/unit/kit_cells.v
 lint residual_buffer rtl/residual_buffer.v
+lint memory_bist rtl/memory_bist.v
 
 synthesis sram_256x128 rtl/sram_256x128.v
 synthesis clock_gate rtl/clock_gate.v
 synthesis clock_mux rtl/clock_mux.v
 synthesis residual_buffer rtl/residual_buffer.v
+synthesis memory_bist rtl/memory_bist.v
 
 sram="$root/rtl/sram_256x128.v $model $root/tb/unit/sram_256x128_tb.v"
 two_state sram_v pass sram_256x128_tb "" $sram
@@ -128,6 +130,10 @@ four_state residual_4s pass residual_buffer_tb +seed=5 $residual $model "$root/t
 # Show that the bench rejects the kit's model
 four_state residual_kit_model_rejected fail residual_buffer_tb +seed=1 $residual \
   "$kit/verilog/fakeram_256x128.v" "$root/tb/unit/residual_buffer_tb.v"
+
+bist="$root/rtl/memory_bist.v $root/rtl/sram_256x128.v $model $root/tb/unit/memory_bist_tb.v"
+two_state bist_v pass memory_bist_tb "" $bist
+four_state bist_4s pass memory_bist_tb "" $bist
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
