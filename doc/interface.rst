@@ -156,9 +156,11 @@ Each transfer carries one command word or one residual beat.
 cmd_ready is 1 whenever the command skid buffer has room and the block is
 neither in reset nor in BIST. res_ready is 1 whenever the residual buffer has
 room, whatever the commands do, and it is also 0 in reset and in BIST. Both
-come from flops, so the buffers keep a few entries in hand for the words that
-can still arrive after ready falls. Do not rely on the exact fill level at which
-ready falls.
+come from flops. The residual buffer holds exactly 1,536 beats, and res_ready
+falls when the beats held and the one that can still be accepted would exceed
+that, so residuals can run exactly 1,536 beats ahead of reconstruction. The
+command skid buffer keeps entries in hand in the same way, and its depth is not
+part of this specification.
 
 pix_valid is 1 in each cycle that carries a reconstructed beat. Deblocking
 takes every beat, and there is no ready.

@@ -476,10 +476,10 @@ row stores. The capture is needed because the owner's own luma blocks overwrite 
 entries before the chroma blocks start. In an 8x8 chroma-only node of four 4x4
 CUs at (8, 8), for example, the four CUs replace columns 8 to 15 of the column
 store and rows 8 to 15 of the row store, and a derived-tree CU loses its upper
-row in the same way. The reference load starts only once every block two or more
-places ahead is reconstructed, and the block just before an owner's first luma
-block is the previous owner's Cr block (or there is none), so every luma sample
-that the capture reads is then in the stores.
+row in the same way. The block just before an owner's first luma block is the
+previous owner's Cr block (or there is none), so every earlier luma block lies
+two or more places ahead. By the load rule of section Loading and the bypass,
+every luma sample that the capture reads is then in the stores.
 
 For a chroma block of Wc x Hc at (cx, cy), the four model points pair a chroma
 sample of the block's own (substituted) reference array with a captured luma
@@ -672,11 +672,16 @@ first serving every other mode), 10 bits a sample. The current block is
 predicted from one copy while the next block is loaded into the other, 16
 samples a cycle, from the stores and the line SRAMs.
 
-A block's load never starts before every block two or more places ahead of it
-in block order is completely reconstructed. The block right before it may still
-be in reconstruction. When the next block depends on it, reconstruction writes
-that block's reconstructed bottom row and right column straight into the next
-copy, and into the extension entries that map to them (the bypass). The
+A block's load never starts before every block of its own component that lies
+two or more places ahead of it in block order is completely reconstructed.
+Blocks of the other components never supply its reference, so a luma block can
+load while the previous owner's Cr block is still in reconstruction. The block
+right before it, when it is of the same component, need not be reconstructed,
+but its reconstruction must not have started when the load begins, and
+otherwise the load waits until it has ended. Its whole edge then reaches the
+next block through the bypass: reconstruction writes that block's reconstructed bottom row
+and right column straight into the next copy, and into the extension entries
+that map to them. The
 sequencer issues the first beat of the dependent block once the last of those
 samples is in the copy, and a DC or plane block once the sums of the edge are
 also complete (section Derived-tree loop). The copy in use stays unchanged while
