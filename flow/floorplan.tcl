@@ -1,0 +1,178 @@
+# Floorplan
+
+source flow/open.tcl
+
+# Read the synthesized netlist
+read_libraries
+read_lefs
+read_verilog $build/synth/ipred.v
+link_design $design_top
+read_timing
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# Sum the area of cells and macros
+set cell_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master getName] eq $macro_master} {
+    lappend macros $inst
+  }
+}
+set macro_count [llength $macros]
+puts "floorplan: [llength [$block getInsts]] instances, $macro_count macros, area [format %.1f $cell_area] um2"
+
+# Derive a 2:1 core at the starting utilization, its width a multiple of four sites so that
+# the channels between macro pairs fall on the manufacturing grid
+set core_target [expr {$cell_area / $core_utilization}]
+set width_step 0.216
+set core_width [expr {round(sqrt($core_target / $core_aspect) / $width_step) * $width_step}]
+
+# Take the row count nearest the target height for which the macros, flush with the north edge,
+# have their M4 pins on the M4 tracks (pitch 0.048, offset 0.012)
+set macro [[lindex $macros 0] getMaster]
+set macro_width [expr {[$macro getWidth] / double($dbu)}]
+set macro_height [expr {[$macro getHeight] / double($dbu)}]
+set rows_target [expr {round($core_target / $core_width / $row_height)}]
+set core_rows 0
+for {set offset 0} {$offset < 8 && $core_rows == 0} {incr offset} {
+  foreach rows [list [expr {$rows_target + $offset}] [expr {$rows_target - $offset}]] {
+    set top [expr {round(($core_margin + $rows * $row_height) * $dbu)}]
+    if {($top - round($macro_height * $dbu) - 24) % 48 == 0} {
+      set core_rows $rows
+      break
+    }
+  }
+}
+set core_height [expr {$core_rows * $row_height}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+puts "floorplan: core [format %.3f $core_width] x [format %.3f $core_height] um, die [format %.3f $die_width] x [format %.3f $die_height] um"
+puts "floorplan: utilization [format %.1f [expr {100 * $cell_area / ($core_width * $core_height)}]] %"
+
+# Make the die, the rows and the tracks
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+set_layers
+
+# Order the macros west to east by group and index
+set ordered {}
+foreach group $macro_order {
+  set members {}
+  foreach inst $macros {
+    if {[regexp "^${group}(\\d+)\[./\]" [$inst getName] -> index]} {
+      lappend members [list $index $inst]
+    }
+  }
+  foreach member [lsort -integer -index 0 $members] {
+    lappend ordered [lindex $member 1]
+  }
+}
+if {[llength $ordered] != $macro_count || $macro_count % 2 != 0} {
+  error "floorplan: found [llength $ordered] of $macro_count macros by name, need them all in pairs"
+}
+
+# Place the macros in facing pairs: R180 with its pins east, a channel, MX with its pins west
+set pairs [expr {$macro_count / 2}]
+set channel [expr {$core_width / $pairs - 2 * $macro_width}]
+set macro_y [expr {$core_margin + $core_height - $macro_height}]
+puts "floorplan: $pairs macro pairs, channels of [format %.3f $channel] um"
+set index 0
+foreach inst $ordered {
+  set pair [expr {$index / 2}]
+  set x [expr {$core_margin + $pair * (2 * $macro_width + $channel)}]
+  if {$index % 2 == 0} {
+    set orientation R180
+  } else {
+    set orientation MX
+    set x [expr {$x + $macro_width + $channel}]
+  }
+  place_macro -macro_name [$inst getName] -location [list $x $macro_y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+  incr index
+}
+
+# Check the macros: inside the core, on the grid, not overlapping, upright and in the north row
+set core [$block getCoreArea]
+set previous_right [$core xMin]
+foreach inst $ordered {
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMax] != [$core yMax]} {
+    error "floorplan: [$inst getName] lies outside the north edge of the core"
+  }
+  if {[$box xMin] < $previous_right} {
+    error "floorplan: [$inst getName] overlaps its west neighbour"
+  }
+  if {[$inst getOrient] ni {MX R180}} {
+    error "floorplan: [$inst getName] is [$inst getOrient], not MX or R180"
+  }
+  set previous_right [$box xMax]
+}
+if {$previous_right != [$core xMax]} {
+  error "floorplan: the east macro ends [expr {([$core xMax] - $previous_right) / double($dbu)}] um short of the core edge"
+}
+
+# Block the channels between facing macros for placement, since their rows are too short for taps
+set band_bottom [expr {round($macro_y * $dbu)}]
+for {set pair 0} {$pair < $pairs} {incr pair} {
+  set west [[lindex $ordered [expr {2 * $pair}]] getBBox]
+  set east [[lindex $ordered [expr {2 * $pair + 1}]] getBBox]
+  odb::dbBlockage_create $block [$west xMax] $band_bottom [$east xMin] [$core yMax]
+}
+
+# Cut the rows around the macros, drop the short ones, and place the taps
+tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_distance \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
+
+# Keep the pins of each edge within the logic band, below the macros
+set band_top [expr {$macro_y - $macro_halo}]
+proc port_names {patterns} {
+  set names {}
+  foreach port [get_ports $patterns] {
+    lappend names [get_name $port]
+  }
+  return $names
+}
+set_io_pin_constraint -pin_names [port_names $pins_west] -region left:$core_margin-$band_top
+set_io_pin_constraint -pin_names [port_names $pins_east] -region right:$core_margin-$band_top
+set_io_pin_constraint -pin_names [port_names [concat $pins_south scan_clk]] -region bottom:*
+
+# Put the main clock at the middle of the south edge
+place_pin -pin_name clk -layer $pin_layer_vertical -location [list [expr {$die_width / 2}] 0] -force_to_die_boundary
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+
+# Swap the flops for their scan twins
+source flow/scan_swap.tcl
+
+# Gather the loop cluster into a region under the line macros, wide enough for its cells at the
+# cluster density; the scan flops must be in place first, since a swap drops group members
+set region [odb::dbRegion_create $block loop_cluster]
+set group [odb::dbGroup_create $region loop_cluster]
+set cluster_area 0.0
+foreach inst [$block getInsts] {
+  if {[in_loop_cluster $inst]} {
+    $group addInst $inst
+    set master [$inst getMaster]
+    set cluster_area [expr {$cluster_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  }
+}
+set band_height [expr {$band_top - $core_margin}]
+set cluster_width [expr {$cluster_area / ($band_height * $loop_cluster_density)}]
+set cluster_west [expr {$core_margin + $loop_cluster_center * $core_width - $cluster_width / 2}]
+set cluster_east [expr {$cluster_west + $cluster_width}]
+odb::dbBox_create $region [expr {round($cluster_west * $dbu)}] [expr {round($core_margin * $dbu)}] \
+  [expr {round($cluster_east * $dbu)}] [expr {round($band_top * $dbu)}]
+puts "floorplan: loop cluster region [format %.1f $cluster_west] to [format %.1f $cluster_east] um holds [llength [$group getInsts]] cells, [format %.0f $cluster_area] um2"
+
+# Limit the cell density over the window shifter, in the north part of the cluster where its wide
+# buses meet the line macros
+set shifter_south [expr {$band_top - $shifter_depth * $band_height}]
+set shifter [odb::dbBlockage_create $block [expr {round($cluster_west * $dbu)}] [expr {round($shifter_south * $dbu)}] \
+  [expr {round($cluster_east * $dbu)}] [expr {round($band_top * $dbu)}]]
+$shifter setMaxDensity $shifter_max_density
+
+save_stage floorplan

@@ -1,0 +1,49 @@
+# Placement repair and timing
+
+source flow/open.tcl
+open_stage gplace
+set block [ord::get_db_block]
+
+# Buffer the ports, then repair slew, load and fanout, the scan enable's tree included
+buffer_ports
+repair_design -case_ports
+
+# Drop the density limit over the shifter before legalizing, because the legalizer takes a partial
+# blockage as a hard one and refuses the taps under it; global placement has spread the cells already
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
+# Legalize
+join_loop_cluster
+detailed_placement
+check_placement -verbose
+
+# Repair setup at the slow corner; hold waits for the clock tree
+estimate_parasitics -placement
+repair_timing -setup
+join_loop_cluster
+detailed_placement
+check_placement -verbose
+
+# Check the supplies with every cell in its row
+global_connect
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+puts "place: every supply pin on the grid"
+
+# Report setup at the slow corner, with scan flops, clock gates, derates and uncertainty
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $build/place/paths.txt
+report_tns > $build/place/tns.txt
+report_design_area
+puts "place: setup WNS [format %.1f [sta::worst_slack -max]] ps, TNS [format %.1f [sta::total_negative_slack -max]] ps"
+
+# Estimate the congestion from a global route
+global_route -allow_congestion -verbose -congestion_report_file $build/place/congestion.rpt
+puts "place: global route done"
+
+save_stage place

@@ -1,0 +1,118 @@
+# Physical design flow: synthesis, floorplan, power grid and placement
+
+FLOW_BUILD ?= $(BUILD)/flow
+FLOW_THREADS ?= 8
+RTL_LIST ?= rtl/files.f
+RTL_FILES = $(shell grep -v -e '^\s*$$' -e '^\s*\#' -e '^\s*//' $(RTL_LIST))
+FLOW_COMMON = flow/settings.tcl tools/tools.mk mk/flow.mk $(wildcard constraints/*.sdc)
+LAYOUT_COMMON = $(FLOW_COMMON) flow/open.tcl
+export FLOW_BUILD FLOW_THREADS
+
+.PHONY: synth floorplan pdn gplace place equiv-synth equiv-gplace check-floorplan \
+	check-floorplan-bad check-constraints check-constraints-bad early-signoff ci-flow flow-clean
+
+# Run a stage only when the content of its inputs differs from its stamp
+# (1 stage, 2 input files, 3 command)
+define flow_stage
+	@mkdir -p $(FLOW_BUILD)/$(1)
+	@hash=$$(sha256sum $(2) | sha256sum | cut -c1-64); \
+	stamp=$(FLOW_BUILD)/$(1)/stamp; \
+	if [ -f $$stamp ] && [ "$$(cat $$stamp)" = "$$hash" ]; then \
+	  echo "flow: $(1) is up to date"; \
+	else \
+	  rm -f $$stamp; \
+	  echo "flow: running $(1), log in $(FLOW_BUILD)/$(1)/log.txt"; \
+	  start=$$(date +%s); \
+	  if ( $(3) ) > $(FLOW_BUILD)/$(1)/log.txt 2>&1; then \
+	    grep -E '^[a-z_]+: ' $(FLOW_BUILD)/$(1)/log.txt || true; \
+	    echo $$hash > $$stamp; \
+	    echo "flow: $(1) done in $$(( $$(date +%s) - start )) s"; \
+	  else \
+	    tail -40 $(FLOW_BUILD)/$(1)/log.txt; \
+	    echo "flow: $(1) FAILED"; \
+	    exit 1; \
+	  fi; \
+	fi
+endef
+
+# Synthesis at the slow corner
+synth:
+	$(call flow_stage,synth,$(RTL_LIST) $(RTL_FILES) tools/synth.tcl $(FLOW_COMMON),\
+	  $(SYNTH_RUN) $(FLOW_BUILD)/synth $(RTL_LIST))
+
+# Floorplan, macros, pins, taps and scan flops
+floorplan: synth
+	$(call flow_stage,floorplan,$(FLOW_BUILD)/synth/ipred.v flow/floorplan.tcl flow/scan_swap.tcl $(LAYOUT_COMMON),\
+	  $(PNR_RUN) flow/floorplan.tcl)
+
+# Power grid
+pdn: floorplan
+	$(call flow_stage,pdn,$(FLOW_BUILD)/floorplan/ipred.odb flow/pdn.tcl $(LAYOUT_COMMON),\
+	  $(PNR_RUN) flow/pdn.tcl)
+
+# Global placement and scan chains
+gplace: pdn
+	$(call flow_stage,gplace,$(FLOW_BUILD)/pdn/ipred.odb flow/global_place.tcl flow/scan_stitch.tcl $(LAYOUT_COMMON),\
+	  $(PNR_RUN) flow/global_place.tcl)
+
+# Repair, detailed placement and timing repair
+place: gplace
+	$(call flow_stage,place,$(FLOW_BUILD)/gplace/ipred.odb flow/place.tcl $(LAYOUT_COMMON),\
+	  $(PNR_RUN) flow/place.tcl && QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl)
+
+# Equivalence of the synthesized netlist with the RTL
+equiv-synth: synth
+	$(call flow_stage,equiv_synth,$(FLOW_BUILD)/synth/ipred.v $(RTL_LIST) $(RTL_FILES) tools/equiv.sh,\
+	  $(LEC_RUN) $(FLOW_BUILD)/synth/ipred.v $(RTL_LIST) $(FLOW_BUILD)/equiv_synth $(FLOW_BUILD)/synth/stages)
+
+# Equivalence of the scan-stitched netlist after global placement with the RTL
+equiv-gplace: gplace
+	$(call flow_stage,equiv_gplace,$(FLOW_BUILD)/gplace/ipred.v $(RTL_LIST) $(RTL_FILES) tools/equiv.sh,\
+	  $(LEC_RUN) $(FLOW_BUILD)/gplace/ipred.v $(RTL_LIST) $(FLOW_BUILD)/equiv_gplace $(FLOW_BUILD)/synth/stages scan)
+
+# Floorplan and scan targets of the placed design
+check-floorplan: gplace
+	$(PYTHON) scripts/check_floorplan.py --synth $(FLOW_BUILD)/synth/ipred.v $(FLOW_BUILD)/gplace/ipred.def
+
+# The same check must fail on a DEF with a wrong macro orientation
+check-floorplan-bad: gplace
+	@mkdir -p $(FLOW_BUILD)/check_bad
+	$(PYTHON) scripts/check_floorplan.py --spoil $(FLOW_BUILD)/gplace/ipred.def $(FLOW_BUILD)/check_bad/ipred.def
+	@if $(PYTHON) scripts/check_floorplan.py $(FLOW_BUILD)/check_bad/ipred.def; then \
+	  echo "check-floorplan-bad: the check passed a spoiled DEF"; exit 1; \
+	else \
+	  echo "check-floorplan-bad: the check failed the spoiled DEF, as it must"; \
+	fi
+
+# Constraints of every mode on the placed design: no name that matches nothing, no unconstrained endpoint
+check-constraints: gplace
+	@for mode in func bist shift; do \
+	  CHECK_MODE=$$mode CHECK_DEF=$(FLOW_BUILD)/gplace/ipred.def $(OPENROAD) -no_init -exit scripts/check_constraints.tcl \
+	    > $(FLOW_BUILD)/gplace/check_$$mode.log 2>&1; status=$$?; \
+	  grep '^check_constraints:' $(FLOW_BUILD)/gplace/check_$$mode.log; \
+	  if [ $$status -ne 0 ]; then echo "check-constraints: $$mode FAILED, see $(FLOW_BUILD)/gplace/check_$$mode.log"; exit 1; fi; \
+	done
+
+# The same check must fail on constraints that name a port the design lacks
+check-constraints-bad: gplace
+	@mkdir -p $(FLOW_BUILD)/check_bad
+	@printf 'source constraints/func.sdc\nset_input_delay 10 -clock clk [get_ports cmd_missing]\n' > $(FLOW_BUILD)/check_bad/func.sdc
+	@if CHECK_MODE=func CHECK_SDC=$(FLOW_BUILD)/check_bad/func.sdc CHECK_DEF=$(FLOW_BUILD)/gplace/ipred.def \
+	    $(OPENROAD) -no_init -exit scripts/check_constraints.tcl > $(FLOW_BUILD)/check_bad/constraints.log 2>&1; then \
+	  echo "check-constraints-bad: the check passed constraints that name a missing port"; exit 1; \
+	else \
+	  grep '^check_constraints:' $(FLOW_BUILD)/check_bad/constraints.log; \
+	  echo "check-constraints-bad: the check failed the bad constraints, as it must"; \
+	fi
+
+# Constraints and taps of the placed design in every mode
+early-signoff: gplace
+	$(SIGNOFF) run signoff/ipred.toml --early $(FLOW_BUILD)/gplace/ipred.def
+
+# Flow part of continuous integration
+ci-flow: gplace
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad check-constraints check-constraints-bad \
+	  equiv-gplace early-signoff
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)
