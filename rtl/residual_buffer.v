@@ -104,11 +104,11 @@ module residual_buffer (
   // Select the data returned by the macros three cycles after the request
   wire [95:0] return_data = capture_data[96 * read3_half +: 96];
 
+  wire pop = out_pop & out_valid;
+
   // Count the space for the beats that may still arrive
   wire [11:0] committed = {1'b0, occupancy} + {11'd0, in_valid} + {11'd0, in_ready_q};
-  wire        ready_next = ready_enable & (out_pop ? committed <= CAPACITY : committed <= CAPACITY - 1);
-
-  wire pop = out_pop & out_valid;
+  wire        ready_next = ready_enable & (pop ? committed <= CAPACITY : committed <= CAPACITY - 1);
 
   // Look ahead at the pending flags for every change of the count, to keep the compare off the
   // staging decision
