@@ -72,8 +72,8 @@ module block_sequencer (
   output     [5:0]  desc_ccp_y,
   output            act_valid,
   output     [1:0]  act_comp,
-  output     [6:0]  act_x,
-  output     [6:0]  act_y,
+  output     [6:2]  act_x,
+  output     [6:2]  act_y,
   output     [2:0]  act_log2w,
   output     [2:0]  act_log2h,
   output            act_capture,
@@ -83,10 +83,7 @@ module block_sequencer (
   output     [7:0]  ctu_old,
   output     [7:0]  ctu_new,
   input             ctu_done,
-  input             pred_valid,
-  input             pred_last,
   input             rec_valid,
-  input             rec_first,
   input             rec_last,
   output            active,
   output            datapath_active
@@ -163,8 +160,8 @@ module block_sequencer (
   wire [12:0] chroma_y = {1'b0, command_y, 1'b0};
   wire [12:0] block_x = is_luma ? luma_x : chroma_x;
   wire [12:0] block_y = is_luma ? luma_y : chroma_y;
-  wire [12:0] owner_offset_x = luma_x - {origin_x, 2'd0};
-  wire [12:0] owner_offset_y = luma_y - {origin_y, 2'd0};
+  wire [5:0]  owner_offset_x = luma_x[5:0] - {origin_x[3:0], 2'd0};
+  wire [5:0]  owner_offset_y = luma_y[5:0] - {origin_y[3:0], 2'd0};
   reg  [BITS-1:0] block;
 
   always @(*) begin
@@ -180,7 +177,7 @@ module block_sequencer (
     block[F_IPF] = is_luma && command_ipf;
     block[F_PARTITION +: 6] = command_partition;
     block[F_TSCPM] = !is_luma && command_tscpm;
-    block[F_CBF] = is_luma ? command_cbf[index] : (is_cb ? command_cbf[4] : command_cbf[5]);
+    block[F_CBF] = is_luma ? command_cbf[{1'b0, index}] : (is_cb ? command_cbf[4] : command_cbf[5]);
     block[F_CCP] = is_luma && cfg_tscpm;
     block[F_HALF] = half;
     block[F_CCP_X +: 6] = owner_offset_x[5:0];
@@ -505,12 +502,12 @@ module block_sequencer (
   assign desc_ccp_y = next[F_CCP_Y +: 6];
 
   // Neighbor store updates of the block as it becomes active
-  wire [6:0] luma_mask = {cfg_ctu_size == 2'd2, cfg_ctu_size != 2'd0, 5'b11111};
-  wire [6:0] comp_mask = (next[F_COMP +: 2] == 2'd0) ? luma_mask : {1'b0, luma_mask[6:1]};
+  wire [6:2] luma_mask = {cfg_ctu_size == 2'd2, cfg_ctu_size != 2'd0, 3'b111};
+  wire [6:2] comp_mask = (next[F_COMP +: 2] == 2'd0) ? luma_mask : {1'b0, luma_mask[6:3]};
   assign act_valid = activation;
   assign act_comp = next[F_COMP +: 2];
-  assign act_x = next[F_X +: 7] & comp_mask;
-  assign act_y = next[F_Y +: 7] & comp_mask;
+  assign act_x = next[F_X + 2 +: 5] & comp_mask;
+  assign act_y = next[F_Y + 2 +: 5] & comp_mask;
   assign act_log2w = next[F_LOG2W +: 3];
   assign act_log2h = next[F_LOG2H +: 3];
   assign act_capture = next[F_CAPTURE];

@@ -215,8 +215,8 @@ module ipred #(
   // Neighbor store updates at issue
   wire        act_valid;
   wire [1:0]  act_comp;
-  wire [6:0]  act_x;
-  wire [6:0]  act_y;
+  wire [6:2]  act_x;
+  wire [6:2]  act_y;
   wire [2:0]  act_log2w;
   wire [2:0]  act_log2h;
   wire        act_capture;
@@ -238,7 +238,6 @@ module ipred #(
   wire [12:0] rec_y;
   wire        rec_shape;
   wire [79:0] rec_data;
-  wire        rec_first;
   wire        rec_last;
 
   // Predicted beats
@@ -330,10 +329,7 @@ module ipred #(
     .ctu_old             (ctu_old),
     .ctu_new             (ctu_new),
     .ctu_done            (ctu_done),
-    .pred_valid          (pred_valid),
-    .pred_last           (pred_last),
     .rec_valid           (rec_valid),
-    .rec_first           (rec_first),
     .rec_last            (rec_last),
     .active              (sequencer_active),
     .datapath_active     (datapath_active)
@@ -364,8 +360,8 @@ module ipred #(
     .picture_start    (picture_start),
     .rec_valid        (rec_valid),
     .rec_comp         (rec_comp),
-    .rec_x            (rec_x),
-    .rec_y            (rec_y),
+    .rec_x            (rec_x[6:2]),
+    .rec_y            (rec_y[6:0]),
     .rec_shape        (rec_shape),
     .rec_data         (rec_data),
     .store_comp       (store_comp),
@@ -555,6 +551,7 @@ module ipred #(
   wire         residual_valid;
   wire [95:0]  residual_data;
   wire         residual_pop;
+  wire         residual_busy;
   wire [5:0]   residual_mem_ce;
   wire [5:0]   residual_mem_we;
   wire [47:0]  residual_mem_addr;
@@ -571,6 +568,7 @@ module ipred #(
     .out_valid    (residual_valid),
     .out_data     (residual_data),
     .out_pop      (residual_pop),
+    .busy         (residual_busy),
     .mem_ce       (residual_mem_ce),
     .mem_we       (residual_mem_we),
     .mem_addr     (residual_mem_addr),
@@ -578,8 +576,8 @@ module ipred #(
     .mem_rdata    (residual_mem_rdata)
   );
 
-  // Clock the residual buffer for beats, pops and changes of its ready flop
-  assign residual_active = res_port_valid | datapath_active | (res_ready ^ residual_ready_enable);
+  // Clock the residual buffer for beats, pops and its own work
+  assign residual_active = res_port_valid | residual_pop | residual_busy;
 
   // Reconstruction
   reconstruction u_reconstruction (
@@ -611,7 +609,6 @@ module ipred #(
     .rec_y          (rec_y),
     .rec_shape      (rec_shape),
     .rec_data       (rec_data),
-    .rec_first      (rec_first),
     .rec_last       (rec_last),
     .ccp_wr_valid   (ccp_wr_valid),
     .ccp_wr_half    (ccp_wr_half),

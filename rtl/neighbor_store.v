@@ -7,8 +7,8 @@ module neighbor_store (
   input              picture_start,
   input              rec_valid,
   input      [1:0]   rec_comp,
-  input      [12:0]  rec_x,
-  input      [12:0]  rec_y,
+  input      [6:2]   rec_x,
+  input      [6:0]   rec_y,
   input              rec_shape,
   input      [79:0]  rec_data,
   input      [1:0]   store_comp,
@@ -22,8 +22,8 @@ module neighbor_store (
   output     [191:0] depth,
   input              act_valid,
   input      [1:0]   act_comp,
-  input      [6:0]   act_x,
-  input      [6:0]   act_y,
+  input      [6:2]   act_x,
+  input      [6:2]   act_y,
   input      [2:0]   act_log2w,
   input      [2:0]   act_log2h,
   input              act_capture,
@@ -60,9 +60,8 @@ module neighbor_store (
   wire       rec_chroma = rec_comp != 2'd0;
   wire [6:0] ctu_mask = (cfg_ctu_size == 2'd2) ? 7'd127 : ((cfg_ctu_size == 2'd0) ? 7'd31 : 7'd63);
   wire [6:0] comp_mask = rec_chroma ? {1'b0, ctu_mask[6:1]} : ctu_mask;
-  wire [6:0] rec_column = rec_x[6:0] & comp_mask;
-  wire [6:0] rec_row = rec_y[6:0] & comp_mask;
-  wire [4:0] rec_group = rec_column[6:2];
+  wire [6:0] rec_row = rec_y & comp_mask;
+  wire [4:0] rec_group = rec_x & comp_mask[6:2];
   wire [9:0] rec_right0 = rec_shape ? rec_data[39:30] : rec_data[79:70];
 
   // Line SRAM read return, one word of each group a cycle
@@ -72,7 +71,7 @@ module neighbor_store (
   reg  [119:0] read_chroma;
 
   // Map a column store entry to its line word and sample for the CTU size
-  function [4:0] luma_word(input integer entry, input [1:0] size);
+  function integer luma_word(input integer entry, input [1:0] size);
     integer ctu;
     begin
       ctu = (size == 2'd0) ? 32 : ((size == 2'd2) ? 128 : 64);
@@ -87,7 +86,7 @@ module neighbor_store (
     end
   endfunction
 
-  function [3:0] luma_sample(input integer entry, input [1:0] size);
+  function integer luma_sample(input integer entry, input [1:0] size);
     integer ctu;
     begin
       ctu = (size == 2'd0) ? 32 : ((size == 2'd2) ? 128 : 64);
@@ -100,7 +99,7 @@ module neighbor_store (
     end
   endfunction
 
-  function [4:0] chroma_word(input integer entry, input [1:0] size);
+  function integer chroma_word(input integer entry, input [1:0] size);
     integer ctu;
     begin
       ctu = (size == 2'd0) ? 16 : ((size == 2'd2) ? 64 : 32);
@@ -115,7 +114,7 @@ module neighbor_store (
     end
   endfunction
 
-  function [2:0] chroma_sample(input integer entry, input [1:0] size);
+  function integer chroma_sample(input integer entry, input [1:0] size);
     integer ctu;
     begin
       ctu = (size == 2'd0) ? 16 : ((size == 2'd2) ? 64 : 32);
@@ -131,18 +130,18 @@ module neighbor_store (
   // Write the luma column store from beats and line reads
   generate
     for (t = 0; t < 192; t = t + 1) begin : luma_column
-      localparam [4:0] WORD32 = luma_word(t, 2'd0);
-      localparam [4:0] WORD64 = luma_word(t, 2'd1);
-      localparam [4:0] WORD128 = luma_word(t, 2'd2);
-      localparam [3:0] SAMPLE32 = luma_sample(t, 2'd0);
-      localparam [3:0] SAMPLE64 = luma_sample(t, 2'd1);
-      localparam [3:0] SAMPLE128 = luma_sample(t, 2'd2);
-      localparam [4:0] GROUP = t / 4;
+      localparam integer WORD32 = luma_word(t, 2'd0);
+      localparam integer WORD64 = luma_word(t, 2'd1);
+      localparam integer WORD128 = luma_word(t, 2'd2);
+      localparam integer SAMPLE32 = luma_sample(t, 2'd0);
+      localparam integer SAMPLE64 = luma_sample(t, 2'd1);
+      localparam integer SAMPLE128 = luma_sample(t, 2'd2);
+      localparam integer GROUP = t / 4;
       localparam integer LANE = t % 4;
-      wire [4:0] word = (cfg_ctu_size == 2'd0) ? WORD32 : ((cfg_ctu_size == 2'd2) ? WORD128 : WORD64);
-      wire [3:0] sample = (cfg_ctu_size == 2'd0) ? SAMPLE32 : ((cfg_ctu_size == 2'd2) ? SAMPLE128 : SAMPLE64);
-      wire       beat_low = !rec_shape && (rec_group == GROUP);
-      wire       beat_high = rec_shape ? (rec_group == GROUP) : (rec_group + 5'd1 == GROUP);
+      wire [4:0] word = (cfg_ctu_size == 2'd0) ? WORD32[4:0] : ((cfg_ctu_size == 2'd2) ? WORD128[4:0] : WORD64[4:0]);
+      wire [3:0] sample = (cfg_ctu_size == 2'd0) ? SAMPLE32[3:0] : ((cfg_ctu_size == 2'd2) ? SAMPLE128[3:0] : SAMPLE64[3:0]);
+      wire       beat_low = !rec_shape && ({1'b0, rec_group} == GROUP[5:0]);
+      wire       beat_high = rec_shape ? ({1'b0, rec_group} == GROUP[5:0]) : ({1'b0, rec_group} + 6'd1 == GROUP[5:0]);
       wire       beat_write = rec_valid && !rec_chroma && (t < 128) && (beat_low || beat_high);
       wire       line_write = read_capture_valid && (read_capture_word == word);
       always @(posedge clk) begin
@@ -157,18 +156,18 @@ module neighbor_store (
   // Write the chroma column stores
   generate
     for (t = 0; t < 96; t = t + 1) begin : chroma_column
-      localparam [4:0] WORD16 = chroma_word(t, 2'd0);
-      localparam [4:0] WORD32 = chroma_word(t, 2'd1);
-      localparam [4:0] WORD64 = chroma_word(t, 2'd2);
-      localparam [2:0] SAMPLE16 = chroma_sample(t, 2'd0);
-      localparam [2:0] SAMPLE32 = chroma_sample(t, 2'd1);
-      localparam [2:0] SAMPLE64 = chroma_sample(t, 2'd2);
-      localparam [4:0] GROUP = t / 4;
+      localparam integer WORD16 = chroma_word(t, 2'd0);
+      localparam integer WORD32 = chroma_word(t, 2'd1);
+      localparam integer WORD64 = chroma_word(t, 2'd2);
+      localparam integer SAMPLE16 = chroma_sample(t, 2'd0);
+      localparam integer SAMPLE32 = chroma_sample(t, 2'd1);
+      localparam integer SAMPLE64 = chroma_sample(t, 2'd2);
+      localparam integer GROUP = t / 4;
       localparam integer LANE = t % 4;
-      wire [4:0] word = (cfg_ctu_size == 2'd0) ? WORD16 : ((cfg_ctu_size == 2'd2) ? WORD64 : WORD32);
-      wire [2:0] sample = (cfg_ctu_size == 2'd0) ? SAMPLE16 : ((cfg_ctu_size == 2'd2) ? SAMPLE64 : SAMPLE32);
-      wire       beat_low = !rec_shape && (rec_group == GROUP);
-      wire       beat_high = rec_shape ? (rec_group == GROUP) : (rec_group + 5'd1 == GROUP);
+      wire [4:0] word = (cfg_ctu_size == 2'd0) ? WORD16[4:0] : ((cfg_ctu_size == 2'd2) ? WORD64[4:0] : WORD32[4:0]);
+      wire [2:0] sample = (cfg_ctu_size == 2'd0) ? SAMPLE16[2:0] : ((cfg_ctu_size == 2'd2) ? SAMPLE64[2:0] : SAMPLE32[2:0]);
+      wire       beat_low = !rec_shape && ({1'b0, rec_group} == GROUP[5:0]);
+      wire       beat_high = rec_shape ? ({1'b0, rec_group} == GROUP[5:0]) : ({1'b0, rec_group} + 6'd1 == GROUP[5:0]);
       wire       beat_hit = rec_valid && (t < 64) && (beat_low || beat_high);
       wire [9:0] beat_sample = beat_high ? rec_data[40 + 10*LANE +: 10] : rec_data[10*LANE +: 10];
       wire       line_write = read_capture_valid && (read_capture_word == word);
@@ -208,10 +207,16 @@ module neighbor_store (
 
   generate
     for (g = 0; g < 4; g = g + 1) begin : bank
-      localparam [1:0] BANK = g;
-      wire [1:0] lift = BANK - store_group[1:0];
-      wire [5:0] group = store_group + {4'd0, lift};
-      wire [3:0] index = group[5:2];
+      reg        carry;
+      always @(*) begin
+        case (g)
+          0: carry = store_group[1:0] != 2'd0;
+          1: carry = store_group[1];
+          2: carry = store_group[1:0] == 2'd3;
+          default: carry = 1'b0;
+        endcase
+      end
+      wire [3:0] index = store_group[5:2] + {3'd0, carry};
       reg  [39:0] data;
       always @(*) begin
         case ({store_left, store_comp})
@@ -272,8 +277,8 @@ module neighbor_store (
   assign corner_value = row_top_pick ? corner_row_pick : corner_col_pick;
 
   // Save the corners of a block when it is issued
-  wire [4:0] act_row_group = act_y[6:2];
-  wire [4:0] act_col_group = act_x[6:2];
+  wire [4:0] act_row_group = act_y;
+  wire [4:0] act_col_group = act_x;
   wire [5:0] act_rows = 6'd1 << (act_log2h - 3'd2);
   wire [5:0] act_columns = 6'd1 << (act_log2w - 3'd2);
 
@@ -281,7 +286,7 @@ module neighbor_store (
     for (g = 0; g < 32; g = g + 1) begin : corner_entry
       localparam [5:0] GROUP = g;
       wire row_hit = act_valid && (act_row_group == GROUP[4:0]);
-      wire row_cover = act_valid && (GROUP >= {1'b0, act_row_group}) && (GROUP < {1'b0, act_row_group} + act_rows);
+      wire row_cover = act_valid && (GROUP - {1'b0, act_row_group} < act_rows);
       wire col_hit = act_valid && (act_col_group == GROUP[4:0]);
       always @(posedge clk) begin
         if (row_hit && act_comp == 2'd0)
@@ -324,7 +329,7 @@ module neighbor_store (
   generate
     for (g = 0; g < 32; g = g + 1) begin : depth_entry
       localparam [5:0] GROUP = g;
-      wire covered = act_valid && (act_comp == 2'd0) && (GROUP >= {1'b0, act_col_group}) && (GROUP < {1'b0, act_col_group} + act_columns);
+      wire covered = act_valid && (act_comp == 2'd0) && (GROUP - {1'b0, act_col_group} < act_columns);
       always @(posedge clk) begin
         if (!rst_n || picture_start || ctu_request)
           depth_q[6*g +: 6] <= 6'd0;
@@ -338,15 +343,16 @@ module neighbor_store (
 
   // Capture the owner's luma neighbors for TSCPM
   wire [3:0] capture_column = act_x[6:3];
+  wire [6:0] capture_row = {act_y, 2'd0};
 
   always @(posedge clk) begin
     if (act_valid && act_capture) begin
       capture_top <= {column_y[10*(8*capture_column + 32) +: 10], column_y[10*(8*capture_column + 16) +: 10],
                       column_y[10*(8*capture_column + 8) +: 10], column_y[10*(8*capture_column + 4) +: 10],
                       column_y[10*(8*capture_column) +: 10]};
-      capture_left <= {row_y[10*((act_y + 7'd32) & 7'd127) +: 10], row_y[10*((act_y + 7'd16) & 7'd127) +: 10],
-                       row_y[10*((act_y + 7'd8) & 7'd127) +: 10], row_y[10*((act_y + 7'd4) & 7'd127) +: 10],
-                       row_y[10*act_y +: 10]};
+      capture_left <= {row_y[10*(capture_row + 7'd32) +: 10], row_y[10*(capture_row + 7'd16) +: 10],
+                       row_y[10*(capture_row + 7'd8) +: 10], row_y[10*(capture_row + 7'd4) +: 10],
+                       row_y[10*capture_row +: 10]};
     end
   end
 
@@ -369,17 +375,17 @@ module neighbor_store (
 
   // Place word 0 of a CTU: the linear word c * words_per_ctu lies in macro a % 3 at a / 3
   function [9:0] word_place(input [7:0] ctu, input [1:0] size);
-    reg [8:0] twice;
-    reg [8:0] third;
-    reg [8:0] remainder;
+    reg [7:0] twice;
+    reg [6:0] third;
+    reg [1:0] remainder;
     begin
-      twice = {ctu, 1'b0};
-      third = twice / 9'd3;
-      remainder = twice - 9'd3 * third;
+      twice = {ctu[6:0], 1'b0};
+      third = twice[6:0] / 7'd3;
+      remainder = twice[1:0] - third[1:0] - {third[0], 1'b0};
       case (size)
         2'd0: word_place = {ctu, 2'd0};
-        2'd2: word_place = {ctu[5:0] * 8'd3 + third[7:0], remainder[1:0]};
-        default: word_place = {twice[7:0], 2'd0};
+        2'd2: word_place = {ctu[5:0] * 8'd3 + {1'b0, third}, remainder};
+        default: word_place = {twice, 2'd0};
       endcase
     end
   endfunction

@@ -29,7 +29,6 @@ module reconstruction (
   output reg [12:0] rec_y,
   output reg        rec_shape,
   output reg [79:0] rec_data,
-  output reg        rec_first,
   output reg        rec_last,
   output            ccp_wr_valid,
   output reg        ccp_wr_half,
@@ -127,7 +126,6 @@ module reconstruction (
       rec_y <= 13'd0;
       rec_shape <= 1'b0;
       rec_data <= 80'd0;
-      rec_first <= 1'b0;
       rec_last <= 1'b0;
       rec_ccp <= 1'b0;
       ccp_wr_half <= 1'b0;
@@ -142,7 +140,6 @@ module reconstruction (
         rec_y <= slot_y[slot] + {7'd0, beat_y};
         rec_shape <= narrow;
         rec_data <= sum;
-        rec_first <= (beat_x == 6'd0) && (beat_y == 6'd0);
         rec_last <= pred_last;
         rec_ccp <= slot_ccp[slot];
         ccp_wr_half <= slot_ccp_half[slot];
@@ -190,11 +187,15 @@ module reconstruction (
       pred_valid_d2 <= 1'b0;
     end
     else begin
-      pred_valid_d1 <= pred_valid & ~bist_mode;
-      pred_valid_d2 <= pred_valid_d1;
-      if (pred_valid_d2)
-        assert (pix_valid) else $error("pix_valid missing two cycles after a predicted beat");
+      pred_valid_d1 <= pred_valid;
+      pred_valid_d2 <= pred_valid_d1 & ~bist_mode;
     end
+  end
+
+  // Check only outside reset, which also skips the cycles before the reset is known
+  always @(posedge clk) begin
+    if (rst_n)
+      assert (pix_valid == pred_valid_d2) else $error("pix_valid differs from the predicted beat valid two cycles before");
   end
 
 endmodule

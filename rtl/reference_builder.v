@@ -59,7 +59,7 @@ module reference_builder (
 
   // Block in the next copy
   reg  [2:0]  state;
-  reg  [2:0]  phase;
+  reg  [3:0]  phase;
   reg  [1:0]  block_comp;
   reg  [12:0] block_x;
   reg  [12:0] block_y;
@@ -67,7 +67,6 @@ module reference_builder (
   reg  [2:0]  block_log2h;
   reg  [6:0]  block_mode0;
   reg  [6:0]  block_mode1;
-  reg         block_dependent;
   reg         block_bd10;
 
   // Sizes of the block in its component
@@ -120,7 +119,7 @@ module reference_builder (
   end
 
   // Count the below-left rows that are available
-  wire [4:0]  left_depth_group = chroma ? (column[6:1] - 6'd1) : {1'b0, column[6:2] - 5'd1};
+  wire [4:0]  left_depth_group = chroma ? (column[5:1] - 5'd1) : (column[6:2] - 5'd1);
   wire [5:0]  left_depth = depth[6*left_depth_group +: 6];
   wire [7:0]  left_limit = (column == 7'd0) ? ctu_comp : (chroma ? {1'b0, left_depth, 1'b0} : {left_depth, 2'd0});
   wire signed [14:0] rows_ctu = $signed({7'd0, left_limit}) - $signed({8'd0, row}) - $signed({7'd0, height});
@@ -166,22 +165,22 @@ module reference_builder (
   reg  [9:0]  corner;
 
   // Step through setup, the top groups and the left groups
-  wire [2:0]  top_phases = (count_top == 8'd0) ? 3'd0 : (count_top - 8'd1) >> 4;
-  wire [2:0]  left_phases = (count_left == 8'd0) ? 3'd0 : (count_left - 8'd1) >> 4;
+  wire [3:0]  top_phases = count_top[7:4] - {3'd0, count_top[3:0] == 4'd0};
+  wire [3:0]  left_phases = count_left[7:4] - {3'd0, count_left[3:0] == 4'd0};
   wire        loading_top = state == STATE_TOP;
   wire        loading_left = state == STATE_LEFT;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       state <= STATE_IDLE;
-      phase <= 3'd0;
+      phase <= 4'd0;
       linked_top <= 1'b0;
       linked_left <= 1'b0;
     end
     else begin
       case (state)
         STATE_SETUP: begin
-          phase <= 3'd0;
+          phase <= 4'd0;
           if (top_count != 8'd0)
             state <= STATE_TOP;
           else if (left_count != 8'd0)
@@ -190,14 +189,14 @@ module reference_builder (
             state <= STATE_FLUSH;
         end
         STATE_TOP: begin
-          phase <= phase + 3'd1;
+          phase <= phase + 4'd1;
           if (phase == top_phases) begin
-            phase <= 3'd0;
+            phase <= 4'd0;
             state <= (count_left != 8'd0) ? STATE_LEFT : STATE_FLUSH;
           end
         end
         STATE_LEFT: begin
-          phase <= phase + 3'd1;
+          phase <= phase + 4'd1;
           if (phase == left_phases)
             state <= STATE_FLUSH;
         end
@@ -232,7 +231,6 @@ module reference_builder (
       block_log2h <= load_log2h;
       block_mode0 <= load_mode0;
       block_mode1 <= load_mode1;
-      block_dependent <= load_dependent;
       block_bd10 <= load_bd10;
     end
   end
@@ -247,7 +245,7 @@ module reference_builder (
 
   assign store_comp = block_comp;
   assign store_left = loading_left;
-  assign store_group = (loading_left ? {1'b0, row[6:2]} : {1'b0, column[6:2]}) + {1'b0, phase, 2'd0};
+  assign store_group = (loading_left ? {1'b0, row[6:2]} : {1'b0, column[6:2]}) + {1'b0, phase[2:0], 2'd0};
   assign corner_comp = block_comp;
   assign corner_x4 = column[6:2];
   assign corner_y4 = row[6:2];
@@ -275,11 +273,11 @@ module reference_builder (
     for (i = 0; i < 128; i = i + 1) begin : top_entry
       localparam signed [11:0] GROUP = i / 4;
       localparam integer LANE = i % 4;
-      localparam [2:0] PHASE = i / 16;
+      localparam integer PHASE = i / 16;
       wire       low = !rec_shape && (bypass_group == GROUP);
       wire       high = rec_shape ? (bypass_group == GROUP) : (bypass_group + 12'sd1 == GROUP);
       wire       bypass_hit = bypass_top && (low || high);
-      wire       load_hit = loading_top && (phase == PHASE);
+      wire       load_hit = loading_top && (phase == PHASE[3:0]);
       wire [9:0] bypass_sample = high ? rec_data[40 + 10*LANE +: 10] : rec_data[10*LANE +: 10];
       assign top_write[i] = bypass_hit | load_hit;
       assign next_top_d[10*i +: 10] = bypass_hit ? bypass_sample : (load_hit ? store_data[10*(i%16) +: 10] : next_top[10*i +: 10]);
@@ -293,11 +291,11 @@ module reference_builder (
   generate
     for (i = 0; i < 128; i = i + 1) begin : left_entry
       localparam signed [14:0] ROW = i;
-      localparam [2:0] PHASE = i / 16;
+      localparam integer PHASE = i / 16;
       wire       first = bypass_row == ROW;
       wire       second = rec_shape && (bypass_row + 15'sd1 == ROW);
       wire       bypass_hit = bypass_left && (first || second);
-      wire       load_hit = loading_left && (phase == PHASE);
+      wire       load_hit = loading_left && (phase == PHASE[3:0]);
       wire [9:0] bypass_sample = (rec_shape && !second) ? rec_data[39:30] : rec_data[79:70];
       assign left_write[i] = bypass_hit | load_hit;
       assign next_left_d[10*i +: 10] = bypass_hit ? bypass_sample : (load_hit ? store_data[10*(i%16) +: 10] : next_left[10*i +: 10]);
@@ -413,13 +411,13 @@ module reference_builder (
   // Gather both extensions from the substituted side of each mode's class
   wire [4:0]    mode0_info = negative_mode(block_mode0);
   wire [4:0]    mode1_info = negative_mode(block_mode1);
-  wire [649:0]  side0;
-  wire [649:0]  side1;
+  wire [639:0]  side0;
+  wire [639:0]  side1;
   wire [639:0]  extension0;
   wire [639:0]  extension1;
 
   generate
-    for (i = 0; i < 65; i = i + 1) begin : side
+    for (i = 0; i < 64; i = i + 1) begin : side
       assign side0[10*i +: 10] = mode0_info[4] ? top_final[10*i +: 10] : left_final[10*i +: 10];
       assign side1[10*i +: 10] = mode1_info[4] ? top_final[10*i +: 10] : left_final[10*i +: 10];
     end
@@ -482,10 +480,11 @@ module reference_builder (
   wire signed [8:0] left_limit_sum = $signed({1'b0, height});
 
   // Load contribution: 16 samples of one edge
-  wire signed [8:0] load_base = {2'd0, phase, 4'd0};
+  wire signed [8:0] load_base = {2'd0, phase[2:0], 4'd0};
   reg  [13:0] load_sum;
   reg  [17:0] load_moment;
   reg  [9:0]  load_first;
+  reg  signed [8:0] entry;
   integer     n;
 
   always @(*) begin
@@ -493,8 +492,9 @@ module reference_builder (
     load_moment = 18'd0;
     load_first = 10'd0;
     for (n = 0; n < 16; n = n + 1) begin
-      if ((loading_top && (load_base + n < top_limit) && !((load_base + n >= excluded_top_low) && (load_base + n < excluded_top_high)))
-          || (loading_left && (load_base + n < left_limit_sum) && !((load_base + n >= excluded_left_low) && (load_base + n < excluded_left_high)))) begin
+      entry = load_base + $signed(n[8:0]);
+      if ((loading_top && (entry < top_limit) && !((entry >= excluded_top_low) && (entry < excluded_top_high)))
+          || (loading_left && (entry < left_limit_sum) && !((entry >= excluded_left_low) && (entry < excluded_left_high)))) begin
         load_sum = load_sum + {4'd0, store_data[10*n +: 10]};
         load_moment = load_moment + n[3:0] * store_data[10*n +: 10];
         if (n == 0 && load_base == 9'sd0)
@@ -526,10 +526,11 @@ module reference_builder (
     bypass_moment = 17'd0;
     bypass_first = 10'd0;
     for (n = 0; n < 8; n = n + 1) begin
-      if (bypass_mask[n] && (bypass_base + n >= 9'sd0) && (bypass_base + n < (bypass_top ? top_limit : left_limit_sum))) begin
+      entry = bypass_base + $signed(n[8:0]);
+      if (bypass_mask[n] && (entry >= 9'sd0) && (entry < (bypass_top ? top_limit : left_limit_sum))) begin
         bypass_sum = bypass_sum + {4'd0, bypass_samples[10*n +: 10]};
         bypass_moment = bypass_moment + n[2:0] * bypass_samples[10*n +: 10];
-        if (bypass_base + n == 9'sd0)
+        if (entry == 9'sd0)
           bypass_first = bypass_samples[10*n +: 10];
       end
     end
@@ -576,8 +577,10 @@ module reference_builder (
   // The plane weight of entry e is e + 1 - size/2; the corner adds -size/2 to entry 0 where it copies it
   wire signed [8:0]  top_offset = 9'sd1 - $signed({2'd0, width[7:1]});
   wire signed [8:0]  left_offset = 9'sd1 - $signed({2'd0, height[7:1]});
-  wire signed [9:0]  load_weight = load_base_q + (load_top_q ? top_offset : left_offset);
-  wire signed [9:0]  bypass_weight = bypass_base_q + (bypass_top_q ? top_offset : left_offset);
+  wire signed [8:0]  load_offset = load_top_q ? top_offset : left_offset;
+  wire signed [8:0]  bypass_offset = bypass_top_q ? top_offset : left_offset;
+  wire signed [9:0]  load_weight = {load_base_q[8], load_base_q} + {load_offset[8], load_offset};
+  wire signed [9:0]  bypass_weight = {bypass_base_q[8], bypass_base_q} + {bypass_offset[8], bypass_offset};
   wire signed [24:0] load_gradient = load_weight * $signed({1'b0, load_sum_q}) + $signed({7'd0, load_moment_q})
                                      - ((load_top_q ? corner_from_top : corner_from_left) ? ($signed({15'd0, load_first_q}) <<< (load_top_q ? block_log2w - 3'd1 : block_log2h - 3'd1)) : 25'sd0);
   wire signed [24:0] bypass_gradient = bypass_weight * $signed({1'b0, bypass_sum_q}) + $signed({8'd0, bypass_moment_q})
@@ -590,7 +593,7 @@ module reference_builder (
   reg  signed [24:0] gradient_left;
 
   // Start the sums with the rounding term and the corner, when the corner is a real sample
-  wire [24:0]        dc_start = dc_both ? (25'd1 << ({1'b0, block_log2w} + {1'b0, block_log2h})) : (top_ok ? {17'd0, width[7:1]} : {17'd0, height[7:1]});
+  wire [24:0]        dc_start = dc_both ? (25'd1 << ({1'b0, block_log2w} + {1'b0, block_log2h})) : (top_ok ? {18'd0, width[7:1]} : {18'd0, height[7:1]});
   wire signed [24:0] corner_top = corner_ok ? -($signed({15'd0, corner_value}) <<< (block_log2w - 3'd1)) : 25'sd0;
   wire signed [24:0] corner_left = corner_ok ? -($signed({15'd0, corner_value}) <<< (block_log2h - 3'd1)) : 25'sd0;
 
