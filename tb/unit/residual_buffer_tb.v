@@ -55,6 +55,7 @@ module residual_buffer_tb;
   integer      latency;
   integer      i;
   integer      gated_cycles;
+  integer      deep_skips;
   integer      gated_accesses;
 
   assign out_pop = out_valid & consumer_ready;
@@ -312,8 +313,15 @@ module residual_buffer_tb;
     offer_percent = 100;
     repeat (4) @(posedge clk);
     check_steady = 1;
+    deep_skips = skip_fills;
     wait_sent(sent + 5000);
     check_steady = 0;
+    deep_skips = skip_fills - deep_skips;
+    $display("out-of-order fetches in the deep stream: %0d", deep_skips);
+    if (deep_skips == 0) begin
+      $display("FAIL the deep stream never fetched out of order");
+      errors = errors + 1;
+    end
     expect_zero(valid_drops, "steady stream from deep: out_valid drops");
     expect_zero(ready_drops, "steady stream from deep: in_ready drops");
 
