@@ -111,7 +111,7 @@ module command_decoder (
   end
 
   // Legalize a luma mode
-  function [6:0] luma_mode(input [6:0] mode, input eipm);
+  function automatic [6:0] luma_mode(input [6:0] mode, input eipm);
     begin
       if (mode > 7'd65 || (mode > 7'd32 && !eipm))
         luma_mode = 7'd0;
@@ -120,14 +120,14 @@ module command_decoder (
     end
   endfunction
 
-  function angular(input [6:0] mode);
+  function automatic angular(input [6:0] mode);
     begin
       angular = mode > 7'd2;
     end
   endfunction
 
   // Map a chroma mode to its luma mode, DM to the owner's mode
-  function [6:0] chroma_luma_mode(input [2:0] mode, input [6:0] dm);
+  function automatic [6:0] chroma_luma_mode(input [2:0] mode, input [6:0] dm);
     begin
       case (mode)
         3'd0: chroma_luma_mode = dm;
@@ -139,7 +139,7 @@ module command_decoder (
     end
   endfunction
 
-  function [2:0] chroma_mode_legal(input [2:0] mode, input tscpm);
+  function automatic [2:0] chroma_mode_legal(input [2:0] mode, input tscpm);
     begin
       if (mode > 3'd5 || (mode == 3'd5 && !tscpm))
         chroma_mode_legal = 3'd0;
@@ -230,7 +230,7 @@ module command_decoder (
   end
 
   // Round the picture size down to 8 and clamp it to 8..8192
-  function [13:0] picture_size(input [13:0] size);
+  function automatic [13:0] picture_size(input [13:0] size);
     begin
       if (size > 14'd8192)
         picture_size = 14'd8192;

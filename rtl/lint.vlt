@@ -44,3 +44,10 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/reconstruction.v" -match "*pred_tag*"
 
 // No packet type defines cmd_data bits 10 to 0, so the skid buffer does not store them
 lint_off -rule UNUSEDSIGNAL -file "*rtl/command_decoder.v" -match "*cmd_data*"
+
+// A line word holds 12 samples or 6 pairs in bits 119 to 0, so bits 127 to 120 of each macro are unused
+lint_off -rule UNUSEDSIGNAL -file "*rtl/neighbor_store.v" -match "*line_rdata*"
+
+// The DC value fits 10 bits after its shift and the plane slopes fit 16 bits after theirs
+lint_off -rule UNUSEDSIGNAL -file "*rtl/reference_builder.v" -match "*dc_scaled*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/reference_builder.v" -match "*_scaled'*"

@@ -71,7 +71,7 @@ module neighbor_store (
   reg  [119:0] read_chroma;
 
   // Map a column store entry to its line word and sample for the CTU size
-  function integer luma_word(input integer entry, input [1:0] size);
+  function automatic integer luma_word(input integer entry, input [1:0] size);
     integer ctu;
     begin
       ctu = (size == 2'd0) ? 32 : ((size == 2'd2) ? 128 : 64);
@@ -86,7 +86,7 @@ module neighbor_store (
     end
   endfunction
 
-  function integer luma_sample(input integer entry, input [1:0] size);
+  function automatic integer luma_sample(input integer entry, input [1:0] size);
     integer ctu;
     begin
       ctu = (size == 2'd0) ? 32 : ((size == 2'd2) ? 128 : 64);
@@ -99,7 +99,7 @@ module neighbor_store (
     end
   endfunction
 
-  function integer chroma_word(input integer entry, input [1:0] size);
+  function automatic integer chroma_word(input integer entry, input [1:0] size);
     integer ctu;
     begin
       ctu = (size == 2'd0) ? 16 : ((size == 2'd2) ? 64 : 32);
@@ -114,7 +114,7 @@ module neighbor_store (
     end
   endfunction
 
-  function integer chroma_sample(input integer entry, input [1:0] size);
+  function automatic integer chroma_sample(input integer entry, input [1:0] size);
     integer ctu;
     begin
       ctu = (size == 2'd0) ? 16 : ((size == 2'd2) ? 64 : 32);
@@ -374,7 +374,7 @@ module neighbor_store (
   wire [4:0] read_words = (cfg_ctu_size == 2'd0) ? 5'd9 : ((cfg_ctu_size == 2'd2) ? 5'd17 : 5'd12);
 
   // Place word 0 of a CTU: the linear word c * words_per_ctu lies in macro a % 3 at a / 3
-  function [9:0] word_place(input [7:0] ctu, input [1:0] size);
+  function automatic [9:0] word_place(input [7:0] ctu, input [1:0] size);
     reg [7:0] twice;
     reg [6:0] third;
     reg [1:0] remainder;

@@ -130,7 +130,7 @@ module reference_builder (
   wire [7:0]  top_count = top_ok ? width + {1'b0, right_groups, 2'd0} : 8'd0;
   wire [7:0]  left_count = left_ok ? height + left_extra : 8'd0;
 
-  function signed [8:0] clamp_offset(input signed [14:0] offset);
+  function automatic signed [8:0] clamp_offset(input signed [14:0] offset);
     begin
       if (offset < -15'sd128)
         clamp_offset = -9'sd128;
@@ -346,7 +346,7 @@ module reference_builder (
   assign save_bottom_left = left_final[10*(height[6:0] - 7'd1) +: 10];
 
   // Look up the class and inverse-angle index of a negative-angle mode
-  function [4:0] negative_mode(input [6:0] mode);
+  function automatic [4:0] negative_mode(input [6:0] mode);
     begin
       case (mode)
         7'd13: negative_mode = {1'b0, 4'd1};
@@ -378,7 +378,7 @@ module reference_builder (
   endfunction
 
   // Side entry that extension entry k samples for inverse-angle index a, capped at 127
-  function integer extension_source(input integer entry, input integer angle_index);
+  function automatic integer extension_source(input integer entry, input integer angle_index);
     integer magnitude;
     integer inverse;
     integer source;
@@ -510,6 +510,8 @@ module reference_builder (
   reg  [13:0] bypass_sum;
   reg  [16:0] bypass_moment;
   reg  [9:0]  bypass_first;
+  reg  signed [8:0] bypass_entry;
+  integer     j;
 
   always @(*) begin
     if (bypass_top) begin
@@ -525,13 +527,13 @@ module reference_builder (
     bypass_sum = 14'd0;
     bypass_moment = 17'd0;
     bypass_first = 10'd0;
-    for (n = 0; n < 8; n = n + 1) begin
-      entry = bypass_base + $signed(n[8:0]);
-      if (bypass_mask[n] && (entry >= 9'sd0) && (entry < (bypass_top ? top_limit : left_limit_sum))) begin
-        bypass_sum = bypass_sum + {4'd0, bypass_samples[10*n +: 10]};
-        bypass_moment = bypass_moment + n[2:0] * bypass_samples[10*n +: 10];
-        if (entry == 9'sd0)
-          bypass_first = bypass_samples[10*n +: 10];
+    for (j = 0; j < 8; j = j + 1) begin
+      bypass_entry = bypass_base + $signed(j[8:0]);
+      if (bypass_mask[j] && (bypass_entry >= 9'sd0) && (bypass_entry < (bypass_top ? top_limit : left_limit_sum))) begin
+        bypass_sum = bypass_sum + {4'd0, bypass_samples[10*j +: 10]};
+        bypass_moment = bypass_moment + j[2:0] * bypass_samples[10*j +: 10];
+        if (bypass_entry == 9'sd0)
+          bypass_first = bypass_samples[10*j +: 10];
       end
     end
   end
@@ -611,7 +613,7 @@ module reference_builder (
   end
 
   // Form DC and plane values as the block becomes active
-  function [4:0] plane_multiplier(input [2:0] size);
+  function automatic [4:0] plane_multiplier(input [2:0] size);
     begin
       case (size)
         3'd2: plane_multiplier = 5'd13;
@@ -623,7 +625,7 @@ module reference_builder (
     end
   endfunction
 
-  function [4:0] plane_shift(input [2:0] size);
+  function automatic [4:0] plane_shift(input [2:0] size);
     begin
       case (size)
         3'd2: plane_shift = 5'd7;
