@@ -4,8 +4,9 @@ CHECKS_BUILD := $(BUILD)/checks
 CHECK_TIMEOUT ?= 1800
 FLOW_BUILD ?= $(BUILD)/flow
 FLOW_HOME ?= /opt/orfs/flow
-KIT_VERILOG := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
-KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_VERILOG := $(PLATFORM_DIR)/verilog/stdcell
+KIT_LEF := $(PLATFORM_DIR)/lef
 
 # Latest layout stage first; the chains exist from global placement on
 LAYOUT_STAGES ?= final route cts place gplace pdn floorplan
@@ -19,22 +20,49 @@ ROUTED_DEF ?= $(call latest,$(ROUTED_STAGES),ipred.def)
 CELL_LEFS = $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
 	$(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT_LEF)/fakeram_256x128.lef
 
-.PHONY: check-scan check-scan-bad check-slvt check-slvt-bad check-util check-util-bad check-xprop check-xprop-bad
+CHECKS := check-scan check-xprop check-slvt check-util check-clock
+.PHONY: checks checks-bad $(CHECKS) $(addsuffix -bad,$(CHECKS))
 
 # Fail with a plain message where an input file is missing (1 file, 2 what makes it)
 define need_file
 	@if [ ! -f $(1) ]; then echo "checks: $(1) is missing; $(2)"; exit 1; fi
 endef
 
-# Run a check that must fail on its bad input (1 name, 2 command)
+# Run a check on its bad input, which must fail with the expected message (1 name, 2 command,
+# 3 log, 4 pattern of the expected message)
 define expect_fail
-	@echo "checks-bad: $(1)"
-	@if ( $(2) ); then \
+	@echo "checks-bad: $(1), log in $(3)"
+	@( $(2) ) > $(3) 2>&1; status=$$?; \
+	grep -E 'MISS|FAIL|over|unknown|mismatches|differs' $(3) | grep -v ' 0 mismatches' | head -n 8; \
+	if [ $$status -eq 0 ]; then \
 	  echo "checks-bad: $(1) PASSED its bad input, which is a fault of the check"; exit 1; \
+	elif ! grep -q -E '$(4)' $(3); then \
+	  echo "checks-bad: $(1) failed without the expected message ($(4))"; exit 1; \
 	else \
 	  echo "checks-bad: $(1) failed on its bad input, as expected"; \
 	fi
 endef
+
+# Run every check, go on past a failing one and list the verdicts (1 target list, 2 title)
+define run_all
+	@failed=0; verdicts=""; \
+	for target in $(1); do \
+	  echo "$(2): $$target"; \
+	  if $(MAKE) --no-print-directory $$target; then verdict=PASS; else verdict=FAIL; failed=$$((failed + 1)); fi; \
+	  verdicts="$$verdicts$$(printf '%-18s %s' $$target $$verdict)\n"; \
+	done; \
+	echo "$(2): verdicts"; printf "$$verdicts"; \
+	echo "$(2): $$failed of $(words $(1)) failed"; \
+	[ $$failed -eq 0 ]
+endef
+
+# Every check on the latest layout
+checks:
+	$(call run_all,$(CHECKS),checks)
+
+# Every check on its bad input, each expected to fail
+checks-bad:
+	$(call run_all,$(addsuffix -bad,$(CHECKS)),checks-bad)
 
 # Kit cell models for every threshold voltage. The kit ships RVT models only, and the other
 # flavours have the same function, so copies are made with the cell names renamed.
@@ -70,16 +98,39 @@ check-scan: $(CELL_MODELS)
 
 # Bad input: a copy of the netlist with the SI nets of two flops of one chain exchanged, which
 # cuts the flops between them out of the chain. The trace and the shift run must both fail.
+SCAN_BAD := $(CHECKS_BUILD)/scan_bad
 check-scan-bad: $(CELL_MODELS)
 	$(call need_file,$(SCAN_NETLIST),the stitched netlist comes from make gplace)
-	@mkdir -p $(CHECKS_BUILD)/scan_bad
-	@$(PYTHON) scripts/scan_chains.py $(SCAN_NETLIST) --write-record $(CHECKS_BUILD)/scan_bad/chains.txt \
-	  --bench-data $(CHECKS_BUILD)/scan_bad/chains.hex > $(CHECKS_BUILD)/scan_bad/trace.log
-	@$(PYTHON) scripts/scan_chains.py $(SCAN_NETLIST) --spoil $(CHECKS_BUILD)/scan_bad/ipred.v | tail -n 1
-	$(call expect_fail,scan trace of the swapped netlist,$(PYTHON) scripts/scan_chains.py $(CHECKS_BUILD)/scan_bad/ipred.v \
-	  --record $(CHECKS_BUILD)/scan_bad/chains.txt > $(CHECKS_BUILD)/scan_bad/trace_bad.log; status=$$?; \
-	  grep -E 'MISS|FAIL|PASS' $(CHECKS_BUILD)/scan_bad/trace_bad.log; exit $$status)
-	$(call expect_fail,scan shift of the swapped netlist,$(call scan_sim,$(CHECKS_BUILD)/scan_bad/ipred.v,$(CHECKS_BUILD)/scan_bad/chains.hex,$(CHECKS_BUILD)/scan_bad/shift.log))
+	@mkdir -p $(SCAN_BAD)
+	@$(PYTHON) scripts/scan_chains.py $(SCAN_NETLIST) --write-record $(SCAN_BAD)/chains.txt \
+	  --bench-data $(SCAN_BAD)/chains.hex > $(SCAN_BAD)/trace.log
+	@$(PYTHON) scripts/scan_chains.py $(SCAN_NETLIST) --spoil $(SCAN_BAD)/ipred.v | tail -n 1
+	$(call expect_fail,scan trace of the swapped netlist,$(PYTHON) scripts/scan_chains.py $(SCAN_BAD)/ipred.v \
+	  --record $(SCAN_BAD)/chains.txt,$(SCAN_BAD)/trace_bad.log,scan flops on no chain)
+	$(call expect_fail,scan shift of the swapped netlist,$(call scan_sim,$(SCAN_BAD)/ipred.v,$(SCAN_BAD)/chains.hex,$(SCAN_BAD)/shift.log),$(SCAN_BAD)/shift_bad.log,SCAN FAIL)
+
+# Four-state run of the RTL from an unknown start: no control output unknown after reset,
+# pix_valid 0 until the first beat (1 log, 2 plusargs)
+XCHECK_RTL = $(shell sed -e 's/[#].*//' -e 's://.*::' rtl/files.f)
+XCHECK_CASE ?= smoke
+XCHECK_PERIOD_NS = $(shell $(PYTHON) -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
+define xcheck_sim
+	timeout $(CHECK_TIMEOUT) $(call SIM_BENCH,xcheck_tb,$(CHECKS_BUILD)/xcheck/cache) $(SIM_NO_TIMING) \
+	  $(SIM_LIBRARY) $(CHECKS_BUILD)/cells/asap7_R.v tb/fakeram_256x128.v $(XCHECK_RTL) tests/xcheck/xcheck_tb.sv \
+	  +case=$(XCHECK_CASE) +period_ns=$(XCHECK_PERIOD_NS) $(2) > $(1) 2>&1; status=$$?; \
+	grep -v 'warning' $(1) | tail -n 16; \
+	[ $$status -eq 0 ] && [ "$$(tail -n 1 $(1))" = "XCHECK PASS" ]
+endef
+
+check-xprop: $(CHECKS_BUILD)/cells/asap7_R.v
+	@mkdir -p $(CHECKS_BUILD)/xcheck
+	@echo "check-xprop: RTL of rtl/files.f, case $(XCHECK_CASE), log in $(CHECKS_BUILD)/xcheck/run.log"
+	@$(call xcheck_sim,$(CHECKS_BUILD)/xcheck/run.log,)
+
+# Bad input: cmd_valid and res_valid driven unknown for one cycle after reset
+check-xprop-bad: $(CHECKS_BUILD)/cells/asap7_R.v
+	@mkdir -p $(CHECKS_BUILD)/xcheck
+	$(call expect_fail,reset X check with an unknown input after reset,$(call xcheck_sim,$(CHECKS_BUILD)/xcheck/bad.log,+inject_x=40),$(CHECKS_BUILD)/xcheck/bad_check.log,ready .* unknown)
 
 # SLVT share of the latest layout's cells
 SLVT_MAX_PCT ?= 25
@@ -92,7 +143,8 @@ check-slvt-bad:
 	$(call need_file,$(LAYOUT_DEF),the layout comes from make floorplan and the later stages)
 	@mkdir -p $(CHECKS_BUILD)/slvt_bad
 	@$(PYTHON) scripts/check_slvt.py $(LAYOUT_DEF) --spoil $(CHECKS_BUILD)/slvt_bad/ipred.def | tail -n 1
-	$(call expect_fail,SLVT share of the spoiled DEF,$(PYTHON) scripts/check_slvt.py $(CHECKS_BUILD)/slvt_bad/ipred.def --max-pct $(SLVT_MAX_PCT))
+	$(call expect_fail,SLVT share of the spoiled DEF,$(PYTHON) scripts/check_slvt.py $(CHECKS_BUILD)/slvt_bad/ipred.def \
+	  --max-pct $(SLVT_MAX_PCT),$(CHECKS_BUILD)/slvt_bad/check.log,SLVT share .* is over)
 
 # Utilization at the floorplan, and the outline of the latest layout. Set OUTLINE_FROZEN to
 # --die-um W H --core-um W H once the outline is frozen.
@@ -105,31 +157,71 @@ check-util:
 # Bad input: a copy of the floorplan DEF whose rows are 10% wider, so its core is wrong
 check-util-bad:
 	$(call need_file,$(FLOORPLAN_DEF),the floorplan comes from make floorplan)
+	$(call need_file,$(LAYOUT_DEF),the layout comes from make floorplan and the later stages)
 	@mkdir -p $(CHECKS_BUILD)/util_bad
 	@$(PYTHON) scripts/check_outline.py $(FLOORPLAN_DEF) $(FLOORPLAN_DEF) --lef $(CELL_LEFS) --spoil $(CHECKS_BUILD)/util_bad/ipred.def
 	$(call expect_fail,utilization and outline of the spoiled DEF,$(PYTHON) scripts/check_outline.py \
-	  $(CHECKS_BUILD)/util_bad/ipred.def $(LAYOUT_DEF) --lef $(CELL_LEFS) > $(CHECKS_BUILD)/util_bad/check.log; status=$$?; \
-	  grep -E 'floorplan core|MISS|FAIL|PASS' $(CHECKS_BUILD)/util_bad/check.log; exit $$status)
+	  $(CHECKS_BUILD)/util_bad/ipred.def $(LAYOUT_DEF) --lef $(CELL_LEFS),$(CHECKS_BUILD)/util_bad/check.log,core reaches outside its die)
 
-# Four-state run of the RTL from an unknown start: no control output unknown after reset,
-# pix_valid 0 until the first beat (1 log, 2 plusargs)
-XCHECK_RTL = $(shell sed -e 's/[#].*//' -e 's://.*::' rtl/files.f)
-XCHECK_CASE ?= smoke
-define xcheck_sim
-	timeout $(CHECK_TIMEOUT) $(call SIM_BENCH,xcheck_tb,$(CHECKS_BUILD)/xcheck/cache) $(SIM_NO_TIMING) \
-	  $(SIM_LIBRARY) $(CHECKS_BUILD)/cells/asap7_R.v tb/fakeram_256x128.v $(XCHECK_RTL) tests/xcheck/xcheck_tb.sv \
-	  +case=$(XCHECK_CASE) +period_ns=$(XCHECK_PERIOD_NS) $(2) > $(1) 2>&1; status=$$?; \
-	grep -v 'warning' $(1) | tail -n 16; \
-	[ $$status -eq 0 ] && [ "$$(tail -n 1 $(1))" = "XCHECK PASS" ]
+# Clock tree of the routed layout in every mode and corner: slew at every tree pin where the
+# constraints set a clock-path limit, insertion delay and skew, and the macro clock pins' early
+# offset against the specification's figures at SS and FF (its tolerance is this check's reading
+# of "about")
+CLOCK_MODES ?= func bist shift
+CLOCK_CORNERS ?= SS TT FF
+CLOCK_TARGETS_func ?= SS 90 FF 50
+CLOCK_TARGETS_bist ?= SS 90 FF 50
+CLOCK_TOLERANCE_PCT ?= 20
+CLOCK_SPEF = $(firstword $(wildcard $(dir $(ROUTED_DEF))ipred.spef) $(CHECKS_BUILD)/clock/ipred.spef)
+CLOCK_ENV = env PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_TOLERANCE_PCT=$(CLOCK_TOLERANCE_PCT)
+CLOCK_TOOL = timeout $(CHECK_TIMEOUT) $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit scripts/check_clock.tcl
+FLOW_THREADS ?= 8
+
+# Parasitics of the routed layout, unless the flow wrote them beside it
+define clock_extract
+	@mkdir -p $(CHECKS_BUILD)/clock
+	@if [ ! -f $(CLOCK_SPEF) ] || [ $(ROUTED_DEF) -nt $(CLOCK_SPEF) ]; then \
+	  $(CLOCK_ENV) CLOCK_STEP=extract CLOCK_DEF=$(ROUTED_DEF) CLOCK_SPEF=$(CLOCK_SPEF) $(CLOCK_TOOL) > $(CHECKS_BUILD)/clock/extract.log 2>&1; \
+	  status=$$?; grep '^check_clock' $(CHECKS_BUILD)/clock/extract.log || tail -n 5 $(CHECKS_BUILD)/clock/extract.log; \
+	  [ $$status -eq 0 ] || exit 1; \
+	fi
 endef
-XCHECK_PERIOD_NS = $(shell $(PYTHON) -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
 
-check-xprop: $(CHECKS_BUILD)/cells/asap7_R.v
-	@mkdir -p $(CHECKS_BUILD)/xcheck
-	@echo "check-xprop: RTL of rtl/files.f, case $(XCHECK_CASE), log in $(CHECKS_BUILD)/xcheck/run.log"
-	@$(call xcheck_sim,$(CHECKS_BUILD)/xcheck/run.log,)
+# One mode at one corner (1 DEF, 2 parasitics, 3 mode, 4 corner, 5 log, 6 more settings)
+define clock_measure
+	$(CLOCK_ENV) CLOCK_STEP=measure CLOCK_DEF=$(1) CLOCK_SPEF=$(2) CLOCK_MODE=$(3) CLOCK_SDC=constraints/$(3).sdc \
+	  CLOCK_CORNER=$(4) CLOCK_TARGETS="$(CLOCK_TARGETS_$(3))" $(6) $(CLOCK_TOOL) > $(5) 2>&1; status=$$?; \
+	grep '^check_clock' $(5) || tail -n 5 $(5); [ $$status -eq 0 ]
+endef
 
-# Bad input: cmd_valid and res_valid driven unknown for one cycle after reset
-check-xprop-bad: $(CHECKS_BUILD)/cells/asap7_R.v
-	@mkdir -p $(CHECKS_BUILD)/xcheck
-	$(call expect_fail,reset X check with an unknown input after reset,$(call xcheck_sim,$(CHECKS_BUILD)/xcheck/bad.log,+inject_x=40))
+check-clock:
+	$(call need_file,$(ROUTED_DEF),the routed layout comes from the flow's route and final stages)
+	@if grep -l -E 'set_max_transition.*-clock_path' constraints/*.sdc; then \
+	  echo "check-clock: the files above limit clock-path slew"; \
+	else \
+	  echo "check-clock: no set_max_transition -clock_path in constraints/*.sdc, so clock slew is not limited and is only reported"; \
+	fi
+	$(clock_extract)
+	@failed=0; \
+	for mode in $(CLOCK_MODES); do \
+	  for corner in $(CLOCK_CORNERS); do \
+	    if ! ( $(call clock_measure,$(ROUTED_DEF),$(CLOCK_SPEF),$$mode,$$corner,$(CHECKS_BUILD)/clock/$$mode.$$corner.log,) ); then \
+	      failed=$$((failed + 1)); \
+	    fi; \
+	  done; \
+	done; \
+	echo "check-clock: $$failed of $(words $(CLOCK_MODES)) x $(words $(CLOCK_CORNERS)) runs failed, logs in $(CHECKS_BUILD)/clock"; \
+	[ $$failed -eq 0 ]
+
+# Bad input: an added clock-path slew limit of 1 ps in func at SS. It runs on the routed layout
+# where there is one, else on the latest layout without parasitics, since any clock pin is over.
+CLOCK_BAD := $(CHECKS_BUILD)/clock_bad
+CLOCK_BAD_DEF = $(if $(wildcard $(ROUTED_DEF)),$(ROUTED_DEF),$(LAYOUT_DEF))
+CLOCK_BAD_SPEF = $(if $(wildcard $(ROUTED_DEF)),$(CLOCK_SPEF),none)
+check-clock-bad:
+	$(call need_file,$(CLOCK_BAD_DEF),the layout comes from make floorplan and the later stages)
+	$(if $(wildcard $(ROUTED_DEF)),$(clock_extract))
+	@mkdir -p $(CLOCK_BAD)
+	@echo 'set_max_transition 1 -clock_path [all_clocks]' > $(CLOCK_BAD)/limit.sdc
+	@echo "check-clock-bad: $(CLOCK_BAD_DEF) with parasitics $(CLOCK_BAD_SPEF)"
+	$(call expect_fail,clock slew with a clock-path limit of 1 ps,$(call clock_measure,$(CLOCK_BAD_DEF),$(CLOCK_BAD_SPEF),func,SS,$(CLOCK_BAD)/measure.log,CLOCK_EXTRA_SDC=$(CLOCK_BAD)/limit.sdc),$(CLOCK_BAD)/check.log,over the clock-path slew limit)
