@@ -31,12 +31,12 @@ module block_sequencer (
   output     [12:0] load_y,
   output     [2:0]  load_log2w,
   output     [2:0]  load_log2h,
-  output     [6:0]  load_mode0,
-  output     [6:0]  load_mode1,
   output            load_dependent,
   input             load_done,
   input             load_linked,
   output            activate,
+  output            issue,
+  output     [6:0]  issue_mode,
   output reg        beat_valid,
   output reg        beat_pass,
   output reg [5:0]  beat_x,
@@ -305,8 +305,6 @@ module block_sequencer (
   assign load_y = pending_y;
   assign load_log2w = pending[F_LOG2W +: 3];
   assign load_log2h = pending[F_LOG2H +: 3];
-  assign load_mode0 = pending[F_MODE0 +: 7];
-  assign load_mode1 = pending[F_MODE1 +: 7];
   assign load_dependent = same_comp && ((in_flight == 3'd2) || ((in_flight == 3'd1) && !started));
 
   // Active block: beats are issued from it
@@ -487,6 +485,8 @@ module block_sequencer (
   assign blk_bd10 = cfg_bd10;
   assign blk_tag = {6'd0, slot};
   assign activate = activation;
+  assign issue = activation || issue_next;
+  assign issue_mode = out_mode;
 
   // Descriptor of the block for reconstruction, written as it becomes active
   assign desc_valid = activation;

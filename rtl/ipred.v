@@ -168,12 +168,12 @@ module ipred #(
   wire [12:0] load_y;
   wire [2:0]  load_log2w;
   wire [2:0]  load_log2h;
-  wire [6:0]  load_mode0;
-  wire [6:0]  load_mode1;
   wire        load_dependent;
   wire        load_done;
   wire        load_linked;
   wire        activate;
+  wire        issue;
+  wire [6:0]  issue_mode;
 
   // Beat issue
   wire        beat_valid;
@@ -277,12 +277,12 @@ module ipred #(
     .load_y              (load_y),
     .load_log2w          (load_log2w),
     .load_log2h          (load_log2h),
-    .load_mode0          (load_mode0),
-    .load_mode1          (load_mode1),
     .load_dependent      (load_dependent),
     .load_done           (load_done),
     .load_linked         (load_linked),
     .activate            (activate),
+    .issue               (issue),
+    .issue_mode          (issue_mode),
     .beat_valid          (beat_valid),
     .beat_pass           (beat_pass),
     .beat_x              (beat_x),
@@ -412,6 +412,7 @@ module ipred #(
   reference_builder u_reference_builder (
     .clk              (clk_reference),
     .rst_n            (reset_n_q),
+    .test_enable      (scan_en),
     .cfg_ctu_size     (cfg_ctu_size),
     .cfg_pic_width    (cfg_pic_width),
     .cfg_pic_height   (cfg_pic_height),
@@ -421,13 +422,13 @@ module ipred #(
     .load_y           (load_y),
     .load_log2w       (load_log2w),
     .load_log2h       (load_log2h),
-    .load_mode0       (load_mode0),
-    .load_mode1       (load_mode1),
     .load_dependent   (load_dependent),
     .load_bd10        (cfg_bd10),
     .load_done        (load_done),
     .load_linked      (load_linked),
     .activate         (activate),
+    .issue            (issue),
+    .issue_mode       (issue_mode),
     .store_comp       (store_comp),
     .store_left       (store_left),
     .store_group      (store_group),

@@ -139,7 +139,8 @@ module neighbor_store (
       localparam integer GROUP = t / 4;
       localparam integer LANE = t % 4;
       wire [4:0] word = (cfg_ctu_size == 2'd0) ? WORD32[4:0] : ((cfg_ctu_size == 2'd2) ? WORD128[4:0] : WORD64[4:0]);
-      wire [3:0] sample = (cfg_ctu_size == 2'd0) ? SAMPLE32[3:0] : ((cfg_ctu_size == 2'd2) ? SAMPLE128[3:0] : SAMPLE64[3:0]);
+      wire [9:0] line_sample = (cfg_ctu_size == 2'd0) ? read_luma[10*SAMPLE32 +: 10]
+                             : ((cfg_ctu_size == 2'd2) ? read_luma[10*SAMPLE128 +: 10] : read_luma[10*SAMPLE64 +: 10]);
       wire       beat_low = !rec_shape && ({1'b0, rec_group} == GROUP[5:0]);
       wire       beat_high = rec_shape ? ({1'b0, rec_group} == GROUP[5:0]) : ({1'b0, rec_group} + 6'd1 == GROUP[5:0]);
       wire       beat_write = rec_valid && !rec_chroma && (t < 128) && (beat_low || beat_high);
@@ -148,7 +149,7 @@ module neighbor_store (
         if (beat_write)
           column_y[10*t +: 10] <= beat_high ? rec_data[40 + 10*LANE +: 10] : rec_data[10*LANE +: 10];
         else if (line_write)
-          column_y[10*t +: 10] <= read_luma[10*sample +: 10];
+          column_y[10*t +: 10] <= line_sample;
       end
     end
   endgenerate
@@ -165,7 +166,10 @@ module neighbor_store (
       localparam integer GROUP = t / 4;
       localparam integer LANE = t % 4;
       wire [4:0] word = (cfg_ctu_size == 2'd0) ? WORD16[4:0] : ((cfg_ctu_size == 2'd2) ? WORD64[4:0] : WORD32[4:0]);
-      wire [2:0] sample = (cfg_ctu_size == 2'd0) ? SAMPLE16[2:0] : ((cfg_ctu_size == 2'd2) ? SAMPLE64[2:0] : SAMPLE32[2:0]);
+      wire [9:0] line_cb = (cfg_ctu_size == 2'd0) ? read_chroma[20*SAMPLE16 +: 10]
+                         : ((cfg_ctu_size == 2'd2) ? read_chroma[20*SAMPLE64 +: 10] : read_chroma[20*SAMPLE32 +: 10]);
+      wire [9:0] line_cr = (cfg_ctu_size == 2'd0) ? read_chroma[20*SAMPLE16 + 10 +: 10]
+                         : ((cfg_ctu_size == 2'd2) ? read_chroma[20*SAMPLE64 + 10 +: 10] : read_chroma[20*SAMPLE32 + 10 +: 10]);
       wire       beat_low = !rec_shape && ({1'b0, rec_group} == GROUP[5:0]);
       wire       beat_high = rec_shape ? ({1'b0, rec_group} == GROUP[5:0]) : ({1'b0, rec_group} + 6'd1 == GROUP[5:0]);
       wire       beat_hit = rec_valid && (t < 64) && (beat_low || beat_high);
@@ -175,11 +179,11 @@ module neighbor_store (
         if (beat_hit && rec_comp == 2'd1)
           column_cb[10*t +: 10] <= beat_sample;
         else if (line_write)
-          column_cb[10*t +: 10] <= read_chroma[20*sample +: 10];
+          column_cb[10*t +: 10] <= line_cb;
         if (beat_hit && rec_comp == 2'd2)
           column_cr[10*t +: 10] <= beat_sample;
         else if (line_write)
-          column_cr[10*t +: 10] <= read_chroma[20*sample + 10 +: 10];
+          column_cr[10*t +: 10] <= line_cr;
       end
     end
   endgenerate

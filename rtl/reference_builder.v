@@ -3,6 +3,7 @@
 module reference_builder (
   input               clk,
   input               rst_n,
+  input               test_enable,
   input      [1:0]    cfg_ctu_size,
   input      [13:0]   cfg_pic_width,
   input      [13:0]   cfg_pic_height,
@@ -12,13 +13,13 @@ module reference_builder (
   input      [12:0]   load_y,
   input      [2:0]    load_log2w,
   input      [2:0]    load_log2h,
-  input      [6:0]    load_mode0,
-  input      [6:0]    load_mode1,
   input               load_dependent,
   input               load_bd10,
   output              load_done,
   output              load_linked,
   input               activate,
+  input               issue,
+  input      [6:0]    issue_mode,
   output     [1:0]    store_comp,
   output              store_left,
   output     [5:0]    store_group,
@@ -39,8 +40,8 @@ module reference_builder (
   output reg [9:0]    ref_corner,
   output reg [1279:0] ref_top,
   output reg [1279:0] ref_left,
-  output reg [639:0]  ref_ext0,
-  output reg [639:0]  ref_ext1,
+  output     [639:0]  ref_ext0,
+  output     [639:0]  ref_ext1,
   output reg [9:0]    dc_value,
   output reg [15:0]   plane_a,
   output reg [15:0]   plane_b,
@@ -55,6 +56,7 @@ module reference_builder (
   localparam [2:0] STATE_TOP = 3'd2;
   localparam [2:0] STATE_LEFT = 3'd3;
   localparam [2:0] STATE_FLUSH = 3'd4;
+  localparam [2:0] STATE_DRAIN = 3'd6;
   localparam [2:0] STATE_READY = 3'd5;
 
   // Block in the next copy
@@ -65,8 +67,6 @@ module reference_builder (
   reg  [12:0] block_y;
   reg  [2:0]  block_log2w;
   reg  [2:0]  block_log2h;
-  reg  [6:0]  block_mode0;
-  reg  [6:0]  block_mode1;
   reg         block_bd10;
 
   // Sizes of the block in its component
@@ -200,7 +200,8 @@ module reference_builder (
           if (phase == left_phases)
             state <= STATE_FLUSH;
         end
-        STATE_FLUSH: state <= STATE_READY;
+        STATE_FLUSH: state <= STATE_DRAIN;
+        STATE_DRAIN: state <= STATE_READY;
         default: begin
           if (activate)
             state <= STATE_IDLE;
@@ -229,8 +230,6 @@ module reference_builder (
       block_y <= load_y;
       block_log2w <= load_log2w;
       block_log2h <= load_log2h;
-      block_mode0 <= load_mode0;
-      block_mode1 <= load_mode1;
       block_bd10 <= load_bd10;
     end
   end
@@ -261,25 +260,37 @@ module reference_builder (
   wire signed [11:0] bypass_group = $signed({1'b0, rec_x[12:2]}) - $signed({1'b0, block_x[12:2]});
   wire signed [14:0] bypass_row = $signed({2'd0, rec_y}) - $signed({2'd0, block_y});
 
+  // Decode the bypassed groups and rows once for all entries
+  wire        group_inside = (bypass_group >= -12'sd1) && (bypass_group < 12'sd32);
+  wire [5:0]  group_index = bypass_group[5:0] + 6'd1;
+  wire [32:0] group_hit = group_inside ? (33'd1 << group_index) : 33'd0;
+  wire [31:0] group_low = rec_shape ? 32'd0 : group_hit[32:1];
+  wire [31:0] group_high = rec_shape ? group_hit[32:1] : group_hit[31:0];
+  wire        row_inside = (bypass_row >= 15'sd0) && (bypass_row < 15'sd128);
+  wire [127:0] row_first = row_inside ? (128'd1 << bypass_row[6:0]) : 128'd0;
+  wire [127:0] row_second = rec_shape ? {row_first[126:0], 1'b0} : 128'd0;
+
   // Next copy: loaded groups and bypassed edges, and the samples that padding copies
   reg  [1279:0] next_top;
   reg  [1279:0] next_left;
   wire [1279:0] next_top_d;
   wire [1279:0] next_left_d;
-  wire [127:0]  top_write;
-  wire [127:0]  left_write;
+  wire          top_write_first;
+  wire          left_write_first;
 
   generate
     for (i = 0; i < 128; i = i + 1) begin : top_entry
-      localparam signed [11:0] GROUP = i / 4;
+      localparam integer GROUP = i / 4;
       localparam integer LANE = i % 4;
       localparam integer PHASE = i / 16;
-      wire       low = !rec_shape && (bypass_group == GROUP);
-      wire       high = rec_shape ? (bypass_group == GROUP) : (bypass_group + 12'sd1 == GROUP);
+      wire       low = group_low[GROUP];
+      wire       high = group_high[GROUP];
       wire       bypass_hit = bypass_top && (low || high);
       wire       load_hit = loading_top && (phase == PHASE[3:0]);
       wire [9:0] bypass_sample = high ? rec_data[40 + 10*LANE +: 10] : rec_data[10*LANE +: 10];
-      assign top_write[i] = bypass_hit | load_hit;
+      if (i == 0) begin : first_write
+        assign top_write_first = bypass_hit | load_hit;
+      end
       assign next_top_d[10*i +: 10] = bypass_hit ? bypass_sample : (load_hit ? store_data[10*(i%16) +: 10] : next_top[10*i +: 10]);
       always @(posedge clk) begin
         if (bypass_hit || load_hit)
@@ -290,14 +301,15 @@ module reference_builder (
 
   generate
     for (i = 0; i < 128; i = i + 1) begin : left_entry
-      localparam signed [14:0] ROW = i;
       localparam integer PHASE = i / 16;
-      wire       first = bypass_row == ROW;
-      wire       second = rec_shape && (bypass_row + 15'sd1 == ROW);
+      wire       first = row_first[i];
+      wire       second = row_second[i];
       wire       bypass_hit = bypass_left && (first || second);
       wire       load_hit = loading_left && (phase == PHASE[3:0]);
       wire [9:0] bypass_sample = (rec_shape && !second) ? rec_data[39:30] : rec_data[79:70];
-      assign left_write[i] = bypass_hit | load_hit;
+      if (i == 0) begin : first_write
+        assign left_write_first = bypass_hit | load_hit;
+      end
       assign next_left_d[10*i +: 10] = bypass_hit ? bypass_sample : (load_hit ? store_data[10*(i%16) +: 10] : next_left[10*i +: 10]);
       always @(posedge clk) begin
         if (bypass_hit || load_hit)
@@ -313,10 +325,20 @@ module reference_builder (
   reg  [9:0] left_last;
   wire [6:0] top_last_index = count_top[6:0] - 7'd1;
   wire [6:0] left_last_index = count_left[6:0] - 7'd1;
-  wire [9:0] top_first_d = top_write[0] ? next_top_d[9:0] : top_first;
-  wire [9:0] top_last_d = top_write[top_last_index] ? next_top_d[10*top_last_index +: 10] : top_last;
-  wire [9:0] left_first_d = left_write[0] ? next_left_d[9:0] : left_first;
-  wire [9:0] left_last_d = left_write[left_last_index] ? next_left_d[10*left_last_index +: 10] : left_last;
+  wire       top_last_load = loading_top && (phase[2:0] == top_last_index[6:4]);
+  wire       left_last_load = loading_left && (phase[2:0] == left_last_index[6:4]);
+  wire       top_last_low = group_low[top_last_index[6:2]];
+  wire       top_last_high = group_high[top_last_index[6:2]];
+  wire       top_last_bypass = bypass_top && (top_last_low || top_last_high);
+  wire [9:0] top_last_sample = top_last_high ? rec_data[40 + 10*top_last_index[1:0] +: 10] : rec_data[10*top_last_index[1:0] +: 10];
+  wire       left_last_first = row_first[left_last_index];
+  wire       left_last_second = row_second[left_last_index];
+  wire       left_last_bypass = bypass_left && (left_last_first || left_last_second);
+  wire [9:0] left_last_sample = (rec_shape && !left_last_second) ? rec_data[39:30] : rec_data[79:70];
+  wire [9:0] top_first_d = top_write_first ? next_top_d[9:0] : top_first;
+  wire [9:0] top_last_d = top_last_bypass ? top_last_sample : (top_last_load ? store_data[10*top_last_index[3:0] +: 10] : top_last);
+  wire [9:0] left_first_d = left_write_first ? next_left_d[9:0] : left_first;
+  wire [9:0] left_last_d = left_last_bypass ? left_last_sample : (left_last_load ? store_data[10*left_last_index[3:0] +: 10] : left_last);
 
   always @(posedge clk) begin
     top_first <= top_first_d;
@@ -342,8 +364,28 @@ module reference_builder (
   endgenerate
 
   // Save the corner samples of the block when it is issued
-  assign save_top_right = top_final[10*(width[6:0] - 7'd1) +: 10];
-  assign save_bottom_left = left_final[10*(height[6:0] - 7'd1) +: 10];
+  reg [9:0] top_right_sample;
+  reg [9:0] bottom_left_sample;
+
+  always @(*) begin
+    case (block_log2w)
+      3'd2: top_right_sample = top_final[39:30];
+      3'd3: top_right_sample = top_final[79:70];
+      3'd4: top_right_sample = top_final[159:150];
+      3'd5: top_right_sample = top_final[319:310];
+      default: top_right_sample = top_final[639:630];
+    endcase
+    case (block_log2h)
+      3'd2: bottom_left_sample = left_final[39:30];
+      3'd3: bottom_left_sample = left_final[79:70];
+      3'd4: bottom_left_sample = left_final[159:150];
+      3'd5: bottom_left_sample = left_final[319:310];
+      default: bottom_left_sample = left_final[639:630];
+    endcase
+  end
+
+  assign save_top_right = top_right_sample;
+  assign save_bottom_left = bottom_left_sample;
 
   // Look up the class and inverse-angle index of a negative-angle mode
   function automatic [4:0] negative_mode(input [6:0] mode);
@@ -409,22 +451,20 @@ module reference_builder (
   endfunction
 
   // Gather both extensions from the substituted side of each mode's class
-  wire [4:0]    mode0_info = negative_mode(block_mode0);
-  wire [4:0]    mode1_info = negative_mode(block_mode1);
-  wire [639:0]  side0;
-  wire [639:0]  side1;
-  wire [639:0]  extension0;
-  wire [639:0]  extension1;
+  wire [4:0]    mode_info = negative_mode(issue_mode);
+  wire [639:0]  side;
+  wire [639:0]  extension;
 
   generate
-    for (i = 0; i < 64; i = i + 1) begin : side
-      assign side0[10*i +: 10] = mode0_info[4] ? top_final[10*i +: 10] : left_final[10*i +: 10];
-      assign side1[10*i +: 10] = mode1_info[4] ? top_final[10*i +: 10] : left_final[10*i +: 10];
+    for (i = 0; i < 64; i = i + 1) begin : side_entry
+      wire [9:0] top_sample = activate ? top_final[10*i +: 10] : ref_top[10*i +: 10];
+      wire [9:0] left_sample = activate ? left_final[10*i +: 10] : ref_left[10*i +: 10];
+      assign side[10*i +: 10] = mode_info[4] ? top_sample : left_sample;
     end
   endgenerate
 
   generate
-    for (k = 1; k <= 64; k = k + 1) begin : extension
+    for (k = 1; k <= 64; k = k + 1) begin : extension_entry
       localparam integer S0 = extension_source(k, 0);
       localparam integer S1 = extension_source(k, 1);
       localparam integer S2 = extension_source(k, 2);
@@ -437,36 +477,24 @@ module reference_builder (
       localparam integer S9 = extension_source(k, 9);
       localparam integer S10 = extension_source(k, 10);
       localparam integer S11 = extension_source(k, 11);
-      reg [9:0] sample0;
-      reg [9:0] sample1;
+      reg [9:0] sample;
       always @(*) begin
-        sample0 = side0[10*S11 +: 10];
-        sample1 = side1[10*S11 +: 10];
-        if (S0 >= 0 && mode0_info[3:0] == 4'd0) sample0 = side0[10*(S0 < 0 ? 0 : S0) +: 10];
-        if (S1 >= 0 && mode0_info[3:0] == 4'd1) sample0 = side0[10*(S1 < 0 ? 0 : S1) +: 10];
-        if (S2 >= 0 && mode0_info[3:0] == 4'd2) sample0 = side0[10*(S2 < 0 ? 0 : S2) +: 10];
-        if (S3 >= 0 && mode0_info[3:0] == 4'd3) sample0 = side0[10*(S3 < 0 ? 0 : S3) +: 10];
-        if (S4 >= 0 && mode0_info[3:0] == 4'd4) sample0 = side0[10*(S4 < 0 ? 0 : S4) +: 10];
-        if (S5 >= 0 && mode0_info[3:0] == 4'd5) sample0 = side0[10*(S5 < 0 ? 0 : S5) +: 10];
-        if (S6 >= 0 && mode0_info[3:0] == 4'd6) sample0 = side0[10*(S6 < 0 ? 0 : S6) +: 10];
-        if (S7 >= 0 && mode0_info[3:0] == 4'd7) sample0 = side0[10*(S7 < 0 ? 0 : S7) +: 10];
-        if (S8 >= 0 && mode0_info[3:0] == 4'd8) sample0 = side0[10*(S8 < 0 ? 0 : S8) +: 10];
-        if (S9 >= 0 && mode0_info[3:0] == 4'd9) sample0 = side0[10*(S9 < 0 ? 0 : S9) +: 10];
-        if (S10 >= 0 && mode0_info[3:0] == 4'd10) sample0 = side0[10*(S10 < 0 ? 0 : S10) +: 10];
-        if (S0 >= 0 && mode1_info[3:0] == 4'd0) sample1 = side1[10*(S0 < 0 ? 0 : S0) +: 10];
-        if (S1 >= 0 && mode1_info[3:0] == 4'd1) sample1 = side1[10*(S1 < 0 ? 0 : S1) +: 10];
-        if (S2 >= 0 && mode1_info[3:0] == 4'd2) sample1 = side1[10*(S2 < 0 ? 0 : S2) +: 10];
-        if (S3 >= 0 && mode1_info[3:0] == 4'd3) sample1 = side1[10*(S3 < 0 ? 0 : S3) +: 10];
-        if (S4 >= 0 && mode1_info[3:0] == 4'd4) sample1 = side1[10*(S4 < 0 ? 0 : S4) +: 10];
-        if (S5 >= 0 && mode1_info[3:0] == 4'd5) sample1 = side1[10*(S5 < 0 ? 0 : S5) +: 10];
-        if (S6 >= 0 && mode1_info[3:0] == 4'd6) sample1 = side1[10*(S6 < 0 ? 0 : S6) +: 10];
-        if (S7 >= 0 && mode1_info[3:0] == 4'd7) sample1 = side1[10*(S7 < 0 ? 0 : S7) +: 10];
-        if (S8 >= 0 && mode1_info[3:0] == 4'd8) sample1 = side1[10*(S8 < 0 ? 0 : S8) +: 10];
-        if (S9 >= 0 && mode1_info[3:0] == 4'd9) sample1 = side1[10*(S9 < 0 ? 0 : S9) +: 10];
-        if (S10 >= 0 && mode1_info[3:0] == 4'd10) sample1 = side1[10*(S10 < 0 ? 0 : S10) +: 10];
+        case (mode_info[3:0])
+          4'd0: sample = side[10*((S0 < 0) ? S11 : S0) +: 10];
+          4'd1: sample = side[10*((S1 < 0) ? S11 : S1) +: 10];
+          4'd2: sample = side[10*((S2 < 0) ? S11 : S2) +: 10];
+          4'd3: sample = side[10*((S3 < 0) ? S11 : S3) +: 10];
+          4'd4: sample = side[10*((S4 < 0) ? S11 : S4) +: 10];
+          4'd5: sample = side[10*((S5 < 0) ? S11 : S5) +: 10];
+          4'd6: sample = side[10*((S6 < 0) ? S11 : S6) +: 10];
+          4'd7: sample = side[10*((S7 < 0) ? S11 : S7) +: 10];
+          4'd8: sample = side[10*((S8 < 0) ? S11 : S8) +: 10];
+          4'd9: sample = side[10*((S9 < 0) ? S11 : S9) +: 10];
+          4'd10: sample = side[10*((S10 < 0) ? S11 : S10) +: 10];
+          default: sample = side[10*S11 +: 10];
+        endcase
       end
-      assign extension0[10*(k-1) +: 10] = sample0;
-      assign extension1[10*(k-1) +: 10] = sample1;
+      assign extension[10*(k-1) +: 10] = sample;
     end
   endgenerate
 
@@ -479,29 +507,72 @@ module reference_builder (
   wire signed [8:0] top_limit = $signed({1'b0, width});
   wire signed [8:0] left_limit_sum = $signed({1'b0, height});
 
-  // Load contribution: 16 samples of one edge
+  // Load contribution: register the 16 samples of one edge with the entries that count
   wire signed [8:0] load_base = {2'd0, phase[2:0], 4'd0};
-  reg  [13:0] load_sum;
-  reg  [17:0] load_moment;
-  reg  [9:0]  load_first;
-  reg  signed [8:0] entry;
-  integer     n;
+  wire [15:0]  load_mask;
 
-  always @(*) begin
-    load_sum = 14'd0;
-    load_moment = 18'd0;
-    load_first = 10'd0;
-    for (n = 0; n < 16; n = n + 1) begin
-      entry = load_base + $signed(n[8:0]);
-      if ((loading_top && (entry < top_limit) && !((entry >= excluded_top_low) && (entry < excluded_top_high)))
-          || (loading_left && (entry < left_limit_sum) && !((entry >= excluded_left_low) && (entry < excluded_left_high)))) begin
-        load_sum = load_sum + {4'd0, store_data[10*n +: 10]};
-        load_moment = load_moment + n[3:0] * store_data[10*n +: 10];
-        if (n == 0 && load_base == 9'sd0)
-          load_first = store_data[9:0];
-      end
+  generate
+    for (i = 0; i < 16; i = i + 1) begin : load_entry
+      wire signed [8:0] entry = load_base + i;
+      assign load_mask[i] = (loading_top && (entry < top_limit) && !((entry >= excluded_top_low) && (entry < excluded_top_high)))
+                            || (loading_left && (entry < left_limit_sum) && !((entry >= excluded_left_low) && (entry < excluded_left_high)));
     end
+  endgenerate
+
+  reg         load_valid_a;
+  reg         load_top_a;
+  reg  signed [8:0] load_base_a;
+  reg  [15:0] load_mask_a;
+  reg  [159:0] load_data_a;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      load_valid_a <= 1'b0;
+    else
+      load_valid_a <= loading_top | loading_left;
   end
+
+  always @(posedge clk) begin
+    load_top_a <= loading_top;
+    load_base_a <= load_base;
+    load_mask_a <= load_mask;
+    load_data_a <= store_data;
+  end
+
+  // Sum the counted samples and their positions in a tree
+  wire [159:0] load_terms;
+
+  generate
+    for (i = 0; i < 16; i = i + 1) begin : load_term
+      assign load_terms[10*i +: 10] = load_mask_a[i] ? load_data_a[10*i +: 10] : 10'd0;
+    end
+  endgenerate
+
+  function automatic [13:0] sum8(input [79:0] terms);
+    reg [10:0] pair0;
+    reg [10:0] pair1;
+    reg [10:0] pair2;
+    reg [10:0] pair3;
+    begin
+      pair0 = {1'b0, terms[9:0]} + {1'b0, terms[19:10]};
+      pair1 = {1'b0, terms[29:20]} + {1'b0, terms[39:30]};
+      pair2 = {1'b0, terms[49:40]} + {1'b0, terms[59:50]};
+      pair3 = {1'b0, terms[69:60]} + {1'b0, terms[79:70]};
+      sum8 = ({3'd0, pair0} + {3'd0, pair1}) + ({3'd0, pair2} + {3'd0, pair3});
+    end
+  endfunction
+
+  wire [13:0] load_low = sum8(load_terms[79:0]);
+  wire [13:0] load_high = sum8(load_terms[159:80]);
+  wire [13:0] load_odd1 = sum8({load_terms[159:150], load_terms[139:130], load_terms[119:110], load_terms[99:90],
+                                load_terms[79:70], load_terms[59:50], load_terms[39:30], load_terms[19:10]});
+  wire [13:0] load_odd2 = sum8({load_terms[159:150], load_terms[149:140], load_terms[119:110], load_terms[109:100],
+                                load_terms[79:70], load_terms[69:60], load_terms[39:30], load_terms[29:20]});
+  wire [13:0] load_odd4 = sum8({load_terms[159:150], load_terms[149:140], load_terms[139:130], load_terms[129:120],
+                                load_terms[79:70], load_terms[69:60], load_terms[59:50], load_terms[49:40]});
+  wire [13:0] load_sum = load_low + load_high;
+  wire [17:0] load_moment = {4'd0, load_odd1} + {3'd0, load_odd2, 1'b0} + {2'd0, load_odd4, 2'b0} + {1'b0, load_high, 3'b0};
+  wire [9:0]  load_first = (load_base_a == 9'sd0 && load_mask_a[0]) ? load_data_a[9:0] : 10'd0;
 
   // Bypass contribution: the beat's samples that fall on the edge
   reg  [79:0] bypass_samples;
@@ -558,14 +629,14 @@ module reference_builder (
       bypass_valid_q <= 1'b0;
     end
     else begin
-      load_valid_q <= loading_top | loading_left;
+      load_valid_q <= load_valid_a;
       bypass_valid_q <= bypass_top | bypass_left;
     end
   end
 
   always @(posedge clk) begin
-    load_top_q <= loading_top;
-    load_base_q <= load_base;
+    load_top_q <= load_top_a;
+    load_base_q <= load_base_a;
     load_sum_q <= load_sum;
     load_moment_q <= load_moment;
     load_first_q <= load_first;
@@ -645,16 +716,44 @@ module reference_builder (
   wire signed [30:0] plane_left_product = plane_left * $signed({1'b0, plane_multiplier(block_log2h)}) + (31'sd1 <<< (plane_shift(block_log2h) - 5'd1));
   wire signed [30:0] plane_top_scaled = plane_top_product >>> plane_shift(block_log2w);
   wire signed [30:0] plane_left_scaled = plane_left_product >>> plane_shift(block_log2h);
-  wire [10:0]        plane_corners = {1'b0, left_final[10*(height[6:0] - 7'd1) +: 10]} + {1'b0, top_final[10*(width[6:0] - 7'd1) +: 10]};
+  wire [10:0]        plane_corners = {1'b0, bottom_left_sample} + {1'b0, top_right_sample};
+
+  // Clock the active copy only when a block becomes active, and the extension with every beat
+  wire copy_clk;
+  wire extension_clk;
+
+  clock_gate u_cg_copy (
+    .clk         (clk),
+    .enable      (activate),
+    .test_enable (test_enable),
+    .rst_n       (rst_n),
+    .gated_clk   (copy_clk)
+  );
+
+  clock_gate u_cg_extension (
+    .clk         (clk),
+    .enable      (activate | issue),
+    .test_enable (test_enable),
+    .rst_n       (rst_n),
+    .gated_clk   (extension_clk)
+  );
+
+  // Gather the extension of the mode of the beat in the beat register, from the copy it reads
+  reg [639:0] extension_q;
+
+  always @(posedge extension_clk) begin
+    extension_q <= extension;
+  end
+
+  assign ref_ext0 = extension_q;
+  assign ref_ext1 = extension_q;
 
   // Swap the next copy into the copy that the lanes read
-  always @(posedge clk) begin
-    if (activate) begin
+  always @(posedge copy_clk) begin
+    begin
       ref_corner <= corner_d;
       ref_top <= top_final;
       ref_left <= left_final;
-      ref_ext0 <= extension0;
-      ref_ext1 <= extension1;
       dc_value <= (top_ok || left_ok) ? dc_scaled[9:0] : middle;
       plane_a <= {1'b0, plane_corners, 4'd0};
       plane_b <= plane_top_scaled[15:0];
