@@ -302,6 +302,15 @@ module ipred_tb;
                      beat[109:108], beat[107:95], beat[94:82], beat[81], beat[80], beat[79:0]);
   endfunction
 
+  function automatic string block_text(int index);
+    logic [31:0] word;
+    if (index >= blk_count)
+      return "no block";
+    word = blk_mem[index][31:0];
+    return $sformatf("block %0d: kind %0d comp %0d %0dx%0d index %0d cbf %0d, %0d beats", index, word[31:28],
+                     word[27:26], 1 << word[25:23], 1 << word[22:20], word[19:18], word[17], word[15:0]);
+  endfunction
+
   function automatic logic in_reset_window(int from_offset, int to_offset);
     return cycle >= reset_cycle + from_offset && cycle <= reset_cycle + to_offset;
   endfunction
@@ -351,8 +360,8 @@ module ipred_tb;
       else begin
         expected = pix_mem[pix_index][109:0];
         if (beat !== expected) begin
-          error($sformatf("beat %0d (block %0d, beat %0d of it) differs", pix_index, check_block,
-                          pix_index - (check_block_end - int'(blk_mem[check_block][15:0]))));
+          error($sformatf("beat %0d (beat %0d of %s) differs", pix_index,
+                          pix_index - (check_block_end - int'(blk_mem[check_block][15:0])), block_text(check_block)));
           $display("  expected %s", beat_text(expected));
           $display("  seen     %s", beat_text(beat));
           for (int k = 0; k < 8; k++)
@@ -492,8 +501,9 @@ module ipred_tb;
     if (bist_mode)
       last_progress = cycle;
     if (cycle - last_progress > WATCHDOG_CYCLES && bist_expect != BIST_RUNNING) begin
-      error($sformatf("watchdog: no transfer and no beat for %0d cycles (cmd_ready %b res_ready %b)",
-                      WATCHDOG_CYCLES, cmd_ready, res_ready));
+      error($sformatf("watchdog: no transfer and no beat for %0d cycles (cmd_ready %b res_ready %b), waiting for beat %0d of %s",
+                      WATCHDOG_CYCLES, cmd_ready, res_ready,
+                      pix_index - (check_block_end - int'(blk_mem[check_block][15:0])), block_text(check_block)));
       finish_fail();
     end
     if (cycle >= CYCLE_LIMIT) begin
