@@ -75,11 +75,12 @@ $(CHECKS_BUILD)/cells/asap7_%.v: mk/checks.mk
 	  | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@.tmp && mv $@.tmp $@
 	@echo "checks: wrote $@ from $(KIT_VERILOG)"
 
-# Shift run of the stitched netlist (1 netlist, 2 chain data, 3 log)
+# Shift run of the stitched netlist at the test clock's period (1 netlist, 2 chain data, 3 log)
+SCAN_PERIOD_NS = $(shell $(PYTHON) -c "import json; print([c['period_ns'] for c in json.load(open('design.json'))['clocks'] if c['port'] == 'scan_clk'][0])")
 define scan_sim
 	timeout $(CHECK_TIMEOUT) $(call SIM_BENCH,scan_shift_tb,$(CHECKS_BUILD)/scan/cache) $(SIM_NO_TIMING) \
 	  $(foreach model,$(CELL_MODELS),$(SIM_LIBRARY) $(model)) tb/fakeram_256x128.v $(1) scripts/scan_shift_tb.sv \
-	  +chains=$(2) > $(3) 2>&1; status=$$?; \
+	  +chains=$(2) +period_ns=$(SCAN_PERIOD_NS) > $(3) 2>&1; status=$$?; \
 	grep -v '^scan: cycle' $(3) | tail -n 20; \
 	[ $$status -eq 0 ] && [ "$$(tail -n 1 $(3))" = "SCAN PASS" ]
 endef

@@ -77,6 +77,8 @@ def read_def(path, sizes, blocks):
                 text += " " + lines[number]
                 number += 1
             match = COMPONENT.match(text)
+            if not match:
+                fail(f"{path}:{number}: unparsed component")
             components.append((match.group(1), match.group(2), PLACEMENT.search(match.group(3))))
     if units is None or die is None or not rows or declared != len(components):
         fail(f"{path} lacks units, die area, rows or a complete COMPONENTS section")
@@ -132,7 +134,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--utilization-pct", type=float, default=56.0)
     parser.add_argument("--aspect", type=float, default=2.0)
-    parser.add_argument("--aspect-tolerance-pct", type=float, default=2.0)
+    parser.add_argument("--aspect-tolerance-pct", type=float, default=2.0,
+                        help="the core height is rounded to whole rows that put the macro pins on the M4 tracks")
     parser.add_argument("--die-um", type=float, nargs=2, help="frozen die width and height")
     parser.add_argument("--core-um", type=float, nargs=2, help="frozen core width and height")
     parser.add_argument("--spoil", help="write a copy of the floorplan DEF with rows 10%% wider here")
