@@ -166,7 +166,7 @@ conformance streams they are not confirmed against the standard.
      - serious
      - The main array is extended beyond the corner by the side edge sampled at the mode's
        inverse angle, so vertical-class modes keep one offset per row and the window stays
-       WINDOW wide. The bypass also writes the extension.
+       WINDOW wide. The bypassed samples reach the extension too.
      - modes, dt and sawp runs
    * - S3
      - In pictures one or two CTUs wide, an early reference load could read the line SRAM

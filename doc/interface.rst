@@ -407,12 +407,13 @@ Raise bist_mode only when the block is idle, that is with no command, residual
 or beat in flight, and with cmd_valid and res_valid low. While bist_mode is 1,
 cmd_ready, res_ready and pix_valid are 0, from the second cycle after bist_mode
 is first sampled 1 at the latest, and every SRAM wrapper takes the BIST side of
-its mux. Raise bist_start while bist_mode is 1 and no run is in progress. Its
-rising edge, as sampled by the boundary register, starts March C- on all sixteen
-macros. bist_done falls within 8 cycles of that edge and rises when the run
-ends, about 2,600 cycles after the start and always within 4,000. bist_fail[i]
-is set on any mismatch of macro i during the run and holds until the next start
-or a reset. bist_done and bist_fail hold between runs.
+its mux. Raise bist_start only while bist_mode is 1. Its rising edge, as
+sampled by the boundary register, starts March C- on all sixteen macros and
+clears bist_done and bist_fail, and a rising edge during a run restarts it.
+bist_done falls within 8 cycles of the edge and rises 2,565 cycles after it,
+when the run ends. bist_fail[i] is set on any mismatch of macro i during the
+run and holds until the next start or a reset. bist_done and bist_fail hold
+between runs. If bist_mode falls during a run, the run stops without bist_done.
 
 A run leaves every macro holding the March background. After bist_mode falls,
 cmd_ready and res_ready may return to 1, but you must assert a reset before any

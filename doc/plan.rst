@@ -666,11 +666,13 @@ picture store.
 Loading and the bypass
 ======================
 
-The reference array has two copies. Each holds the corner, 128 T samples, 128 L
-samples and two extensions of 64 samples (one for each SAWP direction, the
-first serving every other mode), 10 bits a sample. The current block is
-predicted from one copy while the next block is loaded into the other, 16
-samples a cycle, from the stores and the line SRAMs.
+The reference array has two copies. Each holds the corner, 128 T samples and
+128 L samples, 10 bits a sample, with the substituted fill in every entry past
+2W or 2H. The current block is predicted from one copy while the next block is
+loaded into the other, 16 samples a cycle, from the stores and the line SRAMs.
+The 64-entry extension is gathered from the copy for the mode of the beat being
+issued: when the next copy becomes active, and again for direction B of a SAWP
+block.
 
 A block's load never starts before every block of its own component that lies
 two or more places ahead of it in block order is completely reconstructed.
@@ -679,13 +681,13 @@ load while the previous owner's Cr block is still in reconstruction. The block
 right before it, when it is of the same component, need not be reconstructed,
 but its reconstruction must not have started when the load begins, and
 otherwise the load waits until it has ended. Its whole edge then reaches the
-next block through the bypass: reconstruction writes that block's reconstructed bottom row
-and right column straight into the next copy, and into the extension entries
-that map to them. The
-sequencer issues the first beat of the dependent block once the last of those
-samples is in the copy, and a DC or plane block once the sums of the edge are
-also complete (section Derived-tree loop). The copy in use stays unchanged while
-its beats are issued.
+next block through the bypass. Reconstruction writes that block's reconstructed
+bottom row and right column straight into the next copy, and the extension,
+gathered from the copy as it becomes active, takes the bypassed samples with
+it. The sequencer issues the first beat of the dependent block once the last of
+those samples is in the copy, and a DC or plane block once the sums of the edge
+are also complete (section Derived-tree loop). The copy in use stays unchanged
+while its beats are issued.
 
 
 Pipeline
@@ -732,7 +734,7 @@ form one loop. The bound is 11 cycles from the handshake of a block's last
 residual beat to the first predicted sample of the block that depends on it.
 The plan's schedule takes 8 cycles. In the RTL, the residual buffer's output
 mux, the 12-bit add and clip, the bypass write select, the padding of the tail
-entries and the gather of both extensions do not fit into one cycle of 943 ps,
+entries and the gather of the extension do not fit into one cycle of 943 ps,
 and the window shifter reads the copy in the cycle in which a beat is issued.
 Reconstruction therefore registers the beat before the reference write, which
 adds one cycle. The table gives the cycle in which each result is available.
@@ -865,9 +867,10 @@ Memory BIST
 
 Memory BIST runs March C- on all sixteen macros in parallel at the main clock:
 up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0), with all-0 and
-all-1 words of 128 bits. That is 10 operations a word, 2,560 cycles for 256
-words, and about 2,600 cycles a run with the controller's start and end. Every
-read is compared with the expected word, and a mismatch sets the macro's sticky
+all-1 words of 128 bits. That is 10 operations a word and 2,560 cycles for 256
+words, and with the controller's pipeline bist_done rises 2,565 cycles after
+bist_start rises at the port. Every read is compared with the expected word, 16
+bits at a time in registered groups, and a mismatch sets the macro's sticky
 ``bist_fail`` bit.
 
 =========  ===================  ===================================
