@@ -322,8 +322,7 @@ module block_sequencer (
   wire [6:0]  next_mode = next[F_MODE0 +: 7];
   wire        next_smooth = (next_mode == 7'd0) || (next_mode == 7'd1);
   wire        next_needs_sums = next_smooth && !next[F_TSCPM];
-  wire        linked_ready = next_needs_sums ? ((in_flight == 3'd0) && (done_age == 2'd2))
-                                             : ((in_flight == 3'd0) || ((in_flight == 3'd1) && completing));
+  wire        linked_ready = (in_flight == 3'd0) && (!next_needs_sums || (done_age == 2'd2));
   wire        credit_ok = credits != 12'd0;
   wire        first_ok = next[F_TSCPM] || !next[F_CBF] || credit_ok;
   wire        activation = next_valid && load_done && !issuing && (!load_linked || linked_ready) && first_ok;

@@ -356,6 +356,7 @@ module ipred #(
   neighbor_store u_neighbor_store (
     .clk              (clk_neighbor),
     .rst_n            (reset_n_q),
+    .test_enable      (scan_en),
     .cfg_ctu_size     (cfg_ctu_size),
     .picture_start    (picture_start),
     .rec_valid        (rec_valid),

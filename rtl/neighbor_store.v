@@ -3,6 +3,7 @@
 module neighbor_store (
   input              clk,
   input              rst_n,
+  input              test_enable,
   input      [1:0]   cfg_ctu_size,
   input              picture_start,
   input              rec_valid,
@@ -49,12 +50,12 @@ module neighbor_store (
   genvar t;
 
   // Column stores hold the CTU's columns and the head right of it, row stores the CTU row
-  reg [1919:0] column_y;
-  reg [959:0]  column_cb;
-  reg [959:0]  column_cr;
-  reg [1279:0] row_y;
-  reg [639:0]  row_cb;
-  reg [639:0]  row_cr;
+  wire [1919:0] column_y;
+  wire [959:0]  column_cb;
+  wire [959:0]  column_cr;
+  wire [1279:0] row_y;
+  wire [639:0]  row_cb;
+  wire [639:0]  row_cr;
 
   // Reconstructed beat position inside the CTU of its component
   wire       rec_chroma = rec_comp != 2'd0;
@@ -127,81 +128,160 @@ module neighbor_store (
     end
   endfunction
 
-  // Write the luma column store from beats and line reads
+  // Write the luma column store from beats and line reads, a clock gate for each 4-sample group
   generate
-    for (t = 0; t < 192; t = t + 1) begin : luma_column
-      localparam integer WORD32 = luma_word(t, 2'd0);
-      localparam integer WORD64 = luma_word(t, 2'd1);
-      localparam integer WORD128 = luma_word(t, 2'd2);
-      localparam integer SAMPLE32 = luma_sample(t, 2'd0);
-      localparam integer SAMPLE64 = luma_sample(t, 2'd1);
-      localparam integer SAMPLE128 = luma_sample(t, 2'd2);
-      localparam integer GROUP = t / 4;
-      localparam integer LANE = t % 4;
+    for (g = 0; g < 48; g = g + 1) begin : luma_column
+      localparam integer WORD32 = luma_word(4*g, 2'd0);
+      localparam integer WORD64 = luma_word(4*g, 2'd1);
+      localparam integer WORD128 = luma_word(4*g, 2'd2);
       wire [4:0] word = (cfg_ctu_size == 2'd0) ? WORD32[4:0] : ((cfg_ctu_size == 2'd2) ? WORD128[4:0] : WORD64[4:0]);
-      wire [9:0] line_sample = (cfg_ctu_size == 2'd0) ? read_luma[10*SAMPLE32 +: 10]
-                             : ((cfg_ctu_size == 2'd2) ? read_luma[10*SAMPLE128 +: 10] : read_luma[10*SAMPLE64 +: 10]);
-      wire       beat_low = !rec_shape && ({1'b0, rec_group} == GROUP[5:0]);
-      wire       beat_high = rec_shape ? ({1'b0, rec_group} == GROUP[5:0]) : ({1'b0, rec_group} + 6'd1 == GROUP[5:0]);
-      wire       beat_write = rec_valid && !rec_chroma && (t < 128) && (beat_low || beat_high);
+      wire       beat_low = !rec_shape && ({1'b0, rec_group} == g);
+      wire       beat_high = rec_shape ? ({1'b0, rec_group} == g) : ({1'b0, rec_group} + 6'd1 == g);
+      wire       beat_write = rec_valid && !rec_chroma && (g < 32) && (beat_low || beat_high);
       wire       line_write = read_capture_valid && (read_capture_word == word);
-      always @(posedge clk) begin
-        if (beat_write)
-          column_y[10*t +: 10] <= beat_high ? rec_data[40 + 10*LANE +: 10] : rec_data[10*LANE +: 10];
-        else if (line_write)
-          column_y[10*t +: 10] <= line_sample;
+      wire       group_clk;
+
+      clock_gate u_cg_group (
+        .clk         (clk),
+        .enable      (beat_write | line_write),
+        .test_enable (test_enable),
+        .rst_n       (rst_n),
+        .gated_clk   (group_clk)
+      );
+
+      for (t = 4*g; t < 4*g + 4; t = t + 1) begin : lane
+        localparam integer SAMPLE32 = luma_sample(t, 2'd0);
+        localparam integer SAMPLE64 = luma_sample(t, 2'd1);
+        localparam integer SAMPLE128 = luma_sample(t, 2'd2);
+        localparam integer LANE = t % 4;
+        wire [9:0] line_sample = (cfg_ctu_size == 2'd0) ? read_luma[10*SAMPLE32 +: 10]
+                               : ((cfg_ctu_size == 2'd2) ? read_luma[10*SAMPLE128 +: 10] : read_luma[10*SAMPLE64 +: 10]);
+        reg [9:0] sample;
+        always @(posedge group_clk) begin
+          sample <= beat_write ? (beat_high ? rec_data[40 + 10*LANE +: 10] : rec_data[10*LANE +: 10]) : line_sample;
+        end
+        assign column_y[10*t +: 10] = sample;
       end
     end
   endgenerate
 
-  // Write the chroma column stores
+  // Write the chroma column stores, a clock gate for each pair of samples, since a line word of
+  // six pairs can end inside a 4-sample group
   generate
-    for (t = 0; t < 96; t = t + 1) begin : chroma_column
-      localparam integer WORD16 = chroma_word(t, 2'd0);
-      localparam integer WORD32 = chroma_word(t, 2'd1);
-      localparam integer WORD64 = chroma_word(t, 2'd2);
-      localparam integer SAMPLE16 = chroma_sample(t, 2'd0);
-      localparam integer SAMPLE32 = chroma_sample(t, 2'd1);
-      localparam integer SAMPLE64 = chroma_sample(t, 2'd2);
-      localparam integer GROUP = t / 4;
-      localparam integer LANE = t % 4;
+    for (g = 0; g < 48; g = g + 1) begin : chroma_column
+      localparam integer WORD16 = chroma_word(2*g, 2'd0);
+      localparam integer WORD32 = chroma_word(2*g, 2'd1);
+      localparam integer WORD64 = chroma_word(2*g, 2'd2);
+      localparam [5:0] GROUP = g / 2;
       wire [4:0] word = (cfg_ctu_size == 2'd0) ? WORD16[4:0] : ((cfg_ctu_size == 2'd2) ? WORD64[4:0] : WORD32[4:0]);
-      wire [9:0] line_cb = (cfg_ctu_size == 2'd0) ? read_chroma[20*SAMPLE16 +: 10]
-                         : ((cfg_ctu_size == 2'd2) ? read_chroma[20*SAMPLE64 +: 10] : read_chroma[20*SAMPLE32 +: 10]);
-      wire [9:0] line_cr = (cfg_ctu_size == 2'd0) ? read_chroma[20*SAMPLE16 + 10 +: 10]
-                         : ((cfg_ctu_size == 2'd2) ? read_chroma[20*SAMPLE64 + 10 +: 10] : read_chroma[20*SAMPLE32 + 10 +: 10]);
-      wire       beat_low = !rec_shape && ({1'b0, rec_group} == GROUP[5:0]);
-      wire       beat_high = rec_shape ? ({1'b0, rec_group} == GROUP[5:0]) : ({1'b0, rec_group} + 6'd1 == GROUP[5:0]);
-      wire       beat_hit = rec_valid && (t < 64) && (beat_low || beat_high);
-      wire [9:0] beat_sample = beat_high ? rec_data[40 + 10*LANE +: 10] : rec_data[10*LANE +: 10];
+      wire       beat_low = !rec_shape && ({1'b0, rec_group} == GROUP);
+      wire       beat_high = rec_shape ? ({1'b0, rec_group} == GROUP) : ({1'b0, rec_group} + 6'd1 == GROUP);
+      wire       beat_hit = rec_valid && (g < 32) && (beat_low || beat_high);
       wire       line_write = read_capture_valid && (read_capture_word == word);
-      always @(posedge clk) begin
-        if (beat_hit && rec_comp == 2'd1)
-          column_cb[10*t +: 10] <= beat_sample;
-        else if (line_write)
-          column_cb[10*t +: 10] <= line_cb;
-        if (beat_hit && rec_comp == 2'd2)
-          column_cr[10*t +: 10] <= beat_sample;
-        else if (line_write)
-          column_cr[10*t +: 10] <= line_cr;
+      wire       cb_write = beat_hit && (rec_comp == 2'd1);
+      wire       cr_write = beat_hit && (rec_comp == 2'd2);
+      wire       cb_clk;
+      wire       cr_clk;
+
+      clock_gate u_cg_cb (
+        .clk         (clk),
+        .enable      (cb_write | line_write),
+        .test_enable (test_enable),
+        .rst_n       (rst_n),
+        .gated_clk   (cb_clk)
+      );
+
+      clock_gate u_cg_cr (
+        .clk         (clk),
+        .enable      (cr_write | line_write),
+        .test_enable (test_enable),
+        .rst_n       (rst_n),
+        .gated_clk   (cr_clk)
+      );
+
+      for (t = 2*g; t < 2*g + 2; t = t + 1) begin : lane
+        localparam integer SAMPLE16 = chroma_sample(t, 2'd0);
+        localparam integer SAMPLE32 = chroma_sample(t, 2'd1);
+        localparam integer SAMPLE64 = chroma_sample(t, 2'd2);
+        localparam integer LANE = t % 4;
+        wire [9:0] line_cb = (cfg_ctu_size == 2'd0) ? read_chroma[20*SAMPLE16 +: 10]
+                           : ((cfg_ctu_size == 2'd2) ? read_chroma[20*SAMPLE64 +: 10] : read_chroma[20*SAMPLE32 +: 10]);
+        wire [9:0] line_cr = (cfg_ctu_size == 2'd0) ? read_chroma[20*SAMPLE16 + 10 +: 10]
+                           : ((cfg_ctu_size == 2'd2) ? read_chroma[20*SAMPLE64 + 10 +: 10] : read_chroma[20*SAMPLE32 + 10 +: 10]);
+        wire [9:0] beat_sample = beat_high ? rec_data[40 + 10*LANE +: 10] : rec_data[10*LANE +: 10];
+        reg [9:0] cb_sample;
+        reg [9:0] cr_sample;
+        always @(posedge cb_clk) begin
+          cb_sample <= cb_write ? beat_sample : line_cb;
+        end
+        always @(posedge cr_clk) begin
+          cr_sample <= cr_write ? beat_sample : line_cr;
+        end
+        assign column_cb[10*t +: 10] = cb_sample;
+        assign column_cr[10*t +: 10] = cr_sample;
       end
     end
   endgenerate
 
-  // Write the row stores with the rightmost sample of each beat row
+  // Write the row stores with the rightmost sample of each beat row, a clock gate for each row
   generate
     for (t = 0; t < 128; t = t + 1) begin : row_entry
       localparam [6:0] ROW = t;
       wire first = rec_row == ROW;
       wire second = rec_shape && (rec_row + 7'd1 == ROW);
       wire [9:0] sample = second ? rec_data[79:70] : rec_right0;
-      always @(posedge clk) begin
-        if (rec_valid && !rec_chroma && (first || second))
-          row_y[10*t +: 10] <= sample;
-        if (t < 64 && rec_valid && rec_comp == 2'd1 && (first || second))
-          row_cb[10*(t%64) +: 10] <= sample;
-        if (t < 64 && rec_valid && rec_comp == 2'd2 && (first || second))
-          row_cr[10*(t%64) +: 10] <= sample;
+      wire luma_write = rec_valid && !rec_chroma && (first || second);
+      wire luma_clk;
+
+      clock_gate u_cg_luma (
+        .clk         (clk),
+        .enable      (luma_write),
+        .test_enable (test_enable),
+        .rst_n       (rst_n),
+        .gated_clk   (luma_clk)
+      );
+
+      reg [9:0] luma_right;
+      always @(posedge luma_clk) begin
+        luma_right <= sample;
+      end
+      assign row_y[10*t +: 10] = luma_right;
+
+      if (t < 64) begin : chroma
+        wire cb_write = rec_valid && (rec_comp == 2'd1) && (first || second);
+        wire cr_write = rec_valid && (rec_comp == 2'd2) && (first || second);
+        wire cb_clk;
+        wire cr_clk;
+
+        clock_gate u_cg_cb (
+          .clk         (clk),
+          .enable      (cb_write),
+          .test_enable (test_enable),
+          .rst_n       (rst_n),
+          .gated_clk   (cb_clk)
+        );
+
+        clock_gate u_cg_cr (
+          .clk         (clk),
+          .enable      (cr_write),
+          .test_enable (test_enable),
+          .rst_n       (rst_n),
+          .gated_clk   (cr_clk)
+        );
+
+        reg [9:0] cb_sample;
+        reg [9:0] cr_sample;
+
+        always @(posedge cb_clk) begin
+          cb_sample <= sample;
+        end
+
+        always @(posedge cr_clk) begin
+          cr_sample <= sample;
+        end
+
+        assign row_cb[10*t +: 10] = cb_sample;
+        assign row_cr[10*t +: 10] = cr_sample;
       end
     end
   endgenerate
@@ -244,12 +324,12 @@ module neighbor_store (
   endgenerate
 
   // Corner stores and RowTop, one set a component
-  reg [319:0] corner_row_y;
-  reg [159:0] corner_row_cb;
-  reg [159:0] corner_row_cr;
-  reg [319:0] corner_col_y;
-  reg [159:0] corner_col_cb;
-  reg [159:0] corner_col_cr;
+  wire [319:0] corner_row_y;
+  wire [159:0] corner_row_cb;
+  wire [159:0] corner_row_cr;
+  wire [319:0] corner_col_y;
+  wire [159:0] corner_col_cb;
+  wire [159:0] corner_col_cr;
   reg [31:0]  row_top_y;
   reg [15:0]  row_top_cb;
   reg [15:0]  row_top_cr;
@@ -292,20 +372,103 @@ module neighbor_store (
       wire row_hit = act_valid && (act_row_group == GROUP[4:0]);
       wire row_cover = act_valid && (GROUP - {1'b0, act_row_group} < act_rows);
       wire col_hit = act_valid && (act_col_group == GROUP[4:0]);
-      always @(posedge clk) begin
-        if (row_hit && act_comp == 2'd0)
-          corner_row_y[10*g +: 10] <= save_top_right;
-        if (col_hit && act_comp == 2'd0)
-          corner_col_y[10*g +: 10] <= save_bottom_left;
-        if (g < 16 && row_hit && act_comp == 2'd1)
-          corner_row_cb[10*(g%16) +: 10] <= save_top_right;
-        if (g < 16 && col_hit && act_comp == 2'd1)
-          corner_col_cb[10*(g%16) +: 10] <= save_bottom_left;
-        if (g < 16 && row_hit && act_comp == 2'd2)
-          corner_row_cr[10*(g%16) +: 10] <= save_top_right;
-        if (g < 16 && col_hit && act_comp == 2'd2)
-          corner_col_cr[10*(g%16) +: 10] <= save_bottom_left;
+      // Gate each corner entry by its own write
+      reg [9:0] luma_row;
+      reg [9:0] luma_col;
+      wire      luma_row_clk;
+      wire      luma_col_clk;
+
+      clock_gate u_cg_luma_row (
+        .clk         (clk),
+        .enable      (row_hit && (act_comp == 2'd0)),
+        .test_enable (test_enable),
+        .rst_n       (rst_n),
+        .gated_clk   (luma_row_clk)
+      );
+
+      clock_gate u_cg_luma_col (
+        .clk         (clk),
+        .enable      (col_hit && (act_comp == 2'd0)),
+        .test_enable (test_enable),
+        .rst_n       (rst_n),
+        .gated_clk   (luma_col_clk)
+      );
+
+      always @(posedge luma_row_clk) begin
+        luma_row <= save_top_right;
       end
+
+      always @(posedge luma_col_clk) begin
+        luma_col <= save_bottom_left;
+      end
+
+      assign corner_row_y[10*g +: 10] = luma_row;
+      assign corner_col_y[10*g +: 10] = luma_col;
+
+      if (g < 16) begin : chroma
+        reg [9:0] cb_row;
+        reg [9:0] cb_col;
+        reg [9:0] cr_row;
+        reg [9:0] cr_col;
+        wire      cb_row_clk;
+        wire      cb_col_clk;
+        wire      cr_row_clk;
+        wire      cr_col_clk;
+
+        clock_gate u_cg_cb_row (
+          .clk         (clk),
+          .enable      (row_hit && (act_comp == 2'd1)),
+          .test_enable (test_enable),
+          .rst_n       (rst_n),
+          .gated_clk   (cb_row_clk)
+        );
+
+        clock_gate u_cg_cb_col (
+          .clk         (clk),
+          .enable      (col_hit && (act_comp == 2'd1)),
+          .test_enable (test_enable),
+          .rst_n       (rst_n),
+          .gated_clk   (cb_col_clk)
+        );
+
+        clock_gate u_cg_cr_row (
+          .clk         (clk),
+          .enable      (row_hit && (act_comp == 2'd2)),
+          .test_enable (test_enable),
+          .rst_n       (rst_n),
+          .gated_clk   (cr_row_clk)
+        );
+
+        clock_gate u_cg_cr_col (
+          .clk         (clk),
+          .enable      (col_hit && (act_comp == 2'd2)),
+          .test_enable (test_enable),
+          .rst_n       (rst_n),
+          .gated_clk   (cr_col_clk)
+        );
+
+        always @(posedge cb_row_clk) begin
+          cb_row <= save_top_right;
+        end
+
+        always @(posedge cb_col_clk) begin
+          cb_col <= save_bottom_left;
+        end
+
+        always @(posedge cr_row_clk) begin
+          cr_row <= save_top_right;
+        end
+
+        always @(posedge cr_col_clk) begin
+          cr_col <= save_bottom_left;
+        end
+
+        assign corner_row_cb[10*g +: 10] = cb_row;
+        assign corner_col_cb[10*g +: 10] = cb_col;
+        assign corner_row_cr[10*g +: 10] = cr_row;
+        assign corner_col_cr[10*g +: 10] = cr_col;
+      end
+
       always @(posedge clk) begin
         if (!rst_n || picture_start) begin
           row_top_y[g] <= 1'b0;

@@ -252,11 +252,25 @@ module reference_builder (
   assign load_linked = linked_top | linked_left;
 
   // Bypass of the reconstructed edge of the block before
+  // Compare with positions prepared at the load start: the beat row that ends above the block,
+  // and the beat column that ends left of it, for beats of one row of 8 and of two rows of 4
+  reg  [12:0] above_row;
+  reg  [12:0] above_pair;
+  reg  [12:0] left_column;
+  reg  [12:0] left_pair;
+
+  always @(posedge clk) begin
+    if (load_start) begin
+      above_row <= load_y - 13'd1;
+      above_pair <= load_y - 13'd2;
+      left_column <= load_x - 13'd8;
+      left_pair <= load_x - 13'd4;
+    end
+  end
+
   wire        bypass_match = rec_valid && (rec_comp == block_comp) && (state != STATE_IDLE);
-  wire [12:0] rec_bottom = rec_y + {12'd0, rec_shape};
-  wire [12:0] rec_right = rec_x + (rec_shape ? 13'd3 : 13'd7);
-  wire        bypass_top = bypass_match && linked_top && (rec_bottom + 13'd1 == block_y);
-  wire        bypass_left = bypass_match && linked_left && (rec_right + 13'd1 == block_x);
+  wire        bypass_top = bypass_match && linked_top && (rec_y == (rec_shape ? above_pair : above_row));
+  wire        bypass_left = bypass_match && linked_left && (rec_x == (rec_shape ? left_pair : left_column));
   wire signed [11:0] bypass_group = $signed({1'b0, rec_x[12:2]}) - $signed({1'b0, block_x[12:2]});
   wire signed [14:0] bypass_row = $signed({2'd0, rec_y}) - $signed({2'd0, block_y});
 
@@ -270,31 +284,37 @@ module reference_builder (
   wire [127:0] row_first = row_inside ? (128'd1 << bypass_row[6:0]) : 128'd0;
   wire [127:0] row_second = rec_shape ? {row_first[126:0], 1'b0} : 128'd0;
 
-  // Next copy: loaded groups and bypassed edges, and the samples that padding copies
-  reg  [1279:0] next_top;
-  reg  [1279:0] next_left;
-  wire [1279:0] next_top_d;
-  wire [1279:0] next_left_d;
+  // Next copy: loaded groups and bypassed edges, a clock gate for each top group and left entry
+  wire [1279:0] next_top;
+  wire [1279:0] next_left;
   wire          top_write_first;
   wire          left_write_first;
 
   generate
-    for (i = 0; i < 128; i = i + 1) begin : top_entry
-      localparam integer GROUP = i / 4;
-      localparam integer LANE = i % 4;
-      localparam integer PHASE = i / 16;
-      wire       low = group_low[GROUP];
-      wire       high = group_high[GROUP];
+    for (i = 0; i < 32; i = i + 1) begin : top_group
+      localparam integer PHASE = i / 4;
+      wire       low = group_low[i];
+      wire       high = group_high[i];
       wire       bypass_hit = bypass_top && (low || high);
       wire       load_hit = loading_top && (phase == PHASE[3:0]);
-      wire [9:0] bypass_sample = high ? rec_data[40 + 10*LANE +: 10] : rec_data[10*LANE +: 10];
+      wire       group_clk;
+      reg [39:0] samples;
+
+      clock_gate u_cg_group (
+        .clk         (clk),
+        .enable      (bypass_hit | load_hit),
+        .test_enable (test_enable),
+        .rst_n       (rst_n),
+        .gated_clk   (group_clk)
+      );
+
+      always @(posedge group_clk) begin
+        samples <= bypass_hit ? (high ? rec_data[79:40] : rec_data[39:0]) : store_data[40*(i%4) +: 40];
+      end
+
+      assign next_top[40*i +: 40] = samples;
       if (i == 0) begin : first_write
         assign top_write_first = bypass_hit | load_hit;
-      end
-      assign next_top_d[10*i +: 10] = bypass_hit ? bypass_sample : (load_hit ? store_data[10*(i%16) +: 10] : next_top[10*i +: 10]);
-      always @(posedge clk) begin
-        if (bypass_hit || load_hit)
-          next_top[10*i +: 10] <= next_top_d[10*i +: 10];
       end
     end
   endgenerate
@@ -306,14 +326,24 @@ module reference_builder (
       wire       second = row_second[i];
       wire       bypass_hit = bypass_left && (first || second);
       wire       load_hit = loading_left && (phase == PHASE[3:0]);
-      wire [9:0] bypass_sample = (rec_shape && !second) ? rec_data[39:30] : rec_data[79:70];
+      wire       entry_clk;
+      reg  [9:0] sample;
+
+      clock_gate u_cg_entry (
+        .clk         (clk),
+        .enable      (bypass_hit | load_hit),
+        .test_enable (test_enable),
+        .rst_n       (rst_n),
+        .gated_clk   (entry_clk)
+      );
+
+      always @(posedge entry_clk) begin
+        sample <= bypass_hit ? ((rec_shape && !second) ? rec_data[39:30] : rec_data[79:70]) : store_data[10*(i%16) +: 10];
+      end
+
+      assign next_left[10*i +: 10] = sample;
       if (i == 0) begin : first_write
         assign left_write_first = bypass_hit | load_hit;
-      end
-      assign next_left_d[10*i +: 10] = bypass_hit ? bypass_sample : (load_hit ? store_data[10*(i%16) +: 10] : next_left[10*i +: 10]);
-      always @(posedge clk) begin
-        if (bypass_hit || load_hit)
-          next_left[10*i +: 10] <= next_left_d[10*i +: 10];
       end
     end
   endgenerate
@@ -335,31 +365,39 @@ module reference_builder (
   wire       left_last_second = row_second[left_last_index];
   wire       left_last_bypass = bypass_left && (left_last_first || left_last_second);
   wire [9:0] left_last_sample = (rec_shape && !left_last_second) ? rec_data[39:30] : rec_data[79:70];
-  wire [9:0] top_first_d = top_write_first ? next_top_d[9:0] : top_first;
-  wire [9:0] top_last_d = top_last_bypass ? top_last_sample : (top_last_load ? store_data[10*top_last_index[3:0] +: 10] : top_last);
-  wire [9:0] left_first_d = left_write_first ? next_left_d[9:0] : left_first;
-  wire [9:0] left_last_d = left_last_bypass ? left_last_sample : (left_last_load ? store_data[10*left_last_index[3:0] +: 10] : left_last);
+  wire       top_first_bypass = bypass_top && (group_low[0] || group_high[0]);
+  wire [9:0] top_first_sample = group_high[0] ? rec_data[49:40] : rec_data[9:0];
+  wire [9:0] left_first_sample = (rec_shape && !row_second[0]) ? rec_data[39:30] : rec_data[79:70];
 
   always @(posedge clk) begin
-    top_first <= top_first_d;
-    top_last <= top_last_d;
-    left_first <= left_first_d;
-    left_last <= left_last_d;
+    if (top_write_first)
+      top_first <= top_first_bypass ? top_first_sample : store_data[9:0];
+    if (top_last_bypass)
+      top_last <= top_last_sample;
+    else if (top_last_load)
+      top_last <= store_data[10*top_last_index[3:0] +: 10];
+    if (left_write_first)
+      left_first <= (bypass_left && (row_first[0] || row_second[0])) ? left_first_sample : store_data[9:0];
+    if (left_last_bypass)
+      left_last <= left_last_sample;
+    else if (left_last_load)
+      left_last <= store_data[10*left_last_index[3:0] +: 10];
   end
 
-  // Substitute the unavailable samples, in scan order from L[2H-1] to T[2W-1]
+  // Substitute the unavailable samples, in scan order from L[2H-1] to T[2W-1]; the block becomes
+  // active a cycle after its last bypassed sample is written, so the registers hold every sample
   wire       corner_ok = top_ok && left_ok;
-  wire [9:0] corner_d = corner_ok ? corner : (left_ok ? left_first_d : (top_ok ? top_first_d : middle));
-  wire [9:0] top_fill = (count_top != 8'd0) ? top_last_d : (left_ok ? left_first_d : middle);
-  wire [9:0] left_fill = (count_left != 8'd0) ? left_last_d : (top_ok ? top_first_d : middle);
+  wire [9:0] corner_d = corner_ok ? corner : (left_ok ? left_first : (top_ok ? top_first : middle));
+  wire [9:0] top_fill = (count_top != 8'd0) ? top_last : (left_ok ? left_first : middle);
+  wire [9:0] left_fill = (count_left != 8'd0) ? left_last : (top_ok ? top_first : middle);
   wire [1279:0] top_final;
   wire [1279:0] left_final;
 
   generate
     for (i = 0; i < 128; i = i + 1) begin : substitute
       localparam [7:0] INDEX = i;
-      assign top_final[10*i +: 10] = (INDEX < count_top) ? next_top_d[10*i +: 10] : top_fill;
-      assign left_final[10*i +: 10] = (INDEX < count_left) ? next_left_d[10*i +: 10] : left_fill;
+      assign top_final[10*i +: 10] = (INDEX < count_top) ? next_top[10*i +: 10] : top_fill;
+      assign left_final[10*i +: 10] = (INDEX < count_left) ? next_left[10*i +: 10] : left_fill;
     end
   endgenerate
 
@@ -574,54 +612,59 @@ module reference_builder (
   wire [17:0] load_moment = {4'd0, load_odd1} + {3'd0, load_odd2, 1'b0} + {2'd0, load_odd4, 2'b0} + {1'b0, load_high, 3'b0};
   wire [9:0]  load_first = (load_base_a == 9'sd0 && load_mask_a[0]) ? load_data_a[9:0] : 10'd0;
 
-  // Bypass contribution: the beat's samples that fall on the edge
-  reg  [79:0] bypass_samples;
-  reg  [7:0]  bypass_mask;
-  reg  signed [8:0] bypass_base;
-  reg  [13:0] bypass_sum;
-  reg  [16:0] bypass_moment;
-  reg  [9:0]  bypass_first;
-  reg  signed [8:0] bypass_entry;
-  integer     j;
+  // Bypass contribution: the halves of a beat on the top edge, or its one or two samples on the
+  // left edge, placed at their entries from the base entry on
+  wire signed [11:0] width_groups = $signed({7'd0, width[6:2]});
+  wire        low_valid = !rec_shape && (bypass_group >= 12'sd0) && (bypass_group < width_groups);
+  wire        high_valid = rec_shape ? ((bypass_group >= 12'sd0) && (bypass_group < width_groups))
+                                     : ((bypass_group >= -12'sd1) && (bypass_group + 12'sd1 < width_groups));
+  wire        row0_valid = (bypass_row >= 15'sd0) && (bypass_row < $signed({7'd0, height}));
+  wire        row1_valid = rec_shape && (bypass_row >= -15'sd1) && (bypass_row + 15'sd1 < $signed({7'd0, height}));
+  wire [9:0]  left_term0 = row0_valid ? (rec_shape ? rec_data[39:30] : rec_data[79:70]) : 10'd0;
+  wire [9:0]  left_term1 = row1_valid ? rec_data[79:70] : 10'd0;
+  wire [79:0] bypass_terms = bypass_top ? {high_valid ? rec_data[79:40] : 40'd0, low_valid ? rec_data[39:0] : 40'd0}
+                                        : {60'd0, left_term1, left_term0};
+  wire [11:0] bypass_low = {2'd0, bypass_terms[9:0]} + {2'd0, bypass_terms[19:10]} + {2'd0, bypass_terms[29:20]} + {2'd0, bypass_terms[39:30]};
+  wire [11:0] bypass_high = {2'd0, bypass_terms[49:40]} + {2'd0, bypass_terms[59:50]} + {2'd0, bypass_terms[69:60]} + {2'd0, bypass_terms[79:70]};
+  wire [12:0] bypass_low_moment = {3'd0, bypass_terms[19:10]} + {2'd0, bypass_terms[29:20], 1'b0} + {3'd0, bypass_terms[39:30]} + {2'd0, bypass_terms[39:30], 1'b0};
+  wire [12:0] bypass_high_moment = {3'd0, bypass_terms[59:50]} + {2'd0, bypass_terms[69:60], 1'b0} + {3'd0, bypass_terms[79:70]} + {2'd0, bypass_terms[79:70], 1'b0};
+  wire        high_shifted = bypass_top && !rec_shape;
 
-  always @(*) begin
-    if (bypass_top) begin
-      bypass_samples = rec_shape ? {40'd0, rec_data[79:40]} : rec_data;
-      bypass_mask = rec_shape ? 8'h0f : 8'hff;
-      bypass_base = clamp_offset({bypass_group[11], bypass_group, 2'd0});
-    end
-    else begin
-      bypass_samples = rec_shape ? {60'd0, rec_data[79:70], rec_data[39:30]} : {70'd0, rec_data[79:70]};
-      bypass_mask = rec_shape ? 8'h03 : 8'h01;
-      bypass_base = clamp_offset(bypass_row);
-    end
-    bypass_sum = 14'd0;
-    bypass_moment = 17'd0;
-    bypass_first = 10'd0;
-    for (j = 0; j < 8; j = j + 1) begin
-      bypass_entry = bypass_base + $signed(j[8:0]);
-      if (bypass_mask[j] && (bypass_entry >= 9'sd0) && (bypass_entry < (bypass_top ? top_limit : left_limit_sum))) begin
-        bypass_sum = bypass_sum + {4'd0, bypass_samples[10*j +: 10]};
-        bypass_moment = bypass_moment + j[2:0] * bypass_samples[10*j +: 10];
-        if (bypass_entry == 9'sd0)
-          bypass_first = bypass_samples[10*j +: 10];
-      end
-    end
-  end
+  wire signed [8:0] bypass_base = bypass_top ? clamp_offset({bypass_group[11], bypass_group, 2'd0}) : clamp_offset(bypass_row);
+  wire [13:0] bypass_sum = {2'd0, bypass_low} + {2'd0, bypass_high};
+  wire [16:0] bypass_moment = {4'd0, bypass_low_moment} + {4'd0, bypass_high_moment} + (high_shifted ? {3'd0, bypass_high, 2'd0} : 17'd0);
 
-  // Register both contributions, then accumulate
+  // Sample at entry 0, where the substituted corner copies it
+  wire [9:0]  bypass_first = bypass_top ? ((bypass_group == 12'sd0) ? (rec_shape ? bypass_terms[49:40] : bypass_terms[9:0])
+                                                                    : ((bypass_group == -12'sd1) ? bypass_terms[49:40] : 10'd0))
+                                        : ((bypass_row == 15'sd0) ? bypass_terms[9:0]
+                                                                  : ((bypass_row == -15'sd1) ? bypass_terms[19:10] : 10'd0));
+
+  // Register both contributions with their plane weights, then accumulate
+  // The plane weight of entry e is e + 1 - size/2; the corner adds -size/2 to entry 0 where it copies it
+  wire signed [8:0]  top_offset = 9'sd1 - $signed({2'd0, width[7:1]});
+  wire signed [8:0]  left_offset = 9'sd1 - $signed({2'd0, height[7:1]});
+  wire signed [8:0]  load_offset = load_top_a ? top_offset : left_offset;
+  wire signed [8:0]  bypass_offset = bypass_top ? top_offset : left_offset;
+  wire [2:0]         top_corner_shift = block_log2w - 3'd1;
+  wire [2:0]         left_corner_shift = block_log2h - 3'd1;
+  wire               load_corner = load_top_a ? corner_from_top : corner_from_left;
+  wire               bypass_corner = bypass_top ? corner_from_top : corner_from_left;
+
   reg               load_valid_q;
   reg               load_top_q;
-  reg  signed [8:0] load_base_q;
+  reg  signed [9:0] load_weight_q;
   reg  [13:0]       load_sum_q;
   reg  [17:0]       load_moment_q;
-  reg  [9:0]        load_first_q;
+  reg  [15:0]       load_corner_q;
+  reg  [19:0]       load_dc_q;
   reg               bypass_valid_q;
   reg               bypass_top_q;
-  reg  signed [8:0] bypass_base_q;
+  reg  signed [9:0] bypass_weight_q;
   reg  [13:0]       bypass_sum_q;
   reg  [16:0]       bypass_moment_q;
-  reg  [9:0]        bypass_first_q;
+  reg  [15:0]       bypass_corner_q;
+  reg  [19:0]       bypass_dc_q;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -636,30 +679,23 @@ module reference_builder (
 
   always @(posedge clk) begin
     load_top_q <= load_top_a;
-    load_base_q <= load_base_a;
+    load_weight_q <= {load_base_a[8], load_base_a} + {load_offset[8], load_offset};
     load_sum_q <= load_sum;
     load_moment_q <= load_moment;
-    load_first_q <= load_first;
+    load_corner_q <= load_corner ? ({6'd0, load_first} << (load_top_a ? top_corner_shift : left_corner_shift)) : 16'd0;
+    load_dc_q <= {6'd0, load_sum} << (load_top_a ? top_shift : left_shift);
     bypass_top_q <= bypass_top;
-    bypass_base_q <= bypass_base;
+    bypass_weight_q <= {bypass_base[8], bypass_base} + {bypass_offset[8], bypass_offset};
     bypass_sum_q <= bypass_sum;
     bypass_moment_q <= bypass_moment;
-    bypass_first_q <= bypass_first;
+    bypass_corner_q <= bypass_corner ? ({6'd0, bypass_first} << (bypass_top ? top_corner_shift : left_corner_shift)) : 16'd0;
+    bypass_dc_q <= {6'd0, bypass_sum} << (bypass_top ? top_shift : left_shift);
   end
 
-  // The plane weight of entry e is e + 1 - size/2; the corner adds -size/2 to entry 0 where it copies it
-  wire signed [8:0]  top_offset = 9'sd1 - $signed({2'd0, width[7:1]});
-  wire signed [8:0]  left_offset = 9'sd1 - $signed({2'd0, height[7:1]});
-  wire signed [8:0]  load_offset = load_top_q ? top_offset : left_offset;
-  wire signed [8:0]  bypass_offset = bypass_top_q ? top_offset : left_offset;
-  wire signed [9:0]  load_weight = {load_base_q[8], load_base_q} + {load_offset[8], load_offset};
-  wire signed [9:0]  bypass_weight = {bypass_base_q[8], bypass_base_q} + {bypass_offset[8], bypass_offset};
-  wire signed [24:0] load_gradient = load_weight * $signed({1'b0, load_sum_q}) + $signed({7'd0, load_moment_q})
-                                     - ((load_top_q ? corner_from_top : corner_from_left) ? ($signed({15'd0, load_first_q}) <<< (load_top_q ? block_log2w - 3'd1 : block_log2h - 3'd1)) : 25'sd0);
-  wire signed [24:0] bypass_gradient = bypass_weight * $signed({1'b0, bypass_sum_q}) + $signed({8'd0, bypass_moment_q})
-                                       - ((bypass_top_q ? corner_from_top : corner_from_left) ? ($signed({15'd0, bypass_first_q}) <<< (bypass_top_q ? block_log2w - 3'd1 : block_log2h - 3'd1)) : 25'sd0);
-  wire [24:0] load_dc = {11'd0, load_sum_q} << (load_top_q ? top_shift : left_shift);
-  wire [24:0] bypass_dc = {11'd0, bypass_sum_q} << (bypass_top_q ? top_shift : left_shift);
+  wire signed [24:0] load_gradient = load_weight_q * $signed({1'b0, load_sum_q}) + $signed({7'd0, load_moment_q}) - $signed({9'd0, load_corner_q});
+  wire signed [24:0] bypass_gradient = bypass_weight_q * $signed({1'b0, bypass_sum_q}) + $signed({8'd0, bypass_moment_q}) - $signed({9'd0, bypass_corner_q});
+  wire [24:0] load_dc = {5'd0, load_dc_q};
+  wire [24:0] bypass_dc = {5'd0, bypass_dc_q};
 
   reg  [24:0]        dc_sum;
   reg  signed [24:0] gradient_top;
