@@ -107,19 +107,23 @@ module cross_component (
   end
 
   // Drive the macro inputs from flops
-  reg  [7:0] address_half0;
-  reg  [7:0] address_half1;
+  reg  [7:0] address_macro [0:3];
   reg [79:0] data_even;
   reg [79:0] data_odd;
 
+  // An 8-wide block at x = 4 mod 8 starts in macro 1, and its second group lies in the next word
+  wire       second_group = ccp_wr_x[2];
   wire [7:0] write_address = {ccp_wr_y[5:1], ccp_wr_x[5:3]};
+  wire [79:0] low_word = ccp_wr_shape ? ccp_wr_data : {ccp_wr_data[39:0], staged[39:0]};
+  wire [79:0] high_word = ccp_wr_shape ? ccp_wr_data : {ccp_wr_data[79:40], staged[79:40]};
 
   generate
     for (k = 0; k < 4; k = k + 1) begin : macro
       localparam [0:0] HALF = (k >= 2) ? 1'b1 : 1'b0;
       localparam [0:0] ODD = (k % 2 == 1) ? 1'b1 : 1'b0;
-      wire write_here = write_word && (ccp_wr_half == HALF) && (!ccp_wr_shape || (ccp_wr_x[2] == ODD));
+      wire write_here = write_word && (ccp_wr_half == HALF) && (!ccp_wr_shape || (second_group == ODD));
       wire read_here = read && (read_half == HALF);
+      wire [7:0] macro_address = (!ODD && second_group && !ccp_wr_shape) ? write_address + 8'd1 : write_address;
       always @(posedge clk) begin
         if (!rst_n) begin
           mem_ce[k] <= 1'b0;
@@ -130,24 +134,21 @@ module cross_component (
           mem_we[k] <= write_here;
         end
       end
+      always @(posedge clk) begin
+        if (write_here || read_here)
+          address_macro[k] <= write_here ? macro_address : read_address;
+      end
+      assign mem_addr[8*k +: 8] = address_macro[k];
     end
   endgenerate
 
-  wire write_half0 = write_word && !ccp_wr_half;
-  wire write_half1 = write_word && ccp_wr_half;
-
   always @(posedge clk) begin
-    if (write_half0 || (read && !read_half))
-      address_half0 <= write_half0 ? write_address : read_address;
-    if (write_half1 || (read && read_half))
-      address_half1 <= write_half1 ? write_address : read_address;
     if (write_word) begin
-      data_even <= ccp_wr_shape ? ccp_wr_data : {ccp_wr_data[39:0], staged[39:0]};
-      data_odd <= ccp_wr_shape ? ccp_wr_data : {ccp_wr_data[79:40], staged[79:40]};
+      data_even <= second_group ? high_word : low_word;
+      data_odd <= second_group ? low_word : high_word;
     end
   end
 
-  assign mem_addr = {address_half1, address_half1, address_half0, address_half0};
   assign mem_wdata = {48'd0, data_odd, 48'd0, data_even, 48'd0, data_odd, 48'd0, data_even};
 
   // Track reads to their data
@@ -226,6 +227,7 @@ module cross_component (
   reg   [9:0] point_chroma1;
   reg   [9:0] point_chroma2;
   reg   [9:0] point_chroma3;
+  reg         fit_bd10;
   reg         bd10;
 
   wire [2:0] width_entry = blk_log2w - 3'd1;
@@ -243,12 +245,14 @@ module cross_component (
   wire [9:0] middle = blk_bd10 ? 10'd512 : 10'd128;
   wire       none = !blk_top_avail && !blk_left_avail;
 
-  // With no neighbor every point is (0, middle), so the fit gives alpha 0 and beta middle
+  // With no neighbor every point is (0, middle), so the fit gives alpha 0 and beta middle.
+  // Beats of the previous block may still be in flight, so alpha, bias and depth change only
+  // at the end of the fit.
   always @(posedge clk) begin
     if (fit_start) begin
-      bd10 <= blk_bd10;
+      fit_bd10 <= blk_bd10;
       read_half <= blk_ccp_half;
-      needed <= 10'd1 << (blk_log2w + blk_log2h - 3'd1);
+      needed <= 10'd1 << ({1'b0, blk_log2w} + {1'b0, blk_log2h} - 4'd1);
       point_luma0 <= none ? 10'd0 : (blk_top_avail ? top_luma0 : left_luma0);
       point_luma1 <= none ? 10'd0 : (blk_top_avail ? top_luma1 : left_luma1);
       point_luma2 <= none ? 10'd0 : (blk_left_avail ? left_luma0 : top_luma0);
@@ -341,7 +345,8 @@ module cross_component (
         alpha <= alpha_next;
       end
       STATE_BETA: begin
-        bias <= {beta, 7'd0} + 22'd64;
+        bias <= {beta[13], beta, 7'd0} + 22'd64;
+        bd10 <= fit_bd10;
       end
       default: begin
       end
