@@ -286,24 +286,28 @@ module neighbor_store (
     end
   endgenerate
 
-  // Read 16 samples from four banks of 4-sample groups, then rotate into order
+  // Read 16 samples from four banks of 4-sample groups, then rotate into order; the bottom-row
+  // write of a CTU reads the column stores through the same port, as no reference load runs then
   wire [159:0] bank_data;
+  wire [1:0]   read_comp;
+  wire         read_left;
+  wire [5:0]   read_group;
 
   generate
     for (g = 0; g < 4; g = g + 1) begin : bank
       reg        carry;
       always @(*) begin
         case (g)
-          0: carry = store_group[1:0] != 2'd0;
-          1: carry = store_group[1];
-          2: carry = store_group[1:0] == 2'd3;
+          0: carry = read_group[1:0] != 2'd0;
+          1: carry = read_group[1];
+          2: carry = read_group[1:0] == 2'd3;
           default: carry = 1'b0;
         endcase
       end
-      wire [3:0] index = store_group[5:2] + {3'd0, carry};
+      wire [3:0] index = read_group[5:2] + {3'd0, carry};
       reg  [39:0] data;
       always @(*) begin
-        case ({store_left, store_comp})
+        case ({read_left, read_comp})
           3'b000: data = column_y[40*(4*index + g) +: 40];
           3'b001: data = column_cb[40*(4*index[2:0] + g) +: 40];
           3'b010: data = column_cr[40*(4*index[2:0] + g) +: 40];
@@ -318,7 +322,7 @@ module neighbor_store (
 
   generate
     for (g = 0; g < 4; g = g + 1) begin : slot
-      wire [1:0] source = store_group[1:0] + g;
+      wire [1:0] source = read_group[1:0] + g;
       assign store_data[40*g +: 40] = bank_data[40*source +: 40];
     end
   endgenerate
@@ -530,6 +534,7 @@ module neighbor_store (
   localparam [1:0] LINE_DRAIN = 2'd3;
 
   reg  [1:0] line_state;
+  reg  [1:0] line_step;
   reg  [4:0] line_word;
   reg        line_read_pending;
   reg  [1:0] line_macro;
@@ -559,11 +564,14 @@ module neighbor_store (
 
   wire [9:0] old_place = word_place(ctu_old, cfg_ctu_size);
   wire [9:0] new_place = word_place(ctu_new, cfg_ctu_size);
-  wire       line_last = line_state == LINE_WRITE ? (line_word + 5'd1 == words_per_ctu) : (line_word + 5'd1 == read_words);
+  wire       writing = line_state == LINE_WRITE;
+  wire       word_done = !writing || (line_step == 2'd2);
+  wire       line_last = word_done && (writing ? (line_word + 5'd1 == words_per_ctu) : (line_word + 5'd1 == read_words));
 
   always @(posedge clk) begin
     if (!rst_n) begin
       line_state <= LINE_IDLE;
+      line_step <= 2'd0;
       line_word <= 5'd0;
       line_read_pending <= 1'b0;
       line_macro <= 2'd0;
@@ -577,6 +585,7 @@ module neighbor_store (
         LINE_IDLE: begin
           if (ctu_request) begin
             line_word <= 5'd0;
+            line_step <= 2'd0;
             line_read_pending <= ctu_read;
             if (ctu_write) begin
               line_state <= LINE_WRITE;
@@ -595,10 +604,13 @@ module neighbor_store (
           end
         end
         LINE_WRITE, LINE_READ: begin
-          line_word <= line_word + 5'd1;
-          line_macro <= (line_macro == 2'd2) ? 2'd0 : line_macro + 2'd1;
-          if (line_macro == 2'd2)
-            line_address <= line_address + 8'd1;
+          line_step <= word_done ? 2'd0 : line_step + 2'd1;
+          if (word_done) begin
+            line_word <= line_word + 5'd1;
+            line_macro <= (line_macro == 2'd2) ? 2'd0 : line_macro + 2'd1;
+            if (line_macro == 2'd2)
+              line_address <= line_address + 8'd1;
+          end
           if (line_last) begin
             line_word <= 5'd0;
             if (line_state == LINE_WRITE && line_read_pending) begin
@@ -623,22 +635,16 @@ module neighbor_store (
     end
   end
 
-  // Gather the bottom-row word from the column stores
-  reg [119:0] write_luma;
-  reg [119:0] write_chroma;
+  // Read the bottom-row word from the column stores: luma word w is groups 3w to 3w+2, chroma
+  // pairs 6w to 6w+5 start two samples into group 3w/2 when w is odd, Cb in one step, Cr in the next
+  wire [5:0] luma_group = {line_word, 1'b0} + {1'b0, line_word};
+  wire [5:0] chroma_group = luma_group >> 1;
 
-  always @(*) begin
-    write_luma = column_y[120*line_word +: 120];
-  end
+  assign read_comp = writing ? line_step : store_comp;
+  assign read_left = writing ? 1'b0 : store_left;
+  assign read_group = writing ? ((line_step == 2'd0) ? luma_group : chroma_group) : store_group;
 
-  generate
-    for (g = 0; g < 6; g = g + 1) begin : write_pair
-      always @(*) begin
-        write_chroma[20*g +: 10] = column_cb[10*(6*line_word + g) +: 10];
-        write_chroma[20*g + 10 +: 10] = column_cr[10*(6*line_word + g) +: 10];
-      end
-    end
-  endgenerate
+  wire [59:0] chroma_read = line_word[0] ? store_data[79:20] : store_data[59:0];
 
   // Drive the macros from flops
   reg [2:0]   macro_ce;
@@ -653,7 +659,7 @@ module neighbor_store (
   reg [4:0]   read_word_q;
   reg [4:0]   read_word_d;
 
-  wire issue = (line_state == LINE_WRITE) || (line_state == LINE_READ);
+  wire issue = (writing && line_step == 2'd2) || (line_state == LINE_READ);
 
   // Follow a read for the two cycles until its word is at rd_out
   always @(posedge clk) begin
@@ -686,11 +692,20 @@ module neighbor_store (
   end
 
   always @(posedge clk) begin
-    if (line_state == LINE_WRITE) begin
-      macro_luma <= write_luma;
-      macro_chroma <= write_chroma;
-    end
+    if (writing && line_step == 2'd0)
+      macro_luma <= store_data[119:0];
   end
+
+  generate
+    for (g = 0; g < 6; g = g + 1) begin : write_pair
+      always @(posedge clk) begin
+        if (writing && line_step == 2'd1)
+          macro_chroma[20*g +: 10] <= chroma_read[10*g +: 10];
+        if (writing && line_step == 2'd2)
+          macro_chroma[20*g + 10 +: 10] <= chroma_read[10*g +: 10];
+      end
+    end
+  endgenerate
 
   // Capture the read word through one AND-OR level
   always @(posedge clk) begin
