@@ -23,6 +23,11 @@ OPENROAD ?= openroad
 KLAYOUT ?= klayout
 SIGNOFF ?= signoff
 
+# physical design flow: synthesis script, layout runs, equivalence hook
+SYNTH_RUN ?= $(SYNTH) tools/synth.tcl
+PNR_RUN ?= $(PNR) -no_init -threads $(PNR_THREADS) -exit
+LEC_RUN ?= tools/equiv.sh
+
 # testbench runs: compile and run a bench at once ($(1) top module, $(2) cache folder)
 SIM_BENCH = $(SIM) --threads $(SIM_THREADS) --timescale 1ns/1ps --cache $(2) --top $(1)
 SIM_LIBRARY ?= -v
