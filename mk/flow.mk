@@ -4,7 +4,7 @@ FLOW_BUILD ?= $(BUILD)/flow
 FLOW_THREADS ?= 8
 RTL_LIST ?= rtl/files.f
 RTL_FILES = $(shell grep -v -e '^\s*$$' -e '^\s*\#' -e '^\s*//' $(RTL_LIST))
-FLOW_COMMON = flow/settings.tcl tools/tools.mk mk/flow.mk $(wildcard constraints/*.sdc)
+FLOW_COMMON = flow/settings.tcl tools/tools.mk $(wildcard constraints/*.sdc)
 LAYOUT_COMMON = $(FLOW_COMMON) flow/open.tcl
 export FLOW_BUILD FLOW_THREADS
 
@@ -37,27 +37,27 @@ endef
 
 # Synthesis at the slow corner
 synth:
-	$(call flow_stage,synth,$(RTL_LIST) $(RTL_FILES) tools/synth.tcl $(FLOW_COMMON),\
+	$(call flow_stage,synth,$(RTL_LIST) $(RTL_FILES) tools/synth.tcl flow/settings/synth.tcl $(FLOW_COMMON),\
 	  $(SYNTH_RUN) $(FLOW_BUILD)/synth $(RTL_LIST))
 
 # Floorplan, macros, pins, taps and scan flops
 floorplan: synth
-	$(call flow_stage,floorplan,$(FLOW_BUILD)/synth/ipred.v flow/floorplan.tcl flow/scan_swap.tcl $(LAYOUT_COMMON),\
+	$(call flow_stage,floorplan,$(FLOW_BUILD)/synth/ipred.v flow/floorplan.tcl flow/scan_swap.tcl flow/settings/floorplan.tcl $(LAYOUT_COMMON),\
 	  $(PNR_RUN) flow/floorplan.tcl)
 
 # Power grid
 pdn: floorplan
-	$(call flow_stage,pdn,$(FLOW_BUILD)/floorplan/ipred.odb flow/pdn.tcl $(LAYOUT_COMMON),\
+	$(call flow_stage,pdn,$(FLOW_BUILD)/floorplan/ipred.odb flow/pdn.tcl flow/settings/pdn.tcl $(LAYOUT_COMMON),\
 	  $(PNR_RUN) flow/pdn.tcl)
 
 # Global placement and scan chains
 gplace: pdn
-	$(call flow_stage,gplace,$(FLOW_BUILD)/pdn/ipred.odb flow/global_place.tcl flow/scan_stitch.tcl $(LAYOUT_COMMON),\
+	$(call flow_stage,gplace,$(FLOW_BUILD)/pdn/ipred.odb flow/global_place.tcl flow/scan_stitch.tcl flow/settings/place.tcl $(LAYOUT_COMMON),\
 	  $(PNR_RUN) flow/global_place.tcl)
 
 # Repair, detailed placement and timing repair
 place: gplace
-	$(call flow_stage,place,$(FLOW_BUILD)/gplace/ipred.odb flow/place.tcl $(LAYOUT_COMMON),\
+	$(call flow_stage,place,$(FLOW_BUILD)/gplace/ipred.odb flow/place.tcl flow/picture.tcl flow/settings/place.tcl $(LAYOUT_COMMON),\
 	  $(PNR_RUN) flow/place.tcl && QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl)
 
 # Equivalence of the synthesized netlist with the RTL

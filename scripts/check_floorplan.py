@@ -5,7 +5,8 @@ import fnmatch
 import re
 import sys
 
-SETTINGS = "flow/settings.tcl"
+SETTINGS = ["flow/settings.tcl", "flow/settings/synth.tcl", "flow/settings/floorplan.tcl",
+            "flow/settings/pdn.tcl", "flow/settings/place.tcl"]
 PLATFORM = "/opt/orfs/flow/platforms/asap7"
 MACRO = "fakeram_256x128"
 WEST = ["cmd_*", "res_*", "rst_n"]
@@ -13,6 +14,7 @@ EAST = ["pix_*"]
 SOUTH = ["scan_*", "test_mode", "bist_*", "clk"]
 FACING = {"S": "east", "FS": "west"}
 CHAINS = 16
+MIN_CHANNEL = 6.0
 TOP_SIGNAL_LAYER = 7
 
 failures = []
@@ -26,7 +28,7 @@ def check(condition, text):
 
 def settings():
     values = {}
-    for line in open(SETTINGS):
+    for line in (line for name in SETTINGS for line in open(name)):
         match = re.match(r"\s*set\s+(\w+)\s+(.*?)\s*$", line)
         if match:
             values[match.group(1)] = match.group(2).strip("{}")
@@ -156,8 +158,9 @@ def main():
     backs = gaps[1::2]
     channels = gaps[0::2]
     check(all(abs(g) < 0.001 for g in backs), "backs of neighbouring pairs abut")
-    check(all(6.0 <= c <= 10.0 for c in channels), "channels of %s um between facing macros"
-          % ", ".join("%.2f" % c for c in sorted(set(channels))))
+    check(bool(channels) and min(channels) >= MIN_CHANNEL and max(channels) - min(channels) < 0.002,
+          "equal channels of at least %.1f um between facing macros (%s um)"
+          % (MIN_CHANNEL, ", ".join("%.3f" % c for c in sorted(set(channels)))))
 
     # Keep-outs: a hard blockage over each channel, no rows or cells in the macro band
     band_bottom = core[3] - macro_height

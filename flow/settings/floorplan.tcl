@@ -1,0 +1,32 @@
+# Floorplan settings
+
+# Core from the synthesized area, cells and macros over the core
+set core_utilization 0.56
+set core_aspect 0.5
+set core_margin 2.7
+set row_height 0.27
+
+# Macro band along the north edge, west to east, in facing pairs
+set macro_order {u_mem_residual u_mem_luma_line u_mem_chroma_line u_mem_ccp}
+set macro_halo 1.0
+set tap_master TAPCELL_ASAP7_75t_$primary_tag
+set tap_distance 25
+set row_min_width 14
+
+# Pins by edge; clk goes to the middle of the south edge
+set pins_west {cmd_* res_* rst_n}
+set pins_east {pix_*}
+set pins_south {scan_* test_mode bist_*}
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Loop cluster under the line macros (pairs four to six): its centre as a share of the core width,
+# its density, and the share of the logic band over which the shifter's density is limited
+set loop_cluster_instances {u_reconstruction u_reference_builder u_angular_predictor}
+set loop_cluster_center 0.5625
+set loop_cluster_density 0.6
+set shifter_depth 0.5
+set shifter_max_density 60
+
+# Scan twins of the flops
+set scan_pairs {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}

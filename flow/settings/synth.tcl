@@ -1,0 +1,13 @@
+# Synthesis settings
+
+set synth_corner SS
+set synth_sdc constraints/func.sdc
+set synth_kept_modules {reconstruction reference_builder angular_predictor}
+
+# Bar flops without a scan twin, scan flops (swapped in after the floorplan), latches
+# and the flops of the other threshold voltages, so that every register takes the first
+set synth_dont_use {*DFFHQx4_* *DFFLQx4_* *DFFASRHQN* *SDF* *DHL* *DLL*}
+foreach vt [lrange $flow_vts 1 end] {
+  set tag [dict get $vt_tags $vt]
+  lappend synth_dont_use DFF*_ASAP7_75t_$tag
+}
