@@ -40,6 +40,24 @@ estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $build/place/paths.txt
 report_tns > $build/place/tns.txt
 report_design_area
+
+# Report the worst path into each unit, for the owners of the RTL
+set worst {}
+foreach path [find_timing_paths -path_delay max -group_path_count 30000 -endpoint_path_count 1 -slack_max 0] {
+  set pin [get_full_name [$path pin]]
+  set unit [lindex [split $pin ./] 0]
+  if {![dict exists $worst $unit]} {
+    dict set worst $unit $pin
+  }
+}
+close [open $build/place/unit_paths.txt w]
+dict for {unit pin} $worst {
+  set report [open $build/place/unit_paths.txt a]
+  puts $report "== $unit"
+  close $report
+  report_checks -path_delay max -to [get_pins $pin] -fields {input_pin slew cap fanout} -digits 1 >> $build/place/unit_paths.txt
+}
+puts "place: [dict size $worst] units with failing endpoints, worst paths in unit_paths.txt"
 puts "place: setup WNS [format %.1f [sta::worst_slack -max]] ps, TNS [format %.1f [sta::total_negative_slack -max]] ps"
 
 # Estimate the congestion from a global route
