@@ -32,6 +32,7 @@ module block_sequencer (
   output     [2:0]  load_log2w,
   output     [2:0]  load_log2h,
   output            load_dependent,
+  output            load_capture,
   input             load_done,
   input             load_linked,
   output            activate,
@@ -76,7 +77,6 @@ module block_sequencer (
   output     [6:2]  act_y,
   output     [2:0]  act_log2w,
   output     [2:0]  act_log2h,
-  output            act_capture,
   output            ctu_request,
   output            ctu_write,
   output            ctu_read,
@@ -182,7 +182,7 @@ module block_sequencer (
     block[F_HALF] = half;
     block[F_CCP_X +: 6] = owner_offset_x[5:0];
     block[F_CCP_Y +: 6] = owner_offset_y[5:0];
-    block[F_CAPTURE] = is_luma && new_owner && (part == 3'd0);
+    block[F_CAPTURE] = is_luma && new_owner && (part == 3'd0) && cfg_tscpm && (!command_has_chroma || command_tscpm);
   end
 
   // Step through the blocks of the command and track the chroma owner
@@ -305,6 +305,7 @@ module block_sequencer (
   assign load_y = pending_y;
   assign load_log2w = pending[F_LOG2W +: 3];
   assign load_log2h = pending[F_LOG2H +: 3];
+  assign load_capture = pending[F_CAPTURE];
   assign load_dependent = same_comp && ((in_flight == 3'd2) || ((in_flight == 3'd1) && !started));
 
   // Active block: beats are issued from it
@@ -509,7 +510,6 @@ module block_sequencer (
   assign act_y = next[F_Y + 2 +: 5] & comp_mask;
   assign act_log2w = next[F_LOG2W +: 3];
   assign act_log2h = next[F_LOG2H +: 3];
-  assign act_capture = next[F_CAPTURE];
 
   // Track reconstruction of the active blocks
   always @(posedge clk) begin

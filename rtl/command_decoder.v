@@ -53,7 +53,22 @@ module command_decoder (
   reg         word0_pending;
   reg  [59:11] word0;
 
-  wire        push = cmd_valid & cmd_ready_q;
+  // Register the port, then push the word
+  reg         port_valid;
+  reg  [63:11] port_data;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      port_valid <= 1'b0;
+    else
+      port_valid <= cmd_valid & cmd_ready_q;
+  end
+
+  always @(posedge clk) begin
+    port_data <= cmd_data[63:11];
+  end
+
+  wire        push = port_valid;
   wire [63:11] head = fifo_data[fifo_head];
   wire        head_valid = fifo_count != 3'd0;
   wire [3:0]  head_type = head[63:60];
@@ -71,7 +86,8 @@ module command_decoder (
   wire pop = config_apply | emit_cu | emit_node | drop | (head_valid & is_word0);
 
   wire [2:0] count_next = fifo_count + {2'd0, push} - {2'd0, pop};
-  wire       ready_next = port_rst_n & ~bist_mode & (count_next < DEPTH);
+  // Leave room for the word in the port register and one more, without waiting for cmd_valid
+  wire       ready_next = port_rst_n & ~bist_mode & (count_next <= DEPTH - 2);
 
   // Fill and drain the skid buffer
   always @(posedge clk) begin
@@ -93,7 +109,7 @@ module command_decoder (
 
   always @(posedge clk) begin
     if (push)
-      fifo_data[fifo_tail] <= cmd_data[63:11];
+      fifo_data[fifo_tail] <= port_data;
   end
 
   // Keep the first word of a CU until its second word
@@ -274,6 +290,6 @@ module command_decoder (
   assign cmd_ready = cmd_ready_q;
   assign command_valid = command_valid_q;
   assign picture_start = picture_start_q;
-  assign active = cmd_valid | head_valid | command_valid_q | picture_start_q | (cmd_ready_q ^ ready_next);
+  assign active = cmd_valid | port_valid | head_valid | command_valid_q | picture_start_q | (cmd_ready_q ^ ready_next);
 
 endmodule

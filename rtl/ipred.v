@@ -48,15 +48,10 @@ module ipred #(
     reset_n_q <= rst_n;
   end
 
+  // Sample the BIST controls also in reset, so that ready stays low when a reset ends in BIST
   always @(posedge clk_root) begin
-    if (!reset_n_q) begin
-      bist_mode_q <= 1'b0;
-      bist_start_q <= 1'b0;
-    end
-    else begin
-      bist_mode_q <= bist_mode;
-      bist_start_q <= bist_start;
-    end
+    bist_mode_q <= bist_mode;
+    bist_start_q <= bist_start;
   end
 
   // Scan chains are connected by scan insertion
@@ -169,6 +164,7 @@ module ipred #(
   wire [2:0]  load_log2w;
   wire [2:0]  load_log2h;
   wire        load_dependent;
+  wire        load_capture;
   wire        load_done;
   wire        load_linked;
   wire        activate;
@@ -219,7 +215,6 @@ module ipred #(
   wire [6:2]  act_y;
   wire [2:0]  act_log2w;
   wire [2:0]  act_log2h;
-  wire        act_capture;
   wire [9:0]  save_top_right;
   wire [9:0]  save_bottom_left;
 
@@ -278,6 +273,7 @@ module ipred #(
     .load_log2w          (load_log2w),
     .load_log2h          (load_log2h),
     .load_dependent      (load_dependent),
+    .load_capture        (load_capture),
     .load_done           (load_done),
     .load_linked         (load_linked),
     .activate            (activate),
@@ -322,7 +318,6 @@ module ipred #(
     .act_y               (act_y),
     .act_log2w           (act_log2w),
     .act_log2h           (act_log2h),
-    .act_capture         (act_capture),
     .ctu_request         (ctu_request),
     .ctu_write           (ctu_write),
     .ctu_read            (ctu_read),
@@ -380,11 +375,8 @@ module ipred #(
     .act_y            (act_y),
     .act_log2w        (act_log2w),
     .act_log2h        (act_log2h),
-    .act_capture      (act_capture),
     .save_top_right   (save_top_right),
     .save_bottom_left (save_bottom_left),
-    .capture_top      (capture_top),
-    .capture_left     (capture_left),
     .ctu_request      (ctu_request),
     .ctu_write        (ctu_write),
     .ctu_read         (ctu_read),
@@ -424,6 +416,7 @@ module ipred #(
     .load_log2w       (load_log2w),
     .load_log2h       (load_log2h),
     .load_dependent   (load_dependent),
+    .load_capture     (load_capture),
     .load_bd10        (cfg_bd10),
     .load_done        (load_done),
     .load_linked      (load_linked),
@@ -441,6 +434,8 @@ module ipred #(
     .depth            (depth),
     .save_top_right   (save_top_right),
     .save_bottom_left (save_bottom_left),
+    .capture_top      (capture_top),
+    .capture_left     (capture_left),
     .rec_valid        (rec_valid),
     .rec_comp         (rec_comp),
     .rec_x            (rec_x),

@@ -50,4 +50,6 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/neighbor_store.v" -match "*line_rdata*"
 
 // The DC value fits 10 bits after its shift and the plane slopes fit 16 bits after theirs
 lint_off -rule UNUSEDSIGNAL -file "*rtl/reference_builder.v" -match "*dc_scaled*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/reference_builder.v" -match "*_scaled'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/reference_builder.v" -match "*'scaled'*"
+// ref_ext1 carries the same register as ref_ext0, because the extension is gathered for each beat's mode
+lint_off -rule UNUSEDSIGNAL -file "*rtl/window_shifter.v" -match "*'ref_ext1'*"

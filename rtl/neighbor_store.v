@@ -27,11 +27,8 @@ module neighbor_store (
   input      [6:2]   act_y,
   input      [2:0]   act_log2w,
   input      [2:0]   act_log2h,
-  input              act_capture,
   input      [9:0]   save_top_right,
   input      [9:0]   save_bottom_left,
-  output reg [49:0]  capture_top,
-  output reg [49:0]  capture_left,
   input              ctu_request,
   input              ctu_write,
   input              ctu_read,
@@ -511,21 +508,6 @@ module neighbor_store (
   endgenerate
 
   assign depth = depth_q;
-
-  // Capture the owner's luma neighbors for TSCPM
-  wire [3:0] capture_column = act_x[6:3];
-  wire [6:0] capture_row = {act_y, 2'd0};
-
-  always @(posedge clk) begin
-    if (act_valid && act_capture) begin
-      capture_top <= {column_y[10*(8*capture_column + 32) +: 10], column_y[10*(8*capture_column + 16) +: 10],
-                      column_y[10*(8*capture_column + 8) +: 10], column_y[10*(8*capture_column + 4) +: 10],
-                      column_y[10*(8*capture_column) +: 10]};
-      capture_left <= {row_y[10*(capture_row + 7'd32) +: 10], row_y[10*(capture_row + 7'd16) +: 10],
-                       row_y[10*(capture_row + 7'd8) +: 10], row_y[10*(capture_row + 7'd4) +: 10],
-                       row_y[10*capture_row +: 10]};
-    end
-  end
 
   // Line SRAM transfer at a CTU change: bottom-row write of the old CTU, then the read of the new one
   localparam [1:0] LINE_IDLE = 2'd0;

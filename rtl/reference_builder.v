@@ -14,6 +14,7 @@ module reference_builder (
   input      [2:0]    load_log2w,
   input      [2:0]    load_log2h,
   input               load_dependent,
+  input               load_capture,
   input               load_bd10,
   output              load_done,
   output              load_linked,
@@ -31,6 +32,8 @@ module reference_builder (
   input      [191:0]  depth,
   output     [9:0]    save_top_right,
   output     [9:0]    save_bottom_left,
+  output reg [49:0]   capture_top,
+  output reg [49:0]   capture_left,
   input               rec_valid,
   input      [1:0]    rec_comp,
   input      [12:0]   rec_x,
@@ -58,6 +61,7 @@ module reference_builder (
   localparam [2:0] STATE_FLUSH = 3'd4;
   localparam [2:0] STATE_DRAIN = 3'd6;
   localparam [2:0] STATE_READY = 3'd5;
+  localparam [2:0] STATE_CAPTURE = 3'd7;
 
   // Block in the next copy
   reg  [2:0]  state;
@@ -68,6 +72,7 @@ module reference_builder (
   reg  [2:0]  block_log2w;
   reg  [2:0]  block_log2h;
   reg         block_bd10;
+  reg         block_capture;
 
   // Sizes of the block in its component
   wire        chroma = block_comp != 2'd0;
@@ -80,8 +85,8 @@ module reference_builder (
   wire [7:0]  height = 8'd1 << block_log2h;
   wire [13:0] picture_width = chroma ? {1'b0, cfg_pic_width[13:1]} : cfg_pic_width;
   wire [13:0] picture_height = chroma ? {1'b0, cfg_pic_height[13:1]} : cfg_pic_height;
-  wire        top_ok = block_y != 13'd0;
-  wire        left_ok = block_x != 13'd0;
+  reg         top_ok;
+  reg         left_ok;
   wire [9:0]  middle = block_bd10 ? 10'd512 : 10'd128;
 
   // Decoded 4-column groups at the row above the block
@@ -186,22 +191,36 @@ module reference_builder (
           else if (left_count != 8'd0)
             state <= STATE_LEFT;
           else
-            state <= STATE_FLUSH;
+            state <= block_capture ? STATE_CAPTURE : STATE_FLUSH;
         end
         STATE_TOP: begin
           phase <= phase + 4'd1;
           if (phase == top_phases) begin
             phase <= 4'd0;
-            state <= (count_left != 8'd0) ? STATE_LEFT : STATE_FLUSH;
+            state <= (count_left != 8'd0) ? STATE_LEFT : (block_capture ? STATE_CAPTURE : STATE_FLUSH);
           end
         end
         STATE_LEFT: begin
           phase <= phase + 4'd1;
-          if (phase == left_phases)
+          if (phase == left_phases) begin
+            phase <= 4'd0;
+            state <= block_capture ? STATE_CAPTURE : STATE_FLUSH;
+          end
+        end
+        STATE_CAPTURE: begin
+          phase <= phase + 4'd1;
+          if (phase == 4'd5)
             state <= STATE_FLUSH;
         end
-        STATE_FLUSH: state <= STATE_DRAIN;
-        STATE_DRAIN: state <= STATE_READY;
+        STATE_FLUSH: begin
+          phase <= 4'd0;
+          state <= STATE_DRAIN;
+        end
+        STATE_DRAIN: begin
+          phase <= phase + 4'd1;
+          if (phase == 4'd1)
+            state <= STATE_READY;
+        end
         default: begin
           if (activate)
             state <= STATE_IDLE;
@@ -231,6 +250,9 @@ module reference_builder (
       block_log2w <= load_log2w;
       block_log2h <= load_log2h;
       block_bd10 <= load_bd10;
+      block_capture <= load_capture;
+      top_ok <= load_y != 13'd0;
+      left_ok <= load_x != 13'd0;
     end
   end
 
@@ -242,9 +264,29 @@ module reference_builder (
     end
   end
 
+  // Capture the owner's luma neighbors at offsets 0, 4, 8, 16 and 32 in three reads an edge
+  wire        capturing = state == STATE_CAPTURE;
+  wire        capture_left_edge = capturing && (phase >= 4'd3);
+  wire [2:0]  capture_step = capture_left_edge ? phase[2:0] - 3'd3 : phase[2:0];
+  wire [2:0]  read_step = capturing ? capture_step : phase[2:0];
+  wire        read_left = loading_left || capture_left_edge;
+
   assign store_comp = block_comp;
-  assign store_left = loading_left;
-  assign store_group = (loading_left ? {1'b0, row[6:2]} : {1'b0, column[6:2]}) + {1'b0, phase[2:0], 2'd0};
+  assign store_left = read_left;
+  assign store_group = (read_left ? {1'b0, row[6:2]} : {1'b0, column[6:2]}) + {1'b0, read_step, 2'd0};
+
+  always @(posedge clk) begin
+    if (capturing) begin
+      case (phase[2:0])
+        3'd0: capture_top[29:0] <= {store_data[89:80], store_data[49:40], store_data[9:0]};
+        3'd1: capture_top[39:30] <= store_data[9:0];
+        3'd2: capture_top[49:40] <= store_data[9:0];
+        3'd3: capture_left[29:0] <= {store_data[89:80], store_data[49:40], store_data[9:0]};
+        3'd4: capture_left[39:30] <= store_data[9:0];
+        default: capture_left[49:40] <= store_data[9:0];
+      endcase
+    end
+  end
   assign corner_comp = block_comp;
   assign corner_x4 = column[6:2];
   assign corner_y4 = row[6:2];
@@ -357,12 +399,14 @@ module reference_builder (
   wire [6:0] left_last_index = count_left[6:0] - 7'd1;
   wire       top_last_load = loading_top && (phase[2:0] == top_last_index[6:4]);
   wire       left_last_load = loading_left && (phase[2:0] == left_last_index[6:4]);
-  wire       top_last_low = group_low[top_last_index[6:2]];
-  wire       top_last_high = group_high[top_last_index[6:2]];
+  wire signed [11:0] top_last_group = {7'd0, top_last_index[6:2]};
+  wire       top_last_low = !rec_shape && (bypass_group == top_last_group);
+  wire       top_last_high = rec_shape ? (bypass_group == top_last_group) : (bypass_group + 12'sd1 == top_last_group);
   wire       top_last_bypass = bypass_top && (top_last_low || top_last_high);
   wire [9:0] top_last_sample = top_last_high ? rec_data[40 + 10*top_last_index[1:0] +: 10] : rec_data[10*top_last_index[1:0] +: 10];
-  wire       left_last_first = row_first[left_last_index];
-  wire       left_last_second = row_second[left_last_index];
+  wire signed [14:0] left_last_row = {8'd0, left_last_index};
+  wire       left_last_first = bypass_row == left_last_row;
+  wire       left_last_second = rec_shape && (bypass_row + 15'sd1 == left_last_row);
   wire       left_last_bypass = bypass_left && (left_last_first || left_last_second);
   wire [9:0] left_last_sample = (rec_shape && !left_last_second) ? rec_data[39:30] : rec_data[79:70];
   wire       top_first_bypass = bypass_top && (group_low[0] || group_high[0]);
@@ -587,16 +631,9 @@ module reference_builder (
   endgenerate
 
   function automatic [13:0] sum8(input [79:0] terms);
-    reg [10:0] pair0;
-    reg [10:0] pair1;
-    reg [10:0] pair2;
-    reg [10:0] pair3;
     begin
-      pair0 = {1'b0, terms[9:0]} + {1'b0, terms[19:10]};
-      pair1 = {1'b0, terms[29:20]} + {1'b0, terms[39:30]};
-      pair2 = {1'b0, terms[49:40]} + {1'b0, terms[59:50]};
-      pair3 = {1'b0, terms[69:60]} + {1'b0, terms[79:70]};
-      sum8 = ({3'd0, pair0} + {3'd0, pair1}) + ({3'd0, pair2} + {3'd0, pair3});
+      sum8 = {4'd0, terms[9:0]} + {4'd0, terms[19:10]} + {4'd0, terms[29:20]} + {4'd0, terms[39:30]}
+           + {4'd0, terms[49:40]} + {4'd0, terms[59:50]} + {4'd0, terms[69:60]} + {4'd0, terms[79:70]};
     end
   endfunction
 
@@ -608,9 +645,38 @@ module reference_builder (
                                 load_terms[79:70], load_terms[69:60], load_terms[39:30], load_terms[29:20]});
   wire [13:0] load_odd4 = sum8({load_terms[159:150], load_terms[149:140], load_terms[139:130], load_terms[129:120],
                                 load_terms[79:70], load_terms[69:60], load_terms[59:50], load_terms[49:40]});
-  wire [13:0] load_sum = load_low + load_high;
-  wire [17:0] load_moment = {4'd0, load_odd1} + {3'd0, load_odd2, 1'b0} + {2'd0, load_odd4, 2'b0} + {1'b0, load_high, 3'b0};
-  wire [9:0]  load_first = (load_base_a == 9'sd0 && load_mask_a[0]) ? load_data_a[9:0] : 10'd0;
+  // Register the partial sums before combining them
+  reg         load_valid_p;
+  reg         load_top_p;
+  reg  signed [8:0] load_base_p;
+  reg  [13:0] load_low_p;
+  reg  [13:0] load_high_p;
+  reg  [13:0] load_odd1_p;
+  reg  [13:0] load_odd2_p;
+  reg  [13:0] load_odd4_p;
+  reg  [9:0]  load_first_p;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      load_valid_p <= 1'b0;
+    else
+      load_valid_p <= load_valid_a;
+  end
+
+  always @(posedge clk) begin
+    load_top_p <= load_top_a;
+    load_base_p <= load_base_a;
+    load_low_p <= load_low;
+    load_high_p <= load_high;
+    load_odd1_p <= load_odd1;
+    load_odd2_p <= load_odd2;
+    load_odd4_p <= load_odd4;
+    load_first_p <= (load_base_a == 9'sd0 && load_mask_a[0]) ? load_data_a[9:0] : 10'd0;
+  end
+
+  wire [13:0] load_sum = load_low_p + load_high_p;
+  wire [17:0] load_moment = {4'd0, load_odd1_p} + {3'd0, load_odd2_p, 1'b0} + {2'd0, load_odd4_p, 2'b0} + {1'b0, load_high_p, 3'b0};
+  wire [9:0]  load_first = load_first_p;
 
   // Bypass contribution: the halves of a beat on the top edge, or its one or two samples on the
   // left edge, placed at their entries from the base entry on
@@ -644,58 +710,55 @@ module reference_builder (
   // The plane weight of entry e is e + 1 - size/2; the corner adds -size/2 to entry 0 where it copies it
   wire signed [8:0]  top_offset = 9'sd1 - $signed({2'd0, width[7:1]});
   wire signed [8:0]  left_offset = 9'sd1 - $signed({2'd0, height[7:1]});
-  wire signed [8:0]  load_offset = load_top_a ? top_offset : left_offset;
+  wire signed [8:0]  load_offset = load_top_p ? top_offset : left_offset;
   wire signed [8:0]  bypass_offset = bypass_top ? top_offset : left_offset;
   wire [2:0]         top_corner_shift = block_log2w - 3'd1;
   wire [2:0]         left_corner_shift = block_log2h - 3'd1;
-  wire               load_corner = load_top_a ? corner_from_top : corner_from_left;
+  wire               load_corner = load_top_p ? corner_from_top : corner_from_left;
   wire               bypass_corner = bypass_top ? corner_from_top : corner_from_left;
 
-  reg               load_valid_q;
-  reg               load_top_q;
+  // Keep each contribution apart by edge, zero when absent, so that the sums need no select
   reg  signed [9:0] load_weight_q;
-  reg  [13:0]       load_sum_q;
-  reg  [17:0]       load_moment_q;
-  reg  [15:0]       load_corner_q;
+  reg  [13:0]       load_top_sum_q;
+  reg  [13:0]       load_left_sum_q;
+  reg  [17:0]       load_top_moment_q;
+  reg  [17:0]       load_left_moment_q;
+  reg  [15:0]       load_top_corner_q;
+  reg  [15:0]       load_left_corner_q;
   reg  [19:0]       load_dc_q;
-  reg               bypass_valid_q;
-  reg               bypass_top_q;
   reg  signed [9:0] bypass_weight_q;
-  reg  [13:0]       bypass_sum_q;
-  reg  [16:0]       bypass_moment_q;
-  reg  [15:0]       bypass_corner_q;
+  reg  [13:0]       bypass_top_sum_q;
+  reg  [13:0]       bypass_left_sum_q;
+  reg  [16:0]       bypass_top_moment_q;
+  reg  [16:0]       bypass_left_moment_q;
+  reg  [15:0]       bypass_top_corner_q;
+  reg  [15:0]       bypass_left_corner_q;
   reg  [19:0]       bypass_dc_q;
 
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      load_valid_q <= 1'b0;
-      bypass_valid_q <= 1'b0;
-    end
-    else begin
-      load_valid_q <= load_valid_a;
-      bypass_valid_q <= bypass_top | bypass_left;
-    end
-  end
+  wire        load_on_top = load_valid_p && load_top_p;
+  wire        load_on_left = load_valid_p && !load_top_p;
+  wire        bypass_on = bypass_top || bypass_left;
+  wire [15:0] load_corner_term = load_corner ? ({6'd0, load_first} << (load_top_p ? top_corner_shift : left_corner_shift)) : 16'd0;
+  wire [15:0] bypass_corner_term = bypass_corner ? ({6'd0, bypass_first} << (bypass_top ? top_corner_shift : left_corner_shift)) : 16'd0;
 
   always @(posedge clk) begin
-    load_top_q <= load_top_a;
-    load_weight_q <= {load_base_a[8], load_base_a} + {load_offset[8], load_offset};
-    load_sum_q <= load_sum;
-    load_moment_q <= load_moment;
-    load_corner_q <= load_corner ? ({6'd0, load_first} << (load_top_a ? top_corner_shift : left_corner_shift)) : 16'd0;
-    load_dc_q <= {6'd0, load_sum} << (load_top_a ? top_shift : left_shift);
-    bypass_top_q <= bypass_top;
+    load_weight_q <= {load_base_p[8], load_base_p} + {load_offset[8], load_offset};
+    load_top_sum_q <= load_on_top ? load_sum : 14'd0;
+    load_left_sum_q <= load_on_left ? load_sum : 14'd0;
+    load_top_moment_q <= load_on_top ? load_moment : 18'd0;
+    load_left_moment_q <= load_on_left ? load_moment : 18'd0;
+    load_top_corner_q <= load_on_top ? load_corner_term : 16'd0;
+    load_left_corner_q <= load_on_left ? load_corner_term : 16'd0;
+    load_dc_q <= load_valid_p ? ({6'd0, load_sum} << (load_top_p ? top_shift : left_shift)) : 20'd0;
     bypass_weight_q <= {bypass_base[8], bypass_base} + {bypass_offset[8], bypass_offset};
-    bypass_sum_q <= bypass_sum;
-    bypass_moment_q <= bypass_moment;
-    bypass_corner_q <= bypass_corner ? ({6'd0, bypass_first} << (bypass_top ? top_corner_shift : left_corner_shift)) : 16'd0;
-    bypass_dc_q <= {6'd0, bypass_sum} << (bypass_top ? top_shift : left_shift);
+    bypass_top_sum_q <= bypass_top ? bypass_sum : 14'd0;
+    bypass_left_sum_q <= bypass_left ? bypass_sum : 14'd0;
+    bypass_top_moment_q <= bypass_top ? bypass_moment : 17'd0;
+    bypass_left_moment_q <= bypass_left ? bypass_moment : 17'd0;
+    bypass_top_corner_q <= bypass_top ? bypass_corner_term : 16'd0;
+    bypass_left_corner_q <= bypass_left ? bypass_corner_term : 16'd0;
+    bypass_dc_q <= bypass_on ? ({6'd0, bypass_sum} << (bypass_top ? top_shift : left_shift)) : 20'd0;
   end
-
-  wire signed [24:0] load_gradient = load_weight_q * $signed({1'b0, load_sum_q}) + $signed({7'd0, load_moment_q}) - $signed({9'd0, load_corner_q});
-  wire signed [24:0] bypass_gradient = bypass_weight_q * $signed({1'b0, bypass_sum_q}) + $signed({8'd0, bypass_moment_q}) - $signed({9'd0, bypass_corner_q});
-  wire [24:0] load_dc = {5'd0, load_dc_q};
-  wire [24:0] bypass_dc = {5'd0, bypass_dc_q};
 
   reg  [24:0]        dc_sum;
   reg  signed [24:0] gradient_top;
@@ -713,34 +776,29 @@ module reference_builder (
       gradient_left <= corner_left;
     end
     else begin
-      dc_sum <= dc_sum + (load_valid_q ? load_dc : 25'd0) + (bypass_valid_q ? bypass_dc : 25'd0);
-      gradient_top <= gradient_top + ((load_valid_q && load_top_q) ? load_gradient : 25'sd0) + ((bypass_valid_q && bypass_top_q) ? bypass_gradient : 25'sd0);
-      gradient_left <= gradient_left + ((load_valid_q && !load_top_q) ? load_gradient : 25'sd0) + ((bypass_valid_q && !bypass_top_q) ? bypass_gradient : 25'sd0);
+      dc_sum <= dc_sum + {5'd0, load_dc_q} + {5'd0, bypass_dc_q};
+      gradient_top <= gradient_top + load_weight_q * $signed({1'b0, load_top_sum_q}) + $signed({7'd0, load_top_moment_q}) - $signed({9'd0, load_top_corner_q})
+                      + bypass_weight_q * $signed({1'b0, bypass_top_sum_q}) + $signed({8'd0, bypass_top_moment_q}) - $signed({9'd0, bypass_top_corner_q});
+      gradient_left <= gradient_left + load_weight_q * $signed({1'b0, load_left_sum_q}) + $signed({7'd0, load_left_moment_q}) - $signed({9'd0, load_left_corner_q})
+                       + bypass_weight_q * $signed({1'b0, bypass_left_sum_q}) + $signed({8'd0, bypass_left_moment_q}) - $signed({9'd0, bypass_left_corner_q});
     end
   end
 
   // Form DC and plane values as the block becomes active
-  function automatic [4:0] plane_multiplier(input [2:0] size);
+  // Scale a plane gradient by the size's multiplier and shift, rounded, one constant path a size
+  function automatic signed [15:0] plane_slope(input signed [24:0] gradient, input [2:0] size);
+    reg signed [30:0] wide;
+    reg signed [30:0] scaled;
     begin
+      wide = {{6{gradient[24]}}, gradient};
       case (size)
-        3'd2: plane_multiplier = 5'd13;
-        3'd3: plane_multiplier = 5'd17;
-        3'd4: plane_multiplier = 5'd5;
-        3'd5: plane_multiplier = 5'd11;
-        default: plane_multiplier = 5'd23;
+        3'd2: scaled = (wide * 31'sd13 + 31'sd64) >>> 7;
+        3'd3: scaled = (wide * 31'sd17 + 31'sd512) >>> 10;
+        3'd4: scaled = (wide * 31'sd5 + 31'sd1024) >>> 11;
+        3'd5: scaled = (wide * 31'sd11 + 31'sd16384) >>> 15;
+        default: scaled = (wide * 31'sd23 + 31'sd262144) >>> 19;
       endcase
-    end
-  endfunction
-
-  function automatic [4:0] plane_shift(input [2:0] size);
-    begin
-      case (size)
-        3'd2: plane_shift = 5'd7;
-        3'd3: plane_shift = 5'd10;
-        3'd4: plane_shift = 5'd11;
-        3'd5: plane_shift = 5'd15;
-        default: plane_shift = 5'd19;
-      endcase
+      plane_slope = scaled[15:0];
     end
   endfunction
 
@@ -748,10 +806,8 @@ module reference_builder (
   wire [24:0]        dc_scaled = dc_sum >> dc_shift;
   wire signed [24:0] plane_top = top_ok ? gradient_top : 25'sd0;
   wire signed [24:0] plane_left = left_ok ? gradient_left : 25'sd0;
-  wire signed [30:0] plane_top_product = plane_top * $signed({1'b0, plane_multiplier(block_log2w)}) + (31'sd1 <<< (plane_shift(block_log2w) - 5'd1));
-  wire signed [30:0] plane_left_product = plane_left * $signed({1'b0, plane_multiplier(block_log2h)}) + (31'sd1 <<< (plane_shift(block_log2h) - 5'd1));
-  wire signed [30:0] plane_top_scaled = plane_top_product >>> plane_shift(block_log2w);
-  wire signed [30:0] plane_left_scaled = plane_left_product >>> plane_shift(block_log2h);
+  wire signed [15:0] plane_top_slope = plane_slope(plane_top, block_log2w);
+  wire signed [15:0] plane_left_slope = plane_slope(plane_left, block_log2h);
   wire [10:0]        plane_corners = {1'b0, bottom_left_sample} + {1'b0, top_right_sample};
 
   // Clock the active copy only when a block becomes active, and the extension with every beat
@@ -792,8 +848,8 @@ module reference_builder (
       ref_left <= left_final;
       dc_value <= (top_ok || left_ok) ? dc_scaled[9:0] : middle;
       plane_a <= {1'b0, plane_corners, 4'd0};
-      plane_b <= plane_top_scaled[15:0];
-      plane_c <= plane_left_scaled[15:0];
+      plane_b <= plane_top_slope;
+      plane_c <= plane_left_slope;
     end
   end
 
