@@ -201,6 +201,8 @@ module angular_predictor (
 
   // Lanes
   wire [79:0] lane_samples;
+  wire [10:0] plane_b_negated = 11'd0 - stage4_plane_b;
+  wire [10:0] plane_c_negated = 11'd0 - stage4_plane_c;
 
   generate
     for (k = 0; k < LANES; k = k + 1) begin : lane
@@ -209,26 +211,28 @@ module angular_predictor (
       angular_lane #(
         .LANE (k)
       ) u_lane (
-        .clk         (clk),
-        .window_taps (lane_taps[40*k +: 40]),
-        .fraction    (lane_fraction[5*k +: 5]),
-        .kind        (stage4_kind),
-        .filter_set  (stage4_filter_set),
-        .beat_x      (stage4_x),
-        .beat_y      (stage4_y),
-        .beat_shape  (stage4_shape),
-        .log2w       (stage4_log2w),
-        .log2h       (stage4_log2h),
-        .left_sample (left_sample),
-        .top_sample  (top_column[10*k +: 10]),
-        .top_right   (top_right),
-        .bottom_left (bottom_left),
-        .dc_value    (stage4_dc),
-        .plane_b     (stage4_plane_b),
-        .plane_c     (stage4_plane_c),
-        .addend      (stage6_addend),
-        .bd10        (stage6_bd10),
-        .sample      (lane_samples[10*k +: 10])
+        .clk             (clk),
+        .window_taps     (lane_taps[40*k +: 40]),
+        .fraction        (lane_fraction[5*k +: 5]),
+        .kind            (stage4_kind),
+        .filter_set      (stage4_filter_set),
+        .beat_x          (stage4_x),
+        .beat_y          (stage4_y),
+        .beat_shape      (stage4_shape),
+        .log2w           (stage4_log2w),
+        .log2h           (stage4_log2h),
+        .left_sample     (left_sample),
+        .top_sample      (top_column[10*k +: 10]),
+        .top_right       (top_right),
+        .bottom_left     (bottom_left),
+        .dc_value        (stage4_dc),
+        .plane_b         (stage4_plane_b),
+        .plane_b_negated (plane_b_negated),
+        .plane_c         (stage4_plane_c),
+        .plane_c_negated (plane_c_negated),
+        .addend          (stage6_addend),
+        .bd10            (stage6_bd10),
+        .sample          (lane_samples[10*k +: 10])
       );
     end
   endgenerate

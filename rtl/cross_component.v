@@ -161,6 +161,7 @@ module cross_component (
   reg        prefetch_half_issued;
   reg        prefetch_half_returned;
   reg        sum_pending;
+  reg        product_pending;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -170,6 +171,7 @@ module cross_component (
       prefetch_issued <= 1'b0;
       prefetch_returned <= 1'b0;
       sum_pending <= 1'b0;
+      product_pending <= 1'b0;
     end
     else begin
       prefetch_pending <= beat_read && !beat_last;
@@ -178,6 +180,7 @@ module cross_component (
       prefetch_issued <= prefetch_read;
       prefetch_returned <= prefetch_issued;
       sum_pending <= second_returned;
+      product_pending <= sum_pending;
     end
   end
 
@@ -202,8 +205,9 @@ module cross_component (
       second_words <= second_half_returned ? half1_words : half0_words;
   end
 
-  // Sum the four luma samples of each chroma sample
-  reg [95:0] luma_sums;
+  // Sum the four luma samples of each chroma sample, lanes 0 to 3 a cycle ahead of lanes 4 to 7
+  reg [47:0] sums_low;
+  reg [47:0] sums_high;
 
   wire [319:0] words = {second_words, first_words};
 
@@ -212,8 +216,15 @@ module cross_component (
       localparam integer BASE = 160 * (k / 4) + 80 * ((k % 4) / 2) + 20 * (k % 2);
       wire [11:0] sum = {2'd0, words[BASE +: 10]} + {2'd0, words[BASE+10 +: 10]}
                       + {2'd0, words[BASE+40 +: 10]} + {2'd0, words[BASE+50 +: 10]};
-      always @(posedge clk) begin
-        luma_sums[12*k +: 12] <= sum;
+      if (k < 4) begin : low
+        always @(posedge clk) begin
+          sums_low[12*k +: 12] <= sum;
+        end
+      end
+      else begin : high
+        always @(posedge clk) begin
+          sums_high[12*(k-4) +: 12] <= sum;
+        end
       end
     end
   endgenerate
@@ -383,18 +394,29 @@ module cross_component (
     end
   end
 
-  // Predict each chroma sample
+  // Predict four chroma samples a cycle on shared multipliers, lanes 0 to 3 first
+  reg  [39:0] result_low;
+
+  wire [47:0] sums = sum_pending ? sums_low : sums_high;
+  wire [39:0] result;
+
   generate
-    for (k = 0; k < 8; k = k + 1) begin : predict
-      wire signed [21:0] scaled = $signed({{14{alpha[7]}}, alpha}) * $signed({10'd0, luma_sums[12*k +: 12]}) + $signed(bias);
+    for (k = 0; k < 4; k = k + 1) begin : predict
+      wire signed [21:0] scaled = $signed({{14{alpha[7]}}, alpha}) * $signed({10'd0, sums[12*k +: 12]}) + $signed(bias);
       wire signed [14:0] value = scaled[21:7];
       wire               above = bd10 ? (value[14:10] != 5'd0) : (value[14:8] != 7'd0);
-      assign tscpm_samples[10*k +: 10] = value[14] ? 10'd0 : (above ? (bd10 ? 10'd1023 : 10'd255) : value[9:0]);
+      assign result[10*k +: 10] = value[14] ? 10'd0 : (above ? (bd10 ? 10'd1023 : 10'd255) : value[9:0]);
     end
   endgenerate
 
+  always @(posedge clk) begin
+    result_low <= result;
+  end
+
+  assign tscpm_samples = {result, result_low};
+
   assign busy = fit_start || (state != STATE_IDLE) || ccp_wr_valid || beat_read || prefetch_pending
               || (mem_ce != 4'd0) || second_issued || second_returned || prefetch_issued
-              || prefetch_returned || sum_pending;
+              || prefetch_returned || sum_pending || product_pending;
 
 endmodule

@@ -233,7 +233,7 @@ module window_shifter (
   endgenerate
 
   // Gather ref[-64 .. 128] of the class
-  wire [639:0] extension = beat_pass ? ref_ext1 : ref_ext0;
+  wire [639:0] extension = ref_ext0;
   wire [1279:0] side = horizontal_class ? ref_left : ref_top;
   wire [10*SOURCE-1:0] source;
 
@@ -309,9 +309,12 @@ module window_shifter (
     end
   endgenerate
 
+  // Rows y and y + 1 of a 4-wide beat share one pair of entries
+  wire [19:0] left_pair = {left_array[{1'b0, beat_y[5:1], 1'b1}], left_array[{1'b0, beat_y[5:1], 1'b0}]};
+
   always @(posedge clk) begin
-    left_row0 <= left_array[{1'b0, beat_y}];
-    left_row1 <= left_array[{1'b0, beat_y[5:1], 1'b1}];
+    left_row0 <= beat_y[0] ? left_pair[19:10] : left_pair[9:0];
+    left_row1 <= left_pair[19:10];
     top_right <= top_array[7'd1 << blk_log2w];
     bottom_left <= left_array[7'd1 << blk_log2h];
   end

@@ -51,8 +51,8 @@ def mode_items():
 def sharp_items():
     lines = []
     for phase, (c0, c1, c2, c3) in enumerate(SHARP):
-        lines.append("      5'd%d: sharp = {7'h%02x, 7'h%02x, 8'h%02x, 8'h%02x};"
-                     % (phase, signed(c3, 7), c2, c1, signed(c0, 8)))
+        lines.append("      5'd%d: sharp = {7'h%02x, 7'h%02x, 7'h%02x, 7'h%02x};"
+                     % (phase, signed(c3, 7), c2, c1, signed(c0, 7)))
     return lines
 
 

@@ -216,6 +216,11 @@ module angular_predictor_tb;
             seed = seed + 1;
             issue(pass[0], x[5:0], y[5:0], width == 4, beat == beats - 1, data, pass == passes - 1);
             blk_mode = (pass == 1) ? header[14:8] : header[6:0];
+            // The extension follows the mode of each pass, as the reference builder gathers it
+            for (i = 0; i < 64; i = i + 1) begin
+              ref_ext0[10*i +: 10] = vectors[base + ((pass == 1) ? 323 : 259) + i][9:0];
+              ref_ext1[10*i +: 10] = vectors[base + ((pass == 1) ? 323 : 259) + i][9:0];
+            end
             // Switch the reference copy with the first beat of the block
             if (beat == 0 && pass == 0) begin
               blk_log2w = header[18:16];
@@ -229,10 +234,6 @@ module angular_predictor_tb;
               for (i = 0; i < 128; i = i + 1) begin
                 ref_top[10*i +: 10] = vectors[base + 3 + i][9:0];
                 ref_left[10*i +: 10] = vectors[base + 131 + i][9:0];
-              end
-              for (i = 0; i < 64; i = i + 1) begin
-                ref_ext0[10*i +: 10] = vectors[base + 259 + i][9:0];
-                ref_ext1[10*i +: 10] = vectors[base + 323 + i][9:0];
               end
               dc_value = vectors[base + 387][9:0];
               plane_a = vectors[base + 388][15:0];
