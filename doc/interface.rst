@@ -380,8 +380,8 @@ cycle m is the cycle at whose end it is first sampled 1 again, so m >= k + 4.
      - 0
      - pix_valid 0, fields 0
    * - m+2 on
-     - 1 where the buffers have room, so the first transfer can complete at the end of
-       cycle m+2
+     - 1 where the buffers have room and bist_mode is 0, so the first transfer can
+       complete at the end of cycle m+2
      - follows the new traffic
 
 The internal reset holds the logic from cycle k+1 to cycle m, so no port accepts
