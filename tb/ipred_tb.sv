@@ -15,6 +15,8 @@ module ipred_tb;
   localparam int DRAIN_CYCLES = 400;
   localparam int WATCHDOG_CYCLES = 3000;
   localparam int BIST_WATCHDOG_CYCLES = 4000;
+  localparam int BIST_RUN_CYCLES = 2565;
+  localparam int BIST_CLEAR_CYCLES = 8;
   localparam int PROGRESS_CYCLES = 4000;
   localparam int CYCLE_LIMIT = 4000000;
 
@@ -26,6 +28,7 @@ module ipred_tb;
   localparam int BIST_ZERO = 0;
   localparam int BIST_RUNNING = 1;
   localparam int BIST_HOLD = 2;
+  localparam int BIST_STOPPED = 3;
 
   // clocks and ports
   logic          clk = 1'b0;
@@ -132,6 +135,7 @@ module ipred_tb;
   int            reset_count = 0;
   logic          reset_armed = 1'b0;
   int            reset_deadline;
+  logic          reset_void_cmd = 1'b1;
   logic          reset_void_res = 1'b1;
   int            switch_cycle = 1;
   string         next_segment;
@@ -276,9 +280,20 @@ module ipred_tb;
       error($sformatf("%s%s has more than %0d lines", base, suffix, count));
   endtask
 
+  // no traffic, for a reset in BIST
+  task automatic idle_segment();
+    segment = "idle";
+    cmd_count = 0;
+    res_count = 0;
+    pix_count = 0;
+    blk_count = 0;
+  endtask
+
   // restart the streams on the current or a new case
   task automatic start_segment();
-    if (next_segment != segment)
+    if (next_segment == "")
+      idle_segment();
+    else if (next_segment != segment)
       load_segment(next_segment);
     cmd_index = 0;
     res_index = 0;
@@ -331,7 +346,7 @@ module ipred_tb;
       if (in_reset_window(1, RESET_CYCLES + 1) && (cmd_ready !== 1'b0 || res_ready !== 1'b0))
         error($sformatf("cmd_ready %b res_ready %b during reset (rst_n low from cycle %0d)",
                         cmd_ready, res_ready, reset_cycle));
-      if (cycle == reset_cycle + RESET_CYCLES + 2 && (cmd_ready !== 1'b1 || res_ready !== 1'b1))
+      if (cycle == reset_cycle + RESET_CYCLES + 2 && !bist_mode && (cmd_ready !== 1'b1 || res_ready !== 1'b1))
         error($sformatf("cmd_ready %b res_ready %b in the second cycle after reset ended", cmd_ready, res_ready));
       if (bist_rise >= 0 && cycle >= bist_rise + 2 && (bist_fall < 0 || cycle <= bist_fall + 1)
           && (cmd_ready !== 1'b0 || res_ready !== 1'b0))
@@ -386,6 +401,8 @@ module ipred_tb;
     // bist status: 0 after reset, held after a run
     if (bist_expect == BIST_ZERO && cycle >= reset_cycle + 2 && (bist_done !== 1'b0 || bist_fail !== 16'h0))
       error($sformatf("bist_done %b bist_fail %04h, expected 0 after reset", bist_done, bist_fail));
+    if (bist_expect == BIST_STOPPED && bist_done !== 1'b0)
+      error("bist_done set although the run was stopped");
     if (bist_expect == BIST_HOLD && (bist_done !== 1'b1 || bist_fail !== bist_held))
       error($sformatf("bist_done %b bist_fail %04h not held (%04h) after the run", bist_done, bist_fail, bist_held));
   endtask
@@ -426,6 +443,10 @@ module ipred_tb;
       reset_cycle = cycle;
       reset_count = reset_count + 1;
       switch_cycle = cycle + 1;
+
+      // the reset clears the boundary register of bist_mode, which samples 1 again in cycle m+1
+      if (bist_mode)
+        bist_rise = cycle + RESET_CYCLES + 1;
     end
     else if (cycle == reset_cycle + RESET_CYCLES)
       rst_n = 1'b1;
@@ -452,7 +473,7 @@ module ipred_tb;
 
     // offer a transfer in the cycle in which rst_n first falls
     if (start_reset) begin
-      if (!cmd_valid) begin
+      if (reset_void_cmd && !cmd_valid) begin
         cmd_valid = 1'b1;
         cmd_data = {4'h1, random32(), 28'h0};
       end
@@ -460,8 +481,8 @@ module ipred_tb;
         res_valid = 1'b1;
         res_data = {random32(), random32(), random32()};
       end
-      $display("tb: reset %0d at cycle %0d: void transfer offered on cmd_ (ready %b) and res_ (valid %b ready %b), beats %0d/%0d",
-               reset_count, cycle, cmd_ready, res_valid, res_ready, pix_index, pix_count);
+      $display("tb: reset %0d at cycle %0d: void transfer offered on cmd_ (valid %b ready %b) and res_ (valid %b ready %b), beats %0d/%0d",
+               reset_count, cycle, cmd_valid, cmd_ready, res_valid, res_ready, pix_index, pix_count);
     end
   endtask
 
@@ -531,8 +552,9 @@ module ipred_tb;
     $display("tb: %s: complete, no beat in %0d cycles after the last", segment, DRAIN_CYCLES);
   endtask
 
-  task automatic arm_reset(string next, logic void_res, int wait_limit);
+  task automatic arm_reset(string next, logic void_cmd, logic void_res, int wait_limit);
     next_segment = next;
+    reset_void_cmd = void_cmd;
     reset_void_res = void_res;
     reset_armed = 1'b1;
     reset_deadline = cycle + wait_limit;
@@ -588,12 +610,19 @@ module ipred_tb;
     int last_res;
     int worst;
     int worst_block;
+    int worst_gap;
+    logic worst_from_res;
     int found;
     int start;
     int finish;
+    int histogram [0:63];
+    string counts;
+    string origin;
     logic [31:0] word;
     logic [31:0] next_word;
 
+    for (int i = 0; i < 64; i++)
+      histogram[i] = 0;
     first = 0;
     last_res = -1;
     worst = -1000000;
@@ -612,9 +641,12 @@ module ipred_tb;
             start = res_cycle[last_res];
           finish = pix_cycle[first + int'(word[15:0])] - PIX_DEPTH;
           found = found + 1;
+          histogram[(finish - start) < 0 ? 0 : ((finish - start) > 63 ? 63 : finish - start)] += 1;
           if (finish - start > worst) begin
             worst = finish - start;
             worst_block = b;
+            worst_gap = pix_cycle[first + int'(word[15:0])] - pix_cycle[first + int'(word[15:0]) - 1];
+            worst_from_res = word[17] && res_cycle[last_res] > pix_cycle[first + int'(word[15:0]) - 1] - PIX_DEPTH - 2;
           end
         end
       end
@@ -624,9 +656,16 @@ module ipred_tb;
       error("dt: the case has no derived-tree block transition");
       finish_fail();
     end
+    counts = "";
+    for (int i = 0; i < 64; i++)
+      if (histogram[i] != 0)
+        counts = {counts, $sformatf(" %0d:%0d", i, histogram[i])};
+    $display("tb: dt: intervals (cycles:transitions)%s", counts);
     word = blk_mem[worst_block][31:0];
-    $display("tb: dt: %0d transitions, longest %0d cycles after block %0d (%0dx%0d, index %0d, cbf %0d)",
-             found, worst, worst_block, 1 << word[25:23], 1 << word[22:20], word[19:18], word[17]);
+    origin = worst_from_res ? "counted from the last residual handshake" : "counted from the last beat";
+    $display("tb: dt: %0d transitions, longest %0d cycles after block %0d (%0dx%0d, index %0d, cbf %0d), %s, %0d cycles between the beats",
+             found, worst, worst_block, 1 << word[25:23], 1 << word[22:20], word[19:18], word[17],
+             origin, worst_gap);
     $display("FIGURE dt_loop_cycles %0d", worst);
   endtask
 
@@ -696,18 +735,54 @@ module ipred_tb;
           tick();
         $display("tb: reset_a pass %0d: reconstruction waits at beat %0d (cycle %0d), residuals %0d accepted",
                  pass, pix_index, cycle, res_index);
-        arm_reset("reset_a", 1'b0, 0);
+        arm_reset("reset_a", 1'b1, 1'b0, 0);
       end
       else begin
         threshold = random_range(pix_count / 10, pix_count * 9 / 10);
         $display("tb: reset_a pass %0d: reset after beat %0d", pass, threshold);
         while (pix_index < threshold)
           tick();
-        arm_reset(pass == 3 ? "reset_b" : "reset_a", 1'b1, 200);
+        arm_reset(pass == 3 ? "reset_b" : "reset_a", 1'b1, 1'b1, 200);
       end
     end
     finish_segment();
     print_figures();
+  endtask
+
+  // pulse bist_start; bist_done must fall within 8 cycles unless it is already 0
+  task automatic bist_pulse(output int start);
+    bist_start = 1'b1;
+    start = cycle;
+    bist_expect = BIST_RUNNING;
+    tick();
+    tick();
+    bist_start = 1'b0;
+    while (bist_done !== 1'b0 && cycle - start < BIST_CLEAR_CYCLES)
+      tick();
+    if (bist_done !== 1'b0) begin
+      error($sformatf("bist_done not cleared %0d cycles after bist_start", BIST_CLEAR_CYCLES));
+      finish_fail();
+    end
+  endtask
+
+  // wait for bist_done, which must rise exactly BIST_RUN_CYCLES after the start
+  task automatic bist_finish(int start, int run, inout logic [15:0] failed);
+    while (bist_done !== 1'b1 && cycle - start < BIST_WATCHDOG_CYCLES)
+      tick();
+    if (bist_done !== 1'b1) begin
+      error($sformatf("bist watchdog: bist_done not set %0d cycles after bist_start", BIST_WATCHDOG_CYCLES));
+      finish_fail();
+    end
+    if (cycle - start != BIST_RUN_CYCLES) begin
+      error($sformatf("bist_done set %0d cycles after bist_start, expected %0d", cycle - start, BIST_RUN_CYCLES));
+      finish_fail();
+    end
+    bist_held = bist_fail;
+    failed = failed | bist_fail;
+    bist_expect = BIST_HOLD;
+    $display("tb: bist run %0d: done after %0d cycles, bist_fail %04h", run, cycle - start, bist_fail);
+    repeat (32)
+      tick();
   endtask
 
   task automatic run_bist();
@@ -724,46 +799,43 @@ module ipred_tb;
     repeat (8)
       tick();
 
+    // a whole run, then a run restarted by a second edge
     failed = '0;
-    for (int run = 0; run < 2; run++) begin
-      bist_start = 1'b1;
-      start = cycle;
-      bist_expect = BIST_RUNNING;
-      repeat (2)
-        tick();
-      bist_start = 1'b0;
-      if (run == 1) begin
-        while (bist_done !== 1'b0 && cycle - start < 8)
-          tick();
-        if (bist_done !== 1'b0) begin
-          error("bist_done not cleared at the start of the second run");
-          finish_fail();
-        end
-      end
-      while (bist_done !== 1'b1 && cycle - start < BIST_WATCHDOG_CYCLES)
-        tick();
-      if (bist_done !== 1'b1) begin
-        error($sformatf("bist watchdog: bist_done not set %0d cycles after bist_start", BIST_WATCHDOG_CYCLES));
-        finish_fail();
-      end
-      bist_held = bist_fail;
-      failed = failed | bist_fail;
-      bist_expect = BIST_HOLD;
-      $display("tb: bist run %0d: done after %0d cycles, bist_fail %04h", run, cycle - start, bist_fail);
-      repeat (32)
-        tick();
-    end
+    bist_pulse(start);
+    bist_finish(start, 0, failed);
+    bist_pulse(start);
+    while (cycle - start < 700)
+      tick();
+    $display("tb: bist run 1: restarted at cycle %0d", cycle);
+    bist_pulse(start);
+    bist_finish(start, 1, failed);
     passed = 0;
     for (int i = 0; i < 16; i++)
       if (!failed[i])
         passed = passed + 1;
 
-    // leave BIST, then reset before traffic
+    // a run stopped by a reset, with no traffic after it
+    bist_pulse(start);
+    while (cycle - start < 300)
+      tick();
+    arm_reset("", 1'b0, 1'b0, 0);
+    $display("tb: bist run 2: stopped by the reset at cycle %0d", reset_cycle);
+    while (cycle - start < BIST_RUN_CYCLES + 64)
+      tick();
+
+    // a run stopped by bist_mode falling
+    bist_pulse(start);
+    while (cycle - start < 300)
+      tick();
     bist_mode = 1'b0;
     bist_fall = cycle;
-    repeat (8)
+    bist_expect = BIST_STOPPED;
+    $display("tb: bist run 3: stopped by bist_mode falling at cycle %0d", cycle);
+    while (cycle - start < BIST_RUN_CYCLES + 64)
       tick();
-    arm_reset("bist_b", 1'b1, 0);
+
+    // reset before traffic
+    arm_reset("bist_b", 1'b1, 1'b1, 0);
     finish_segment();
     print_figures();
     $display("FIGURE bist_macros_passed %0d", passed);
