@@ -70,14 +70,20 @@ module cross_component (
   wire [9:0] written_beats = ccp_wr_shape ? 10'd1 : 10'd2;
 
   always @(posedge clk) begin
-    if (ccp_wr_valid && !ccp_wr_half && owner_start)
-      written_half0 <= ccp_wr_shape ? 10'd1 : 10'd0;
-    else if (write_word && !ccp_wr_half)
-      written_half0 <= written_half0 + written_beats;
-    if (ccp_wr_valid && ccp_wr_half && owner_start)
-      written_half1 <= ccp_wr_shape ? 10'd1 : 10'd0;
-    else if (write_word && ccp_wr_half)
-      written_half1 <= written_half1 + written_beats;
+    if (!rst_n) begin
+      written_half0 <= 10'd0;
+      written_half1 <= 10'd0;
+    end
+    else begin
+      if (ccp_wr_valid && !ccp_wr_half && owner_start)
+        written_half0 <= ccp_wr_shape ? 10'd1 : 10'd0;
+      else if (write_word && !ccp_wr_half)
+        written_half0 <= written_half0 + written_beats;
+      if (ccp_wr_valid && ccp_wr_half && owner_start)
+        written_half1 <= ccp_wr_shape ? 10'd1 : 10'd0;
+      else if (write_word && ccp_wr_half)
+        written_half1 <= written_half1 + written_beats;
+    end
   end
 
   assign owner_ready = (read_half ? written_half1 : written_half0) == needed;
