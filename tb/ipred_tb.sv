@@ -443,10 +443,6 @@ module ipred_tb;
       reset_cycle = cycle;
       reset_count = reset_count + 1;
       switch_cycle = cycle + 1;
-
-      // the reset clears the boundary register of bist_mode, which samples 1 again in cycle m+1
-      if (bist_mode)
-        bist_rise = cycle + RESET_CYCLES + 1;
     end
     else if (cycle == reset_cycle + RESET_CYCLES)
       rst_n = 1'b1;
