@@ -545,6 +545,12 @@ module ipred_tb;
              last_pix_cycle, last_pix_cycle - first_cmd_cycle + 1);
     repeat (DRAIN_CYCLES)
       tick();
+
+    // idle, so both buffers are empty and have room
+    if (!bist_mode && (cmd_ready !== 1'b1 || res_ready !== 1'b1)) begin
+      error($sformatf("cmd_ready %b res_ready %b while idle after the last beat", cmd_ready, res_ready));
+      finish_fail();
+    end
     $display("tb: %s: complete, no beat in %0d cycles after the last", segment, DRAIN_CYCLES);
   endtask
 
