@@ -548,7 +548,7 @@ module block_sequencer (
       idle_q <= idle_now;
   end
 
-  assign drain_idle = idle_q & idle_now;
+  assign drain_idle = idle_q;
   assign active = command_valid | pending_valid | next_valid | issuing | (in_flight != 3'd0) | (done_age != 2'd2) | transfer_busy | request_q
                   | beat_valid | res_accept | (fit_state == 2'd1) | (fit_state == 2'd2) | picture_start | (idle_q ^ idle_now);
   assign datapath_active = pending_valid | next_valid | issuing | beat_valid | (in_flight != 3'd0) | transfer_busy | request_q | picture_start;

@@ -290,6 +290,7 @@ module command_decoder (
   assign cmd_ready = cmd_ready_q;
   assign command_valid = command_valid_q;
   assign picture_start = picture_start_q;
-  assign active = cmd_valid | port_valid | head_valid | command_valid_q | picture_start_q | (cmd_ready_q ^ ready_next);
+  // With no word held, ready only follows reset and BIST
+  assign active = cmd_valid | port_valid | head_valid | command_valid_q | picture_start_q | (cmd_ready_q ^ (port_rst_n & ~bist_mode));
 
 endmodule

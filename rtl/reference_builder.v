@@ -106,22 +106,25 @@ module reference_builder (
 
   // Count the above-right groups that are available, as a prefix
   wire [5:0]  right_group = column[6:2] + {1'b0, width[6:2]};
-  wire [47:0] right_shifted = group_decoded >> right_group;
+  wire [63:0] right_padded = {16'd0, group_decoded};
+  wire [15:0] right_shifted = right_padded[right_group +: 16];
   wire [13:0] right_room = picture_width - block_x - {6'd0, width};
-  reg  [4:0]  right_groups;
-  reg         right_run;
-  integer     m;
+  // Find the run of available groups from the first one on, in parallel
+  wire [15:0] right_candidate;
+  wire [15:0] right_run;
 
-  always @(*) begin
-    right_groups = 5'd0;
-    right_run = 1'b1;
-    for (m = 0; m < 16; m = m + 1) begin
-      if (right_run && right_shifted[m] && (m < width[6:2]) && !right_room[13] && ({m[11:0], 2'd0} < right_room))
-        right_groups = m[4:0] + 5'd1;
-      else
-        right_run = 1'b0;
+  generate
+    for (i = 0; i < 16; i = i + 1) begin : right_entry
+      localparam [5:0] GROUP = i;
+      assign right_candidate[i] = right_shifted[i] && (GROUP < {1'b0, width[6:2]}) && !right_room[13] && ({6'd0, GROUP, 2'd0} < right_room);
+      assign right_run[i] = &right_candidate[i:0];
     end
-  end
+  endgenerate
+
+  wire [4:0]  right_groups = {4'd0, right_run[0]} + {4'd0, right_run[1]} + {4'd0, right_run[2]} + {4'd0, right_run[3]}
+                           + {4'd0, right_run[4]} + {4'd0, right_run[5]} + {4'd0, right_run[6]} + {4'd0, right_run[7]}
+                           + {4'd0, right_run[8]} + {4'd0, right_run[9]} + {4'd0, right_run[10]} + {4'd0, right_run[11]}
+                           + {4'd0, right_run[12]} + {4'd0, right_run[13]} + {4'd0, right_run[14]} + {4'd0, right_run[15]};
 
   // Count the below-left rows that are available
   wire [4:0]  left_depth_group = chroma ? (column[5:1] - 5'd1) : (column[6:2] - 5'd1);
@@ -186,9 +189,9 @@ module reference_builder (
       case (state)
         STATE_SETUP: begin
           phase <= 4'd0;
-          if (top_count != 8'd0)
+          if (top_ok)
             state <= STATE_TOP;
-          else if (left_count != 8'd0)
+          else if (left_ok)
             state <= STATE_LEFT;
           else
             state <= block_capture ? STATE_CAPTURE : STATE_FLUSH;
@@ -197,7 +200,7 @@ module reference_builder (
           phase <= phase + 4'd1;
           if (phase == top_phases) begin
             phase <= 4'd0;
-            state <= (count_left != 8'd0) ? STATE_LEFT : (block_capture ? STATE_CAPTURE : STATE_FLUSH);
+            state <= left_ok ? STATE_LEFT : (block_capture ? STATE_CAPTURE : STATE_FLUSH);
           end
         end
         STATE_LEFT: begin
@@ -804,10 +807,9 @@ module reference_builder (
 
   wire [3:0]         dc_shift = dc_both ? block_log2w + block_log2h + 4'd1 : (top_ok ? {1'b0, block_log2w} : {1'b0, block_log2h});
   wire [24:0]        dc_scaled = dc_sum >> dc_shift;
-  wire signed [24:0] plane_top = top_ok ? gradient_top : 25'sd0;
-  wire signed [24:0] plane_left = left_ok ? gradient_left : 25'sd0;
-  wire signed [15:0] plane_top_slope = plane_slope(plane_top, block_log2w);
-  wire signed [15:0] plane_left_slope = plane_slope(plane_left, block_log2h);
+  // A gradient stays 0 for an edge that is not available: no sample of it is loaded or bypassed
+  wire signed [15:0] plane_top_slope = plane_slope(gradient_top, block_log2w);
+  wire signed [15:0] plane_left_slope = plane_slope(gradient_left, block_log2h);
   wire [10:0]        plane_corners = {1'b0, bottom_left_sample} + {1'b0, top_right_sample};
 
   // Clock the active copy only when a block becomes active, and the extension with every beat
