@@ -334,13 +334,11 @@ module ipred_tb;
   task automatic observe();
     logic [109:0] beat;
     logic [109:0] expected;
-    int           check_from;
 
     beat = {pix_comp, pix_x, pix_y, pix_shape, pix_last, pix_data};
-    check_from = 1;
 
-    // ready low from the cycle after rst_n is first sampled low until reset has ended
-    if (cycle >= check_from) begin
+    // ready: known from the first cycle of the power-on reset, low until reset has ended
+    begin
       if ($isunknown(cmd_ready) || $isunknown(res_ready))
         error($sformatf("cmd_ready %b res_ready %b unknown after reset", cmd_ready, res_ready));
       if (in_reset_window(1, RESET_CYCLES + 1) && (cmd_ready !== 1'b0 || res_ready !== 1'b0))
@@ -357,7 +355,8 @@ module ipred_tb;
         res_waits = res_waits + 1;
     end
 
-    if (cycle < check_from + 1)
+    // the other outputs are judged from the second cycle of the power-on reset
+    if (cycle < 2)
       return;
 
     if ($isunknown(pix_valid) || $isunknown(bist_done) || $isunknown(bist_fail))
