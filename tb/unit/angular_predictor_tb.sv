@@ -257,6 +257,10 @@ module angular_predictor_tb;
       errors = errors + 1;
     end
     $display("angular_predictor_tb: %0d blocks, %0d beats checked, %0d errors", blocks, checked, errors);
+    if (checked == 0) begin
+      $display("FAIL no beat was checked");
+      errors = errors + 1;
+    end
     if (errors == 0)
       $display("UNIT PASS angular_predictor");
     else

@@ -406,6 +406,10 @@ module cross_component_tb;
       errors = errors + 1;
     end
     $display("cross_component_tb: %0d owners, %0d beats checked, %0d errors", owners, checked, errors);
+    if (checked == 0) begin
+      $display("FAIL no beat was checked");
+      errors = errors + 1;
+    end
     if (errors == 0)
       $display("UNIT PASS cross_component");
     else

@@ -198,15 +198,87 @@ def tscpm_records(rng, owners):
     return words, samples
 
 
+def trace_records(path, rng):
+    # Turn the model's per-block trace of a case into bench records, TSCPM blocks left out
+    words = []
+    blocks = 0
+    samples = 0
+    bit_depth = 10
+    lines = open(path).read().splitlines()
+    index = 0
+    while index < len(lines):
+        line = lines[index]
+        index += 1
+        if line.startswith('config '):
+            bit_depth = int(line.split()[2])
+            continue
+        if not line.startswith('block '):
+            continue
+        fields = line.split()
+        info = dict(zip(fields[2::2], fields[3::2]))
+        body = {}
+        rows = []
+        while index < len(lines) and lines[index].startswith('  '):
+            text = lines[index].strip()
+            index += 1
+            if text.startswith('ext'):
+                head, values = text.split(':')
+                body[head.split()[0]] = [int(v) for v in values.split()]
+            elif text.startswith('dc '):
+                parts = text.split()
+                body['dc'] = [int(parts[1]), int(parts[4]), int(parts[6]), int(parts[8])]
+            elif text in ('pred', 'rec', 'pred_a', 'pred_b', 'pred_unfiltered'):
+                body['section'] = text
+            elif lines[index - 1].startswith('    '):
+                if body.get('section') == 'pred':
+                    rows.append([int(v) for v in text.split()])
+            else:
+                key, values = text.split(' ', 1)
+                if key in ('corner', 'top', 'left'):
+                    body[key] = [int(v) for v in values.split()]
+        if 'tscpm' in fields:
+            continue
+        width, height = int(info['w']), int(info['h'])
+        mode = int(info['mode'])
+        sawp = 'sawp' in fields
+        mode1 = int(fields[fields.index('mode1') + 1]) if sawp else 0
+        partition = int(fields[fields.index('partition') + 1]) if sawp else 0
+        beats = model.block_beats(width, height)
+        header = (mode | (mode1 << 8) | (model.log2(width) << 16) | (model.log2(height) << 20)
+                  | (int(info['set']) << 24) | ((bit_depth == 10) << 25) | (('ipf' in fields) << 26)
+                  | (sawp << 27))
+        words += [header, partition | (len(beats) << 8), body['corner'][0]]
+        words += padded(body['top'], 128, rng, bit_depth)
+        words += padded(body['left'], 128, rng, bit_depth)
+        words += body.get('ext0', [0] * 64)
+        words += body.get('ext1', [0] * 64)
+        dc, plane_a, plane_b, plane_c = body['dc']
+        words += [dc, plane_a & 0xffff, plane_b & 0xffff, plane_c & 0xffff]
+        for x, y, shape in beats:
+            words += model.beat_samples(rows, x, y, shape)
+        blocks += 1
+        samples += width * height
+    words.append(1 << 31)
+    return words, blocks, samples
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('--group', default='all',
                         choices=['angular', 'intra', 'ipf', 'sawp', 'all', 'tscpm'])
     parser.add_argument('--owners', type=int, default=300)
+    parser.add_argument('--trace', help='take the blocks from a per-block trace of the model')
     parser.add_argument('--seed', type=int, default=1)
     parser.add_argument('--out', required=True)
     args = parser.parse_args()
     rng = random.Random(args.seed)
+    if args.trace:
+        words, blocks, samples = trace_records(args.trace, rng)
+        with open(args.out, 'w') as handle:
+            handle.write(''.join('%08x\n' % (w & 0xffffffff) for w in words))
+        print('pred_vectors: %d blocks, %d samples from %s, %d words in %s'
+              % (blocks, samples, args.trace, len(words), args.out))
+        return
     if args.group == 'tscpm':
         words, samples = tscpm_records(rng, args.owners)
         with open(args.out, 'w') as handle:

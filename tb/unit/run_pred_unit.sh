@@ -71,8 +71,23 @@ done
 
 # Draw the vectors from the reference model
 echo "vectors"
-"$python" tb/unit/pred_vectors.py --group all --seed 1 --out "$build/intra.hex"
-"$python" tb/unit/pred_vectors.py --group tscpm --seed 1 --owners 300 --out "$build/tscpm.hex"
+vectors() {
+  local name="$1"
+  shift
+  rm -f "$build/$name.hex"
+  if "$@" > "$build/vectors_$name.log" 2>&1; then
+    result "vectors_$name" pass
+  else
+    result "vectors_$name" fail
+  fi
+}
+vectors intra "$python" tb/unit/pred_vectors.py --group all --seed 1 --out "$build/intra.hex"
+vectors tscpm "$python" tb/unit/pred_vectors.py --group tscpm --seed 1 --owners 300 --out "$build/tscpm.hex"
+# Take every non-TSCPM block of three committed cases from the model's per-block trace
+for case in modes sawp dt; do
+  vectors "trace_$case" bash -c "'$python' model/ipred_model.py tests/cases/$case --trace '$build/$case.trace' \
+    && '$python' tb/unit/pred_vectors.py --trace '$build/$case.trace' --out '$build/trace_$case.hex'"
+done
 # A single wrong expected sample must fail each bench
 sed '500s/^.*$/000003ff/' "$build/intra.hex" > "$build/intra_bad.hex"
 awk 'NR > 2000 && !done && /^00000[0-3][0-9a-f][0-9a-f]$/ { print "000003fe"; done = 1; next } { print }' \
@@ -120,6 +135,9 @@ absolute() {
 compile predictor_bench angular_predictor_tb $predictor tb/unit/angular_predictor_tb.sv
 two_state predictor_v pass predictor_bench +vectors="$build/intra.hex" +gaps=4
 two_state predictor_back_to_back_v pass predictor_bench +vectors="$build/intra.hex" +gaps=0
+for case in modes sawp dt; do
+  two_state "predictor_trace_$case" pass predictor_bench +vectors="$build/trace_$case.hex"
+done
 two_state predictor_bad_vector_rejected fail predictor_bench +vectors="$build/intra_bad.hex"
 four_state predictor_4s pass angular_predictor_tb "+vectors=intra.hex +gaps=3" \
   $(absolute $predictor tb/unit/angular_predictor_tb.sv)
