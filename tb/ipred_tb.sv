@@ -12,6 +12,7 @@ module ipred_tb;
 
   localparam int RESET_CYCLES = 4;
   localparam int PIX_DEPTH = 2;
+  localparam real SCAN_PERIOD_NS = 10.0;
   localparam int DRAIN_CYCLES = 400;
   localparam int WATCHDOG_CYCLES = 3000;
   localparam int BIST_WATCHDOG_CYCLES = 4000;
@@ -856,6 +857,14 @@ module ipred_tb;
       #(period_ns - high) clk = 1'b1;
       #(high) clk = 1'b0;
     end
+  end
+
+  // run scan_clk in the bist run only, where test_mode 0 must keep it off every register
+  initial begin
+    #1;
+    if (test_name == "bist")
+      forever
+        #(SCAN_PERIOD_NS / 2.0) scan_clk = ~scan_clk;
   end
 
   // sequence
