@@ -179,6 +179,8 @@ module angular_predictor_tb;
       seed = 1;
     if (!$value$plusargs("gaps=%d", gaps))
       gaps = 4;
+    // A missing or empty file leaves the end mark, so the bench checks nothing and fails
+    vectors[0] = 32'h80000000;
     $readmemh(path, vectors);
     errors = 0;
     checked = 0;
@@ -198,7 +200,7 @@ module angular_predictor_tb;
     rst_n = 1'b1;
     base = 0;
     header = vectors[0];
-    while (header[31] === 1'b0) begin
+    while (header[31] === 1'b0 && base < DEPTH - 8192) begin
       width = 1 << header[18:16];
       height = 1 << header[22:20];
       beats = vectors[base + 1][17:8];

@@ -344,6 +344,8 @@ module cross_component_tb;
       path = "tscpm.hex";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    // A missing or empty file leaves the end mark, so the bench checks nothing and fails
+    vectors[0] = 32'h80000000;
     $readmemh(path, vectors);
     $display("cross_component_tb: vectors from %0s", path);
     errors = 0;
@@ -362,7 +364,7 @@ module cross_component_tb;
     rst_n = 1'b1;
     base = 0;
     header = vectors[0];
-    while (header[31] === 1'b0) begin
+    while (header[31] === 1'b0 && base < DEPTH - 8192) begin
       log2w = header[3:0];
       log2h = header[7:4];
       luma_blocks = header[15:12];
