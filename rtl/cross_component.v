@@ -162,10 +162,8 @@ module cross_component (
   reg        second_returned;
   reg        prefetch_issued;
   reg        prefetch_returned;
-  reg        second_half_issued;
-  reg        second_half_returned;
-  reg        prefetch_half_issued;
-  reg        prefetch_half_returned;
+  reg        half_issued;
+  reg        half_returned;
   reg        sum_pending;
   reg        product_pending;
 
@@ -191,24 +189,24 @@ module cross_component (
   end
 
   always @(posedge clk) begin
-    second_half_issued <= read_half;
-    second_half_returned <= second_half_issued;
-    prefetch_half_issued <= read_half;
-    prefetch_half_returned <= prefetch_half_issued;
+    half_issued <= read_half;
+    half_returned <= half_issued;
   end
 
   // Capture the two words of each read
   reg [159:0] first_words;
   reg [159:0] second_words;
 
+  // At most one read returns a cycle, so both captures share the half select
   wire [159:0] half0_words = {mem_rdata[207:128], mem_rdata[79:0]};
   wire [159:0] half1_words = {mem_rdata[463:384], mem_rdata[335:256]};
+  wire [159:0] returned_words = half_returned ? half1_words : half0_words;
 
   always @(posedge clk) begin
     if (prefetch_returned)
-      first_words <= prefetch_half_returned ? half1_words : half0_words;
+      first_words <= returned_words;
     if (second_returned)
-      second_words <= second_half_returned ? half1_words : half0_words;
+      second_words <= returned_words;
   end
 
   // Sum the four luma samples of each chroma sample, lanes 0 to 3 a cycle ahead of lanes 4 to 7

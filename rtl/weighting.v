@@ -10,11 +10,11 @@ module weighting (
   input       [2:0] log2h,
   input             ipf_left,
   input             ipf_top,
-  input             sawp,
   input       [5:0] partition,
   input       [9:0] left_row0,
   input       [9:0] left_row1,
   input      [79:0] top_column,
+  input             stage6_sawp,
   input             stage7_valid,
   input             stage7_pass,
   input             stage7_sawp,
@@ -125,14 +125,12 @@ module weighting (
   reg         shape5;
   reg         ipf_left5;
   reg         ipf_top5;
-  reg         sawp5;
   reg   [2:0] direction_x5;
   reg   [1:0] direction_y5;
   reg   [9:0] first_distance5;
   reg   [9:0] left_row0_5;
   reg   [9:0] left_row1_5;
   reg  [79:0] top_column5;
-  reg         sawp6;
   reg         shape6;
   reg   [9:0] left_row0_6;
   reg   [9:0] left_row1_6;
@@ -144,14 +142,12 @@ module weighting (
     shape5 <= beat_shape;
     ipf_left5 <= ipf_left;
     ipf_top5 <= ipf_top;
-    sawp5 <= sawp;
     direction_x5 <= direction_x;
     direction_y5 <= direction_y;
     first_distance5 <= first_distance;
     left_row0_5 <= left_row0;
     left_row1_5 <= left_row1;
     top_column5 <= top_column;
-    sawp6 <= sawp5;
     shape6 <= shape5;
     left_row0_6 <= left_row0_5;
     left_row1_6 <= left_row1_5;
@@ -236,7 +232,7 @@ module weighting (
 
       // In stage 7 of SAWP pass B the lanes hold pass A, which is in stage 8
       always @(posedge clk) begin
-        if (sawp6) begin
+        if (stage6_sawp) begin
           side_term <= {first_pass, 3'd0};
           own_weight <= 7'd64 - {blend_weight, 3'd0};
         end

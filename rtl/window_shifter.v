@@ -315,8 +315,24 @@ module window_shifter (
   always @(posedge clk) begin
     left_row0 <= beat_y[0] ? left_pair[19:10] : left_pair[9:0];
     left_row1 <= left_pair[19:10];
-    top_right <= top_array[7'd1 << blk_log2w];
-    bottom_left <= left_array[7'd1 << blk_log2h];
+  end
+
+  // Take T[W] and L[H] for bilinear prediction
+  always @(posedge clk) begin
+    case (blk_log2w)
+      3'd2: top_right <= top_array[4];
+      3'd3: top_right <= top_array[8];
+      3'd4: top_right <= top_array[16];
+      3'd5: top_right <= top_array[32];
+      default: top_right <= top_array[64];
+    endcase
+    case (blk_log2h)
+      3'd2: bottom_left <= left_array[4];
+      3'd3: bottom_left <= left_array[8];
+      3'd4: bottom_left <= left_array[16];
+      3'd5: bottom_left <= left_array[32];
+      default: bottom_left <= left_array[64];
+    endcase
   end
 
   generate
