@@ -1,0 +1,80 @@
+Runs
+====
+
+Every run of the flow that decided something, newest last. WNS and TNS are
+setup slack at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 28 ps
+of uncertainty, on estimated wires and ideal clocks unless the stage says
+otherwise. Hold is repaired after the clock tree, and no run has reached
+routing yet, so the hold and DRC columns are empty. Overflow is the global
+route's estimate after placement, in tracks. Area is the placed cell area
+with the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - `synth-settings <synth-settings.rst>`_
+     - c08cc3f
+     - synthesis
+     - -143 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 29,584
+   * - `place-cluster-region <place-cluster-region.rst>`_, empty region
+     - c08cc3f
+     - placement
+     - -58.3
+     - -3,787
+     - 
+     - 0
+     - 
+     - 
+   * - `place-cluster-region <place-cluster-region.rst>`_, cluster region
+     - c08cc3f
+     - placement
+     - +38.8
+     - 0
+     - 
+     - 0
+     - 
+     - 31,779
+   * - `flow-072b348 <flow-072b348.rst>`_, cluster density 0.6
+     - 072b348
+     - placement
+     - -1,302.5
+     - -3,266,955
+     - 
+     - 0
+     - 
+     - 42,981
+   * - `flow-072b348 <flow-072b348.rst>`_, cluster density 0.45
+     - 072b348
+     - placement
+     - -1,547.1
+     - -4,848,368
+     - 
+     - 3
+     - 
+     - 
+   * - `flow-31ef883 <flow-31ef883.rst>`_
+     - 31ef883
+     - placement
+     - -213.5
+     - -102,926
+     - 
+     - 0
+     - 
+     - 39,798
+
+The runs on c08cc3f used a stand-in for the memory BIST, which that
+commit did not have yet.
