@@ -9,10 +9,11 @@ module angular_lane #(
   input       [1:0] kind,
   input             filter_set,
   input       [5:0] beat_x,
-  input       [5:0] beat_y,
   input             beat_shape,
   input       [2:0] log2w,
-  input       [2:0] log2h,
+  input       [6:0] row_weight,
+  input       [6:0] row_magnitude,
+  input             row_negative,
   input       [9:0] left_sample,
   input       [9:0] top_sample,
   input       [9:0] top_right,
@@ -32,7 +33,6 @@ module angular_lane #(
   localparam [1:0] KIND_PLANE = 2'd2;
   localparam [5:0] ROW_COLUMN = LANE[5:0];
   localparam [5:0] SHAPE_COLUMN = {4'd0, LANE[1:0]};
-  localparam [5:0] SHAPE_ROW = (LANE >= 4) ? 1 : 0;
 
   // Look up the sharp filter row
   reg [27:0] sharp;
@@ -87,21 +87,16 @@ module angular_lane #(
   wire [27:0] smooth = {smooth3, smooth2, smooth1, smooth0};
   wire [27:0] filter = filter_set ? smooth : sharp;
 
-  // Place the sample of this lane
+  // Place the sample of this lane; the row terms come shared for the lane's row
   wire [5:0] column = beat_shape ? SHAPE_COLUMN : beat_x + ROW_COLUMN;
-  wire [5:0] row = beat_shape ? beat_y + SHAPE_ROW : beat_y;
 
   // Weights of bilinear prediction
   wire [11:0] column_scaled = {{1'b0, column} + 7'd1, 5'd0} >> log2w;
-  wire [11:0] row_scaled = {{1'b0, row} + 7'd1, 5'd0} >> log2h;
   wire  [6:0] column_weight = column_scaled[6:0];
-  wire  [6:0] row_weight = row_scaled[6:0];
 
   // Distances of plane prediction, doubled, as sign and magnitude
   wire [7:0] column_distance = {1'b0, column, 1'b0} - (8'd1 << log2w) + 8'd2;
-  wire [7:0] row_distance = {1'b0, row, 1'b0} - (8'd1 << log2h) + 8'd2;
   wire [6:0] column_magnitude = column_distance[7] ? 7'd0 - column_distance[6:0] : column_distance[6:0];
-  wire [6:0] row_magnitude = row_distance[7] ? 7'd0 - row_distance[6:0] : row_distance[6:0];
 
   // Choose the operands of the four products; only the outer two take negative coefficients
   reg  [9:0] operand0;
@@ -138,7 +133,7 @@ module angular_lane #(
       KIND_PLANE: begin
         operand0 <= window_taps[9:0];
         operand1 <= column_distance[7] ? plane_b_negated : plane_b;
-        operand2 <= row_distance[7] ? plane_c_negated : plane_c;
+        operand2 <= row_negative ? plane_c_negated : plane_c;
         operand3 <= window_taps[39:30];
         coefficient0 <= 7'd0;
         coefficient1 <= column_magnitude;

@@ -199,6 +199,15 @@ module angular_predictor (
     .bottom_left   (bottom_left)
   );
 
+  // Row terms of bilinear and plane prediction, for row y and row y + 1 of a 4-wide beat
+  wire  [6:0] second_row = {1'b0, stage4_y} + 7'd1;
+  wire [11:0] row_scaled0 = {second_row, 5'd0} >> stage4_log2h;
+  wire [11:0] row_scaled1 = {second_row + 7'd1, 5'd0} >> stage4_log2h;
+  wire  [7:0] row_distance0 = {1'b0, stage4_y, 1'b0} - (8'd1 << stage4_log2h) + 8'd2;
+  wire  [7:0] row_distance1 = row_distance0 + 8'd2;
+  wire  [6:0] row_magnitude0 = row_distance0[7] ? 7'd0 - row_distance0[6:0] : row_distance0[6:0];
+  wire  [6:0] row_magnitude1 = row_distance1[7] ? 7'd0 - row_distance1[6:0] : row_distance1[6:0];
+
   // Lanes
   wire [79:0] lane_samples;
   wire [10:0] plane_b_negated = 11'd0 - stage4_plane_b;
@@ -206,7 +215,8 @@ module angular_predictor (
 
   generate
     for (k = 0; k < LANES; k = k + 1) begin : lane
-      wire [9:0] left_sample = (k >= 4 && stage4_shape) ? left_row1 : left_row0;
+      wire       second = (k >= 4) && stage4_shape;
+      wire [9:0] left_sample = second ? left_row1 : left_row0;
 
       angular_lane #(
         .LANE (k)
@@ -217,10 +227,11 @@ module angular_predictor (
         .kind            (stage4_kind),
         .filter_set      (stage4_filter_set),
         .beat_x          (stage4_x),
-        .beat_y          (stage4_y),
         .beat_shape      (stage4_shape),
         .log2w           (stage4_log2w),
-        .log2h           (stage4_log2h),
+        .row_weight      (second ? row_scaled1[6:0] : row_scaled0[6:0]),
+        .row_magnitude   (second ? row_magnitude1 : row_magnitude0),
+        .row_negative    (second ? row_distance1[7] : row_distance0[7]),
         .left_sample     (left_sample),
         .top_sample      (top_column[10*k +: 10]),
         .top_right       (top_right),

@@ -15,6 +15,7 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/window_shifter.v" -match "*next_index*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/window_shifter.v" -match "*multiples*"
 // Bilinear weights are at most 32, so the scaled positions have zero top bits
 lint_off -rule UNUSEDSIGNAL -file "*rtl/angular_lane.v" -match "*_scaled*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/angular_predictor.v" -match "*'row_scaled*"
 // The rounded tap sum drops its six fraction bits
 lint_off -rule UNUSEDSIGNAL -file "*rtl/angular_lane.v" -match "*'total'*"
 // Arithmetic shifts of the SAWP weight and the rounded blend drop their low bits
