@@ -385,9 +385,9 @@ cycle m is the cycle at whose end it is first sampled 1 again, so m >= k + 4.
      - follows the new traffic
 
 The internal reset holds the logic from cycle k+1 to cycle m, so no port accepts
-a transfer while the logic behind it is in reset. A reset clears every register.
-The configuration returns to its reset values, everything in flight is lost,
-bist_done and bist_fail return to 0, and a BIST run in progress stops. The
+a transfer while the logic behind it is in reset. A reset clears every control
+register. The configuration returns to its reset values, everything in flight is
+lost, bist_done and bist_fail return to 0, and a BIST run in progress stops. The
 traffic after a reset starts a new picture. The SRAM contents are not cleared,
 but no word is read before the new traffic writes it.
 

@@ -472,7 +472,11 @@ The luma neighbors of the model are captured when the owner's first luma block
 is issued, at that block's reference load. For an owner with luma origin
 (ox, oy), the capture takes ``LT[k] = luma(ox + k, oy - 1)`` and
 ``LL[k] = luma(ox - 1, oy + k)`` for k in {0, 4, 8, 16, 32} from the column and
-row stores. The capture is needed because the owner's own luma blocks overwrite those store
+row stores, in up to six extra steps of that block's load. The capture is
+taken only when tscpm_en is set and, for a CU owner, only when its chroma mode
+is TSCPM.
+
+The capture is needed because the owner's own luma blocks overwrite those store
 entries before the chroma blocks start. In an 8x8 chroma-only node of four 4x4
 CUs at (8, 8), for example, the four CUs replace columns 8 to 15 of the column
 store and rows 8 to 15 of the row store, and a derived-tree CU loses its upper
@@ -513,9 +517,9 @@ Otherwise::
 
 In S, the luma positions are relative to the chroma block's co-located luma
 position, and the samples are the owner's reconstructed luma from the CCP
-buffer. The fit may take several cycles, and the sequencer waits for it and for
-the owner's luma to be completely written to the CCP buffer before the first
-TSCPM beat. TSCPM reads two luma rows of 8 a cycle, so TSCPM chroma runs at 4
+buffer. The fit takes at least 23 cycles, and the sequencer waits for it, and
+for the owner's luma to be completely written to the CCP buffer, before the
+first TSCPM beat. TSCPM reads two luma rows of 8 a cycle, so TSCPM chroma runs at 4
 samples a cycle. Other chroma runs at 8.
 
 
@@ -736,8 +740,10 @@ The plan's schedule takes 8 cycles. In the RTL, the residual buffer's output
 mux, the 12-bit add and clip, the bypass write select, the padding of the tail
 entries and the gather of the extension do not fit into one cycle of 943 ps,
 and the window shifter reads the copy in the cycle in which a beat is issued.
-Reconstruction therefore registers the beat before the reference write, which
-adds one cycle. The table gives the cycle in which each result is available.
+Reconstruction therefore registers the beat before the reference write, and
+block n+1 becomes active one cycle after its edge is written, with its copy,
+substituted fill and extension formed from registers only. That adds two
+cycles. The table gives the cycle in which each result is available.
 
 ==============================================================  ======  ======
 stage                                                           plan    RTL
@@ -747,16 +753,18 @@ res\_ port register                                             1       1
 bypass register beside reconstruction, add and clip             2       2
 reconstruction register                                         (none)  3
 edge of block n in the next reference copy, T and R             3       4
-first beat of block n+1 issued                                  3       4
-window shifter and tap select                                   4, 5    5, 6
-filter products, sum, round and clip                            6, 7    7, 8
-IPF, predicted sample of block n+1 at reconstruction            8       9
+block n+1 active, with its fill and extension                   3       5
+first beat of block n+1 issued                                  3       5
+window shifter and tap select                                   4, 5    6, 7
+filter products, sum, round and clip                            6, 7    8, 9
+IPF, predicted sample of block n+1 at reconstruction            8       10
 ==============================================================  ======  ======
 
-Angular and bilinear blocks thus take 9 cycles. The DC and plane sums of the
-new edge take two more stages after the reconstruction register, so a DC or
-plane block that depends on the block before it is issued two cycles later and
-takes 11 cycles, which is the bound with no cycle to spare.
+Angular and bilinear blocks thus take 10 cycles. The DC and plane sums of the
+new edge take two stages after the reconstruction register, so a DC or plane
+block that depends on the block before it becomes active one cycle later and
+takes 11 cycles, which is the bound with no cycle to spare. The dt run reports
+that figure.
 
 For consecutive luma blocks n and n+1 of a derived-tree CU the interval is
 measured at the ports::
@@ -826,9 +834,11 @@ Clocks, reset and modes
 
 There is one functional clock domain, ``clk``, at 943 ps. ``scan_clk`` (10 ns)
 reaches the registers only through ``clock_mux`` with ``test_mode`` high, and
-only for scan shift. Every unit has one ``clock_gate``, an ICG cell whose test
-enable is ``scan_en``. ``clock_gate`` ORs the internal reset into its enable, so
-a reset reaches every register, also in a unit whose clock is gated off.
+only for scan shift. Every unit has a ``clock_gate``, an ICG cell whose test
+enable is ``scan_en``, and the large register banks (store entries, reference
+copy groups, the active copy and the extension) have their own, opened by
+their writes. ``clock_gate`` ORs the internal reset into its enable, so a reset
+reaches every register, also in a unit whose clock is gated off.
 
 ==========  ================  =========  =======  =========  =======
 mode        clock             test_mode  scan_en  bist_mode  rst_n
@@ -848,14 +858,19 @@ at 1 in shift.
 
 The minimum reset length is 4 cycles of ``clk`` with ``rst_n`` low at the port.
 The logic needs two of them, one for the boundary register and one for the
-internal reset to clear every register, and the other two are margin. A reset
-of that length brings the block from any register state to its reset state.
+internal reset to clear every control register, and the other two are margin. A
+reset of that length brings the block from any register state to its reset
+state, and no unknown reaches an output after it.
 
-A reset clears every register. The configuration registers take their reset
-values, and the picture state, the command skid buffer, the residual buffer's
-pointers and bypass window, the reference copies, the pipeline, the BIST status
-and the pix\_ outputs are cleared. The SRAM contents are not cleared, and a
-picture writes every word that it reads before reading it.
+A reset clears every control register: valid flags, counters, pointers, states,
+the configuration registers (to their reset values), the reconstruction
+register, the BIST status and the pix\_ outputs. Data registers that are always
+written before they are read have no reset. They are the command words in the
+skid buffer, the column, row and corner stores, both reference copies and the
+extension, the block descriptors, the line SRAM data registers and the CCP and
+capture values. Resetting them would add about 16,000 reset gates and change
+nothing at the ports. The SRAM contents are not cleared either, and a picture
+writes every word that it reads before reading it.
 
 A transfer in the cycle in which ``rst_n`` is first sampled low is void,
 cmd_ready and res_ready are low from the next cycle, and they rise in the
@@ -939,7 +954,7 @@ full rate:
 * a SAWP block takes two cycles a beat, and TSCPM chroma runs at 4 samples a
   cycle,
 * a block whose mode reads the last row or column of the block just before it
-  waits for the loop of section Derived-tree loop (9 cycles, 11 for DC and
+  waits for the loop of section Derived-tree loop (10 cycles, 11 for DC and
   plane), which weighs most on small blocks,
 * a CTU start waits for the bottom-row write and the line read.
 
@@ -1209,7 +1224,7 @@ Known risks
 * The derived-tree loop ties reconstruction, the reference write, window
   selection and filtering into one loop against a bound of 11 cycles. More
   pipelining cannot break it, because every register added inside the loop adds
-  a cycle to the interval. The plan's 8 cycles became 9 for angular and bilinear
-  blocks and 11 for DC and plane blocks, so DC and plane have no cycle left. If
-  the angular predictor took the DC and plane values one cycle after the beat's
-  issue, they would take 10.
+  a cycle to the interval. The plan's 8 cycles became 10 for angular and
+  bilinear blocks and 11 for DC and plane blocks, so DC and plane have no cycle
+  left. If the angular predictor took the DC and plane values one cycle after
+  the beat's issue, they would take 10 as well.
