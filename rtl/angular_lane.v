@@ -23,7 +23,7 @@ module angular_lane #(
   input      [10:0] plane_b_negated,
   input      [10:0] plane_c,
   input      [10:0] plane_c_negated,
-  input      [17:0] addend,
+  input      [11:0] addend,
   input             bd10,
   output reg  [9:0] sample
 );
@@ -168,7 +168,7 @@ module angular_lane #(
 
   // Sum, round and clip
   wire signed [20:0] total = {{3{outer_sum[17]}}, outer_sum} + {{2{inner_sum[18]}}, inner_sum}
-                           + {{3{addend[17]}}, addend};
+                           + {4'd0, addend, 5'd0};
   wire signed [14:0] value = total[20:6];
   wire               above = bd10 ? (value[14:10] != 5'd0) : (value[14:8] != 7'd0);
   wire         [9:0] maximum = bd10 ? 10'd1023 : 10'd255;

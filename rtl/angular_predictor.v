@@ -62,7 +62,7 @@ module angular_predictor (
   reg   [2:0] stage4_log2w;
   reg   [2:0] stage4_log2h;
   reg   [9:0] stage4_dc;
-  reg  [15:0] stage4_plane_a;
+  reg  [10:0] stage4_plane_a;
   reg  [10:0] stage4_plane_b;
   reg  [10:0] stage4_plane_c;
   reg   [1:0] kind;
@@ -93,7 +93,7 @@ module angular_predictor (
     stage4_log2w <= blk_log2w;
     stage4_log2h <= blk_log2h;
     stage4_dc <= dc_value;
-    stage4_plane_a <= plane_a;
+    stage4_plane_a <= plane_a[14:4];
     stage4_plane_b <= plane_b[10:0];
     stage4_plane_c <= plane_c[10:0];
   end
@@ -106,7 +106,7 @@ module angular_predictor (
   reg         stage5_sawp;
   reg         stage5_tscpm;
   reg         stage5_bd10;
-  reg  [17:0] stage5_addend;
+  reg  [11:0] stage5_addend;
   reg         stage6_valid;
   reg         stage6_pass;
   reg         stage6_last;
@@ -114,7 +114,7 @@ module angular_predictor (
   reg         stage6_sawp;
   reg         stage6_tscpm;
   reg         stage6_bd10;
-  reg  [17:0] stage6_addend;
+  reg  [11:0] stage6_addend;
   reg         stage7_valid;
   reg         stage7_pass;
   reg         stage7_last;
@@ -122,8 +122,9 @@ module angular_predictor (
   reg         stage7_sawp;
   reg         stage7_tscpm;
 
-  // Plane prediction adds its doubled offset, every other kind only the rounding
-  wire [17:0] addend = (stage4_kind == KIND_PLANE) ? {1'b0, stage4_plane_a, 1'b0} + 18'd32 : 18'd32;
+  // Plane prediction adds its doubled offset 2a + 32, every other kind only the rounding 32.
+  // Since a = (L + T) * 16, the sum is (L + T + 1) * 32 and only its multiple of 32 is kept.
+  wire [11:0] addend = (stage4_kind == KIND_PLANE) ? {1'b0, stage4_plane_a} + 12'd1 : 12'd1;
 
   always @(posedge clk) begin
     stage5_pass <= stage4_pass;

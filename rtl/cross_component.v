@@ -261,7 +261,7 @@ module cross_component (
   wire       none = !blk_top_avail && !blk_left_avail;
 
   // With no neighbor every point is (0, middle), so the fit gives alpha 0 and beta middle.
-  // Beats of the previous block may still be in flight, so alpha, bias and depth change only
+  // Beats of the previous block may still be in flight, so alpha, beta and depth change only
   // at the end of the fit.
   always @(posedge clk) begin
     if (fit_start) begin
@@ -317,7 +317,7 @@ module cross_component (
   reg         flat;
   reg   [3:0] count;
   reg   [7:0] alpha;
-  reg  [21:0] bias;
+  reg  [13:0] beta_q;
 
   wire  [9:0] luma_min = luma_min_sum[10:1];
   wire  [9:0] chroma_min = chroma_min_sum[10:1];
@@ -360,7 +360,7 @@ module cross_component (
         alpha <= alpha_next;
       end
       STATE_BETA: begin
-        bias <= {beta[13], beta, 7'd0} + 22'd64;
+        beta_q <= beta;
         bd10 <= fit_bd10;
       end
       default: begin
@@ -406,7 +406,8 @@ module cross_component (
 
   generate
     for (k = 0; k < 4; k = k + 1) begin : predict
-      wire signed [21:0] scaled = $signed({{14{alpha[7]}}, alpha}) * $signed({10'd0, sums[12*k +: 12]}) + $signed(bias);
+      wire signed [21:0] scaled = $signed({{14{alpha[7]}}, alpha}) * $signed({10'd0, sums[12*k +: 12]})
+                                + $signed({beta_q[13], beta_q, 7'd64});
       wire signed [14:0] value = scaled[21:7];
       wire               above = bd10 ? (value[14:10] != 5'd0) : (value[14:8] != 7'd0);
       assign result[10*k +: 10] = value[14] ? 10'd0 : (above ? (bd10 ? 10'd1023 : 10'd255) : value[9:0]);
