@@ -210,25 +210,17 @@ module cross_component (
   end
 
   // Sum the four luma samples of each chroma sample, lanes 0 to 3 a cycle ahead of lanes 4 to 7
-  reg [47:0] sums_low;
-  reg [47:0] sums_high;
+  reg  [47:0] sums;
 
-  wire [319:0] words = {second_words, first_words};
+  wire [159:0] sum_words = second_returned ? first_words : second_words;
 
   generate
-    for (k = 0; k < 8; k = k + 1) begin : lane
-      localparam integer BASE = 160 * (k / 4) + 80 * ((k % 4) / 2) + 20 * (k % 2);
-      wire [11:0] sum = {2'd0, words[BASE +: 10]} + {2'd0, words[BASE+10 +: 10]}
-                      + {2'd0, words[BASE+40 +: 10]} + {2'd0, words[BASE+50 +: 10]};
-      if (k < 4) begin : low
-        always @(posedge clk) begin
-          sums_low[12*k +: 12] <= sum;
-        end
-      end
-      else begin : high
-        always @(posedge clk) begin
-          sums_high[12*(k-4) +: 12] <= sum;
-        end
+    for (k = 0; k < 4; k = k + 1) begin : lane
+      localparam integer BASE = 80 * (k / 2) + 20 * (k % 2);
+      wire [11:0] sum = {2'd0, sum_words[BASE +: 10]} + {2'd0, sum_words[BASE+10 +: 10]}
+                      + {2'd0, sum_words[BASE+40 +: 10]} + {2'd0, sum_words[BASE+50 +: 10]};
+      always @(posedge clk) begin
+        sums[12*k +: 12] <= sum;
       end
     end
   endgenerate
@@ -401,7 +393,6 @@ module cross_component (
   // Predict four chroma samples a cycle on shared multipliers, lanes 0 to 3 first
   reg  [39:0] result_low;
 
-  wire [47:0] sums = sum_pending ? sums_low : sums_high;
   wire [39:0] result;
 
   generate
