@@ -54,17 +54,18 @@ module reference_builder (
   genvar i;
   genvar k;
 
-  localparam [2:0] STATE_IDLE = 3'd0;
-  localparam [2:0] STATE_SETUP = 3'd1;
-  localparam [2:0] STATE_TOP = 3'd2;
-  localparam [2:0] STATE_LEFT = 3'd3;
-  localparam [2:0] STATE_FLUSH = 3'd4;
-  localparam [2:0] STATE_DRAIN = 3'd6;
-  localparam [2:0] STATE_READY = 3'd5;
-  localparam [2:0] STATE_CAPTURE = 3'd7;
+  localparam [3:0] STATE_IDLE = 4'd0;
+  localparam [3:0] STATE_SETUP = 4'd1;
+  localparam [3:0] STATE_COUNT = 4'd8;
+  localparam [3:0] STATE_TOP = 4'd2;
+  localparam [3:0] STATE_LEFT = 4'd3;
+  localparam [3:0] STATE_FLUSH = 4'd4;
+  localparam [3:0] STATE_DRAIN = 4'd6;
+  localparam [3:0] STATE_READY = 4'd5;
+  localparam [3:0] STATE_CAPTURE = 4'd7;
 
   // Block in the next copy
-  reg  [2:0]  state;
+  reg  [3:0]  state;
   reg  [3:0]  phase;
   reg  [1:0]  block_comp;
   reg  [12:0] block_x;
@@ -78,9 +79,10 @@ module reference_builder (
   wire        chroma = block_comp != 2'd0;
   wire [7:0]  ctu = (cfg_ctu_size == 2'd0) ? 8'd32 : ((cfg_ctu_size == 2'd2) ? 8'd128 : 8'd64);
   wire [7:0]  ctu_comp = chroma ? {1'b0, ctu[7:1]} : ctu;
-  wire [6:0]  ctu_mask = ctu_comp[6:0] - 7'd1;
-  wire [6:0]  column = block_x[6:0] & ctu_mask;
-  wire [6:0]  row = block_y[6:0] & ctu_mask;
+  wire [6:0]  luma_mask = (cfg_ctu_size == 2'd0) ? 7'd31 : ((cfg_ctu_size == 2'd2) ? 7'd127 : 7'd63);
+  wire [6:0]  position_mask = (load_comp != 2'd0) ? {1'b0, luma_mask[6:1]} : luma_mask;
+  reg  [6:0]  column;
+  reg  [6:0]  row;
   wire [7:0]  width = 8'd1 << block_log2w;
   wire [7:0]  height = 8'd1 << block_log2h;
   wire [13:0] picture_width = chroma ? {1'b0, cfg_pic_width[13:1]} : cfg_pic_width;
@@ -106,9 +108,23 @@ module reference_builder (
 
   // Count the above-right groups that are available, as a prefix
   wire [5:0]  right_group = column[6:2] + {1'b0, width[6:2]};
-  wire [63:0] right_padded = {16'd0, group_decoded};
+  // Register the decoded groups and the depth left of the block in setup, count in the next step
+  reg  [47:0] decoded_q;
+  reg  [5:0]  left_depth_q;
+
+  always @(posedge clk) begin
+    if (state == STATE_SETUP) begin
+      decoded_q <= group_decoded;
+      left_depth_q <= left_depth;
+      right_room <= right_room_d;
+      rows_picture <= rows_picture_d;
+    end
+  end
+
+  wire [63:0] right_padded = {16'd0, decoded_q};
   wire [15:0] right_shifted = right_padded[right_group +: 16];
-  wire [13:0] right_room = picture_width - block_x - {6'd0, width};
+  wire [13:0] right_room_d = picture_width - block_x - {6'd0, width};
+  reg  [13:0] right_room;
   // Find the run of available groups from the first one on, in parallel
   wire [15:0] right_candidate;
   wire [15:0] right_run;
@@ -129,9 +145,10 @@ module reference_builder (
   // Count the below-left rows that are available
   wire [4:0]  left_depth_group = chroma ? (column[5:1] - 5'd1) : (column[6:2] - 5'd1);
   wire [5:0]  left_depth = depth[6*left_depth_group +: 6];
-  wire [7:0]  left_limit = (column == 7'd0) ? ctu_comp : (chroma ? {1'b0, left_depth, 1'b0} : {left_depth, 2'd0});
+  wire [7:0]  left_limit = (column == 7'd0) ? ctu_comp : (chroma ? {1'b0, left_depth_q, 1'b0} : {left_depth_q, 2'd0});
   wire signed [14:0] rows_ctu = $signed({7'd0, left_limit}) - $signed({8'd0, row}) - $signed({7'd0, height});
-  wire signed [14:0] rows_picture = $signed({1'b0, picture_height}) - $signed({2'd0, block_y}) - $signed({7'd0, height});
+  wire signed [14:0] rows_picture_d = $signed({1'b0, picture_height}) - $signed({2'd0, block_y}) - $signed({7'd0, height});
+  reg  signed [14:0] rows_picture;
   wire signed [14:0] rows_room = (rows_ctu < rows_picture) ? rows_ctu : rows_picture;
   wire [7:0]  left_extra = (rows_room < 15'sd0) ? 8'd0 : ((rows_room > $signed({7'd0, height})) ? height : rows_room[7:0]);
 
@@ -187,7 +204,8 @@ module reference_builder (
     end
     else begin
       case (state)
-        STATE_SETUP: begin
+        STATE_SETUP: state <= STATE_COUNT;
+        STATE_COUNT: begin
           phase <= 4'd0;
           if (top_ok)
             state <= STATE_TOP;
@@ -256,14 +274,17 @@ module reference_builder (
       block_capture <= load_capture;
       top_ok <= load_y != 13'd0;
       left_ok <= load_x != 13'd0;
+      column <= load_x[6:0] & position_mask;
+      row <= load_y[6:0] & position_mask;
     end
   end
 
   always @(posedge clk) begin
-    if (state == STATE_SETUP) begin
+    if (state == STATE_SETUP)
+      corner <= corner_value;
+    if (state == STATE_COUNT) begin
       count_top <= top_count;
       count_left <= left_count;
-      corner <= corner_value;
     end
   end
 
@@ -416,19 +437,44 @@ module reference_builder (
   wire [9:0] top_first_sample = group_high[0] ? rec_data[49:40] : rec_data[9:0];
   wire [9:0] left_first_sample = (rec_shape && !row_second[0]) ? rec_data[39:30] : rec_data[79:70];
 
+  // Samples of the last load step, also summed below
+  reg  [159:0] load_data_a;
+
+  // Take the last loaded sample from the registered load data a cycle later, unless the bypass
+  // wrote that entry since the read, so that the select stays off the store read path
+  reg        top_last_loaded;
+  reg        left_last_loaded;
+  reg        top_last_bypassed;
+  reg        left_last_bypassed;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      top_last_loaded <= 1'b0;
+      left_last_loaded <= 1'b0;
+      top_last_bypassed <= 1'b0;
+      left_last_bypassed <= 1'b0;
+    end
+    else begin
+      top_last_loaded <= top_last_load;
+      left_last_loaded <= left_last_load;
+      top_last_bypassed <= top_last_bypass;
+      left_last_bypassed <= left_last_bypass;
+    end
+  end
+
   always @(posedge clk) begin
     if (top_write_first)
       top_first <= top_first_bypass ? top_first_sample : store_data[9:0];
     if (top_last_bypass)
       top_last <= top_last_sample;
-    else if (top_last_load)
-      top_last <= store_data[10*top_last_index[3:0] +: 10];
+    else if (top_last_loaded && !top_last_bypassed)
+      top_last <= load_data_a[10*top_last_index[3:0] +: 10];
     if (left_write_first)
       left_first <= (bypass_left && (row_first[0] || row_second[0])) ? left_first_sample : store_data[9:0];
     if (left_last_bypass)
       left_last <= left_last_sample;
-    else if (left_last_load)
-      left_last <= store_data[10*left_last_index[3:0] +: 10];
+    else if (left_last_loaded && !left_last_bypassed)
+      left_last <= load_data_a[10*left_last_index[3:0] +: 10];
   end
 
   // Substitute the unavailable samples, in scan order from L[2H-1] to T[2W-1]; the block becomes
@@ -608,7 +654,6 @@ module reference_builder (
   reg         load_top_a;
   reg  signed [8:0] load_base_a;
   reg  [15:0] load_mask_a;
-  reg  [159:0] load_data_a;
 
   always @(posedge clk) begin
     if (!rst_n)
