@@ -297,17 +297,19 @@ module cross_component (
   wire [10:0] luma_high = luma_total - luma_low;
   wire [10:0] chroma_high = chroma_total - chroma_low;
 
-  // Averages, difference and divider
+  // Averages, difference and divider. Alpha clips at 127 and -128, so a quotient of 256 or
+  // more is only flagged, and eight steps find the rest.
   reg  [10:0] luma_min_sum;
   reg  [10:0] chroma_min_sum;
   reg  [10:0] luma_max_sum;
   reg  [10:0] chroma_max_sum;
-  reg  [15:0] quotient;
+  reg   [7:0] quotient;
   reg   [9:0] remainder;
   reg   [9:0] divisor;
   reg         negative;
   reg         flat;
-  reg   [3:0] count;
+  reg   [2:0] count;
+  reg         overflow;
   reg   [7:0] alpha;
   reg  [13:0] beta_q;
 
@@ -318,12 +320,13 @@ module cross_component (
   wire [10:0] chroma_difference = {1'b0, chroma_max} - {1'b0, chroma_min};
   wire [10:0] chroma_magnitude = chroma_difference[10] ? 11'd0 - chroma_difference : chroma_difference;
   wire  [9:0] luma_difference = luma_max - luma_min;
-  wire [10:0] trial = {remainder, quotient[15]};
+  wire [15:0] dividend = {chroma_magnitude[10:0], 5'd0} + {7'd0, luma_difference[9:1]};
+  wire [10:0] trial = {remainder, quotient[7]};
   wire [10:0] reduced = trial - {1'b0, divisor};
   wire        fits = !reduced[10];
   wire  [7:0] alpha_next = flat ? 8'd0
-                         : (negative ? ((quotient > 16'd128) ? 8'h80 : 8'd0 - quotient[7:0])
-                                     : ((quotient > 16'd127) ? 8'h7f : quotient[7:0]));
+                         : (negative ? ((overflow || quotient > 8'd128) ? 8'h80 : 8'd0 - quotient)
+                                     : ((overflow || quotient[7]) ? 8'h7f : quotient));
   wire signed [18:0] alpha_luma = $signed({{11{alpha[7]}}, alpha}) * $signed({9'd0, luma_min});
   wire signed [13:0] beta = $signed({4'd0, chroma_min}) - $signed(alpha_luma[18:5]);
 
@@ -336,17 +339,18 @@ module cross_component (
         chroma_max_sum <= chroma_high + 11'd1;
       end
       STATE_PREPARE: begin
-        quotient <= {chroma_magnitude[10:0], 5'd0} + {7'd0, luma_difference[9:1]};
-        remainder <= 10'd0;
+        quotient <= dividend[7:0];
+        remainder <= {2'd0, dividend[15:8]};
+        overflow <= {2'd0, dividend[15:8]} >= luma_difference;
         divisor <= luma_difference;
         negative <= chroma_difference[10];
         flat <= (luma_difference == 10'd0);
-        count <= 4'd15;
+        count <= 3'd7;
       end
       STATE_DIVIDE: begin
-        quotient <= {quotient[14:0], fits};
+        quotient <= {quotient[6:0], fits};
         remainder <= fits ? reduced[9:0] : trial[9:0];
-        count <= count - 4'd1;
+        count <= count - 3'd1;
       end
       STATE_ALPHA: begin
         alpha <= alpha_next;
@@ -377,7 +381,7 @@ module cross_component (
       case (state)
         STATE_AVERAGE: state <= STATE_PREPARE;
         STATE_PREPARE: state <= STATE_DIVIDE;
-        STATE_DIVIDE: state <= (count == 4'd0) ? STATE_ALPHA : STATE_DIVIDE;
+        STATE_DIVIDE: state <= (count == 3'd0) ? STATE_ALPHA : STATE_DIVIDE;
         STATE_ALPHA: state <= STATE_BETA;
         STATE_BETA: state <= STATE_FETCH;
         STATE_FETCH: state <= owner_ready ? STATE_WAIT : STATE_FETCH;

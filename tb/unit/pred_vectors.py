@@ -178,9 +178,11 @@ def tscpm_records(rng, owners):
             left_avail = rng.random() < 0.8
             early = chroma == 0 and rng.random() < 0.5
             capture = {'top': {}, 'left': {}}
+            level = rng.randint(0, (1 << bit_depth) - 1)
+            flat = rng.random() < 0.1
             for side in ('top', 'left'):
                 for k in (0, 4, 8, 16, 32):
-                    capture[side][k] = rng.randint(0, (1 << bit_depth) - 1)
+                    capture[side][k] = level if flat else rng.randint(0, (1 << bit_depth) - 1)
             ref = make_reference(rng, wc, hc, bit_depth)
             points = model.tscpm_points(ref, capture, top_avail, left_avail)
             alpha, beta = model.tscpm_fit(points, bit_depth)
