@@ -108,18 +108,10 @@ module reference_builder (
 
   // Count the above-right groups that are available, as a prefix
   wire [5:0]  right_group = column[6:2] + {1'b0, width[6:2]};
+
   // Register the decoded groups and the depth left of the block in setup, count in the next step
   reg  [47:0] decoded_q;
   reg  [5:0]  left_depth_q;
-
-  always @(posedge clk) begin
-    if (state == STATE_SETUP) begin
-      decoded_q <= group_decoded;
-      left_depth_q <= left_depth;
-      right_room <= right_room_d;
-      rows_picture <= rows_picture_d;
-    end
-  end
 
   wire [63:0] right_padded = {16'd0, decoded_q};
   wire [15:0] right_shifted = right_padded[right_group +: 16];
@@ -151,6 +143,15 @@ module reference_builder (
   reg  signed [14:0] rows_picture;
   wire signed [14:0] rows_room = (rows_ctu < rows_picture) ? rows_ctu : rows_picture;
   wire [7:0]  left_extra = (rows_room < 15'sd0) ? 8'd0 : ((rows_room > $signed({7'd0, height})) ? height : rows_room[7:0]);
+
+  always @(posedge clk) begin
+    if (state == STATE_SETUP) begin
+      decoded_q <= group_decoded;
+      left_depth_q <= left_depth;
+      right_room <= right_room_d;
+      rows_picture <= rows_picture_d;
+    end
+  end
 
   wire [7:0]  top_count = top_ok ? width + {1'b0, right_groups, 2'd0} : 8'd0;
   wire [7:0]  left_count = left_ok ? height + left_extra : 8'd0;
