@@ -11,11 +11,10 @@ foreach lef [lef_files $flow_vts] {
 read_def $build/place/ipred.def
 
 # Draw the placement density under the macros and pins, without the power grid
-file mkdir doc/images
 save_image -width 900 \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Layers/M8 false} -display_option {Layers/M9 false} \
   -display_option {Misc/Instances/Names false} \
   -display_option {{Heat Maps/Placement Density} true} \
-  [file normalize doc/images/placement.png]
-puts "picture: doc/images/placement.png"
+  [file normalize $build/place/placement.png]
+puts "picture: $build/place/placement.png"

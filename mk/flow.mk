@@ -8,7 +8,7 @@ FLOW_COMMON = flow/settings.tcl tools/tools.mk $(wildcard constraints/*.sdc)
 LAYOUT_COMMON = $(FLOW_COMMON) flow/open.tcl
 export FLOW_BUILD FLOW_THREADS
 
-.PHONY: synth floorplan pdn gplace place equiv-synth equiv-gplace check-floorplan \
+.PHONY: synth floorplan pdn gplace place doc-picture equiv-synth equiv-gplace check-floorplan \
 	check-floorplan-bad check-constraints check-constraints-bad early-signoff ci-flow flow-clean
 
 # Run a stage only when the content of its inputs differs from its stamp
@@ -59,6 +59,11 @@ gplace: pdn
 place: gplace
 	$(call flow_stage,place,$(FLOW_BUILD)/gplace/ipred.odb flow/place.tcl flow/picture.tcl flow/settings/place.tcl $(LAYOUT_COMMON),\
 	  $(PNR_RUN) flow/place.tcl && QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl)
+
+# Layout picture of the documents, from the placed DEF
+doc-picture: place
+	@mkdir -p doc/images
+	cp $(FLOW_BUILD)/place/placement.png doc/images/placement.png
 
 # Equivalence of the synthesized netlist with the RTL
 equiv-synth: synth

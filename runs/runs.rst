@@ -75,6 +75,15 @@ with the macros.
      - 0
      - 
      - 39,798
+   * - `place-repair-options <place-repair-options.rst>`_
+     - f73b0b7
+     - placement
+     - -152.6
+     - -99,163
+     - 
+     - 0
+     - 
+     - 39,347
 
 The runs on c08cc3f used a stand-in for the memory BIST, which that
 commit did not have yet.
