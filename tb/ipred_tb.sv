@@ -18,6 +18,7 @@ module ipred_tb;
   localparam int BIST_WATCHDOG_CYCLES = 4000;
   localparam int BIST_RUN_CYCLES = 2565;
   localparam int BIST_CLEAR_CYCLES = 8;
+  localparam int FREEZE_CYCLES = 40;
   localparam int PROGRESS_CYCLES = 4000;
   localparam int CYCLE_LIMIT = 4000000;
 
@@ -146,6 +147,12 @@ module ipred_tb;
   logic [15:0]   bist_held;
   int            bist_rise = -1;
   int            bist_fall = -1;
+
+  // test-mode freeze state
+  logic          freeze_armed = 1'b0;
+  int            freeze_start = -1;
+  int            freeze_end = -1;
+  logic [129:0]  freeze_outputs;
 
   int            errors = 0;
 
@@ -327,6 +334,14 @@ module ipred_tb;
                      word[27:26], 1 << word[25:23], 1 << word[22:20], word[19:18], word[17], word[15:0]);
   endfunction
 
+  function automatic logic [129:0] output_word();
+    return {cmd_ready, res_ready, pix_valid, pix_comp, pix_x, pix_y, pix_shape, pix_last, pix_data, bist_done, bist_fail};
+  endfunction
+
+  function automatic logic in_freeze(int last_offset);
+    return freeze_start >= 0 && cycle >= freeze_start && (freeze_end < 0 || cycle <= freeze_end + last_offset);
+  endfunction
+
   function automatic logic in_reset_window(int from_offset, int to_offset);
     return cycle >= reset_cycle + from_offset && cycle <= reset_cycle + to_offset;
   endfunction
@@ -337,6 +352,13 @@ module ipred_tb;
     logic [109:0] expected;
 
     beat = {pix_comp, pix_x, pix_y, pix_shape, pix_last, pix_data};
+
+    // no register is clocked while test_mode is 1 and scan_clk rests, so every output holds
+    if (in_freeze(0) && cycle > freeze_start) begin
+      if (output_word() !== freeze_outputs)
+        error($sformatf("outputs changed with test_mode 1 and scan_clk at rest: %h, held %h", output_word(), freeze_outputs));
+      return;
+    end
 
     // ready: known from the first cycle of the power-on reset, low until reset has ended
     begin
@@ -447,6 +469,20 @@ module ipred_tb;
     else if (cycle == reset_cycle + RESET_CYCLES)
       rst_n = 1'b1;
 
+    // freeze in a cycle that carries a beat, release after FREEZE_CYCLES
+    if (freeze_armed && pix_valid === 1'b1) begin
+      freeze_armed = 1'b0;
+      test_mode = 1'b1;
+      freeze_start = cycle;
+      freeze_outputs = output_word();
+      $display("tb: test_mode raised at cycle %0d, beats %0d/%0d", cycle, pix_index, pix_count);
+    end
+    else if (freeze_start >= 0 && freeze_end < 0 && cycle == freeze_start + FREEZE_CYCLES) begin
+      test_mode = 1'b0;
+      freeze_end = cycle;
+      $display("tb: test_mode lowered at cycle %0d", cycle);
+    end
+
     // commands
     if (!(cmd_valid && !cmd_fire)) begin
       if (cmd_index < cmd_count && offer(cmd_chance)) begin
@@ -487,6 +523,12 @@ module ipred_tb;
     cmd_fire = cmd_valid && cmd_ready === 1'b1;
     res_fire = res_valid && res_ready === 1'b1;
     if (cycle >= reset_cycle && cycle <= reset_cycle + RESET_CYCLES + 1) begin
+      cmd_fire = 1'b0;
+      res_fire = 1'b0;
+    end
+
+    // no rising edge reaches the ports' registers from the freeze until the cycle that ends it
+    if (in_freeze(-1)) begin
       cmd_fire = 1'b0;
       res_fire = 1'b0;
     end
@@ -792,6 +834,12 @@ module ipred_tb;
     int passed;
     logic [15:0] failed;
 
+    // stop every register with test_mode in mid-traffic, then go on
+    while (pix_index < pix_count / 3)
+      tick();
+    freeze_armed = 1'b1;
+    while (freeze_end < 0)
+      tick();
     finish_segment();
 
     // enter BIST from idle
@@ -859,12 +907,14 @@ module ipred_tb;
     end
   end
 
-  // run scan_clk in the bist run only, where test_mode 0 must keep it off every register
+  // run scan_clk from BIST entry in the bist run, where test_mode 0 must keep it off every register
   initial begin
     #1;
-    if (test_name == "bist")
+    if (test_name == "bist") begin
+      @(posedge bist_mode);
       forever
         #(SCAN_PERIOD_NS / 2.0) scan_clk = ~scan_clk;
+    end
   end
 
   // sequence
