@@ -177,25 +177,11 @@ module reconstruction (
     end
   end
 
-  // Check the fixed depth from predicted beat to pix_valid
-  reg pred_valid_d1;
-  reg pred_valid_d2;
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      pred_valid_d1 <= 1'b0;
-      pred_valid_d2 <= 1'b0;
-    end
-    else begin
-      pred_valid_d1 <= pred_valid;
-      pred_valid_d2 <= pred_valid_d1 & ~bist_mode;
-    end
-  end
-
-  // Check only outside reset, which also skips the cycles before the reset is known
+  // Check the fixed depth from predicted beat to pix_valid, outside reset; a run from a random
+  // register state drops this check until its first reset
   always @(posedge clk) begin
     if (rst_n)
-      assert (pix_valid == pred_valid_d2) else $error("pix_valid differs from the predicted beat valid two cycles before");
+      assert (pix_valid == ($past(pred_valid, 2) && !$past(bist_mode))) else $error("pix_valid differs from the predicted beat valid two cycles before");
   end
 
 endmodule
