@@ -148,6 +148,20 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 # Swap the flops for their scan twins
 source flow/scan_swap.tcl
 
+# Put the clock gates and the clock mux on the first threshold voltage, like the flops and the tree
+set clock_cells 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {([string match ICG* $name] || [string match "u_clock_mux.*" [$inst getName]])
+      && [regexp {^(\w+_ASAP7_75t_)(\w+)$} $name -> base tag] && $tag ne $primary_tag} {
+    if {![$inst swapMaster [[ord::get_db] findMaster $base$primary_tag]]} {
+      error "floorplan: [$inst getName] could not take $base$primary_tag"
+    }
+    incr clock_cells
+  }
+}
+puts "floorplan: $clock_cells clock gates and clock mux cells moved to $primary_tag"
+
 # Gather the loop cluster into a region under the line macros, wide enough for its cells at the
 # cluster density; the scan flops must be in place first, since a swap drops group members
 set region [odb::dbRegion_create $block loop_cluster]
