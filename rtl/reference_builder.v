@@ -815,20 +815,22 @@ module reference_builder (
 
   // Start the sums with the rounding term and the corner, when the corner is a real sample
   wire [24:0]        dc_start = dc_both ? (25'd1 << ({1'b0, block_log2w} + {1'b0, block_log2h})) : (top_ok ? {18'd0, width[7:1]} : {18'd0, height[7:1]});
-  wire signed [24:0] corner_top = corner_ok ? -($signed({15'd0, corner_value}) <<< (block_log2w - 3'd1)) : 25'sd0;
-  wire signed [24:0] corner_left = corner_ok ? -($signed({15'd0, corner_value}) <<< (block_log2h - 3'd1)) : 25'sd0;
+  // The corner term joins in the step after setup, from the registered corner
+  wire               corner_step = (state == STATE_COUNT) && corner_ok;
+  wire signed [24:0] corner_top = corner_step ? -($signed({15'd0, corner}) <<< (block_log2w - 3'd1)) : 25'sd0;
+  wire signed [24:0] corner_left = corner_step ? -($signed({15'd0, corner}) <<< (block_log2h - 3'd1)) : 25'sd0;
 
   always @(posedge clk) begin
     if (state == STATE_SETUP) begin
       dc_sum <= dc_start;
-      gradient_top <= corner_top;
-      gradient_left <= corner_left;
+      gradient_top <= 25'sd0;
+      gradient_left <= 25'sd0;
     end
     else begin
       dc_sum <= dc_sum + {5'd0, load_dc_q} + {5'd0, bypass_dc_q};
-      gradient_top <= gradient_top + load_weight_q * $signed({1'b0, load_top_sum_q}) + $signed({7'd0, load_top_moment_q}) - $signed({9'd0, load_top_corner_q})
+      gradient_top <= gradient_top + corner_top + load_weight_q * $signed({1'b0, load_top_sum_q}) + $signed({7'd0, load_top_moment_q}) - $signed({9'd0, load_top_corner_q})
                       + bypass_weight_q * $signed({1'b0, bypass_top_sum_q}) + $signed({8'd0, bypass_top_moment_q}) - $signed({9'd0, bypass_top_corner_q});
-      gradient_left <= gradient_left + load_weight_q * $signed({1'b0, load_left_sum_q}) + $signed({7'd0, load_left_moment_q}) - $signed({9'd0, load_left_corner_q})
+      gradient_left <= gradient_left + corner_left + load_weight_q * $signed({1'b0, load_left_sum_q}) + $signed({7'd0, load_left_moment_q}) - $signed({9'd0, load_left_corner_q})
                        + bypass_weight_q * $signed({1'b0, bypass_left_sum_q}) + $signed({8'd0, bypass_left_moment_q}) - $signed({9'd0, bypass_left_corner_q});
     end
   end
