@@ -318,8 +318,7 @@ module reference_builder (
   assign load_done = state == STATE_READY;
   assign load_linked = linked_top | linked_left;
 
-  // Bypass of the reconstructed edge of the block before
-  // Compare with positions prepared at the load start: the beat row that ends above the block,
+  // Compare the reconstructed beat with positions prepared at the load start: the beat row that ends above the block,
   // and the beat column that ends left of it, for beats of one row of 8 and of two rows of 4
   reg  [12:0] above_row;
   reg  [12:0] above_pair;
@@ -582,7 +581,7 @@ module reference_builder (
     end
   endfunction
 
-  // Gather both extensions from the substituted side of each mode's class
+  // Gather the extension from the substituted side of the mode's class
   wire [4:0]    mode_info = negative_mode(issue_mode);
   wire [639:0]  side;
   wire [639:0]  extension;
@@ -813,7 +812,7 @@ module reference_builder (
   reg  signed [24:0] gradient_top;
   reg  signed [24:0] gradient_left;
 
-  // Start the sums with the rounding term and the corner, when the corner is a real sample
+  // Start the DC sum with its rounding term
   wire [24:0]        dc_start = dc_both ? (25'd1 << ({1'b0, block_log2w} + {1'b0, block_log2h})) : (top_ok ? {18'd0, width[7:1]} : {18'd0, height[7:1]});
   // The corner term joins in the step after setup, from the registered corner
   wire               corner_step = (state == STATE_COUNT) && corner_ok;
