@@ -318,8 +318,9 @@ module reference_builder (
   assign load_done = state == STATE_READY;
   assign load_linked = linked_top | linked_left;
 
-  // Compare the reconstructed beat with positions prepared at the load start: the beat row that ends above the block,
-  // and the beat column that ends left of it, for beats of one row of 8 and of two rows of 4
+  // Compare the reconstructed beat with positions prepared at the load start: the beat row that
+  // ends above the block and the beat column that ends left of it, for beats of one row of 8 and
+  // of two rows of 4
   reg  [12:0] above_row;
   reg  [12:0] above_pair;
   reg  [12:0] left_column;
