@@ -11,8 +11,8 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/residual_buffer.v" -match "*mem_rdata*"
 
 // The low bits of the predicted window index only carry into its group of eight
 lint_off -rule UNUSEDSIGNAL -file "*rtl/window_shifter.v" -match "*next_index*"
-// The top bits of the angle multiples are zero for the lanes whose offsets stay small
-lint_off -rule UNUSEDSIGNAL -file "*rtl/window_shifter.v" -match "*'magnitude_x*"
+// The top bits of the smaller angle multiples are zero and only lanes 6 and 7 need ten bits
+lint_off -rule UNUSEDSIGNAL -file "*rtl/window_shifter.v" -match "*multiples*"
 // Bilinear weights are at most 32, so the scaled positions have zero top bits
 lint_off -rule UNUSEDSIGNAL -file "*rtl/angular_lane.v" -match "*_scaled*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/angular_predictor.v" -match "*'row_scaled*"

@@ -156,42 +156,43 @@ module window_shifter (
   // Predict the next beat of this pass in raster order
   wire        [5:0] last_x = (6'd1 << blk_log2w) - 6'd8;
   wire              row_end = beat_shape || (beat_x == last_x);
-  reg signed [13:0] next_base;
-  reg signed [13:0] next_step;
+  reg signed [13:0] next_position;
   reg         [6:0] next_row_part;
 
   always @* begin
     if (horizontal_class) begin
-      next_base = row_end ? first_position : position;
-      next_step = row_end ? 14'sd0 : angle_x8;
+      next_position = row_end ? first_position : position + angle_x8;
       next_row_part = {1'b0, beat_y} + {5'd0, beat_shape, row_end & ~beat_shape};
     end
     else begin
-      next_base = position;
-      next_step = beat_shape ? angle_x2 : (row_end ? angle_x1 : 14'sd0);
+      next_position = position + (beat_shape ? angle_x2 : (row_end ? angle_x1 : 14'sd0));
       next_row_part = row_end ? 7'd0 : {1'b0, beat_x} + 7'd8;
     end
   end
 
-  // Sum the row part and the position in one adder, so that the coarse base needs no second carry chain
-  wire [13:0] next_position = next_base + next_step;
-  wire [13:0] next_index = {1'b0, {1'b0, next_row_part} + 8'd64, 5'd0} + next_base + next_step;
+  wire [8:0] next_index = {2'd0, next_row_part} + 9'd64 + next_position[13:5];
 
   always @(posedge clk) begin
     if (beat_valid && !beat_pass) begin
       position_pass0 <= next_position;
-      coarse_pass0 <= next_index[13:8];
+      coarse_pass0 <= next_index[8:3];
     end
     if (beat_valid && beat_pass) begin
       position_pass1 <= next_position;
-      coarse_pass1 <= next_index[13:8];
+      coarse_pass1 <= next_index[8:3];
     end
   end
 
-  // Multiples of the magnitude for the lane offsets
+  // Form multiples of the magnitude for the lane offsets
   wire [9:0] magnitude_x1 = {3'd0, magnitude};
   wire [9:0] magnitude_x2 = {2'd0, magnitude, 1'b0};
   wire [9:0] magnitude_x4 = {1'd0, magnitude, 2'b0};
+  wire [9:0] magnitude_x3 = magnitude_x1 + magnitude_x2;
+  wire [9:0] magnitude_x5 = magnitude_x4 + magnitude_x1;
+  wire [9:0] magnitude_x6 = magnitude_x4 + magnitude_x2;
+  wire [9:0] magnitude_x7 = {magnitude, 3'b0} - magnitude_x1;
+  wire [79:0] multiples = {magnitude_x7, magnitude_x6, magnitude_x5, magnitude_x4,
+                           magnitude_x3, magnitude_x2, magnitude_x1, 10'd0};
 
   // Offset and phase of each lane inside the window
   generate
@@ -200,37 +201,27 @@ module window_shifter (
       localparam [BITS-1:0] ROW_OFFSET = k;
       localparam [BITS-1:0] SHAPE_OFFSET = k % 4;
       localparam [BITS-1:0] SECOND_ROW = (k >= 4) ? 1 : 0;
-      localparam [2:0] ROW_H_UP = k;
-      localparam [2:0] ROW_H_DOWN = 7 - k;
-      localparam [2:0] SHAPE_H_UP = k % 4;
-      localparam [2:0] SHAPE_H_DOWN = 3 - (k % 4);
-      localparam [2:0] SHAPE_V_UP = (k >= 4) ? 1 : 0;
-      localparam [2:0] SHAPE_V_DOWN = (k < 4) ? 1 : 0;
-      reg  [2:0] count;
+      reg  [BITS+4:0] step;
       wire [BITS+4:0] phase;
       wire [BITS-1:0] row_offset;
       wire [BITS-1:0] offset;
       reg  [BITS-1:0] offset_q;
       reg  [4:0] fraction_q;
 
-      // Count the angle steps from the lane that opens the window
       always @* begin
         if (horizontal_class && beat_shape)
-          count = negative ? SHAPE_H_DOWN : SHAPE_H_UP;
+          step = negative ? multiples[10*(3-(k%4)) +: BITS+5] : multiples[10*(k%4) +: BITS+5];
         else if (horizontal_class)
-          count = negative ? ROW_H_DOWN : ROW_H_UP;
-        else if (beat_shape)
-          count = negative ? SHAPE_V_DOWN : SHAPE_V_UP;
+          step = negative ? multiples[10*(7-k) +: BITS+5] : multiples[10*k +: BITS+5];
+        else if (beat_shape && (negative ? (k < 4) : (k >= 4)))
+          step = magnitude_x1[BITS+4:0];
         else
-          count = 3'd0;
+          step = {(BITS+5){1'b0}};
       end
 
+      assign phase = {{BITS{1'b0}}, position[4:0]} + step;
       assign row_offset = horizontal_class ? (beat_shape ? SECOND_ROW : {BITS{1'b0}}) : (beat_shape ? SHAPE_OFFSET : ROW_OFFSET);
-      assign phase = {row_offset, position[4:0]}
-                   + (count[0] ? magnitude_x1[BITS+4:0] : {(BITS+5){1'b0}})
-                   + (count[1] ? magnitude_x2[BITS+4:0] : {(BITS+5){1'b0}})
-                   + (count[2] ? magnitude_x4[BITS+4:0] : {(BITS+5){1'b0}});
-      assign offset = phase[BITS+4:5];
+      assign offset = row_offset + phase[BITS+4:5];
 
       always @(posedge clk) begin
         offset_q <= offset;
