@@ -93,6 +93,15 @@ with the macros.
      - 0
      - 
      - 39,295
+   * - `flow-dfddbbd <flow-dfddbbd.rst>`_
+     - dfddbbd
+     - placement
+     - -202.1
+     - -93,607
+     - 
+     - 0
+     - 
+     - 39,295
 
 The runs on c08cc3f used a stand-in for the memory BIST, which that
 commit did not have yet.
