@@ -2,7 +2,7 @@
 
 SIGNOFF_CONFIG := signoff/ipred.toml
 SIGNOFF_JOBS ?= 8
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,mutants
 
 .PHONY: ci ci-signoff signoff-lock
 
