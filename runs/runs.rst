@@ -102,6 +102,15 @@ with the macros.
      - 0
      - 
      - 39,295
+   * - `place-neighbor-store <place-neighbor-store.rst>`_
+     - 97d0a1c
+     - placement
+     - -143.7
+     - -18,473
+     - 
+     - 0
+     - 
+     - 39,269
 
 The runs on c08cc3f used a stand-in for the memory BIST, which that
 commit did not have yet.

@@ -20,9 +20,10 @@ set pins_south {scan_* test_mode bist_*}
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 
-# Loop cluster under the line macros (pairs four to six): its centre as a share of the core width,
-# its density, and the share of the logic band over which the shifter's density is limited
-set loop_cluster_instances {u_reconstruction u_reference_builder u_angular_predictor}
+# Loop cluster with the neighbor stores under the line macros (pairs four to six): its centre as a
+# share of the core width, its density, and the share of the logic band over which the shifter's
+# density is limited
+set loop_cluster_instances {u_reconstruction u_reference_builder u_angular_predictor u_neighbor_store}
 set loop_cluster_center 0.5625
 set loop_cluster_density 0.6
 set shifter_depth 0.5

@@ -2,7 +2,7 @@
 
 set synth_corner SS
 set synth_sdc constraints/func.sdc
-set synth_kept_modules {reconstruction reference_builder angular_predictor}
+set synth_kept_modules {reconstruction reference_builder angular_predictor neighbor_store}
 
 # Bar flops without a scan twin, scan flops (swapped in after the floorplan), latches
 # and the flops of the other threshold voltages, so that every register takes the first
