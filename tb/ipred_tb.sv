@@ -119,6 +119,9 @@ module ipred_tb;
   logic [109:0]  last_beat;
   int            check_block;
   int            check_block_end;
+  int            check_res_base;
+  int            res_lead_max;
+  int            res_behind;
   int            first_cmd_cycle;
   int            last_pix_cycle;
   int            last_progress;
@@ -314,6 +317,9 @@ module ipred_tb;
     last_beat = '0;
     check_block = 0;
     check_block_end = blk_count > 0 ? int'(blk_mem[0][15:0]) : 0;
+    check_res_base = 0;
+    res_lead_max = 0;
+    res_behind = 0;
     first_cmd_cycle = -1;
     last_pix_cycle = -1;
     last_progress = cycle;
@@ -411,6 +417,8 @@ module ipred_tb;
         pix_index = pix_index + 1;
         total_beats = total_beats + 1;
         if (pix_index == check_block_end && check_block + 1 < blk_count) begin
+          if (blk_mem[check_block][17])
+            check_res_base = check_res_base + int'(blk_mem[check_block][15:0]);
           check_block = check_block + 1;
           check_block_end = check_block_end + int'(blk_mem[check_block][15:0]);
         end
@@ -419,6 +427,14 @@ module ipred_tb;
     end
     else if (beat !== last_beat)
       error($sformatf("pix outputs changed while pix_valid is 0: held %s, now %s", beat_text(last_beat), beat_text(beat)));
+
+    // residuals accepted beyond the next beat's own, or not yet there
+    if (pix_index < pix_count && blk_mem[check_block][17]) begin
+      if (res_index - (check_res_base + pix_index - (check_block_end - int'(blk_mem[check_block][15:0]))) > res_lead_max)
+        res_lead_max = res_index - (check_res_base + pix_index - (check_block_end - int'(blk_mem[check_block][15:0])));
+      if (res_index <= check_res_base + pix_index - (check_block_end - int'(blk_mem[check_block][15:0])))
+        res_behind = res_behind + 1;
+    end
 
     // bist status: 0 after reset, held after a run
     if (bist_expect == BIST_ZERO && cycle >= reset_cycle + 2 && (bist_done !== 1'b0 || bist_fail !== 16'h0))
@@ -429,18 +445,24 @@ module ipred_tb;
       error($sformatf("bist_done %b bist_fail %04h not held (%04h) after the run", bist_done, bist_fail, bist_held));
   endtask
 
-  // pick the chance of offering a beat on each stream for the next phase
+  // pick the chance of offering a beat on each stream for the next phase; the first two
+  // phases starve the residuals and then the commands, so every seed covers both
+  int phase_count = 0;
+
   task automatic next_phase();
     int kind;
-    kind = random_range(0, 4);
+    kind = phase_count == 0 ? 6 : (phase_count == 1 ? 5 : random_range(0, 6));
+    phase_count = phase_count + 1;
     case (kind)
       0: begin cmd_chance = 128; res_chance = 128; end
       1: begin cmd_chance = 24;  res_chance = 240; end
       2: begin cmd_chance = 240; res_chance = 32;  end
       3: begin cmd_chance = 200; res_chance = 200; end
-      default: begin cmd_chance = 256; res_chance = 96; end
+      4: begin cmd_chance = 256; res_chance = 96;  end
+      5: begin cmd_chance = 0;   res_chance = 256; end
+      default: begin cmd_chance = 256; res_chance = 0; end
     endcase
-    phase_end = cycle + random_range(200, 1200);
+    phase_end = cycle + (kind == 6 ? random_range(50, 300) : random_range(200, 1200));
   endtask
 
   function automatic logic offer(int chance);
@@ -613,6 +635,7 @@ module ipred_tb;
     $display("FIGURE cycles %0d", last_pix_cycle - first_cmd_cycle + 1);
     $display("FIGURE beats %0d", total_beats);
     $display("tb: offered and not accepted: cmd_ in %0d cycles, res_ in %0d cycles", cmd_waits, res_waits);
+    $display("tb: residuals up to %0d beats ahead of the next beat's own, behind it in %0d cycles", res_lead_max, res_behind);
   endtask
 
   task automatic figure_samples_per_cycle();
