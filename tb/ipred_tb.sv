@@ -756,19 +756,24 @@ module ipred_tb;
     int res_first;
     int hold_block;
     int hold_beat;
+    int min_beats;
     logic [31:0] word;
 
     for (int pass = 0; pass < 4; pass++) begin
       if (pass == 1) begin
         // hold residuals back in the middle of a coded luma block of a CU
+        min_beats = 32;
         candidates = 0;
-        first = 0;
-        for (int b = 0; b < blk_count; b++) begin
-          word = blk_mem[b][31:0];
-          if (word[31:28] != 4'd2 && word[17] && word[15:0] >= 16'd4 && first >= pix_count / 4
-              && first < pix_count * 3 / 4)
-            candidates = candidates + 1;
-          first = first + int'(word[15:0]);
+        while (candidates == 0 && min_beats >= 4) begin
+          min_beats = min_beats / 2;
+          first = 0;
+          for (int b = 0; b < blk_count; b++) begin
+            word = blk_mem[b][31:0];
+            if (word[31:28] != 4'd2 && word[17] && int'(word[15:0]) >= min_beats && first >= pix_count / 4
+                && first < pix_count * 3 / 4)
+              candidates = candidates + 1;
+            first = first + int'(word[15:0]);
+          end
         end
         if (candidates == 0) begin
           error("reset_a has no coded luma block of four beats or more in its middle half");
@@ -780,7 +785,7 @@ module ipred_tb;
         hold_block = -1;
         for (int b = 0; b < blk_count && hold_block < 0; b++) begin
           word = blk_mem[b][31:0];
-          if (word[31:28] != 4'd2 && word[17] && word[15:0] >= 16'd4 && first >= pix_count / 4
+          if (word[31:28] != 4'd2 && word[17] && int'(word[15:0]) >= min_beats && first >= pix_count / 4
               && first < pix_count * 3 / 4) begin
             if (pick == 0)
               hold_block = b;
