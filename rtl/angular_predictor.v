@@ -61,10 +61,6 @@ module angular_predictor (
   reg         stage4_shape;
   reg   [2:0] stage4_log2w;
   reg   [2:0] stage4_log2h;
-  reg   [9:0] stage4_dc;
-  reg  [10:0] stage4_plane_a;
-  reg  [10:0] stage4_plane_b;
-  reg  [10:0] stage4_plane_c;
   reg   [1:0] kind;
 
   always @* begin
@@ -92,10 +88,6 @@ module angular_predictor (
     stage4_shape <= beat_shape;
     stage4_log2w <= blk_log2w;
     stage4_log2h <= blk_log2h;
-    stage4_dc <= dc_value;
-    stage4_plane_a <= plane_a[14:4];
-    stage4_plane_b <= plane_b[10:0];
-    stage4_plane_c <= plane_c[10:0];
   end
 
   // Carry the beat through stages 5 to 7
@@ -124,7 +116,10 @@ module angular_predictor (
 
   // Plane prediction adds its doubled offset 2a + 32, every other kind only the rounding 32.
   // Since a = (L + T) * 16, the sum is (L + T + 1) * 32 and only its multiple of 32 is kept.
-  wire [11:0] addend = (stage4_kind == KIND_PLANE) ? {1'b0, stage4_plane_a} + 12'd1 : 12'd1;
+  // DC and plane values are read in stage 4, a cycle after the issue: the reference builder
+  // forms them a cycle after the copy is swapped, so a dependent block can issue as early as
+  // an angular one.
+  wire [11:0] addend = (stage4_kind == KIND_PLANE) ? {1'b0, plane_a[14:4]} + 12'd1 : 12'd1;
 
   always @(posedge clk) begin
     stage5_pass <= stage4_pass;
@@ -211,8 +206,8 @@ module angular_predictor (
 
   // Lanes
   wire [79:0] lane_samples;
-  wire [10:0] plane_b_negated = 11'd0 - stage4_plane_b;
-  wire [10:0] plane_c_negated = 11'd0 - stage4_plane_c;
+  wire [10:0] plane_b_negated = 11'd0 - plane_b[10:0];
+  wire [10:0] plane_c_negated = 11'd0 - plane_c[10:0];
 
   generate
     for (k = 0; k < LANES; k = k + 1) begin : lane
@@ -237,10 +232,10 @@ module angular_predictor (
         .top_sample      (top_column[10*k +: 10]),
         .top_right       (top_right),
         .bottom_left     (bottom_left),
-        .dc_value        (stage4_dc),
-        .plane_b         (stage4_plane_b),
+        .dc_value        (dc_value),
+        .plane_b         (plane_b[10:0]),
         .plane_b_negated (plane_b_negated),
-        .plane_c         (stage4_plane_c),
+        .plane_c         (plane_c[10:0]),
         .plane_c_negated (plane_c_negated),
         .addend          (stage6_addend),
         .bd10            (stage6_bd10),

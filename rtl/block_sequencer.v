@@ -226,7 +226,6 @@ module block_sequencer (
   reg  [1:0] oldest_comp;
   reg  [1:0] newest_comp;
   reg        oldest_started;
-  reg  [1:0] done_age;
   wire       completing = rec_valid && rec_last;
 
   // CTU of the pending block
@@ -320,10 +319,7 @@ module block_sequencer (
   reg  [11:0] credits;
 
   wire [2:0]  next_log2w = next[F_LOG2W +: 3];
-  wire [6:0]  next_mode = next[F_MODE0 +: 7];
-  wire        next_smooth = (next_mode == 7'd0) || (next_mode == 7'd1);
-  wire        next_needs_sums = next_smooth && !next[F_TSCPM];
-  wire        linked_ready = (in_flight == 3'd0) && (!next_needs_sums || (done_age == 2'd2));
+  wire        linked_ready = in_flight == 3'd0;
   wire        credit_ok = credits != 12'd0;
   wire        first_ok = next[F_TSCPM] || !next[F_CBF] || credit_ok;
   wire        activation = next_valid && load_done && !issuing && (!load_linked || linked_ready) && first_ok;
@@ -516,7 +512,6 @@ module block_sequencer (
     if (!rst_n) begin
       in_flight <= 3'd0;
       oldest_started <= 1'b0;
-      done_age <= 2'd2;
       oldest_comp <= 2'd0;
       newest_comp <= 2'd0;
     end
@@ -530,10 +525,6 @@ module block_sequencer (
         oldest_started <= 1'b0;
       else if (rec_valid)
         oldest_started <= 1'b1;
-      if (completing)
-        done_age <= 2'd1;
-      else if (done_age != 2'd2)
-        done_age <= done_age + 2'd1;
     end
   end
 
@@ -549,7 +540,7 @@ module block_sequencer (
   end
 
   assign drain_idle = idle_q;
-  assign active = command_valid | pending_valid | next_valid | issuing | (in_flight != 3'd0) | (done_age != 2'd2) | transfer_busy | request_q
+  assign active = command_valid | pending_valid | next_valid | issuing | (in_flight != 3'd0) | transfer_busy | request_q
                   | beat_valid | res_accept | (fit_state == 2'd1) | (fit_state == 2'd2) | picture_start | (idle_q ^ idle_now);
   assign datapath_active = pending_valid | next_valid | issuing | beat_valid | (in_flight != 3'd0) | transfer_busy | request_q | picture_start;
 

@@ -339,6 +339,7 @@ module ipred #(
   wire [4:0]   corner_x4;
   wire [4:0]   corner_y4;
   wire [9:0]   corner_value;
+  wire         corner_read;
   wire [191:0] depth;
   wire [49:0]  capture_top;
   wire [49:0]  capture_left;
@@ -431,6 +432,7 @@ module ipred #(
     .corner_x4        (corner_x4),
     .corner_y4        (corner_y4),
     .corner_value     (corner_value),
+    .corner_read      (corner_read),
     .depth            (depth),
     .save_top_right   (save_top_right),
     .save_bottom_left (save_bottom_left),
@@ -647,9 +649,10 @@ module ipred #(
     .gated_clk   (clk_sequencer)
   );
 
+  // Clock the neighbor stores also while the reference builder reads the corner
   clock_gate u_cg_neighbor (
     .clk         (clk_root),
-    .enable      (neighbor_active),
+    .enable      (neighbor_active | corner_read),
     .test_enable (scan_en),
     .rst_n       (reset_n_q),
     .gated_clk   (clk_neighbor)

@@ -359,7 +359,14 @@ module neighbor_store (
     endcase
   end
 
-  assign corner_value = row_top_pick ? corner_row_pick : corner_col_pick;
+  // Register the corner beside its stores; the reference builder takes it a cycle later
+  reg [9:0] corner_q;
+
+  always @(posedge clk) begin
+    corner_q <= row_top_pick ? corner_row_pick : corner_col_pick;
+  end
+
+  assign corner_value = corner_q;
 
   // Save the corners of a block when it is issued
   wire [4:0] act_row_group = act_y;

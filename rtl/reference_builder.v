@@ -29,6 +29,7 @@ module reference_builder (
   output     [4:0]    corner_x4,
   output     [4:0]    corner_y4,
   input      [9:0]    corner_value,
+  output              corner_read,
   input      [191:0]  depth,
   output     [9:0]    save_top_right,
   output     [9:0]    save_bottom_left,
@@ -281,9 +282,8 @@ module reference_builder (
   end
 
   always @(posedge clk) begin
-    if (state == STATE_SETUP)
-      corner <= corner_value;
     if (state == STATE_COUNT) begin
+      corner <= corner_value;
       count_top <= top_count;
       count_left <= left_count;
     end
@@ -313,6 +313,7 @@ module reference_builder (
     end
   end
   assign corner_comp = block_comp;
+  assign corner_read = state == STATE_SETUP;
   assign corner_x4 = column[6:2];
   assign corner_y4 = row[6:2];
   assign load_done = state == STATE_READY;
@@ -815,8 +816,17 @@ module reference_builder (
 
   // Start the DC sum with its rounding term
   wire [24:0]        dc_start = dc_both ? (25'd1 << ({1'b0, block_log2w} + {1'b0, block_log2h})) : (top_ok ? {18'd0, width[7:1]} : {18'd0, height[7:1]});
-  // The corner term joins in the step after setup, from the registered corner
-  wire               corner_step = (state == STATE_COUNT) && corner_ok;
+  // The corner term joins in the step after the count, from the registered corner
+  reg                corner_due;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      corner_due <= 1'b0;
+    else
+      corner_due <= state == STATE_COUNT;
+  end
+
+  wire               corner_step = corner_due && corner_ok;
   wire signed [24:0] corner_top = corner_step ? -($signed({15'd0, corner}) <<< (block_log2w - 3'd1)) : 25'sd0;
   wire signed [24:0] corner_left = corner_step ? -($signed({15'd0, corner}) <<< (block_log2h - 3'd1)) : 25'sd0;
 
@@ -835,7 +845,6 @@ module reference_builder (
     end
   end
 
-  // Form DC and plane values as the block becomes active
   // Scale a plane gradient by the size's multiplier and shift, rounded, one constant path a size
   function automatic signed [15:0] plane_slope(input signed [24:0] gradient, input [2:0] size);
     reg signed [30:0] wide;
@@ -860,9 +869,19 @@ module reference_builder (
   wire signed [15:0] plane_left_slope = plane_slope(gradient_left, block_log2h);
   wire [10:0]        plane_corners = {1'b0, bottom_left_sample} + {1'b0, top_right_sample};
 
-  // Clock the active copy only when a block becomes active, and the extension with every beat
+  // Clock the active copy only when a block becomes active, its DC and plane values a cycle
+  // later, and the extension with every beat
+  reg  sums_due;
   wire copy_clk;
+  wire sums_clk;
   wire extension_clk;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      sums_due <= 1'b0;
+    else
+      sums_due <= activate;
+  end
 
   clock_gate u_cg_copy (
     .clk         (clk),
@@ -870,6 +889,14 @@ module reference_builder (
     .test_enable (test_enable),
     .rst_n       (rst_n),
     .gated_clk   (copy_clk)
+  );
+
+  clock_gate u_cg_sums (
+    .clk         (clk),
+    .enable      (sums_due),
+    .test_enable (test_enable),
+    .rst_n       (rst_n),
+    .gated_clk   (sums_clk)
   );
 
   clock_gate u_cg_extension (
@@ -892,15 +919,19 @@ module reference_builder (
 
   // Swap the next copy into the copy that the lanes read
   always @(posedge copy_clk) begin
-    begin
-      ref_corner <= corner_d;
-      ref_top <= top_final;
-      ref_left <= left_final;
-      dc_value <= (top_ok || left_ok) ? dc_scaled[9:0] : middle;
-      plane_a <= {1'b0, plane_corners, 4'd0};
-      plane_b <= plane_top_slope;
-      plane_c <= plane_left_slope;
-    end
+    ref_corner <= corner_d;
+    ref_top <= top_final;
+    ref_left <= left_final;
+  end
+
+  // Form DC and plane values a cycle after the swap, when the sums hold the last bypassed beat.
+  // The lanes read them a cycle after the issue, and the next load starts no earlier than this
+  // cycle, so the block's geometry, sums and next copy are still those of the block.
+  always @(posedge sums_clk) begin
+    dc_value <= (top_ok || left_ok) ? dc_scaled[9:0] : middle;
+    plane_a <= {1'b0, plane_corners, 4'd0};
+    plane_b <= plane_top_slope;
+    plane_c <= plane_left_slope;
   end
 
 endmodule

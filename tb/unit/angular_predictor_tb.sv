@@ -92,6 +92,25 @@ module angular_predictor_tb;
 
   reg beat_final;
 
+  // Present the DC and plane values a cycle after the first issue of their block, as the
+  // reference builder does
+  reg         sums_pending;
+  reg   [9:0] next_dc_value;
+  reg  [15:0] next_plane_a;
+  reg  [15:0] next_plane_b;
+  reg  [15:0] next_plane_c;
+
+  always @(posedge clk) begin
+    if (sums_pending) begin
+      #0.1;
+      dc_value = next_dc_value;
+      plane_a = next_plane_a;
+      plane_b = next_plane_b;
+      plane_c = next_plane_c;
+      sums_pending = 1'b0;
+    end
+  end
+
   // Time every beat at the edge that samples it
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -194,6 +213,7 @@ module angular_predictor_tb;
     beat_shape = 1'b0;
     beat_last = 1'b0;
     beat_final = 1'b0;
+    sums_pending = 1'b0;
     blk_tag = 8'd0;
     repeat (4) @(posedge clk);
     #0.1;
@@ -237,10 +257,11 @@ module angular_predictor_tb;
                 ref_top[10*i +: 10] = vectors[base + 3 + i][9:0];
                 ref_left[10*i +: 10] = vectors[base + 131 + i][9:0];
               end
-              dc_value = vectors[base + 387][9:0];
-              plane_a = vectors[base + 388][15:0];
-              plane_b = vectors[base + 389][15:0];
-              plane_c = vectors[base + 390][15:0];
+              next_dc_value = vectors[base + 387][9:0];
+              next_plane_a = vectors[base + 388][15:0];
+              next_plane_b = vectors[base + 389][15:0];
+              next_plane_c = vectors[base + 390][15:0];
+              sums_pending = 1'b1;
             end
           end
           beat = beat + 1;
