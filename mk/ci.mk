@@ -14,4 +14,4 @@ ci-signoff:
 signoff-lock:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock --out $(BUILD)/signoff/lock
 
-ci: ci-signoff
+ci: ci-signoff ci-flow
