@@ -9,9 +9,9 @@ module angular_predictor (
   input     [639:0] ref_ext0,
   input     [639:0] ref_ext1,
   input       [9:0] dc_value,
-  input      [15:0] plane_a,
-  input      [15:0] plane_b,
-  input      [15:0] plane_c,
+  input      [10:0] plane_a,
+  input      [10:0] plane_b,
+  input      [10:0] plane_c,
   input             beat_valid,
   input             beat_pass,
   input       [5:0] beat_x,
@@ -115,11 +115,12 @@ module angular_predictor (
   reg         stage7_tscpm;
 
   // Plane prediction adds its doubled offset 2a + 32, every other kind only the rounding 32.
-  // Since a = (L + T) * 16, the sum is (L + T + 1) * 32 and only its multiple of 32 is kept.
+  // Since a = (L + T) * 16, the sum is (L + T + 1) * 32 and only its multiple of 32 is kept,
+  // so plane_a carries L + T.
   // DC and plane values are read in stage 4, a cycle after the issue: the reference builder
   // forms them a cycle after the copy is swapped, so a dependent block can issue as early as
   // an angular one.
-  wire [11:0] addend = (stage4_kind == KIND_PLANE) ? {1'b0, plane_a[14:4]} + 12'd1 : 12'd1;
+  wire [11:0] addend = (stage4_kind == KIND_PLANE) ? {1'b0, plane_a} + 12'd1 : 12'd1;
 
   always @(posedge clk) begin
     stage5_pass <= stage4_pass;
@@ -206,8 +207,8 @@ module angular_predictor (
 
   // Lanes
   wire [79:0] lane_samples;
-  wire [10:0] plane_b_negated = 11'd0 - plane_b[10:0];
-  wire [10:0] plane_c_negated = 11'd0 - plane_c[10:0];
+  wire [10:0] plane_b_negated = 11'd0 - plane_b;
+  wire [10:0] plane_c_negated = 11'd0 - plane_c;
 
   generate
     for (k = 0; k < LANES; k = k + 1) begin : lane
@@ -233,9 +234,9 @@ module angular_predictor (
         .top_right       (top_right),
         .bottom_left     (bottom_left),
         .dc_value        (dc_value),
-        .plane_b         (plane_b[10:0]),
+        .plane_b         (plane_b),
         .plane_b_negated (plane_b_negated),
-        .plane_c         (plane_c[10:0]),
+        .plane_c         (plane_c),
         .plane_c_negated (plane_c_negated),
         .addend          (stage6_addend),
         .bd10            (stage6_bd10),

@@ -399,9 +399,9 @@ module ipred #(
   wire [639:0]  ref_ext0;
   wire [639:0]  ref_ext1;
   wire [9:0]    dc_value;
-  wire [15:0]   plane_a;
-  wire [15:0]   plane_b;
-  wire [15:0]   plane_c;
+  wire [10:0]   plane_a;
+  wire [10:0]   plane_b;
+  wire [10:0]   plane_c;
 
   reference_builder u_reference_builder (
     .clk              (clk_reference),

@@ -22,10 +22,6 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/angular_lane.v" -match "*'total'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/weighting.v" -match "*'offset_scaled'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/weighting.v" -match "*'shifted'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/weighting.v" -match "*'total'*"
-// Plane gradients stay within 11 bits (at most 312 in magnitude), so their top bits go unread
-lint_off -rule UNUSEDSIGNAL -file "*rtl/angular_predictor.v" -match "*'plane_*'[15:11]*"
-// The plane offset a = (L + T) * 16 is a multiple of 16 below 2^15
-lint_off -rule UNUSEDSIGNAL -file "*rtl/angular_predictor.v" -match "*'plane_a'[15,3:0]*"
 // CCP writes are four-sample aligned and TSCPM chroma rows stay below 32
 lint_off -rule UNUSEDSIGNAL -file "*rtl/cross_component.v" -match "*'ccp_wr_x'[1:0]*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/cross_component.v" -match "*'beat_y'[5]*"

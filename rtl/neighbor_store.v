@@ -68,7 +68,7 @@ module neighbor_store (
   reg  [119:0] read_luma;
   reg  [119:0] read_chroma;
 
-  // Map a column store entry to its line word and sample for the CTU size
+  // Map a column store entry to its line word for the CTU size
   function automatic integer luma_word(input integer entry, input [1:0] size);
     integer ctu;
     begin
@@ -81,19 +81,6 @@ module neighbor_store (
         luma_word = 3 + (entry - 32) / 12;
       else
         luma_word = ((ctu == 128) ? 11 : 6) + (entry - ctu) / 12;
-    end
-  endfunction
-
-  function automatic integer luma_sample(input integer entry, input [1:0] size);
-    integer ctu;
-    begin
-      ctu = (size == 2'd0) ? 32 : ((size == 2'd2) ? 128 : 64);
-      if (entry < ctu)
-        luma_sample = entry % 12;
-      else if (ctu == 32 && entry >= 64)
-        luma_sample = (entry - 64) % 12;
-      else
-        luma_sample = (entry - ctu) % 12;
     end
   endfunction
 
@@ -112,18 +99,50 @@ module neighbor_store (
     end
   endfunction
 
-  function automatic integer chroma_sample(input integer entry, input [1:0] size);
-    integer ctu;
-    begin
-      ctu = (size == 2'd0) ? 16 : ((size == 2'd2) ? 64 : 32);
-      if (entry < ctu)
-        chroma_sample = entry % 6;
-      else if (ctu == 16 && entry >= 32)
-        chroma_sample = (entry - 32) % 6;
-      else
-        chroma_sample = (entry - ctu) % 6;
+  // Rotate the captured line word so that each column entry takes a fixed sample: the words of
+  // the head right of a CTU start 4 or 8 luma samples (2 or 4 chroma pairs) off the entry's
+  // place in a word of 12 samples (6 pairs)
+  reg  [1:0]   rotation;
+
+  always @(*) begin
+    case (cfg_ctu_size)
+      2'd0: rotation = (read_capture_word >= 5'd6) ? 2'd2 : ((read_capture_word >= 5'd3) ? 2'd1 : 2'd0);
+      2'd2: rotation = (read_capture_word >= 5'd11) ? 2'd1 : 2'd0;
+      default: rotation = (read_capture_word >= 5'd6) ? 2'd2 : 2'd0;
+    endcase
+  end
+
+  wire [119:0] line_luma = (rotation == 2'd2) ? {read_luma[79:0], read_luma[119:80]}
+                         : ((rotation == 2'd1) ? {read_luma[39:0], read_luma[119:40]} : read_luma);
+  wire [119:0] line_chroma = (rotation == 2'd2) ? {read_chroma[79:0], read_chroma[119:80]}
+                           : ((rotation == 2'd1) ? {read_chroma[39:0], read_chroma[119:40]} : read_chroma);
+
+  // Steer the beat halves to the even and odd 4-sample groups: the low half of a row of 8 goes
+  // to its own group, the high half and the lower row of a 4-wide beat to the one it names
+  wire [39:0] beat_even = (!rec_shape && !rec_group[0]) ? rec_data[39:0] : rec_data[79:40];
+  wire [39:0] beat_odd = (!rec_shape && rec_group[0]) ? rec_data[39:0] : rec_data[79:40];
+
+  // Merge beat and line data once for each place a group or pair can take: the beat half by the
+  // group's parity, the line samples by the place in the word. No beat is reconstructed while the
+  // line words of a CTU are captured, so a store write takes the beat whenever one is valid.
+  wire         luma_beat = rec_valid && !rec_chroma;
+  wire         chroma_beat = rec_valid && rec_chroma;
+  wire [239:0] luma_source;
+  wire [239:0] cb_source;
+  wire [239:0] cr_source;
+
+  generate
+    for (g = 0; g < 6; g = g + 1) begin : luma_place
+      wire [39:0] beat_data = (g % 2 == 1) ? beat_odd : beat_even;
+      assign luma_source[40*g +: 40] = luma_beat ? beat_data : line_luma[40*(g%3) +: 40];
     end
-  endfunction
+    for (g = 0; g < 12; g = g + 1) begin : chroma_place
+      wire [19:0] beat_data = ((g / 2) % 2 == 1) ? beat_odd[20*(g%2) +: 20] : beat_even[20*(g%2) +: 20];
+      localparam integer PAIR = (2*g) % 6;
+      assign cb_source[20*g +: 20] = chroma_beat ? beat_data : {line_chroma[20*PAIR + 20 +: 10], line_chroma[20*PAIR +: 10]};
+      assign cr_source[20*g +: 20] = chroma_beat ? beat_data : {line_chroma[20*PAIR + 30 +: 10], line_chroma[20*PAIR + 10 +: 10]};
+    end
+  endgenerate
 
   // Write the luma column store from beats and line reads, a clock gate for each 4-sample group
   generate
@@ -131,12 +150,12 @@ module neighbor_store (
       localparam integer WORD32 = luma_word(4*g, 2'd0);
       localparam integer WORD64 = luma_word(4*g, 2'd1);
       localparam integer WORD128 = luma_word(4*g, 2'd2);
-      wire [4:0] word = (cfg_ctu_size == 2'd0) ? WORD32[4:0] : ((cfg_ctu_size == 2'd2) ? WORD128[4:0] : WORD64[4:0]);
-      wire       beat_low = !rec_shape && ({1'b0, rec_group} == g);
-      wire       beat_high = rec_shape ? ({1'b0, rec_group} == g) : ({1'b0, rec_group} + 6'd1 == g);
-      wire       beat_write = rec_valid && !rec_chroma && (g < 32) && (beat_low || beat_high);
-      wire       line_write = read_capture_valid && (read_capture_word == word);
-      wire       group_clk;
+      wire [4:0]  word = (cfg_ctu_size == 2'd0) ? WORD32[4:0] : ((cfg_ctu_size == 2'd2) ? WORD128[4:0] : WORD64[4:0]);
+      wire        beat_low = !rec_shape && ({1'b0, rec_group} == g);
+      wire        beat_high = rec_shape ? ({1'b0, rec_group} == g) : ({1'b0, rec_group} + 6'd1 == g);
+      wire        beat_write = rec_valid && !rec_chroma && (g < 32) && (beat_low || beat_high);
+      wire        line_write = read_capture_valid && (read_capture_word == word);
+      wire        group_clk;
 
       clock_gate u_cg_group (
         .clk         (clk),
@@ -147,15 +166,10 @@ module neighbor_store (
       );
 
       for (t = 4*g; t < 4*g + 4; t = t + 1) begin : lane
-        localparam integer SAMPLE32 = luma_sample(t, 2'd0);
-        localparam integer SAMPLE64 = luma_sample(t, 2'd1);
-        localparam integer SAMPLE128 = luma_sample(t, 2'd2);
         localparam integer LANE = t % 4;
-        wire [9:0] line_sample = (cfg_ctu_size == 2'd0) ? read_luma[10*SAMPLE32 +: 10]
-                               : ((cfg_ctu_size == 2'd2) ? read_luma[10*SAMPLE128 +: 10] : read_luma[10*SAMPLE64 +: 10]);
         reg [9:0] sample;
         always @(posedge group_clk) begin
-          sample <= beat_write ? (beat_high ? rec_data[40 + 10*LANE +: 10] : rec_data[10*LANE +: 10]) : line_sample;
+          sample <= luma_source[40*(g%6) + 10*LANE +: 10];
         end
         assign column_y[10*t +: 10] = sample;
       end
@@ -170,15 +184,15 @@ module neighbor_store (
       localparam integer WORD32 = chroma_word(2*g, 2'd1);
       localparam integer WORD64 = chroma_word(2*g, 2'd2);
       localparam [5:0] GROUP = g / 2;
-      wire [4:0] word = (cfg_ctu_size == 2'd0) ? WORD16[4:0] : ((cfg_ctu_size == 2'd2) ? WORD64[4:0] : WORD32[4:0]);
-      wire       beat_low = !rec_shape && ({1'b0, rec_group} == GROUP);
-      wire       beat_high = rec_shape ? ({1'b0, rec_group} == GROUP) : ({1'b0, rec_group} + 6'd1 == GROUP);
-      wire       beat_hit = rec_valid && (g < 32) && (beat_low || beat_high);
-      wire       line_write = read_capture_valid && (read_capture_word == word);
-      wire       cb_write = beat_hit && (rec_comp == 2'd1);
-      wire       cr_write = beat_hit && (rec_comp == 2'd2);
-      wire       cb_clk;
-      wire       cr_clk;
+      wire [4:0]  word = (cfg_ctu_size == 2'd0) ? WORD16[4:0] : ((cfg_ctu_size == 2'd2) ? WORD64[4:0] : WORD32[4:0]);
+      wire        beat_low = !rec_shape && ({1'b0, rec_group} == GROUP);
+      wire        beat_high = rec_shape ? ({1'b0, rec_group} == GROUP) : ({1'b0, rec_group} + 6'd1 == GROUP);
+      wire        beat_hit = rec_valid && (g < 32) && (beat_low || beat_high);
+      wire        line_write = read_capture_valid && (read_capture_word == word);
+      wire        cb_write = beat_hit && (rec_comp == 2'd1);
+      wire        cr_write = beat_hit && (rec_comp == 2'd2);
+      wire        cb_clk;
+      wire        cr_clk;
 
       clock_gate u_cg_cb (
         .clk         (clk),
@@ -197,22 +211,13 @@ module neighbor_store (
       );
 
       for (t = 2*g; t < 2*g + 2; t = t + 1) begin : lane
-        localparam integer SAMPLE16 = chroma_sample(t, 2'd0);
-        localparam integer SAMPLE32 = chroma_sample(t, 2'd1);
-        localparam integer SAMPLE64 = chroma_sample(t, 2'd2);
-        localparam integer LANE = t % 4;
-        wire [9:0] line_cb = (cfg_ctu_size == 2'd0) ? read_chroma[20*SAMPLE16 +: 10]
-                           : ((cfg_ctu_size == 2'd2) ? read_chroma[20*SAMPLE64 +: 10] : read_chroma[20*SAMPLE32 +: 10]);
-        wire [9:0] line_cr = (cfg_ctu_size == 2'd0) ? read_chroma[20*SAMPLE16 + 10 +: 10]
-                           : ((cfg_ctu_size == 2'd2) ? read_chroma[20*SAMPLE64 + 10 +: 10] : read_chroma[20*SAMPLE32 + 10 +: 10]);
-        wire [9:0] beat_sample = beat_high ? rec_data[40 + 10*LANE +: 10] : rec_data[10*LANE +: 10];
         reg [9:0] cb_sample;
         reg [9:0] cr_sample;
         always @(posedge cb_clk) begin
-          cb_sample <= cb_write ? beat_sample : line_cb;
+          cb_sample <= cb_source[20*(g%12) + 10*(t%2) +: 10];
         end
         always @(posedge cr_clk) begin
-          cr_sample <= cr_write ? beat_sample : line_cr;
+          cr_sample <= cr_source[20*(g%12) + 10*(t%2) +: 10];
         end
         assign column_cb[10*t +: 10] = cb_sample;
         assign column_cr[10*t +: 10] = cr_sample;
@@ -220,13 +225,17 @@ module neighbor_store (
     end
   endgenerate
 
-  // Write the row stores with the rightmost sample of each beat row, a clock gate for each row
+  // Write the row stores with the rightmost sample of each beat row, a clock gate for each row;
+  // the lower row of a 4-wide beat lands on the entry of the other parity
+  wire [9:0] row_even = (rec_shape && rec_row[0]) ? rec_data[79:70] : rec_right0;
+  wire [9:0] row_odd = (rec_shape && !rec_row[0]) ? rec_data[79:70] : rec_right0;
+
   generate
     for (t = 0; t < 128; t = t + 1) begin : row_entry
       localparam [6:0] ROW = t;
       wire first = rec_row == ROW;
       wire second = rec_shape && (rec_row + 7'd1 == ROW);
-      wire [9:0] sample = second ? rec_data[79:70] : rec_right0;
+      wire [9:0] sample = (t % 2 == 1) ? row_odd : row_even;
       wire luma_write = rec_valid && !rec_chroma && (first || second);
       wire luma_clk;
 

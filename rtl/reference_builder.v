@@ -47,9 +47,9 @@ module reference_builder (
   output     [639:0]  ref_ext0,
   output     [639:0]  ref_ext1,
   output reg [9:0]    dc_value,
-  output reg [15:0]   plane_a,
-  output reg [15:0]   plane_b,
-  output reg [15:0]   plane_c
+  output reg [10:0]   plane_a,
+  output reg [10:0]   plane_b,
+  output reg [10:0]   plane_c
 );
 
   genvar i;
@@ -352,6 +352,13 @@ module reference_builder (
   wire [127:0] row_first = row_inside ? (128'd1 << bypass_row[6:0]) : 128'd0;
   wire [127:0] row_second = rec_shape ? {row_first[126:0], 1'b0} : 128'd0;
 
+  // Steer the bypassed beat by the parity of the entry it reaches: the low half of a row of 8
+  // goes to its own group, the high half and the lower row of a 4-wide beat to the next entry
+  wire [39:0] bypass_even = (!rec_shape && !bypass_group[0]) ? rec_data[39:0] : rec_data[79:40];
+  wire [39:0] bypass_odd = (!rec_shape && bypass_group[0]) ? rec_data[39:0] : rec_data[79:40];
+  wire [9:0]  bypass_left_even = (rec_shape && !bypass_row[0]) ? rec_data[39:30] : rec_data[79:70];
+  wire [9:0]  bypass_left_odd = (rec_shape && bypass_row[0]) ? rec_data[39:30] : rec_data[79:70];
+
   // Next copy: loaded groups and bypassed edges, a clock gate for each top group and left entry
   wire [1279:0] next_top;
   wire [1279:0] next_left;
@@ -377,7 +384,7 @@ module reference_builder (
       );
 
       always @(posedge group_clk) begin
-        samples <= bypass_hit ? (high ? rec_data[79:40] : rec_data[39:0]) : store_data[40*(i%4) +: 40];
+        samples <= bypass_hit ? ((i % 2 == 1) ? bypass_odd : bypass_even) : store_data[40*(i%4) +: 40];
       end
 
       assign next_top[40*i +: 40] = samples;
@@ -406,7 +413,7 @@ module reference_builder (
       );
 
       always @(posedge entry_clk) begin
-        sample <= bypass_hit ? ((rec_shape && !second) ? rec_data[39:30] : rec_data[79:70]) : store_data[10*(i%16) +: 10];
+        sample <= bypass_hit ? ((i % 2 == 1) ? bypass_left_odd : bypass_left_even) : store_data[10*(i%16) +: 10];
       end
 
       assign next_left[10*i +: 10] = sample;
@@ -830,6 +837,16 @@ module reference_builder (
   wire signed [24:0] corner_top = corner_step ? -($signed({15'd0, corner}) <<< (block_log2w - 3'd1)) : 25'sd0;
   wire signed [24:0] corner_left = corner_step ? -($signed({15'd0, corner}) <<< (block_log2h - 3'd1)) : 25'sd0;
 
+  // Weigh each edge's load contribution a stage before it is summed, the corner term with it.
+  // The load has cycles to spare until activation, the bypass none.
+  reg  signed [24:0] load_top_term;
+  reg  signed [24:0] load_left_term;
+
+  always @(posedge clk) begin
+    load_top_term <= corner_top + load_weight_q * $signed({1'b0, load_top_sum_q}) + $signed({7'd0, load_top_moment_q}) - $signed({9'd0, load_top_corner_q});
+    load_left_term <= corner_left + load_weight_q * $signed({1'b0, load_left_sum_q}) + $signed({7'd0, load_left_moment_q}) - $signed({9'd0, load_left_corner_q});
+  end
+
   always @(posedge clk) begin
     if (state == STATE_SETUP) begin
       dc_sum <= dc_start;
@@ -838,35 +855,51 @@ module reference_builder (
     end
     else begin
       dc_sum <= dc_sum + {5'd0, load_dc_q} + {5'd0, bypass_dc_q};
-      gradient_top <= gradient_top + corner_top + load_weight_q * $signed({1'b0, load_top_sum_q}) + $signed({7'd0, load_top_moment_q}) - $signed({9'd0, load_top_corner_q})
+      gradient_top <= gradient_top + load_top_term
                       + bypass_weight_q * $signed({1'b0, bypass_top_sum_q}) + $signed({8'd0, bypass_top_moment_q}) - $signed({9'd0, bypass_top_corner_q});
-      gradient_left <= gradient_left + corner_left + load_weight_q * $signed({1'b0, load_left_sum_q}) + $signed({7'd0, load_left_moment_q}) - $signed({9'd0, load_left_corner_q})
+      gradient_left <= gradient_left + load_left_term
                        + bypass_weight_q * $signed({1'b0, bypass_left_sum_q}) + $signed({8'd0, bypass_left_moment_q}) - $signed({9'd0, bypass_left_corner_q});
     end
   end
 
-  // Scale a plane gradient by the size's multiplier and shift, rounded, one constant path a size
-  function automatic signed [15:0] plane_slope(input signed [24:0] gradient, input [2:0] size);
-    reg signed [30:0] wide;
+  // Scale a plane gradient by the size's multiplier and shift, rounded, on one multiplier
+  function automatic signed [10:0] plane_slope(input signed [24:0] gradient, input [2:0] size);
+    reg        [4:0]  multiplier;
+    reg signed [30:0] rounding;
+    reg signed [30:0] product;
     reg signed [30:0] scaled;
     begin
-      wide = {{6{gradient[24]}}, gradient};
       case (size)
-        3'd2: scaled = (wide * 31'sd13 + 31'sd64) >>> 7;
-        3'd3: scaled = (wide * 31'sd17 + 31'sd512) >>> 10;
-        3'd4: scaled = (wide * 31'sd5 + 31'sd1024) >>> 11;
-        3'd5: scaled = (wide * 31'sd11 + 31'sd16384) >>> 15;
-        default: scaled = (wide * 31'sd23 + 31'sd262144) >>> 19;
+        3'd2: multiplier = 5'd13;
+        3'd3: multiplier = 5'd17;
+        3'd4: multiplier = 5'd5;
+        3'd5: multiplier = 5'd11;
+        default: multiplier = 5'd23;
       endcase
-      plane_slope = scaled[15:0];
+      case (size)
+        3'd2: rounding = 31'sd64;
+        3'd3: rounding = 31'sd512;
+        3'd4: rounding = 31'sd1024;
+        3'd5: rounding = 31'sd16384;
+        default: rounding = 31'sd262144;
+      endcase
+      product = {{6{gradient[24]}}, gradient} * $signed({26'd0, multiplier}) + rounding;
+      case (size)
+        3'd2: scaled = product >>> 7;
+        3'd3: scaled = product >>> 10;
+        3'd4: scaled = product >>> 11;
+        3'd5: scaled = product >>> 15;
+        default: scaled = product >>> 19;
+      endcase
+      plane_slope = scaled[10:0];
     end
   endfunction
 
   wire [3:0]         dc_shift = dc_both ? block_log2w + block_log2h + 4'd1 : (top_ok ? {1'b0, block_log2w} : {1'b0, block_log2h});
   wire [24:0]        dc_scaled = dc_sum >> dc_shift;
   // A gradient stays 0 for an edge that is not available: no sample of it is loaded or bypassed
-  wire signed [15:0] plane_top_slope = plane_slope(gradient_top, block_log2w);
-  wire signed [15:0] plane_left_slope = plane_slope(gradient_left, block_log2h);
+  wire signed [10:0] plane_top_slope = plane_slope(gradient_top, block_log2w);
+  wire signed [10:0] plane_left_slope = plane_slope(gradient_left, block_log2h);
   wire [10:0]        plane_corners = {1'b0, bottom_left_sample} + {1'b0, top_right_sample};
 
   // Clock the active copy only when a block becomes active, its DC and plane values a cycle
@@ -929,7 +962,7 @@ module reference_builder (
   // cycle, so the block's geometry, sums and next copy are still those of the block.
   always @(posedge sums_clk) begin
     dc_value <= (top_ok || left_ok) ? dc_scaled[9:0] : middle;
-    plane_a <= {1'b0, plane_corners, 4'd0};
+    plane_a <= plane_corners;
     plane_b <= plane_top_slope;
     plane_c <= plane_left_slope;
   end

@@ -12,9 +12,9 @@ module angular_predictor_tb;
   reg  [639:0] ref_ext0;
   reg  [639:0] ref_ext1;
   reg    [9:0] dc_value;
-  reg   [15:0] plane_a;
-  reg   [15:0] plane_b;
-  reg   [15:0] plane_c;
+  reg   [10:0] plane_a;
+  reg   [10:0] plane_b;
+  reg   [10:0] plane_c;
   reg          beat_valid;
   reg          beat_pass;
   reg    [5:0] beat_x;
@@ -96,9 +96,9 @@ module angular_predictor_tb;
   // reference builder does
   reg         sums_pending;
   reg   [9:0] next_dc_value;
-  reg  [15:0] next_plane_a;
-  reg  [15:0] next_plane_b;
-  reg  [15:0] next_plane_c;
+  reg  [10:0] next_plane_a;
+  reg  [10:0] next_plane_b;
+  reg  [10:0] next_plane_c;
 
   always @(posedge clk) begin
     if (sums_pending) begin
@@ -258,9 +258,10 @@ module angular_predictor_tb;
                 ref_left[10*i +: 10] = vectors[base + 131 + i][9:0];
               end
               next_dc_value = vectors[base + 387][9:0];
-              next_plane_a = vectors[base + 388][15:0];
-              next_plane_b = vectors[base + 389][15:0];
-              next_plane_c = vectors[base + 390][15:0];
+              // The vector holds a = (L + T) * 16, the port L + T
+              next_plane_a = vectors[base + 388][14:4];
+              next_plane_b = vectors[base + 389][10:0];
+              next_plane_c = vectors[base + 390][10:0];
               sums_pending = 1'b1;
             end
           end
