@@ -1,0 +1,53 @@
+# Back-end stage databases
+
+source flow/open.tcl
+
+# Route clock trunks on M5 and above, where the resistance is a third of the default estimate's
+set clock_layers M5-M7
+set clock_wire_layer M5
+
+# Read the slow and fast libraries, the macro's in both
+proc read_corner_libraries {} {
+  global flow_vts
+  define_corners slow fast
+  foreach lib [liberty_files SS $flow_vts] {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [liberty_files FF $flow_vts] {
+    read_liberty -corner fast $lib
+  }
+}
+
+# Read the wire values, with clock wires on their own layer
+proc read_wire_values {} {
+  global platform_dir clock_wire_layer
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer $clock_wire_layer
+}
+
+# Read the constraints, with propagated clocks once the tree stands
+proc read_constraints {tree_built} {
+  global layout_sdc
+  set ::clock_tree_built $tree_built
+  read_sdc $layout_sdc
+}
+
+# Open an earlier stage's database at both corners
+proc open_corners {stage tree_built} {
+  global build
+  read_corner_libraries
+  read_db $build/$stage/ipred.odb
+  read_wire_values
+  read_constraints $tree_built
+  set_layers
+}
+
+# Report setup at the slow corner and hold at the fast one
+proc report_slack {stage} {
+  set setup [sta::worst_slack -max -corner slow]
+  set tns [sta::total_negative_slack -max]
+  set hold_fast [sta::worst_slack -min -corner fast]
+  set hold_slow [sta::worst_slack -min -corner slow]
+  puts [format "%s: setup WNS %.1f ps, TNS %.1f ps (slow); hold WNS %.1f ps (fast), %.1f ps (slow)" \
+    $stage $setup $tns $hold_fast $hold_slow]
+}
