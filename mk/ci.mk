@@ -2,7 +2,7 @@
 
 SIGNOFF_CONFIG := signoff/ipred.toml
 SIGNOFF_JOBS ?= 8
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-signoff signoff-lock
 
@@ -15,3 +15,10 @@ signoff-lock:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock --out $(BUILD)/signoff/lock
 
 ci: ci-signoff ci-flow
+
+.PHONY: signoff
+
+# rebuild the layout to GDS with its ECO and views, then run every check
+signoff: views
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4 --out $(BUILD)/signoff/ipred
+	$(MAKE) checks
