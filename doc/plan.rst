@@ -1068,6 +1068,33 @@ cells.
    * - SRAM clock
      - macro clock pins on the register tree, early offset about 50 ps at FF (90 ps at SS)
 
+The first synthesis of the full RTL (commit 2fd3c79, in the run table of
+``runs/``) replaced the estimate. Its logic is
+about 1.5 times the estimated area, so the core grew and the channels widened,
+because the macro row spans the whole core width with its outer macros flush.
+
+.. list-table:: From the first synthesis
+   :header-rows: 1
+   :widths: 24 76
+
+   * - item
+     - value
+   * - logic
+     - 105,011 cells, 22,123 flops, 13,331 um2 of logic cells
+   * - cells and macros
+     - 35,803 um2
+   * - core
+     - 359.856 x 179.820 um (2:1), 56% starting utilization of cells and macros
+   * - die
+     - 365.256 x 185.220 um
+   * - channel
+     - 11.54 um ((359.856 - 16 x 16.72) / 8)
+   * - logic band
+     - 359.9 x 95.8 um below the macro band
+
+The channel width follows from the core width, so it moves with the logic
+area until RTL freeze.
+
 ::
 
    north | res res | res res | res res | luL luL | luL chL | chL chL | ccp ccp | ccp ccp |
