@@ -176,10 +176,30 @@ conformance streams they are not confirmed against the standard.
        write.
      - narrow run
 
+   * - S4
+     - A CTU's bottom row is written to the line SRAM when the next CTU's first block is
+       issued, but the CTU's last block (a Cr block) is not yet reconstructed into the
+       column store then, so the next CTU row would read a stale line.
+     - serious
+     - The bottom-row write waits until the CTU's last block is reconstructed, and the CTU
+       start load waits for the write.
+     - narrow and config runs (the reference model's planted early write fails both)
+   * - S5
+     - The reconstructed edge reaches the next reference copy through the reconstruction
+       register, and DC and plane values were sampled when the block became active, so a
+       DC or plane dependent took 11 cycles, leaving no margin under the bound.
+     - minor
+     - DC and plane values are formed a cycle after activation, as angular windows are, so
+       every dependent block takes 10 cycles.
+     - dt run (every transition measured)
 
 Runs passed so far
 ==================
 
-None of the runs named above has been run yet, so none has passed. The bench
-runs are smoke, modes, dt, sawp, tscpm, cu64, workload, stalls, reset, bist,
-config and narrow, and the flow runs are synthesis, placement and the sign-off.
+Every bench run named above passes on the RTL at commit 81be82f: smoke,
+modes, dt, sawp, tscpm, cu64, workload, stalls, reset, bist, config and
+narrow, with dt_loop_cycles 10 and cu64_cycles 512. Synthesis and placement
+have run; placement still misses setup at the slow corner (WNS -143.7 ps on
+commit 2fd3c79), so the budget rows R7 and R8 are covered only up to
+placement. The clock tree report that R8 names, and the sign-off run, have
+not run yet.
