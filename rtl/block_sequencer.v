@@ -214,9 +214,17 @@ module block_sequencer (
       pending_valid <= 1'b0;
   end
 
+  // Place the block in its CTU as it is generated, since the CTU size holds while blocks are pending
+  wire [2:0]  ctu_log2 = (cfg_ctu_size == 2'd0) ? 3'd5 : ((cfg_ctu_size == 2'd2) ? 3'd7 : 3'd6);
+  reg  [7:0]  pending_ctu_x;
+  reg  [7:0]  pending_ctu_y;
+
   always @(posedge clk) begin
-    if (generate_block)
+    if (generate_block) begin
       pending <= block;
+      pending_ctu_x <= block_x[12:5] >> (ctu_log2 - 3'd5);
+      pending_ctu_y <= block_y[12:5] >> (ctu_log2 - 3'd5);
+    end
   end
 
   assign command_ready = generate_block && last_part;
@@ -229,11 +237,8 @@ module block_sequencer (
   wire       completing = rec_valid && rec_last;
 
   // CTU of the pending block
-  wire [2:0]  ctu_log2 = (cfg_ctu_size == 2'd0) ? 3'd5 : ((cfg_ctu_size == 2'd2) ? 3'd7 : 3'd6);
   wire [12:0] pending_x = pending[F_X +: 13];
   wire [12:0] pending_y = pending[F_Y +: 13];
-  wire [7:0]  pending_ctu_x = pending_x[12:5] >> (ctu_log2 - 3'd5);
-  wire [7:0]  pending_ctu_y = pending_y[12:5] >> (ctu_log2 - 3'd5);
   wire        pending_luma = pending[F_COMP +: 2] == 2'd0;
   reg         ctu_valid;
   reg  [7:0]  ctu_x;

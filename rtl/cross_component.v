@@ -89,27 +89,34 @@ module cross_component (
   assign owner_ready = (read_half ? written_half1 : written_half0) == needed;
   assign ccp_owner_written = owner_ready;
 
-  // Choose the read of this cycle
+  // Choose the read of this cycle. Both words of a beat are read ahead of it: the fit reads those
+  // of the first beat, and each beat reads the first word of the next beat in its own cycle and
+  // the second word in the cycle after, so that the prediction has its words a cycle earlier.
   reg        prefetch_pending;
   reg  [7:0] prefetch_address;
   reg  [2:0] state;
+  reg  [1:0] fetch_wait;
 
-  wire       beat_read = beat_valid && blk_tscpm;
-  wire [7:0] beat_address = {beat_y[4:0], beat_x[4:2]};
-  wire [7:0] second_address = beat_shape ? beat_address + 8'd8 : beat_address + 8'd1;
-  wire       fit_read = (state == STATE_FETCH) && owner_ready;
-  wire       prefetch_read = prefetch_pending || fit_read;
-  wire       read = beat_read || prefetch_read;
-  wire [7:0] read_address = beat_read ? second_address : (fit_read ? 8'd0 : prefetch_address);
-
-  // Predict the first half of the next beat
+  // Predict the next beat in raster order
   wire [5:0] last_x = (6'd1 << blk_log2w) - 6'd8;
   wire       row_end = beat_shape || (beat_x == last_x);
   wire [4:0] next_row = beat_y[4:0] + {3'd0, beat_shape, row_end & ~beat_shape};
   wire [2:0] next_group = row_end ? 3'd0 : beat_x[4:2] + 3'd2;
 
+  wire       beat_read = beat_valid && blk_tscpm;
+  wire       ahead_read = beat_read && !beat_last;
+  wire       fit_read = (state == STATE_FETCH) && owner_ready;
+  wire       fetch_second = (state == STATE_WAIT) && (fetch_wait == 2'd0);
+  wire       first_read = fit_read || ahead_read;
+  wire       second_read = fetch_second || prefetch_pending;
+  wire       read = first_read || second_read;
+  wire [7:0] first_address = fit_read ? 8'd0 : {next_row, next_group};
+  wire       first_shape = fit_read ? (blk_log2w == 3'd2) : beat_shape;
+  wire [7:0] read_address = first_read ? first_address : prefetch_address;
+
   always @(posedge clk) begin
-    prefetch_address <= {next_row, next_group};
+    if (first_read)
+      prefetch_address <= first_shape ? first_address + 8'd8 : first_address + 8'd1;
   end
 
   // Drive the macro inputs from flops
@@ -157,34 +164,37 @@ module cross_component (
 
   assign mem_wdata = {48'd0, data_odd, 48'd0, data_even, 48'd0, data_odd, 48'd0, data_even};
 
-  // Track reads to their data
+  // Track reads to their data, and beats through the sums and products
+  reg        first_issued;
+  reg        first_returned;
   reg        second_issued;
   reg        second_returned;
-  reg        prefetch_issued;
-  reg        prefetch_returned;
   reg        half_issued;
   reg        half_returned;
-  reg        sum_pending;
-  reg        product_pending;
+  reg        beat_sum_low;
+  reg        beat_sum_high;
+  reg        beat_product;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       prefetch_pending <= 1'b0;
+      first_issued <= 1'b0;
+      first_returned <= 1'b0;
       second_issued <= 1'b0;
       second_returned <= 1'b0;
-      prefetch_issued <= 1'b0;
-      prefetch_returned <= 1'b0;
-      sum_pending <= 1'b0;
-      product_pending <= 1'b0;
+      beat_sum_low <= 1'b0;
+      beat_sum_high <= 1'b0;
+      beat_product <= 1'b0;
     end
     else begin
-      prefetch_pending <= beat_read && !beat_last;
-      second_issued <= beat_read;
+      prefetch_pending <= ahead_read;
+      first_issued <= first_read;
+      first_returned <= first_issued;
+      second_issued <= second_read;
       second_returned <= second_issued;
-      prefetch_issued <= prefetch_read;
-      prefetch_returned <= prefetch_issued;
-      sum_pending <= second_returned;
-      product_pending <= sum_pending;
+      beat_sum_low <= beat_read;
+      beat_sum_high <= beat_sum_low;
+      beat_product <= beat_sum_high;
     end
   end
 
@@ -203,7 +213,7 @@ module cross_component (
   wire [159:0] returned_words = half_returned ? half1_words : half0_words;
 
   always @(posedge clk) begin
-    if (prefetch_returned)
+    if (first_returned)
       first_words <= returned_words;
     if (second_returned)
       second_words <= returned_words;
@@ -212,7 +222,7 @@ module cross_component (
   // Sum the four luma samples of each chroma sample, lanes 0 to 3 a cycle ahead of lanes 4 to 7
   reg  [47:0] sums;
 
-  wire [159:0] sum_words = second_returned ? first_words : second_words;
+  wire [159:0] sum_words = beat_sum_low ? first_words : second_words;
 
   generate
     for (k = 0; k < 4; k = k + 1) begin : lane
@@ -365,7 +375,6 @@ module cross_component (
   end
 
   // Step the fit
-  reg [1:0] fetch_wait;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -394,8 +403,10 @@ module cross_component (
     end
   end
 
-  // Predict four chroma samples a cycle on shared multipliers, lanes 0 to 3 first
+  // Predict four chroma samples a cycle on shared multipliers, lanes 0 to 3 first, and hold both
+  // halves in registers for the output select
   reg  [39:0] result_low;
+  reg  [39:0] result_high;
 
   wire [39:0] result;
 
@@ -410,13 +421,14 @@ module cross_component (
   endgenerate
 
   always @(posedge clk) begin
-    result_low <= result;
+    result_high <= result;
+    result_low <= result_high;
   end
 
-  assign tscpm_samples = {result, result_low};
+  assign tscpm_samples = {result_high, result_low};
 
   assign busy = fit_start || (state != STATE_IDLE) || ccp_wr_valid || beat_read || prefetch_pending
-              || (mem_ce != 4'd0) || second_issued || second_returned || prefetch_issued
-              || prefetch_returned || sum_pending || product_pending;
+              || (mem_ce != 4'd0) || first_issued || first_returned || second_issued || second_returned
+              || beat_sum_low || beat_sum_high || beat_product;
 
 endmodule

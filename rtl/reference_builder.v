@@ -326,6 +326,8 @@ module reference_builder (
   reg  [12:0] above_pair;
   reg  [12:0] left_column;
   reg  [12:0] left_pair;
+  reg  [11:0] edge_group_end;
+  reg  [13:0] edge_row_end;
 
   always @(posedge clk) begin
     if (load_start) begin
@@ -333,6 +335,8 @@ module reference_builder (
       above_pair <= load_y - 13'd2;
       left_column <= load_x - 13'd8;
       left_pair <= load_x - 13'd4;
+      edge_group_end <= {1'b0, load_x[12:2]} + {6'd0, load_width[7:2]};
+      edge_row_end <= {1'b0, load_y} + {6'd0, load_height};
     end
   end
 
@@ -737,31 +741,42 @@ module reference_builder (
 
   // Bypass contribution: the halves of a beat on the top edge, or its one or two samples on the
   // left edge, placed at their entries from the base entry on
-  wire signed [11:0] width_groups = $signed({7'd0, width[6:2]});
-  wire        low_valid = !rec_shape && (bypass_group >= 12'sd0) && (bypass_group < width_groups);
-  wire        high_valid = rec_shape ? ((bypass_group >= 12'sd0) && (bypass_group < width_groups))
-                                     : ((bypass_group >= -12'sd1) && (bypass_group + 12'sd1 < width_groups));
-  wire        row0_valid = (bypass_row >= 15'sd0) && (bypass_row < $signed({7'd0, height}));
-  wire        row1_valid = rec_shape && (bypass_row >= -15'sd1) && (bypass_row + 15'sd1 < $signed({7'd0, height}));
-  wire [9:0]  left_term0 = row0_valid ? (rec_shape ? rec_data[39:30] : rec_data[79:70]) : 10'd0;
+  // Compare the beat position with the edge bounds, prepared at the load start, rather than
+  // subtract first, to keep these selects off the sums' path
+  wire [11:0] rec_group_next = {1'b0, rec_x[12:2]} + 12'd1;
+  wire [13:0] rec_row_next = {1'b0, rec_y} + 14'd1;
+  wire        edge_group_inside = (rec_x[12:2] >= block_x[12:2]) && ({1'b0, rec_x[12:2]} < edge_group_end);
+  wire        edge_group_next_inside = (rec_group_next >= {1'b0, block_x[12:2]}) && (rec_group_next < edge_group_end);
+  wire        low_valid = !rec_shape && edge_group_inside;
+  wire        high_valid = rec_shape ? edge_group_inside : edge_group_next_inside;
+  wire        row0_valid = (rec_y >= block_y) && ({1'b0, rec_y} < edge_row_end);
+  wire        row1_valid = rec_shape && (rec_row_next >= {1'b0, block_y}) && (rec_row_next < edge_row_end);
+  wire        group_first = rec_x[12:2] == block_x[12:2];
+  wire        group_before = rec_group_next == {1'b0, block_x[12:2]};
+  wire        row_first_entry = rec_y == block_y;
+  wire        row_before = rec_row_next == {1'b0, block_y};
+  // Sum and weigh each half of the beat from the beat register, then apply the masks, which come
+  // from the compares above in parallel
+  wire [11:0] low_raw = {2'd0, rec_data[9:0]} + {2'd0, rec_data[19:10]} + {2'd0, rec_data[29:20]} + {2'd0, rec_data[39:30]};
+  wire [11:0] high_raw = {2'd0, rec_data[49:40]} + {2'd0, rec_data[59:50]} + {2'd0, rec_data[69:60]} + {2'd0, rec_data[79:70]};
+  wire [12:0] low_raw_moment = {3'd0, rec_data[19:10]} + {2'd0, rec_data[29:20], 1'b0} + {3'd0, rec_data[39:30]} + {2'd0, rec_data[39:30], 1'b0};
+  wire [12:0] high_raw_moment = {3'd0, rec_data[59:50]} + {2'd0, rec_data[69:60], 1'b0} + {3'd0, rec_data[79:70]} + {2'd0, rec_data[79:70], 1'b0};
+  wire [13:0] top_sum = (low_valid ? {2'd0, low_raw} : 14'd0) + (high_valid ? {2'd0, high_raw} : 14'd0);
+  wire [16:0] top_moment = (low_valid ? {4'd0, low_raw_moment} : 17'd0) + (high_valid ? {4'd0, high_raw_moment} : 17'd0)
+                         + ((high_valid && !rec_shape) ? {3'd0, high_raw, 2'd0} : 17'd0);
+  wire [9:0]  left_sample0 = rec_shape ? rec_data[39:30] : rec_data[79:70];
+  wire [9:0]  left_term0 = row0_valid ? left_sample0 : 10'd0;
   wire [9:0]  left_term1 = row1_valid ? rec_data[79:70] : 10'd0;
-  wire [79:0] bypass_terms = bypass_top ? {high_valid ? rec_data[79:40] : 40'd0, low_valid ? rec_data[39:0] : 40'd0}
-                                        : {60'd0, left_term1, left_term0};
-  wire [11:0] bypass_low = {2'd0, bypass_terms[9:0]} + {2'd0, bypass_terms[19:10]} + {2'd0, bypass_terms[29:20]} + {2'd0, bypass_terms[39:30]};
-  wire [11:0] bypass_high = {2'd0, bypass_terms[49:40]} + {2'd0, bypass_terms[59:50]} + {2'd0, bypass_terms[69:60]} + {2'd0, bypass_terms[79:70]};
-  wire [12:0] bypass_low_moment = {3'd0, bypass_terms[19:10]} + {2'd0, bypass_terms[29:20], 1'b0} + {3'd0, bypass_terms[39:30]} + {2'd0, bypass_terms[39:30], 1'b0};
-  wire [12:0] bypass_high_moment = {3'd0, bypass_terms[59:50]} + {2'd0, bypass_terms[69:60], 1'b0} + {3'd0, bypass_terms[79:70]} + {2'd0, bypass_terms[79:70], 1'b0};
-  wire        high_shifted = bypass_top && !rec_shape;
+  wire [13:0] left_sum = {4'd0, left_term0} + {4'd0, left_term1};
+  wire [16:0] left_moment = {7'd0, left_term1};
 
   wire signed [8:0] bypass_base = bypass_top ? clamp_offset({bypass_group[11], bypass_group, 2'd0}) : clamp_offset(bypass_row);
-  wire [13:0] bypass_sum = {2'd0, bypass_low} + {2'd0, bypass_high};
-  wire [16:0] bypass_moment = {4'd0, bypass_low_moment} + {4'd0, bypass_high_moment} + (high_shifted ? {3'd0, bypass_high, 2'd0} : 17'd0);
 
   // Sample at entry 0, where the substituted corner copies it
-  wire [9:0]  bypass_first = bypass_top ? ((bypass_group == 12'sd0) ? (rec_shape ? bypass_terms[49:40] : bypass_terms[9:0])
-                                                                    : ((bypass_group == -12'sd1) ? bypass_terms[49:40] : 10'd0))
-                                        : ((bypass_row == 15'sd0) ? bypass_terms[9:0]
-                                                                  : ((bypass_row == -15'sd1) ? bypass_terms[19:10] : 10'd0));
+  wire [9:0]  top_low0 = low_valid ? rec_data[9:0] : 10'd0;
+  wire [9:0]  top_high0 = high_valid ? rec_data[49:40] : 10'd0;
+  wire [9:0]  bypass_first = bypass_top ? (group_first ? (rec_shape ? top_high0 : top_low0) : (group_before ? top_high0 : 10'd0))
+                                        : (row_first_entry ? left_term0 : (row_before ? left_term1 : 10'd0));
 
   // Register both contributions with their plane weights, then accumulate
   // The plane weight of entry e is e + 1 - size/2; the corner adds -size/2 to entry 0 where it copies it
@@ -790,11 +805,9 @@ module reference_builder (
   reg  [16:0]       bypass_left_moment_q;
   reg  [15:0]       bypass_top_corner_q;
   reg  [15:0]       bypass_left_corner_q;
-  reg  [19:0]       bypass_dc_q;
 
   wire        load_on_top = load_valid_p && load_top_p;
   wire        load_on_left = load_valid_p && !load_top_p;
-  wire        bypass_on = bypass_top || bypass_left;
   wire [15:0] load_corner_term = load_corner ? ({6'd0, load_first} << (load_top_p ? top_corner_shift : left_corner_shift)) : 16'd0;
   wire [15:0] bypass_corner_term = bypass_corner ? ({6'd0, bypass_first} << (bypass_top ? top_corner_shift : left_corner_shift)) : 16'd0;
 
@@ -808,13 +821,12 @@ module reference_builder (
     load_left_corner_q <= load_on_left ? load_corner_term : 16'd0;
     load_dc_q <= load_valid_p ? ({6'd0, load_sum} << (load_top_p ? top_shift : left_shift)) : 20'd0;
     bypass_weight_q <= {bypass_base[8], bypass_base} + {bypass_offset[8], bypass_offset};
-    bypass_top_sum_q <= bypass_top ? bypass_sum : 14'd0;
-    bypass_left_sum_q <= bypass_left ? bypass_sum : 14'd0;
-    bypass_top_moment_q <= bypass_top ? bypass_moment : 17'd0;
-    bypass_left_moment_q <= bypass_left ? bypass_moment : 17'd0;
+    bypass_top_sum_q <= bypass_top ? top_sum : 14'd0;
+    bypass_left_sum_q <= bypass_left ? left_sum : 14'd0;
+    bypass_top_moment_q <= bypass_top ? top_moment : 17'd0;
+    bypass_left_moment_q <= bypass_left ? left_moment : 17'd0;
     bypass_top_corner_q <= bypass_top ? bypass_corner_term : 16'd0;
     bypass_left_corner_q <= bypass_left ? bypass_corner_term : 16'd0;
-    bypass_dc_q <= bypass_on ? ({6'd0, bypass_sum} << (bypass_top ? top_shift : left_shift)) : 20'd0;
   end
 
   reg  [24:0]        dc_sum;
@@ -854,7 +866,7 @@ module reference_builder (
       gradient_left <= 25'sd0;
     end
     else begin
-      dc_sum <= dc_sum + {5'd0, load_dc_q} + {5'd0, bypass_dc_q};
+      dc_sum <= dc_sum + {5'd0, load_dc_q} + ({11'd0, bypass_top_sum_q} << top_shift) + ({11'd0, bypass_left_sum_q} << left_shift);
       gradient_top <= gradient_top + load_top_term
                       + bypass_weight_q * $signed({1'b0, bypass_top_sum_q}) + $signed({8'd0, bypass_top_moment_q}) - $signed({9'd0, bypass_top_corner_q});
       gradient_left <= gradient_left + load_left_term
