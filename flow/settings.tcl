@@ -55,7 +55,9 @@ set layout_sdc constraints/func.sdc
 
 # Routing layers
 set signal_layers M2-M7
-set clock_layers M4-M7
+
+# Keep clock wires off M4, which carries the SRAM pins and most horizontal signals
+set clock_layers M5-M7
 
 # Settings by stage
 foreach stage {synth floorplan pdn place} {
