@@ -51,3 +51,24 @@ proc report_slack {stage} {
   puts [format "%s: setup WNS %.1f ps, TNS %.1f ps (slow); hold WNS %.1f ps (fast), %.1f ps (slow)" \
     $stage $setup $tns $hold_fast $hold_slow]
 }
+
+# Count the router's violations on the routed design, with their list in a file
+proc router_markers {file} {
+  detailed_route -check_only -output_drc $file
+  set report [open $file]
+  set count [regexp -all -line {^\s*violation type} [read $report]]
+  close $report
+  return $count
+}
+
+# List the fill cells of every threshold voltage in use, since each has rows of its own implant
+proc fill_cells {} {
+  global flow_vts vt_tags
+  set cells {}
+  foreach vt $flow_vts {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+      lappend cells ${cell}_ASAP7_75t_[dict get $vt_tags $vt]
+    }
+  }
+  return $cells
+}
