@@ -2,8 +2,7 @@
 
 source flow/open.tcl
 
-# Route clock trunks on M5 and above, where the resistance is a third of the default estimate's
-set clock_layers M5-M7
+# Estimate clock wires on M5, whose resistance is a third of the platform's clock estimate
 set clock_wire_layer M5
 
 # Read the slow and fast libraries, the macro's in both
