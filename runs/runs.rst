@@ -4,10 +4,12 @@ Runs
 Every run of the flow that decided something, newest last. WNS and TNS are
 setup slack at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 28 ps
 of uncertainty, on estimated wires and ideal clocks unless the stage says
-otherwise. Hold is repaired after the clock tree, and no run has reached
-routing yet, so the hold and DRC columns are empty. Overflow is the global
-route's estimate after placement, in tracks. Area is the placed cell area
-with the macros.
+otherwise. From the clock tree on, clocks are propagated, hold is the
+worst hold slack at the fast corner (FF), and the finished layout is timed
+on extracted wires. Overflow is the global route's estimate after
+placement, or that of the routing stage, in tracks. DRC is the router's
+violation count on the finished layout. Area is the placed cell area with
+the macros.
 
 .. list-table::
    :header-rows: 1
@@ -111,6 +113,24 @@ with the macros.
      - 0
      - 
      - 39,269
+   * - `cts-first-tree <cts-first-tree.rst>`_
+     - 97d0a1c
+     - clock tree
+     - -78.9
+     - -15,473
+     - -161.3
+     - 
+     - 
+     - 42,095
+   * - `route-first-pass <route-first-pass.rst>`_
+     - 97d0a1c
+     - finished, GDS
+     - -274.6
+     - -633,320
+     - -259.6
+     - 1,100
+     - 0
+     - 42,095
 
 The runs on c08cc3f used a stand-in for the memory BIST, which that
 commit did not have yet.
