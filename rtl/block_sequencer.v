@@ -3,6 +3,7 @@
 module block_sequencer (
   input             clk,
   input             rst_n,
+  input             test_enable,
   input             cfg_bd10,
   input      [1:0]  cfg_ctu_size,
   input             cfg_tscpm,
@@ -47,6 +48,7 @@ module block_sequencer (
   output reg [2:0]  blk_log2w,
   output reg [2:0]  blk_log2h,
   output reg [6:0]  blk_mode,
+  output reg [15:0] blk_mode_entry,
   output reg        blk_filter_set,
   output reg        blk_ipf,
   output reg        blk_sawp,
@@ -219,12 +221,20 @@ module block_sequencer (
   reg  [7:0]  pending_ctu_x;
   reg  [7:0]  pending_ctu_y;
 
-  always @(posedge clk) begin
-    if (generate_block) begin
-      pending <= block;
-      pending_ctu_x <= block_x[12:5] >> (ctu_log2 - 3'd5);
-      pending_ctu_y <= block_y[12:5] >> (ctu_log2 - 3'd5);
-    end
+  wire        pending_clk;
+
+  clock_gate u_cg_pending (
+    .clk         (clk),
+    .enable      (generate_block),
+    .test_enable (test_enable),
+    .rst_n       (1'b1),
+    .gated_clk   (pending_clk)
+  );
+
+  always @(posedge pending_clk) begin
+    pending <= block;
+    pending_ctu_x <= block_x[12:5] >> (ctu_log2 - 3'd5);
+    pending_ctu_y <= block_y[12:5] >> (ctu_log2 - 3'd5);
   end
 
   assign command_ready = generate_block && last_part;
@@ -374,11 +384,32 @@ module block_sequencer (
     end
   end
 
-  always @(posedge clk) begin
-    if (pending_taken)
-      next <= pending;
-    if (activation)
-      current <= next;
+  // Hold the descriptors behind clock gates of their own
+  wire next_clk;
+  wire current_clk;
+
+  clock_gate u_cg_next (
+    .clk         (clk),
+    .enable      (pending_taken),
+    .test_enable (test_enable),
+    .rst_n       (1'b1),
+    .gated_clk   (next_clk)
+  );
+
+  clock_gate u_cg_current (
+    .clk         (clk),
+    .enable      (activation),
+    .test_enable (test_enable),
+    .rst_n       (1'b1),
+    .gated_clk   (current_clk)
+  );
+
+  always @(posedge next_clk) begin
+    next <= pending;
+  end
+
+  always @(posedge current_clk) begin
+    current <= next;
   end
 
   // Issue beats in raster order, both SAWP passes in consecutive cycles
@@ -450,6 +481,13 @@ module block_sequencer (
   wire        out_final = !activation && final_beat;
   wire        out_sawp = beat_block[F_SAWP];
   wire [6:0]  out_mode = out_pass ? beat_block[F_MODE1 +: 7] : beat_block[F_MODE0 +: 7];
+  wire [15:0] out_mode_entry;
+
+  // Look up the mode's class and angle here, so that the window shifter starts from a register
+  mode_table u_mode_table (
+    .mode       (out_mode),
+    .mode_entry (out_mode_entry)
+  );
   wire        out_luma = beat_block[F_COMP +: 2] == 2'd0;
   wire        out_sharp = out_luma && ({1'b0, beat_log2w} + {1'b0, beat_log2h} <= 4'd8);
 
@@ -468,6 +506,7 @@ module block_sequencer (
       beat_shape <= out_narrow;
       beat_last <= out_final && (!out_sawp || out_pass);
       blk_mode <= out_mode;
+      blk_mode_entry <= out_mode_entry;
     end
     if (activation) begin
       blk_log2w <= beat_log2w;

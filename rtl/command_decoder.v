@@ -3,6 +3,7 @@
 module command_decoder (
   input             clk,
   input             rst_n,
+  input             test_enable,
   input             port_rst_n,
   input             bist_mode,
   input             cmd_valid,
@@ -43,7 +44,7 @@ module command_decoder (
   reg cfg_eipm;
 
   // Skid buffer
-  reg  [63:11] fifo_data [0:DEPTH-1];
+  wire [53*DEPTH-1:0] fifo_data;
   reg  [1:0]  fifo_head;
   reg  [1:0]  fifo_tail;
   reg  [2:0]  fifo_count;
@@ -69,7 +70,7 @@ module command_decoder (
   end
 
   wire        push = port_valid;
-  wire [63:11] head = fifo_data[fifo_head];
+  wire [63:11] head = fifo_data[53*fifo_head +: 53];
   wire        head_valid = fifo_count != 3'd0;
   wire [3:0]  head_type = head[63:60];
 
@@ -107,10 +108,28 @@ module command_decoder (
     end
   end
 
-  always @(posedge clk) begin
-    if (push)
-      fifo_data[fifo_tail] <= port_data;
-  end
+  // Write each entry behind a clock gate of its own
+  genvar entry;
+  generate
+    for (entry = 0; entry < DEPTH; entry = entry + 1) begin : skid_entry
+      wire         entry_clk;
+      reg  [63:11] word;
+
+      clock_gate u_cg_entry (
+        .clk         (clk),
+        .enable      (push && (fifo_tail == entry)),
+        .test_enable (test_enable),
+        .rst_n       (1'b1),
+        .gated_clk   (entry_clk)
+      );
+
+      always @(posedge entry_clk) begin
+        word <= port_data;
+      end
+
+      assign fifo_data[53*entry +: 53] = word;
+    end
+  endgenerate
 
   // Keep the first word of a CU until its second word
   always @(posedge clk) begin

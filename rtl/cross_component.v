@@ -3,6 +3,7 @@
 module cross_component (
   input              clk,
   input              rst_n,
+  input              test_enable,
   input              ccp_wr_valid,
   input              ccp_wr_half,
   input        [5:0] ccp_wr_x,
@@ -48,16 +49,32 @@ module cross_component (
 
   genvar k;
 
-  // Stage even rows, write with the odd row
-  reg [79:0] staging [0:7];
+  // Stage even rows, write with the odd row, a clock gate for each staged beat
+  wire [639:0] staging;
+  wire         stage_beat = ccp_wr_valid && !ccp_wr_shape && !ccp_wr_y[0];
+  wire         write_word = ccp_wr_valid && (ccp_wr_shape || ccp_wr_y[0]);
+  wire  [79:0] staged = staging[80*ccp_wr_x[5:3] +: 80];
 
-  wire write_word = ccp_wr_valid && (ccp_wr_shape || ccp_wr_y[0]);
-  wire [79:0] staged = staging[ccp_wr_x[5:3]];
+  generate
+    for (k = 0; k < 8; k = k + 1) begin : stage
+      wire       stage_clk;
+      reg [79:0] beat;
 
-  always @(posedge clk) begin
-    if (ccp_wr_valid && !ccp_wr_shape && !ccp_wr_y[0])
-      staging[ccp_wr_x[5:3]] <= ccp_wr_data;
-  end
+      clock_gate u_cg_stage (
+        .clk         (clk),
+        .enable      (stage_beat && (ccp_wr_x[5:3] == k)),
+        .test_enable (test_enable),
+        .rst_n       (1'b1),
+        .gated_clk   (stage_clk)
+      );
+
+      always @(posedge stage_clk) begin
+        beat <= ccp_wr_data;
+      end
+
+      assign staging[80*k +: 80] = beat;
+    end
+  endgenerate
 
   // Count the beats of each half that have reached a macro
   reg  [9:0] written_half0;
@@ -155,11 +172,19 @@ module cross_component (
     end
   endgenerate
 
-  always @(posedge clk) begin
-    if (write_word) begin
-      data_even <= second_group ? high_word : low_word;
-      data_odd <= second_group ? low_word : high_word;
-    end
+  wire write_clk;
+
+  clock_gate u_cg_write (
+    .clk         (clk),
+    .enable      (write_word),
+    .test_enable (test_enable),
+    .rst_n       (1'b1),
+    .gated_clk   (write_clk)
+  );
+
+  always @(posedge write_clk) begin
+    data_even <= second_group ? high_word : low_word;
+    data_odd <= second_group ? low_word : high_word;
   end
 
   assign mem_wdata = {48'd0, data_odd, 48'd0, data_even, 48'd0, data_odd, 48'd0, data_even};
@@ -203,20 +228,39 @@ module cross_component (
     half_returned <= half_issued;
   end
 
-  // Capture the two words of each read
+  // Capture the two words of each read, each behind a clock gate
   reg [159:0] first_words;
   reg [159:0] second_words;
+  wire        first_clk;
+  wire        second_clk;
+
+  clock_gate u_cg_first (
+    .clk         (clk),
+    .enable      (first_returned),
+    .test_enable (test_enable),
+    .rst_n       (1'b1),
+    .gated_clk   (first_clk)
+  );
+
+  clock_gate u_cg_second (
+    .clk         (clk),
+    .enable      (second_returned),
+    .test_enable (test_enable),
+    .rst_n       (1'b1),
+    .gated_clk   (second_clk)
+  );
 
   // At most one read returns a cycle, so both captures share the half select
   wire [159:0] half0_words = {mem_rdata[207:128], mem_rdata[79:0]};
   wire [159:0] half1_words = {mem_rdata[463:384], mem_rdata[335:256]};
   wire [159:0] returned_words = half_returned ? half1_words : half0_words;
 
-  always @(posedge clk) begin
-    if (first_returned)
-      first_words <= returned_words;
-    if (second_returned)
-      second_words <= returned_words;
+  always @(posedge first_clk) begin
+    first_words <= returned_words;
+  end
+
+  always @(posedge second_clk) begin
+    second_words <= returned_words;
   end
 
   // Sum the four luma samples of each chroma sample, lanes 0 to 3 a cycle ahead of lanes 4 to 7

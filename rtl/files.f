@@ -3,6 +3,7 @@ rtl/clock_gate.v
 rtl/clock_mux.v
 rtl/ipred.v
 rtl/command_decoder.v
+rtl/mode_table.v
 rtl/block_sequencer.v
 rtl/neighbor_store.v
 rtl/reference_builder.v

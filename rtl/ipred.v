@@ -125,6 +125,7 @@ module ipred #(
   command_decoder u_command_decoder (
     .clk                 (clk_command),
     .rst_n               (reset_n_q),
+    .test_enable         (scan_en),
     .port_rst_n          (rst_n),
     .bist_mode           (bist_mode_q),
     .cmd_valid           (cmd_valid),
@@ -181,6 +182,7 @@ module ipred #(
   wire [2:0]  blk_log2w;
   wire [2:0]  blk_log2h;
   wire [6:0]  blk_mode;
+  wire [15:0] blk_mode_entry;
   wire        blk_filter_set;
   wire        blk_ipf;
   wire        blk_sawp;
@@ -244,6 +246,7 @@ module ipred #(
   block_sequencer u_block_sequencer (
     .clk                 (clk_sequencer),
     .rst_n               (reset_n_q),
+    .test_enable         (scan_en),
     .cfg_bd10            (cfg_bd10),
     .cfg_ctu_size        (cfg_ctu_size),
     .cfg_tscpm           (cfg_tscpm),
@@ -288,6 +291,7 @@ module ipred #(
     .blk_log2w           (blk_log2w),
     .blk_log2h           (blk_log2h),
     .blk_mode            (blk_mode),
+    .blk_mode_entry      (blk_mode_entry),
     .blk_filter_set      (blk_filter_set),
     .blk_ipf             (blk_ipf),
     .blk_sawp            (blk_sawp),
@@ -480,6 +484,7 @@ module ipred #(
     .blk_log2w      (blk_log2w),
     .blk_log2h      (blk_log2h),
     .blk_mode       (blk_mode),
+    .blk_mode_entry (blk_mode_entry),
     .blk_filter_set (blk_filter_set),
     .blk_ipf        (blk_ipf),
     .blk_sawp       (blk_sawp),
@@ -512,6 +517,7 @@ module ipred #(
   cross_component u_cross_component (
     .clk               (clk_cross),
     .rst_n             (reset_n_q),
+    .test_enable       (scan_en),
     .beat_valid        (beat_valid),
     .beat_x            (beat_x),
     .beat_y            (beat_y),
@@ -560,6 +566,7 @@ module ipred #(
   residual_buffer u_residual_buffer (
     .clk          (clk_residual),
     .rst_n        (reset_n_q),
+    .test_enable  (scan_en),
     .ready_enable (residual_ready_enable),
     .in_valid     (res_port_valid),
     .in_ready     (res_ready),

@@ -161,7 +161,7 @@ module neighbor_store (
         .clk         (clk),
         .enable      (beat_write | line_write),
         .test_enable (test_enable),
-        .rst_n       (rst_n),
+        .rst_n       (1'b1),
         .gated_clk   (group_clk)
       );
 
@@ -198,7 +198,7 @@ module neighbor_store (
         .clk         (clk),
         .enable      (cb_write | line_write),
         .test_enable (test_enable),
-        .rst_n       (rst_n),
+        .rst_n       (1'b1),
         .gated_clk   (cb_clk)
       );
 
@@ -206,7 +206,7 @@ module neighbor_store (
         .clk         (clk),
         .enable      (cr_write | line_write),
         .test_enable (test_enable),
-        .rst_n       (rst_n),
+        .rst_n       (1'b1),
         .gated_clk   (cr_clk)
       );
 
@@ -243,7 +243,7 @@ module neighbor_store (
         .clk         (clk),
         .enable      (luma_write),
         .test_enable (test_enable),
-        .rst_n       (rst_n),
+        .rst_n       (1'b1),
         .gated_clk   (luma_clk)
       );
 
@@ -263,7 +263,7 @@ module neighbor_store (
           .clk         (clk),
           .enable      (cb_write),
           .test_enable (test_enable),
-          .rst_n       (rst_n),
+          .rst_n       (1'b1),
           .gated_clk   (cb_clk)
         );
 
@@ -271,7 +271,7 @@ module neighbor_store (
           .clk         (clk),
           .enable      (cr_write),
           .test_enable (test_enable),
-          .rst_n       (rst_n),
+          .rst_n       (1'b1),
           .gated_clk   (cr_clk)
         );
 
@@ -399,7 +399,7 @@ module neighbor_store (
         .clk         (clk),
         .enable      (row_hit && (act_comp == 2'd0)),
         .test_enable (test_enable),
-        .rst_n       (rst_n),
+        .rst_n       (1'b1),
         .gated_clk   (luma_row_clk)
       );
 
@@ -407,7 +407,7 @@ module neighbor_store (
         .clk         (clk),
         .enable      (col_hit && (act_comp == 2'd0)),
         .test_enable (test_enable),
-        .rst_n       (rst_n),
+        .rst_n       (1'b1),
         .gated_clk   (luma_col_clk)
       );
 
@@ -436,7 +436,7 @@ module neighbor_store (
           .clk         (clk),
           .enable      (row_hit && (act_comp == 2'd1)),
           .test_enable (test_enable),
-          .rst_n       (rst_n),
+          .rst_n       (1'b1),
           .gated_clk   (cb_row_clk)
         );
 
@@ -444,7 +444,7 @@ module neighbor_store (
           .clk         (clk),
           .enable      (col_hit && (act_comp == 2'd1)),
           .test_enable (test_enable),
-          .rst_n       (rst_n),
+          .rst_n       (1'b1),
           .gated_clk   (cb_col_clk)
         );
 
@@ -452,7 +452,7 @@ module neighbor_store (
           .clk         (clk),
           .enable      (row_hit && (act_comp == 2'd2)),
           .test_enable (test_enable),
-          .rst_n       (rst_n),
+          .rst_n       (1'b1),
           .gated_clk   (cr_row_clk)
         );
 
@@ -460,7 +460,7 @@ module neighbor_store (
           .clk         (clk),
           .enable      (col_hit && (act_comp == 2'd2)),
           .test_enable (test_enable),
-          .rst_n       (rst_n),
+          .rst_n       (1'b1),
           .gated_clk   (cr_col_clk)
         );
 
@@ -649,7 +649,7 @@ module neighbor_store (
   reg         macro_we;
   reg [7:0]   macro_address;
   reg [119:0] macro_luma;
-  reg [119:0] macro_chroma;
+  wire [119:0] macro_chroma;
   reg [2:0]   read_select;
   reg [2:0]   read_select_d;
   reg         read_valid;
@@ -689,28 +689,69 @@ module neighbor_store (
     end
   end
 
-  always @(posedge clk) begin
-    if (writing && line_step == 2'd0)
-      macro_luma <= store_data[119:0];
+  // Collect the bottom-row word in three steps, luma, Cb and Cr, each behind a clock gate
+  wire       luma_word_clk;
+  wire       cb_word_clk;
+  wire       cr_word_clk;
+  reg [59:0] macro_cb;
+  reg [59:0] macro_cr;
+
+  clock_gate u_cg_luma_word (
+    .clk         (clk),
+    .enable      (writing && line_step == 2'd0),
+    .test_enable (test_enable),
+    .rst_n       (1'b1),
+    .gated_clk   (luma_word_clk)
+  );
+
+  clock_gate u_cg_cb_word (
+    .clk         (clk),
+    .enable      (writing && line_step == 2'd1),
+    .test_enable (test_enable),
+    .rst_n       (1'b1),
+    .gated_clk   (cb_word_clk)
+  );
+
+  clock_gate u_cg_cr_word (
+    .clk         (clk),
+    .enable      (writing && line_step == 2'd2),
+    .test_enable (test_enable),
+    .rst_n       (1'b1),
+    .gated_clk   (cr_word_clk)
+  );
+
+  always @(posedge luma_word_clk) begin
+    macro_luma <= store_data[119:0];
+  end
+
+  always @(posedge cb_word_clk) begin
+    macro_cb <= chroma_read;
+  end
+
+  always @(posedge cr_word_clk) begin
+    macro_cr <= chroma_read;
   end
 
   generate
     for (g = 0; g < 6; g = g + 1) begin : write_pair
-      always @(posedge clk) begin
-        if (writing && line_step == 2'd1)
-          macro_chroma[20*g +: 10] <= chroma_read[10*g +: 10];
-        if (writing && line_step == 2'd2)
-          macro_chroma[20*g + 10 +: 10] <= chroma_read[10*g +: 10];
-      end
+      assign macro_chroma[20*g +: 20] = {macro_cr[10*g +: 10], macro_cb[10*g +: 10]};
     end
   endgenerate
 
-  // Capture the read word through one AND-OR level
-  always @(posedge clk) begin
-    if (read_valid_d) begin
-      read_luma <= (line_rdata[119:0] & {120{read_select_d[0]}}) | (line_rdata[247:128] & {120{read_select_d[1]}}) | (line_rdata[375:256] & {120{read_select_d[2]}});
-      read_chroma <= (line_rdata[503:384] & {120{read_select_d[0]}}) | (line_rdata[631:512] & {120{read_select_d[1]}}) | (line_rdata[759:640] & {120{read_select_d[2]}});
-    end
+  // Capture the read word through one AND-OR level, behind a clock gate
+  wire read_clk;
+
+  clock_gate u_cg_read (
+    .clk         (clk),
+    .enable      (read_valid_d),
+    .test_enable (test_enable),
+    .rst_n       (1'b1),
+    .gated_clk   (read_clk)
+  );
+
+  always @(posedge read_clk) begin
+    read_luma <= (line_rdata[119:0] & {120{read_select_d[0]}}) | (line_rdata[247:128] & {120{read_select_d[1]}}) | (line_rdata[375:256] & {120{read_select_d[2]}});
+    read_chroma <= (line_rdata[503:384] & {120{read_select_d[0]}}) | (line_rdata[631:512] & {120{read_select_d[1]}}) | (line_rdata[759:640] & {120{read_select_d[2]}});
   end
 
   assign line_ce = {macro_ce, macro_ce};

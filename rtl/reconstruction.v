@@ -125,7 +125,6 @@ module reconstruction (
       rec_x <= 13'd0;
       rec_y <= 13'd0;
       rec_shape <= 1'b0;
-      rec_data <= 80'd0;
       rec_last <= 1'b0;
       rec_ccp <= 1'b0;
       ccp_wr_half <= 1'b0;
@@ -139,7 +138,6 @@ module reconstruction (
         rec_x <= slot_x[slot] + {7'd0, beat_x};
         rec_y <= slot_y[slot] + {7'd0, beat_y};
         rec_shape <= narrow;
-        rec_data <= sum;
         rec_last <= pred_last;
         rec_ccp <= slot_ccp[slot];
         ccp_wr_half <= slot_ccp_half[slot];
@@ -147,6 +145,12 @@ module reconstruction (
         ccp_wr_y <= slot_ccp_y[slot] + beat_y;
       end
     end
+  end
+
+  // Register the reconstructed samples every cycle; every reader takes them with rec_valid only,
+  // so they need neither a reset nor a hold
+  always @(posedge clk) begin
+    rec_data <= sum;
   end
 
   assign ccp_wr_valid = rec_valid & rec_ccp;

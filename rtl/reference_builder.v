@@ -197,6 +197,60 @@ module reference_builder (
   wire        loading_top = state == STATE_TOP;
   wire        loading_left = state == STATE_LEFT;
 
+  reg  [3:0]  state_next;
+  reg  [3:0]  phase_next;
+
+  always @(*) begin
+    state_next = state;
+    phase_next = phase;
+    case (state)
+      STATE_SETUP: state_next = STATE_COUNT;
+      STATE_COUNT: begin
+        phase_next = 4'd0;
+        if (top_ok)
+          state_next = STATE_TOP;
+        else if (left_ok)
+          state_next = STATE_LEFT;
+        else
+          state_next = block_capture ? STATE_CAPTURE : STATE_FLUSH;
+      end
+      STATE_TOP: begin
+        phase_next = phase + 4'd1;
+        if (phase == top_phases) begin
+          phase_next = 4'd0;
+          state_next = left_ok ? STATE_LEFT : (block_capture ? STATE_CAPTURE : STATE_FLUSH);
+        end
+      end
+      STATE_LEFT: begin
+        phase_next = phase + 4'd1;
+        if (phase == left_phases) begin
+          phase_next = 4'd0;
+          state_next = block_capture ? STATE_CAPTURE : STATE_FLUSH;
+        end
+      end
+      STATE_CAPTURE: begin
+        phase_next = phase + 4'd1;
+        if (phase == 4'd5)
+          state_next = STATE_FLUSH;
+      end
+      STATE_FLUSH: begin
+        phase_next = 4'd0;
+        state_next = STATE_DRAIN;
+      end
+      STATE_DRAIN: begin
+        phase_next = phase + 4'd1;
+        if (phase == 4'd1)
+          state_next = STATE_READY;
+      end
+      default: begin
+        if (activate)
+          state_next = STATE_IDLE;
+      end
+    endcase
+    if (load_start)
+      state_next = STATE_SETUP;
+  end
+
   always @(posedge clk) begin
     if (!rst_n) begin
       state <= STATE_IDLE;
@@ -205,52 +259,9 @@ module reference_builder (
       linked_left <= 1'b0;
     end
     else begin
-      case (state)
-        STATE_SETUP: state <= STATE_COUNT;
-        STATE_COUNT: begin
-          phase <= 4'd0;
-          if (top_ok)
-            state <= STATE_TOP;
-          else if (left_ok)
-            state <= STATE_LEFT;
-          else
-            state <= block_capture ? STATE_CAPTURE : STATE_FLUSH;
-        end
-        STATE_TOP: begin
-          phase <= phase + 4'd1;
-          if (phase == top_phases) begin
-            phase <= 4'd0;
-            state <= left_ok ? STATE_LEFT : (block_capture ? STATE_CAPTURE : STATE_FLUSH);
-          end
-        end
-        STATE_LEFT: begin
-          phase <= phase + 4'd1;
-          if (phase == left_phases) begin
-            phase <= 4'd0;
-            state <= block_capture ? STATE_CAPTURE : STATE_FLUSH;
-          end
-        end
-        STATE_CAPTURE: begin
-          phase <= phase + 4'd1;
-          if (phase == 4'd5)
-            state <= STATE_FLUSH;
-        end
-        STATE_FLUSH: begin
-          phase <= 4'd0;
-          state <= STATE_DRAIN;
-        end
-        STATE_DRAIN: begin
-          phase <= phase + 4'd1;
-          if (phase == 4'd1)
-            state <= STATE_READY;
-        end
-        default: begin
-          if (activate)
-            state <= STATE_IDLE;
-        end
-      endcase
+      state <= state_next;
+      phase <= phase_next;
       if (load_start) begin
-        state <= STATE_SETUP;
         linked_top <= relation_top;
         linked_left <= relation_left;
       end
@@ -291,14 +302,23 @@ module reference_builder (
 
   // Capture the owner's luma neighbors at offsets 0, 4, 8, 16 and 32 in three reads an edge
   wire        capturing = state == STATE_CAPTURE;
-  wire        capture_left_edge = capturing && (phase >= 4'd3);
-  wire [2:0]  capture_step = capture_left_edge ? phase[2:0] - 3'd3 : phase[2:0];
-  wire [2:0]  read_step = capturing ? capture_step : phase[2:0];
-  wire        read_left = loading_left || capture_left_edge;
+
+  // Form the store read of the next step from the next state, so that the read starts from flops
+  wire        next_capturing = state_next == STATE_CAPTURE;
+  wire        next_capture_left = next_capturing && (phase_next >= 4'd3);
+  wire [2:0]  next_step = next_capture_left ? phase_next[2:0] - 3'd3 : phase_next[2:0];
+  wire        next_read_left = (state_next == STATE_LEFT) || next_capture_left;
+  reg         read_left;
+  reg  [5:0]  read_group;
+
+  always @(posedge clk) begin
+    read_left <= next_read_left;
+    read_group <= (next_read_left ? {1'b0, row[6:2]} : {1'b0, column[6:2]}) + {1'b0, next_step, 2'd0};
+  end
 
   assign store_comp = block_comp;
   assign store_left = read_left;
-  assign store_group = (read_left ? {1'b0, row[6:2]} : {1'b0, column[6:2]}) + {1'b0, read_step, 2'd0};
+  assign store_group = read_group;
 
   always @(posedge clk) begin
     if (capturing) begin
@@ -383,7 +403,7 @@ module reference_builder (
         .clk         (clk),
         .enable      (bypass_hit | load_hit),
         .test_enable (test_enable),
-        .rst_n       (rst_n),
+        .rst_n       (1'b1),
         .gated_clk   (group_clk)
       );
 
@@ -412,7 +432,7 @@ module reference_builder (
         .clk         (clk),
         .enable      (bypass_hit | load_hit),
         .test_enable (test_enable),
-        .rst_n       (rst_n),
+        .rst_n       (1'b1),
         .gated_clk   (entry_clk)
       );
 
@@ -932,7 +952,7 @@ module reference_builder (
     .clk         (clk),
     .enable      (activate),
     .test_enable (test_enable),
-    .rst_n       (rst_n),
+    .rst_n       (1'b1),
     .gated_clk   (copy_clk)
   );
 
@@ -940,7 +960,7 @@ module reference_builder (
     .clk         (clk),
     .enable      (sums_due),
     .test_enable (test_enable),
-    .rst_n       (rst_n),
+    .rst_n       (1'b1),
     .gated_clk   (sums_clk)
   );
 
@@ -948,7 +968,7 @@ module reference_builder (
     .clk         (clk),
     .enable      (activate | issue),
     .test_enable (test_enable),
-    .rst_n       (rst_n),
+    .rst_n       (1'b1),
     .gated_clk   (extension_clk)
   );
 

@@ -3,6 +3,7 @@
 module residual_buffer (
   input          clk,
   input          rst_n,
+  input          test_enable,
   input          ready_enable,
   input          in_valid,
   output         in_ready,
@@ -52,7 +53,7 @@ module residual_buffer (
   reg          pending_window;
   reg          in_ready_q;
   reg  [383:0] window;
-  reg  [767:0] slot_data;
+  wire [767:0] slot_data;
   reg  [7:0]   slot_full;
   reg  [5:0]   mem_ce_q;
   reg  [5:0]   mem_we_q;
@@ -147,17 +148,31 @@ module residual_buffer (
     if (!rst_n) begin
       tail_position <= 11'd0;
       tail_slot <= 3'd0;
-      window <= 384'd0;
       in_ready_q <= 1'b0;
     end
     else begin
       if (in_valid) begin
         tail_position <= next_position(tail_position);
         tail_slot <= tail_slot + 3'd1;
-        window <= {window[287:0], in_data};
       end
       in_ready_q <= ready_next;
     end
+  end
+
+  // Shift accepted beats into the window; its data is read only where a beat was accepted, so it
+  // has no reset, and its clock runs only with an accepted beat
+  wire window_clk;
+
+  clock_gate u_cg_window (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (test_enable),
+    .rst_n       (1'b1),
+    .gated_clk   (window_clk)
+  );
+
+  always @(posedge window_clk) begin
+    window <= {window[287:0], in_data};
   end
 
   // Track the staging side
@@ -204,25 +219,38 @@ module residual_buffer (
     end
   end
 
-  // Write the slots from the input side and from the macro returns
+  // Write the slots from the input side and from the macro returns, a clock gate for each slot;
+  // a slot is read only while it is full, so its data has no reset
   genvar slot;
   generate
     for (slot = 0; slot < SLOTS; slot = slot + 1) begin : g_slot
+      wire fill_here = fill_write && (fetch_slot == slot);
+      wire return_here = read3_valid && (read3_slot == slot);
+      wire slot_clk;
+
+      clock_gate u_cg_slot (
+        .clk         (clk),
+        .enable      (fill_here | return_here),
+        .test_enable (test_enable),
+        .rst_n       (1'b1),
+        .gated_clk   (slot_clk)
+      );
+
+      reg [95:0] data;
+
+      always @(posedge slot_clk) begin
+        data <= fill_here ? fill_data : return_data;
+      end
+
+      assign slot_data[96 * slot +: 96] = data;
+
       always @(posedge clk) begin
-        if (!rst_n) begin
-          slot_data[96 * slot +: 96] <= 96'd0;
+        if (!rst_n)
           slot_full[slot] <= 1'b0;
-        end
-        else begin
-          if (fill_write && fetch_slot == slot)
-            slot_data[96 * slot +: 96] <= fill_data;
-          else if (read3_valid && read3_slot == slot)
-            slot_data[96 * slot +: 96] <= return_data;
-          if ((fill_write && fetch_slot == slot) || (read3_valid && read3_slot == slot))
-            slot_full[slot] <= 1'b1;
-          else if (pop && head_select[slot])
-            slot_full[slot] <= 1'b0;
-        end
+        else if (fill_here || return_here)
+          slot_full[slot] <= 1'b1;
+        else if (pop && head_select[slot])
+          slot_full[slot] <= 1'b0;
       end
     end
   endgenerate
@@ -271,14 +299,11 @@ module residual_buffer (
     end
   end
 
-  // Capture the read word of each half through one AND-OR level
+  // Capture the read word of each half through one AND-OR level; it is used only where a read
+  // returned, so it has no reset
   always @(posedge clk) begin
-    if (!rst_n)
-      capture_data <= 192'd0;
-    else begin
-      capture_data[95:0] <= (mem_rdata[95:0] & {96{capture_select[0]}}) | (mem_rdata[223:128] & {96{capture_select[1]}}) | (mem_rdata[351:256] & {96{capture_select[2]}});
-      capture_data[191:96] <= (mem_rdata[479:384] & {96{capture_select[3]}}) | (mem_rdata[607:512] & {96{capture_select[4]}}) | (mem_rdata[735:640] & {96{capture_select[5]}});
-    end
+    capture_data[95:0] <= (mem_rdata[95:0] & {96{capture_select[0]}}) | (mem_rdata[223:128] & {96{capture_select[1]}}) | (mem_rdata[351:256] & {96{capture_select[2]}});
+    capture_data[191:96] <= (mem_rdata[479:384] & {96{capture_select[3]}}) | (mem_rdata[607:512] & {96{capture_select[4]}}) | (mem_rdata[735:640] & {96{capture_select[5]}});
   end
 
   assign in_ready = in_ready_q;

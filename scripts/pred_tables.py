@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # Case items of the prediction tables in rtl/
 #
-# Prints the mode table (window_shifter), the sharp filter set (angular_lane) and the SAWP
+# Prints the mode table (mode_table), the sharp filter set (angular_lane) and the SAWP
 # partition table (weighting) as Verilog case items, one statement a line. With --check it
 # compares them with the blocks between the "generated" markers of each file.
 
@@ -67,7 +67,7 @@ def sawp_items():
 
 
 TABLES = {
-    'rtl/window_shifter.v': mode_items,
+    'rtl/mode_table.v': mode_items,
     'rtl/angular_lane.v': sharp_items,
     'rtl/weighting.v': sawp_items,
 }

@@ -24,6 +24,7 @@ module angular_predictor_tb;
   reg    [2:0] blk_log2w;
   reg    [2:0] blk_log2h;
   reg    [6:0] blk_mode;
+  wire  [15:0] blk_mode_entry;
   reg          blk_filter_set;
   reg          blk_ipf;
   reg          blk_sawp;
@@ -57,6 +58,7 @@ module angular_predictor_tb;
     .blk_log2w      (blk_log2w),
     .blk_log2h      (blk_log2h),
     .blk_mode       (blk_mode),
+    .blk_mode_entry (blk_mode_entry),
     .blk_filter_set (blk_filter_set),
     .blk_ipf        (blk_ipf),
     .blk_sawp       (blk_sawp),
@@ -70,6 +72,12 @@ module angular_predictor_tb;
     .pred_data      (pred_data),
     .pred_tag       (pred_tag),
     .pred_last      (pred_last)
+  );
+
+  // Look up the mode entry as the sequencer does with the beat register
+  mode_table u_mode_table (
+    .mode       (blk_mode),
+    .mode_entry (blk_mode_entry)
   );
 
   initial clk = 1'b0;

@@ -47,6 +47,7 @@ module cross_component_tb;
   cross_component dut (
     .clk               (clk),
     .rst_n             (rst_n),
+    .test_enable       (1'b0),
     .ccp_wr_valid      (ccp_wr_valid),
     .ccp_wr_half       (ccp_wr_half),
     .ccp_wr_x          (ccp_wr_x),

@@ -74,6 +74,7 @@ module residual_buffer_tb;
   residual_buffer dut (
     .clk          (buffer_clk),
     .rst_n        (rst_n),
+    .test_enable  (1'b0),
     .ready_enable (port_rst_n),
     .in_valid     (in_valid),
     .in_ready     (in_ready),

@@ -36,8 +36,9 @@ judge() {
   fi
 }
 
-predictor="rtl/window_shifter.v rtl/angular_lane.v rtl/weighting.v rtl/angular_predictor.v"
-cross="rtl/sram_256x128.v tb/fakeram_256x128.v $predictor rtl/cross_component.v"
+predictor="rtl/mode_table.v rtl/window_shifter.v rtl/angular_lane.v rtl/weighting.v rtl/angular_predictor.v"
+cross="rtl/sram_256x128.v tb/fakeram_256x128.v rtl/clock_gate.v tb/unit/kit_cells.v $predictor rtl/cross_component.v"
+libs="$FLOW_HOME/platforms/asap7/lib/NLDM"
 
 # Check the generated tables against their generator
 echo "tables"
@@ -51,7 +52,7 @@ fi
 for top in angular_predictor cross_component; do
   echo "lint $top"
   if "$VERILATOR" --lint-only -Wall --top-module "$top" rtl/lint.vlt $predictor rtl/cross_component.v \
-      > "$build/lint_$top.log" 2>&1; then
+      rtl/clock_gate.v tb/unit/kit_cells.v > "$build/lint_$top.log" 2>&1; then
     result "lint_$top" pass
   else
     result "lint_$top" fail
@@ -61,7 +62,8 @@ done
 # Read and check in Yosys
 for top in angular_predictor cross_component; do
   echo "yosys $top"
-  if "$YOSYS" -p "read_slang $predictor rtl/cross_component.v --top $top; hierarchy -check -top $top; \
+  if "$YOSYS" -p "read_liberty -lib $libs/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib; \
+      read_slang $predictor rtl/cross_component.v rtl/clock_gate.v --top $top; hierarchy -check -top $top; \
       proc; select -assert-none t:\$dlatch* t:\$sr t:\$adff*; check -assert" > "$build/yosys_$top.log" 2>&1; then
     result "yosys_$top" pass
   else

@@ -92,13 +92,13 @@ models="$root/tb/unit/kit_cells.v"
 lint sram_256x128 rtl/sram_256x128.v tb/fakeram_256x128.v
 lint clock_gate rtl/clock_gate.v tb/unit/kit_cells.v
 lint clock_mux rtl/clock_mux.v tb/unit/kit_cells.v
-lint residual_buffer rtl/residual_buffer.v
+lint residual_buffer rtl/residual_buffer.v rtl/clock_gate.v tb/unit/kit_cells.v
 lint memory_bist rtl/memory_bist.v
 
 synthesis sram_256x128 rtl/sram_256x128.v
 synthesis clock_gate rtl/clock_gate.v
 synthesis clock_mux rtl/clock_mux.v
-synthesis residual_buffer rtl/residual_buffer.v
+synthesis residual_buffer rtl/residual_buffer.v rtl/clock_gate.v
 synthesis memory_bist rtl/memory_bist.v
 
 sram="$root/rtl/sram_256x128.v $model $root/tb/unit/sram_256x128_tb.v"
