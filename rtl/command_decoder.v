@@ -132,15 +132,25 @@ module command_decoder (
   endgenerate
 
   // Keep the first word of a CU until its second word
+  wire word0_clk;
+
+  clock_gate u_cg_word0 (
+    .clk         (clk),
+    .enable      (head_valid && is_word0),
+    .test_enable (test_enable),
+    .rst_n       (1'b1),
+    .gated_clk   (word0_clk)
+  );
+
+  always @(posedge word0_clk) begin
+    word0 <= head[59:11];
+  end
+
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       word0_pending <= 1'b0;
-      word0 <= 49'd0;
-    end
-    else if (head_valid && is_word0) begin
+    else if (head_valid && is_word0)
       word0_pending <= 1'b1;
-      word0 <= head[59:11];
-    end
     else if (head_valid && (is_word1 ? emit_cu : (~is_config | config_apply)))
       word0_pending <= 1'b0;
   end
@@ -213,24 +223,19 @@ module command_decoder (
       command_valid_q <= 1'b0;
   end
 
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      command_node <= 1'b0;
-      command_x <= 11'd0;
-      command_y <= 11'd0;
-      command_log2w <= 3'd0;
-      command_log2h <= 3'd0;
-      command_dt_split <= 3'd0;
-      command_has_chroma <= 1'b0;
-      command_ipf <= 1'b0;
-      command_sawp <= 1'b0;
-      command_partition <= 6'd0;
-      command_cbf <= 6'd0;
-      command_modes <= 28'd0;
-      command_chroma_mode <= 7'd0;
-      command_tscpm <= 1'b0;
-    end
-    else if (emit_cu) begin
+  // Hold the decoded fields behind a clock gate; the sequencer reads them with command_valid only
+  wire command_clk;
+
+  clock_gate u_cg_command (
+    .clk         (clk),
+    .enable      (emit_cu | emit_node),
+    .test_enable (test_enable),
+    .rst_n       (1'b1),
+    .gated_clk   (command_clk)
+  );
+
+  always @(posedge command_clk) begin
+    if (emit_cu) begin
       command_node <= 1'b0;
       command_x <= word0[59:49];
       command_y <= word0[48:38];
@@ -246,7 +251,7 @@ module command_decoder (
       command_chroma_mode <= chroma_luma_mode(cu_chroma, cu_mode0);
       command_tscpm <= cu_chroma == 3'd5;
     end
-    else if (emit_node) begin
+    else begin
       command_node <= 1'b1;
       command_x <= head[59:49];
       command_y <= head[48:38];

@@ -309,20 +309,28 @@ module cross_component (
   // With no neighbor every point is (0, middle), so the fit gives alpha 0 and beta middle.
   // Beats of the previous block may still be in flight, so alpha, beta and depth change only
   // at the end of the fit.
-  always @(posedge clk) begin
-    if (fit_start) begin
-      fit_bd10 <= blk_bd10;
-      read_half <= blk_ccp_half;
-      needed <= 10'd1 << ({1'b0, blk_log2w} + {1'b0, blk_log2h} - 4'd1);
-      point_luma0 <= none ? 10'd0 : (blk_top_avail ? top_luma0 : left_luma0);
-      point_luma1 <= none ? 10'd0 : (blk_top_avail ? top_luma1 : left_luma1);
-      point_luma2 <= none ? 10'd0 : (blk_left_avail ? left_luma0 : top_luma0);
-      point_luma3 <= none ? 10'd0 : (blk_left_avail ? left_luma1 : top_luma1);
-      point_chroma0 <= none ? middle : (blk_top_avail ? top_chroma0 : left_chroma0);
-      point_chroma1 <= none ? middle : (blk_top_avail ? top_chroma1 : left_chroma1);
-      point_chroma2 <= none ? middle : (blk_left_avail ? left_chroma0 : top_chroma0);
-      point_chroma3 <= none ? middle : (blk_left_avail ? left_chroma1 : top_chroma1);
-    end
+  wire fit_clk;
+
+  clock_gate u_cg_fit (
+    .clk         (clk),
+    .enable      (fit_start),
+    .test_enable (test_enable),
+    .rst_n       (1'b1),
+    .gated_clk   (fit_clk)
+  );
+
+  always @(posedge fit_clk) begin
+    fit_bd10 <= blk_bd10;
+    read_half <= blk_ccp_half;
+    needed <= 10'd1 << ({1'b0, blk_log2w} + {1'b0, blk_log2h} - 4'd1);
+    point_luma0 <= none ? 10'd0 : (blk_top_avail ? top_luma0 : left_luma0);
+    point_luma1 <= none ? 10'd0 : (blk_top_avail ? top_luma1 : left_luma1);
+    point_luma2 <= none ? 10'd0 : (blk_left_avail ? left_luma0 : top_luma0);
+    point_luma3 <= none ? 10'd0 : (blk_left_avail ? left_luma1 : top_luma1);
+    point_chroma0 <= none ? middle : (blk_top_avail ? top_chroma0 : left_chroma0);
+    point_chroma1 <= none ? middle : (blk_top_avail ? top_chroma1 : left_chroma1);
+    point_chroma2 <= none ? middle : (blk_left_avail ? left_chroma0 : top_chroma0);
+    point_chroma3 <= none ? middle : (blk_left_avail ? left_chroma1 : top_chroma1);
   end
 
   // Rank the points, equal luma keeping point order

@@ -33,8 +33,8 @@ module reference_builder (
   input      [191:0]  depth,
   output     [9:0]    save_top_right,
   output     [9:0]    save_bottom_left,
-  output reg [49:0]   capture_top,
-  output reg [49:0]   capture_left,
+  output     [49:0]   capture_top,
+  output     [49:0]   capture_left,
   input               rec_valid,
   input      [1:0]    rec_comp,
   input      [12:0]   rec_x,
@@ -272,32 +272,49 @@ module reference_builder (
     end
   end
 
-  always @(posedge clk) begin
-    if (load_start) begin
-      excluded_top_low <= relation_top ? clamp_offset(top_low) : 9'sd0;
-      excluded_top_high <= relation_top ? clamp_offset(top_high) : 9'sd0;
-      excluded_left_low <= relation_left ? clamp_offset(left_low) : 9'sd0;
-      excluded_left_high <= relation_left ? clamp_offset(left_high) : 9'sd0;
-      block_comp <= load_comp;
-      block_x <= load_x;
-      block_y <= load_y;
-      block_log2w <= load_log2w;
-      block_log2h <= load_log2h;
-      block_bd10 <= load_bd10;
-      block_capture <= load_capture;
-      top_ok <= load_y != 13'd0;
-      left_ok <= load_x != 13'd0;
-      column <= load_x[6:0] & position_mask;
-      row <= load_y[6:0] & position_mask;
-    end
+  // Take the block's geometry at the load start, and its counts and corner after the setup,
+  // each set behind a clock gate
+  wire block_clk;
+  wire count_clk;
+
+  clock_gate u_cg_block (
+    .clk         (clk),
+    .enable      (load_start),
+    .test_enable (test_enable),
+    .rst_n       (1'b1),
+    .gated_clk   (block_clk)
+  );
+
+  clock_gate u_cg_count (
+    .clk         (clk),
+    .enable      (state == STATE_COUNT),
+    .test_enable (test_enable),
+    .rst_n       (1'b1),
+    .gated_clk   (count_clk)
+  );
+
+  always @(posedge block_clk) begin
+    excluded_top_low <= relation_top ? clamp_offset(top_low) : 9'sd0;
+    excluded_top_high <= relation_top ? clamp_offset(top_high) : 9'sd0;
+    excluded_left_low <= relation_left ? clamp_offset(left_low) : 9'sd0;
+    excluded_left_high <= relation_left ? clamp_offset(left_high) : 9'sd0;
+    block_comp <= load_comp;
+    block_x <= load_x;
+    block_y <= load_y;
+    block_log2w <= load_log2w;
+    block_log2h <= load_log2h;
+    block_bd10 <= load_bd10;
+    block_capture <= load_capture;
+    top_ok <= load_y != 13'd0;
+    left_ok <= load_x != 13'd0;
+    column <= load_x[6:0] & position_mask;
+    row <= load_y[6:0] & position_mask;
   end
 
-  always @(posedge clk) begin
-    if (state == STATE_COUNT) begin
-      corner <= corner_value;
-      count_top <= top_count;
-      count_left <= left_count;
-    end
+  always @(posedge count_clk) begin
+    corner <= corner_value;
+    count_top <= top_count;
+    count_left <= left_count;
   end
 
   // Capture the owner's luma neighbors at offsets 0, 4, 8, 16 and 32 in three reads an edge
@@ -320,18 +337,54 @@ module reference_builder (
   assign store_left = read_left;
   assign store_group = read_group;
 
-  always @(posedge clk) begin
-    if (capturing) begin
-      case (phase[2:0])
-        3'd0: capture_top[29:0] <= {store_data[89:80], store_data[49:40], store_data[9:0]};
-        3'd1: capture_top[39:30] <= store_data[9:0];
-        3'd2: capture_top[49:40] <= store_data[9:0];
-        3'd3: capture_left[29:0] <= {store_data[89:80], store_data[49:40], store_data[9:0]};
-        3'd4: capture_left[39:30] <= store_data[9:0];
-        default: capture_left[49:40] <= store_data[9:0];
-      endcase
+  // Hold each capture step's samples behind a clock gate
+  wire [5:0] capture_clk;
+
+  generate
+    for (i = 0; i < 6; i = i + 1) begin : capture_step_gate
+      clock_gate u_cg_capture (
+        .clk         (clk),
+        .enable      (capturing && (phase[2:0] == i)),
+        .test_enable (test_enable),
+        .rst_n       (1'b1),
+        .gated_clk   (capture_clk[i])
+      );
     end
+  endgenerate
+
+  reg [29:0] capture_top_near;
+  reg [9:0]  capture_top_16;
+  reg [9:0]  capture_top_32;
+  reg [29:0] capture_left_near;
+  reg [9:0]  capture_left_16;
+  reg [9:0]  capture_left_32;
+
+  always @(posedge capture_clk[0]) begin
+    capture_top_near <= {store_data[89:80], store_data[49:40], store_data[9:0]};
   end
+
+  always @(posedge capture_clk[1]) begin
+    capture_top_16 <= store_data[9:0];
+  end
+
+  always @(posedge capture_clk[2]) begin
+    capture_top_32 <= store_data[9:0];
+  end
+
+  always @(posedge capture_clk[3]) begin
+    capture_left_near <= {store_data[89:80], store_data[49:40], store_data[9:0]};
+  end
+
+  always @(posedge capture_clk[4]) begin
+    capture_left_16 <= store_data[9:0];
+  end
+
+  always @(posedge capture_clk[5]) begin
+    capture_left_32 <= store_data[9:0];
+  end
+
+  assign capture_top = {capture_top_32, capture_top_16, capture_top_near};
+  assign capture_left = {capture_left_32, capture_left_16, capture_left_near};
   assign corner_comp = block_comp;
   assign corner_read = state == STATE_SETUP;
   assign corner_x4 = column[6:2];
@@ -348,16 +401,18 @@ module reference_builder (
   reg  [12:0] left_pair;
   reg  [11:0] edge_group_end;
   reg  [13:0] edge_row_end;
+  reg  [11:0] group_window_end;
+  reg  [13:0] row_window_end;
 
-  always @(posedge clk) begin
-    if (load_start) begin
-      above_row <= load_y - 13'd1;
-      above_pair <= load_y - 13'd2;
-      left_column <= load_x - 13'd8;
-      left_pair <= load_x - 13'd4;
-      edge_group_end <= {1'b0, load_x[12:2]} + {6'd0, load_width[7:2]};
-      edge_row_end <= {1'b0, load_y} + {6'd0, load_height};
-    end
+  always @(posedge block_clk) begin
+    above_row <= load_y - 13'd1;
+    above_pair <= load_y - 13'd2;
+    left_column <= load_x - 13'd8;
+    left_pair <= load_x - 13'd4;
+    edge_group_end <= {1'b0, load_x[12:2]} + {6'd0, load_width[7:2]};
+    edge_row_end <= {1'b0, load_y} + {6'd0, load_height};
+    group_window_end <= {1'b0, load_x[12:2]} + 12'd32;
+    row_window_end <= {1'b0, load_y} + 14'd128;
   end
 
   wire        bypass_match = rec_valid && (rec_comp == block_comp) && (state != STATE_IDLE);
@@ -365,15 +420,20 @@ module reference_builder (
   wire        bypass_left = bypass_match && linked_left && (rec_x == (rec_shape ? left_pair : left_column));
   wire signed [11:0] bypass_group = $signed({1'b0, rec_x[12:2]}) - $signed({1'b0, block_x[12:2]});
   wire signed [14:0] bypass_row = $signed({2'd0, rec_y}) - $signed({2'd0, block_y});
+  wire        [11:0] rec_group_next = {1'b0, rec_x[12:2]} + 12'd1;
+  wire        [13:0] rec_row_next = {1'b0, rec_y} + 14'd1;
+  wire         [5:0] group_offset = rec_x[7:2] - block_x[7:2];
+  wire         [6:0] row_offset = rec_y[6:0] - block_y[6:0];
 
   // Decode the bypassed groups and rows once for all entries
-  wire        group_inside = (bypass_group >= -12'sd1) && (bypass_group < 12'sd32);
-  wire [5:0]  group_index = bypass_group[5:0] + 6'd1;
+  // Compare with bounds prepared at the load start and decode the low bits of the offset alone
+  wire        group_inside = (rec_group_next >= {1'b0, block_x[12:2]}) && ({1'b0, rec_x[12:2]} < group_window_end);
+  wire [5:0]  group_index = group_offset + 6'd1;
   wire [32:0] group_hit = group_inside ? (33'd1 << group_index) : 33'd0;
   wire [31:0] group_low = rec_shape ? 32'd0 : group_hit[32:1];
   wire [31:0] group_high = rec_shape ? group_hit[32:1] : group_hit[31:0];
-  wire        row_inside = (bypass_row >= 15'sd0) && (bypass_row < 15'sd128);
-  wire [127:0] row_first = row_inside ? (128'd1 << bypass_row[6:0]) : 128'd0;
+  wire        row_inside = (rec_y >= block_y) && ({1'b0, rec_y} < row_window_end);
+  wire [127:0] row_first = row_inside ? (128'd1 << row_offset) : 128'd0;
   wire [127:0] row_second = rec_shape ? {row_first[126:0], 1'b0} : 128'd0;
 
   // Steer the bypassed beat by the parity of the entry it reaches: the low half of a row of 8
@@ -763,8 +823,6 @@ module reference_builder (
   // left edge, placed at their entries from the base entry on
   // Compare the beat position with the edge bounds, prepared at the load start, rather than
   // subtract first, to keep these selects off the sums' path
-  wire [11:0] rec_group_next = {1'b0, rec_x[12:2]} + 12'd1;
-  wire [13:0] rec_row_next = {1'b0, rec_y} + 14'd1;
   wire        edge_group_inside = (rec_x[12:2] >= block_x[12:2]) && ({1'b0, rec_x[12:2]} < edge_group_end);
   wire        edge_group_next_inside = (rec_group_next >= {1'b0, block_x[12:2]}) && (rec_group_next < edge_group_end);
   wire        low_valid = !rec_shape && edge_group_inside;
