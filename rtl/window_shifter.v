@@ -190,11 +190,20 @@ module window_shifter (
     end
   endgenerate
 
-  // Repeat the last sample beyond twice the block size
+  // Repeat the last sample beyond twice the block size. The limit 64 + 2N is a multiple of 8
+  // (blocks are at least 4 wide), so entry u of the window lies beyond it exactly when
+  // coarse + ceil(u / 8) > limit / 8, and the window needs five compares.
   wire [2:0] log2_along = horizontal_class ? blk_log2h : blk_log2w;
-  wire [8:0] limit = 9'd64 + (9'd2 << log2_along);
-  wire [8:0] coarse_index = {coarse, 3'd0};
+  wire [5:0] limit_group = 6'd8 + (6'd1 << (log2_along - 3'd2));
+  wire [4:0] beyond_group;
   reg  [9:0] last_sample;
+
+  generate
+    for (u = 0; u < 5; u = u + 1) begin : beyond_compare
+      localparam [6:0] GROUP = u;
+      assign beyond_group[u] = ({1'b0, coarse} + GROUP) > {1'b0, limit_group};
+    end
+  endgenerate
 
   always @* begin
     case (log2_along)
@@ -210,8 +219,7 @@ module window_shifter (
 
   generate
     for (u = 0; u < COARSE; u = u + 1) begin : clamp
-      localparam [9:0] ENTRY = u;
-      wire beyond = ({1'b0, coarse_index} + ENTRY) > {1'b0, limit};
+      wire beyond = beyond_group[(u + 7) / 8];
       reg [9:0] sample_q;
       always @(posedge clk) begin
         sample_q <= beyond ? last_sample : coarse_level[0].data[10*u +: 10];
