@@ -319,35 +319,43 @@ module cross_component (
     .gated_clk   (fit_clk)
   );
 
-  always @(posedge fit_clk) begin
-    fit_bd10 <= blk_bd10;
-    read_half <= blk_ccp_half;
-    needed <= 10'd1 << ({1'b0, blk_log2w} + {1'b0, blk_log2h} - 4'd1);
-    point_luma0 <= none ? 10'd0 : (blk_top_avail ? top_luma0 : left_luma0);
-    point_luma1 <= none ? 10'd0 : (blk_top_avail ? top_luma1 : left_luma1);
-    point_luma2 <= none ? 10'd0 : (blk_left_avail ? left_luma0 : top_luma0);
-    point_luma3 <= none ? 10'd0 : (blk_left_avail ? left_luma1 : top_luma1);
-    point_chroma0 <= none ? middle : (blk_top_avail ? top_chroma0 : left_chroma0);
-    point_chroma1 <= none ? middle : (blk_top_avail ? top_chroma1 : left_chroma1);
-    point_chroma2 <= none ? middle : (blk_left_avail ? left_chroma0 : top_chroma0);
-    point_chroma3 <= none ? middle : (blk_left_avail ? left_chroma1 : top_chroma1);
-  end
-
-  // Rank the points, equal luma keeping point order
-  wire below01 = point_luma1 < point_luma0;
-  wire below02 = point_luma2 < point_luma0;
-  wire below03 = point_luma3 < point_luma0;
-  wire below12 = point_luma2 < point_luma1;
-  wire below13 = point_luma3 < point_luma1;
-  wire below23 = point_luma3 < point_luma2;
+  // Select the points, and rank them as they are taken, equal luma keeping point order
+  wire [9:0] luma0 = none ? 10'd0 : (blk_top_avail ? top_luma0 : left_luma0);
+  wire [9:0] luma1 = none ? 10'd0 : (blk_top_avail ? top_luma1 : left_luma1);
+  wire [9:0] luma2 = none ? 10'd0 : (blk_left_avail ? left_luma0 : top_luma0);
+  wire [9:0] luma3 = none ? 10'd0 : (blk_left_avail ? left_luma1 : top_luma1);
+  wire below01 = luma1 < luma0;
+  wire below02 = luma2 < luma0;
+  wire below03 = luma3 < luma0;
+  wire below12 = luma2 < luma1;
+  wire below13 = luma3 < luma1;
+  wire below23 = luma3 < luma2;
   wire [1:0] rank0 = {1'b0, below01} + {1'b0, below02} + {1'b0, below03};
   wire [1:0] rank1 = {1'b0, !below01} + {1'b0, below12} + {1'b0, below13};
   wire [1:0] rank2 = {1'b0, !below02} + {1'b0, !below12} + {1'b0, below23};
   wire [1:0] rank3 = {1'b0, !below03} + {1'b0, !below13} + {1'b0, !below23};
-  wire low0 = rank0 < 2'd2;
-  wire low1 = rank1 < 2'd2;
-  wire low2 = rank2 < 2'd2;
-  wire low3 = rank3 < 2'd2;
+  reg  low0;
+  reg  low1;
+  reg  low2;
+  reg  low3;
+
+  always @(posedge fit_clk) begin
+    fit_bd10 <= blk_bd10;
+    read_half <= blk_ccp_half;
+    needed <= 10'd1 << ({1'b0, blk_log2w} + {1'b0, blk_log2h} - 4'd1);
+    point_luma0 <= luma0;
+    point_luma1 <= luma1;
+    point_luma2 <= luma2;
+    point_luma3 <= luma3;
+    point_chroma0 <= none ? middle : (blk_top_avail ? top_chroma0 : left_chroma0);
+    point_chroma1 <= none ? middle : (blk_top_avail ? top_chroma1 : left_chroma1);
+    point_chroma2 <= none ? middle : (blk_left_avail ? left_chroma0 : top_chroma0);
+    point_chroma3 <= none ? middle : (blk_left_avail ? left_chroma1 : top_chroma1);
+    low0 <= rank0 < 2'd2;
+    low1 <= rank1 < 2'd2;
+    low2 <= rank2 < 2'd2;
+    low3 <= rank3 < 2'd2;
+  end
 
   // Sums are kept modulo 2048, which holds each pair exactly
   wire [10:0] luma_total = {1'd0, point_luma0} + {1'd0, point_luma1} + {1'd0, point_luma2} + {1'd0, point_luma3};
