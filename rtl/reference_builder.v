@@ -579,11 +579,41 @@ module reference_builder (
   wire [1279:0] top_final;
   wire [1279:0] left_final;
 
+  // Decode "entry below the count" from shared compares of its group of 16 and its place in it
+  // (a count of 128 puts every group below)
+  wire [7:0]  top_group_below;
+  wire [7:0]  top_group_at;
+  wire [14:0] top_place_below;
+  wire [7:0]  left_group_below;
+  wire [7:0]  left_group_at;
+  wire [14:0] left_place_below;
+
   generate
+    for (i = 0; i < 8; i = i + 1) begin : count_group
+      localparam [3:0] GROUP = i;
+      assign top_group_below[i] = count_top[7:4] > GROUP;
+      assign top_group_at[i] = count_top[7:4] == GROUP;
+      assign left_group_below[i] = count_left[7:4] > GROUP;
+      assign left_group_at[i] = count_left[7:4] == GROUP;
+    end
+    for (i = 0; i < 15; i = i + 1) begin : count_place
+      localparam [3:0] PLACE = i;
+      assign top_place_below[i] = count_top[3:0] > PLACE;
+      assign left_place_below[i] = count_left[3:0] > PLACE;
+    end
     for (i = 0; i < 128; i = i + 1) begin : substitute
-      localparam [7:0] INDEX = i;
-      assign top_final[10*i +: 10] = (INDEX < count_top) ? next_top[10*i +: 10] : top_fill;
-      assign left_final[10*i +: 10] = (INDEX < count_left) ? next_left[10*i +: 10] : left_fill;
+      wire top_valid;
+      wire left_valid;
+      if (i % 16 == 15) begin : last_place
+        assign top_valid = top_group_below[i/16];
+        assign left_valid = left_group_below[i/16];
+      end
+      else begin : other_place
+        assign top_valid = top_group_below[i/16] || (top_group_at[i/16] && top_place_below[i%16]);
+        assign left_valid = left_group_below[i/16] || (left_group_at[i/16] && left_place_below[i%16]);
+      end
+      assign top_final[10*i +: 10] = top_valid ? next_top[10*i +: 10] : top_fill;
+      assign left_final[10*i +: 10] = left_valid ? next_left[10*i +: 10] : left_fill;
     end
   endgenerate
 
