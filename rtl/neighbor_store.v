@@ -117,6 +117,9 @@ module neighbor_store (
   wire [119:0] line_chroma = (rotation == 2'd2) ? {read_chroma[79:0], read_chroma[119:80]}
                            : ((rotation == 2'd1) ? {read_chroma[39:0], read_chroma[119:40]} : read_chroma);
 
+  // Decode the captured word once for all entries
+  wire [31:0] word_hit = 32'd1 << read_capture_word;
+
   // Steer the beat halves to the even and odd 4-sample groups: the low half of a row of 8 goes
   // to its own group, the high half and the lower row of a 4-wide beat to the one it names
   wire [39:0] beat_even = (!rec_shape && !rec_group[0]) ? rec_data[39:0] : rec_data[79:40];
@@ -150,11 +153,11 @@ module neighbor_store (
       localparam integer WORD32 = luma_word(4*g, 2'd0);
       localparam integer WORD64 = luma_word(4*g, 2'd1);
       localparam integer WORD128 = luma_word(4*g, 2'd2);
-      wire [4:0]  word = (cfg_ctu_size == 2'd0) ? WORD32[4:0] : ((cfg_ctu_size == 2'd2) ? WORD128[4:0] : WORD64[4:0]);
+      wire        word_match = (cfg_ctu_size == 2'd0) ? word_hit[WORD32] : ((cfg_ctu_size == 2'd2) ? word_hit[WORD128] : word_hit[WORD64]);
       wire        beat_low = !rec_shape && ({1'b0, rec_group} == g);
       wire        beat_high = rec_shape ? ({1'b0, rec_group} == g) : ({1'b0, rec_group} + 6'd1 == g);
       wire        beat_write = rec_valid && !rec_chroma && (g < 32) && (beat_low || beat_high);
-      wire        line_write = read_capture_valid && (read_capture_word == word);
+      wire        line_write = read_capture_valid && word_match;
       wire        group_clk;
 
       clock_gate u_cg_group (
@@ -184,11 +187,11 @@ module neighbor_store (
       localparam integer WORD32 = chroma_word(2*g, 2'd1);
       localparam integer WORD64 = chroma_word(2*g, 2'd2);
       localparam [5:0] GROUP = g / 2;
-      wire [4:0]  word = (cfg_ctu_size == 2'd0) ? WORD16[4:0] : ((cfg_ctu_size == 2'd2) ? WORD64[4:0] : WORD32[4:0]);
+      wire        word_match = (cfg_ctu_size == 2'd0) ? word_hit[WORD16] : ((cfg_ctu_size == 2'd2) ? word_hit[WORD64] : word_hit[WORD32]);
       wire        beat_low = !rec_shape && ({1'b0, rec_group} == GROUP);
       wire        beat_high = rec_shape ? ({1'b0, rec_group} == GROUP) : ({1'b0, rec_group} + 6'd1 == GROUP);
       wire        beat_hit = rec_valid && (g < 32) && (beat_low || beat_high);
-      wire        line_write = read_capture_valid && (read_capture_word == word);
+      wire        line_write = read_capture_valid && word_match;
       wire        cb_write = beat_hit && (rec_comp == 2'd1);
       wire        cr_write = beat_hit && (rec_comp == 2'd2);
       wire        cb_clk;
@@ -383,11 +386,19 @@ module neighbor_store (
   wire [5:0] act_rows = 6'd1 << (act_log2h - 3'd2);
   wire [5:0] act_columns = 6'd1 << (act_log2w - 3'd2);
 
+  // Mark the row groups and column groups the block covers, from its first group on
+  wire [31:0] row_from = {32{1'b1}} << act_row_group;
+  wire [31:0] row_to = {32{1'b1}} << ({1'b0, act_row_group} + act_rows);
+  wire [31:0] row_span = row_from & ~row_to;
+  wire [31:0] column_from = {32{1'b1}} << act_col_group;
+  wire [31:0] column_to = {32{1'b1}} << ({1'b0, act_col_group} + act_columns);
+  wire [31:0] column_span = column_from & ~column_to;
+
   generate
     for (g = 0; g < 32; g = g + 1) begin : corner_entry
       localparam [5:0] GROUP = g;
       wire row_hit = act_valid && (act_row_group == GROUP[4:0]);
-      wire row_cover = act_valid && (GROUP - {1'b0, act_row_group} < act_rows);
+      wire row_cover = act_valid && row_span[g];
       wire col_hit = act_valid && (act_col_group == GROUP[4:0]);
       // Gate each corner entry by its own write
       reg [9:0] luma_row;
@@ -512,8 +523,7 @@ module neighbor_store (
 
   generate
     for (g = 0; g < 32; g = g + 1) begin : depth_entry
-      localparam [5:0] GROUP = g;
-      wire covered = act_valid && (act_comp == 2'd0) && (GROUP - {1'b0, act_col_group} < act_columns);
+      wire covered = act_valid && (act_comp == 2'd0) && column_span[g];
       always @(posedge clk) begin
         if (!rst_n || picture_start || ctu_request)
           depth_q[6*g +: 6] <= 6'd0;
