@@ -117,8 +117,11 @@ module neighbor_store (
   wire [119:0] line_chroma = (rotation == 2'd2) ? {read_chroma[79:0], read_chroma[119:80]}
                            : ((rotation == 2'd1) ? {read_chroma[39:0], read_chroma[119:40]} : read_chroma);
 
-  // Decode the captured word once for all entries
+  // Decode the captured word, and the groups a beat writes, once for all entries: a row of 8 writes
+  // its group and the next, a 4-wide beat its own
   wire [31:0] word_hit = 32'd1 << read_capture_word;
+  wire [31:0] group_hit = 32'd1 << rec_group;
+  wire [31:0] beat_groups = rec_shape ? group_hit : (group_hit | {group_hit[30:0], 1'b0});
 
   // Steer the beat halves to the even and odd 4-sample groups: the low half of a row of 8 goes
   // to its own group, the high half and the lower row of a 4-wide beat to the one it names
@@ -154,9 +157,7 @@ module neighbor_store (
       localparam integer WORD64 = luma_word(4*g, 2'd1);
       localparam integer WORD128 = luma_word(4*g, 2'd2);
       wire        word_match = (cfg_ctu_size == 2'd0) ? word_hit[WORD32] : ((cfg_ctu_size == 2'd2) ? word_hit[WORD128] : word_hit[WORD64]);
-      wire        beat_low = !rec_shape && ({1'b0, rec_group} == g);
-      wire        beat_high = rec_shape ? ({1'b0, rec_group} == g) : ({1'b0, rec_group} + 6'd1 == g);
-      wire        beat_write = rec_valid && !rec_chroma && (g < 32) && (beat_low || beat_high);
+      wire        beat_write = rec_valid && !rec_chroma && beat_groups[g%32] && (g < 32);
       wire        line_write = read_capture_valid && word_match;
       wire        group_clk;
 
@@ -186,11 +187,8 @@ module neighbor_store (
       localparam integer WORD16 = chroma_word(2*g, 2'd0);
       localparam integer WORD32 = chroma_word(2*g, 2'd1);
       localparam integer WORD64 = chroma_word(2*g, 2'd2);
-      localparam [5:0] GROUP = g / 2;
       wire        word_match = (cfg_ctu_size == 2'd0) ? word_hit[WORD16] : ((cfg_ctu_size == 2'd2) ? word_hit[WORD64] : word_hit[WORD32]);
-      wire        beat_low = !rec_shape && ({1'b0, rec_group} == GROUP);
-      wire        beat_high = rec_shape ? ({1'b0, rec_group} == GROUP) : ({1'b0, rec_group} + 6'd1 == GROUP);
-      wire        beat_hit = rec_valid && (g < 32) && (beat_low || beat_high);
+      wire        beat_hit = rec_valid && beat_groups[g/2] && (g < 32);
       wire        line_write = read_capture_valid && word_match;
       wire        cb_write = beat_hit && (rec_comp == 2'd1);
       wire        cr_write = beat_hit && (rec_comp == 2'd2);
