@@ -11,6 +11,8 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/residual_buffer.v" -match "*mem_rdata*"
 
 // The low bits of the predicted window index only carry into its group of eight
 lint_off -rule UNUSEDSIGNAL -file "*rtl/window_shifter.v" -match "*next_index*"
+// The fraction bits of the index sum only carry into the index
+lint_off -rule UNUSEDSIGNAL -file "*rtl/window_shifter.v" -match "*next_sum*"
 // The top bits of the smaller angle multiples are zero and only lanes 6 and 7 need ten bits
 lint_off -rule UNUSEDSIGNAL -file "*rtl/window_shifter.v" -match "*multiples*"
 // Bilinear weights are at most 32, so the scaled positions have zero top bits

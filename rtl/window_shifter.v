@@ -85,21 +85,29 @@ module window_shifter (
   // Predict the next beat of this pass in raster order
   wire        [5:0] last_x = (6'd1 << blk_log2w) - 6'd8;
   wire              row_end = beat_shape || (beat_x == last_x);
-  reg signed [13:0] next_position;
+  reg signed [13:0] next_base;
+  reg signed [13:0] next_step;
   reg         [6:0] next_row_part;
 
+  // Form the next position as one sum, and its window index in the same sum with the row part
+  // above the fraction bits, rather than from the position in a second adder
   always @* begin
     if (horizontal_class) begin
-      next_position = row_end ? first_position : position + angle_x8;
+      next_base = row_end ? first_position : position;
+      next_step = row_end ? 14'sd0 : angle_x8;
       next_row_part = {1'b0, beat_y} + {5'd0, beat_shape, row_end & ~beat_shape};
     end
     else begin
-      next_position = position + (beat_shape ? angle_x2 : (row_end ? angle_x1 : 14'sd0));
+      next_base = position;
+      next_step = beat_shape ? angle_x2 : (row_end ? angle_x1 : 14'sd0);
       next_row_part = row_end ? 7'd0 : {1'b0, beat_x} + 7'd8;
     end
   end
 
-  wire [8:0] next_index = {2'd0, next_row_part} + 9'd64 + next_position[13:5];
+  wire signed [13:0] next_position = next_base + next_step;
+  wire         [7:0] next_row_index = {1'b0, next_row_part} + 8'd64;
+  wire        [13:0] next_sum = {1'b0, next_row_index, 5'd0} + next_base + next_step;
+  wire         [8:0] next_index = next_sum[13:5];
 
   always @(posedge clk) begin
     if (beat_valid && !beat_pass) begin
