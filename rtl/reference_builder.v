@@ -850,9 +850,8 @@ module reference_builder (
   wire [9:0]  load_first = load_first_p;
 
   // Bypass contribution: the halves of a beat on the top edge, or its one or two samples on the
-  // left edge, placed at their entries from the base entry on
-  // Compare the beat position with the edge bounds, prepared at the load start, rather than
-  // subtract first, to keep these selects off the sums' path
+  // left edge, placed at their entries from the base entry on. The beat position is compared
+  // with edge bounds prepared at the load start, to keep these selects off the sums' path.
   wire        edge_group_inside = (rec_x[12:2] >= block_x[12:2]) && ({1'b0, rec_x[12:2]} < edge_group_end);
   wire        edge_group_next_inside = (rec_group_next >= {1'b0, block_x[12:2]}) && (rec_group_next < edge_group_end);
   wire        low_valid = !rec_shape && edge_group_inside;
