@@ -35,10 +35,11 @@ legalizes its fields and keeps the configuration registers. The block sequencer
 splits each CU into blocks and each block into beats, tracks which block
 depends on which, and starts the reference load of the next block while the
 current one is predicted. The reference builder assembles each block's
-reference samples from the neighbor stores and the line SRAMs, pads the
-unavailable ones and accumulates the DC, plane and bilinear sums. The window
-shifter gives each of the eight angular lanes its four taps, the weighting stage
-applies IPF or the SAWP blend, and the cross-component stage computes TSCPM
+reference samples from the neighbor stores, which the line SRAMs fill at each
+CTU start, pads the unavailable ones and accumulates the DC and plane sums. The
+window shifter gives each of the eight lanes its four taps, the lanes compute
+the angular, DC, plane and bilinear predictions, the weighting stage applies
+IPF or the SAWP blend, and the cross-component stage computes TSCPM
 chroma from the owner's reconstructed luma. Reconstruction adds the residual
 beat from the residual buffer, clips the sum, updates the neighbor stores and
 drives pix\_.
@@ -54,14 +55,15 @@ drives pix\_.
      - ``command_decoder``
      - cmd\_ skid buffer, packet decode, legalization, configuration registers
    * - block sequencer
-     - ``block_sequencer``
-     - blocks and beats, dependency tracking, reference loads, chroma owners
+     - ``block_sequencer``, ``mode_table``
+     - blocks and beats, dependency tracking, reference loads, chroma owners, mode lookup
    * - neighbor store
      - ``neighbor_store``
-     - column, row and corner stores, decoded depth, line SRAM control, TSCPM luma capture
+     - column, row and corner stores, decoded depth, store read port, line SRAM control
    * - reference builder
      - ``reference_builder``
-     - availability, substitution, reference array (two copies), DC, plane and bilinear sums
+     - availability, substitution, reference array (two copies), bypass, DC and plane sums,
+       TSCPM luma capture
    * - window shifter
      - ``window_shifter``
      - shift of the reference array to the beat's window, per-lane tap select
@@ -247,6 +249,11 @@ mode    class   A      mode    class   A      mode    class   A      mode    cla
 
 For a negative angle, the inverse angle is ``invA = (8192 + |A|/2) / |A|``
 (integer division), which is 8192 / ``|A|`` rounded to the nearest integer.
+
+The table is held once, in the module ``mode_table``, whose case items
+``scripts/pred_tables.py`` generates from this table and checks. The block
+sequencer looks up the mode of every pass there and registers the 16-bit entry
+(class, A and ``|A|``) with the mode, so the window shifter decodes no mode.
 
 A chroma block takes its mode from ``chroma_mode``. Chroma never uses IPF or
 SAWP.
@@ -517,10 +524,20 @@ Otherwise::
 
 In S, the luma positions are relative to the chroma block's co-located luma
 position, and the samples are the owner's reconstructed luma from the CCP
-buffer. The fit takes at least 23 cycles, and the sequencer waits for it, and
-for the owner's luma to be completely written to the CCP buffer, before the
-first TSCPM beat. TSCPM reads two luma rows of 8 a cycle, so TSCPM chroma runs at 4
-samples a cycle. Other chroma runs at 8.
+buffer.
+
+The fit starts in the cycle after the TSCPM block becomes active, with the
+points ranked as they are taken. It forms the averages, divides in eight steps
+and has alpha and beta 12 cycles later. It then reads the CCP words of the
+block's first beat, which waits until the owner's luma is completely written to
+its half, so the fit ends 16 cycles after its start at the earliest, and the
+sequencer issues the first TSCPM beat only then. Alpha, beta and the clip depth
+change only when the fit ends, so the beats of the block before may still be in
+flight. A chroma beat of 8 needs two luma rows of 16, which is two CCP reads of
+one word from each macro of the half. Each TSCPM beat makes the first of the
+next beat's two reads in its own cycle and the second in the cycle after, so
+TSCPM beats are issued every second cycle and TSCPM chroma runs at 4 samples a cycle.
+Other chroma runs at 8.
 
 
 Neighbor stores
@@ -560,6 +577,12 @@ reference array. A sample to be saved into a corner store that reaches the
 block's reference array through the bypass is saved when the bypass writes it.
 T and R take sample values at reconstruction.
 
+The reference builder reads T and R through one store read port, 16 samples a
+cycle from four banks of 4-sample groups, rotated into order. It forms the
+address of each load step from its next state and registers it, so the read
+starts from flops. The corner is picked by RowTop and registered beside the
+corner stores, and the reference builder takes it a cycle after its setup step.
+
 Decoded depth
 -------------
 
@@ -588,9 +611,9 @@ CTU size   words a CTU      widest picture (8,192) in words
 =========  ===============  ==================================
 
 The linear word ``a = c * (words a CTU) + w`` lies in macro ``a % 3`` of its
-group at address ``a / 3``. Consecutive words sit in consecutive macros, so the
-line SRAMs read and write three words a cycle, and 768 words fill the three
-macros of a group exactly.
+group at address ``a / 3``, so 768 words fill the three macros of a group
+exactly. A transfer accesses one word of each group a cycle, luma and chroma
+side by side at the same macro and address.
 
 CTU transitions
 ---------------
@@ -607,6 +630,27 @@ read only at a CTU start, and that read never begins before the pending
 bottom-row write has completed. In a picture one or two CTUs wide, the words
 that the read needs can be the ones being written, so an earlier read would
 return the row above the wrong CTU row.
+
+The write takes three cycles a word, since each word is gathered from T
+through the store read port in three steps (luma, Cb and Cr), and no
+reference load runs then. The read takes one cycle a word, the CTU's own words
+and the words of its head.
+
+=========  ==========================  ==========================
+CTU size   bottom-row write            line read
+=========  ==========================  ==========================
+32         3 words, 9 cycles           9 words
+64         6 words, 18 cycles          12 words
+128        11 words, 33 cycles         17 words
+=========  ==========================  ==========================
+
+Each captured word is rotated once, by 0, 4 or 8 luma samples (0, 2 or 4
+chroma pairs) according to the CTU size and the word, so that every column
+store entry takes its sample from a fixed place. Beat and line data are then
+merged once for each of the 6 luma group places and 12 chroma pair places. No
+beat is reconstructed while the line words of a CTU are captured, because the
+transfer starts only when no block is in flight and no load runs until it has
+ended, so a store entry takes the beat whenever one is valid.
 
 Corner stores
 -------------
@@ -673,10 +717,11 @@ Loading and the bypass
 The reference array has two copies. Each holds the corner, 128 T samples and
 128 L samples, 10 bits a sample, with the substituted fill in every entry past
 2W or 2H. The current block is predicted from one copy while the next block is
-loaded into the other, 16 samples a cycle, from the stores and the line SRAMs.
-The 64-entry extension is gathered from the copy for the mode of the beat being
-issued: when the next copy becomes active, and again for direction B of a SAWP
-block.
+loaded into the other, 16 samples a cycle, through the store read port. When
+the next block becomes active, its copy is taken into the active copy, and its
+DC and plane values are formed from the edge sums one cycle later. The 64-entry
+extension is a register gathered from the active copy for the mode of each beat
+as it is issued, so direction B of a SAWP beat has its own.
 
 A block's load never starts before every block of its own component that lies
 two or more places ahead of it in block order is completely reconstructed.
@@ -685,13 +730,18 @@ load while the previous owner's Cr block is still in reconstruction. The block
 right before it, when it is of the same component, need not be reconstructed,
 but its reconstruction must not have started when the load begins, and
 otherwise the load waits until it has ended. Its whole edge then reaches the
-next block through the bypass. Reconstruction writes that block's reconstructed
-bottom row and right column straight into the next copy, and the extension,
-gathered from the copy as it becomes active, takes the bypassed samples with
-it. The sequencer issues the first beat of the dependent block once the last of
-those samples is in the copy, and a DC or plane block once the sums of the edge
-are also complete (section Derived-tree loop). The copy in use stays unchanged
-while its beats are issued.
+next block through the bypass. Reconstruction writes that block's bottom row
+and right column from the reconstruction register straight into the next copy
+and into its DC and plane sums. The position of each reconstructed beat is
+compared with edge bounds prepared at the load start (the beat row that ends
+just above the block and the beat column that ends just left of it), and these
+compares mask the beat's contribution to the sums, which is formed from the
+reconstruction register in parallel. The dependent block becomes active in the
+cycle after the last bypassed sample is in the copy, with its substituted fill
+formed from registers only. The lanes read the DC and plane values in the cycle
+after a beat's issue, when they are formed, so every mode has the same loop
+(section Derived-tree loop). The copy in use stays unchanged while its beats
+are issued.
 
 
 Pipeline
@@ -703,6 +753,11 @@ cycles after its second pass). ``PIX_DEPTH = 2``: a predicted beat presented to
 reconstruction in cycle t leaves on pix\_ in cycle t+2, and the residual beat
 that it meets was accepted on res\_ in cycle t-2 at the latest. The RTL asserts
 ``PIX_DEPTH``.
+
+The beats of a block are issued in raster order, and the two passes of a SAWP
+beat in consecutive cycles. The window shifter's coarse stage starts at the
+issue edge with a window base predicted from the beat before in the same pass,
+so it relies on that order.
 
 Window size
 -----------
@@ -743,7 +798,7 @@ and the window shifter reads the copy in the cycle in which a beat is issued.
 Reconstruction therefore registers the beat before the reference write, and
 block n+1 becomes active one cycle after its edge is written, with its copy,
 substituted fill and extension formed from registers only. That adds two
-cycles. The table gives the cycle in which each result is available.
+cycles. The table gives the cycle in which each result is available, as built.
 
 ==============================================================  ======  ======
 stage                                                           plan    RTL
@@ -755,16 +810,17 @@ reconstruction register                                         (none)  3
 edge of block n in the next reference copy, T and R             3       4
 block n+1 active, with its fill and extension                   3       5
 first beat of block n+1 issued                                  3       5
+DC and plane values of block n+1                                3       6
 window shifter and tap select                                   4, 5    6, 7
 filter products, sum, round and clip                            6, 7    8, 9
 IPF, predicted sample of block n+1 at reconstruction            8       10
 ==============================================================  ======  ======
 
-Angular and bilinear blocks thus take 10 cycles. The DC and plane sums of the
-new edge take two stages after the reconstruction register, so a DC or plane
-block that depends on the block before it becomes active one cycle later and
-takes 11 cycles, which is the bound with no cycle to spare. The dt run reports
-that figure.
+Every dependent block thus takes 10 cycles, one under the bound. The DC and
+plane sums take the bypassed edge in two stages after the reconstruction
+register, so the values are formed a cycle after activation, and the lanes
+read them in the cycle after the beat's issue, which is that cycle. The dt run
+measures 10 cycles on every one of its 60 transitions.
 
 For consecutive luma blocks n and n+1 of a derived-tree CU the interval is
 measured at the ports::
@@ -824,9 +880,17 @@ The residual buffer is a FIFO of 1,536 beats in stream order. Accepted beat i
 ``i % 3`` of that half, at address ``(i % 768) / 3``, with residual k in bits
 [12k+11 : 12k] and bits 96 to 127 unused. Writes take priority over reads on a
 macro, and the reader fetches out of order among its next two beats, so the
-buffer is written and read at full rate at once. The last four accepted beats
-are also held in flops, so a beat accepted in cycle c can reach reconstruction
-in cycle c+2.
+buffer is written and read at full rate at once. Reconstruction takes its beats
+from eight slot registers, which the buffer fills ahead from the macros. The
+last four accepted beats are also held in flops, so a beat accepted in cycle c
+can reach reconstruction in cycle c+2.
+
+res_ready comes from a flop, whose next value is 0 when the beats held, the
+beat in the res\_ port register and the beat that res_ready may still admit
+would leave no room for one more. The buffer therefore holds exactly 1,536
+beats when it fills with nothing taken, and res_ready returns in the cycle
+after reconstruction takes a beat from the full buffer. Commands are accepted
+independently of it.
 
 
 Clocks, reset and modes
@@ -835,10 +899,14 @@ Clocks, reset and modes
 There is one functional clock domain, ``clk``, at 943 ps. ``scan_clk`` (10 ns)
 reaches the registers only through ``clock_mux`` with ``test_mode`` high, and
 only for scan shift. Every unit has a ``clock_gate``, an ICG cell whose test
-enable is ``scan_en``, and the large register banks (store entries, reference
-copy groups, the active copy and the extension) have their own, opened by
-their writes. ``clock_gate`` ORs the internal reset into its enable, so a reset
-reaches every register, also in a unit whose clock is gated off.
+enable is ``scan_en``. The register banks have their own gates, opened by their
+writes: every store entry group, the top groups and left entries of the next
+copy, the active copy, its DC and plane values, the extension, the residual
+slots and window, the CCP staging and read captures, the line SRAM write word
+and read capture, the skid buffer entries and the block descriptors. A unit's
+``clock_gate`` ORs the internal reset into its enable, so a reset reaches every
+register with a reset, also in a unit whose clock is gated off. The gates of
+banks without a reset take no reset term.
 
 ==========  ================  =========  =======  =========  =======
 mode        clock             test_mode  scan_en  bist_mode  rst_n
@@ -859,18 +927,30 @@ at 1 in shift.
 The minimum reset length is 4 cycles of ``clk`` with ``rst_n`` low at the port.
 The logic needs two of them, one for the boundary register and one for the
 internal reset to clear every control register, and the other two are margin. A
-reset of that length brings the block from any register state to its reset
-state, and no unknown reaches an output after it.
+reset of that length brings every control register from any state to its reset
+value, and no unknown reaches an output after it.
 
-A reset clears every control register: valid flags, counters, pointers, states,
-the configuration registers (to their reset values), the reconstruction
-register, the BIST status and the pix\_ outputs. Data registers that are always
-written before they are read have no reset. They are the command words in the
-skid buffer, the column, row and corner stores, both reference copies and the
-extension, the block descriptors, the line SRAM data registers and the CCP and
-capture values. Resetting them would add about 16,000 reset gates and change
-nothing at the ports. The SRAM contents are not cleared either, and a picture
-writes every word that it reads before reading it.
+A reset clears the control registers: valid flags, counters, pointers, states,
+the configuration registers (to their reset values), the valid and position of
+the reconstruction register, the BIST status and the pix\_ outputs, pix_data
+included. The data registers have no reset:
+
+* the data that is always written before it is read: the command words in the
+  skid buffer, the column, row and corner stores, both reference copies, the
+  extension, the DC and plane values, the block descriptors, the line SRAM
+  data registers, and the CCP and capture values,
+* the data that every reader takes only with its valid: the reconstructed
+  samples of the reconstruction register, which load every cycle, and the
+  residual slots, window and read capture.
+
+A data register is read only after a write that a reset-cleared valid, count
+or state allows, so its content before that write never reaches a port.
+Resetting them would add about 16,000 reset gates and change nothing at the
+ports. The testbench runs in four states, where every register without a reset
+starts unknown, and the synthesized netlist also passes every run from random
+and all-ones start states, with no unknown reaching an output. The SRAM
+contents are not cleared either, and a picture writes every word that it reads
+before reading it.
 
 A transfer in the cycle in which ``rst_n`` is first sampled low is void,
 cmd_ready and res_ready are low from the next cycle, and they rise in the
@@ -906,10 +986,14 @@ behavior is in *Mendozite-IPRED interface*, section Modes and BIST.
 Scan
 ----
 
-Every register is a plain flop and takes a scan twin. The 16 chains are
-stitched by location after global placement and balanced to within one flop.
-``scan_out`` is tied low in the RTL and is connected by scan insertion. Shift
-runs at 10 ns from ``scan_clk``.
+Every register is a plain flop and takes a scan twin after the floorplan.
+``scan_out`` is tied low in the RTL and is connected by scan insertion. After
+global placement the scan flops are cut into 16 strips of equal count from
+west to east, and each chain runs north through the west half of its strip and
+back south through the east half, so both of its ends lie near the south edge.
+The chains are balanced to within one flop (1,389 or 1,390 flops at RTL
+97d79a3). Each flop's QN drives the next one's scan input, so the data inverts
+at every stage. Shift runs at 10 ns from ``scan_clk``.
 
 
 Configuration
@@ -918,10 +1002,11 @@ Configuration
 A configuration packet starts a new picture. It is held in the command decoder
 until every block before it has left on pix\_, and the commands after it wait
 too. Then it loads the configuration registers and clears the picture state
-(decoded depth, corner stores, chroma owner tracking and CTU position). Blocks
+(decoded depth, RowTop, chroma owner tracking and CTU position). Blocks
 before it use the old configuration and blocks after it the new one. Only a
-configuration packet clears the picture state, so every picture must begin with
-one, even when its parameters are unchanged.
+configuration packet or a reset clears the picture state, so every picture must
+begin with one, even when its parameters are unchanged. The first picture after
+a reset may instead use the values after reset.
 
 ===============  ======================
 register         value after reset
@@ -954,9 +1039,12 @@ full rate:
 * a SAWP block takes two cycles a beat, and TSCPM chroma runs at 4 samples a
   cycle,
 * a block whose mode reads the last row or column of the block just before it
-  waits for the loop of section Derived-tree loop (10 cycles, 11 for DC and
-  plane), which weighs most on small blocks,
-* a CTU start waits for the bottom-row write and the line read.
+  waits for the loop of section Derived-tree loop (10 cycles), which weighs
+  most on small blocks,
+* the first luma block of a TSCPM owner loads for up to six more cycles, for
+  the luma capture,
+* a CTU start waits for the bottom-row write and the line read (section CTU
+  transitions).
 
 The testbench measures the sustained rate on an intra region of random splits
 down to 4x4, section Verification.
@@ -984,14 +1072,16 @@ flop to pix\_                      424 ps    491 ps       468 ps
 bist\_ to or from flop             472 ps    443 ps       422 ps
 =================================  ========  ===========  ===============
 
-An input budget covers the wire from the pin, any buffers and the setup of the
-first flop, and the clock latency at that flop adds to it. An output budget
-covers the clock latency at the last flop, its clock-to-output delay and the
-wire to the pin. The test pins, and every port in shift, have 40% of their
-clock's period outside. The minimum external delay is 0 on every port, so an
-input path must be longer than the capture flop's clock latency plus its hold
-time plus 8 ps. Port flops close to their pins, on a short clock branch, keep
-that hold repair small.
+The external delays count from the mean clock arrival at the block's
+registers, so a port flop clocked later than the mean gains the difference on
+an input and loses it on an output. An input budget covers the wire from the
+pin, any buffers and the setup of the first flop. An output budget covers the
+last flop's clock-to-output delay and the wire to the pin. The test pins, and
+every port in shift, have 40% of their clock's period outside. The minimum
+external delay is 0 on every port, so an input path must be longer than the
+capture flop's clock arrival over the mean plus its hold time plus 8 ps. Port
+flops close to their pins, on a short clock branch, keep that hold repair
+small.
 
 The macro view is typical only (25 C, 0.7 V), so every macro figure is derated
 by 10% and every result that rests on it is an estimate.
@@ -1021,12 +1111,13 @@ not, so it is set for about 50 ps at FF, which is about 90 ps at SS.
 Floorplan
 =========
 
-The numbers below are the first estimate. The outline will be derived from the
-first synthesis, when its cell count, area and flop count replace the
-estimated ones, and it is fixed at RTL freeze. The flops that this
-specification names come to about 16,500 (stores, both reference copies, macro
-interfaces and ports), so the logic is taken as about 9,000 um2 at 50,000
-cells.
+The floorplan script derives the outline from the synthesized netlist: a 2:1
+core at 56% starting utilization of cells and macros, with the macro row across
+the whole core width. The outline is fixed at RTL freeze. Freeze has not been
+declared, so the outline follows each synthesis until then. The first table is
+the plan's estimate. The flops that this specification names come to about
+16,500 (stores, both reference copies, macro interfaces and ports), so the
+logic was taken as about 9,000 um2 at 50,000 cells.
 
 .. list-table:: First estimate
    :header-rows: 1
@@ -1054,11 +1145,14 @@ cells.
    * - logic band
      - about 335 x 83 um below the macro band
    * - loop cluster
-     - reconstruction, reference array, window shifter, lanes and weighting as one compact
-       region below the line macros, with a density limit on the shifter
+     - neighbor stores, reference builder, window shifter, lanes, weighting and
+       reconstruction as one region below the line macros, centred at 56% of the core
+       width and sized for a cell density of 0.6, with the density over its northern half,
+       where the shifter meets the line macros, limited to 60%
    * - pins
-     - cmd\_, res\_ and rst_n on the west edge, pix\_ on the east edge, scan, BIST and test
-       pins on the south edge, clk and scan_clk at the south centre
+     - cmd\_, res\_ and rst_n on the west edge and pix\_ on the east edge, on M4 within
+       the logic band. Scan, BIST and test pins on the south edge on M5, with clk at the
+       middle of that edge
    * - power grid
      - M1 and M2 follow-pin rails, M5 and M6 straps, M8 and M9 straps over the whole block
        (the M9 straps are the supply pins), M5 straps of a macro grid across the macros'
@@ -1068,44 +1162,66 @@ cells.
    * - SRAM clock
      - macro clock pins on the register tree, early offset about 50 ps at FF (90 ps at SS)
 
-The first synthesis of the full RTL (commit 2fd3c79, in the run table of
-``runs/``) replaced the estimate. Its logic is
-about 1.5 times the estimated area, so the core grew and the channels widened,
-because the macro row spans the whole core width with its outer macros flush.
+The synthesis of commit 2fd3c79 first replaced the estimate here. Its logic
+is about 1.5 times the estimated area, so the core grew and the
+channels widened, because the macro row spans the whole core width with its
+outer macros flush. The RTL of commit 97d79a3 synthesizes to fewer cells, and
+the outline shrinks with it. The core follows from the cells' footprints as the
+floorplan sums them, which is a little above the synthesized area.
 
-.. list-table:: From the first synthesis
+.. list-table:: Outline derived from synthesis
    :header-rows: 1
-   :widths: 24 76
+   :widths: 28 36 36
 
    * - item
-     - value
-   * - logic
-     - 105,011 cells, 22,123 flops, 13,331 um2 of logic cells
-   * - cells and macros
-     - 35,803 um2
-   * - core
-     - 359.856 x 179.820 um (2:1), 56% starting utilization of cells and macros
-   * - die
+     - 2fd3c79
+     - 97d79a3, current
+   * - cells, flops
+     - 105,011, 22,123
+     - 92,641, 22,230
+   * - synthesized area with macros (logic)
+     - 35,803 um2 (13,331 um2)
+     - 34,775 um2 (12,303 um2)
+   * - cell footprints and macros, as the floorplan sums them
+     - 36,260 um2
+     - 35,232 um2
+   * - core (2:1)
+     - 359.856 x 179.820 um
+     - 354.672 x 177.660 um
+   * - die (2.7 um margin)
      - 365.256 x 185.220 um
-   * - channel
-     - 11.54 um ((359.856 - 16 x 16.72) / 8)
-   * - logic band
-     - 359.9 x 95.8 um below the macro band
+     - 360.072 x 183.060 um
+   * - starting utilization
+     - 56.0%
+     - 55.9%
+   * - channel ((core width - 16 x 16.72) / 8)
+     - 11.54 um
+     - 10.89 um
+   * - logic band below the macros
+     - 359.9 x 95.8 um
+     - 354.7 x 93.7 um
+   * - loop cluster region
+     - x 95.0 to 315.2 um
+     - x 97.0 to 307.4 um
+   * - setup WNS at SS after placement
+     - -143.7 ps
+     - -14.7 ps
 
-The channel width follows from the core width, so it moves with the logic
-area until RTL freeze.
+The channel width follows from the core width, so it moves with the logic area
+until RTL freeze. The core height is the row count nearest the target at which
+the north-flush macros have their M4 pins on the M4 tracks.
 
 ::
 
    north | res res | res res | res res | luL luL | luL chL | chL chL | ccp ccp | ccp ccp |
          |-------------------------------------------------------------------------------|
-   west  | cmd, res |  seq | neighbor stores, | window, lanes,  | cross-    | pix out | east
-   cmd_  |  write   |      | reference array  | weighting, recon| component |         | pix_
-   res_  |          |      |                  |  (loop cluster) |           |         |
+   west  | cmd, res |  seq | neighbor stores, reference array, window, | cross-  | pix | east
+   cmd_  | residual |      | lanes, weighting, reconstruction          | compo-  | out | pix_
+   res_  | buffer   |      | (loop cluster region)                     | nent    |     |
    south |            scan, BIST status, clk and scan_clk at the centre                 |
 
 The residual macros sit at the west end next to the res\_ pins, the line macros
-in the middle above the reference builder and the shifter, and the CCP macros
+in the middle above the loop cluster region, and the CCP macros
 toward the east next to the cross-component stage. The macro pins of the ASAP7
 macro lie on one long side, with clk, ce_in, we_in and addr_in at one end, so
 MX and R180 put those pins at the south end of each macro, next to the logic.
@@ -1172,8 +1288,10 @@ stalls     random gaps on cmd_valid and res_valid, residuals ahead of and behind
 reset      four resets in mid-traffic at the minimum length, with a transfer in the
            first reset cycle, one reset while a gated unit holds state, and the first
            cycle after each reset (segments reset_a and reset_b)
-bist       traffic, two BIST runs, reset, traffic again (segments bist_a and bist_b),
-           bist_macros_passed, and a stuck bit in the macro model that must fail
+bist       traffic with a test_mode freeze in mid-traffic (segment bist_a), four BIST
+           runs (whole, restarted, stopped by a reset, stopped by bist_mode falling),
+           reset, traffic again (bist_b), bist_macros_passed, and a stuck bit in the
+           macro model that must fail
 config     configuration changes with blocks in flight, illegal values and dropped
            packets, the widest picture at CTU 32
 narrow     pictures one and two CTUs wide at each CTU size
@@ -1182,9 +1300,14 @@ narrow     pictures one and two CTUs wide at each CTU size
 The widest picture is run at CTU 32 only, where the line SRAM words of the last
 CTU of a row (765 to 767) are written and read back. Pictures 8,192 wide at CTU
 64 and 128 are not in the cases, since each further CTU row costs about 110,000
-or 209,000 beats.
+or 209,000 beats. The residual buffer never fills in these runs (the stalls
+run takes the residuals up to about 1,500 beats ahead), so its capacity is
+checked in the unit benches.
 
-The project's own scripts add a scan shift simulation through all 16 chains on
+The unit benches (``make unit``) check the residual buffer, filled to exactly
+1,536 beats, the memory BIST, the SRAM wrapper, the clock gate and clock mux,
+and the prediction datapath against the model's vectors. The project's own
+scripts add a scan shift simulation through all 16 chains on
 the final netlist, a four-state simulation in which no control output is
 unknown after reset, the SLVT share (at most 25% of cells), the utilization,
 and clock slew and skew where the constraints limit them.
@@ -1251,7 +1374,5 @@ Known risks
 * The derived-tree loop ties reconstruction, the reference write, window
   selection and filtering into one loop against a bound of 11 cycles. More
   pipelining cannot break it, because every register added inside the loop adds
-  a cycle to the interval. The plan's 8 cycles became 10 for angular and
-  bilinear blocks and 11 for DC and plane blocks, so DC and plane have no cycle
-  left. If the angular predictor took the DC and plane values one cycle after
-  the beat's issue, they would take 10 as well.
+  a cycle to the interval. The plan's 8 cycles became 10 for every mode, so one
+  register is left to spend inside the loop.
