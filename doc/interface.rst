@@ -162,6 +162,11 @@ that, so residuals can run exactly 1,536 beats ahead of reconstruction. The
 command skid buffer keeps entries in hand in the same way, and its depth is not
 part of this specification.
 
+When the residual buffer is full, res_ready stays 0 until reconstruction takes
+a beat, and rises in the cycle after. Reconstruction takes beats only for the
+blocks of commands that have arrived, so never hold commands back until
+res_ready is 1. cmd_ready does not depend on the residual buffer.
+
 pix_valid is 1 in each cycle that carries a reconstructed beat. Deblocking
 takes every beat, and there is no ready.
 
@@ -391,6 +396,12 @@ lost, bist_done and bist_fail return to 0, and a BIST run in progress stops. The
 traffic after a reset starts a new picture. The SRAM contents are not cleared,
 but no word is read before the new traffic writes it.
 
+From any state at power-on, cmd_ready and res_ready are known from cycle k+1,
+and pix_valid, the pix\_ fields, bist_done and bist_fail from cycle k+2. A reset
+does not end BIST mode. If bist_mode is 1, cmd_ready, res_ready and pix_valid
+stay 0 through the reset and after it, cycle m+2 included, until bist_mode
+falls.
+
 
 Modes and BIST
 ==============
@@ -404,16 +415,33 @@ shift    1          1        0          1        scan_clk
 =======  =========  =======  =========  =======  ==============================
 
 Raise bist_mode only when the block is idle, that is with no command, residual
-or beat in flight, and with cmd_valid and res_valid low. While bist_mode is 1,
-cmd_ready, res_ready and pix_valid are 0, from the second cycle after bist_mode
-is first sampled 1 at the latest, and every SRAM wrapper takes the BIST side of
-its mux. Raise bist_start only while bist_mode is 1. Its rising edge, as
-sampled by the boundary register, starts March C- on all sixteen macros and
-clears bist_done and bist_fail, and a rising edge during a run restarts it.
-bist_done falls within 8 cycles of the edge and rises 2,565 cycles after it,
-when the run ends. bist_fail[i] is set on any mismatch of macro i during the
-run and holds until the next start or a reset. bist_done and bist_fail hold
-between runs. If bist_mode falls during a run, the run stops without bist_done.
+or beat in flight, and with cmd_valid and res_valid low. bist_mode and
+bist_start are registered at the boundary, and every SRAM wrapper takes the
+BIST side of its mux while the registered bist_mode is 1. Raise bist_start
+only while bist_mode is 1. Its rising edge starts March C- on all sixteen
+macros, and a rising edge during a run restarts it. In the table, cycle b is
+the cycle at whose end bist_mode is first sampled 1, cycle s the one at whose
+end bist_start is first sampled 1, and cycle f the one at whose end bist_mode
+is first sampled 0 again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - cycle
+     - outputs
+   * - b+2 to f+1
+     - cmd_ready, res_ready and pix_valid 0
+   * - s+2
+     - bist_done and bist_fail 0
+   * - s+2,565
+     - bist_done 1, and bist_fail[i] is 1 if macro i had a mismatch in the run
+   * - f+2 on
+     - cmd_ready and res_ready 1 where the buffers have room
+
+bist_done and bist_fail hold between runs, and a bist_fail bit holds until the
+next start or a reset. If bist_mode falls during a run, the
+run stops without bist_done.
 
 A run leaves every macro holding the March background. After bist_mode falls,
 cmd_ready and res_ready may return to 1, but you must assert a reset before any
@@ -421,7 +449,10 @@ traffic.
 
 In shift, scan_clk drives every register through the clock mux, scan_en is 1
 and rst_n is held at 1. scan_in and scan_out carry the 16 chains, balanced to
-within one flop.
+within one flop. The data inverts at every flop of a chain. The chains' order
+and lengths come from the layout and are given in *Mendozite-IPRED
+integration*. Outside shift, scan_out is driven by the last flop of each chain
+and carries no function.
 
 
 Where requests meet
@@ -439,7 +470,8 @@ Where requests meet
        accepted. Blocks before it use the old configuration and blocks after it the new one.
    * - residuals ahead of their command
      - accepted while the residual buffer has room, up to 1,536 beats, and consumed in
-       order
+       order. With the buffer full, res_ready stays 0 until reconstruction takes a beat,
+       which needs the command of that beat's block.
    * - residuals behind their command
      - the block waits at reconstruction. Nothing is dropped.
    * - the command skid buffer is full
@@ -456,7 +488,8 @@ Where requests meet
    * - BIST entry
      - only when idle. cmd_ready, res_ready and pix_valid are forced to 0 while bist_mode
        is 1, and a reset must follow. If bist_mode rises with anything in flight, that work
-       is lost, nothing leaves on pix\_ while bist_mode is 1, and the reset clears the rest.
+       is lost, nothing leaves on pix\_ while bist_mode is 1 (the pix\_ fields may still
+       change), and the reset clears the rest.
    * - a reset during a transfer
      - a transfer at the end of the cycle in which rst_n is first sampled 0 is void, as is
        everything in flight. The first transfer after the reset can complete in the second
