@@ -1300,9 +1300,10 @@ narrow     pictures one and two CTUs wide at each CTU size
 The widest picture is run at CTU 32 only, where the line SRAM words of the last
 CTU of a row (765 to 767) are written and read back. Pictures 8,192 wide at CTU
 64 and 128 are not in the cases, since each further CTU row costs about 110,000
-or 209,000 beats. The residual buffer never fills in these runs (the stalls
-run takes the residuals up to about 1,500 beats ahead), so its capacity is
-checked in the unit benches.
+or 209,000 beats. The dt and workload runs offer a residual beat in every
+cycle, so the residuals run ahead until the buffer holds exactly 1,536 beats
+and res_ready falls. Only in the first cycles of a run is a beat's residual
+not yet accepted.
 
 The unit benches (``make unit``) check the residual buffer, filled to exactly
 1,536 beats, the memory BIST, the SRAM wrapper, the clock gate and clock mux,
