@@ -103,11 +103,11 @@ Clocks and reset
 
 ``clk`` is the only functional clock, 943 ps (1.06 GHz), with 28 ps of setup
 and 8 ps of hold uncertainty. It enters at the middle of the south edge and
-drives one tree below the clock mux. The SRAM clock pins are hung on that tree
-with a planned early offset of about 90 ps at SS (about 50 ps at FF). The insertion delay is in
-the timing models. On the first tree (RTL 97d0a1c) it was about 431 ps at SS
-and 259 ps at FF on average, but that tree was not balanced, so these figures
-are not final.
+drives one tree below the clock mux. The SRAM clock pins are hung on that
+tree with a planned early offset of about 90 ps at SS (about 50 ps at FF). The
+insertion delay is in the timing models. On the first tree (RTL 97d0a1c) it
+was about 431 ps at SS and 259 ps at FF on average, but that tree was not
+balanced, so these figures are not final.
 
 ``scan_clk`` (10 ns) reaches the registers only in shift, through the clock
 mux with test_mode at 1. The mux is built from two cells and is not
@@ -176,8 +176,9 @@ Every flop of the block is a scan flop. The 16 chains are stitched by location
 after global placement. The scan flops are cut into 16 strips of equal count
 from west to east, chain 0 the westmost, and each chain runs north through its
 strip and back south, so that both of its ends lie near the south edge, where
-scan_in[i] and scan_out[i] are. At RTL 97d79a3 the chains hold 22,230 flops, 1,389 or 1,390 a chain, and
-the lengths follow each layout until the RTL is frozen. The sixteen macros are
+scan_in[i] and scan_out[i] are. At RTL 97d79a3 the chains hold 22,230 flops,
+1,389 or 1,390 a chain, and the lengths follow each layout until the RTL is
+frozen. The sixteen macros are
 not on any chain. Memory BIST tests them.
 
 Shift with test_mode and scan_en at 1, bist_mode at 0 and rst_n at 1, at 10 ns
@@ -235,7 +236,8 @@ follow-pin rails, M5 and M6 straps at 5.4 um, and M8 and M9 straps at 21.6 um
 over the whole core, with M5 straps at 8.36 um across the macros' M4 supply
 pins. The M9 straps are the supply pins. They are 1.6 um wide and run north to
 south over the whole core height, VDD and VSS in pairs 2.6 um apart, 17 of
-each on the outline of RTL 97d79a3. Connect the decode core's grid to every strap.
+each on the outline of RTL 97d79a3. Connect the decode core's grid to every
+strap.
 
 The specification holds the static IR drop of each rail within 3% of the
 supply, with 1.5 mW for each macro at full rate (24 mW for the sixteen). The
