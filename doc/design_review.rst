@@ -7,8 +7,9 @@ working concrete cases through it: area and pin counts against the floorplan,
 timing budgets across boundaries and corners, the clock and power plans, and
 the design's own hazards. Only faults that could be shown with a failing case
 were kept. The plan was then fixed, and *Mendozite-IPRED specification*
-describes the fixed design. Rows S1 to S3 are cases found the same way after
-the plan was fixed, in the reference builder and the neighbor stores.
+describes the fixed design. Rows S1 to S5 are cases found the same way after
+the plan was fixed, in the reference builder, the neighbor stores and the
+derived-tree loop.
 
 R1 and R3 rest on a reading of the AVS3 derived-tree and chroma-only rules.
 The specification restates those rules as this block's own, and without
@@ -57,8 +58,9 @@ conformance streams they are not confirmed against the standard.
      - serious
      - D, RowTop and the corner stores are updated at issue, in decoding order. A corner
        sample that arrives through the bypass is saved when it is written.
-     - the model's check of every block's reference array against a full picture store, in
-       the smoke, modes and workload runs, with small blocks at CTU edges
+     - the reference model's check of every block's reference array against a full
+       picture store, on every case (``make model-check``), which fails with the corner
+       rule inverted and with the bypass left out
    * - R5
      - res_valid held low in the middle of a CU leaves a unit holding valid state behind a
        closed clock gate. A reset then never clocks those flops, and the stale beat leaves
@@ -66,8 +68,9 @@ conformance streams they are not confirmed against the standard.
      - serious
      - clock_gate ORs the internal reset into its enable, and the minimum reset length
        counts from the boundary register.
-     - reset run (reset while a gated unit holds state), and the four-state simulation
-       after reset in the sign-off
+     - reset run (a reset while a block waits at reconstruction with its state behind
+       closed clock gates), and the four-state check ``make check-xprop`` (no control
+       output unknown after a reset from an all-unknown start)
    * - R6
      - bist_mode rises in the middle of a picture. March C- leaves every macro at 0, the CUs
        in flight read zeros, and a frozen pix\_ register repeats one beat for the whole run.
@@ -83,8 +86,8 @@ conformance streams they are not confirmed against the standard.
      - Logic taken as 9,000 um2 from the flop count, core about 335 x 167 um, channels
        about 8 um, logic band 83 um. Pipeline registers serve as macro input flops where
        they can.
-     - synthesis: cells, area and flop count in the run table, and the floorplan derived
-       from them
+     - synthesis: cells, area and flop count in the run table, and the outline derived
+       from them in the specification, section Floorplan (RTL 2fd3c79 and 97d79a3)
    * - R8
      - Macros placed with rd_out nearest the logic put clk 84 um up a routing-only channel.
        The clock slew is about 72 to 130 ps against 60 ps, and the early offset falls to 6 to
@@ -92,16 +95,20 @@ conformance streams they are not confirmed against the standard.
      - serious
      - MX and R180 only, so clk, ce_in, we_in and addr_in face the logic. The offset is set
        for about 50 ps at FF.
-     - sign-off: SRAM clock arrival and slew at SS, TT and FF after the clock tree, and hold
-       slack at the macro inputs
+     - clock tree stage: SRAM clock offset at SS and FF. The first tree (RTL 97d0a1c) left
+       the SRAM clocks from 96 ps after to 73 ps before the register mean at SS, against
+       90 ps before planned, so this is not met yet. Slew at TT and hold at the
+       macro inputs wait for the sign-off run.
    * - R9
      - A channel of 6.5 um carries the 534 nets of two facing macros over about 416
        vertical tracks.
      - minor
      - The macro nets also leave over the macros on M5 to M7, and the straps over the band
        are kept coarse.
-     - placement and sign-off: global-route congestion at the channel mouths on every
-       layout
+     - the global-route estimate of every placement in the run table, none with overflow
+       at the end. The first routing pass ended with 1,100 tracks of overflow, which the
+       hold buffers of the unbalanced clock tree caused, and the channel mouths were not
+       reported apart.
    * - R10
      - With the locked limit of 100,000 cells and the sign-off's size ratio of 1.5, a
        synthesized netlist of up to 150,000 cells passes.
@@ -109,7 +116,9 @@ conformance streams they are not confirmed against the standard.
      - Not changed. The limit is a ceiling at twice the estimate, because synthesis settings
        alone move the count by half and R7 already puts the design above 50,000. The
        planned size is corrected in the specification from the first synthesis.
-     - synthesis, and the size check of every sign-off
+     - the cell count of every synthesis in the run table (92,641 at RTL 97d79a3). The
+       first routing pass reached 146,800 cells with its hold buffers. The size check
+       of the sign-off waits for the sign-off run.
    * - R11
      - LANES = 12 tiles no row of 8, 16, 32 or 64, and the ports carry 8 samples.
      - minor
@@ -136,8 +145,10 @@ conformance streams they are not confirmed against the standard.
      - Beats interleaved over the half's three macros, writes first, the reader out of order
        among its next two beats, and a window of the last four beats in flops for the
        bypass.
-     - dt and workload runs: res_ready never low and no reconstruction bubble in a
-       stall-free stream
+     - cu64 run: each 64x64 luma block leaves in 512 cycles while residuals are written
+       to the buffer, so reconstruction has no bubble. The dt and workload runs fill the
+       buffer to 1,536 beats, and res_ready falls only then. The residual buffer's unit
+       bench sees no drop of ready in a steady stream.
    * - R15
      - A derived-tree block with no residual gives the loop bound no start point.
      - minor
@@ -175,7 +186,6 @@ conformance streams they are not confirmed against the standard.
      - The line SRAM is read only at a CTU start, which waits for the pending bottom-row
        write.
      - narrow run
-
    * - S4
      - A CTU's bottom row is written to the line SRAM when the next CTU's first block is
        issued, but the CTU's last block (a Cr block) is not yet reconstructed into the
@@ -183,7 +193,8 @@ conformance streams they are not confirmed against the standard.
      - serious
      - The bottom-row write waits until the CTU's last block is reconstructed, and the CTU
        start load waits for the write.
-     - narrow and config runs (the reference model's planted early write fails both)
+     - narrow and config runs, and the reference model's check, which fails with the
+       write started one block early
    * - S5
      - The reconstructed edge reaches the next reference copy through the reconstruction
        register, and DC and plane values were sampled when the block became active, so a
@@ -191,15 +202,28 @@ conformance streams they are not confirmed against the standard.
      - minor
      - DC and plane values are formed a cycle after activation, as angular windows are, so
        every dependent block takes 10 cycles.
-     - dt run (every transition measured)
+     - dt run: every one of its 60 transitions takes 10 cycles
 
 Runs passed so far
 ==================
 
-Every bench run named above passes on the RTL at commit 81be82f: smoke,
-modes, dt, sawp, tscpm, cu64, workload, stalls, reset, bist, config and
-narrow, with dt_loop_cycles 10 and cu64_cycles 512. Synthesis and placement
-have run; placement still misses setup at the slow corner (WNS -143.7 ps on
-commit 2fd3c79), so the budget rows R7 and R8 are covered only up to
-placement. The clock tree report that R8 names, and the sign-off run, have
-not run yet.
+Every bench run named above passes on the RTL at commit 97d79a3: smoke, modes,
+dt, sawp, tscpm, cu64, workload, stalls, reset, bist, config and narrow, with
+dt_loop_cycles 10, cu64_cycles 512, samples_per_cycle 5.535 and
+bist_macros_passed 16. The bist run fails, as it must, with a stuck bit planted
+in the macro model. The unit benches and the four-state check pass on the same
+RTL, and the reference model's check passes on every case and fails on each of
+its bad inputs. On commit 81be82f, line and branch coverage was 99.3%, and the mutant
+check caught 25 of 30 mutants, one short of its bar, so it stays open.
+
+The flow's part of continuous integration passed on RTL dfddbbd: synthesis,
+floorplan, power grid and global placement, the floorplan, scan and
+constraint checks with their bad inputs, the equivalence proof of the
+scan-stitched netlist against the RTL, and the early sign-off, which passed
+every check that it ran. The layout runs did not pass. Placement on RTL
+97d79a3 misses setup by 14.7 ps at SS, and the clock tree and the first pass
+to GDS (RTL 97d0a1c) miss setup and hold by far, since the tree is not
+balanced. R7 to R10 are therefore covered only as far as these runs go. The
+sign-off run, with timing on extracted wires, hold at the macro inputs, IR
+drop, DRC and LVS, has not been recorded, nor has the scan shift simulation on
+a final netlist.
