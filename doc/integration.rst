@@ -52,9 +52,10 @@ libraries are read, so no delay of the other corner reaches its view.
 
 The port drivers are left out of the copied constraints, because a timing
 model would otherwise count them into every arc. The mode files take their
-port budgets from the sign-off tool's helper, which references every external
-delay to the mean clock arrival at the block's registers. The timing models
-cover the functional mode only. BIST and shift have constraints but no model.
+port budgets from a procedure of the sign-off tool, which references every
+external delay to the mean clock arrival at the block's registers. The timing
+models cover the functional mode only. BIST and shift have constraints but no
+model.
 
 
 Pins
