@@ -148,30 +148,34 @@ def forced_split(x, y, w, h, pic_w, pic_h):
     return None
 
 
-def partition(rng, profile, x, y, w, h, pic_w, pic_h, in_node, out, stats=None):
+def partition(rng, profile, x, y, w, h, pic_w, pic_h, in_node, out, stats=None, decisions=None):
     if x >= pic_w or y >= pic_h:
         return
+    decisions = decisions or {}
     split = forced_split(x, y, w, h, pic_w, pic_h)
     if split is None:
         options = legal_splits(w, h, in_node)
-        if not options or rng.random() < profile.leaf_probability(w, h):
+        decision = decisions.get((x, y, w, h))
+        if decision is not None and decision != 'CU' and decision not in options:
+            raise SystemExit('%s is not a legal split of %dx%d at (%d, %d)' % (decision, w, h, x, y))
+        if decision == 'CU' or (decision is None and (not options or rng.random() < profile.leaf_probability(w, h))):
             out.append(('cu', x, y, w, h, not in_node))
             return
-        split = rng.choices(options, [profile.weights[s] for s in options])[0]
+        split = decision or rng.choices(options, [profile.weights[s] for s in options])[0]
     node = not in_node and makes_small(split, w, h)
     for cx, cy, cw, ch in children(split, x, y, w, h):
-        partition(rng, profile, cx, cy, cw, ch, pic_w, pic_h, in_node or node, out, stats)
+        partition(rng, profile, cx, cy, cw, ch, pic_w, pic_h, in_node or node, out, stats, decisions)
     if node:
         out.append(('node', x, y, w, h, split))
         if stats is not None:
             stats.setdefault('nodes', set()).add((split, w, h))
 
 
-def picture_leaves(rng, profile, ctu, pic_w, pic_h, stats=None):
+def picture_leaves(rng, profile, ctu, pic_w, pic_h, stats=None, decisions=None):
     leaves = []
     for cy in range(0, pic_h, ctu):
         for cx in range(0, pic_w, ctu):
-            partition(rng, profile, cx, cy, ctu, ctu, pic_w, pic_h, False, leaves, stats)
+            partition(rng, profile, cx, cy, ctu, ctu, pic_w, pic_h, False, leaves, stats, decisions)
     return leaves
 
 
@@ -328,12 +332,34 @@ class Case:
     def config(self, **kwargs):
         self.words.append(pack_config(**kwargs))
 
-    def picture(self, profile, tools, ctu, width, height, stats=None, edit=None, **kwargs):
+    def picture(self, profile, tools, ctu, width, height, stats=None, edit=None, forced=None,
+                splits=None, **kwargs):
         self.config(ctu=ctu, width=width, height=height, **kwargs)
-        leaves = picture_leaves(self.rng, profile, ctu, width, height, stats)
-        words, specs = leaves_to_words(leaves, tools, edit)
+        forced = forced or {}
+        decisions = dict(splits or {})
+        decisions.update((key, 'CU') for key in forced)
+        leaves = picture_leaves(self.rng, profile, ctu, width, height, stats, decisions)
+
+        def place(specs):
+            if edit is not None:
+                edit(specs)
+            force_cus(specs, forced)
+        words, specs = leaves_to_words(leaves, tools, place)
         self.words += words
         return specs
+
+
+def force_cus(specs, forced):
+    # Give the CUs placed by the case their own fields, with one direction and no derived tree
+    placed = set()
+    for kind, spec in specs:
+        key = (spec['x'], spec['y'], spec['w'], spec['h'])
+        if kind == 'cu' and key in forced:
+            spec.update({'dt': 0, 'sawp': 0, 'partition': 0, 'ipf': 0, 'cbf': spec['cbf'] & 1})
+            spec.update(forced[key])
+            placed.add(key)
+    if placed != set(forced):
+        raise SystemExit('forced CUs not placed: %s' % sorted(set(forced) - placed))
 
 
 def case_smoke(case):
@@ -628,10 +654,27 @@ NARROW_PICTURES = [
 ]
 
 
+# Pictures two whole CTUs wide whose second CTU row starts with blocks that read the line words
+# of their CTU and of the head right of it (steep vertical mode, chroma DM), below CUs with
+# residuals in every component; the CTU-128 picture also holds a 64x64 block at a CTU's left
+# edge that reads the left CTU below its own rows (mode 30)
+STEEP = {'modes': [3, 0, 0, 0], 'chroma_mode': 0}
+CODED = {'cbf': 1, 'cbf_cb': 1, 'cbf_cr': 1}
+LINE_HEAD_PICTURES = [
+    (32, 64, 48, {(0, 32, 32, 16): STEEP, (0, 0, 32, 32): CODED, (32, 0, 32, 32): CODED}),
+    (64, 128, 96, {(0, 64, 64, 32): STEEP, (0, 0, 64, 64): CODED, (64, 0, 64, 64): CODED}),
+    (128, 192, 160, {(0, 128, 64, 32): STEEP, (64, 128, 64, 32): STEEP,
+                     (0, 64, 64, 64): CODED, (64, 64, 64, 64): CODED, (128, 64, 64, 64): CODED,
+                     (128, 0, 64, 64): {'modes': [30, 0, 0, 0]}}),
+]
+
+
 def case_narrow(case):
     tools = Tools(case.rng, ipf=0.4, sawp=0.2, dt=0.2, tscpm=0.3)
     for n, (ctu, width, height) in enumerate(NARROW_PICTURES):
         case.picture(MIXED_PROFILE, tools, ctu, width, height, bit_depth=10 if n % 2 == 0 else 8)
+    for ctu, width, height, forced in LINE_HEAD_PICTURES:
+        case.picture(MIXED_PROFILE, tools, ctu, width, height, forced=forced)
 
 
 CASES = [
