@@ -529,13 +529,26 @@ def case_reset_b(case):
 
 
 def case_bist_a(case):
-    tools = Tools(case.rng, ipf=0.4, sawp=0.2, tscpm=0.3)
-    case.picture(MIXED_PROFILE, tools, 32, 32, 32)
+    # Differ from the reset values in every configuration field. End with a second configuration
+    # packet and one CU, after dropped packets that place that packet in the first of the four
+    # entries of the command buffer, where it stays until the reset before bist_b.
+    tools = Tools(case.rng, ipf=0.4, sawp=0.2, dt=0.3, tscpm=0.3)
+    case.picture(MIXED_PROFILE, tools, 128, 64, 48, bit_depth=8)
+    while len(case.words) % 4:
+        case.words.append((15 << 60) | 0xbad)
+    case.config(bit_depth=8, ctu=32, width=40, height=24)
+    case.words += pack_cu(tools.cu(0, 0, 16, 16, True))
 
 
 def case_bist_b(case):
-    tools = Tools(case.rng, ipf=0.4, sawp=0.2, dt=0.3, tscpm=0.3)
-    case.picture(MIXED_PROFILE, tools, 64, 64, 32)
+    # Rely on the reset values (10-bit, CTU 64, 3840 x 2160, every tool off) with no
+    # configuration packet, and set the flags of every tool so that a tool left enabled shows
+    tools = Tools(case.rng, ipf=0.5, sawp=0.3, dt=0.3, tscpm=0.3)
+    leaves = []
+    for x in range(0, 192, 64):
+        partition(case.rng, MIXED_PROFILE, x, 0, 64, 64, 3840, 2160, False, leaves)
+    words, _ = leaves_to_words(leaves, tools)
+    case.words += words
 
 
 def illegal_edits_off(specs):
