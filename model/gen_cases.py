@@ -128,6 +128,11 @@ FINE_PROFILE = SplitProfile(
     [(4096, 0.05), (1024, 0.15), (256, 0.30), (64, 0.45), (32, 0.6), (16, 1.0)],
     {'QT': 3, 'BTV': 3, 'BTH': 3, 'EQTH': 2, 'EQTV': 2})
 
+# Down to chroma-only nodes everywhere
+SMALL_PROFILE = SplitProfile(
+    [(64, 0.0), (16, 1.0)],
+    {'QT': 3, 'BTV': 1, 'BTH': 1, 'EQTH': 0, 'EQTV': 0})
+
 # Medium splits for mixed streams
 MIXED_PROFILE = SplitProfile(
     [(4096, 0.15), (1024, 0.30), (256, 0.45), (64, 0.60), (32, 0.75), (16, 1.0)],
@@ -385,6 +390,43 @@ def mode_deck(rng, values):
     return draw
 
 
+def interlock_node(ctu, x, y):
+    # Reach the 16x16 at (x, y) by QT and split it by EQTH, with its lower 16x4 split into 4x4,
+    # 4x4 and 8x4: the first 4x4 does not touch the 8x8 before it, which the second 4x4 reads
+    # above its right half. Returns the splits, the 8x8 and the second 4x4.
+    splits = {}
+    size = ctu
+    while size > 16:
+        splits[(x - x % size, y - y % size, size, size)] = 'QT'
+        size //= 2
+    splits.update({(x, y, 16, 16): 'EQTH', (x, y + 4, 8, 8): 'CU', (x + 8, y + 4, 8, 8): 'CU',
+                   (x, y + 12, 16, 4): 'BTV', (x, y + 12, 8, 4): 'BTV'})
+    return splits, (x + 8, y + 4, 8, 8), (x + 4, y + 12, 4, 4)
+
+
+def offset_columns():
+    # Place 8x8 CUs at x = 4 mod 8 by vertical EQT of 16x16 nodes, at x = 4, 20, ... in the
+    # upper quarter, x = 12, 44, ... (EQT of 32x32 first) in the next, x = 28 and 92 (EQT of
+    # 64x64 first) in the lower half; a 16x16 CU below each node reads their bottom rows (mode 12)
+    vertical = {'modes': [12, 0, 0, 0], 'chroma_mode': 0}
+    splits = {(0, 0, 64, 64): 'QT', (64, 0, 64, 64): 'QT'}
+    forced = {}
+    nodes = []
+    for x in range(0, 128, 32):
+        splits[(x, 0, 32, 32)] = 'QT'
+        nodes += [(x, 0), (x + 16, 0)]
+        splits[(x, 32, 32, 32)] = 'EQTV'
+        nodes.append((x + 8, 32))
+    for x in (0, 64):
+        splits[(x, 64, 64, 64)] = 'EQTV'
+        splits[(x + 16, 64, 32, 32)] = 'EQTV'
+        nodes.append((x + 24, 64))
+    for x, y in nodes:
+        splits.update({(x, y, 16, 16): 'EQTV', (x + 4, y, 8, 8): 'CU', (x + 4, y + 8, 8, 8): 'CU'})
+        forced[(x, y + 16, 16, 16)] = vertical
+    return splits, forced
+
+
 def case_modes(case):
     rng = case.rng
     covered = set()
@@ -416,6 +458,30 @@ def case_modes(case):
                if (bd, m, f) not in covered]
     if missing or sizes != {4, 8, 16, 32, 64}:
         raise SystemExit('modes: coverage incomplete, missing %s sizes %s' % (missing[:8], sorted(sizes)))
+
+    # Small CUs in chroma-only nodes with DC, plane and bilinear, whose sums take the edge of the
+    # CU before them through the bypass, and four nodes in which a CU reads the CU two places
+    # before it while the CU between them does not depend on that one
+    tools = Tools(rng, ipf=0.5, cbf=0.6, luma_modes=mode_deck(rng, [0, 1, 1, 1, 2]))
+    splits = {}
+    forced = {}
+    for (x, y), mode in zip([(0, 0), (16, 16), (32, 32), (48, 48)], [3, 2, 8, 35]):
+        node_splits, _, reader = interlock_node(64, x, y)
+        splits.update(node_splits)
+        forced[reader] = {'modes': [mode, 0, 0, 0]}
+    case.picture(SMALL_PROFILE, tools, 64, 64, 64, splits=splits, forced=forced)
+
+    # Large CUs with plane, DC and bilinear, whose gradient sums run over 32 and 64 samples
+    tools = Tools(rng, ipf=0.3, cbf=0.6, luma_modes=mode_deck(rng, [1, 1, 1, 0, 2]))
+    case.picture(WORKLOAD_PROFILE, tools, 64, 256, 64)
+
+    # Fine splits at CTU 128, for the corner, depth and row stores of a CTU's right half
+    tools = Tools(rng, ipf=0.3, cbf=0.6)
+    case.picture(FINE_PROFILE, tools, 128, 256, 128)
+
+    # 8x8 CUs at x = 4 mod 8 in every place a CTU 128 has for them, under vertical CUs
+    splits, forced = offset_columns()
+    case.picture(FINE_PROFILE, tools, 128, 128, 128, splits=splits, forced=forced)
 
 
 def case_dt(case):
@@ -514,8 +580,16 @@ def case_workload(case):
 
 
 def case_stalls(case):
+    # Interlock nodes whose 8x4 CU before the CU between waits for residuals in the stalls
     tools = Tools(case.rng, ipf=0.4, sawp=0.2, dt=0.2, tscpm=0.3)
-    case.picture(MIXED_PROFILE, tools, 32, 128, 96)
+    splits = {}
+    forced = {}
+    for n, (x, y) in enumerate([(0, 0), (48, 16), (96, 32), (16, 48), (64, 64), (112, 80)]):
+        node_splits, before, reader = interlock_node(32, x, y)
+        splits.update(node_splits)
+        forced[before] = CODED
+        forced[reader] = {'modes': [(3, 2, 33, 6)[n % 4], 0, 0, 0]}
+    case.picture(MIXED_PROFILE, tools, 32, 256, 128, splits=splits, forced=forced)
 
 
 def case_reset_a(case):
