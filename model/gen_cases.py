@@ -690,6 +690,13 @@ def illegal_edits_on(specs):
     specs.insert(node_index, ('raw', [pack_cu(cus[2])[0]]))
 
 
+def drop_last_node(specs):
+    # Leave the last chroma-only node open for the configuration packet that follows
+    if specs[-1][0] != 'node':
+        raise SystemExit('the picture does not end in a chroma-only node')
+    specs.pop()
+
+
 def case_config(case):
     rng = case.rng
     # CTU 32, edges, all tools
@@ -721,6 +728,16 @@ def case_config(case):
     case.words += words
     # Leave a CU word 0 in front of the next configuration packet
     case.words.append(pack_cu(tools.cu(0, 0, 8, 8, True))[0])
+
+    # A picture at CTU 128 that ends in an open chroma-only node at the CTU's right edge, then a
+    # picture whose CU reads those columns above-right before they are decoded again
+    tools = Tools(rng, ipf=0.0)
+    splits = {(64, 0, 64, 8): 'BTV', (96, 0, 32, 8): 'BTV', (112, 0, 16, 8): 'BTV',
+              (120, 0, 8, 8): 'BTH', (120, 0, 8, 4): 'CU', (120, 4, 8, 4): 'CU'}
+    case.picture(MIXED_PROFILE, tools, 128, 128, 8, splits=splits, edit=drop_last_node)
+    splits = {(64, 0, 64, 16): 'BTV', (96, 0, 32, 16): 'EQTV'}
+    forced = {(104, 8, 16, 8): {'modes': [2, 0, 0, 0], 'chroma_mode': 0}}
+    case.picture(MIXED_PROFILE, tools, 128, 128, 16, splits=splits, forced=forced)
 
     # Smallest picture: sizes clamped up to 8
     tools = Tools(rng, ipf=0.5, tscpm=0.5)
