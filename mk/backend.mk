@@ -1,0 +1,44 @@
+# Physical design flow: clock tree, routing, finishing, ECO and hand-off views
+
+BACKEND_COMMON = flow/backend.tcl $(LAYOUT_COMMON)
+
+.PHONY: cts route finish eco views signoff-slack signoff-full
+
+# Clock tree, SRAM clock offset and timing repair at both corners
+cts: place
+	$(call flow_stage,cts,$(FLOW_BUILD)/place/ipred.odb flow/cts.tcl flow/settings/cts.tcl $(BACKEND_COMMON),\
+	  $(PNR_RUN) flow/cts.tcl)
+
+# Global route, antenna repair and detailed route
+route: cts
+	$(call flow_stage,route,$(FLOW_BUILD)/cts/ipred.odb flow/route.tcl flow/settings/route.tcl $(BACKEND_COMMON),\
+	  $(PNR_RUN) flow/route.tcl)
+
+# Fill, final database, DEF and netlist, merged GDS and the layout picture
+finish: route
+	$(call flow_stage,final,$(FLOW_BUILD)/route/ipred.odb flow/finish.tcl flow/gds_merge.py flow/signoff_picture.tcl $(BACKEND_COMMON),\
+	  $(PNR_RUN) flow/finish.tcl && \
+	  $(PYTHON) flow/gds_merge.py $(FLOW_BUILD)/final && \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/signoff_picture.tcl)
+	@mkdir -p doc/images
+	cp $(FLOW_BUILD)/final/layout.png doc/images/layout.png
+
+# Scripted ECO on the finished layout, run only where it left violations
+eco: finish
+	$(call flow_stage,eco,$(FLOW_BUILD)/final/ipred.odb $(FLOW_BUILD)/final/ipred.gds flow/eco.tcl flow/settings/eco.tcl flow/gds_merge.py $(BACKEND_COMMON),\
+	  $(PNR_RUN) flow/eco.tcl && \
+	  if [ -f $(FLOW_BUILD)/eco/changed ]; then $(PYTHON) flow/gds_merge.py $(FLOW_BUILD)/eco; \
+	  else cp $(FLOW_BUILD)/final/ipred.gds $(FLOW_BUILD)/eco/ipred.gds; fi)
+
+# Hand-off views: GDS, LEF abstract, Liberty and SPEF of each corner, netlist and constraints
+views: eco
+	$(call flow_stage,views,$(FLOW_BUILD)/eco/ipred.odb $(FLOW_BUILD)/eco/ipred.gds flow/views.tcl $(BACKEND_COMMON),\
+	  for corner in slow fast; do VIEW_CORNER=$$corner $(PNR_RUN) flow/views.tcl || exit 1; done && \
+	  cp $(FLOW_BUILD)/eco/ipred.gds $(FLOW_BUILD)/views/ipred.gds)
+
+# Sign-off of the finished layout: slack and limits between layouts, or every check
+signoff-slack: finish
+	$(SIGNOFF) run signoff/ipred.toml --only slack,electrical --out $(BUILD)/signoff/slack
+
+signoff-full: finish
+	$(SIGNOFF) run signoff/ipred.toml -j 4 --out $(BUILD)/signoff/full
