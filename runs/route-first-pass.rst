@@ -68,6 +68,7 @@ end. The tree must be balanced before the routing stage is run in full.
 Not run
 -------
 
-The hold repair on global routes, the repair on extracted wires, the ECO
-and the hand-off views were not run on this layout. The sign-off run is
-recorded in its own record.
+The hold repair on global routes, the repair on extracted wires and the
+ECO were not run on this layout. The hand-off views were written from it
+as a test of the views stage. The sign-off run is
+recorded in `signoff-first-pass <signoff-first-pass.rst>`_.

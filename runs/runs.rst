@@ -131,6 +131,15 @@ the macros.
      - 1,100
      - 0
      - 42,095
+   * - `signoff-first-pass <signoff-first-pass.rst>`_
+     - 97d0a1c
+     - sign-off
+     - -242.8
+     - 
+     - -267.9
+     - 
+     - 246 (drc)
+     - 
 
 The runs on c08cc3f used a stand-in for the memory BIST, which that
 commit did not have yet.
