@@ -32,8 +32,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched into 16 chains after global placement"
 
+# Structure
+[[allow]]
+what = "unread_input"
+names = ["cmd_data[0]", "cmd_data[1]", "cmd_data[2]", "cmd_data[3]", "cmd_data[4]", "cmd_data[5]", "cmd_data[6]", "cmd_data[7]", "cmd_data[8]", "cmd_data[9]", "cmd_data[10]"]
+reason = "bits 10 to 0 are reserved in every packet type, so the command decoder never reads them"
+
 # Faults
 [[fault]]
 name = "macro_stuck_bit"
 patch = "tests/faults/macro_stuck_bit.patch"
-fails = "bench:test=bist,seed=1"
+fails = "bench:run/test=bist,seed=1"
