@@ -140,6 +140,15 @@ the macros.
      - 
      - 246 (drc)
      - 
+   * - `place-97d79a3 <place-97d79a3.rst>`_
+     - 97d79a3
+     - placement
+     - -14.7
+     - -138
+     - 
+     - 0
+     - 
+     - 37,844
 
 The runs on c08cc3f used a stand-in for the memory BIST, which that
 commit did not have yet.
