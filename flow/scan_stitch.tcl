@@ -18,6 +18,7 @@ if {$flop_count < $scan_chains} {
 
 set start 0
 set lengths {}
+set dead_nets {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set length [expr {$flop_count / $scan_chains + ($chain < $flop_count % $scan_chains ? 1 : 0)}]
   set strip [lrange $flops $start [expr {$start + $length - 1}]]
@@ -49,27 +50,44 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set previous [$output getNet]
   }
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
-  set tie [$scan_out getNet]
+  lappend dead_nets [[$scan_out getNet] getName]
   $scan_out disconnect
   $scan_out connect $previous
   lappend lengths $length
 }
 
-# Remove the tie cells that held scan_out low and now drive nothing
-foreach inst [$block getInsts] {
-  if {[string match TIE* [[$inst getMaster] getName]]} {
-    set net [[lindex [$inst getITerms] 0] getNet]
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
-        set net [$iterm getNet]
-      }
-    }
-    if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] <= 1} {
-      odb::dbInst_destroy $inst
-      if {$net ne "NULL"} {
-        odb::dbNet_destroy $net
-      }
+# Remove the tie cells and buffers that held scan_out low, back from each port's old net, since
+# they would otherwise drive a net under the port's name beside the chain's end
+set removed 0
+while {[llength $dead_nets] > 0} {
+  set net [$block findNet [lindex $dead_nets 0]]
+  set dead_nets [lrange $dead_nets 1 end]
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set drivers {}
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [$iterm getInst]
+    } else {
+      incr loads
     }
   }
+  if {$loads > 0} {
+    continue
+  }
+  foreach inst $drivers {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend dead_nets [[$iterm getNet] getName]
+      }
+    }
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+  odb::dbNet_destroy $net
 }
+
 puts "scan_stitch: $flop_count flops in $scan_chains chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]"
+puts "scan_stitch: $removed tie cells and buffers removed from the scan outputs"
