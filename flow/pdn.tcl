@@ -21,7 +21,7 @@ foreach {layer strap} [list M5 $m5_strap M6 $m6_strap M8 $m8_strap M9 $m9_strap]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $cut_pitch_m5_m8
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $cut_pitch_m5_m8 -max_rows $m5_m8_max_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
 # Draw the macro grid: M5 straps that cross the M4 supply pins, stacked up to the M8 straps
@@ -29,7 +29,7 @@ define_pdn_grid -name macro -voltage_domains CORE -macro -cells $macro_master -h
 lassign $macro_m5_strap width spacing pitch offset
 add_pdn_stripe -grid macro -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
 add_pdn_connect -grid macro -layers {M4 M5}
-add_pdn_connect -grid macro -layers {M5 M8} -cut_pitch $cut_pitch_m5_m8
+add_pdn_connect -grid macro -layers {M5 M8} -cut_pitch $cut_pitch_m5_m8 -max_rows $m5_m8_max_rows
 
 pdngen
 

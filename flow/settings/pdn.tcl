@@ -14,3 +14,7 @@ set macro_grid_halo 0.5
 # Via cut pitches that keep the V6 and V8 spacing rules
 set cut_pitch_m5_m8 0.078
 set cut_pitch_m8_m9 0.114
+
+# Rows of cuts in an M5 to M8 stack: eight keep its M6 pad 0.600 um tall, under the 0.64 um
+# that M6 may be wide, where the full 1.2 um M8 strap gave 1.146 um
+set m5_m8_max_rows 8
