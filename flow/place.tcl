@@ -4,9 +4,35 @@ source flow/open.tcl
 open_stage gplace
 set block [ord::get_db_block]
 
-# Buffer the ports, then repair slew, load and fanout, the scan enable's tree included
+# Buffer the ports, then repair slew, load and fanout, the scan enable's tree included. Lift the
+# case analysis on scan_en meanwhile, since a port held constant carries no slew and its tree
+# would be built for load alone.
+unset_case_analysis [get_ports scan_en]
 buffer_ports
 repair_design -case_ports
+set_case_analysis 0 [get_ports scan_en]
+
+# Hold the scan enable's buffers and nets until the setup repair is done, because it takes scan_en
+# as constant and would remove and resize them
+set enable_nets [list [[$block findBTerm scan_en] getNet]]
+set enable_cells {}
+for {set index 0} {$index < [llength $enable_nets]} {incr index} {
+  set net [lindex $enable_nets $index]
+  $net setDoNotTouch 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend enable_nets [$output getNet]
+        }
+      }
+      $inst setDoNotTouch 1
+      lappend enable_cells $inst
+    }
+  }
+}
+puts "place: scan enable tree of [llength $enable_cells] cells on [llength $enable_nets] nets"
 
 # Drop the density limit over the shifter before legalizing, because the legalizer takes a partial
 # blockage as a hard one and refuses the taps under it; global placement has spread the cells already
@@ -24,6 +50,12 @@ check_placement -verbose
 # Repair setup at the slow corner; hold waits for the clock tree
 estimate_parasitics -placement
 repair_timing -setup
+foreach inst $enable_cells {
+  $inst setDoNotTouch 0
+}
+foreach net $enable_nets {
+  $net setDoNotTouch 0
+}
 join_loop_cluster
 detailed_placement
 check_placement -verbose
@@ -34,6 +66,21 @@ foreach net {VDD VSS} {
   check_power_grid -net $net
 }
 puts "place: every supply pin on the grid"
+
+# Stop on a scan enable pin over its slew limit with scan_en switching
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+report_check_types -max_slew -violators -digits 1 > $build/place/scan_enable_slew.txt
+set report [open $build/place/scan_enable_slew.txt]
+set slow_pins [llength [regexp -all -inline -line {/SE\s.*VIOLATED} [read $report]]]
+close $report
+set enable_pins [get_pins -hierarchical */SE]
+set worst_slew [tcl::mathfunc::max {*}[lmap pin $enable_pins { get_property $pin slew_max }]]
+set_case_analysis 0 [get_ports scan_en]
+if {$slow_pins > 0} {
+  error "place: $slow_pins scan enable pins over their slew limit, worst [format %.1f $worst_slew] ps"
+}
+puts "place: scan enable slew at most [format %.1f $worst_slew] ps at [llength $enable_pins] pins"
 
 # Report setup at the slow corner, with scan flops, clock gates, derates and uncertainty
 estimate_parasitics -placement
@@ -47,7 +94,7 @@ foreach path [find_timing_paths -path_delay max -group_path_count 30000 -endpoin
   set pin [get_full_name [$path pin]]
   set unit [lindex [split $pin ./] 0]
   if {![dict exists $worst $unit]} {
-    dict set worst $unit $pin
+    dict set worst $unit [$path pin]
   }
 }
 close [open $build/place/unit_paths.txt w]
@@ -55,7 +102,7 @@ dict for {unit pin} $worst {
   set report [open $build/place/unit_paths.txt a]
   puts $report "== $unit"
   close $report
-  report_checks -path_delay max -to [get_pins $pin] -fields {input_pin slew cap fanout} -digits 1 >> $build/place/unit_paths.txt
+  report_checks -path_delay max -to $pin -fields {input_pin slew cap fanout} -digits 1 >> $build/place/unit_paths.txt
 }
 puts "place: [dict size $worst] units with failing endpoints, worst paths in unit_paths.txt"
 puts "place: setup WNS [format %.1f [sta::worst_slack -max]] ps, TNS [format %.1f [sta::total_negative_slack -max]] ps"
