@@ -407,7 +407,9 @@ def interlock_node(ctu, x, y):
 def offset_columns():
     # Place 8x8 CUs at x = 4 mod 8 by vertical EQT of 16x16 nodes, at x = 4, 20, ... in the
     # upper quarter, x = 12, 44, ... (EQT of 32x32 first) in the next, x = 28 and 92 (EQT of
-    # 64x64 first) in the lower half; a 16x16 CU below each node reads their bottom rows (mode 12)
+    # 64x64 first) in the lower half; a 16x16 CU below each node reads their bottom rows (mode
+    # 12). The upper 8x8 is split by QT and the lower one uses plane, so that its corner comes
+    # from CornerCol, written by a 4x4 CU two CUs before it.
     vertical = {'modes': [12, 0, 0, 0], 'chroma_mode': 0}
     splits = {(0, 0, 64, 64): 'QT', (64, 0, 64, 64): 'QT'}
     forced = {}
@@ -422,8 +424,31 @@ def offset_columns():
         splits[(x + 16, 64, 32, 32)] = 'EQTV'
         nodes.append((x + 24, 64))
     for x, y in nodes:
-        splits.update({(x, y, 16, 16): 'EQTV', (x + 4, y, 8, 8): 'CU', (x + 4, y + 8, 8, 8): 'CU'})
+        splits.update({(x, y, 16, 16): 'EQTV', (x, y, 4, 16): 'CU', (x + 4, y, 8, 8): 'QT'})
+        forced[(x + 4, y + 8, 8, 8)] = {'modes': [1, 0, 0, 0]}
         forced[(x, y + 16, 16, 16)] = vertical
+    return splits, forced
+
+
+def corner_columns():
+    # Below a block split by QT, place a plane CU whose left neighbour is a taller block, so that
+    # its corner comes from the CornerCol entry of its own x, which the QT's last CU must not
+    # touch: at x = 16 mod 32 (32x32 regions), x = 8 mod 16 (16x16) and x = 32 mod 64 (64x64)
+    plane = {'modes': [1, 0, 0, 0], 'chroma_mode': 0}
+    splits = {(0, 0, 64, 64): 'QT', (64, 0, 64, 64): 'QT'}
+    forced = {}
+    for x in range(0, 128, 32):
+        splits.update({(x, 0, 32, 32): 'BTV', (x, 0, 16, 32): 'CU', (x + 16, 0, 16, 32): 'BTH',
+                       (x + 16, 0, 16, 16): 'QT', (x, 32, 32, 32): 'QT'})
+        forced[(x + 16, 16, 16, 16)] = plane
+        for q in (x, x + 16):
+            splits.update({(q, 32, 16, 16): 'BTV', (q, 32, 8, 16): 'CU', (q + 8, 32, 8, 16): 'BTH',
+                           (q + 8, 32, 8, 8): 'QT'})
+            forced[(q + 8, 40, 8, 8)] = plane
+    for x in (0, 64):
+        splits.update({(x, 64, 64, 64): 'BTV', (x, 64, 32, 64): 'CU', (x + 32, 64, 32, 64): 'BTH',
+                       (x + 32, 64, 32, 32): 'QT'})
+        forced[(x + 32, 96, 32, 32)] = plane
     return splits, forced
 
 
@@ -479,8 +504,12 @@ def case_modes(case):
     tools = Tools(rng, ipf=0.3, cbf=0.6)
     case.picture(FINE_PROFILE, tools, 128, 256, 128)
 
-    # 8x8 CUs at x = 4 mod 8 in every place a CTU 128 has for them, under vertical CUs
+    # 8x8 CUs at x = 4 mod 8 in every place a CTU 128 has for them, under vertical CUs, and
+    # plane CUs that take their corner from CornerCol at most places of a CTU 128
     splits, forced = offset_columns()
+    case.picture(FINE_PROFILE, tools, 128, 128, 128, splits=splits, forced=forced)
+    tools = Tools(rng, ipf=0.3, cbf=1.0, chroma_cbf=1.0)
+    splits, forced = corner_columns()
     case.picture(FINE_PROFILE, tools, 128, 128, 128, splits=splits, forced=forced)
 
 
