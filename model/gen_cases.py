@@ -768,6 +768,18 @@ def case_config(case):
     forced = {(104, 8, 16, 8): {'modes': [2, 0, 0, 0], 'chroma_mode': 0}}
     case.picture(MIXED_PROFILE, tools, 128, 128, 16, splits=splits, forced=forced)
 
+    # Large blocks whose above-right or below-left ends inside a group of 16 entries, at the
+    # picture's right or bottom edge: every group for top and left, in luma and chroma
+    tools = Tools(rng, ipf=0.0, cbf=1.0, chroma_cbf=1.0)
+    level = {'modes': [30, 0, 0, 0], 'chroma_mode': 0}
+    for rest in (8, 24, 40, 56):
+        case.picture(MIXED_PROFILE, tools, 64, 64 + rest, 80, forced={(0, 64, 64, 16): STEEP})
+        case.picture(MIXED_PROFILE, tools, 128, 192, 64 + rest, forced={(128, 0, 64, 64): level})
+    for rest in (8, 24):
+        case.picture(MIXED_PROFILE, tools, 32, 32 + rest, 48, forced={(0, 32, 32, 16): STEEP})
+        case.picture(MIXED_PROFILE, tools, 64, 128, 32 + rest, splits={(64, 0, 64, 32): 'BTV'},
+                     forced={(64, 0, 32, 32): level})
+
     # Smallest picture: sizes clamped up to 8
     tools = Tools(rng, ipf=0.5, tscpm=0.5)
     case.config(ctu=32, width=0, height=3)
