@@ -90,4 +90,4 @@ while {[llength $dead_nets] > 0} {
 }
 
 puts "scan_stitch: $flop_count flops in $scan_chains chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]"
-puts "scan_stitch: $removed tie cells and buffers removed from the scan outputs"
+puts "scan_stitch: $removed cells that held the scan outputs low removed"
