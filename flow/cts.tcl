@@ -118,10 +118,10 @@ proc distance {a b} {
   expr {(abs($ax - $bx) + abs($ay - $by)) / double([[ord::get_db_block] getDefUnits])}
 }
 
-# Estimate the delay of a repeater chain over a length
+# Estimate the delay of a repeater chain over a length, a repeater at each end and one every step
 proc chain_delay {length} {
   global chain_step chain_stage_delay
-  expr {ceil($length / $chain_step) * $chain_stage_delay}
+  expr {(ceil($length / $chain_step) + 1) * $chain_stage_delay}
 }
 
 # Pick the delay cell nearest a wanted delay, from the delays measured so far
@@ -142,6 +142,25 @@ proc delay_cell {wanted} {
   return $best
 }
 
+# Put a cell that lands inside the loop cluster's region, or in the rowless strip of 2 um
+# between it and the macros, into its group, since the legalizer moves other cells out of the
+# region, up to 100 um from where they were put
+proc join_region {inst} {
+  set block [ord::get_db_block]
+  set region [$block findRegion loop_cluster]
+  if {$region eq "NULL"} {
+    return
+  }
+  set reach [expr {2 * [$block getDefUnits]}]
+  lassign [$inst getLocation] x y
+  foreach box [$region getBoundaries] {
+    if {$x >= [$box xMin] - $reach && $x < [$box xMax] + $reach && $y >= [$box yMin] - $reach && $y < [$box yMax] + $reach} {
+      [lindex [$region getGroups] 0] addInst $inst
+      return
+    }
+  }
+}
+
 # Put a delay cell beside a pin and return the new instance
 proc delay_pin {iterm cell name} {
   set pin [timing_pin $iterm]
@@ -149,12 +168,14 @@ proc delay_pin {iterm cell name} {
   set dbu [[ord::get_db_block] getDefUnits]
   insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name $name -net_name ${name}_net \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-  set net [$iterm getNet]
-  [driver_of $net] getInst
+  set inst [[driver_of [$iterm getNet]] getInst]
+  join_region $inst
+  return $inst
 }
 
-# Move a pin to another tree net through a chain of repeaters, one every step along the way from
-# the net's driver, so that no long wire loads the tree; returns the repeaters
+# Move a pin to another tree net through a chain of repeaters, one beside the net's driver, so
+# that no long wire loads the tree, one every step along the way and one beside the pin, so that
+# the pin's slew is the repeater's own; returns the repeaters
 proc hang_pin {iterm net driver} {
   global chain_step chain_buffer
   set dbu [[ord::get_db_block] getDefUnits]
@@ -168,22 +189,23 @@ proc hang_pin {iterm net driver} {
   set stages [expr {int(ceil($length / $chain_step))}]
   set load $iterm
   set repeaters {}
-  for {set stage $stages} {$stage >= 1} {incr stage -1} {
-    set share [expr {($stage - 1) / double($stages)}]
+  for {set stage $stages} {$stage >= 0} {incr stage -1} {
+    set share [expr {$stage / double(max($stages, 1))}]
     set x [expr {($x0 + $share * ($x1 - $x0)) / double($dbu)}]
     set y [expr {($y0 + $share * ($y1 - $y0)) / double($dbu)}]
     insert_buffer -buffer_cell $chain_buffer -load_pins [list [timing_pin $load]] -buffer_name clock_chain \
       -net_name clock_chain_net -location [list $x $y]
     set inst [[driver_of [$load getNet]] getInst]
+    join_region $inst
     lappend repeaters $inst
     set load [$inst findITerm A]
   }
   return $repeaters
 }
 
-# Start the delay cells at typical slow-corner delays
+# Start the delay cells at their slow-corner delays before a repeater's input
 set delay_estimates [dict create]
-foreach cell $macro_delay_cells delay {20 30 45 60 75} {
+foreach cell $macro_delay_cells delay {25 40 50 65 80} {
   dict set delay_estimates $cell $delay
 }
 
@@ -216,15 +238,24 @@ foreach iterm $macro_clocks {
   if {$best eq ""} {
     error "cts: no ungated clock net arrives early enough for [[$iterm getInst] getName]"
   }
-  hang_pin $iterm $best $best_driver
+  set repeaters [hang_pin $iterm $best $best_driver]
+
+  # Delay the last repeater's input, not the SRAM pin: a hold buffer that drives the macro's clock
+  # pin takes about 200 ps at the slow corner, and the pin keeps the repeater's slew
+  set delay_input [[lindex $repeaters 0] findITerm A]
+  estimate_parasitics -placement
+  set arrival [slow_arrival $iterm]
   for {set step 0} {$step < 8} {incr step} {
-    estimate_parasitics -placement
-    set late [expr {$target - [slow_arrival $iterm]}]
-    set cell [delay_cell $late]
-    if {$late <= $macro_clock_tolerance || $cell eq ""} {
+    set early [expr {$target - $arrival}]
+    set cell [delay_cell $early]
+    if {$early <= $macro_clock_tolerance || $cell eq ""} {
       break
     }
-    delay_pin $iterm $cell macro_clock_delay
+    delay_pin $delay_input $cell macro_clock_delay
+    estimate_parasitics -placement
+    set delayed [slow_arrival $iterm]
+    dict set delay_estimates $cell [expr {$delayed - $arrival}]
+    set arrival $delayed
   }
   puts [format "cts: %s hangs %.0f um from the ungated tree, %.1f ps after the target" \
     [[$iterm getInst] getName] $best_distance [expr {[slow_arrival $iterm] - $target}]]

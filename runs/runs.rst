@@ -149,6 +149,15 @@ the macros.
      - 0
      - 
      - 37,844
+   * - `cts-97d79a3 <cts-97d79a3.rst>`_
+     - 97d79a3
+     - clock tree
+     - -131.8
+     - -36,564
+     - +1.2
+     - 
+     - 
+     - 40,094
 
 The runs on c08cc3f used a stand-in for the memory BIST, which that
 commit did not have yet.

@@ -10,10 +10,13 @@ set cts_max_sink_slew 60
 # 100 ps and more
 set cts_cluster_diameter 40
 
-# Repeater chains that carry an SRAM clock pin from its tree net: the cell, its spacing in microns and the delay of one stage at the slow corner
-set chain_buffer BUFx4_ASAP7_75t_$primary_tag
-set chain_step 40
-set chain_stage_delay 40
+# Repeater chains that carry an SRAM clock pin from its tree net: the cell, its spacing in microns
+# and the delay of one repeater at the slow corner. The far SRAMs lie up to 340 um from the
+# ungated tree, and BUFx12f every 80 um takes about 60 ps per 100 um against 120 ps for BUFx4
+# every 40 um.
+set chain_buffer BUFx12f_ASAP7_75t_$primary_tag
+set chain_step 80
+set chain_stage_delay 35
 
 # Cells that delay an SRAM clock pin to its offset, and the offset error left alone
 set macro_clock_tolerance 10
