@@ -158,6 +158,15 @@ the macros.
      - 
      - 
      - 40,094
+   * - `place-scan-enable <place-scan-enable.rst>`_
+     - 97d79a3
+     - placement
+     - -61.0
+     - -615
+     - 
+     - 0
+     - 
+     - 
 
 The runs on c08cc3f used a stand-in for the memory BIST, which that
 commit did not have yet.
