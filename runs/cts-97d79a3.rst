@@ -128,5 +128,22 @@ The skew of the tree is still the main open item, as
 `cts-first-tree <cts-first-tree.rst>`_ describes. It sets the setup and
 hold misses and the 24,000 hold buffers. The SRAM clock slew was read at
 SS only (26 to 27 ps at the pins), and the hold slack at the macro inputs
-was not looked at apart from the ten worst paths. This tree has not been
-routed or signed off yet.
+was not looked at apart from the ten worst paths.
+
+The routing stage was then run on this tree (``make -o place finish``) and
+stopped after the repair on global routes. The first global route met its
+capacity (2,459 tracks over the adjusted capacity, no gcell edge short of
+free tracks), and timed at -477.6 ps setup (TNS -181,713 ps) and -181.1 ps
+hold at FF. The hold repair then added 26,015 more buffers, and the
+incremental route that follows ended with 3,671 tracks of overflow, 50 % on
+M2, and stopped the stage:
+
+::
+
+    [WARNING GRT-1285] 5250 nets must cross the edge of the area from (0.0, 0.0) to (107.2, 183.1) um, ...
+    [ERROR GRT-0232] Routing congestion too high.
+
+So this tree was not routed in detail, finished or signed off. About
+50,000 hold buffers from the two stages are more than the rows around the
+loop cluster can route, and balancing the tree is needed before routing can
+pass.

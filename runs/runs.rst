@@ -151,11 +151,11 @@ the macros.
      - 37,844
    * - `cts-97d79a3 <cts-97d79a3.rst>`_
      - 97d79a3
-     - clock tree
+     - clock tree (global route stopped on overflow)
      - -131.8
      - -36,564
      - +1.2
-     - 
+     - 3,671
      - 
      - 40,094
    * - `place-scan-enable <place-scan-enable.rst>`_
