@@ -41,7 +41,7 @@ stage and the reference builder's load weighting::
     Endpoint: u_reference_builder.bypass_top_moment_q[12]$_SDFF_PP0_
                                   -9.0   slack (VIOLATED)
 
-Clocks are ideal here. The clock tree stage on this placement stopped
-because no ungated clock net arrived early enough to feed the SRAM clock
-of u_mem_ccp0, so the clock tree, routing and sign-off of this RTL have
-not run.
+Clocks are ideal here. The clock tree stage first stopped on this
+placement because no ungated clock net arrived early enough to feed the
+SRAM clock of u_mem_ccp0; `cts-97d79a3 <cts-97d79a3.rst>`_ records the fix
+and the clock tree and routing that followed.
