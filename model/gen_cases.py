@@ -133,6 +133,11 @@ SMALL_PROFILE = SplitProfile(
     [(64, 0.0), (16, 1.0)],
     {'QT': 3, 'BTV': 1, 'BTH': 1, 'EQTH': 0, 'EQTV': 0})
 
+# QT down to 4x4 everywhere
+QUAD_PROFILE = SplitProfile(
+    [(64, 0.0), (16, 1.0)],
+    {'QT': 1, 'BTV': 0, 'BTH': 0, 'EQTH': 0, 'EQTV': 0})
+
 # Medium splits for mixed streams
 MIXED_PROFILE = SplitProfile(
     [(4096, 0.15), (1024, 0.30), (256, 0.45), (64, 0.60), (32, 0.75), (16, 1.0)],
@@ -431,7 +436,7 @@ def offset_columns():
 
 
 def corner_columns():
-    # Below a block split by QT, place a plane CU whose left neighbour is a taller block, so that
+    # Below a block split by QT, place a plane CU whose left neighbor is a taller block, so that
     # its corner comes from the CornerCol entry of its own x, which the QT's last CU must not
     # touch: at x = 16 mod 32 (32x32 regions), x = 8 mod 16 (16x16) and x = 32 mod 64 (64x64)
     plane = {'modes': [1, 0, 0, 0], 'chroma_mode': 0}
@@ -496,6 +501,11 @@ def case_modes(case):
         forced[reader] = {'modes': [mode, 0, 0, 0]}
     case.picture(SMALL_PROFILE, tools, 64, 64, 64, splits=splits, forced=forced)
 
+    # 4x4 plane CUs in QT nodes, half of them with the left edge of the CU before through the
+    # bypass, whose gradient weighs every sample
+    tools = Tools(rng, ipf=0.0, cbf=0.6, luma_modes=lambda: 1)
+    case.picture(QUAD_PROFILE, tools, 64, 128, 64)
+
     # Large CUs with plane, DC and bilinear, whose gradient sums run over 32 and 64 samples
     tools = Tools(rng, ipf=0.3, cbf=0.6, luma_modes=mode_deck(rng, [1, 1, 1, 0, 2]))
     case.picture(WORKLOAD_PROFILE, tools, 64, 256, 64)
@@ -506,9 +516,9 @@ def case_modes(case):
 
     # 8x8 CUs at x = 4 mod 8 in every place a CTU 128 has for them, under vertical CUs, and
     # plane CUs that take their corner from CornerCol at most places of a CTU 128
+    tools = Tools(rng, ipf=0.3, cbf=1.0, chroma_cbf=1.0)
     splits, forced = offset_columns()
     case.picture(FINE_PROFILE, tools, 128, 128, 128, splits=splits, forced=forced)
-    tools = Tools(rng, ipf=0.3, cbf=1.0, chroma_cbf=1.0)
     splits, forced = corner_columns()
     case.picture(FINE_PROFILE, tools, 128, 128, 128, splits=splits, forced=forced)
 
