@@ -852,7 +852,10 @@ residual       6       8 residuals (96 bits)     residual FIFO, two halves of 3 
 Every macro is an ``sram_256x128`` wrapper around a ``fakeram_256x128``
 (instance ``u_macro``). Every macro input is driven by a flop, an existing
 pipeline register where one serves, through the BIST mux of its wrapper, and
-read data reaches a flop through at most one mux or adder. Read data is valid
+read data reaches a flop through at most one mux or adder. The mux select of
+each wrapper comes from its own copy of the boundary register of bist_mode,
+placed beside its macro, since a single flop could not reach the sixteen
+selects across the macro row in one cycle. Read data is valid
 in the cycle after the read and holds while the macro is not enabled. The kit's
 model of the macro ORs writes into the word, so the project uses its own model
 of ``fakeram_256x128`` in simulation.

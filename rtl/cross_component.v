@@ -80,30 +80,39 @@ module cross_component (
   reg  [9:0] written_half0;
   reg  [9:0] written_half1;
   reg  [9:0] needed;
+  wire [9:0] needed_size = 10'd1 << ({1'b0, blk_log2w} + {1'b0, blk_log2h} - 4'd1);
   reg        read_half;
   wire       owner_ready;
 
   wire       owner_start = (ccp_wr_x == 6'd0) && (ccp_wr_y == 6'd0);
   wire [9:0] written_beats = ccp_wr_shape ? 10'd1 : 10'd2;
 
+  wire [9:0] written_start = ccp_wr_shape ? 10'd1 : 10'd0;
+  wire [9:0] written_half0_next = !rst_n ? 10'd0
+                                : (ccp_wr_valid && !ccp_wr_half && owner_start) ? written_start
+                                : (write_word && !ccp_wr_half) ? written_half0 + written_beats
+                                : written_half0;
+  wire [9:0] written_half1_next = !rst_n ? 10'd0
+                                : (ccp_wr_valid && ccp_wr_half && owner_start) ? written_start
+                                : (write_word && ccp_wr_half) ? written_half1 + written_beats
+                                : written_half1;
+
   always @(posedge clk) begin
-    if (!rst_n) begin
-      written_half0 <= 10'd0;
-      written_half1 <= 10'd0;
-    end
-    else begin
-      if (ccp_wr_valid && !ccp_wr_half && owner_start)
-        written_half0 <= ccp_wr_shape ? 10'd1 : 10'd0;
-      else if (write_word && !ccp_wr_half)
-        written_half0 <= written_half0 + written_beats;
-      if (ccp_wr_valid && ccp_wr_half && owner_start)
-        written_half1 <= ccp_wr_shape ? 10'd1 : 10'd0;
-      else if (write_word && ccp_wr_half)
-        written_half1 <= written_half1 + written_beats;
-    end
+    written_half0 <= written_half0_next;
+    written_half1 <= written_half1_next;
   end
 
-  assign owner_ready = (read_half ? written_half1 : written_half0) == needed;
+  // Compare the counts of the next cycle with the owner's size, so that the read decision starts
+  // from a flop; the macros' address flops lie up to 300 um apart
+  wire       read_half_next = fit_start ? blk_ccp_half : read_half;
+  wire [9:0] needed_next = fit_start ? needed_size : needed;
+  reg        owner_ready_q;
+
+  always @(posedge clk) begin
+    owner_ready_q <= (read_half_next ? written_half1_next : written_half0_next) == needed_next;
+  end
+
+  assign owner_ready = owner_ready_q;
   assign ccp_owner_written = owner_ready;
 
   // Choose the read of this cycle. Both words of a beat are read ahead of it: the fit reads those
@@ -279,15 +288,19 @@ module cross_component (
     end
   endgenerate
 
-  // Capture the model points
-  reg   [9:0] point_luma0;
-  reg   [9:0] point_luma1;
-  reg   [9:0] point_luma2;
-  reg   [9:0] point_luma3;
-  reg   [9:0] point_chroma0;
-  reg   [9:0] point_chroma1;
-  reg   [9:0] point_chroma2;
-  reg   [9:0] point_chroma3;
+  // Capture the sums of every pair of model points
+  reg  [10:0] luma_pair01;
+  reg  [10:0] luma_pair02;
+  reg  [10:0] luma_pair03;
+  reg  [10:0] luma_pair12;
+  reg  [10:0] luma_pair13;
+  reg  [10:0] luma_pair23;
+  reg  [10:0] chroma_pair01;
+  reg  [10:0] chroma_pair02;
+  reg  [10:0] chroma_pair03;
+  reg  [10:0] chroma_pair12;
+  reg  [10:0] chroma_pair13;
+  reg  [10:0] chroma_pair23;
   reg         fit_bd10;
   reg         bd10;
 
@@ -324,6 +337,10 @@ module cross_component (
   wire [9:0] luma1 = none ? 10'd0 : (blk_top_avail ? top_luma1 : left_luma1);
   wire [9:0] luma2 = none ? 10'd0 : (blk_left_avail ? left_luma0 : top_luma0);
   wire [9:0] luma3 = none ? 10'd0 : (blk_left_avail ? left_luma1 : top_luma1);
+  wire [9:0] chroma0 = none ? middle : (blk_top_avail ? top_chroma0 : left_chroma0);
+  wire [9:0] chroma1 = none ? middle : (blk_top_avail ? top_chroma1 : left_chroma1);
+  wire [9:0] chroma2 = none ? middle : (blk_left_avail ? left_chroma0 : top_chroma0);
+  wire [9:0] chroma3 = none ? middle : (blk_left_avail ? left_chroma1 : top_chroma1);
   wire below01 = luma1 < luma0;
   wire below02 = luma2 < luma0;
   wire below03 = luma3 < luma0;
@@ -333,39 +350,41 @@ module cross_component (
   wire [1:0] rank0 = {1'b0, below01} + {1'b0, below02} + {1'b0, below03};
   wire [1:0] rank1 = {1'b0, !below01} + {1'b0, below12} + {1'b0, below13};
   wire [1:0] rank2 = {1'b0, !below02} + {1'b0, !below12} + {1'b0, below23};
-  wire [1:0] rank3 = {1'b0, !below03} + {1'b0, !below13} + {1'b0, !below23};
   reg  low0;
   reg  low1;
   reg  low2;
-  reg  low3;
 
   always @(posedge fit_clk) begin
     fit_bd10 <= blk_bd10;
     read_half <= blk_ccp_half;
-    needed <= 10'd1 << ({1'b0, blk_log2w} + {1'b0, blk_log2h} - 4'd1);
-    point_luma0 <= luma0;
-    point_luma1 <= luma1;
-    point_luma2 <= luma2;
-    point_luma3 <= luma3;
-    point_chroma0 <= none ? middle : (blk_top_avail ? top_chroma0 : left_chroma0);
-    point_chroma1 <= none ? middle : (blk_top_avail ? top_chroma1 : left_chroma1);
-    point_chroma2 <= none ? middle : (blk_left_avail ? left_chroma0 : top_chroma0);
-    point_chroma3 <= none ? middle : (blk_left_avail ? left_chroma1 : top_chroma1);
+    needed <= needed_size;
+    luma_pair01 <= {1'd0, luma0} + {1'd0, luma1};
+    luma_pair02 <= {1'd0, luma0} + {1'd0, luma2};
+    luma_pair03 <= {1'd0, luma0} + {1'd0, luma3};
+    luma_pair12 <= {1'd0, luma1} + {1'd0, luma2};
+    luma_pair13 <= {1'd0, luma1} + {1'd0, luma3};
+    luma_pair23 <= {1'd0, luma2} + {1'd0, luma3};
+    chroma_pair01 <= {1'd0, chroma0} + {1'd0, chroma1};
+    chroma_pair02 <= {1'd0, chroma0} + {1'd0, chroma2};
+    chroma_pair03 <= {1'd0, chroma0} + {1'd0, chroma3};
+    chroma_pair12 <= {1'd0, chroma1} + {1'd0, chroma2};
+    chroma_pair13 <= {1'd0, chroma1} + {1'd0, chroma3};
+    chroma_pair23 <= {1'd0, chroma2} + {1'd0, chroma3};
     low0 <= rank0 < 2'd2;
     low1 <= rank1 < 2'd2;
     low2 <= rank2 < 2'd2;
-    low3 <= rank3 < 2'd2;
   end
 
-  // Sums are kept modulo 2048, which holds each pair exactly
-  wire [10:0] luma_total = {1'd0, point_luma0} + {1'd0, point_luma1} + {1'd0, point_luma2} + {1'd0, point_luma3};
-  wire [10:0] chroma_total = {1'd0, point_chroma0} + {1'd0, point_chroma1} + {1'd0, point_chroma2} + {1'd0, point_chroma3};
-  wire [10:0] luma_low = (low0 ? {1'd0, point_luma0} : 11'd0) + (low1 ? {1'd0, point_luma1} : 11'd0)
-                       + (low2 ? {1'd0, point_luma2} : 11'd0) + (low3 ? {1'd0, point_luma3} : 11'd0);
-  wire [10:0] chroma_low = (low0 ? {1'd0, point_chroma0} : 11'd0) + (low1 ? {1'd0, point_chroma1} : 11'd0)
-                         + (low2 ? {1'd0, point_chroma2} : 11'd0) + (low3 ? {1'd0, point_chroma3} : 11'd0);
-  wire [10:0] luma_high = luma_total - luma_low;
-  wire [10:0] chroma_high = chroma_total - chroma_low;
+  // Pick the pair of the two low points and the other pair. The ranks are a permutation, so
+  // exactly two of the low flags are set.
+  wire [10:0] luma_low = low0 ? (low1 ? luma_pair01 : (low2 ? luma_pair02 : luma_pair03))
+                              : (low1 ? (low2 ? luma_pair12 : luma_pair13) : luma_pair23);
+  wire [10:0] luma_high = low0 ? (low1 ? luma_pair23 : (low2 ? luma_pair13 : luma_pair12))
+                               : (low1 ? (low2 ? luma_pair03 : luma_pair02) : luma_pair01);
+  wire [10:0] chroma_low = low0 ? (low1 ? chroma_pair01 : (low2 ? chroma_pair02 : chroma_pair03))
+                                : (low1 ? (low2 ? chroma_pair12 : chroma_pair13) : chroma_pair23);
+  wire [10:0] chroma_high = low0 ? (low1 ? chroma_pair23 : (low2 ? chroma_pair13 : chroma_pair12))
+                                 : (low1 ? (low2 ? chroma_pair03 : chroma_pair02) : chroma_pair01);
 
   // Averages, difference and divider. Alpha clips at 127 and -128, so a quotient of 256 or
   // more is only flagged, and eight steps find the rest.

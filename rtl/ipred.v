@@ -54,6 +54,14 @@ module ipred #(
     bist_start_q <= bist_start;
   end
 
+  // Give each SRAM wrapper its own copy of the BIST select, equal to bist_mode_q, so that each
+  // copy can be placed beside its macro's 138 mux inputs
+  reg [15:0] macro_bist_mode;
+
+  always @(posedge clk_root) begin
+    macro_bist_mode <= {16{bist_mode}};
+  end
+
   // Scan chains are connected by scan insertion
   assign scan_out = 16'd0;
 
@@ -744,7 +752,7 @@ module ipred #(
   // Luma line SRAMs
   sram_256x128 u_mem_luma_line0 (
     .clk       (clk_root),
-    .bist_mode (bist_mode_q),
+    .bist_mode (macro_bist_mode[0]),
     .ce        (line_ce[0]),
     .we        (line_we[0]),
     .addr      (line_addr[7:0]),
@@ -758,7 +766,7 @@ module ipred #(
 
   sram_256x128 u_mem_luma_line1 (
     .clk       (clk_root),
-    .bist_mode (bist_mode_q),
+    .bist_mode (macro_bist_mode[1]),
     .ce        (line_ce[1]),
     .we        (line_we[1]),
     .addr      (line_addr[15:8]),
@@ -772,7 +780,7 @@ module ipred #(
 
   sram_256x128 u_mem_luma_line2 (
     .clk       (clk_root),
-    .bist_mode (bist_mode_q),
+    .bist_mode (macro_bist_mode[2]),
     .ce        (line_ce[2]),
     .we        (line_we[2]),
     .addr      (line_addr[23:16]),
@@ -787,7 +795,7 @@ module ipred #(
   // Chroma line SRAMs
   sram_256x128 u_mem_chroma_line0 (
     .clk       (clk_root),
-    .bist_mode (bist_mode_q),
+    .bist_mode (macro_bist_mode[3]),
     .ce        (line_ce[3]),
     .we        (line_we[3]),
     .addr      (line_addr[31:24]),
@@ -801,7 +809,7 @@ module ipred #(
 
   sram_256x128 u_mem_chroma_line1 (
     .clk       (clk_root),
-    .bist_mode (bist_mode_q),
+    .bist_mode (macro_bist_mode[4]),
     .ce        (line_ce[4]),
     .we        (line_we[4]),
     .addr      (line_addr[39:32]),
@@ -815,7 +823,7 @@ module ipred #(
 
   sram_256x128 u_mem_chroma_line2 (
     .clk       (clk_root),
-    .bist_mode (bist_mode_q),
+    .bist_mode (macro_bist_mode[5]),
     .ce        (line_ce[5]),
     .we        (line_we[5]),
     .addr      (line_addr[47:40]),
@@ -830,7 +838,7 @@ module ipred #(
   // CCP luma SRAMs
   sram_256x128 u_mem_ccp0 (
     .clk       (clk_root),
-    .bist_mode (bist_mode_q),
+    .bist_mode (macro_bist_mode[6]),
     .ce        (ccp_mem_ce[0]),
     .we        (ccp_mem_we[0]),
     .addr      (ccp_mem_addr[7:0]),
@@ -844,7 +852,7 @@ module ipred #(
 
   sram_256x128 u_mem_ccp1 (
     .clk       (clk_root),
-    .bist_mode (bist_mode_q),
+    .bist_mode (macro_bist_mode[7]),
     .ce        (ccp_mem_ce[1]),
     .we        (ccp_mem_we[1]),
     .addr      (ccp_mem_addr[15:8]),
@@ -858,7 +866,7 @@ module ipred #(
 
   sram_256x128 u_mem_ccp2 (
     .clk       (clk_root),
-    .bist_mode (bist_mode_q),
+    .bist_mode (macro_bist_mode[8]),
     .ce        (ccp_mem_ce[2]),
     .we        (ccp_mem_we[2]),
     .addr      (ccp_mem_addr[23:16]),
@@ -872,7 +880,7 @@ module ipred #(
 
   sram_256x128 u_mem_ccp3 (
     .clk       (clk_root),
-    .bist_mode (bist_mode_q),
+    .bist_mode (macro_bist_mode[9]),
     .ce        (ccp_mem_ce[3]),
     .we        (ccp_mem_we[3]),
     .addr      (ccp_mem_addr[31:24]),
@@ -887,7 +895,7 @@ module ipred #(
   // Residual SRAMs
   sram_256x128 u_mem_residual0 (
     .clk       (clk_root),
-    .bist_mode (bist_mode_q),
+    .bist_mode (macro_bist_mode[10]),
     .ce        (residual_mem_ce[0]),
     .we        (residual_mem_we[0]),
     .addr      (residual_mem_addr[7:0]),
@@ -901,7 +909,7 @@ module ipred #(
 
   sram_256x128 u_mem_residual1 (
     .clk       (clk_root),
-    .bist_mode (bist_mode_q),
+    .bist_mode (macro_bist_mode[11]),
     .ce        (residual_mem_ce[1]),
     .we        (residual_mem_we[1]),
     .addr      (residual_mem_addr[15:8]),
@@ -915,7 +923,7 @@ module ipred #(
 
   sram_256x128 u_mem_residual2 (
     .clk       (clk_root),
-    .bist_mode (bist_mode_q),
+    .bist_mode (macro_bist_mode[12]),
     .ce        (residual_mem_ce[2]),
     .we        (residual_mem_we[2]),
     .addr      (residual_mem_addr[23:16]),
@@ -929,7 +937,7 @@ module ipred #(
 
   sram_256x128 u_mem_residual3 (
     .clk       (clk_root),
-    .bist_mode (bist_mode_q),
+    .bist_mode (macro_bist_mode[13]),
     .ce        (residual_mem_ce[3]),
     .we        (residual_mem_we[3]),
     .addr      (residual_mem_addr[31:24]),
@@ -943,7 +951,7 @@ module ipred #(
 
   sram_256x128 u_mem_residual4 (
     .clk       (clk_root),
-    .bist_mode (bist_mode_q),
+    .bist_mode (macro_bist_mode[14]),
     .ce        (residual_mem_ce[4]),
     .we        (residual_mem_we[4]),
     .addr      (residual_mem_addr[39:32]),
@@ -957,7 +965,7 @@ module ipred #(
 
   sram_256x128 u_mem_residual5 (
     .clk       (clk_root),
-    .bist_mode (bist_mode_q),
+    .bist_mode (macro_bist_mode[15]),
     .ce        (residual_mem_ce[5]),
     .we        (residual_mem_we[5]),
     .addr      (residual_mem_addr[47:40]),
