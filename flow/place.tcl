@@ -58,6 +58,15 @@ foreach net $enable_nets {
 }
 join_loop_cluster
 detailed_placement
+
+# Repair the slew that legalizing left after the setup repair moved cells, the scan enable's
+# included, and legalize again
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+join_loop_cluster
+detailed_placement
 check_placement -verbose
 
 # Check the supplies with every cell in its row
