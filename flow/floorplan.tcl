@@ -145,6 +145,39 @@ set_io_pin_constraint -pin_names [port_names [concat $pins_south scan_clk]] -reg
 place_pin -pin_name clk -layer $pin_layer_vertical -location [list [expr {$die_width / 2}] 0] -force_to_die_boundary
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
+# Fix the clock mux in the second row beside the clk pin, clear of the taps, so that the tree
+# starts at the south centre and the SRAM clock chains start from there
+set mux_row_y [expr {round(($core_margin + $mux_row * $row_height) * $dbu)}]
+set mux_x [expr {round($die_width / 2 * $dbu)}]
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMin] == $mux_row_y} {
+    set mux_orient [$row getOrient]
+  }
+}
+foreach name {u_clock_mux.u_and_or u_clock_mux.u_select_inv} {
+  set inst [$block findInst $name]
+  set width [[$inst getMaster] getWidth]
+  set moved 1
+  while {$moved} {
+    set moved 0
+    foreach other [$block getInsts] {
+      if {$other eq $inst || [$other getPlacementStatus] eq "NONE" || [$other getPlacementStatus] eq "UNPLACED"} {
+        continue
+      }
+      set box [$other getBBox]
+      if {[$box yMin] <= $mux_row_y && [$box yMax] > $mux_row_y && [$box xMin] < $mux_x + $width && [$box xMax] > $mux_x} {
+        set mux_x [$box xMax]
+        set moved 1
+      }
+    }
+  }
+  $inst setOrient $mux_orient
+  $inst setLocation $mux_x $mux_row_y
+  $inst setPlacementStatus FIRM
+  set mux_x [expr {$mux_x + $width}]
+}
+puts "floorplan: clock mux fixed at [format %.2f [expr {[lindex [[$block findInst u_clock_mux.u_and_or] getLocation] 0] / double($dbu)}]] um on row $mux_row"
+
 # Swap the flops for their scan twins
 source flow/scan_swap.tcl
 
@@ -175,11 +208,12 @@ foreach inst [$block getInsts] {
   }
 }
 set band_height [expr {$band_top - $core_margin}]
-set cluster_width [expr {$cluster_area / ($band_height * $loop_cluster_density)}]
+set cluster_top [expr {$band_top - $loop_cluster_north_gap}]
+set cluster_width [expr {$cluster_area / (($cluster_top - $core_margin) * $loop_cluster_density)}]
 set cluster_west [expr {$core_margin + $loop_cluster_center * $core_width - $cluster_width / 2}]
 set cluster_east [expr {$cluster_west + $cluster_width}]
 odb::dbBox_create $region [expr {round($cluster_west * $dbu)}] [expr {round($core_margin * $dbu)}] \
-  [expr {round($cluster_east * $dbu)}] [expr {round($band_top * $dbu)}]
+  [expr {round($cluster_east * $dbu)}] [expr {round($cluster_top * $dbu)}]
 puts "floorplan: loop cluster region [format %.1f $cluster_west] to [format %.1f $cluster_east] um holds [llength [$group getInsts]] cells, [format %.0f $cluster_area] um2"
 
 # Limit the cell density over the window shifter, in the north part of the cluster where its wide

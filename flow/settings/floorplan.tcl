@@ -29,5 +29,12 @@ set loop_cluster_density 0.6
 set shifter_depth 0.5
 set shifter_max_density 60
 
+# Rows left out of the loop cluster's region under the macros, for the SRAM wrappers' muxes and
+# the BIST flops of the macros above it, since the placers keep every other cell out of the region
+set loop_cluster_north_gap 5.4
+
 # Scan twins of the flops
 set scan_pairs {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+# Row of the clock mux beside the clk pin
+set mux_row 2
