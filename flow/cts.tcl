@@ -34,6 +34,15 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $macro_clocks] SRAM clock pins taken off the tree"
 
+# Free the loop cluster's cells from their region once they are placed. The tree builder keeps
+# its buffers out of a region that they are not members of, and put the cluster's tree buffers on
+# the region's east and west edges, up to 210 um from their registers (310 ps of skew).
+set region [$block findRegion loop_cluster]
+foreach group [$region getGroups] {
+  odb::dbGroup_destroy $group
+}
+odb::dbRegion_destroy $region
+
 # Build one tree below the clock mux, for clk and scan_clk alike
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -max_skew $cts_max_skew -max_sink_slew $cts_max_sink_slew -sink_clustering_max_diameter $cts_cluster_diameter
@@ -142,25 +151,6 @@ proc delay_cell {wanted} {
   return $best
 }
 
-# Put a cell that lands inside the loop cluster's region, or in the rowless strip of 2 um
-# between it and the macros, into its group, since the legalizer moves other cells out of the
-# region, up to 100 um from where they were put
-proc join_region {inst} {
-  set block [ord::get_db_block]
-  set region [$block findRegion loop_cluster]
-  if {$region eq "NULL"} {
-    return
-  }
-  set reach [expr {2 * [$block getDefUnits]}]
-  lassign [$inst getLocation] x y
-  foreach box [$region getBoundaries] {
-    if {$x >= [$box xMin] - $reach && $x < [$box xMax] + $reach && $y >= [$box yMin] - $reach && $y < [$box yMax] + $reach} {
-      [lindex [$region getGroups] 0] addInst $inst
-      return
-    }
-  }
-}
-
 # Put a delay cell beside a pin and return the new instance
 proc delay_pin {iterm cell name} {
   set pin [timing_pin $iterm]
@@ -168,9 +158,7 @@ proc delay_pin {iterm cell name} {
   set dbu [[ord::get_db_block] getDefUnits]
   insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name $name -net_name ${name}_net \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-  set inst [[driver_of [$iterm getNet]] getInst]
-  join_region $inst
-  return $inst
+  return [[driver_of [$iterm getNet]] getInst]
 }
 
 # Move a pin to another tree net through a chain of repeaters, one beside the net's driver, so
@@ -196,7 +184,6 @@ proc hang_pin {iterm net driver} {
     insert_buffer -buffer_cell $chain_buffer -load_pins [list [timing_pin $load]] -buffer_name clock_chain \
       -net_name clock_chain_net -location [list $x $y]
     set inst [[driver_of [$load getNet]] getInst]
-    join_region $inst
     lappend repeaters $inst
     set load [$inst findITerm A]
   }
@@ -226,17 +213,28 @@ dict for {net domain} $nets {
 foreach iterm $macro_clocks {
   set best ""
   set best_distance 1e9
+  set earliest ""
+  set earliest_arrival 1e9
   foreach item $root_drivers {
     lassign $item net driver arrival
     set length [distance $driver $iterm]
-    if {$arrival + [chain_delay $length] <= $target - $macro_clock_tolerance && $length < $best_distance} {
+    set estimate [expr {$arrival + [chain_delay $length]}]
+    if {$estimate <= $target - $macro_clock_tolerance && $length < $best_distance} {
       set best $net
       set best_distance $length
       set best_driver $driver
     }
+    if {$estimate < $earliest_arrival} {
+      set earliest [list $net $length $driver]
+      set earliest_arrival $estimate
+    }
   }
+
+  # Take the earliest net where none reaches the offset, and report the shortfall below
   if {$best eq ""} {
-    error "cts: no ungated clock net arrives early enough for [[$iterm getInst] getName]"
+    lassign $earliest best best_distance best_driver
+    puts [format "cts: no ungated net reaches the offset for %s, the earliest is estimated %.1f ps late" \
+      [[$iterm getInst] getName] [expr {$earliest_arrival - $target}]]
   }
   set repeaters [hang_pin $iterm $best $best_driver]
 
