@@ -103,13 +103,27 @@ module cross_component (
   end
 
   // Compare the counts of the next cycle with the owner's size, so that the read decision starts
-  // from a flop; the macros' address flops lie up to 300 um apart
+  // from a flop; the macros' address flops lie up to 300 um apart. Every count that the next
+  // cycle can hold is compared ahead, because the write controls come from the reconstruction.
   wire       read_half_next = fit_start ? blk_ccp_half : read_half;
   wire [9:0] needed_next = fit_start ? needed_size : needed;
+  wire       start_equal = needed_next == written_start;
+  wire       keep_equal0 = needed_next == written_half0;
+  wire       keep_equal1 = needed_next == written_half1;
+  wire       step_equal0 = ccp_wr_shape ? (needed_next == written_half0 + 10'd1) : (needed_next == written_half0 + 10'd2);
+  wire       step_equal1 = ccp_wr_shape ? (needed_next == written_half1 + 10'd1) : (needed_next == written_half1 + 10'd2);
+  wire       ready_next0 = !rst_n ? (needed_next == 10'd0)
+                         : (ccp_wr_valid && !ccp_wr_half && owner_start) ? start_equal
+                         : (write_word && !ccp_wr_half) ? step_equal0
+                         : keep_equal0;
+  wire       ready_next1 = !rst_n ? (needed_next == 10'd0)
+                         : (ccp_wr_valid && ccp_wr_half && owner_start) ? start_equal
+                         : (write_word && ccp_wr_half) ? step_equal1
+                         : keep_equal1;
   reg        owner_ready_q;
 
   always @(posedge clk) begin
-    owner_ready_q <= (read_half_next ? written_half1_next : written_half0_next) == needed_next;
+    owner_ready_q <= read_half_next ? ready_next1 : ready_next0;
   end
 
   assign owner_ready = owner_ready_q;
