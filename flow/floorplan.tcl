@@ -11,6 +11,9 @@ read_timing
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
+# Swap the flops for their scan twins, so that the core is sized for them
+source flow/scan_swap.tcl
+
 # Sum the area of cells and macros
 set cell_area 0.0
 set macros {}
@@ -25,10 +28,19 @@ set macro_count [llength $macros]
 puts "floorplan: [llength [$block getInsts]] instances, $macro_count macros, area [format %.1f $cell_area] um2"
 
 # Derive a 2:1 core at the starting utilization, its width a multiple of four sites so that
-# the channels between macro pairs fall on the manufacturing grid
-set core_target [expr {$cell_area / $core_utilization}]
+# the channels between macro pairs fall on the manufacturing grid. The taps count too: one at
+# each row end and one every two tap distances along a row, since alternate rows are offset.
+set tap [[ord::get_db] findMaster $tap_master]
+set tap_area [expr {[$tap getWidth] * [$tap getHeight] / double($dbu * $dbu)}]
 set width_step 0.216
+set core_target [expr {$cell_area / $core_utilization}]
+foreach pass {1 2} {
+  set core_width [expr {round(sqrt($core_target / $core_aspect) / $width_step) * $width_step}]
+  set tap_estimate [expr {$core_target / $core_width / $row_height * (2 + $core_width / (2 * $tap_distance)) * $tap_area}]
+  set core_target [expr {($cell_area + $tap_estimate) / $core_utilization}]
+}
 set core_width [expr {round(sqrt($core_target / $core_aspect) / $width_step) * $width_step}]
+puts "floorplan: taps estimated at [format %.1f $tap_estimate] um2"
 
 # Take the row count nearest the target height for which the macros, flush with the north edge,
 # have their M4 pins on the M4 tracks (pitch 0.048, offset 0.012)
@@ -50,7 +62,7 @@ set core_height [expr {$core_rows * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts "floorplan: core [format %.3f $core_width] x [format %.3f $core_height] um, die [format %.3f $die_width] x [format %.3f $die_height] um"
-puts "floorplan: utilization [format %.1f [expr {100 * $cell_area / ($core_width * $core_height)}]] %"
+puts "floorplan: utilization [format %.1f [expr {100 * ($cell_area + $tap_estimate) / ($core_width * $core_height)}]] % with the taps"
 
 # Make the die, the rows and the tracks
 initialize_floorplan -site asap7sc7p5t \
@@ -143,6 +155,18 @@ set_io_pin_constraint -pin_names [port_names [concat $pins_south scan_clk]] -reg
 
 # Put the main clock at the middle of the south edge
 place_pin -pin_name clk -layer $pin_layer_vertical -location [list [expr {$die_width / 2}] 0] -force_to_die_boundary
+
+# Put each chain's scan_in and scan_out under its share of the core width, since the chains are
+# stitched in vertical strips from west to east with both ends at the south edge
+set strip_width [expr {$core_width / $scan_chains}]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set strip_west [expr {$core_margin + $chain * $strip_width}]
+  foreach port [list "scan_in\[$chain\]" "scan_out\[$chain\]"] share {0.3 0.7} {
+    place_pin -pin_name $port -layer $pin_layer_vertical -force_to_die_boundary \
+      -location [list [expr {$strip_west + $share * $strip_width}] 0]
+  }
+}
+
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
 # Fix the clock mux in the second row beside the clk pin, clear of the taps, so that the tree
@@ -177,9 +201,6 @@ foreach name {u_clock_mux.u_and_or u_clock_mux.u_select_inv} {
   set mux_x [expr {$mux_x + $width}]
 }
 puts "floorplan: clock mux fixed at [format %.2f [expr {[lindex [[$block findInst u_clock_mux.u_and_or] getLocation] 0] / double($dbu)}]] um on row $mux_row"
-
-# Swap the flops for their scan twins
-source flow/scan_swap.tcl
 
 # Put the clock gates and the clock mux on the first threshold voltage, like the flops and the tree
 set clock_cells 0

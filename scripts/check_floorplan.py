@@ -109,7 +109,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("target", nargs="?")
-    parser.add_argument("--synth", help="synthesized netlist, for the starting utilization")
+    parser.add_argument("--floorplan", help="DEF of the floorplan stage, for the starting utilization")
     parser.add_argument("--spoil", action="store_true", help="write a copy with a wrong macro orientation")
     args = parser.parse_args()
     if args.spoil:
@@ -135,11 +135,11 @@ def main():
     area = sum(sizes[c[1]][0] * sizes[c[1]][1] for c in components if c[1] in sizes)
     check(area / (width * height) < 0.75, "placed utilization %.1f %% (cells, taps and macros over the core)"
           % (100 * area / (width * height)))
-    if args.synth:
-        cells = re.findall(r"^\s*(\w+_ASAP7_75t_\w+|%s)\s" % MACRO, open(args.synth).read(), re.M)
-        start = sum(sizes[c][0] * sizes[c][1] for c in cells) / (width * height)
+    if args.floorplan:
+        start_components = read_def(args.floorplan)[1]
+        start = sum(sizes[c[1]][0] * sizes[c[1]][1] for c in start_components if c[1] in sizes) / (width * height)
         target = float(values["core_utilization"])
-        check(abs(start - target) < 0.01, "starting utilization %.1f %% of the synthesized netlist, target %.0f %%"
+        check(abs(start - target) < 0.005, "starting utilization %.1f %% at the floorplan (cells, scan flops, taps and macros), target %.0f %%"
               % (100 * start, 100 * target))
 
     # Macros: one upright row along the north edge, in facing pairs, flush and abutting
