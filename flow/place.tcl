@@ -12,27 +12,32 @@ buffer_ports
 repair_design -case_ports
 set_case_analysis 0 [get_ports scan_en]
 
-# Hold the scan enable's buffers and nets until the setup repair is done, because it takes scan_en
-# as constant and would remove and resize them
-set enable_nets [list [[$block findBTerm scan_en] getNet]]
-set enable_cells {}
-for {set index 0} {$index < [llength $enable_nets]} {incr index} {
-  set net [lindex $enable_nets $index]
-  $net setDoNotTouch 1
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend enable_nets [$output getNet]
+# Hold or free the scan enable's buffers and nets. Every setup repair takes scan_en as constant
+# and would remove and resize them, so they are held through it.
+proc hold_enable_tree {hold} {
+  set block [ord::get_db_block]
+  set nets [list [[$block findBTerm scan_en] getNet]]
+  set cells 0
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    set net [lindex $nets $index]
+    $net setDoNotTouch $hold
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
         }
+        $inst setDoNotTouch $hold
+        incr cells
       }
-      $inst setDoNotTouch 1
-      lappend enable_cells $inst
     }
   }
+  return [list $cells [llength $nets]]
 }
-puts "place: scan enable tree of [llength $enable_cells] cells on [llength $enable_nets] nets"
+lassign [hold_enable_tree 1] cells nets
+puts "place: scan enable tree of $cells cells on $nets nets"
 
 # Drop the density limit over the shifter before legalizing, because the legalizer takes a partial
 # blockage as a hard one and refuses the taps under it; global placement has spread the cells already
@@ -50,21 +55,20 @@ check_placement -verbose
 # Repair setup at the slow corner; hold waits for the clock tree
 estimate_parasitics -placement
 repair_timing -setup
-foreach inst $enable_cells {
-  $inst setDoNotTouch 0
-}
-foreach net $enable_nets {
-  $net setDoNotTouch 0
-}
+hold_enable_tree 0
 join_loop_cluster
 detailed_placement
 
 # Repair the slew that legalizing left after the setup repair moved cells, the scan enable's
-# included, and legalize again
+# included, then repair setup again with the tree held, and legalize
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+hold_enable_tree 1
+estimate_parasitics -placement
+repair_timing -setup
+hold_enable_tree 0
 join_loop_cluster
 detailed_placement
 check_placement -verbose
