@@ -169,38 +169,79 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
-# Fix the clock mux in the second row beside the clk pin, clear of the taps, so that the tree
-# starts at the south centre and the SRAM clock chains start from there
-set mux_row_y [expr {round(($core_margin + $mux_row * $row_height) * $dbu)}]
-set mux_x [expr {round($die_width / 2 * $dbu)}]
-foreach row [$block getRows] {
-  if {[[$row getBBox] yMin] == $mux_row_y} {
-    set mux_orient [$row getOrient]
+# Fix a cell in the row at a point, moved east past any cell already placed there
+proc fix_cell {inst x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set x [expr {round($x * $dbu)}]
+  set y [expr {round($y * $dbu)}]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] <= $y && [$box yMax] > $y && [$box xMin] <= $x && [$box xMax] > $x} {
+      set site [[$row getSite] getWidth]
+      set y [$box yMin]
+      set x [expr {[$box xMin] + ($x - [$box xMin]) / $site * $site}]
+      set orient [$row getOrient]
+    }
   }
-}
-foreach name {u_clock_mux.u_and_or u_clock_mux.u_select_inv} {
-  set inst [$block findInst $name]
+  if {![info exists orient]} {
+    error "floorplan: no row at [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] um for [$inst getName]"
+  }
   set width [[$inst getMaster] getWidth]
   set moved 1
   while {$moved} {
     set moved 0
     foreach other [$block getInsts] {
-      if {$other eq $inst || [$other getPlacementStatus] eq "NONE" || [$other getPlacementStatus] eq "UNPLACED"} {
+      if {$other eq $inst || [$other getPlacementStatus] in {NONE UNPLACED}} {
         continue
       }
       set box [$other getBBox]
-      if {[$box yMin] <= $mux_row_y && [$box yMax] > $mux_row_y && [$box xMin] < $mux_x + $width && [$box xMax] > $mux_x} {
-        set mux_x [$box xMax]
+      if {[$box yMin] <= $y && [$box yMax] > $y && [$box xMin] < $x + $width && [$box xMax] > $x} {
+        set x [$box xMax]
         set moved 1
       }
     }
   }
-  $inst setOrient $mux_orient
-  $inst setLocation $mux_x $mux_row_y
+  $inst setOrient $orient
+  $inst setLocation $x $y
   $inst setPlacementStatus FIRM
-  set mux_x [expr {$mux_x + $width}]
+}
+
+# Fix the clock mux in the second row beside the clk pin, clear of the taps, so that the tree
+# starts at the south centre and the SRAM clock chains start from there
+set mux_y [expr {$core_margin + ($mux_row + 0.5) * $row_height}]
+foreach name {u_clock_mux.u_and_or u_clock_mux.u_select_inv} {
+  fix_cell [$block findInst $name] [expr {$die_width / 2}] $mux_y
 }
 puts "floorplan: clock mux fixed at [format %.2f [expr {[lindex [[$block findInst u_clock_mux.u_and_or] getLocation] 0] / double($dbu)}]] um on row $mux_row"
+
+# Fix the boundary flops of the reset and BIST controls beside their pins, since the fanout of
+# their outputs would draw them to the middle of the core
+set inset 1.0
+foreach name $boundary_flops {
+  set flop ""
+  foreach inst [$block getInsts] {
+    if {[string match "${name}\$*" [$inst getName]]} {
+      set flop $inst
+    }
+  }
+  if {$flop eq ""} {
+    error "floorplan: no boundary flop $name"
+  }
+  set port ""
+  foreach bterm [[[$flop findITerm D] getNet] getBTerms] {
+    set port $bterm
+  }
+  if {$port eq ""} {
+    error "floorplan: the boundary flop $name has no port on its D input"
+  }
+  set pin [$port getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2.0 / $dbu, [$core xMin] / double($dbu) + $inset), [$core xMax] / double($dbu) - $inset)}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2.0 / $dbu, [$core yMin] / double($dbu) + $inset), [$core yMax] / double($dbu) - $inset)}]
+  fix_cell $flop $x $y
+  puts "floorplan: $name fixed beside [$port getName]"
+}
 
 # Put the clock gates and the clock mux on the first threshold voltage, like the flops and the tree
 set clock_cells 0

@@ -38,3 +38,6 @@ set scan_pairs {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
 # Row of the clock mux beside the clk pin
 set mux_row 2
+
+# Boundary flops of the reset and BIST controls, fixed beside their pins
+set boundary_flops {reset_n_q bist_mode_q bist_start_q}
