@@ -167,6 +167,24 @@ the macros.
      - 0
      - 
      - 
+   * - `place-01901d8 <place-01901d8.rst>`_
+     - 1a7c77a
+     - placement
+     - -22.5
+     - -158
+     - 
+     - 0
+     - 
+     - 38,043
+   * - `cts-01901d8 <cts-01901d8.rst>`_
+     - 1a7c77a
+     - clock tree
+     - +7.6
+     - 0
+     - +10.0
+     - 
+     - 
+     - 38,527
 
 The runs on c08cc3f used a stand-in for the memory BIST, which that
 commit did not have yet.
