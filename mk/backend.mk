@@ -36,9 +36,9 @@ views: eco
 	  for corner in slow fast; do VIEW_CORNER=$$corner $(PNR_RUN) flow/views.tcl || exit 1; done && \
 	  cp $(FLOW_BUILD)/eco/ipred.gds $(FLOW_BUILD)/views/ipred.gds)
 
-# Sign-off of the finished layout: slack and limits between layouts, or every check
-signoff-slack: finish
+# Sign-off of the layout after the ECO: slack and limits between layouts, or every check
+signoff-slack: eco
 	$(SIGNOFF) run signoff/ipred.toml --only slack,electrical --out $(BUILD)/signoff/slack
 
-signoff-full: finish
+signoff-full: eco
 	$(SIGNOFF) run signoff/ipred.toml -j 4 --out $(BUILD)/signoff/full

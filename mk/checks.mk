@@ -9,9 +9,9 @@ KIT_VERILOG := $(PLATFORM_DIR)/verilog/stdcell
 KIT_LEF := $(PLATFORM_DIR)/lef
 
 # Latest layout stage first; the chains exist from global placement on
-LAYOUT_STAGES ?= final route cts place gplace pdn floorplan
-STITCHED_STAGES ?= final route cts place gplace
-ROUTED_STAGES ?= final route
+LAYOUT_STAGES ?= eco final route cts place gplace pdn floorplan
+STITCHED_STAGES ?= eco final route cts place gplace
+ROUTED_STAGES ?= eco final route
 latest = $(firstword $(foreach stage,$(1),$(wildcard $(FLOW_BUILD)/$(stage)/$(2))) $(FLOW_BUILD)/$(lastword $(1))/$(2))
 SCAN_NETLIST ?= $(call latest,$(STITCHED_STAGES),ipred.v)
 LAYOUT_DEF ?= $(call latest,$(LAYOUT_STAGES),ipred.def)
@@ -147,9 +147,9 @@ check-slvt-bad:
 	$(call expect_fail,SLVT share of the spoiled DEF,$(PYTHON) scripts/check_slvt.py $(CHECKS_BUILD)/slvt_bad/ipred.def \
 	  --max-pct $(SLVT_MAX_PCT),$(CHECKS_BUILD)/slvt_bad/check.log,SLVT share .* is over)
 
-# Utilization at the floorplan, and the outline of the latest layout. Set OUTLINE_FROZEN to
-# --die-um W H --core-um W H once the outline is frozen.
-OUTLINE_FROZEN ?=
+# Utilization at the floorplan, and the outline of the latest layout against the outline
+# frozen at RTL freeze (1a7c77a)
+OUTLINE_FROZEN ?= --die-um 369.576 187.380 --core-um 364.176 181.980
 check-util:
 	$(call need_file,$(FLOORPLAN_DEF),the floorplan comes from make floorplan)
 	$(call need_file,$(LAYOUT_DEF),the layout comes from make floorplan and the later stages)

@@ -18,7 +18,9 @@ ci: ci-signoff ci-flow
 
 .PHONY: signoff
 
-# rebuild the layout to GDS with its ECO and views, then run every check
+# rebuild the layout to GDS with its ECO and views, then run every check; SIGNOFF_ARGS=--record
+# writes the run's figures to runs/signoff.csv
+SIGNOFF_ARGS ?=
 signoff: views
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4 --out $(BUILD)/signoff/ipred
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4 --out $(BUILD)/signoff/ipred $(SIGNOFF_ARGS)
 	$(MAKE) checks

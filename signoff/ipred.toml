@@ -4,8 +4,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth/ipred.v"
-def = "build/flow/final/ipred.def"
-gds = "build/flow/final/ipred.gds"
+def = "build/flow/eco/ipred.def"
+gds = "build/flow/eco/ipred.gds"
 
 # Modes
 [[mode]]
