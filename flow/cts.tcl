@@ -190,6 +190,28 @@ proc hang_pin {iterm net driver} {
   return $repeaters
 }
 
+# Delay an SRAM clock pin to within the tolerance of a target arrival, at the input of the
+# repeater that drives it, not at the pin: a hold buffer that drives the macro's clock pin takes
+# about 200 ps at the slow corner, and the pin keeps the repeater's slew
+proc delay_macro_clock {iterm target} {
+  global delay_estimates macro_clock_tolerance
+  set delay_input [[[driver_of [$iterm getNet]] getInst] findITerm A]
+  estimate_parasitics -placement
+  set arrival [slow_arrival $iterm]
+  for {set step 0} {$step < 8} {incr step} {
+    set early [expr {$target - $arrival}]
+    set cell [delay_cell $early]
+    if {$early <= $macro_clock_tolerance || $cell eq ""} {
+      break
+    }
+    delay_pin $delay_input $cell macro_clock_delay
+    estimate_parasitics -placement
+    set delayed [slow_arrival $iterm]
+    dict set delay_estimates $cell [expr {$delayed - $arrival}]
+    set arrival $delayed
+  }
+}
+
 # Start the delay cells at their slow-corner delays before a repeater's input
 set delay_estimates [dict create]
 foreach cell $macro_delay_cells delay {25 40 50 65 80} {
@@ -236,25 +258,9 @@ foreach iterm $macro_clocks {
     puts [format "cts: no ungated net reaches the offset for %s, the earliest is estimated %.1f ps late" \
       [[$iterm getInst] getName] [expr {$earliest_arrival - $target}]]
   }
-  set repeaters [hang_pin $iterm $best $best_driver]
 
-  # Delay the last repeater's input, not the SRAM pin: a hold buffer that drives the macro's clock
-  # pin takes about 200 ps at the slow corner, and the pin keeps the repeater's slew
-  set delay_input [[lindex $repeaters 0] findITerm A]
-  estimate_parasitics -placement
-  set arrival [slow_arrival $iterm]
-  for {set step 0} {$step < 8} {incr step} {
-    set early [expr {$target - $arrival}]
-    set cell [delay_cell $early]
-    if {$early <= $macro_clock_tolerance || $cell eq ""} {
-      break
-    }
-    delay_pin $delay_input $cell macro_clock_delay
-    estimate_parasitics -placement
-    set delayed [slow_arrival $iterm]
-    dict set delay_estimates $cell [expr {$delayed - $arrival}]
-    set arrival $delayed
-  }
+  hang_pin $iterm $best $best_driver
+  delay_macro_clock $iterm $target
   puts [format "cts: %s hangs %.0f um from the ungated tree, %.1f ps after the target" \
     [[$iterm getInst] getName] $best_distance [expr {[slow_arrival $iterm] - $target}]]
 }
@@ -291,16 +297,35 @@ read_constraints 1
 estimate_parasitics -placement
 report_slack cts
 
-# Repair setup, then hold at both corners with some margin
+# Repair setup, then hold at both corners with some margin, with the scan enable's tree held;
+# then repair slew with scan_en switching, for the tree and what the repairs moved
+hold_enable_tree 1
 repair_timing -setup
 repair_timing -hold -hold_margin $cts_hold_margin
+hold_enable_tree 0
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 report_slack cts
 
-# Report the tree after repair, and the worst paths
+# Trim the SRAM clocks that the repair left early of the offset, against the register mean after
+# repair, and legalize the delay cells
 unset_timing_derate
+estimate_parasitics -placement
+lassign [register_mean $nets] mean count
+set target [expr {$mean - $macro_clock_offset}]
+foreach iterm $macro_clocks {
+  delay_macro_clock $iterm $target
+}
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Report the tree after repair, and the worst paths
 tree_report $nets $macro_clocks
 read_constraints 1
 estimate_parasitics -placement

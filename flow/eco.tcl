@@ -13,7 +13,9 @@ file delete $build/eco/changed
 proc violations {} {
   set setup [sta::worst_slack -max -corner slow]
   set hold [sta::worst_slack -min -corner fast]
+  unset_case_analysis [get_ports scan_en]
   set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  set_case_analysis 0 [get_ports scan_en]
   set markers [router_markers $::build/eco/markers.rpt]
   puts [format "eco: setup WNS %.1f ps (slow), hold WNS %.1f ps (fast), %d slew and load violations, %d router violations" \
     $setup $hold $limits $markers]
@@ -37,12 +39,17 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Repair slew and load, setup and hold on the extracted wires
+# Repair slew and load with scan_en switching, then setup and hold with the scan enable's tree
+# held, on the extracted wires
 remove_fillers
 global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
+hold_enable_tree 1
 repair_timing -setup
 repair_timing -hold -hold_margin $eco_hold_margin
+hold_enable_tree 0
 detailed_placement
 check_placement -verbose
 

@@ -12,30 +12,6 @@ buffer_ports
 repair_design -case_ports
 set_case_analysis 0 [get_ports scan_en]
 
-# Hold or free the scan enable's buffers and nets. Every setup repair takes scan_en as constant
-# and would remove and resize them, so they are held through it.
-proc hold_enable_tree {hold} {
-  set block [ord::get_db_block]
-  set nets [list [[$block findBTerm scan_en] getNet]]
-  set cells 0
-  for {set index 0} {$index < [llength $nets]} {incr index} {
-    set net [lindex $nets $index]
-    $net setDoNotTouch $hold
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend nets [$output getNet]
-          }
-        }
-        $inst setDoNotTouch $hold
-        incr cells
-      }
-    }
-  }
-  return [list $cells [llength $nets]]
-}
 lassign [hold_enable_tree 1] cells nets
 puts "place: scan enable tree of $cells cells on $nets nets"
 

@@ -18,9 +18,16 @@ global_route -congestion_report_file $build/route/congestion.rpt -verbose {*}$co
 estimate_parasitics -global_routing
 report_slack route_global
 
-# Repair setup and hold on the global routes, then legalize and update the routes
+# Repair setup and hold on the global routes with the scan enable's tree held, then slew with
+# scan_en switching, then legalize and update the routes
+hold_enable_tree 1
 repair_timing -setup
 repair_timing -hold -hold_margin $route_hold_margin
+hold_enable_tree 0
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -global_routing
+repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose
 global_route -start_incremental
@@ -44,8 +51,10 @@ check_wiring
 puts "route: [check_antennas] antenna violations after the detailed route"
 
 # Repair timing on extracted wires, routing again after each round
+hold_enable_tree 1
 repair_routed_timing -rounds $route_repair_rounds -hold_margin $route_hold_margin \
   -route_args [list -top_routing_layer $route_top_layer]
+hold_enable_tree 0
 extract_parasitics -for_timing
 report_slack route
 
