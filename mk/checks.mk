@@ -188,10 +188,11 @@ define clock_extract
 	fi
 endef
 
-# One mode at one corner (1 DEF, 2 parasitics, 3 mode, 4 corner, 5 log, 6 more settings)
+# One mode at one corner (1 DEF, 2 parasitics, 3 mode, 4 corner, 5 log, 6 more settings,
+# 7 offset targets)
 define clock_measure
 	$(CLOCK_ENV) CLOCK_STEP=measure CLOCK_DEF=$(1) CLOCK_SPEF=$(2) CLOCK_MODE=$(3) CLOCK_SDC=constraints/$(3).sdc \
-	  CLOCK_CORNER=$(4) CLOCK_TARGETS="$(CLOCK_TARGETS_$(3))" $(6) $(CLOCK_TOOL) > $(5) 2>&1; status=$$?; \
+	  CLOCK_CORNER=$(4) CLOCK_TARGETS="$(7)" $(6) $(CLOCK_TOOL) > $(5) 2>&1; status=$$?; \
 	grep '^check_clock' $(5) || tail -n 5 $(5); [ $$status -eq 0 ]
 endef
 
@@ -205,8 +206,9 @@ check-clock:
 	$(clock_extract)
 	@failed=0; \
 	for mode in $(CLOCK_MODES); do \
+	  case $$mode in func) targets="$(CLOCK_TARGETS_func)" ;; bist) targets="$(CLOCK_TARGETS_bist)" ;; *) targets="" ;; esac; \
 	  for corner in $(CLOCK_CORNERS); do \
-	    if ! ( $(call clock_measure,$(ROUTED_DEF),$(CLOCK_SPEF),$$mode,$$corner,$(CHECKS_BUILD)/clock/$$mode.$$corner.log,) ); then \
+	    if ! ( $(call clock_measure,$(ROUTED_DEF),$(CLOCK_SPEF),$$mode,$$corner,$(CHECKS_BUILD)/clock/$$mode.$$corner.log,,$$targets) ); then \
 	      failed=$$((failed + 1)); \
 	    fi; \
 	  done; \
@@ -225,4 +227,5 @@ check-clock-bad:
 	@mkdir -p $(CLOCK_BAD)
 	@echo 'set_max_transition 1 -clock_path [all_clocks]' > $(CLOCK_BAD)/limit.sdc
 	@echo "check-clock-bad: $(CLOCK_BAD_DEF) with parasitics $(CLOCK_BAD_SPEF)"
-	$(call expect_fail,clock slew with a clock-path limit of 1 ps,$(call clock_measure,$(CLOCK_BAD_DEF),$(CLOCK_BAD_SPEF),func,SS,$(CLOCK_BAD)/measure.log,CLOCK_EXTRA_SDC=$(CLOCK_BAD)/limit.sdc),$(CLOCK_BAD)/check.log,over the clock-path slew limit)
+	$(call expect_fail,clock slew with a clock-path limit of 1 ps,$(call clock_measure,$(CLOCK_BAD_DEF),$(CLOCK_BAD_SPEF),func,SS,$(CLOCK_BAD)/measure.log,CLOCK_EXTRA_SDC=$(CLOCK_BAD)/limit.sdc,$(CLOCK_TARGETS_func)),$(CLOCK_BAD)/check.log,over the clock-path slew limit)
+	$(call expect_fail,macro clock offset against a target of 300 ps,$(call clock_measure,$(CLOCK_BAD_DEF),$(CLOCK_BAD_SPEF),func,SS,$(CLOCK_BAD)/offset.log,,SS 300),$(CLOCK_BAD)/offset_check.log,early offset outside)

@@ -131,14 +131,23 @@ if {[llength $clock_limits]} {
   puts "check_clock: $label: the constraints set no set_max_transition -clock_path, so clock slew is not judged"
 }
 
-# Midway between early and late rising arrival at a clock pin
+# Midway between early and late rising arrival at a clock pin, or none where the timer has no
+# finite arrival
 proc arrival {pin} {
-  expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  foreach value [list $early $late] {
+    if {![string is double -strict $value] || [catch {expr {abs($value) < 1e20}} finite] || !$finite} {
+      return none
+    }
+  }
+  expr {($early + $late) / 2.0}
 }
 
 # Insertion delay and skew of the register tree, leaving out macros and clock gates
 set register_latencies {}
 set macro_pins {}
+set unclocked 0
 foreach pin [all_registers -clock_pins] {
   set cell [get_cells -of_objects $pin]
   if {[[[sta::sta_to_db_inst $cell] getMaster] getType] eq "BLOCK"} {
@@ -152,11 +161,22 @@ foreach pin [all_registers -clock_pins] {
     }
   }
   if {!$gate} {
-    lappend register_latencies [arrival $pin]
+    set latency [arrival $pin]
+    if {[string is double -strict $latency] && abs($latency) < 1e20} {
+      lappend register_latencies $latency
+    } else {
+      incr unclocked
+    }
   }
 }
 if {![llength $register_latencies]} {
   fail "$label: no register clock pins"
+}
+
+# The timer passes no edge through a clock gate whose SE is held at 1, as shift holds them, so
+# the registers behind those gates have no arrival here
+if {$unclocked} {
+  puts "check_clock: $label: $unclocked register clock pins have no arrival in the timer (behind clock gates held open) and are left out"
 }
 set mean [expr {[tcl::mathop::+ {*}$register_latencies] / [llength $register_latencies]}]
 set earliest [tcl::mathfunc::min {*}$register_latencies]
@@ -168,7 +188,11 @@ puts [format "check_clock: %s: %d registers, insertion delay %.1f ps mean, %.1f 
 if {[llength $macro_pins]} {
   set offsets {}
   foreach pin $macro_pins {
-    lappend offsets [list [expr {$mean - [arrival $pin]}] [get_full_name $pin]]
+    set latency [arrival $pin]
+    if {$latency eq "none"} {
+      fail "$label: macro clock pin [get_full_name $pin] has no arrival"
+    }
+    lappend offsets [list [expr {$mean - $latency}] [get_full_name $pin]]
   }
   set offsets [lsort -real -index 0 $offsets]
   lassign [lindex $offsets 0] smallest smallest_pin

@@ -120,6 +120,10 @@ def trace(instances, aliases):
         for _ in range(16):
             following = []
             for current, inversions in frontier:
+                # A port buffer's output net is the scan_out port itself
+                if current != net and current.startswith("scan_out["):
+                    found.append((current, inversions))
+                    continue
                 for name, pin in loads.get(current, []):
                     if pin == "port":
                         if name.startswith("scan_out["):
