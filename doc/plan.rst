@@ -919,6 +919,20 @@ bist        clk, 943 ps       0          0        1          free
 shift       scan_clk, 10 ns   1          1        0          1
 ==========  ================  =========  =======  =========  =======
 
+One clock tree serves clk and scan_clk alike below the clock mux, which is
+fixed beside the clk pin at the south centre. The tree is built on M5 to M7,
+since M5 has about a third of the resistance that the kit estimates for clock
+wires and M4 carries the macro pins and most of the horizontal signal demand.
+The clock gates are sinks of the tree, and their branches are balanced with
+the free ones. The SRAM clock pins are taken off the tree before it is built
+and then hung on its ungated nets by chains of BUFx12f every 80 um, with
+delay cells ahead of each chain's last repeater that bring the pin to its early
+offset against the register mean. At RTL 1a7c77a the tree has 26 ps of skew
+and 354 ps of mean insertion delay at SS (24 ps and 199 ps at FF), on estimated
+wires without derate, and the SRAM clocks are 80 to 101 ps early at SS and 43 to
+60 ps at FF. The four corner macros (ccp2, ccp3, residual0 and residual1) lie
+too far from the clock mux for the full offset and take the earliest net.
+
 Reset
 -----
 
@@ -994,8 +1008,8 @@ Every register is a plain flop and takes a scan twin after the floorplan.
 global placement the scan flops are cut into 16 strips of equal count from
 west to east, and each chain runs north through the west half of its strip and
 back south through the east half, so both of its ends lie near the south edge.
-The chains are balanced to within one flop (1,389 or 1,390 flops at RTL
-97d79a3). Each flop's QN drives the next one's scan input, so the data inverts
+The chains are balanced to within one flop (1,394 or 1,395 flops at RTL
+1a7c77a). Each flop's QN drives the next one's scan input, so the data inverts
 at every stage. Shift runs at 10 ns from ``scan_clk``.
 
 
@@ -1115,9 +1129,10 @@ Floorplan
 =========
 
 The floorplan script derives the outline from the synthesized netlist: a 2:1
-core at 56% starting utilization of cells and macros, with the macro row across
-the whole core width. The outline is fixed at RTL freeze. Freeze has not been
-declared, so the outline follows each synthesis until then. The first table is
+core at 56% starting utilization of cells, taps and macros, with the scan
+flops in place of the plain flops, and with the macro row across the whole
+core width. The outline is fixed at RTL freeze, which is declared at commit
+1a7c77a. The frozen outline is given at the end of this section. The first table is
 the plan's estimate. The flops that this specification names come to about
 16,500 (stores, both reference copies, macro interfaces and ports), so the
 logic was taken as about 9,000 um2 at 50,000 cells.
@@ -1169,46 +1184,59 @@ The synthesis of commit 2fd3c79 first replaced the estimate here. Its logic
 is about 1.5 times the estimated area, so the core grew and the
 channels widened, because the macro row spans the whole core width with its
 outer macros flush. The RTL of commit 97d79a3 synthesizes to fewer cells, and
-the outline shrinks with it. The core follows from the cells' footprints as the
-floorplan sums them, which is a little above the synthesized area.
+the outline shrinks with it. From commit f851efd on, the core is sized with
+the scan flops and an estimate of the taps, which the earlier outlines left
+out (they stood at 58.8% by that measure). The column of 1a7c77a is the
+frozen outline.
 
 .. list-table:: Outline derived from synthesis
    :header-rows: 1
-   :widths: 28 36 36
+   :widths: 28 24 24 24
 
    * - item
      - 2fd3c79
-     - 97d79a3, current
+     - 97d79a3
+     - 1a7c77a, frozen
    * - cells, flops
      - 105,011, 22,123
      - 92,641, 22,230
-   * - synthesized area with macros (logic)
-     - 35,803 um2 (13,331 um2)
-     - 34,775 um2 (12,303 um2)
+     - 93,836, 22,308
+   * - synthesized area with macros
+     - 35,803 um2
+     - 34,775 um2
+     - 34,878 um2
    * - cell footprints and macros, as the floorplan sums them
      - 36,260 um2
      - 35,232 um2
+     - 36,961 um2 with scan flops, taps estimated at 183 um2
    * - core (2:1)
      - 359.856 x 179.820 um
      - 354.672 x 177.660 um
+     - 364.176 x 181.980 um, 66,273 um2
    * - die (2.7 um margin)
      - 365.256 x 185.220 um
      - 360.072 x 183.060 um
+     - 369.576 x 187.380 um, 69,251 um2
    * - starting utilization
-     - 56.0%
-     - 55.9%
+     - 56.0% of synthesized cells
+     - 55.9% of synthesized cells
+     - 56.0% with scan flops and taps
    * - channel ((core width - 16 x 16.72) / 8)
      - 11.54 um
      - 10.89 um
+     - 12.08 um
    * - logic band below the macros
      - 359.9 x 95.8 um
      - 354.7 x 93.7 um
+     - 364.2 x 97.0 um
    * - loop cluster region
      - x 95.0 to 315.2 um
      - x 97.0 to 307.4 um
+     - x 100.6 to 314.5 um, 5.4 um below the macro band
    * - setup WNS at SS after placement
      - -143.7 ps
      - -14.7 ps
+     - -22.5 ps
 
 The channel width follows from the core width, so it moves with the logic area
 until RTL freeze. The core height is the row count nearest the target at which
@@ -1233,6 +1261,20 @@ budgeted for up to 84 um of wire. The channels are too narrow for rows with
 taps, so they carry routing only, and the macro nets also leave over the macros
 on M5 to M7. Signals are routed on M1 to M7, and M8 and M9 carry only power.
 The clock enters at the south centre.
+
+The placers keep every cell that is not a member of the loop cluster out of
+its region. The region therefore ends 5.4 um below the macro band, so that
+the BIST muxes and the BIST flops of the line macros can stand under their
+pins, and it is removed after placement, before the clock tree is built. The
+clock mux is fixed beside the clk pin, and the boundary flops of rst_n,
+bist_mode and bist_start beside their pins. Each scan chain's scan_in and
+scan_out stand on the south edge under the chain's sixteenth of the core
+width, since the chains are stitched in vertical strips from west to east.
+
+The RTL is frozen at commit 1a7c77a. The frozen outline is a core of
+364.176 x 181.980 um (66,273 um2) inside a die of 369.576 x 187.380 um
+(69,251 um2), at 56.0% starting utilization. After freeze, an RTL change
+needs a reason from a report, a review finding or a failing test.
 
 
 Verification
