@@ -185,6 +185,33 @@ the macros.
      - 
      - 
      - 38,527
+   * - `route-01901d8 <route-01901d8.rst>`_
+     - 1a7c77a
+     - finished, GDS (SE slew over its limit)
+     - +22.4
+     - 0
+     - +10.2
+     - 283 (adjusted), 0 short
+     - 0
+     - 38,788
+   * - `route-01901d8 <route-01901d8.rst>`_, tree held (863a1f9)
+     - 1a7c77a
+     - finished, ECO, views
+     - +11.0
+     - 0
+     - +10.2
+     - 228 (adjusted), 0 short
+     - 0
+     - 38,751
+   * - `signoff-1a7c77a <signoff-1a7c77a.rst>`_
+     - 1a7c77a
+     - whole sign-off
+     - +21.9
+     - 
+     - +8.6
+     - 
+     - 0 (drc)
+     - 
 
 The runs on c08cc3f used a stand-in for the memory BIST, which that
 commit did not have yet.
