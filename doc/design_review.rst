@@ -87,7 +87,8 @@ conformance streams they are not confirmed against the standard.
        about 8 um, logic band 83 um. Pipeline registers serve as macro input flops where
        they can.
      - synthesis: cells, area and flop count in the run table, and the outline derived
-       from them in the specification, section Floorplan (RTL 2fd3c79 and 97d79a3)
+       from them in the specification, section Floorplan (RTL 2fd3c79, 97d79a3 and the
+       frozen 1a7c77a)
    * - R8
      - Macros placed with rd_out nearest the logic put clk 84 um up a routing-only channel.
        The clock slew is about 72 to 130 ps against 60 ps, and the early offset falls to 6 to
@@ -95,10 +96,10 @@ conformance streams they are not confirmed against the standard.
      - serious
      - MX and R180 only, so clk, ce_in, we_in and addr_in face the logic. The offset is set
        for about 50 ps at FF.
-     - clock tree stage: SRAM clock offset at SS and FF. The first tree (RTL 97d0a1c) left
-       the SRAM clocks from 96 ps after to 73 ps before the register mean at SS, against
-       90 ps before planned, so this is not met yet. Slew at TT and hold at the
-       macro inputs wait for the sign-off run.
+     - clock tree stage and check-clock: on the routed layout of RTL 1a7c77a the SRAM
+       clocks are 76.5 to 99.5 ps early at SS and 46.2 to 64.0 ps at FF, so the FF offset
+       is up to 4 ps over the planned range and stays open. Clock slew at TT and hold
+       at the macro inputs passed the sign-off run (runs/signoff-1a7c77a.rst).
    * - R9
      - A channel of 6.5 um carries the 534 nets of two facing macros over about 416
        vertical tracks.
@@ -106,9 +107,9 @@ conformance streams they are not confirmed against the standard.
      - The macro nets also leave over the macros on M5 to M7, and the straps over the band
        are kept coarse.
      - the global-route estimate of every placement in the run table, none with overflow
-       at the end. The first routing pass ended with 1,100 tracks of overflow, which the
-       hold buffers of the unbalanced clock tree caused, and the channel mouths were not
-       reported apart.
+       at the end. The routing of RTL 1a7c77a stayed within the real tracks of every
+       gcell edge and routed with 0 violations (runs/route-01901d8.rst). The channel
+       mouths were not reported apart.
    * - R10
      - With the locked limit of 100,000 cells and the sign-off's size ratio of 1.5, a
        synthesized netlist of up to 150,000 cells passes.
@@ -116,9 +117,9 @@ conformance streams they are not confirmed against the standard.
      - Not changed. The limit is a ceiling at twice the estimate, because synthesis settings
        alone move the count by half and R7 already puts the design above 50,000. The
        planned size is corrected in the specification from the first synthesis.
-     - the cell count of every synthesis in the run table (92,641 at RTL 97d79a3). The
-       first routing pass reached 146,800 cells with its hold buffers. The size check
-       of the sign-off waits for the sign-off run.
+     - the cell count of every synthesis in the run table (93,836 at RTL 1a7c77a). The
+       routed layout holds about 112,400 cells, and the size check passed the sign-off
+       run.
    * - R11
      - LANES = 12 tiles no row of 8, 16, 32 or 64, and the ports carry 8 samples.
      - minor
@@ -207,23 +208,16 @@ conformance streams they are not confirmed against the standard.
 Runs passed so far
 ==================
 
-Every bench run named above passes on the RTL at commit 97d79a3: smoke, modes,
-dt, sawp, tscpm, cu64, workload, stalls, reset, bist, config and narrow, with
-dt_loop_cycles 10, cu64_cycles 512, samples_per_cycle 5.535 and
+Every bench run named above passes on the frozen RTL (commit 1a7c77a): smoke,
+modes, dt, sawp, tscpm, cu64, workload, stalls, reset, bist, config and
+narrow, with dt_loop_cycles 10, cu64_cycles 512, samples_per_cycle 5.535 and
 bist_macros_passed 16. The bist run fails, as it must, with a stuck bit planted
-in the macro model. The unit benches and the four-state check pass on the same
-RTL, and the reference model's check passes on every case and fails on each of
-its bad inputs. On commit 81be82f, line and branch coverage was 99.3%, and the mutant
-check caught 25 of 30 mutants, one short of its bar, so it stays open.
+in the macro model. The unit benches pass on the same RTL. In CI on commit
+863a1f9, line and branch coverage was 99.4% and 99.2%, and the mutant check
+caught 93.3% of all mutants and 90.0% of the control mutants.
 
-The flow's part of continuous integration passed on RTL dfddbbd: synthesis,
-floorplan, power grid and global placement, the floorplan, scan and
-constraint checks with their bad inputs, the equivalence proof of the
-scan-stitched netlist against the RTL, and the early sign-off, which passed
-every check that it ran. The layout runs did not pass. Placement on RTL
-97d79a3 misses setup by 14.7 ps at SS, and the clock tree and the first pass
-to GDS (RTL 97d0a1c) miss setup and hold by far, since the tree is not
-balanced. R7 to R10 are therefore covered only as far as these runs go. The
-sign-off run, with timing on extracted wires, hold at the macro inputs, IR
-drop, DRC and LVS, has not been recorded, nor has the scan shift simulation on
-a final netlist.
+The layout of commit 863a1f9 passed every check of one whole sign-off run,
+with timing on extracted wires in every mode at SS, TT and FF, hold at the
+macro inputs, IR drop, DRC and LVS (runs/signoff-1a7c77a.rst), and the scan
+shift simulation through the 16 chains of its netlist passed. R7 to R10 are
+covered by these runs, except the SRAM clock offset at FF of R8.

@@ -2,18 +2,20 @@
 Mendozite-IPRED integration
 ===========================
 
-``ipred`` is delivered as one flat hard block for the decode core: about
-92,600 standard cells after synthesis and sixteen ``fakeram_256x128`` macros on
-ASAP7, a 2:1 outline of about 360 x 183 um, one functional clock of 943 ps,
-and its own power grid up to M9. The function and the ports are specified in
+``ipred`` is delivered as one flat hard block for the decode core: 93,836
+standard cells after synthesis (about 112,700 in the routed layout, taps, fill
+and buffers included) and sixteen ``fakeram_256x128`` macros on ASAP7, a 2:1
+die of 369.576 x 187.380 um, one functional clock of 943 ps, and its own power
+grid up to M9. The function and the ports are specified in
 *Mendozite-IPRED specification* and *Mendozite-IPRED interface*. This page
 gives what you need to place, connect, time and test the block in the decode
 core.
 
-The block is **not signed off**. Its layout has reached placement on the
-current RTL and a first pass to GDS on an earlier one, and the hand-off views
-below have not been written yet. Section Status says which figures are
-measured, which are estimates and what has not been run.
+The layout of the frozen RTL (commit 1a7c77a, layout of commit 863a1f9)
+gave SIGNOFF PASS in a whole sign-off run, and the hand-off views below are
+written from it. One of the project's own checks is open: the SRAM clock
+offset at FF. Section
+Status gives the figures and what remains open.
 
 
 Views
@@ -64,8 +66,9 @@ Pins
 Every signal pin sits on the edge that faces its neighbor. The pins of the
 west and east edges are on M4, between the core's bottom edge and the macro
 row, and those of the south edge are on M5. The placer spaces them along their
-edges, so their positions come from the LEF of each layout and move until the
-outline is frozen.
+edges, and their positions come from the LEF of the layout. The outline is
+frozen at RTL 1a7c77a. Each chain's scan_in and scan_out stand under the
+chain's sixteenth of the core width, chain 0 at the west end.
 
 .. list-table::
    :header-rows: 1
@@ -106,9 +109,9 @@ Clocks and reset
 and 8 ps of hold uncertainty. It enters at the middle of the south edge and
 drives one tree below the clock mux. The SRAM clock pins are hung on that
 tree with a planned early offset of about 90 ps at SS (about 50 ps at FF). The
-insertion delay is in the timing models. On the first tree (RTL 97d0a1c) it
-was about 431 ps at SS and 259 ps at FF on average, but that tree was not
-balanced, so these figures are not final.
+insertion delay is in the timing models. At RTL 1a7c77a the tree stage
+estimates it at 354 ps at SS and 199 ps at FF on average, with 26 ps and
+24 ps of skew, and the SRAM clocks 80 to 101 ps early at SS.
 
 ``scan_clk`` (10 ns) reaches the registers only in shift, through the clock
 mux with test_mode at 1. The mux is built from two cells and is not
@@ -177,10 +180,10 @@ Every flop of the block is a scan flop. The 16 chains are stitched by location
 after global placement. The scan flops are cut into 16 strips of equal count
 from west to east, chain 0 the westmost, and each chain runs north through its
 strip and back south, so that both of its ends lie near the south edge, where
-scan_in[i] and scan_out[i] are. At RTL 97d79a3 the chains hold 22,230 flops,
-1,389 or 1,390 a chain, and the lengths follow each layout until the RTL is
-frozen. The sixteen macros are
-not on any chain. Memory BIST tests them.
+scan_in[i] and scan_out[i] are. At RTL 1a7c77a the chains hold 22,308 flops,
+1,394 or 1,395 a chain, and the last flop of each chain drives scan_out
+through a port buffer. The sixteen macros are not on any chain. Memory BIST
+tests them.
 
 Shift with test_mode and scan_en at 1, bist_mode at 0 and rst_n at 1, at 10 ns
 from scan_clk. scan_en is also the test enable of every clock gate, so every
@@ -237,7 +240,7 @@ follow-pin rails, M5 and M6 straps at 5.4 um, and M8 and M9 straps at 21.6 um
 over the whole core, with M5 straps at 8.36 um across the macros' M4 supply
 pins. The M9 straps are the supply pins. They are 1.6 um wide and run north to
 south over the whole core height, VDD and VSS in pairs 2.6 um apart, 17 of
-each on the outline of RTL 97d79a3. Connect the decode core's grid to every
+each on the frozen outline. Connect the decode core's grid to every
 strap.
 
 The specification holds the static IR drop of each rail within 3% of the
@@ -246,8 +249,10 @@ block's sign-off measures that drop from its M9 pins to every cell, and since
 the block is built flat in one level, it takes the whole 3% for itself. The
 drop of the decode core's grid up to those pins adds to it and lies outside
 the 3%. If the decode core's own limit counts from its supply bumps, the two
-levels must share it out, and that split has not been agreed. The drop has not
-been measured yet, and neither has the block's power beyond the macro figure.
+levels must share it out, and that split has not been agreed. The sign-off
+run of RTL 1a7c77a measured 1.18 % of drop on VDD and 1.22 % on VSS, with ideal supplies on the 17
+M9 pin shapes of each rail, and 93.4 mW for the block with the workload run's
+activity (estimates through the macro).
 
 
 Status
@@ -265,35 +270,36 @@ and, before the clock tree, ideal clocks.
    * - item
      - figure
      - state
-   * - testbench, all twelve runs on RTL 97d79a3
+   * - testbench, all twelve runs, RTL and routed netlist
      - pass, BIST on 16 of 16 macros
      - measured in simulation
-   * - cells after synthesis, RTL 97d79a3
-     - 92,641, locked ceiling 100,000
+   * - cells after synthesis
+     - 93,836, locked ceiling 100,000
      - measured
-   * - setup WNS at SS after placement, RTL 97d79a3
-     - about -15 ps
-     - estimate, misses
-   * - clock tree, RTL 97d0a1c
-     - skew 311 ps at SS, hold -161 ps at FF after repair
-     - estimate, not balanced
-   * - first pass to GDS, RTL 97d0a1c
-     - setup -274.6 ps at SS and hold -259.6 ps at FF on extracted wires,
-       1,100 tracks of global-route overflow, 0 router violations
-     - proves the scripts only, hold repair left out
    * - outline
-     - follows each synthesis
-     - not frozen, RTL freeze not declared
+     - core 364.176 x 181.980 um, die 369.576 x 187.380 um, 55.9 %
+     - frozen at RTL 1a7c77a
+   * - setup and hold, every mode at SS, TT and FF, extracted wires
+     - setup +21.9 ps, hold +8.6 ps
+     - passed sign-off, macro paths are estimates
+   * - clock tree at SS (tree stage)
+     - 26.4 ps of skew, 354.5 ps mean insertion delay
+     - estimate; clock slew and port skew passed sign-off
+   * - SRAM clock early offset
+     - 76.5 to 99.5 ps at SS, 46.2 to 64.0 ps at FF
+     - SS as planned, FF up to 4 ps over the planned range
+   * - power and IR drop
+     - 93.4 mW, 1.22 % on VSS and 1.18 % on VDD
+     - passed sign-off, estimates through the macro
+   * - DRC, LVS, routing, antenna, electrical
+     - 0 router violations, every check passed
+     - passed sign-off
    * - ECO stage and hand-off views
-     - none written
-     - not run
-   * - sign-off (timing with parasitics, IR drop, power, DRC, LVS, electrical)
-     - no recorded run
-     - not run
+     - ECO found nothing to mend; views written
+     - run with make views
    * - scan shift through the 16 chains of the final netlist
-     - no recorded run
-     - not run
+     - 16 chains of 1,394 or 1,395 flops
+     - passed (make checks)
 
-Until the block is signed off, treat every timing model, SPEF and LEF pin
-position as provisional. The run table and the records of the flow runs are in
+Figures through the macro rest on its typical-only view and are estimates. The run table and the records of the flow runs are in
 ``runs/``, and the open items with their figures in ``signoff/pending``.

@@ -38,9 +38,20 @@ port-register skew limits (clocks), the scan enable's tree stays within its
 slew limit after routing (electrical), and setup and hold pass in every
 mode at every corner (slack), at +21.9 ps and +8.6 ps.
 
-The rows were removed from signoff/pending, and the whole run was started
-again on the same layout without --record, so that the record check
-compares with runs/signoff.csv.
+The rows were removed from signoff/pending, and the whole run was repeated
+on the same layout without --record (``make signoff``, 72 minutes), so that
+the record check compares with runs/signoff.csv. It ended::
+
+    PASS  electrical   19 of 19 items passed, 1225 s
+    PASS  slack        54 of 54 items passed, 1233 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS ipred: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Its figures: setup +21.9 ps (func and bist at SS), hold +8.6 ps (FF),
+port-register skew 21.6 ps, clock-pin slew 34.3 ps, IR drop 1.18 % on VDD
+and 1.22 % on VSS, power 93.4 mW (72.0 mW of it in the macros). The project's
+own checks that follow in make signoff passed, except check-clock at FF (SRAM
+offset 46.2 to 64.0 ps against 40 to 60 ps), which stands in signoff/pending.
 
 Notes of the report
 -------------------
