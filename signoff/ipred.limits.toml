@@ -93,3 +93,9 @@ max = 11
 [[goal]]
 figure = "bench_bist_macros_passed"
 min = 16
+
+# Outline, frozen at RTL freeze: die 369.576 x 187.380 um around a 2:1 core of
+# 364.176 x 181.980 um at 56% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 69252
