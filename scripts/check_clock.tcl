@@ -195,6 +195,9 @@ if {[llength $macro_pins]} {
     lappend offsets [list [expr {$mean - $latency}] [get_full_name $pin]]
   }
   set offsets [lsort -real -index 0 $offsets]
+  foreach item [lsort -index 1 $offsets] {
+    puts [format "offset: %s: %s %.1f ps" $label [lindex $item 1] [lindex $item 0]]
+  }
   lassign [lindex $offsets 0] smallest smallest_pin
   lassign [lindex $offsets end] largest largest_pin
   puts [format "check_clock: %s: %d macro clock pins, early offset %.1f ps (%s) to %.1f ps (%s)" \
