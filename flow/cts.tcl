@@ -107,13 +107,13 @@ proc tree_nets {root} {
   return $nets
 }
 
-# Mean slow arrival of all register clock pins on the tree
-proc register_mean {nets} {
+# Mean arrival of all register clock pins on the tree at a corner
+proc register_mean {nets {corner slow}} {
   set arrivals {}
   dict for {net domain} $nets {
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal] && [is_register_clock $iterm]} {
-        lappend arrivals [slow_arrival $iterm]
+        lappend arrivals [${corner}_arrival $iterm]
       }
     }
   }
@@ -131,24 +131,6 @@ proc distance {a b} {
 proc chain_delay {length} {
   global chain_step chain_stage_delay
   expr {(ceil($length / $chain_step) + 1) * $chain_stage_delay}
-}
-
-# Pick the delay cell nearest a wanted delay, from the delays measured so far
-proc delay_cell {wanted} {
-  global delay_estimates
-  set best ""
-  set best_error 1e9
-  dict for {cell delay} $delay_estimates {
-    set error [expr {abs($wanted - $delay)}]
-    if {$error < $best_error} {
-      set best $cell
-      set best_error $error
-    }
-  }
-  if {$best_error >= $wanted} {
-    return ""
-  }
-  return $best
 }
 
 # Put a delay cell beside a pin and return the new instance
@@ -190,39 +172,92 @@ proc hang_pin {iterm net driver} {
   return $repeaters
 }
 
-# Delay an SRAM clock pin to within the tolerance of a target arrival, at the input of the
+# Delay an SRAM clock pin towards its target arrival at both corners, at the input of the
 # repeater that drives it, not at the pin: a hold buffer that drives the macro's clock pin takes
-# about 200 ps at the slow corner, and the pin keeps the repeater's slew
-proc delay_macro_clock {iterm target} {
-  global delay_estimates macro_clock_tolerance
+# about 200 ps at the slow corner, and the pin keeps the repeater's slew. The excess of a corner
+# is how much earlier than its target the pin arrives. The trim stops once each corner's excess
+# is within its tolerance; otherwise it takes the cell that leaves the smaller of the larger
+# relative errors, among the cells that leave neither corner's offset below its lowest, and
+# stops when no cell is better than none
+proc delay_macro_clock {iterm targets} {
+  global delay_estimates macro_clock_offset macro_clock_tolerance macro_clock_lowest
   set delay_input [[[driver_of [$iterm getNet]] getInst] findITerm A]
   estimate_parasitics -placement
-  set arrival [slow_arrival $iterm]
+  set arrival [dict create slow [slow_arrival $iterm] fast [fast_arrival $iterm]]
   for {set step 0} {$step < 8} {incr step} {
-    set early [expr {$target - $arrival}]
-    set cell [delay_cell $early]
-    if {$early <= $macro_clock_tolerance || $cell eq ""} {
+    set excess [dict create]
+    set done 1
+    foreach corner {slow fast} {
+      dict set excess $corner [expr {[dict get $targets $corner] - [dict get $arrival $corner]}]
+      if {[dict get $excess $corner] > [dict get $macro_clock_tolerance $corner]} {
+        set done 0
+      }
+    }
+    if {$done} {
       break
     }
-    delay_pin $delay_input $cell macro_clock_delay
+    set best ""
+    set best_error [offset_error $excess {slow 0 fast 0}]
+    dict for {cell delays} $delay_estimates {
+      set delays [dict create slow [lindex $delays 0] fast [lindex $delays 1]]
+      set allowed 1
+      foreach corner {slow fast} {
+        set offset [expr {[dict get $macro_clock_offset $corner] + [dict get $excess $corner] - [dict get $delays $corner]}]
+        if {$offset < [dict get $macro_clock_lowest $corner]} {
+          set allowed 0
+        }
+      }
+      set error [offset_error $excess $delays]
+      if {$allowed && $error < $best_error} {
+        set best $cell
+        set best_error $error
+      }
+    }
+    if {$best eq ""} {
+      puts [format "cts: %s stays %.1f ps early of its target at SS and %.1f ps at FF: no delay cell fits (%s)" \
+        [[$iterm getInst] getName] [dict get $excess slow] [dict get $excess fast] \
+        [join [lmap {cell delays} $delay_estimates { format "%s %.1f/%.1f" [regsub {_ASAP7.*} $cell {}] {*}$delays }] ", "]]
+      break
+    }
+    delay_pin $delay_input $best macro_clock_delay
     estimate_parasitics -placement
-    set delayed [slow_arrival $iterm]
-    dict set delay_estimates $cell [expr {$delayed - $arrival}]
+    set delayed [dict create slow [slow_arrival $iterm] fast [fast_arrival $iterm]]
+    dict set delay_estimates $best [list [expr {[dict get $delayed slow] - [dict get $arrival slow]}] \
+      [expr {[dict get $delayed fast] - [dict get $arrival fast]}]]
     set arrival $delayed
   }
 }
 
-# Start the delay cells at their slow-corner delays before a repeater's input
-set delay_estimates [dict create]
-foreach cell $macro_delay_cells delay {25 40 50 65 80} {
-  dict set delay_estimates $cell $delay
+# The larger relative error of the two corners' offsets once a delay is added
+proc offset_error {excess delays} {
+  global macro_clock_offset
+  set errors {}
+  foreach corner {slow fast} {
+    lappend errors [expr {abs([dict get $excess $corner] - [dict get $delays $corner]) / double([dict get $macro_clock_offset $corner])}]
+  }
+  tcl::mathfunc::max {*}$errors
+}
+
+# Start the delay cells at their estimated delays before a repeater's input
+set delay_estimates $macro_delay_cells
+
+# Arrival targets of the SRAM clock pins at both corners, against the register mean
+proc macro_targets {nets} {
+  global macro_clock_offset
+  set targets [dict create]
+  foreach corner {slow fast} {
+    lassign [register_mean $nets $corner] mean count
+    dict set targets $corner [expr {$mean - [dict get $macro_clock_offset $corner]}]
+  }
+  return $targets
 }
 
 # Hang each SRAM clock pin on the ungated tree: a repeater chain from the nearest ungated net that
 # arrives early enough, and delay cells before the pin bring it to the planned early offset
 set nets [tree_nets [$mux_output getNet]]
-lassign [register_mean $nets] mean count
-set target [expr {$mean - $macro_clock_offset}]
+set targets [macro_targets $nets]
+set target [dict get $targets slow]
+set tolerance [dict get $macro_clock_tolerance slow]
 set root_drivers {}
 dict for {net domain} $nets {
   if {$domain eq "root"} {
@@ -241,7 +276,7 @@ foreach iterm $macro_clocks {
     lassign $item net driver arrival
     set length [distance $driver $iterm]
     set estimate [expr {$arrival + [chain_delay $length]}]
-    if {$estimate <= $target - $macro_clock_tolerance && $length < $best_distance} {
+    if {$estimate <= $target - $tolerance && $length < $best_distance} {
       set best $net
       set best_distance $length
       set best_driver $driver
@@ -260,9 +295,10 @@ foreach iterm $macro_clocks {
   }
 
   hang_pin $iterm $best $best_driver
-  delay_macro_clock $iterm $target
-  puts [format "cts: %s hangs %.0f um from the ungated tree, %.1f ps after the target" \
-    [[$iterm getInst] getName] $best_distance [expr {[slow_arrival $iterm] - $target}]]
+  delay_macro_clock $iterm $targets
+  puts [format "cts: %s hangs %.0f um from the ungated tree, %.1f ps after the target at SS, %.1f ps at FF" \
+    [[$iterm getInst] getName] $best_distance [expr {[slow_arrival $iterm] - $target}] \
+    [expr {[fast_arrival $iterm] - [dict get $targets fast]}]]
 }
 
 # Legalize the tree, the repeaters and the delay cells
@@ -272,6 +308,7 @@ estimate_parasitics -placement
 
 # Report insertion delay, skew and the macro offset at both corners
 proc tree_report {nets macro_clocks} {
+  set table [dict create]
   foreach corner {slow fast} {
     set latencies {}
     dict for {net domain} $nets {
@@ -287,6 +324,12 @@ proc tree_report {nets macro_clocks} {
     puts [format "cts: %s corner: insertion delay %.1f ps mean, %.1f to %.1f ps, skew %.1f ps; SRAM early offset %.1f to %.1f ps" \
       $corner $mean [lindex $latencies 0] [lindex $latencies end] [expr {[lindex $latencies end] - [lindex $latencies 0]}] \
       [lindex $offsets 0] [lindex $offsets end]]
+    foreach iterm $macro_clocks {
+      dict set table [[$iterm getInst] getName] $corner [expr {$mean - [${corner}_arrival $iterm]}]
+    }
+  }
+  dict for {name offsets} $table {
+    puts [format "offset: %s %.1f ps at SS, %.1f ps at FF" $name [dict get $offsets slow] [dict get $offsets fast]]
   }
 }
 set nets [tree_nets [$mux_output getNet]]
@@ -312,14 +355,13 @@ check_placement -verbose
 estimate_parasitics -placement
 report_slack cts
 
-# Trim the SRAM clocks that the repair left early of the offset, against the register mean after
-# repair, and legalize the delay cells
+# Trim the SRAM clocks that the repair left early of the offset at either corner, against the
+# register mean after repair, and legalize the delay cells
 unset_timing_derate
 estimate_parasitics -placement
-lassign [register_mean $nets] mean count
-set target [expr {$mean - $macro_clock_offset}]
+set targets [macro_targets $nets]
 foreach iterm $macro_clocks {
-  delay_macro_clock $iterm $target
+  delay_macro_clock $iterm $targets
 }
 detailed_placement
 check_placement -verbose
