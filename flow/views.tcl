@@ -6,6 +6,44 @@ set corner $::env(VIEW_CORNER)
 set views $build/views
 file mkdir $views/sdc
 
+# Replace the writer's first line of a view with a header that says what generated it
+proc stamp_view {path open close text} {
+  set in [open $path]
+  set lines [split [read $in] "\n"]
+  close $in
+  while {[string match "*generated-by:*" [lindex $lines 0]] || [string match "# libraries:*" [lindex $lines 0]]} {
+    set lines [lrange $lines 1 end]
+  }
+  set out [open $path w]
+  foreach line [split $text "\n"] {
+    puts $out "$open $line$close"
+  }
+  puts -nonewline $out [join $lines "\n"]
+  close $out
+}
+
+# Read this corner's libraries alone, so that no other corner's delays reach its view
+foreach lib [liberty_files [dict get {slow SS fast FF} $corner] $flow_vts] {
+  read_liberty $lib
+}
+read_db $build/eco/ipred.odb
+read_wire_values
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
+extract_parasitics
+
+# Write a mode's constraints with the port budgets resolved against the routed tree, in a
+# session of its own, since the constraints of two modes don't mix
+if {[info exists ::env(VIEW_MODE)]} {
+  set mode $::env(VIEW_MODE)
+  set layout_sdc constraints/$mode.sdc
+  read_constraints 1
+  write_sdc $views/ipred_$mode.sdc
+  stamp_view $views/ipred_$mode.sdc "#" "" \
+    "Constraints of mode $mode, written by make views from constraints/$mode.sdc on the routed layout.\nPort budgets count from the mean clock arrival at the registers, the clock arrival at the -reference_pin register."
+  puts "views: $mode constraints written"
+  exit
+}
+
 # Copy the constraints without the input drivers, which a timing model would count into every arc
 foreach path [glob constraints/*.sdc] {
   set in [open $path]
@@ -18,28 +56,22 @@ foreach path [glob constraints/*.sdc] {
   close $in
   close $out
 }
-
-# Read this corner's libraries alone, so that no other corner's delays reach its view
-foreach lib [liberty_files [dict get {slow SS fast FF} $corner] $flow_vts] {
-  read_liberty $lib
-}
-read_db $build/eco/ipred.odb
-read_wire_values
 set layout_sdc $views/sdc/func.sdc
 read_constraints 1
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
 
-# Extract the routed wires and write the parasitics and the timing model
-extract_parasitics
+# Write the parasitics and the timing model
 write_spef $views/ipred_$corner.spef
 read_spef $views/ipred_$corner.spef
 write_timing_model -library_name ipred_$corner $views/ipred_$corner.lib
+stamp_view $views/ipred_$corner.lib "/*" " */" \
+  "Timing model of ipred in mode func at the [dict get {slow SS fast FF} $corner] corner, written by make views from the routed layout.\nInputs are modelled without a driving cell."
 puts "views: $corner parasitics and timing model written"
 
-# Write the abstract, the netlist and the constraints once, with the slow corner
+# Write the abstract and the netlist once, with the slow corner
 if {$corner eq "slow"} {
-  write_abstract_lef $views/ipred.lef
+  write_abstract_lef -bloat_occupied_layers $views/ipred.lef
+  stamp_view $views/ipred.lef "#" "" \
+    "Abstract of ipred, written by make views from the routed layout.\nEvery routing layer that the block uses is an obstruction over the whole block."
   write_verilog -remove_cells [concat $tap_master [fill_cells]] $views/ipred.v
-  write_sdc $views/ipred.sdc
-  puts "views: abstract, netlist and constraints written"
+  puts "views: abstract and netlist written"
 }

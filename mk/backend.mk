@@ -30,10 +30,12 @@ eco: finish
 	  if [ -f $(FLOW_BUILD)/eco/changed ]; then $(PYTHON) flow/gds_merge.py $(FLOW_BUILD)/eco; \
 	  else cp $(FLOW_BUILD)/final/ipred.gds $(FLOW_BUILD)/eco/ipred.gds; fi)
 
-# Hand-off views: GDS, LEF abstract, Liberty and SPEF of each corner, netlist and constraints
+# Hand-off views: GDS, LEF abstract, Liberty and SPEF of each corner, netlist, and the constraints
+# of each mode
 views: eco
 	$(call flow_stage,views,$(FLOW_BUILD)/eco/ipred.odb $(FLOW_BUILD)/eco/ipred.gds flow/views.tcl $(BACKEND_COMMON),\
 	  for corner in slow fast; do VIEW_CORNER=$$corner $(PNR_RUN) flow/views.tcl || exit 1; done && \
+	  for mode in func bist shift; do VIEW_CORNER=slow VIEW_MODE=$$mode $(PNR_RUN) flow/views.tcl || exit 1; done && \
 	  cp $(FLOW_BUILD)/eco/ipred.gds $(FLOW_BUILD)/views/ipred.gds)
 
 # Sign-off of the layout after the ECO: slack and limits between layouts, or every check
