@@ -43,3 +43,16 @@ reason = "bits 10 to 0 are reserved in every packet type, so the command decoder
 name = "macro_stuck_bit"
 patch = "tests/faults/macro_stuck_bit.patch"
 fails = "bench:run/test=bist,seed=1"
+
+# Release views, compared with the ones that make views rebuilds
+[[rebuilt]]
+committed = "views/ipred.lef"
+built = "build/flow/views/ipred.lef"
+
+[[rebuilt]]
+committed = "views/ipred_slow.lib"
+built = "build/flow/views/ipred_slow.lib"
+
+[[rebuilt]]
+committed = "views/ipred_fast.lib"
+built = "build/flow/views/ipred_fast.lib"
