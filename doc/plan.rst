@@ -1242,6 +1242,52 @@ The channel width follows from the core width, so it moves with the logic area
 until RTL freeze. The core height is the row count nearest the target at which
 the north-flush macros have their M4 pins on the M4 tracks.
 
+The next table gives the synthesis of 1a7c77a (``make synth``) by unit. You can
+print it again with ``python3 scripts/unit_size.py build/flow/synth/ipred.v``,
+which sums the cell areas of the slow-corner LVT and RVT Liberty files and the
+macro's Liberty file. The netlist is flat, so a cell is counted with a unit
+when its instance name starts with that unit's instance (``u_neighbor_store``,
+for example). Synthesis leaves most combinational cells of the smaller units
+unnamed at the top level, so the top-level row holds them. The two columns by
+fanout count each unnamed cell with the unit whose named cells it reaches
+first, which puts the cells that drive the macro pins, the BIST muxes among
+them, with the SRAM wrappers. The SRAM wrapper area is that of the 16 macros.
+The totals are those of synthesis. The sign-off size check reports 93,820
+cells, which is the same count without the 16 macros.
+
+==========================  ======  ======  ==========  ===============  ====================
+unit                        cells   flops   area (um2)  cells by fanout  area by fanout (um2)
+==========================  ======  ======  ==========  ===============  ====================
+command decoder                451     445       131.3              985                 170.0
+block sequencer                346     343       100.8            1,182                 167.9
+neighbor store              19,173   8,485     3,473.9           19,241               3,477.7
+reference builder           30,326   6,910     3,962.3           30,529               3,976.2
+angular predictor           24,684   2,140     2,773.0           24,821               2,779.1
+cross-component              1,589   1,577       463.0            5,849                 867.5
+residual buffer              1,512   1,503       440.7            3,907                 642.9
+reconstruction               1,746     432       231.7            2,281                 278.7
+memory BIST                    357     357       104.1            2,940                 312.4
+SRAM wrappers (16)              16       0    22,015.1            1,906              22,164.2
+unit clock gates (10)           10       0         2.6               43                   5.4
+test clock mux                   2       0         0.2                2                   0.2
+top level (no unit prefix)  13,624     116     1,179.2              150                  35.6
+total                       93,836  22,308    34,877.9           93,836              34,877.9
+==========================  ======  ======  ==========  ===============  ====================
+
+The first estimate gave totals only, with no figure for a unit. Against it,
+synthesis has 88% more cells (93,836 against 50,000), 35% more flops (22,308
+against about 16,500) and 43% more logic area (12,863 um2 without the macros
+against about 9,000 um2), so only the cell count is off by more than half.
+Nearly all of the excess lies in the neighbor store, the reference builder and
+the angular predictor, which hold 74,591 cells but only 17,535 flops, because
+every sample of their register arrays passes through wide muxes (the store
+read port, the load, bypass and substitution paths into both reference
+copies, and the window and tap select of the lanes) and the predictor adds
+the filter and blend adders of the eight lanes and the weighting stage (2,336
+full-adder cells). The area grows less than the count because most of these
+extra cells are small two-input gates and inverters, so the average logic cell
+is 0.137 um2 against the 0.18 um2 that the estimate assumed.
+
 ::
 
    north | res res | res res | res res | luL luL | luL chL | chL chL | ccp ccp | ccp ccp |
