@@ -927,11 +927,20 @@ The clock gates are sinks of the tree, and their branches are balanced with
 the free ones. The SRAM clock pins are taken off the tree before it is built
 and then hung on its ungated nets by chains of BUFx12f every 80 um, with
 delay cells ahead of each chain's last repeater that bring the pin to its early
-offset against the register mean. At RTL 1a7c77a the tree has 26 ps of skew
-and 354 ps of mean insertion delay at SS (24 ps and 199 ps at FF), on estimated
-wires without derate, and the SRAM clocks are 80 to 101 ps early at SS and 43 to
-60 ps at FF. The four corner macros (ccp2, ccp3, residual0 and residual1) lie
-too far from the clock mux for the full offset and take the earliest net.
+offset against the register mean. The delay cells are chosen against both
+corners, because the ratio of the FF offset to the SS offset is 0.60 to 0.64
+for a macro branch (long repeater chains, whose wire delay does not scale with
+the corner) and 0.45 to 0.5 for a delay cell. A macro is trimmed until it is
+within 10 ps of 90 ps at SS and 4 ps of 50 ps at FF, by the cell that gives the
+smaller relative error of the two, and no cell may take it below 76 ps at SS
+or 44 ps at FF. Deriving one SS aim from a fixed ratio was not chosen, since
+the ratio differs from macro to macro. At the layout of beeaecd the tree has
+26 ps of skew and 354 ps of mean insertion delay at SS (24 ps and 199 ps at
+FF), on estimated wires without derate, and the routed SRAM clocks are 76.3 to
+93.4 ps early at SS and 48.3 to 58.3 ps at FF (runs/cts-beeaecd.rst). The four
+corner macros (ccp2, ccp3, residual0 and residual1) lie 250 to 270 um from the
+nearest ungated net, which limits how early their chains can arrive; they
+reach 86.8 to 91.3 ps at SS.
 
 Reset
 -----
@@ -1122,7 +1131,8 @@ The macro clock pins are taken off a separate macro tree and hung on the
 register tree with a planned early offset. The offset buys hold at the macro
 inputs and helps the read path, and only the write setup pays for it. It
 shrinks at the fast corner, where the buffers are faster and the hold need is
-not, so it is set for about 50 ps at FF, which is about 90 ps at SS.
+not, so it is set for about 50 ps at FF and about 90 ps at SS, and the tree
+stage trims each macro against both corners.
 
 
 Floorplan
