@@ -857,6 +857,16 @@ module ipred_tb;
       tick();
   endtask
 
+  // macro of each bist_fail bit, in the order of the specification
+  function automatic string bist_macro_name(int index);
+    case (index)
+      0, 1, 2: return $sformatf("u_mem_luma_line%0d", index);
+      3, 4, 5: return $sformatf("u_mem_chroma_line%0d", index - 3);
+      6, 7, 8, 9: return $sformatf("u_mem_ccp%0d", index - 6);
+      default: return $sformatf("u_mem_residual%0d", index - 10);
+    endcase
+  endfunction
+
   task automatic run_bist();
     int start;
     int passed;
@@ -891,6 +901,11 @@ module ipred_tb;
     for (int i = 0; i < 16; i++)
       if (!failed[i])
         passed = passed + 1;
+
+    // list each macro's verdict of runs 0 and 1
+    for (int i = 0; i < 16; i++)
+      $display("tb: bist macro %0d %s: bist_fail %b, %s", i, bist_macro_name(i), failed[i],
+               failed[i] ? "FAIL" : "pass");
 
     // a run stopped by a reset, with no traffic after it
     bist_pulse(start);
