@@ -2,156 +2,241 @@
 Mendozite-IPRED integration
 ===========================
 
-``ipred`` is delivered as one flat hard block for the decode core: 93,836
-standard cells after synthesis (about 112,700 in the routed layout, taps, fill
-and buffers included) and sixteen ``fakeram_256x128`` macros on ASAP7, a 2:1
-die of 369.576 x 187.380 um, one functional clock of 943 ps, and its own power
-grid up to M9. The function and the ports are specified in
-*Mendozite-IPRED specification* and *Mendozite-IPRED interface*. This page
-gives what you need to place, connect, time and test the block in the decode
-core.
+``ipred`` reaches you as one flat hard block for the decode core. It holds
+93,836 standard cells after synthesis and sixteen ``fakeram_256x128`` macros
+on ASAP7, in a 2:1 die of 369.576 x 187.380 um, and runs on one functional
+clock of 943 ps (1.06 GHz) with its own power grid up to M9. The function and
+the ports are specified in *Mendozite-IPRED specification* and
+*Mendozite-IPRED interface*. This guide gives what you need to place, connect,
+time and test the block in the decode core.
 
-The layout of the frozen RTL (commit 1a7c77a, layout of commit 863a1f9)
-gave SIGNOFF PASS in a whole sign-off run, and the hand-off views below are
-written from it. One of the project's own checks is open: the SRAM clock
-offset at FF. Section
-Status gives the figures and what remains open.
+This guide describes release 1.0, commit 65a2337: the frozen RTL of commit
+1a7c77a, the layout that its flow builds, and the views under ``views/``. The
+release run built it from an empty folder and gave SIGNOFF PASS with the
+sign-off command's release bars (``runs/release-1.0.rst``, with the sha256
+sums of the views, and ``runs/signoff-65a2337.rst``). Every figure below
+names the run that gave it.
 
 
 Views
 =====
 
 ``make views`` runs the ECO stage on the finished layout and writes the
-hand-off views into ``build/flow/views/``. Each corner's parasitics and timing
-model are written in a session of its own, in which only that corner's
-libraries are read, so no delay of the other corner reaches its view.
+hand-off views into ``build/flow/views/``. Each corner's parasitics and
+timing model are written in a session of its own that reads only that
+corner's libraries, so no delay of the other corner reaches its view.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 74
+   :widths: 24 56 20
 
    * - file
      - content
+     - committed
    * - ``ipred.gds``
-     - the layout, with the kit's cell layouts merged in. The SRAM cell
-       ``fakeram_256x128`` is left empty, since the kit has no layout of it, and you
-       must fill it with the memory's own layout.
-   * - ``ipred.lef``
-     - the abstract: outline, pins and obstructions
-   * - ``ipred_slow.lib``, ``ipred_fast.lib``
-     - timing models of the block at SS and FF (libraries ``ipred_slow`` and
-       ``ipred_fast``), from the extracted layout, propagated clocks and the
-       functional constraints. Both read the macro's typical-only view.
-   * - ``ipred_slow.spef``, ``ipred_fast.spef``
-     - extracted parasitics at SS and FF
+     - the layout with the kit's cell layouts merged in, copied from the ECO
+       stage. The SRAM cell ``fakeram_256x128`` is empty, because the kit has
+       no layout of it, and you must fill it with the memory's own layout.
+     - no
    * - ``ipred.v``
      - the scan-inserted netlist, without tap and fill cells
-   * - ``ipred.sdc``
-     - the functional constraints as the timer read them for the models
-   * - ``sdc/``
-     - the constraints of every mode (``func.sdc``, ``bist.sdc``, ``shift.sdc`` and the
-       files that they read), without the port drivers
+     - no
+   * - ``ipred.lef``
+     - the abstract: outline, pins, and every used routing layer as one
+       obstruction over the whole block
+     - ``views/ipred.lef``
+   * - ``ipred_slow.lib``, ``ipred_fast.lib``
+     - timing models of mode func at SS and FF (libraries ``ipred_slow`` and
+       ``ipred_fast``), from the extracted layout with propagated clocks.
+       Inputs are modelled without a driving cell.
+     - ``views/ipred_slow.lib``, ``views/ipred_fast.lib``
+   * - ``ipred_slow.spef``, ``ipred_fast.spef``
+     - extracted parasitics at SS and FF
+     - no
+   * - ``ipred_func.sdc``, ``ipred_bist.sdc``, ``ipred_shift.sdc``
+     - the constraints of each mode, written by ``write_sdc`` on the routed
+       layout. Each file stands alone and gives the port budgets as numbers.
+     - no
 
-The port drivers are left out of the copied constraints, because a timing
-model would otherwise count them into every arc. The mode files take their
-port budgets from a procedure of the sign-off tool, which references every
-external delay to the mean clock arrival at the block's registers. The timing
-models cover the functional mode only. BIST and shift have constraints but no
+Every view is built by ``make views``. The abstract and the two timing models
+are also committed under ``views/`` as the release views, and the sign-off
+compares them with the ones that ``make views`` rebuilds (its rebuilt check,
+where Liberty figures must agree within 1%). The GDS, the netlist and the
+SPEF are built by make and never committed. ``build/flow/views/sdc/`` also
+holds the copies of ``constraints/`` without the port drivers, which the
+timing models were written with.
+
+The timing models cover the functional mode only. Time BIST and shift with
+the netlist, the SPEF of each corner and the mode's constraints. Every
+external delay in the constraint files counts from a register whose clock
+arrives at the mean arrival of all registers (the ``-reference_pin`` of each
+``set_input_delay`` and ``set_output_delay``). That register is internal, so
+the files apply to the netlist with its parasitics and not to the timing
 model.
 
 
 Pins
 ====
 
-Every signal pin sits on the edge that faces its neighbor. The pins of the
-west and east edges are on M4, between the core's bottom edge and the macro
-row, and those of the south edge are on M5. The placer spaces them along their
-edges, and their positions come from the LEF of the layout. The outline is
-frozen at RTL 1a7c77a. Each chain's scan_in and scan_out stand under the
-chain's sixteenth of the core width, chain 0 at the west end.
+The die is 369.576 x 187.380 um with its origin at the lower left corner.
+Every signal pin is a 0.024 x 0.084 um shape on the die edge that faces its
+neighbor. Pins on the west and east edges are on M4 and stand below
+y = 100.7 um, in the logic band under the macro row. Pins on the south edge
+are on M5. The positions below are read from ``views/ipred.lef``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 56 14 16
+   :widths: 14 36 8 8 8 26
 
-   * - edge
+   * - group
      - pins
      - count
+     - edge
      - layer
-   * - west
-     - cmd_valid, cmd_ready, cmd_data[63:0], res_valid, res_ready, res_data[95:0], rst_n
-     - 165
+     - position (um)
+   * - commands
+     - cmd_valid, cmd_ready, cmd_data[63:0]
+     - 66
+     - west
      - M4
-   * - east
-     - pix_valid, pix_data[79:0], pix_comp[1:0], pix_x[12:0], pix_y[12:0], pix_shape,
-       pix_last
+     - y 2.8 to 99.7, cmd_valid and cmd_ready at 16.5 and 16.9
+   * - reset
+     - rst_n
+     - 1
+     - west
+     - M4
+     - y 28.7
+   * - residuals
+     - res_valid, res_ready, res_data[95:0]
+     - 98
+     - west
+     - M4
+     - res_data y 82.7 to 94.8, res_valid and res_ready at 66.4 and 67.1
+   * - samples
+     - pix_valid, pix_data[79:0], pix_comp[1:0], pix_x[12:0], pix_y[12:0],
+       pix_shape, pix_last
      - 111
+     - east
      - M4
-   * - south
-     - clk (at the middle of the edge), scan_clk, test_mode, scan_en, scan_in[15:0],
-       scan_out[15:0], bist_mode, bist_start, bist_done, bist_fail[15:0]
-     - 55
+     - pix_data y 70.8 to 81.2, the other fields y 22.4 to 27.1
+   * - clocks
+     - clk, scan_clk, test_mode
+     - 3
+     - south
      - M5
-   * - whole block
-     - VDD and VSS, M9 straps (section Power)
-     - 2
+     - x 184.8 to 185.0, the middle of the edge
+   * - scan
+     - scan_en, scan_in[15:0], scan_out[15:0]
+     - 33
+     - south
+     - M5
+     - scan_en x 203.2, scan_in[i] x 9.5 + 22.75 i, scan_out[i] x 18.6 + 22.75 i
+   * - BIST
+     - bist_mode, bist_start, bist_done, bist_fail[15:0]
+     - 19
+     - south
+     - M5
+     - x 34.8 to 337.8
+   * - supply
+     - VDD, VSS
+     - 17 straps each
+     - over the core
      - M9
+     - section Power and IR drop
 
-The block uses every routing layer over its whole area, M1 to M7 for its
-signals and clocks and M8 and M9 for its grid, so route nothing of the decode
-core across it.
+The abstract obstructs M1 to M9 over the whole block, because the block uses
+M1 to M7 for its signals and clocks and M8 and M9 for its grid. Route nothing
+of the decode core across it.
 
 
-Clocks and reset
-================
+Clocks
+======
 
-``clk`` is the only functional clock, 943 ps (1.06 GHz), with 28 ps of setup
-and 8 ps of hold uncertainty. It enters at the middle of the south edge and
-drives one tree below the clock mux. The SRAM clock pins are hung on that
-tree with a planned early offset of about 90 ps at SS (about 50 ps at FF). The
-insertion delay is in the timing models. At RTL 1a7c77a the tree stage
-estimates it at 354 ps at SS and 199 ps at FF on average, with 26 ps and
-24 ps of skew, and the SRAM clocks 80 to 101 ps early at SS.
+``clk`` is the only functional clock, 943 ps with 28 ps of setup and 8 ps of
+hold uncertainty and 5% OCV. It enters at the middle of the south edge and
+drives one tree below the clock mux. The SRAM clock pins hang on that tree
+with a planned early offset of about 90 ps at SS and about 50 ps at FF, which
+buys hold at the macro inputs.
 
 ``scan_clk`` (10 ns) reaches the registers only in shift, through the clock
 mux with test_mode at 1. The mux is built from two cells and is not
 glitch-free, so change test_mode only while clk and scan_clk are both low.
 
-``rst_n`` is synchronous to clk and active low, and comes from the decode
-core's reset controller. The block registers it at the boundary and has no
-asynchronous reset. Hold it low for at least 4 cycles of clk. It must be 1 in
-shift. bist_mode and bist_start are synchronous to clk as well.
+The clock latency at the registers is in the timing models. The table gives
+the figures and where each comes from. Insertion delay is counted from the clk
+pin to the register clock pins, and the SRAM offset is how much earlier each
+macro clock pin is than the register mean.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 16 38
+
+   * - figure
+     - SS
+     - FF
+     - source
+   * - mean insertion delay, routed
+     - about 334 ps
+     - about 199 ps
+     - check-clock (``make checks``) on the routed layout of 65a2337,
+       extracted wires
+   * - mean insertion delay, tree stage
+     - 354.5 ps
+     - 198.6 ps
+     - the tree stage (``make cts``) of the same layout, estimated wires
+       without derate
+   * - SRAM clock early offset, routed
+     - 76.3 to 93.4 ps
+     - 48.3 to 58.3 ps
+     - check-clock on the routed layout of 65a2337, against 72 to 108 ps
+       at SS and 40 to 60 ps at FF
+   * - SRAM clock early offset, tree stage
+     - 78.5 to 97.5 ps
+     - 45.0 to 54.9 ps
+     - the tree stage of commit beeaecd, which trims the offsets
+   * - clock tree path in the timing model, rise, smallest input slew
+     - 229 to 377 ps
+     - 135 to 236 ps
+     - ``min_clock_tree_path`` and ``max_clock_tree_path`` of pin clk in
+       ``views/ipred_slow.lib`` and ``views/ipred_fast.lib``
+
+The model's minimum is set by the earliest SRAM clock pin and its maximum by
+the latest register, both with the 5% derate. The port budgets count from the
+mean register arrival, which is the arrival at the clk pin plus the mean
+insertion delay. Build the decode core's tree so that the flops that exchange
+data with the block are clocked at that arrival, which means that the clk pin
+is reached about 334 ps (SS) and 199 ps (FF) ahead of them.
 
 
 Port budgets
 ============
 
 The budgets are the specification's and are met inside the block against the
-neighbors that they describe. Every external delay counts from the mean clock
-arrival at the block's registers, so the decode core must clock the
-neighboring flops at that arrival, which the timing models give as the latency
-of the clk pin.
+neighbors that they describe (``constraints/interfaces.sdc``). Every external
+delay counts from the mean clock arrival at the block's registers, so the
+decode core must clock the flops that launch into the block and capture from
+it at that arrival. The drivers and loads come from ``constraints/ports.sdc``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 16 18 44
+   :widths: 26 14 26 34
 
    * - ports
      - external delay, max
      - driver, load
      - neighbor assumed
-   * - cmd\_ inputs, cmd_ready
+   * - cmd_valid, cmd_data, cmd_ready
      - 519 ps
-     - BUFx4_ASAP7_75t_L, 10 fF
+     - BUFx4_ASAP7_75t_L, 10 fF on cmd_ready
      - the entropy decoder, across the core
-   * - res\_ inputs, res_ready
+   * - res_valid, res_data, res_ready
      - 377 ps
-     - BUFx4_ASAP7_75t_L, 4 fF
+     - BUFx4_ASAP7_75t_L, 4 fF on res_ready
      - the inverse transform, adjacent on the west
    * - pix\_ outputs
      - 424 ps
      - 4 fF
-     - deblocking, on the east, which takes every beat
+     - deblocking on the east, which takes every beat
    * - rst_n
      - 519 ps
      - BUFx4_ASAP7_75t_L
@@ -160,38 +245,101 @@ of the clk pin.
      - 472 ps
      - BUFx4_ASAP7_75t_L, 4 fF
      - the test controller
-   * - test pins
-     - 40% of the clock period (377 ps on clk, 4 ns on scan_clk)
+   * - scan_clk, test_mode, scan_en, scan_in, scan_out in func and bist
+     - 377.2 ps (40% of 943 ps)
      - BUFx4_ASAP7_75t_L, 4 fF
+     - the test controller
+   * - every port in shift, against scan_clk
+     - 4 ns (40% of 10 ns)
+     - as above
      - the test controller
 
 The minimum external delay is 0 on every port. The block repairs hold on its
-inputs against a neighbor that launches at the mean arrival with no delay, and
-its outputs change no earlier than the mean arrival plus its own
+inputs against a neighbor that launches at the mean arrival with no delay,
+and its outputs change no earlier than the mean arrival plus its own
 clock-to-output delay, so a neighbor that captures them must not be clocked
-later than that. Drive no input more weakly than the buffer above, and load no
-output with more than the load above, or the budgets no longer hold.
+later than that. Drive no input more weakly than BUFx4_ASAP7_75t_L and load no
+output with more than the load above, or the budgets no longer hold. The
+clock reaches the port registers within 22.3 ps of the mean arrival at SS
+(``runs/signoff-65a2337.rst``, the release run).
+
+
+Timing model against the flat layout
+====================================
+
+The table below compares the arcs of the timing models with the paths of the
+flat layout at SS and FF.
+
+
+Timing of the hand-off constraints
+==================================
+
+The table below gives the slack of each mode when the hand-off constraints
+alone are read on the routed layout.
+
+
+Reset
+=====
+
+``rst_n`` is synchronous to clk and active low, and comes from the decode
+core's reset controller. The block registers it at the boundary with one flop,
+placed beside the pin, which drives the internal reset. There is no
+asynchronous reset. Hold rst_n low for at least 4 cycles of clk at the port.
+The logic needs two of them and the other two are margin.
+
+A transfer in the cycle in which rst_n is first sampled low is void.
+cmd_ready and res_ready are 0 from the next cycle, and the first transfer
+after the reset can complete in the second cycle after rst_n is first sampled
+high. *Mendozite-IPRED interface*, section Reset, gives every cycle. A reset
+clears every control register and the configuration, but not the SRAM
+contents. rst_n must be 1 in shift, and scan_clk has no reset.
 
 
 Scan
 ====
 
-Every flop of the block is a scan flop. The 16 chains are stitched by location
-after global placement. The scan flops are cut into 16 strips of equal count
-from west to east, chain 0 the westmost, and each chain runs north through its
-strip and back south, so that both of its ends lie near the south edge, where
-scan_in[i] and scan_out[i] are. At RTL 1a7c77a the chains hold 22,308 flops,
-1,394 or 1,395 a chain, and the last flop of each chain drives scan_out
-through a port buffer. The sixteen macros are not on any chain. Memory BIST
-tests them.
+Every flop of the block is a scan flop, 22,308 in 16 chains. The flops are cut
+into 16 strips of equal count from west to east, chain 0 the westmost, and
+each chain runs north through the west half of its strip and back south
+through the east half, so that scan_in[i] and scan_out[i] both stand on the
+south edge under the chain's strip. The last flop of each chain drives
+scan_out through a port buffer. The sixteen macros are on no chain, since
+memory BIST tests them.
 
-Shift with test_mode and scan_en at 1, bist_mode at 0 and rst_n at 1, at 10 ns
-from scan_clk. scan_en is also the test enable of every clock gate, so every
-gate is open in shift. Each flop drives the next one from its inverted output,
-so a bit comes out of scan_out inverted once for every flop that it passes,
-and comes out inverted from a chain of odd length. Outside shift, scan_out
-carries the last flop of its chain and no function. The constraints define
-shift only. No capture mode is timed and no test patterns exist.
+Shift with test_mode and scan_en at 1, bist_mode at 0 and rst_n at 1, at
+10 ns (100 MHz) from scan_clk. scan_en is also the test enable of every clock
+gate, so every gate is open in shift. Loading one pattern takes 1,395 cycles
+at 10 ns, 13.95 us, and the previous pattern is unloaded in the same cycles.
+
+The ASAP7 scan flops have only an inverted output, so each flop's QN drives
+the next one's scan input and the data inverts at every flop. A bit comes out
+of scan_out inverted once for every flop that it passes, so it comes out
+inverted from a chain of odd length.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 36 32
+
+   * - chains
+     - flops
+     - pins
+     - a bit at scan_out is
+   * - 0 to 3
+     - 1,395
+     - scan_in[3:0], scan_out[3:0]
+     - inverted
+   * - 4 to 15
+     - 1,394
+     - scan_in[15:4], scan_out[15:4]
+     - as shifted in
+
+The chain lengths and their order were traced from the hand-off netlist of
+the layout of 65a2337. They are the same as on the layout of 863a1f9, through
+which ``make check-scan`` shifted every chain in simulation. That check writes
+each chain's flops in order from scan_in to scan_out into
+``build/checks/scan/chains.txt``. Outside shift, scan_out carries the last
+flop of its chain and no function. The constraints define shift only, so no
+capture mode is timed and no test patterns exist.
 
 
 Memory BIST
@@ -206,15 +354,36 @@ this way:
    cycle after it is sampled.
 #. Raise bist_start while bist_mode is 1. Its rising edge starts the run, and
    bist_done and bist_fail clear two cycles after it is sampled.
-#. Wait for bist_done, which rises 2,565 cycles after bist_start is first
-   sampled 1 (2.42 us at 943 ps). Read bist_fail, one bit a macro, 1 for a macro
+#. Wait for bist_done and read bist_fail, one bit a macro, 1 for a macro
    that failed.
-#. Lower bist_mode, then reset the block (rst_n low for at least 4 cycles)
-   before any traffic, because the run leaves every macro holding the March
-   background.
+#. Lower bist_mode, then reset the block before any traffic, because the run
+   leaves every macro holding the March background.
 
-A new rising edge of bist_start restarts the run. bist_mode falling or a reset
-stops it without bist_done.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - step
+     - cycles of clk
+     - counted from
+   * - entry
+     - 2
+     - bist_mode first sampled 1, to cmd_ready, res_ready and pix_valid at 0
+   * - run
+     - 2,565 (2.42 us)
+     - bist_start first sampled 1, to bist_done at 1
+   * - exit
+     - at least 6
+     - rst_n first sampled 0, to the first transfer (4 cycles of reset, then 2)
+   * - whole sequence
+     - about 2,575 (2.43 us)
+     - bist_mode raised, to the first transfer, with no gap between steps
+
+A new rising edge of bist_start restarts the run. bist_mode falling or a
+reset stops it without bist_done. *Mendozite-IPRED interface*, section Modes
+and BIST, gives every cycle. The testbench's bist run requires bist_done
+exactly 2,565 cycles after each start. The BIST result of the release, with
+the cycles measured in simulation, is ``runs/bist-aadebbd.rst``.
 
 =========  ===================  ===================================
 bist_fail  macro group          instances
@@ -227,41 +396,80 @@ bist_fail  macro group          instances
 13 to 15   residual half 1      ``u_mem_residual3`` to ``5``
 =========  ===================  ===================================
 
-The bist run of the testbench passes on all sixteen macros in simulation, with
-the project's own model of the macro. With a bit stuck at 1 planted in that
-model, every bist_fail bit is set and the run fails, as it must.
 
-
-Power
-=====
+Power and IR drop
+=================
 
 The block has one supply, VDD, and one ground, VSS. Its grid has M1 and M2
 follow-pin rails, M5 and M6 straps at 5.4 um, and M8 and M9 straps at 21.6 um
 over the whole core, with M5 straps at 8.36 um across the macros' M4 supply
 pins. The M9 straps are the supply pins. They are 1.6 um wide and run north to
-south over the whole core height, VDD and VSS in pairs 2.6 um apart, 17 of
-each on the frozen outline. Connect the decode core's grid to every
-strap.
+south over the core height (y 2.691 to 184.689 um), 17 of each rail at a pitch
+of 21.6 um, with each VDD strap 2.6 um east of its VSS strap. Connect the
+decode core's grid to every strap.
 
-The specification holds the static IR drop of each rail within 3% of the
-supply, with 1.5 mW for each macro at full rate (24 mW for the sixteen). The
-block's sign-off measures that drop from its M9 pins to every cell, and since
-the block is built flat in one level, it takes the whole 3% for itself. The
-drop of the decode core's grid up to those pins adds to it and lies outside
-the 3%. If the decode core's own limit counts from its supply bumps, the two
-levels must share it out, and that split has not been agreed. The sign-off
-run of RTL 1a7c77a measured 1.18 % of drop on VDD and 1.22 % on VSS, with ideal supplies on the 17
-M9 pin shapes of each rail, and 93.4 mW for the block with the workload run's
-activity (estimates through the macro).
+.. list-table::
+   :header-rows: 1
+   :widths: 36 24 40
+
+   * - figure
+     - value
+     - source
+   * - power at the workload's activity
+     - 93.5 mW
+     - ``runs/signoff-65a2337.rst``, the release run, estimate
+   * - of it in the sixteen macros
+     - 72.0 mW
+     - same run, estimate
+   * - static IR drop, VDD
+     - 1.18 % of 3 %
+     - same run
+   * - static IR drop, VSS
+     - 1.22 % of 3 %
+     - same run
+
+The activity is that of the testbench's workload run, an intra region of
+random splits with residuals offered every cycle. The specification holds the
+static drop of each rail within 3% of the supply, with 1.5 mW for each macro
+at full rate, and gives no share of it to the decode core. The block's
+sign-off measures the drop from ideal supplies on its 17 M9 pin shapes of each
+rail to every cell, at the workload's power, so the block takes the whole 3%
+for itself. The drop of the decode core's grid up to those pins adds to it.
+If the decode core's limit of 3% counts from its supply bumps, the two levels
+must share it out, and on the run above your grid may drop at most 1.82% on
+VDD and 1.78% on VSS up to the block's pins. The specification does not set
+that split yet.
+
+
+Estimates from the typical-only macro view
+==========================================
+
+The ``fakeram_256x128`` macro has a Liberty view at the typical corner only
+(25 C, 0.7 V). Every figure that rests on it is an estimate:
+
+* timing through the macros, which ``constraints/derates.sdc`` derates by 10%
+  on cell delay and timing checks, early and late, against 5% for the rest
+  of the block. The timing models and the hand-off constraints carry these
+  derates.
+* the macros' share of the power, 72.0 mW of 93.5 mW, and through it the IR
+  drop.
+* the BIST result, which rests on the project's own simulation model of the
+  macro (``tb/fakeram_256x128.v``). It shows that the controller, the
+  BIST muxes and the comparators work, and says nothing of the real memory's
+  faults or timing.
+
+The GDS leaves the macro empty, and the sign-off's DRC treated it as a black
+box with its LEF pins.
 
 
 Status
 ======
 
-The figures below are the latest recorded ones. Figures through the macros
-rest on the macro's typical-only timing view, derated by 10%, and are
-estimates, and so are all figures before routing, which use estimated wires
-and, before the clock tree, ideal clocks.
+Unless a row names another run, the figures below come from the release run
+of commit 65a2337 (``runs/signoff-65a2337.rst``).
+Figures through the macros rest on the macro's typical-only timing view,
+derated by 10%, and are estimates, and so are all figures before routing,
+which use estimated wires and, before the clock tree, ideal clocks.
 
 .. list-table::
    :header-rows: 1
@@ -280,26 +488,27 @@ and, before the clock tree, ideal clocks.
      - core 364.176 x 181.980 um, die 369.576 x 187.380 um, 55.9 %
      - frozen at RTL 1a7c77a
    * - setup and hold, every mode at SS, TT and FF, extracted wires
-     - setup +21.9 ps, hold +8.6 ps
+     - setup +19.4 ps, hold +11.8 ps
      - passed sign-off, macro paths are estimates
    * - clock tree at SS (tree stage)
      - 26.4 ps of skew, 354.5 ps mean insertion delay
-     - estimate; clock slew and port skew passed sign-off
-   * - SRAM clock early offset
-     - 76.5 to 99.5 ps at SS, 46.2 to 64.0 ps at FF
-     - SS as planned, FF up to 4 ps over the planned range
+     - estimate, clock slew and port skew passed sign-off
+   * - SRAM clock early offset, layout of 65a2337
+     - 76.3 to 93.4 ps at SS, 48.3 to 58.3 ps at FF
+     - passed check-clock
    * - power and IR drop
-     - 93.4 mW, 1.22 % on VSS and 1.18 % on VDD
+     - 93.5 mW, 1.22 % on VSS and 1.18 % on VDD
      - passed sign-off, estimates through the macro
    * - DRC, LVS, routing, antenna, electrical
      - 0 router violations, every check passed
      - passed sign-off
    * - ECO stage and hand-off views
-     - ECO found nothing to mend; views written
+     - ECO mended 7 slew and load misses, views written, and the abstract
+       and timing models committed under ``views/`` equal the rebuilt ones
      - run with make views
    * - scan shift through the 16 chains of the final netlist
      - 16 chains of 1,394 or 1,395 flops
      - passed (make checks)
 
-Figures through the macro rest on its typical-only view and are estimates. The run table and the records of the flow runs are in
-``runs/``, and the open items with their figures in ``signoff/pending``.
+The run table and the records of the flow runs are in ``runs/``.
+``signoff/pending`` is empty.

@@ -212,6 +212,33 @@ the macros.
      - 
      - 0 (drc)
      - 
+   * - `cts-beeaecd <cts-beeaecd.rst>`_, SRAM clocks trimmed at SS and FF
+     - 1a7c77a
+     - finished, ECO, views
+     - +21.9
+     - 0
+     - +12.1
+     - 
+     - 0
+     - 
+   * - `signoff-65a2337 <signoff-65a2337.rst>`_, release 1.0
+     - 1a7c77a
+     - whole sign-off with release bars, from an empty build
+     - +19.4
+     - 
+     - +11.8
+     - 
+     - 0 (drc)
+     - 
+   * - `bist-aadebbd <bist-aadebbd.rst>`_
+     - 1a7c77a
+     - BIST simulation, RTL and routed netlist of beeaecd, 16 of 16 macros pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 The runs on c08cc3f used a stand-in for the memory BIST, which that
 commit did not have yet.
