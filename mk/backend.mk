@@ -38,6 +38,28 @@ views: eco
 	  for mode in func bist shift; do VIEW_CORNER=slow VIEW_MODE=$$mode $(PNR_RUN) flow/views.tcl || exit 1; done && \
 	  cp $(FLOW_BUILD)/eco/ipred.gds $(FLOW_BUILD)/views/ipred.gds)
 
+# Timing of the hand-off views alone, one session a mode and corner. It takes the views as they
+# stand and never rebuilds them.
+VIEWS_DIR ?= $(FLOW_BUILD)/views
+VIEWS_TIMING ?= $(FLOW_BUILD)/views_timing
+VIEWS_THREADS ?= 4
+
+.PHONY: views-timing
+views-timing:
+	@test -f $(VIEWS_DIR)/stamp || { echo "views-timing: no views in $(VIEWS_DIR), run make views first"; exit 1; }
+	@mkdir -p $(VIEWS_TIMING)
+	@status=0; \
+	for mode in func bist shift; do \
+	  for corner in slow fast; do \
+	    log=$(VIEWS_TIMING)/$${mode}_$${corner}.log; \
+	    echo "views-timing: $$mode $$corner, log in $$log"; \
+	    VIEWS_DIR=$(VIEWS_DIR) VIEW_MODE=$$mode VIEW_CORNER=$$corner \
+	      $(OPENROAD) -no_init -threads $(VIEWS_THREADS) -exit scripts/time_views.tcl > $$log 2>&1 || status=1; \
+	    grep -E '^views_timing: [a-z]+ [a-z]+( FAILED|: clocks)' $$log || { echo "views-timing: $$mode $$corner gave no result"; status=1; }; \
+	  done; \
+	done; \
+	exit $$status
+
 # Sign-off of the layout after the ECO: slack and limits between layouts, or every check
 signoff-slack: eco
 	$(SIGNOFF) run signoff/ipred.toml --only slack,electrical --out $(BUILD)/signoff/slack

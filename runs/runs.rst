@@ -230,6 +230,15 @@ the macros.
      - 
      - 0 (drc)
      - 
+   * - `views-08d9dd1 <views-08d9dd1.rst>`_, hand-off views timed alone
+     - 1a7c77a
+     - views of release 1.0, SDC per mode, model against flat
+     - +20.5
+     - 0
+     - +12.1
+     - 
+     - 
+     - 
    * - `bist-aadebbd <bist-aadebbd.rst>`_
      - 1a7c77a
      - BIST simulation, RTL and routed netlist of beeaecd, 16 of 16 macros pass
