@@ -267,15 +267,122 @@ clock reaches the port registers within 22.3 ps of the mean arrival at SS
 Timing model against the flat layout
 ====================================
 
-The table below compares the arcs of the timing models with the paths of the
-flat layout at SS and FF.
+The timing models cover mode func. The table compares each model, timed as
+one instance with the func constraints, with flat timing of the hand-off
+netlist and SPEF on the same paths (``scripts/compare_model.tcl`` on the views
+of the release, ``runs/views-08d9dd1.rst``). For an input the figure is how
+long before (setup) or after (hold) the clock edge at clk the data must be
+stable; for an output it is the arrival after the edge. Both sides include the
+uncertainty and the BUFx4 drivers. Differences are model less flat, in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - figure
+     - SS model
+     - SS flat
+     - FF model
+     - FF flat
+   * - cmd\_ inputs
+     - setup, hold
+     - 5.3, 232.9
+     - 5.5, 233.4
+     - -5.6, 164.1
+     - -5.5, 164.2
+   * - res\_ inputs
+     - setup, hold
+     - 10.7, 225.7
+     - 11.1, 226.5
+     - -29.1, 164.5
+     - -28.8, 164.9
+   * - rst_n
+     - setup, hold
+     - 28.5, 220.3
+     - 28.8, 220.9
+     - 12.4, 158.6
+     - 12.5, 158.8
+   * - bist\_ inputs
+     - setup, hold
+     - -36.6, 198.8
+     - -36.2, 199.2
+     - -56.6, 153.3
+     - -56.3, 153.4
+   * - cmd\_ outputs
+     - latest, earliest
+     - 550.7, 508.2
+     - 578.0, 483.0
+     - 312.0, 293.1
+     - 327.4, 278.5
+   * - res\_ outputs
+     - latest, earliest
+     - 617.9, 578.9
+     - 648.7, 550.1
+     - 340.2, 321.5
+     - 356.9, 305.8
+   * - pix\_ outputs
+     - latest, earliest
+     - 717.6, 512.5
+     - 753.6, 487.3
+     - 436.5, 293.7
+     - 458.6, 279.4
+   * - bist\_ outputs
+     - latest, earliest
+     - 639.8, 504.4
+     - 671.6, 479.1
+     - 375.1, 292.0
+     - 393.5, 277.5
+   * - clock insertion
+     - earliest, latest
+     - 236.2, 386.4
+     - 224.1, 405.8
+     - 138.6, 240.4
+     - 131.5, 252.3
+
+Inputs agree within 0.8 ps. Outputs and the clock insertion differ by 7 to
+36 ps because the model's delays are written without the 5% on-chip
+variation. With the constraints' derate of 0.95 and 1.05 applied to the
+model instance as cell delay, every output agrees within 0.5 ps, so you must
+derate the block instance as a cell delay at the top, or its outputs read 15
+to 36 ps optimistic. The earliest clock insertion is at an SRAM clock pin,
+which the tree clocks early on purpose, so the model's insertion range is not
+the register spread. Balance your tree to the register mean given under
+Clocks.
+
+In bist, flat timing equals func for every port group at both corners, so the
+func model also serves bist_start, bist_done and bist_fail, and no bist model
+is needed. bist_mode, test_mode, scan_en and scan_clk have no arcs in the
+model. Treat bist_mode and test_mode as static mode pins, and time scan shift
+with the netlist and ``ipred_shift.sdc``.
 
 
 Timing of the hand-off constraints
 ==================================
 
-The table below gives the slack of each mode when the hand-off constraints
-alone are read on the routed layout.
+``make views-timing`` reads each hand-off SDC with the hand-off netlist and
+that corner's SPEF in a fresh timing session, one mode and corner at a time,
+and fails on any SDC error, a missing file or a missing clock. On the views of
+the release (``runs/views-08d9dd1.rst``):
+
+=====  ======  =========  ========  ================  =======================
+mode   corner  setup      hold      sign-off          unconstrained endpoints
+                                    (setup, hold)
+=====  ======  =========  ========  ================  =======================
+func   SS      +20.5 ps   +34.5 ps  +19.4, +34.5 ps   0
+func   FF      +184.3 ps  +12.1 ps  +186.2, +11.8 ps  0
+bist   SS      +20.5 ps   +34.5 ps  +19.4, +34.5 ps   0
+bist   FF      +184.3 ps  +12.1 ps  +186.2, +11.8 ps  0
+shift  SS      +9170 ps   +65.4 ps  +5611, +34.5 ps   43,479
+shift  FF      +9499 ps   +27.6 ps  +5782, +11.8 ps   43,479
+=====  ======  =========  ========  ================  =======================
+
+The sign-off columns are the release run's worst slacks of the same mode and
+corner. In func and bist the hand-off constraints read within 2 ps of
+sign-off, which was not traced further. In shift, the timer passes no edge
+through a clock gate whose enable is held at 1, so the registers behind the
+gates are unconstrained in this session, and their paths (the worst shift
+paths of the sign-off run among them) are missing. The sign-off command
+times them.
 
 
 Reset
