@@ -96,10 +96,11 @@ conformance streams they are not confirmed against the standard.
      - serious
      - MX and R180 only, so clk, ce_in, we_in and addr_in face the logic. The offset is set
        for about 50 ps at FF.
-     - clock tree stage and check-clock: on the routed layout of RTL 1a7c77a the SRAM
-       clocks are 76.5 to 99.5 ps early at SS and 46.2 to 64.0 ps at FF, so the FF offset
-       is up to 4 ps over the planned range and stays open. Clock slew at TT and hold
-       at the macro inputs passed the sign-off run (runs/signoff-1a7c77a.rst).
+     - clock tree stage and check-clock: the tree stage trims each SRAM clock against
+       both corners, and on the routed layout of release 1.0 (65a2337) the SRAM clocks
+       are 76.3 to 93.4 ps early at SS and 48.3 to 58.3 ps at FF (runs/cts-beeaecd.rst).
+       Clock slew at TT and hold at the macro inputs passed the release run
+       (runs/signoff-65a2337.rst).
    * - R9
      - A channel of 6.5 um carries the 534 nets of two facing macros over about 416
        vertical tracks.
@@ -216,8 +217,9 @@ in the macro model. The unit benches pass on the same RTL. In CI on commit
 863a1f9, line and branch coverage was 99.4% and 99.2%, and the mutant check
 caught 93.3% of all mutants and 90.0% of the control mutants.
 
-The layout of commit 863a1f9 passed every check of one whole sign-off run,
-with timing on extracted wires in every mode at SS, TT and FF, hold at the
-macro inputs, IR drop, DRC and LVS (runs/signoff-1a7c77a.rst), and the scan
-shift simulation through the 16 chains of its netlist passed. R7 to R10 are
-covered by these runs, except the SRAM clock offset at FF of R8.
+The layout of release 1.0 (commit 65a2337) passed every check of the whole
+sign-off run with the release bars, with timing on extracted wires in every
+mode at SS, TT and FF, hold at the macro inputs, IR drop, DRC and LVS
+(runs/signoff-65a2337.rst), and every own check after it, the scan shift
+simulation through the 16 chains of its netlist and the SRAM clock offsets
+at SS and FF among them. R7 to R10 are covered by these runs.
