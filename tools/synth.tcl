@@ -46,6 +46,9 @@ set_layout_estimate -figures {latency 0}
 
 # Read the functional constraints that layout reads too
 read_sdc -read_dir /opt/signoff $synth_sdc
+foreach extra $synth_extra_sdc {
+  read_sdc -read_dir /opt/signoff $extra
+}
 
 # Keep the instantiated clock gates, enabled ones included
 set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
