@@ -397,7 +397,11 @@ traffic after a reset starts a new picture. The SRAM contents are not cleared,
 but no word is read before the new traffic writes it.
 
 From any state at power-on, cmd_ready and res_ready are known from cycle k+1,
-and pix_valid, the pix\_ fields, bist_done and bist_fail from cycle k+2. A reset
+and pix_valid, the pix\_ fields, bist_done and bist_fail from cycle k+2. This
+holds in a four-state gate-level simulation that starts every register
+unknown from release 1.1 on. In release 1.0 such a simulation shows cmd_ready
+and res_ready unknown in cycle k+1 (the block settles from any two-valued
+state), and they are known from cycle k+2. scan_out is not fixed in func. A reset
 does not end BIST mode. If bist_mode is 1, cmd_ready, res_ready and pix_valid
 stay 0 through the reset and after it, cycle m+2 included, until bist_mode
 falls.

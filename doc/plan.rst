@@ -909,7 +909,13 @@ slots and window, the CCP staging and read captures, the line SRAM write word
 and read capture, the skid buffer entries and the block descriptors. A unit's
 ``clock_gate`` ORs the internal reset into its enable, so a reset reaches every
 register with a reset, also in a unit whose clock is gated off. The gates of
-banks without a reset take no reset term.
+banks without a reset take no reset term. The gates of the command unit and the
+residual buffer, which hold cmd_ready and res_ready, open on ``rst_n`` at the
+port as well as on the internal reset (release 1.1). The internal reset is
+still unknown at the first edge that samples ``rst_n`` low, and without that
+term those two gates latch an unknown enable for that edge, so a four-state
+gate-level simulation shows both readies unknown in the cycle after it
+(runs/xprop-65a2337.rst).
 
 ==========  ================  =========  =======  =========  =======
 mode        clock             test_mode  scan_en  bist_mode  rst_n
@@ -980,7 +986,11 @@ before reading it.
 
 A transfer in the cycle in which ``rst_n`` is first sampled low is void,
 cmd_ready and res_ready are low from the next cycle, and they rise in the
-second cycle after ``rst_n`` is first sampled high. *Mendozite-IPRED interface*,
+second cycle after ``rst_n`` is first sampled high. The edge that first samples
+``rst_n`` low clocks both ready registers from any start state, because their
+clock gates open on ``rst_n`` itself. The routed netlist is run in four states
+from an unknown start with a reset of the minimum length, and every output
+that the interface fixes after reset must be known and at its value. *Mendozite-IPRED interface*,
 section Reset, gives every cycle.
 
 Memory BIST

@@ -10,9 +10,11 @@ module xcheck_tb;
   localparam TIMEOUT_CYCLES = 20000;
 
   // rst_n is first sampled low at rising edge 1, and cycle N is read after rising edge N. The
-  // handshake outputs are known from the cycle after that edge, the other outputs a cycle later.
+  // handshake outputs are known and 0 from the cycle after that edge, the other outputs known and
+  // 0 a cycle later. Both hold until the cycle after the edge that first samples rst_n high.
   localparam READY_KNOWN = 1;
   localparam OUTPUTS_KNOWN = 2;
+  localparam RESET_END = RESET_CYCLES + 1;
 
   reg          clk = 1'b0;
   reg          rst_n = 1'b0;
@@ -67,6 +69,7 @@ module xcheck_tb;
   reg [1023:0] case_name;
   real    period_ns;
   integer inject_x;
+  integer check_scan_out;
   integer cycle;
   integer command_count;
   integer residual_count;
@@ -84,17 +87,37 @@ module xcheck_tb;
     end
   endtask
 
-  // Sample the outputs on the falling edge, after the rising edge has settled them
+  // Sample the outputs on the falling edge, after the rising edge has settled them. scan_out is
+  // checked only where asked: in a netlist it is the last flop of each chain, which the interface
+  // leaves unknown in func.
   task check_controls;
     begin
       if (cycle >= READY_KNOWN && (^{cmd_ready, res_ready}) === 1'bx)
         report($sformatf("cmd_ready %b, res_ready %b unknown", cmd_ready, res_ready));
-      if (cycle >= OUTPUTS_KNOWN && (^{pix_valid, bist_done, bist_fail, scan_out}) === 1'bx)
-        report($sformatf("pix_valid %b, bist_done %b, bist_fail %h, scan_out %h unknown", pix_valid, bist_done, bist_fail, scan_out));
-      if (pix_valid === 1'b1 && (^{pix_data, pix_comp, pix_x, pix_y, pix_shape, pix_last}) === 1'bx)
-        report("a beat carries unknown bits");
+      if (cycle >= READY_KNOWN && cycle <= RESET_END && {cmd_ready, res_ready} !== 2'b00)
+        report($sformatf("cmd_ready %b, res_ready %b in reset", cmd_ready, res_ready));
+      if (cycle >= OUTPUTS_KNOWN && (^{pix_valid, bist_done, bist_fail}) === 1'bx)
+        report($sformatf("pix_valid %b, bist_done %b, bist_fail %h unknown", pix_valid, bist_done, bist_fail));
+      if (cycle >= OUTPUTS_KNOWN && (^{pix_data, pix_comp, pix_x, pix_y, pix_shape, pix_last}) === 1'bx)
+        report("the pix_ fields carry unknown bits");
+      if (cycle >= OUTPUTS_KNOWN && cycle <= RESET_END
+          && {pix_valid, pix_data, pix_comp, pix_x, pix_y, pix_shape, pix_last, bist_done, bist_fail} !== 0)
+        report($sformatf("pix_valid %b, pix_ fields %h, bist_done %b, bist_fail %h in reset", pix_valid,
+                         {pix_comp, pix_x, pix_y, pix_shape, pix_last, pix_data}, bist_done, bist_fail));
+      if (check_scan_out != 0 && cycle >= OUTPUTS_KNOWN && (^scan_out) === 1'bx)
+        report($sformatf("scan_out %h unknown", scan_out));
     end
   endtask
+
+`ifdef XCHECK_READY_GATES
+  // Check that the gates of the two ready registers pass known edges from the first reset edge on.
+  // The RTL's registers take an edge from an unknown clock as a real one, so the outputs alone do
+  // not show an unknown gate in the RTL.
+  always @(dut.u_cg_command.gated_clk or dut.u_cg_residual.gated_clk)
+    if ($realtime > 0 && (^{dut.u_cg_command.gated_clk, dut.u_cg_residual.gated_clk}) === 1'bx)
+      report($sformatf("ready register clock unknown at %0.3f ns: command %b, residual %b", $realtime,
+                       dut.u_cg_command.gated_clk, dut.u_cg_residual.gated_clk));
+`endif
 
   initial begin
     errors = 0;
@@ -108,6 +131,7 @@ module xcheck_tb;
       case_name = "smoke";
     if (!$value$plusargs("inject_x=%d", inject_x))
       inject_x = -1;
+    check_scan_out = $test$plusargs("check_scan_out");
 
     fork
       forever #(period_ns / 2.0) clk = ~clk;
@@ -145,8 +169,6 @@ module xcheck_tb;
       @(negedge clk);
       cycle = cycle + 1;
       check_controls;
-      if (cycle >= OUTPUTS_KNOWN && pix_valid !== 1'b0)
-        report($sformatf("pix_valid is %b in reset", pix_valid));
     end
     rst_n = 1'b1;
 
