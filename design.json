@@ -1,23 +1,23 @@
 {
   "top": "ipred",
   "files": [
-    "rtl/sram_256x128.v",
-    "rtl/clock_gate.v",
-    "rtl/clock_mux.v",
-    "rtl/ipred.v",
-    "rtl/command_decoder.v",
-    "rtl/mode_table.v",
-    "rtl/block_sequencer.v",
-    "rtl/neighbor_store.v",
-    "rtl/reference_builder.v",
-    "rtl/reconstruction.v",
-    "rtl/window_shifter.v",
-    "rtl/angular_lane.v",
-    "rtl/angular_predictor.v",
-    "rtl/weighting.v",
-    "rtl/cross_component.v",
-    "rtl/residual_buffer.v",
-    "rtl/memory_bist.v"
+    "build/flow/eco_rtl/rtl/sram_256x128.v",
+    "build/flow/eco_rtl/rtl/clock_gate.v",
+    "build/flow/eco_rtl/rtl/clock_mux.v",
+    "build/flow/eco_rtl/rtl/ipred.v",
+    "build/flow/eco_rtl/rtl/command_decoder.v",
+    "build/flow/eco_rtl/rtl/mode_table.v",
+    "build/flow/eco_rtl/rtl/block_sequencer.v",
+    "build/flow/eco_rtl/rtl/neighbor_store.v",
+    "build/flow/eco_rtl/rtl/reference_builder.v",
+    "build/flow/eco_rtl/rtl/reconstruction.v",
+    "build/flow/eco_rtl/rtl/window_shifter.v",
+    "build/flow/eco_rtl/rtl/angular_lane.v",
+    "build/flow/eco_rtl/rtl/angular_predictor.v",
+    "build/flow/eco_rtl/rtl/weighting.v",
+    "build/flow/eco_rtl/rtl/cross_component.v",
+    "build/flow/eco_rtl/rtl/residual_buffer.v",
+    "build/flow/eco_rtl/rtl/memory_bist.v"
   ],
   "inc": [],
   "clocks": [

@@ -30,13 +30,13 @@ eco: finish
 	  if [ -f $(FLOW_BUILD)/eco/changed ]; then $(PYTHON) flow/gds_merge.py $(FLOW_BUILD)/eco; \
 	  else cp $(FLOW_BUILD)/final/ipred.gds $(FLOW_BUILD)/eco/ipred.gds; fi)
 
-# Hand-off views: GDS, LEF abstract, Liberty and SPEF of each corner, netlist, and the constraints
+# Hand-off views of the functional ECO's layout: GDS, LEF abstract, Liberty and SPEF of each corner, netlist, and the constraints
 # of each mode
-views: eco
-	$(call flow_stage,views,$(FLOW_BUILD)/eco/ipred.odb $(FLOW_BUILD)/eco/ipred.gds flow/views.tcl $(BACKEND_COMMON),\
+views: feco
+	$(call flow_stage,views,$(FLOW_BUILD)/feco/ipred.odb $(FLOW_BUILD)/feco/ipred.gds flow/views.tcl $(BACKEND_COMMON),\
 	  for corner in slow fast; do VIEW_CORNER=$$corner $(PNR_RUN) flow/views.tcl || exit 1; done && \
 	  for mode in func bist shift; do VIEW_CORNER=slow VIEW_MODE=$$mode $(PNR_RUN) flow/views.tcl || exit 1; done && \
-	  cp $(FLOW_BUILD)/eco/ipred.gds $(FLOW_BUILD)/views/ipred.gds)
+	  cp $(FLOW_BUILD)/feco/ipred.gds $(FLOW_BUILD)/views/ipred.gds)
 
 # Timing of the hand-off views alone, one session a mode and corner. It takes the views as they
 # stand and never rebuilds them.
@@ -61,8 +61,8 @@ views-timing:
 	exit $$status
 
 # Sign-off of the layout after the ECO: slack and limits between layouts, or every check
-signoff-slack: eco
+signoff-slack: feco
 	$(SIGNOFF) run signoff/ipred.toml --only slack,electrical --out $(BUILD)/signoff/slack
 
-signoff-full: eco
+signoff-full: feco
 	$(SIGNOFF) run signoff/ipred.toml -j 4 --out $(BUILD)/signoff/full

@@ -5,8 +5,8 @@ BENCH_BIN := $(BENCH_DIR)/obj/ipred_tb
 BENCH_THREADS ?= 4
 BENCH_TIMEOUT ?= 120
 
-# RTL from its file list, then the macro and kit cell models
-BENCH_RTL = $(shell sed -e 's/[#].*//' -e 's://.*::' rtl/files.f)
+# RTL of the release (the patched copy), then the macro and kit cell models
+BENCH_RTL = $(ECO_RTL_FILES)
 BENCH_SOURCES = $(filter-out tb/fakeram_256x128.v,$(BENCH_RTL)) tb/fakeram_256x128.v tb/ipred_tb.sv
 BENCH_CELLS ?= tb/unit/kit_cells.v
 
@@ -19,7 +19,7 @@ BENCH_SELFTEST = "+test=smoke +seed=1 +inject_error=1" "+test=smoke +seed=1 +inj
 
 bench-build: $(BENCH_BIN)
 
-$(BENCH_BIN): $(BENCH_SOURCES) $(BENCH_CELLS) rtl/files.f mk/bench.mk
+$(BENCH_BIN): $(BENCH_SOURCES) $(BENCH_CELLS) $(ECO_RTL_LIST) mk/bench.mk
 	@mkdir -p $(BENCH_DIR)
 	@echo "bench: building with Verilator into $(BENCH_DIR)/obj"
 	@$(VERILATOR) --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module ipred_tb \
@@ -36,10 +36,11 @@ define bench_runs
 	  log=$(BENCH_DIR)/$(1)/$$name.log; \
 	  t0=$$(date +%s.%N); \
 	  timeout $(BENCH_TIMEOUT) $(2) $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  status=$$?; \
 	  t1=$$(date +%s.%N); \
 	  last=$$(grep -v '^- ' $$log | tail -n 1); \
 	  figures=$$(grep '^FIGURE' $$log | sed 's/^FIGURE //' | tr '\n' ' '); \
-	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
 	    passed=$$((passed + 1)); verdict=PASS; \
 	  else \
 	    failed=$$((failed + 1)); verdict=FAIL; \
@@ -60,7 +61,7 @@ bench-sim: SHELL := /bin/bash
 bench-sim:
 	$(call bench_runs,sim,$(call SIM_BENCH,ipred_tb,$(BENCH_DIR)/sim/cache) $(SIM_LIBRARY) $(BENCH_CELLS) $(BENCH_SOURCES))
 
-# The bench must fail on a corrupted expected beat and on a missing one
+# The bench must fail, with a non-zero exit code, on a corrupted expected beat and on a missing one
 bench-selftest: SHELL := /bin/bash
 bench-selftest: $(BENCH_BIN)
 	@mkdir -p $(BENCH_DIR)/selftest
@@ -69,13 +70,13 @@ bench-selftest: $(BENCH_BIN)
 	  name=$$(echo "$$args" | sed -e 's/+//g' -e 's/ /,/g'); \
 	  log=$(BENCH_DIR)/selftest/$$name.log; \
 	  timeout $(BENCH_TIMEOUT) $(BENCH_BIN) $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
-	  last=$$(grep -v '^- ' $$log | tail -n 1); \
-	  if [ "$$last" = "BENCH FAIL" ] && grep -q '^ERROR' $$log; then \
+	  status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q '^BENCH FAIL' $$log && grep -q '^ERROR' $$log; then \
 	    caught=$$((caught + 1)); \
-	    echo "bench-selftest: $$name failed, as expected: $$(grep -m 1 '^ERROR' $$log)"; \
+	    echo "bench-selftest: $$name failed with exit code $$status, as expected: $$(grep -m 1 '^ERROR' $$log)"; \
 	  else \
 	    missed=$$((missed + 1)); \
-	    echo "bench-selftest: $$name did not fail (last line: $$last), see $$log"; \
+	    echo "bench-selftest: $$name did not fail as expected (exit code $$status), see $$log"; \
 	  fi; \
 	done; \
 	echo "bench-selftest: $$caught of $$((caught + missed)) injected errors caught"; \

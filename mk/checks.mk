@@ -9,9 +9,9 @@ KIT_VERILOG := $(PLATFORM_DIR)/verilog/stdcell
 KIT_LEF := $(PLATFORM_DIR)/lef
 
 # Latest layout stage first; the chains exist from global placement on
-LAYOUT_STAGES ?= eco final route cts place gplace pdn floorplan
-STITCHED_STAGES ?= eco final route cts place gplace
-ROUTED_STAGES ?= eco final route
+LAYOUT_STAGES ?= feco eco final route cts place gplace pdn floorplan
+STITCHED_STAGES ?= feco eco final route cts place gplace
+ROUTED_STAGES ?= feco eco final route
 latest = $(firstword $(foreach stage,$(1),$(wildcard $(FLOW_BUILD)/$(stage)/$(2))) $(FLOW_BUILD)/$(lastword $(1))/$(2))
 SCAN_NETLIST ?= $(call latest,$(STITCHED_STAGES),ipred.v)
 LAYOUT_DEF ?= $(call latest,$(LAYOUT_STAGES),ipred.def)
@@ -20,7 +20,7 @@ ROUTED_DEF ?= $(call latest,$(ROUTED_STAGES),ipred.def)
 CELL_LEFS = $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
 	$(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT_LEF)/fakeram_256x128.lef
 
-CHECKS := check-scan check-xprop check-slvt check-util check-clock
+CHECKS := check-scan check-xprop check-xprop-netlist check-slvt check-util check-clock check-floorplan
 .PHONY: checks checks-bad $(CHECKS) $(addsuffix -bad,$(CHECKS))
 
 # Fail with a plain message where an input file is missing (1 file, 2 what makes it)
@@ -110,28 +110,47 @@ check-scan-bad: $(CELL_MODELS)
 	  --record $(SCAN_BAD)/chains.txt,$(SCAN_BAD)/trace_bad.log,scan flops on no chain)
 	$(call expect_fail,scan shift of the swapped netlist,$(call scan_sim,$(SCAN_BAD)/ipred.v,$(SCAN_BAD)/chains.hex,$(SCAN_BAD)/shift.log),$(SCAN_BAD)/shift_bad.log,SCAN FAIL)
 
-# Four-state run of the RTL from an unknown start: no control output unknown after reset,
-# pix_valid 0 until the first beat (1 log, 2 plusargs)
-XCHECK_RTL = $(shell sed -e 's/[#].*//' -e 's://.*::' rtl/files.f)
+# Four-state run from an unknown start: every output that the interface fixes after reset known and
+# at its reset value, then a case run through (1 log, 2 sources and defines, 3 plusargs)
 XCHECK_CASE ?= smoke
 XCHECK_PERIOD_NS = $(shell $(PYTHON) -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
 define xcheck_sim
 	timeout $(CHECK_TIMEOUT) $(call SIM_BENCH,xcheck_tb,$(CHECKS_BUILD)/xcheck/cache) $(SIM_NO_TIMING) \
-	  $(SIM_LIBRARY) $(CHECKS_BUILD)/cells/asap7_R.v tb/fakeram_256x128.v $(XCHECK_RTL) tests/xcheck/xcheck_tb.sv \
-	  +case=$(XCHECK_CASE) +period_ns=$(XCHECK_PERIOD_NS) $(2) > $(1) 2>&1; status=$$?; \
+	  $(2) tests/xcheck/xcheck_tb.sv +case=$(XCHECK_CASE) +period_ns=$(XCHECK_PERIOD_NS) $(3) > $(1) 2>&1; status=$$?; \
 	grep -v 'warning' $(1) | tail -n 16; \
 	[ $$status -eq 0 ] && [ "$$(tail -n 1 $(1))" = "XCHECK PASS" ]
 endef
 
-check-xprop: $(CHECKS_BUILD)/cells/asap7_R.v
+# The RTL also checks the clocks of the two ready registers, and scan_out, which it ties low
+XCHECK_RTL_SOURCES = +define+XCHECK_READY_GATES $(SIM_LIBRARY) $(CHECKS_BUILD)/cells/asap7_R.v tb/fakeram_256x128.v
+check-xprop: eco-rtl $(CHECKS_BUILD)/cells/asap7_R.v
 	@mkdir -p $(CHECKS_BUILD)/xcheck
-	@echo "check-xprop: RTL of rtl/files.f, case $(XCHECK_CASE), log in $(CHECKS_BUILD)/xcheck/run.log"
-	@$(call xcheck_sim,$(CHECKS_BUILD)/xcheck/run.log,)
+	@echo "check-xprop: RTL of $(ECO_RTL_LIST), case $(XCHECK_CASE), log in $(CHECKS_BUILD)/xcheck/run.log"
+	@$(call xcheck_sim,$(CHECKS_BUILD)/xcheck/run.log,$(XCHECK_RTL_SOURCES) $$(cat $(ECO_RTL_LIST)),+check_scan_out)
 
-# Bad input: cmd_valid and res_valid driven unknown for one cycle after reset
-check-xprop-bad: $(CHECKS_BUILD)/cells/asap7_R.v
+# Bad inputs: cmd_valid and res_valid driven unknown for one cycle after reset, and the RTL of
+# release 1.0, whose ready registers take an unknown clock edge in reset
+check-xprop-bad: eco-rtl $(CHECKS_BUILD)/cells/asap7_R.v
 	@mkdir -p $(CHECKS_BUILD)/xcheck
-	$(call expect_fail,reset X check with an unknown input after reset,$(call xcheck_sim,$(CHECKS_BUILD)/xcheck/bad.log,+inject_x=40),$(CHECKS_BUILD)/xcheck/bad_check.log,ready .* unknown)
+	$(call expect_fail,reset X check with an unknown input after reset,$(call xcheck_sim,$(CHECKS_BUILD)/xcheck/bad.log,$(XCHECK_RTL_SOURCES) $$(cat $(ECO_RTL_LIST)),+check_scan_out +inject_x=40),$(CHECKS_BUILD)/xcheck/bad_check.log,ready .* unknown)
+	$(call expect_fail,reset X check of the release 1.0 RTL,$(call xcheck_sim,$(CHECKS_BUILD)/xcheck/released.log,$(XCHECK_RTL_SOURCES) $(RELEASED_RTL),+check_scan_out),$(CHECKS_BUILD)/xcheck/released_check.log,ready register clock unknown)
+
+# The routed netlist with the kit's cell models of every threshold voltage
+ROUTED_NETLIST ?= $(call latest,$(ROUTED_STAGES),ipred.v)
+XCHECK_NETLIST_SOURCES = $(foreach model,$(CELL_MODELS),$(SIM_LIBRARY) $(model)) tb/fakeram_256x128.v
+check-xprop-netlist: $(CELL_MODELS)
+	$(call need_file,$(ROUTED_NETLIST),the routed netlist comes from the flow's route and later stages)
+	@mkdir -p $(CHECKS_BUILD)/xcheck
+	@echo "check-xprop-netlist: $(ROUTED_NETLIST), case $(XCHECK_CASE), log in $(CHECKS_BUILD)/xcheck/netlist.log"
+	@$(call xcheck_sim,$(CHECKS_BUILD)/xcheck/netlist.log,$(XCHECK_NETLIST_SOURCES) $(ROUTED_NETLIST),)
+
+# Bad input: the routed netlist of release 1.0, whose readies are unknown in the cycle after the
+# first reset edge
+RELEASED_NETLIST ?= $(FLOW_BUILD)/eco/ipred.v
+check-xprop-netlist-bad: $(CELL_MODELS)
+	$(call need_file,$(RELEASED_NETLIST),the release 1.0 layout comes from make eco)
+	@mkdir -p $(CHECKS_BUILD)/xcheck
+	$(call expect_fail,reset X check of the release 1.0 netlist,$(call xcheck_sim,$(CHECKS_BUILD)/xcheck/netlist_bad.log,$(XCHECK_NETLIST_SOURCES) $(RELEASED_NETLIST),),$(CHECKS_BUILD)/xcheck/netlist_bad_check.log,cmd_ready x. res_ready x unknown)
 
 # SLVT share of the latest layout's cells
 SLVT_MAX_PCT ?= 25
@@ -216,8 +235,9 @@ check-clock:
 	echo "check-clock: $$failed of $(words $(CLOCK_MODES)) x $(words $(CLOCK_CORNERS)) runs failed, logs in $(CHECKS_BUILD)/clock"; \
 	[ $$failed -eq 0 ]
 
-# Bad input: an added clock-path slew limit of 1 ps in func at SS. It runs on the routed layout
-# where there is one, else on the latest layout without parasitics, since any clock pin is over.
+# Bad inputs: an added clock-path slew limit of 1 ps in func at SS, and shift at SS with scan_en
+# held at the port, which leaves the registers behind the clock gates without an arrival. They
+# run on the routed layout where there is one, else on the latest layout without parasitics.
 CLOCK_BAD := $(CHECKS_BUILD)/clock_bad
 CLOCK_BAD_DEF = $(if $(wildcard $(ROUTED_DEF)),$(ROUTED_DEF),$(LAYOUT_DEF))
 CLOCK_BAD_SPEF = $(if $(wildcard $(ROUTED_DEF)),$(CLOCK_SPEF),none)
@@ -229,3 +249,5 @@ check-clock-bad:
 	@echo "check-clock-bad: $(CLOCK_BAD_DEF) with parasitics $(CLOCK_BAD_SPEF)"
 	$(call expect_fail,clock slew with a clock-path limit of 1 ps,$(call clock_measure,$(CLOCK_BAD_DEF),$(CLOCK_BAD_SPEF),func,SS,$(CLOCK_BAD)/measure.log,CLOCK_EXTRA_SDC=$(CLOCK_BAD)/limit.sdc,$(CLOCK_TARGETS_func)),$(CLOCK_BAD)/check.log,over the clock-path slew limit)
 	$(call expect_fail,macro clock offset against a target of 300 ps,$(call clock_measure,$(CLOCK_BAD_DEF),$(CLOCK_BAD_SPEF),func,SS,$(CLOCK_BAD)/offset.log,,SS 300),$(CLOCK_BAD)/offset_check.log,early offset outside)
+	@echo 'set_case_analysis 1 [get_ports scan_en]' > $(CLOCK_BAD)/scan_en.sdc
+	$(call expect_fail,shift with scan_en held at the port,$(call clock_measure,$(CLOCK_BAD_DEF),$(CLOCK_BAD_SPEF),shift,SS,$(CLOCK_BAD)/shift.log,CLOCK_EXTRA_SDC=$(CLOCK_BAD)/scan_en.sdc,),$(CLOCK_BAD)/shift_check.log,fewer than the)

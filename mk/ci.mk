@@ -7,11 +7,11 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 .PHONY: ci ci-signoff signoff-lock
 
 # run the bench checks of the sign-off command
-ci-signoff:
+ci-signoff: eco-rtl
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci
 
 # compare the project with the locked limits
-signoff-lock:
+signoff-lock: eco-rtl
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock --out $(BUILD)/signoff/lock
 
 ci: ci-signoff ci-flow

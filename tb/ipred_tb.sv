@@ -182,9 +182,11 @@ module ipred_tb;
     $display("tb: %s stopped at cycle %0d with %0d error(s): cmd %0d/%0d res %0d/%0d beats %0d/%0d",
              test_name, cycle, errors, cmd_index, cmd_count, res_index, res_count, pix_index, pix_count);
     $display("BENCH FAIL");
-    $finish;
 
-    // block here: $finish takes effect at the end of the time step, and the sequence must not go on to pass
+    // Exit non-zero, so that a run is judged by its exit code as well as by its last line
+    $fatal(1, "%0d error(s)", errors);
+
+    // block here: the sequence must not go on to pass
     forever
       @(posedge clk);
   endtask

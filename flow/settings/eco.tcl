@@ -6,3 +6,6 @@ set eco_hold_margin 10
 # Detailed route of the touched nets: top layer and time limit in seconds
 set eco_top_layer M7
 set eco_time_limit 3600
+
+# Setup margin of the functional ECO's own paths, which the release's worst path (+19.4 ps) bounds
+set feco_setup_margin 25

@@ -2,6 +2,10 @@
 
 set synth_corner SS
 set synth_sdc constraints/func.sdc
+set synth_extra_sdc {}
+if {[info exists ::env(SYNTH_EXTRA_SDC)]} {
+  set synth_extra_sdc $::env(SYNTH_EXTRA_SDC)
+}
 set synth_kept_modules {reconstruction reference_builder angular_predictor neighbor_store}
 
 # Bar flops without a scan twin, scan flops (swapped in after the floorplan), latches
