@@ -26,7 +26,7 @@ proc stamp_view {path open close text} {
 foreach lib [liberty_files [dict get {slow SS fast FF} $corner] $flow_vts] {
   read_liberty $lib
 }
-read_db $build/eco/ipred.odb
+read_db $build/feco/ipred.odb
 read_wire_values
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 extract_parasitics
@@ -37,9 +37,30 @@ if {[info exists ::env(VIEW_MODE)]} {
   set mode $::env(VIEW_MODE)
   set layout_sdc constraints/$mode.sdc
   read_constraints 1
+  set note ""
+
+  # Hold scan_en at the scan flops' SE pins instead of the port in shift. The kit's clock gates
+  # give CLK to GCLK one unconditioned arc, the only rising one, beside a falling arc when
+  # (ENA) + (!ENA * SE), and OpenSTA drops the unconditioned arc while that condition is held at 1,
+  # so with SE held the registers behind every gate would be unclocked. scan_en does not change
+  # in shift, so its paths to the gates' SE pins are false.
+  if {$mode eq "shift"} {
+    set scan_enables [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == SE"]
+    set gate_enables [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "name == SE"]
+    if {![llength $scan_enables] || ![llength $gate_enables]} {
+      puts "views: FAILED: no scan flop or clock gate SE pin found"
+      exit 1
+    }
+    unset_case_analysis [get_ports scan_en]
+    set_case_analysis 1 $scan_enables
+    set_false_path -to $gate_enables
+    set note "\nscan_en is held at 1 on the scan flops' SE pins, not at the port, so that OpenSTA clocks the registers behind the clock gates.\nscan_en does not change in shift, so the paths to the clock gates' SE pins are false."
+    puts "views: scan_en held on [llength $scan_enables] scan flops, [llength $gate_enables] clock gate SE pins left free"
+  }
+
   write_sdc $views/ipred_$mode.sdc
   stamp_view $views/ipred_$mode.sdc "#" "" \
-    "Constraints of mode $mode, written by make views from constraints/$mode.sdc on the routed layout.\nPort budgets count from the mean clock arrival at the registers, the clock arrival at the -reference_pin register."
+    "Constraints of mode $mode, written by make views from constraints/$mode.sdc on the routed layout.\nPort budgets count from the mean clock arrival at the registers, the clock arrival at the -reference_pin register.$note"
   puts "views: $mode constraints written"
   exit
 }

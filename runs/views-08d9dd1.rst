@@ -56,6 +56,8 @@ therefore cover only a small part of the scan paths. The target does not
 fail on unconstrained endpoints, for this reason, and prints their count
 instead.
 
+This explanation was wrong, and runs/views-shift-e1f1f12.rst corrects it.
+
 Bad inputs
 ----------
 

@@ -73,6 +73,19 @@ proc set_max_transition {args} {
 }
 set ::clock_tree_built 1
 read_sdc $clock_sdc
+
+# Hold scan_en at the scan flops' SE pins instead of the port in shift. The kit's clock gates
+# give CLK to GCLK one unconditioned arc, the only rising one, beside a falling arc when
+# (ENA) + (!ENA * SE), and OpenSTA drops the unconditioned arc while that condition is held at 1,
+# so with SE held the registers behind every gate would have no arrival.
+set scan_flops [get_cells -filter "ref_name =~ SDF*"]
+if {![llength $scan_flops]} {
+  fail "no scan flop in $clock_def"
+}
+if {$clock_mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "name == SE"]
+}
 if {[info exists ::env(CLOCK_EXTRA_SDC)]} {
   read_sdc $::env(CLOCK_EXTRA_SDC)
 }
@@ -173,10 +186,10 @@ if {![llength $register_latencies]} {
   fail "$label: no register clock pins"
 }
 
-# The timer passes no edge through a clock gate whose SE is held at 1, as shift holds them, so
-# the registers behind those gates have no arrival here
-if {$unclocked} {
-  puts "check_clock: $label: $unclocked register clock pins have no arrival in the timer (behind clock gates held open) and are left out"
+# Require an arrival at every scan flop, which is every register of the design
+puts "check_clock: $label: [llength $register_latencies] registers with a clock arrival, $unclocked without, [llength $scan_flops] scan flops in the layout"
+if {[llength $register_latencies] < [llength $scan_flops]} {
+  fail "$label: [llength $register_latencies] registers have a clock arrival, fewer than the [llength $scan_flops] scan flops"
 }
 set mean [expr {[tcl::mathop::+ {*}$register_latencies] / [llength $register_latencies]}]
 set earliest [tcl::mathfunc::min {*}$register_latencies]

@@ -78,9 +78,26 @@ regexp {There (?:is|are) (\d+) unconstrained endpoint} $text -> unconstrained
 set unclocked 0
 regexp {There (?:is|are) (\d+) unclocked register} $text -> unclocked
 
+# Count the register clock pins with a finite clock arrival. check_setup counts no unclocked
+# register where a disabled arc stops the clock, because the clock network still reaches the pin.
+set register_pins [all_registers -clock_pins]
+set clocked 0
+foreach pin $register_pins {
+  set arrival [get_property $pin arrival_max_rise]
+  if {[string is double -strict $arrival] && ![catch {expr {abs($arrival) < 1e20}} finite] && $finite} {
+    incr clocked
+  }
+}
+puts "$label: $clocked of [llength $register_pins] register clock pins clocked"
+
 # Report the worst paths and the summary line
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1
 puts [format "%s: clocks %s, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, unconstrained endpoints %d, unclocked register pins %d" \
   $label [join [lmap clock $clocks {get_name $clock}] " "] \
   [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] $unconstrained $unclocked]
+
+# Fail on any endpoint or register that the constraints leave untimed
+if {$unconstrained || $unclocked || $clocked < [llength $register_pins]} {
+  fail "$unconstrained unconstrained endpoints, $unclocked unclocked register pins, [expr {[llength $register_pins] - $clocked}] register clock pins without a clock arrival"
+}
