@@ -3,19 +3,42 @@ Mendozite-IPRED integration
 ===========================
 
 ``ipred`` reaches you as one flat hard block for the decode core. It holds
-93,836 standard cells after synthesis and sixteen ``fakeram_256x128`` macros
+93,836 standard cells from the synthesis of release 1.0, 44 more after the ECO
+of release 1.1, and sixteen ``fakeram_256x128`` macros
 on ASAP7, in a 2:1 die of 369.576 x 187.380 um, and runs on one functional
 clock of 943 ps (1.06 GHz) with its own power grid up to M9. The function and
 the ports are specified in *Mendozite-IPRED specification* and
 *Mendozite-IPRED interface*. This guide gives what you need to place, connect,
 time and test the block in the decode core.
 
-This guide describes release 1.0, commit 65a2337: the frozen RTL of commit
-1a7c77a, the layout that its flow builds, and the views under ``views/``. The
-release run built it from an empty folder and gave SIGNOFF PASS with the
-sign-off command's release bars (``runs/release-1.0.rst``, with the sha256
-sums of the views, and ``runs/signoff-65a2337.rst``). Every figure below
-names the run that gave it.
+This guide describes release 1.1: the layout of release 1.0 (commit 65a2337,
+frozen RTL of commit 1a7c77a) with a functional ECO, and the views under
+``views/``. Its figures come from a sign-off run of the working build on the
+content of commit 0c3ab17, which gave SIGNOFF PASS (``runs/feco-1.1.rst``).
+Figures that the ECO does not change still name the runs of release 1.0
+(``runs/release-1.0.rst`` and ``runs/signoff-65a2337.rst``). Every figure
+below names the run that gave it.
+
+Changes from release 1.0
+========================
+
+* In a four-state gate-level simulation that starts every register unknown,
+  cmd_ready and res_ready of release 1.0 are unknown in the cycle after the
+  first edge that samples rst_n low, and known from the cycle after that. In
+  release 1.1 they are known and 0 from that cycle, as the interface states.
+  Two-valued simulation and the block's behaviour in silicon are the same in
+  both releases.
+* The logic that enables two clock gates (``u_cg_command`` and
+  ``u_cg_residual``) changed: 13 cells removed, 57 added. No other cell moved
+  or changed size, and the outline, pins, power grid and clock tree are
+  those of 1.0, so ``views/ipred.lef`` is byte for byte the 1.0 abstract.
+* The timing models are written again from the ECO's database and differ
+  from those of 1.0. The worst setup path, rst_n to ``u_cg_residual``, gained
+  14.8 ps at sign-off (+19.4 to +34.2 ps at SS).
+* ``ipred_shift.sdc`` now times every scan path (section Timing of the
+  hand-off constraints). Read it again if you merged the 1.0 file.
+* The netlist, SPEF and GDS are rebuilt from the ECO's database, so their
+  sha256 sums differ from 1.0.
 
 
 Views
@@ -360,29 +383,44 @@ Timing of the hand-off constraints
 ==================================
 
 ``make views-timing`` reads each hand-off SDC with the hand-off netlist and
-that corner's SPEF in a fresh timing session, one mode and corner at a time,
-and fails on any SDC error, a missing file or a missing clock. On the views of
-the release (``runs/views-08d9dd1.rst``):
+that corner's SPEF in a fresh timing session, one mode and corner at a time.
+It fails on any SDC error, a missing file, a missing clock, an unconstrained
+endpoint, an unclocked register or a register clock pin without a clock
+arrival, in every mode. On the views of release 1.1, against the sign-off run
+of the same layout (the working-build run of ``runs/feco-1.1.rst``):
 
-=====  ======  =========  ========  ================  =======================
-mode   corner  setup      hold      sign-off          unconstrained endpoints
-                                    (setup, hold)
-=====  ======  =========  ========  ================  =======================
-func   SS      +20.5 ps   +34.5 ps  +19.4, +34.5 ps   0
-func   FF      +184.3 ps  +12.1 ps  +186.2, +11.8 ps  0
-bist   SS      +20.5 ps   +34.5 ps  +19.4, +34.5 ps   0
-bist   FF      +184.3 ps  +12.1 ps  +186.2, +11.8 ps  0
-shift  SS      +9170 ps   +65.4 ps  +5611, +34.5 ps   43,479
-shift  FF      +9499 ps   +27.6 ps  +5782, +11.8 ps   43,479
-=====  ======  =========  ========  ================  =======================
+=====  ======  ==========  ========  ==================  =============
+mode   corner  setup       hold      sign-off            unconstrained
+                                     (setup, hold)       endpoints
+=====  ======  ==========  ========  ==================  =============
+func   SS      +25.3 ps    +34.5 ps  +34.2, +34.5 ps     0
+func   FF      +196.4 ps   +12.1 ps  +199.2, +11.8 ps    0
+bist   SS      +25.3 ps    +34.5 ps  +34.2, +34.5 ps     0
+bist   FF      +196.4 ps   +12.1 ps  +199.2, +11.8 ps    0
+shift  SS      +5,593 ps   +34.5 ps  +5,598, +34.5 ps    0
+shift  FF      +5,741 ps   +12.1 ps  +5,747, +11.8 ps    0
+=====  ======  ==========  ========  ==================  =============
 
-The sign-off columns are the release run's worst slacks of the same mode and
-corner. In func and bist the hand-off constraints read within 2 ps of
-sign-off, which was not traced further. In shift, the timer passes no edge
-through a clock gate whose enable is held at 1, so the registers behind the
-gates are unconstrained in this session, and their paths (the worst shift
-paths of the sign-off run among them) are missing. The sign-off command
-times them.
+Hold agrees within 0.3 ps in every mode. Setup reads less slack than
+sign-off, by 8.9 ps at SS in func and bist and by about 5 ps in shift, so the
+hand-off views err on the safe side. In func the worst hand-off path
+(``u_cross_component.alpha[2]`` to ``result_high[15]``) is sign-off's second
+path, whose data path is 5.6 ps slower and capture clock 4.0 ps earlier on
+the hand-off SPEF. In shift the worst paths run from ``u_reconstruction`` to
+the pix\_ ports, and the gap comes from the hand-off SPEF and from the port
+budgets' reference register (``runs/views-shift-e1f1f12.rst``).
+
+In ``ipred_shift.sdc``, scan_en is held at 1 on the SE pin of every scan flop
+rather than at its port, and the clock gates' SE pins carry a false path,
+because scan_en does not change in shift. The kit's clock gate model has its
+only rising CLK to GCLK arc without a condition, beside a falling arc with
+the condition (ENA) + (!ENA * SE). OpenSTA disables the unconditioned arc
+whenever that condition is held at 1, so with scan_en held at its port it
+clocks no register behind a gate, and 43,479 shift endpoints go untimed.
+Keep this form if you merge the block's shift constraints into your own, and
+never hold scan_en, or a clock gate's ENA, at 1 on a net that reaches the
+gates. The guide of release 1.0 said that the sign-off command alone could
+time those registers, which was wrong.
 
 
 Reset

@@ -69,7 +69,9 @@ after the held repair                  -189.0 (no    +25.2 / +12.1
 Sign-off
 --------
 
-The sign-off run of this layout in the working build (SETUP_HOLD_RUN) gave
+A whole sign-off run of this layout in the working build, on the content of
+commit 0c3ab17, gave SIGNOFF PASS (32 checks passed, antenna and levels with
+nothing to judge) and
 these figures, against release 1.0 (runs/signoff-65a2337.rst):
 
 ==========================  =============  =============

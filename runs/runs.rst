@@ -248,6 +248,33 @@ the macros.
      - 
      - 
      - 
+   * - `xprop-65a2337 <xprop-65a2337.rst>`_, four-state reset of the routed netlist
+     - 1a7c77a
+     - netlist of release 1.0 from an unknown start, readies unknown after the first reset edge
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `views-shift-e1f1f12 <views-shift-e1f1f12.rst>`_, shift timed through the clock gates
+     - 1a7c77a
+     - shift SDC of release 1.0 written again, views timed alone, 0 unconstrained endpoints
+     - +5,593 (shift)
+     - 0
+     - +12.1 (shift)
+     - 
+     - 
+     - 
+   * - `feco-1.1 <feco-1.1.rst>`_, functional ECO on the 1.0 layout
+     - 1a7c77a with eco/ready_gates.patch
+     - whole sign-off of the working build at 0c3ab17, SIGNOFF PASS
+     - +34.2
+     - 0
+     - +11.8
+     - 
+     - 0 (drc)
+     - 38,949
 
 The runs on c08cc3f used a stand-in for the memory BIST, which that
 commit did not have yet.
