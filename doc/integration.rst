@@ -11,11 +11,12 @@ the ports are specified in *Mendozite-IPRED specification* and
 *Mendozite-IPRED interface*. This guide gives what you need to place, connect,
 time and test the block in the decode core.
 
-This guide describes release 1.1: the layout of release 1.0 (commit 65a2337,
-frozen RTL of commit 1a7c77a) with a functional ECO, and the views under
-``views/``. Its figures come from a sign-off run of the working build on the
-content of commit 0c3ab17, which gave SIGNOFF PASS (``runs/feco-1.1.rst``).
-Figures that the ECO does not change still name the runs of release 1.0
+This guide describes release 1.1, commit 2e96892: the layout of release 1.0
+(commit 65a2337, frozen RTL of commit 1a7c77a) with a functional ECO, and the
+views under ``views/``. The release run built it from an empty folder and
+gave SIGNOFF PASS with the sign-off command's release bars
+(``runs/release-1.1.rst``, with the sha256 sums of the views). Figures that
+the ECO does not change still name the runs of release 1.0
 (``runs/release-1.0.rst`` and ``runs/signoff-65a2337.rst``). Every figure
 below names the run that gave it.
 
@@ -38,7 +39,7 @@ Changes from release 1.0
 * ``ipred_shift.sdc`` now times every scan path (section Timing of the
   hand-off constraints). Read it again if you merged the 1.0 file.
 * The netlist, SPEF and GDS are rebuilt from the ECO's database, so their
-  sha256 sums differ from 1.0.
+  sha256 sums differ from 1.0 (``runs/release-1.1.rst``).
 
 
 Views
@@ -387,7 +388,7 @@ that corner's SPEF in a fresh timing session, one mode and corner at a time.
 It fails on any SDC error, a missing file, a missing clock, an unconstrained
 endpoint, an unclocked register or a register clock pin without a clock
 arrival, in every mode. On the views of release 1.1, against the sign-off run
-of the same layout (the working-build run of ``runs/feco-1.1.rst``):
+of the same layout (``runs/release-1.1.rst``):
 
 =====  ======  ==========  ========  ==================  =============
 mode   corner  setup       hold      sign-off            unconstrained

@@ -275,6 +275,15 @@ the macros.
      - 
      - 0 (drc)
      - 38,949
+   * - `release-1.1 <release-1.1.rst>`_, release 1.1
+     - 1a7c77a with eco/ready_gates.patch
+     - whole sign-off with release bars at 2e96892, from an empty build
+     - +34.2
+     - 
+     - +11.8
+     - 
+     - 0 (drc)
+     - 38,949
 
 The runs on c08cc3f used a stand-in for the memory BIST, which that
 commit did not have yet.
