@@ -285,5 +285,12 @@ the macros.
      - 0 (drc)
      - 38,949
 
+``runs/signoff.csv`` holds the figures of release 1.1. They were written by
+``signoff run signoff/ipred.toml --only
+bench,size,placement,routing,power,slack,constrained,exceptions --record``
+on the working build, whose layout and views have the sums of the release
+run (``release-1.1``), because the sign-off command does not record in a
+release run. Every recorded figure equals that of the release run.
+
 The runs on c08cc3f used a stand-in for the memory BIST, which that
 commit did not have yet.

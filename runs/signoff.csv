@@ -5,15 +5,15 @@ ipred,bench_cu64_cycles,512
 ipred,bench_cycles,8880
 ipred,bench_dt_loop_cycles,10
 ipred,bench_samples_per_cycle,5.535
-ipred,cell_area_um2,16184.6
+ipred,cell_area_um2,16477.5
 ipred,core_area_um2,35299.6
 ipred,die_area_um2,69251.2
 ipred,excepted_endpoints,0
 ipred,exceptions,10
-ipred,hold_slack_ns,0.008612
+ipred,hold_slack_ns,0.01182
 ipred,period_ns,0.943
-ipred,power_mw,93.3926
-ipred,setup_slack_ns,0.021852
-ipred,synth_cells,93820
+ipred,power_mw,93.524
+ipred,setup_slack_ns,0.034205
+ipred,synth_cells,92522
 ipred,timed_endpoints,142985
-ipred,wire_length_um,1.26139e+06
+ipred,wire_length_um,1.26757e+06
