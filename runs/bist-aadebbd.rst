@@ -96,7 +96,7 @@ Planted stuck bit
 
 The fault that the sign-off configuration names (tests/faults/macro_stuck_bit.patch)
 sets bit 37 of word 100 to 1 on every write of the macro model. It was
-applied to a copy of the working tree at /var/cache/mendozite/exp/bist_fault,
+applied to a copy of the working tree in a scratch folder (SCRATCH/bist_fault below),
 and the bist run was repeated on the RTL. Every macro failed in both runs::
 
     tb: bist run 0: done after 2565 cycles, bist_fail ffff
@@ -132,22 +132,23 @@ Commands
 --------
 
 From the project's root, with a build folder outside build/, so nothing was
-written under build/flow:
+written under build/flow. SCRATCH stands for a scratch folder outside the
+checkout:
 
 .. code-block:: sh
 
-   make BUILD=/var/cache/mendozite/exp/bist BENCH_THREADS=2 bench-build
-   /var/cache/mendozite/exp/bist/bench/obj/ipred_tb +test=bist +seed=1 +period_ns=0.943
+   make BUILD=SCRATCH/bist BENCH_THREADS=2 bench-build
+   SCRATCH/bist/bench/obj/ipred_tb +test=bist +seed=1 +period_ns=0.943
 
 The simulator's runs used ``$(SIM_BENCH)`` of tools/tools.mk with two
 threads. For the RTL it was given ``$(BENCH_CELLS)`` and ``$(BENCH_SOURCES)``
 as in ``make bench-sim``. For the netlist it was given ``$(SIM_NO_TIMING)``,
 the cell models of all three threshold voltages that
-``make BUILD=/var/cache/mendozite/exp/bist .../checks/cells/asap7_R.v``
+``make BUILD=SCRATCH/bist .../checks/cells/asap7_R.v``
 (and ``_L``, ``_SL``) writes, tb/fakeram_256x128.v, the copied netlist and
 tb/ipred_tb.sv, in two states from a random start with seed 1. The fault copy
 was made with tar, without build/ and .git, patched with ``patch -p1``, and
-built with ``make BUILD=/var/cache/mendozite/exp/bist_fault/out bench-build``.
+built with ``make BUILD=SCRATCH/bist_fault/out bench-build``.
 
 Not run
 -------

@@ -149,9 +149,9 @@ fail::
 Commands
 --------
 
-::
+From the project's root; SCRATCH stands for a scratch folder outside the
+checkout::
 
-    cd /work/main
     FLOW_BUILD=SCRATCH/flow VIEW_CORNER=slow VIEW_MODE=shift \
       $(PNR_RUN of tools/tools.mk, 4 threads) flow/views.tcl
     make views-timing VIEWS_DIR=build/flow/views VIEWS_TIMING=SCRATCH/vt_before
