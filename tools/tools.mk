@@ -34,3 +34,6 @@ SIM_LIBRARY ?= -v
 
 # own checks: gate-level runs without timing
 SIM_NO_TIMING ?= -nospecify
+
+# place and route: tree builder option that lets it copy clock gates by region (speed grades)
+export PNR_CTS_COPY_GATES ?= -clone_clock_gates
