@@ -15,6 +15,7 @@ proc read_corner_libraries {} {
   foreach lib [liberty_files FF $flow_vts] {
     read_liberty -corner fast $lib
   }
+  layout_dont_use
 }
 
 # Read the wire values, with clock wires on their own layer

@@ -2,6 +2,7 @@
 
 source flow/backend.tcl
 source flow/settings/cts.tcl
+grade_settings cts
 set_thread_count $flow_threads
 open_corners place 0
 set block [ord::get_db_block]
@@ -45,7 +46,8 @@ odb::dbRegion_destroy $region
 
 # Build one tree below the clock mux, for clk and scan_clk alike
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
-  -max_skew $cts_max_skew -max_sink_slew $cts_max_sink_slew -sink_clustering_max_diameter $cts_cluster_diameter
+  -max_skew $cts_max_skew -max_sink_slew $cts_max_sink_slew -sink_clustering_max_diameter $cts_cluster_diameter \
+  {*}$cts_extra_options
 set ::clock_tree_built 1
 
 # Time the tree at nominal delays while the SRAM clocks are hung: the slow corner's late

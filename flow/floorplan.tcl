@@ -58,6 +58,11 @@ for {set offset 0} {$offset < 8 && $core_rows == 0} {incr offset} {
     }
   }
 }
+# A speed grade keeps the release's outline: its settings give the core width and the row count
+if {[info exists core_fixed] && [llength $core_fixed] == 2} {
+  lassign $core_fixed core_width core_rows
+  puts "floorplan: core of [format %.3f $core_width] um and $core_rows rows from the grade's settings"
+}
 set core_height [expr {$core_rows * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
@@ -140,34 +145,78 @@ for {set pair 0} {$pair < $pairs} {incr pair} {
 tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_distance \
   -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
 
-# Keep the pins of each edge within the logic band, below the macros
+# Read the signal pins of a LEF abstract: name, layer and rectangle in microns
+proc abstract_pins {path} {
+  set pins {}
+  set in [open $path]
+  foreach line [split [read $in] "\n"] {
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+      PIN { set name [lindex $words 1]; set use SIGNAL; set layer "" }
+      USE { set use [lindex $words 1] }
+      LAYER { set layer [lindex $words 1] }
+      RECT {
+        if {[info exists name] && $use eq "SIGNAL" && $layer ne ""} {
+          lappend pins [list $name $layer {*}[lrange $words 1 4]]
+        }
+      }
+      END { if {[info exists name] && [lindex $words 1] eq $name} { unset name } }
+    }
+  }
+  close $in
+  return $pins
+}
+
 set band_top [expr {$macro_y - $macro_halo}]
-proc port_names {patterns} {
-  set names {}
-  foreach port [get_ports $patterns] {
-    lappend names [get_name $port]
+if {[info exists pin_reference] && $pin_reference ne ""} {
+  # A speed grade takes every signal pin from the release's abstract, shape for shape, so that
+  # either grade fits the same slot
+  set placed 0
+  foreach pin [abstract_pins $pin_reference] {
+    lassign $pin name layer x0 y0 x1 y1
+    place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+      -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+    incr placed
   }
-  return $names
-}
-set_io_pin_constraint -pin_names [port_names $pins_west] -region left:$core_margin-$band_top
-set_io_pin_constraint -pin_names [port_names $pins_east] -region right:$core_margin-$band_top
-set_io_pin_constraint -pin_names [port_names [concat $pins_south scan_clk]] -region bottom:*
-
-# Put the main clock at the middle of the south edge
-place_pin -pin_name clk -layer $pin_layer_vertical -location [list [expr {$die_width / 2}] 0] -force_to_die_boundary
-
-# Put each chain's scan_in and scan_out under its share of the core width, since the chains are
-# stitched in vertical strips from west to east with both ends at the south edge
-set strip_width [expr {$core_width / $scan_chains}]
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set strip_west [expr {$core_margin + $chain * $strip_width}]
-  foreach port [list "scan_in\[$chain\]" "scan_out\[$chain\]"] share {0.3 0.7} {
-    place_pin -pin_name $port -layer $pin_layer_vertical -force_to_die_boundary \
-      -location [list [expr {$strip_west + $share * $strip_width}] 0]
+  # place_pin fixes a pin; the release fixes only the clock and scan pins, and leaves the rest placed
+  foreach bterm [$block getBTerms] {
+    if {![string match clk [$bterm getName]] && ![string match scan_in* [$bterm getName]] && ![string match scan_out* [$bterm getName]]} {
+      foreach bpin [$bterm getBPins] {
+        $bpin setPlacementStatus PLACED
+      }
+    }
   }
-}
+  set ports [llength [$block getBTerms]]
+  puts "floorplan: $placed of $ports pins placed as in $pin_reference"
+} else {
+  # Keep the pins of each edge within the logic band, below the macros
+  proc port_names {patterns} {
+    set names {}
+    foreach port [get_ports $patterns] {
+      lappend names [get_name $port]
+    }
+    return $names
+  }
+  set_io_pin_constraint -pin_names [port_names $pins_west] -region left:$core_margin-$band_top
+  set_io_pin_constraint -pin_names [port_names $pins_east] -region right:$core_margin-$band_top
+  set_io_pin_constraint -pin_names [port_names [concat $pins_south scan_clk]] -region bottom:*
 
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+  # Put the main clock at the middle of the south edge
+  place_pin -pin_name clk -layer $pin_layer_vertical -location [list [expr {$die_width / 2}] 0] -force_to_die_boundary
+
+  # Put each chain's scan_in and scan_out under its share of the core width, since the chains are
+  # stitched in vertical strips from west to east with both ends at the south edge
+  set strip_width [expr {$core_width / $scan_chains}]
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set strip_west [expr {$core_margin + $chain * $strip_width}]
+    foreach port [list "scan_in\[$chain\]" "scan_out\[$chain\]"] share {0.3 0.7} {
+      place_pin -pin_name $port -layer $pin_layer_vertical -force_to_die_boundary \
+        -location [list [expr {$strip_west + $share * $strip_width}] 0]
+    }
+  }
+
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+}
 
 # Fix a cell in the row at a point, moved east past any cell already placed there
 proc fix_cell {inst x y} {

@@ -9,7 +9,10 @@ import klayout.db as db
 build = sys.argv[1]
 platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 top_name = "ipred"
-vts = ["L", "R"]
+# Threshold voltages: the tags that the DEF's cells use, the release's two at least
+with open(os.path.join(build, "ipred.def")) as def_file:
+    used_tags = set(re.findall(r"_ASAP7_75t_(SL|L|R)\b", def_file.read()))
+vts = [vt for vt in ["L", "R", "SL"] if vt in used_tags or vt in ("L", "R")]
 empty_allowed = re.compile(r"fakeram_256x128")
 
 # Read the DEF with the technology's layer map and every LEF by its full path

@@ -10,6 +10,16 @@ proc read_libraries {} {
   foreach lib [liberty_files $layout_corner $flow_vts] {
     read_liberty $lib
   }
+  layout_dont_use
+}
+
+# Bar the cells that a grade keeps out of layout, none in the release
+proc layout_dont_use {} {
+  global layout_dont_use
+  if {[llength $layout_dont_use]} {
+    set_dont_use $layout_dont_use
+    puts "layout: [llength [get_lib_cells $layout_dont_use]] library cells barred ($layout_dont_use)"
+  }
 }
 
 # Read the technology and cell LEFs

@@ -20,6 +20,26 @@ if {[info exists ::env(FLOW_THREADS)]} {
 
 # Threshold voltages: the first gives the flops, the clock tree and the taps
 set flow_vts {LVT RVT}
+
+# Speed grades: make GRADE=NNN sets FLOW_GRADE, and the files of flow/grades/NNN/ then change the
+# release's settings, base.tcl here and STAGE.tcl after each stage's own settings
+set flow_grade ""
+if {[info exists ::env(FLOW_GRADE)]} {
+  set flow_grade $::env(FLOW_GRADE)
+}
+proc grade_settings {stage} {
+  global flow_grade
+  if {$flow_grade ne "" && [file exists flow/grades/$flow_grade/$stage.tcl]} {
+    uplevel #0 [list source flow/grades/$flow_grade/$stage.tcl]
+  }
+}
+
+# Constraints of each mode, MODE.sdc in this folder
+set sdc_dir constraints
+
+# Library cells that layout may not use beyond the synthesis's own bars, none in the release
+set layout_dont_use {}
+grade_settings base
 set vt_tags {LVT L RVT R SLVT SL}
 set primary_tag [dict get $vt_tags [lindex $flow_vts 0]]
 
@@ -51,7 +71,7 @@ proc lef_files {vts} {
 
 # Layout corner and constraints
 set layout_corner SS
-set layout_sdc constraints/func.sdc
+set layout_sdc $sdc_dir/func.sdc
 
 # Routing layers
 set signal_layers M2-M7
@@ -62,4 +82,5 @@ set clock_layers M5-M7
 # Settings by stage
 foreach stage {synth floorplan pdn place} {
   source flow/settings/$stage.tcl
+  grade_settings $stage
 }

@@ -26,7 +26,12 @@ proc stamp_view {path open close text} {
 foreach lib [liberty_files [dict get {slow SS fast FF} $corner] $flow_vts] {
   read_liberty $lib
 }
-read_db $build/feco/ipred.odb
+# The layout of the views: the functional ECO's for the release, another stage's for a grade
+set views_from feco
+if {[info exists ::env(VIEWS_FROM)]} {
+  set views_from $::env(VIEWS_FROM)
+}
+read_db $build/$views_from/ipred.odb
 read_wire_values
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 extract_parasitics
@@ -35,7 +40,7 @@ extract_parasitics
 # session of its own, since the constraints of two modes don't mix
 if {[info exists ::env(VIEW_MODE)]} {
   set mode $::env(VIEW_MODE)
-  set layout_sdc constraints/$mode.sdc
+  set layout_sdc $sdc_dir/$mode.sdc
   read_constraints 1
   set note ""
 
@@ -60,15 +65,18 @@ if {[info exists ::env(VIEW_MODE)]} {
 
   write_sdc $views/ipred_$mode.sdc
   stamp_view $views/ipred_$mode.sdc "#" "" \
-    "Constraints of mode $mode, written by make views from constraints/$mode.sdc on the routed layout.\nPort budgets count from the mean clock arrival at the registers, the clock arrival at the -reference_pin register.$note"
+    "Constraints of mode $mode, written by make views from $sdc_dir/$mode.sdc on the routed layout.\nPort budgets count from the mean clock arrival at the registers, the clock arrival at the -reference_pin register.$note"
   puts "views: $mode constraints written"
   exit
 }
 
 # Copy the constraints without the input drivers, which a timing model would count into every arc
-foreach path [glob constraints/*.sdc] {
+# (a grade's folder of constraints too, which reads the release's files from its parent)
+foreach path [concat [glob constraints/*.sdc] [glob -nocomplain constraints/*/*.sdc]] {
+  set copy $views/sdc/[string range $path [string length constraints/] end]
+  file mkdir [file dirname $copy]
   set in [open $path]
-  set out [open $views/sdc/[file tail $path] w]
+  set out [open $copy w]
   foreach line [split [read $in] "\n"] {
     if {![string match "*set_driving_cell*" $line]} {
       puts $out $line
@@ -77,7 +85,7 @@ foreach path [glob constraints/*.sdc] {
   close $in
   close $out
 }
-set layout_sdc $views/sdc/func.sdc
+set layout_sdc $views/sdc[string range $sdc_dir [string length constraints] end]/func.sdc
 read_constraints 1
 
 # Write the parasitics and the timing model

@@ -20,8 +20,14 @@ finish: route
 	  $(PNR_RUN) flow/finish.tcl && \
 	  $(PYTHON) flow/gds_merge.py $(FLOW_BUILD)/final && \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/signoff_picture.tcl)
+
+# Layout picture of the documents, drawn from the layout that the views and the sign-off read
+LAYOUT_PICTURE := doc/images/layout$(if $(GRADE),_$(GRADE)).png
+.PHONY: layout-picture
+layout-picture: $(VIEWS_FROM)
+	PICTURE_STAGE=$(VIEWS_FROM) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/signoff_picture.tcl
 	@mkdir -p doc/images
-	cp $(FLOW_BUILD)/final/layout.png doc/images/layout.png
+	cp $(FLOW_BUILD)/$(VIEWS_FROM)/layout.png $(LAYOUT_PICTURE)
 
 # Scripted ECO on the finished layout, run only where it left violations
 eco: finish
@@ -32,11 +38,11 @@ eco: finish
 
 # Hand-off views of the functional ECO's layout: GDS, LEF abstract, Liberty and SPEF of each corner, netlist, and the constraints
 # of each mode
-views: feco
-	$(call flow_stage,views,$(FLOW_BUILD)/feco/ipred.odb $(FLOW_BUILD)/feco/ipred.gds flow/views.tcl $(BACKEND_COMMON),\
+views: $(VIEWS_FROM)
+	$(call flow_stage,views,$(FLOW_BUILD)/$(VIEWS_FROM)/ipred.odb $(FLOW_BUILD)/$(VIEWS_FROM)/ipred.gds flow/views.tcl $(BACKEND_COMMON),\
 	  for corner in slow fast; do VIEW_CORNER=$$corner $(PNR_RUN) flow/views.tcl || exit 1; done && \
 	  for mode in func bist shift; do VIEW_CORNER=slow VIEW_MODE=$$mode $(PNR_RUN) flow/views.tcl || exit 1; done && \
-	  cp $(FLOW_BUILD)/feco/ipred.gds $(FLOW_BUILD)/views/ipred.gds)
+	  cp $(FLOW_BUILD)/$(VIEWS_FROM)/ipred.gds $(FLOW_BUILD)/views/ipred.gds)
 
 # Timing of the hand-off views alone, one session a mode and corner. It takes the views as they
 # stand and never rebuilds them.
@@ -61,8 +67,8 @@ views-timing:
 	exit $$status
 
 # Sign-off of the layout after the ECO: slack and limits between layouts, or every check
-signoff-slack: feco
-	$(SIGNOFF) run signoff/ipred.toml --only slack,electrical --out $(BUILD)/signoff/slack
+signoff-slack: $(VIEWS_FROM)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only slack,electrical --out $(BUILD)/signoff/$(SIGNOFF_NAME)_slack
 
-signoff-full: feco
-	$(SIGNOFF) run signoff/ipred.toml -j 4 --out $(BUILD)/signoff/full
+signoff-full: $(VIEWS_FROM)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4 --out $(BUILD)/signoff/$(SIGNOFF_NAME)_full

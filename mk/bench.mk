@@ -11,8 +11,8 @@ BENCH_SOURCES = $(filter-out tb/fakeram_256x128.v,$(BENCH_RTL)) tb/fakeram_256x1
 BENCH_CELLS ?= tb/unit/kit_cells.v
 
 # Runs and clock period as the design description lists them
-BENCH_PLUSARGS = $(PYTHON) -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))"
-BENCH_PERIOD_NS = $(shell $(PYTHON) -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
+BENCH_PLUSARGS = $(PYTHON) -c "import json; print('\n'.join(json.load(open('$(DESIGN_JSON)'))['bench']['plusargs']))"
+BENCH_PERIOD_NS = $(shell $(PYTHON) -c "import json; print(json.load(open('$(DESIGN_JSON)'))['clocks'][0]['period_ns'])")
 BENCH_SELFTEST = "+test=smoke +seed=1 +inject_error=1" "+test=smoke +seed=1 +inject_error=2"
 
 .PHONY: bench bench-build bench-sim bench-selftest

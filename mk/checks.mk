@@ -1,6 +1,6 @@
 # Own verification checks
 
-CHECKS_BUILD := $(BUILD)/checks
+CHECKS_BUILD := $(BUILD)/checks$(if $(GRADE),_g$(GRADE))
 CHECK_TIMEOUT ?= 1800
 FLOW_BUILD ?= $(BUILD)/flow
 FLOW_HOME ?= /opt/orfs/flow
@@ -76,7 +76,7 @@ $(CHECKS_BUILD)/cells/asap7_%.v: mk/checks.mk
 	@echo "checks: wrote $@ from $(KIT_VERILOG)"
 
 # Shift run of the stitched netlist at the test clock's period (1 netlist, 2 chain data, 3 log)
-SCAN_PERIOD_NS = $(shell $(PYTHON) -c "import json; print([c['period_ns'] for c in json.load(open('design.json'))['clocks'] if c['port'] == 'scan_clk'][0])")
+SCAN_PERIOD_NS = $(shell $(PYTHON) -c "import json; print([c['period_ns'] for c in json.load(open('$(DESIGN_JSON)'))['clocks'] if c['port'] == 'scan_clk'][0])")
 define scan_sim
 	timeout $(CHECK_TIMEOUT) $(call SIM_BENCH,scan_shift_tb,$(CHECKS_BUILD)/scan/cache) $(SIM_NO_TIMING) \
 	  $(foreach model,$(CELL_MODELS),$(SIM_LIBRARY) $(model)) tb/fakeram_256x128.v $(1) scripts/scan_shift_tb.sv \
@@ -113,7 +113,7 @@ check-scan-bad: $(CELL_MODELS)
 # Four-state run from an unknown start: every output that the interface fixes after reset known and
 # at its reset value, then a case run through (1 log, 2 sources and defines, 3 plusargs)
 XCHECK_CASE ?= smoke
-XCHECK_PERIOD_NS = $(shell $(PYTHON) -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
+XCHECK_PERIOD_NS = $(shell $(PYTHON) -c "import json; print(json.load(open('$(DESIGN_JSON)'))['clocks'][0]['period_ns'])")
 define xcheck_sim
 	timeout $(CHECK_TIMEOUT) $(call SIM_BENCH,xcheck_tb,$(CHECKS_BUILD)/xcheck/cache) $(SIM_NO_TIMING) \
 	  $(2) tests/xcheck/xcheck_tb.sv +case=$(XCHECK_CASE) +period_ns=$(XCHECK_PERIOD_NS) $(3) > $(1) 2>&1; status=$$?; \
@@ -189,8 +189,8 @@ check-util-bad:
 # of "about")
 CLOCK_MODES ?= func bist shift
 CLOCK_CORNERS ?= SS TT FF
-CLOCK_TARGETS_func ?= SS 90 FF 50
-CLOCK_TARGETS_bist ?= SS 90 FF 50
+CLOCK_TARGETS_func ?= $(if $(GRADE),$(GRADE_CLOCK_TARGETS),SS 90 FF 50)
+CLOCK_TARGETS_bist ?= $(if $(GRADE),$(GRADE_CLOCK_TARGETS),SS 90 FF 50)
 CLOCK_TOLERANCE_PCT ?= 20
 CLOCK_SPEF = $(firstword $(wildcard $(dir $(ROUTED_DEF))ipred.spef) $(CHECKS_BUILD)/clock/ipred.spef)
 CLOCK_ENV = env PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_TOLERANCE_PCT=$(CLOCK_TOLERANCE_PCT)
@@ -210,7 +210,7 @@ endef
 # One mode at one corner (1 DEF, 2 parasitics, 3 mode, 4 corner, 5 log, 6 more settings,
 # 7 offset targets)
 define clock_measure
-	$(CLOCK_ENV) CLOCK_STEP=measure CLOCK_DEF=$(1) CLOCK_SPEF=$(2) CLOCK_MODE=$(3) CLOCK_SDC=constraints/$(3).sdc \
+	$(CLOCK_ENV) CLOCK_STEP=measure CLOCK_DEF=$(1) CLOCK_SPEF=$(2) CLOCK_MODE=$(3) CLOCK_SDC=$(SDC_DIR)/$(3).sdc \
 	  CLOCK_CORNER=$(4) CLOCK_TARGETS="$(7)" $(6) $(CLOCK_TOOL) > $(5) 2>&1; status=$$?; \
 	grep '^check_clock' $(5) || tail -n 5 $(5); [ $$status -eq 0 ]
 endef

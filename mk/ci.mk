@@ -1,6 +1,7 @@
 # Continuous integration and sign-off entry points
 
-SIGNOFF_CONFIG := signoff/ipred.toml
+SIGNOFF_NAME := ipred$(if $(GRADE),_$(GRADE))
+SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 SIGNOFF_JOBS ?= 8
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
@@ -21,6 +22,6 @@ ci: ci-signoff ci-flow
 # rebuild the layout to GDS with its ECO and views, then run every check; SIGNOFF_ARGS=--record
 # writes the run's figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
-signoff: views
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4 --out $(BUILD)/signoff/ipred $(SIGNOFF_ARGS)
+signoff: views layout-picture
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4 --out $(BUILD)/signoff/$(SIGNOFF_NAME) $(SIGNOFF_ARGS)
 	$(MAKE) checks

@@ -11,13 +11,13 @@ ECO_PINS := u_cg_command.u_icg/ENA u_cg_residual.u_icg/ENA
 
 # Copy the released RTL and apply the patches
 eco-rtl:
-	$(call flow_stage,eco_rtl,$(RTL_LIST) $(RTL_FILES) $(ECO_PATCHES) mk/feco.mk,\
+	$(call flow_stage,eco_rtl,$(RELEASED_RTL_LIST) $(RELEASED_RTL) $(ECO_PATCHES) mk/feco.mk,\
 	  rm -rf $(ECO_RTL_DIR)/rtl && mkdir -p $(ECO_RTL_DIR) && cp -r rtl $(ECO_RTL_DIR)/rtl && \
 	  for patch in $(ECO_PATCHES); do echo "eco_rtl: applying $$patch"; patch -p1 -d $(ECO_RTL_DIR) < $$patch || exit 1; done && \
-	  sed -e 's:^rtl/:$(ECO_RTL_DIR)/rtl/:' $(RTL_LIST) > $(ECO_RTL_LIST))
+	  sed -e 's:^rtl/:$(ECO_RTL_DIR)/rtl/:' $(RELEASED_RTL_LIST) > $(ECO_RTL_LIST))
 
 # Make the copy for the benches that read it
-$(ECO_RTL_FILES) $(ECO_RTL_LIST) &: $(RELEASED_RTL) rtl/files.f $(ECO_PATCHES)
+$(ECO_RTL_FILES) $(ECO_RTL_LIST) &: $(RELEASED_RTL) $(RELEASED_RTL_LIST) $(ECO_PATCHES)
 	@$(MAKE) --no-print-directory eco-rtl
 
 # Synthesis of the patched RTL with the release's script and settings

@@ -1,7 +1,7 @@
 # Synthesis settings
 
 set synth_corner SS
-set synth_sdc constraints/func.sdc
+set synth_sdc $sdc_dir/func.sdc
 set synth_extra_sdc {}
 if {[info exists ::env(SYNTH_EXTRA_SDC)]} {
   set synth_extra_sdc $::env(SYNTH_EXTRA_SDC)
