@@ -303,6 +303,83 @@ foreach iterm $macro_clocks {
     [expr {[fast_arrival $iterm] - [dict get $targets fast]}]]
 }
 
+# Clock the gates that the settings name later than the tree does, so that their enables, which
+# come from ports, have more time: each gate gets delay cells at its clock pin until the mean of
+# the registers behind it is late_gate_skew after the register mean at SS
+proc registers_below {gate} {
+  set registers {}
+  set todo [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $todo]} {
+    set todo [lassign $todo net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|HB)} $master]} {
+        lappend todo [[$inst findITerm Y] getNet]
+      } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend todo [[$inst findITerm GCLK] getNet]
+      } elseif {[is_register_clock $iterm]} {
+        lappend registers $iterm
+      }
+    }
+  }
+  return $registers
+}
+
+proc mean_arrival {iterms} {
+  set sum 0.0
+  foreach iterm $iterms {
+    set sum [expr {$sum + [slow_arrival $iterm]}]
+  }
+  expr {$sum / [llength $iterms]}
+}
+
+if {[llength $late_gates]} {
+  lassign [register_mean $nets slow] mean count
+  set late_count 0
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      continue
+    }
+    set matched 0
+    foreach pattern $late_gates {
+      if {[regexp $pattern [$gate getName]]} {
+        set matched 1
+      }
+    }
+    set registers [registers_below $gate]
+    if {!$matched || ![llength $registers]} {
+      continue
+    }
+    set before [mean_arrival $registers]
+    set arrival $before
+    for {set step 0} {$step < 6} {incr step} {
+      set shortfall [expr {$mean + $late_gate_skew - $arrival}]
+      set best ""
+      dict for {cell delays} $delay_estimates {
+        set delay [lindex $delays 0]
+        if {$delay <= $shortfall + 4 && ($best eq "" || $delay > $best_delay)} {
+          set best $cell
+          set best_delay $delay
+        }
+      }
+      if {$best eq "" || $shortfall < 6} {
+        break
+      }
+      delay_pin [$gate findITerm CLK] $best late_gate_delay
+      estimate_parasitics -placement
+      set arrival [mean_arrival $registers]
+    }
+    puts [format "cts: %s: %d registers from %.1f to %.1f ps at SS against the mean of %.1f ps" \
+      [$gate getName] [llength $registers] $before $arrival $mean]
+    incr late_count
+  }
+  puts "cts: $late_count gates clocked late"
+}
+
 # Legalize the tree, the repeaters and the delay cells
 detailed_placement
 check_placement -verbose

@@ -13,6 +13,11 @@ set cts_cluster_diameter 40
 # Further options of the tree builder, none in the release
 set cts_extra_options {}
 
+# Clock gates, by name pattern, whose registers are clocked late_gate_skew (ps at SS) after the
+# register mean, with delay cells at the gate's clock pin; none in the release
+set late_gates {}
+set late_gate_skew 0
+
 # Repeater chains that carry an SRAM clock pin from its tree net: the cell, its spacing in microns
 # and the delay of one repeater at the slow corner. The far SRAMs lie up to 340 um from the
 # ungated tree, and BUFx12f every 80 um takes about 60 ps per 100 um against 120 ps for BUFx4

@@ -9,5 +9,6 @@ set flow_vts {LVT RVT SLVT}
 
 # Keep the clock gates on the first threshold voltage, like the rest of the tree, so that the gated
 # branches track the free ones from SS to FF, and bar the DC clock gates, whose enable setup at SS
-# is 58 to 78 ps against 34 to 47 ps for ICGx1 to ICGx5
-set layout_dont_use {*ICGx*DC_ASAP7_75t_* ICG*_ASAP7_75t_SL ICG*_ASAP7_75t_R}
+# is 58 to 78 ps against 34 to 47 ps for ICGx1 to ICGx5. Keep the flops off SLVT too, since an SLVT
+# flop shortens the hold paths that it starts.
+set layout_dont_use {*ICGx*DC_ASAP7_75t_* ICG*_ASAP7_75t_SL ICG*_ASAP7_75t_R *DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL}

@@ -13,3 +13,10 @@ set cts_extra_options $::env(PNR_CTS_COPY_GATES)
 set macro_clock_offset {slow 80 fast 46}
 set macro_clock_tolerance {slow 6 fast 4}
 set macro_clock_lowest {slow 68 fast 41}
+
+# Clock the unit gates of the residual buffer and the command unit, and the tree builder's copies
+# of them, 25 ps late at SS: their enables come from rst_n and cmd_valid at the ports, and their
+# registers, the command port registers among them, gain on their inputs and stay within the port
+# skew (41.6 ps)
+set late_gates {^(clone_[0-9]+_)?u_cg_(residual|command)[._]u_icg$}
+set late_gate_skew 25
