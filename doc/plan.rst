@@ -1145,6 +1145,210 @@ not, so it is set for about 50 ps at FF and about 90 ps at SS, and the tree
 stage trims each macro against both corners.
 
 
+Speed grade of 833 ps
+=====================
+
+Release 1.1 is signed off at 943 ps. The 833 ps grade (1.20 GHz) is a second
+implementation of the same RTL for a faster decode core: the function is the
+same cycle for cycle at the ports, and the outline, the pins and their order,
+the macro field and the power grid are those of release 1.1, so that an
+integrator can place either grade in the same slot. clk runs at 833 ps in
+func and bist, and scan_clk at 10 ns in shift. Every other limit of this
+specification stands as it is: the external delays of the port budgets stay
+in picoseconds, and the uncertainty, derates, corners, clock slew, SLVT share
+and IR drop limits are unchanged. Two limits are shares of the period and
+therefore scale with it: the port skew (5% of the period, 41.6 ps) and the
+external delay of the test pins (40% of the period, 333 ps).
+
+``make GRADE=833 ...`` builds the grade in build/g833 from the RTL of release
+1.1 (rtl/ with the patches of eco/), with the settings of flow/grades/833/ and
+the constraints of constraints/g833/. signoff/ipred_833.toml signs it off.
+
+Starting point
+--------------
+
+The routed layout of release 1.1, timed by the sign-off at 833 ps with
+nothing else changed (runs/grade833-start.rst), misses setup at SS by
+75.8 ps (TNS -49.7 ns, 2,777 of 47,662 endpoints) in func and in bist alike,
+and meets hold (+34.5 ps at SS, +11.8 ps at FF) and setup at FF (+89.2 ps).
+2,722 of the failing endpoints are datapath (the reference builder, the
+weighting, the cross-component unit, the neighbor store). The worst single
+paths are rst_n and cmd_valid into the enables of the residual and command
+unit gates (-75.8 and -61.9 ps). No SRAM pin fails, and the thinnest SRAM
+write has 10.2 ps (u_mem_chroma_line1).
+
+Port budgets at 833 ps
+----------------------
+
+The budget of a port path is the period less its external delay and the setup
+uncertainty, divided by 1.05 for the late derate on the path inside the block.
+The external delays count from the mean clock arrival at the registers, as in
+release 1.1.
+
+=================================  ========  ===========  ===============  ================
+path                               external  budget       after derate     at 943 ps
+=================================  ========  ===========  ===============  ================
+cmd_valid, cmd_data to flop        519 ps    286 ps       272 ps           377 ps
+rst_n to flop                      519 ps    286 ps       272 ps           377 ps
+flop to cmd_ready                  519 ps    286 ps       272 ps           377 ps
+res_valid, res_data to flop        377 ps    428 ps       408 ps           512 ps
+flop to res_ready                  377 ps    428 ps       408 ps           512 ps
+flop to pix\_                      424 ps    381 ps       363 ps           468 ps
+bist\_ to or from flop             472 ps    333 ps       317 ps           422 ps
+test pins                          333 ps    472 ps       449 ps           512 ps
+=================================  ========  ===========  ===============  ================
+
+An input budget covers the port buffer, the wire and the setup of the first
+flop, and an output budget the flop's clock-to-output delay and the wire. A
+port register clocked later than the mean gains the difference on an input
+and loses it on an output. The command inputs have the least room, so their
+port registers are aimed at or after the mean, never before it: a register
+41.6 ps early, at the edge of the port skew, would leave 233 ps after derate
+against 272 ps. Hold at a port register must cover its lateness over the mean,
+its hold time and 8 ps, since the minimum external delay is 0.
+
+Clock gate enables
+------------------
+
+An enable must reach a clock gate's ENA a setup time before the edge at the
+gate's own CLK pin. That edge comes earlier than the register mean by the
+gate's delay and the tree below it. For an enable from a port the time left
+for the port buffer, the wire and the enable logic is
+
+    (833 - 519 - 28 - (mean - gate CLK arrival) - ENA setup) / 1.05
+
+In the layout of release 1.1 the residual unit's gate drives 360 clock pins
+and takes its clock 183 ps before the mean, and it is an ICGx8DC with 78 ps of
+ENA setup at SS. That leaves 24 ps, against the 92 to 101 ps that the path
+takes there (-75.8 ps). The DC gates have 58 to 78 ps of ENA setup at SS,
+ICGx1 to ICGx5 34 to 51 ps.
+
+The plan for the grade:
+
+* No DC clock gate, and every clock gate on LVT like the flops and the tree,
+  so that a gated branch tracks the free ones from SS to FF. With an SLVT gate
+  high in the tree, the command port registers of an early layout were 73 ps
+  early at SS and 33 ps late at FF.
+* The tree builder may copy clock gates by region, so that each copy drives
+  fewer registers through a shallower tree.
+* The residual and command unit gates and their copies, whose enables come
+  from rst_n and cmd_valid, are clocked 25 ps late at SS: delay cells at each
+  gate's clock pin bring the mean of its registers to 25 ps after the register
+  mean. The gate then takes its clock about 115 ps before the mean, which
+  leaves (286 - 115 - 47) / 1.05 = 118 ps for about 100 ps of buffer, logic and
+  fanout to the copies. The command port registers behind these gates then sit
+  after the mean, as the port budgets above ask, and within the port skew.
+
+For an enable from a register (the reset register, the reconstruction
+position into the reference builder's entry and group gates) the time is
+(833 - 28 - ENA setup - clock-to-output - (mean - gate CLK arrival)) / 1.05,
+about 560 ps for a gate 115 ps early, a 47 ps setup and a 55 ps flop.
+
+SRAM paths at 833 ps
+--------------------
+
+The macro view is typical only, so every macro figure is derated by 10%, and
+every result that rests on it is an estimate.
+
+==================  ==================================================================
+SRAM path           budget
+==================  ==================================================================
+read, SS            218 ps access plus 10% is 240 ps, which leaves 833 - 28 - 240 =
+                    565 ps (538 ps after the 5% derate) for the wire out of the macro
+                    band, at most one mux or adder and the flop's setup, plus the
+                    macro clock's early offset. In the layout of release 1.1 at 833 ps
+                    no read path is the worst path into any endpoint.
+write, SS           flop, BIST mux and wire to the macro pin, against a setup of
+                    55 ps and the early offset: 833 - 28 - 55 - offset, 670 ps
+                    (638 ps after derate) at 80 ps. At 90 ps the layout of release 1.1
+                    left 10.2 ps on the worst macro. This is the thinnest SRAM budget.
+write, FF           833 - 28 - 55 - 46 = 704 ps, with several hundred picoseconds to
+                    spare, since the paths are about half as long at FF.
+hold at the macro   hold of 55 ps and 8 ps of uncertainty, less the early offset at
+                    FF: 17 ps at 46 ps, 22 ps at the trim's floor of 41 ps and 26 ps
+                    at the own check's lower end of 36.8 ps, which the flop, the BIST
+                    mux and the wire must cover at FF. It does not depend on the
+                    period. Hold repair pads the macro inputs at FF where they are
+                    shorter, and each picosecond of padding there costs about two at
+                    SS on the write path, so a macro is trimmed only against its own
+                    two targets.
+==================  ==================================================================
+
+The early offset helps the reads and hold at the macro inputs, and costs the
+writes. At 833 ps the writes are the thinner side and the reads have hundreds
+of picoseconds to spare, so the grade lowers the offset at SS from about 90
+ps to about 80 ps, and the FF offset follows to about 46 ps. The tree stage
+trims each macro until it is within 6 ps of 80 ps at SS and 4 ps of 46 ps at
+FF, and no delay cell may take it below 68 ps at SS or 41 ps at FF. A macro
+whose repeater chain is long keeps a higher ratio of FF to SS offset than a
+delay cell, so such a macro can stay early at SS where the next cell would take
+its FF offset below the floor. The own clock check judges the routed offsets
+against 80 ps at SS and 46 ps at FF with its tolerance of 20% (64 to 96 ps and
+36.8 to 55.2 ps), and the record of each layout of the grade gives the write
+slack of every macro at SS and the hold at FF.
+
+Derived-tree loop, BIST and shift
+---------------------------------
+
+The derived-tree loop takes 10 cycles against its bound of 11, which the
+bench measures. Its stages hold the same logic, so the cluster of the loop's
+units under the line macros stays as it is, and each stage has 833 - 28 = 805
+ps (767 ps after derate) like any other register path. BIST runs March C- at
+the main clock, so its paths are timed at 833 ps in bist: the bist\_ ports
+have 317 ps after derate, and the paths from the BIST controls, fixed beside
+their pins, to the sixteen macros' muxes and the result flops 767 ps. The
+bench's bist run must pass 16 of 16 macros at 833 ps. Shift runs at 10 ns as
+before, with about 5.6 ns of setup slack at SS.
+
+Threshold voltages
+------------------
+
+Synthesis maps the grade at 833 ps with LVT, RVT and SLVT cells, and puts
+13,019 of 95,401 cells (13.6%) on SLVT. Layout repair may swap a cell to SLVT
+on a critical path. The clock tree, the clock gates and the flops stay off
+SLVT, since an SLVT flop shortens the hold paths that it starts and an SLVT
+gate changes the tree's ratio of FF to SS delay. The own SLVT check holds the
+share of the routed layout to 25% of the cells.
+
+Reset distribution
+------------------
+
+rst_n is registered once in reset_n_q, fixed beside the rst_n pin, which
+drives the internal reset of every unit (435 endpoints, among them the unit
+gates' enables and the BIST result flops). At 833 ps its worst path in the
+layout of release 1.1 is -30.7 ps, into the reconstruction unit's gate, with a
+register-driven enable budget of about 560 ps. Its tree is left to the repair,
+which buffers it by region, and the LVT gates without DC lower the setup at
+its ends. The port term of the two ready gates (rst_n) is an enable from a
+port, and is covered by the late gates above.
+
+Power
+-----
+
+At 1.20 GHz each macro draws 1.5 x 943 / 833 = 1.70 mW at full rate, against
+the specification's 1.5 mW, and the logic and clock power rise with the
+frequency. The sign-off judges the static IR drop at 1.5 mW a macro with the
+workload run at 833 ps, and the figure at 1.70 mW is taken by a second run
+of the power and IR checks (signoff/ipred_833_fullrate.toml).
+
+Levers by class
+---------------
+
+====================================  =========================================================
+class (worst in release 1.1 at 833)   lever in the grade
+====================================  =========================================================
+datapath (-74.0 ps, 2,722 endpoints)  synthesis at 833 ps with SLVT; repair with SLVT swaps
+rst_n, cmd_valid into the unit gates  no DC gates, LVT gates, copies by the tree builder, and
+(-75.8, -61.9 ps)                     the two unit gates and their copies clocked 25 ps late
+cmd_data into port registers          port registers behind the late gates, after the mean
+(-40.5 ps)                            and within the port skew at SS and FF
+reset_n_q fanout (-30.7 ps)           repair of its tree; LVT gates without DC
+entry and group gate enables          LVT gates without DC, copies by the tree builder
+(-36.4 ps)
+SRAM write (+10.2 ps)                 early offset at SS lowered to about 80 ps
+====================================  =========================================================
+
+
 Floorplan
 =========
 
