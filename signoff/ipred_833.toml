@@ -64,3 +64,16 @@ reason = "bits 10 to 0 are reserved in every packet type, so the command decoder
 name = "macro_stuck_bit"
 patch = "tests/faults/macro_stuck_bit.patch"
 fails = "bench:run/test=bist,seed=1"
+
+# The grade's release views, compared with the ones that make GRADE=833 views rebuilds
+[[rebuilt]]
+committed = "views/g833/ipred.lef"
+built = "build/g833/views/ipred.lef"
+
+[[rebuilt]]
+committed = "views/g833/ipred_slow.lib"
+built = "build/g833/views/ipred_slow.lib"
+
+[[rebuilt]]
+committed = "views/g833/ipred_fast.lib"
+built = "build/g833/views/ipred_fast.lib"
