@@ -206,6 +206,98 @@ conformance streams they are not confirmed against the standard.
        every dependent block takes 10 cycles.
      - dt run: every one of its 60 transitions takes 10 cycles
 
+Speed grade of 833 ps
+=====================
+
+The section on the 833 ps grade in *Mendozite-IPRED specification* was read
+against the requirements and the rest of the specification alone, by working
+its budgets through again at 833 ps. G1 and G2 were found while the grade was
+planned, and G3 to G10 by that reading. The section was then fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - G1
+     - The grade's starting figures (setup -84.7 ps, TNS -83.4 ns, 3,937 endpoints) came
+       from the hand-off views with the period changed. A full-cycle path loses exactly
+       110 ps, so from the released +34.2 ps nothing can read below -75.8 ps at sign-off,
+       and bist was not timed.
+     - minor
+     - The layout of release 1.1 timed by the sign-off at 833 ps in func and bist, at SS
+       and FF: -75.8 ps, TNS -49.7 ns, 2,777 endpoints, bist equal to func.
+     - runs/grade833-start.rst
+   * - G2
+     - The SRAM write at SS is the thinnest budget: 10.2 ps at 833 ps with the early
+       macro clock of about 90 ps, and it shrinks by every picosecond that the offset
+       grows when the offsets are trimmed again.
+     - serious
+     - The SS offset is lowered to about 80 ps and may not rise above the release's; the
+       record of each layout gives the write slack of every macro at SS.
+     - runs/grade833-signoff.rst (write slack of every macro); make GRADE=833 checks
+       (check-clock)
+   * - G3
+     - Lowering the FF offset from 50 to 46 ps raises the hold need at the macro inputs
+       from 13 to 17 ps (22 ps at the trim's floor of 41 ps), and each picosecond of hold
+       padding at FF costs about two at SS on the write path.
+     - serious
+     - Hold at the macro inputs at FF given in the section, trimmed against both targets,
+       SLVT flops barred; hold is judged at FF on every layout.
+     - sign-off hold at FF (runs/grade833-signoff.rst)
+   * - G4
+     - The corner macros, far from the ungated tree, stayed outside the trim window, and
+       the section's reason for it was wrong: a cell would not take them below the floor.
+     - serious
+     - Reason corrected: a long repeater chain keeps a higher FF-to-SS ratio than a delay
+       cell, and some corner macros cannot reach the early offset at all. The own check
+       judges every macro at SS and FF.
+     - make GRADE=833 checks (check-clock: 66.9 to 86.6 ps at SS, 37.9 to 53.0 ps at FF)
+   * - G5
+     - The port-enabled gate enables were budgeted with about 60 ps of logic, but the
+       starting layout shows 92 to 101 ps, so the margin was a quarter of what was
+       claimed, before the enable fans out to several gate copies.
+     - serious
+     - Budget taken with the measured path and the copies' fanout; the two unit gates and
+       their copies are clocked 25 ps late.
+     - sign-off setup at SS (runs/grade833-signoff.rst)
+   * - G6
+     - The port skew window of plus or minus 41.6 ps lets a command port register sit
+       41.6 ps early, leaving 233 ps after derate against 272 ps.
+     - serious
+     - The command port registers are aimed at or after the mean, behind the late gates.
+     - sign-off clocks (port skew) and setup at SS
+   * - G7
+     - Static IR drop was not rechecked at the grade's current: 1.70 mW a macro at full
+       rate, and more logic power at 1.20 GHz.
+     - serious
+     - IR judged at 1.5 mW with the workload at 833 ps, and taken at 1.70 mW a macro by a
+       second run of the power and IR checks.
+     - sign-off ir; runs/grade833-signoff.rst (1.70 mW)
+   * - G8
+     - A gate copy aimed 110 ps before the mean with no tree below it would clock its
+       registers before the mean unless its own delay were 110 ps.
+     - minor
+     - Replaced by the late gates, whose delay is trimmed against their registers' mean.
+     - sign-off clocks (port skew)
+   * - G9
+     - Figures: the 943 ps test-pin budget is 512 ps, not 513; the register-driven
+       enable budget left out the clock-to-output delay and the derate; the loop takes
+       10 cycles (bound 11); the port skew and test-pin delay scale with the period.
+     - minor
+     - Corrected in the section.
+     - 
+   * - G10
+     - No SRAM figure at FF, no loop stage budget and no BIST path figure.
+     - minor
+     - Added: write at FF 704 ps, loop stage and BIST paths 767 ps after derate, bist\_
+       ports 317 ps.
+     - sign-off setup in bist; bench bist run at 833 ps
+
 Runs passed so far
 ==================
 

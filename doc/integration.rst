@@ -42,6 +42,75 @@ Changes from release 1.0
   sha256 sums differ from 1.0 (``runs/release-1.1.rst``).
 
 
+The 833 ps grade
+================
+
+The 833 ps grade (1.20 GHz) is a second implementation of release 1.1 for a
+faster decode core. Its function is the same cycle for cycle at the ports,
+and its outline, pins, pin order, macro field and power pins are those of
+release 1.1, so it goes into the same slot: the sign-off's frozen check
+compares its ports, pins, pin order and outline with the routed layout of
+release 1.1. Everything in this guide applies to the grade unless this
+section says otherwise.
+
+``make GRADE=833 views`` builds it in ``build/g833/`` and writes its views
+into ``build/g833/views/``, with the same file names as the release's views.
+The abstract and the two timing models are committed under ``views/g833/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 34 34
+
+   * - item
+     - release 1.1
+     - 833 ps grade
+   * - clk period, func and bist
+     - 943 ps
+     - 833 ps
+   * - scan_clk, shift
+     - 10 ns
+     - 10 ns
+   * - constraints
+     - ``constraints/func.sdc``, ``bist.sdc``, ``shift.sdc``
+     - ``constraints/g833/func.sdc``, ``bist.sdc``, ``shift.sdc`` (shift is the
+       release's file)
+   * - abstract
+     - ``views/ipred.lef``
+     - ``views/g833/ipred.lef``: the same pins and outline, and the SLVT implant
+       layers among the obstructions
+   * - timing models
+     - ``views/ipred_slow.lib``, ``views/ipred_fast.lib``
+     - ``views/g833/ipred_slow.lib``, ``views/g833/ipred_fast.lib``, with the same
+       library names, so load one grade's pair in a session
+   * - netlist, SPEF, GDS, hand-off SDC
+     - ``build/flow/views/``
+     - ``build/g833/views/``; the GDS holds SLVT cells
+   * - external delays of the port budgets
+     - as in section Port budgets
+     - the same in picoseconds; the test pins in func and bist 333.2 ps (40% of
+       833 ps)
+   * - port-register skew limit
+     - 47.2 ps (5% of the period)
+     - 41.6 ps
+   * - mean insertion delay, routed (check-clock)
+     - about 334 ps at SS, 199 ps at FF
+     - 317.0 ps at SS, 188.9 ps at FF
+   * - clock tree path in the timing model, rise, smallest input slew
+     - 229 to 377 ps at SS, 135 to 236 ps at FF
+     - 219 to 354 ps at SS, 131 to 219 ps at FF
+   * - SRAM clock early offset, routed (check-clock)
+     - 76.3 to 93.4 ps at SS, 48.3 to 58.3 ps at FF
+     - 66.9 to 86.6 ps at SS, 37.9 to 53.0 ps at FF
+
+Build the decode core's tree for the grade's insertion delay: the flops that
+exchange data with the block are clocked at the arrival at the clk pin plus
+the mean insertion delay, about 317 ps at SS and 189 ps at FF. The block's
+inputs must meet the same external delays as in release 1.1 at the shorter
+period, so a neighbor has 110 ps less for its own logic on each path into
+or out of the block. The power of the grade is higher at its faster clock
+(section Power and IR drop of the grade's record, ``runs/grade833-signoff.rst``).
+
+
 Views
 =====
 

@@ -9,13 +9,18 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 # run the bench checks of the sign-off command
 ci-signoff: eco-rtl
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci$(if $(GRADE),_$(GRADE))
 
 # compare the project with the locked limits
 signoff-lock: eco-rtl
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock --out $(BUILD)/signoff/lock
 
-ci: ci-signoff ci-flow
+# the 833 ps grade's testbench runs at its own period, on the same RTL
+.PHONY: ci-grade
+ci-grade:
+	$(MAKE) --no-print-directory GRADE=833 CI_CHECKS=lock,design,bench ci-signoff
+
+ci: ci-signoff ci-grade ci-flow
 
 .PHONY: signoff
 

@@ -2,6 +2,7 @@
 """Floorplan and scan targets of a placed DEF."""
 import argparse
 import fnmatch
+import os
 import re
 import sys
 
@@ -26,9 +27,15 @@ def check(condition, text):
         failures.append(text)
 
 
-def settings():
+def settings(grade=None):
+    names = list(SETTINGS)
+    if grade:
+        folder = "flow/grades/%s" % grade
+        if not os.path.isdir(folder):
+            sys.exit("check_floorplan: no settings of grade %s in %s" % (grade, folder))
+        names += sorted(os.path.join(folder, name) for name in os.listdir(folder) if name.endswith(".tcl"))
     values = {}
-    for line in (line for name in SETTINGS for line in open(name)):
+    for line in (line for name in names for line in open(name)):
         match = re.match(r"\s*set\s+(\w+)\s+(.*?)\s*$", line)
         if match:
             values[match.group(1)] = match.group(2).strip("{}")
@@ -111,12 +118,13 @@ def main():
     parser.add_argument("target", nargs="?")
     parser.add_argument("--floorplan", help="DEF of the floorplan stage, for the starting utilization")
     parser.add_argument("--spoil", action="store_true", help="write a copy with a wrong macro orientation")
+    parser.add_argument("--grade", help="a speed grade, whose settings in flow/grades/GRADE/ follow the release's")
     args = parser.parse_args()
     if args.spoil:
         spoil(args.def_file, args.target)
         return
 
-    values = settings()
+    values = settings(args.grade)
     vts = values["flow_vts"].split()
     sizes = lef_sizes(vts)
     die, components, pins, blockages, rows, nets, routed_layers = read_def(args.def_file)
@@ -138,9 +146,17 @@ def main():
     if args.floorplan:
         start_components = read_def(args.floorplan)[1]
         start = sum(sizes[c[1]][0] * sizes[c[1]][1] for c in start_components if c[1] in sizes) / (width * height)
-        target = float(values["core_utilization"])
-        check(abs(start - target) < 0.005, "starting utilization %.1f %% at the floorplan (cells, scan flops, taps and macros), target %.0f %%"
-              % (100 * start, 100 * target))
+        if values.get("core_fixed"):
+            # A grade keeps the release's outline, so its core is given and its utilization follows
+            fixed_width, fixed_rows = (float(v) for v in values["core_fixed"].split())
+            row_height = float(values["row_height"])
+            check(abs(width - fixed_width) < 0.001 and abs(height - fixed_rows * row_height) < 0.001,
+                  "core %.3f x %.3f um as the settings fix it (%.3f um, %d rows); starting utilization %.1f %%"
+                  % (width, height, fixed_width, fixed_rows, 100 * start))
+        else:
+            target = float(values["core_utilization"])
+            check(abs(start - target) < 0.005, "starting utilization %.1f %% at the floorplan (cells, scan flops, taps and macros), target %.0f %%"
+                  % (100 * start, 100 * target))
 
     # Macros: one upright row along the north edge, in facing pairs, flush and abutting
     macro_width, macro_height = sizes[MACRO]
