@@ -284,6 +284,49 @@ the macros.
      - 
      - 0 (drc)
      - 38,949
+   * - `grade833-start <grade833-start.rst>`_, the 1.1 layout at 833 ps
+     - 1a7c77a with eco/ready_gates.patch
+     - sign-off slack of the routed 1.1 layout with the grade's configuration
+     - -75.8
+     - -49,700
+     - +11.8
+     - 
+     - 
+     - 38,949
+   * - `grade833-layouts <grade833-layouts.rst>`_ a1, synthesis at 833 ps
+     - 1a7c77a with eco/ready_gates.patch
+     - routed, ECO; sign-off slack -28.7 ps; pins not the release's
+     - -43.2
+     - 
+     - +12.1
+     - 0
+     - 0
+     - 
+   * - `grade833-layouts <grade833-layouts.rst>`_ b1, release pins
+     - 1a7c77a with eco/ready_gates.patch
+     - routed, ECO
+     - -52.2
+     - -1,197 (routed)
+     - +12.3
+     - 0
+     - 0
+     - 
+   * - `grade833-signoff <grade833-signoff.rst>`_, the grade at 22bc554
+     - 1a7c77a with eco/ready_gates.patch
+     - whole sign-off of the working build, every check but the record passed
+     - +4.6
+     - 0
+     - +7.5 (shift), +9.2 (func)
+     - 
+     - 0 (drc)
+     - 39,453
+
+``runs/signoff.csv`` holds the figures of release 1.1 (rows ``ipred``) and
+of the 833 ps grade (rows ``ipred_833``). The grade's rows were written by
+``signoff run signoff/ipred_833.toml --only
+bench,size,placement,routing,power,slack,constrained,exceptions --record``
+on the working build of the grade at 22bc554, whose layout is the one of
+``grade833-signoff``.
 
 ``runs/signoff.csv`` holds the figures of release 1.1. They were written by
 ``signoff run signoff/ipred.toml --only
