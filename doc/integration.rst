@@ -18,7 +18,8 @@ gave SIGNOFF PASS with the sign-off command's release bars
 (``runs/release-1.1.rst``, with the sha256 sums of the views). Figures that
 the ECO does not change still name the runs of release 1.0
 (``runs/release-1.0.rst`` and ``runs/signoff-65a2337.rst``). Every figure
-below names the run that gave it.
+below names the run that gave it. The 833 ps grade, a second implementation
+of release 1.1 for the same slot, is described in section The 833 ps grade.
 
 Changes from release 1.0
 ========================

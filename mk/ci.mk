@@ -15,10 +15,11 @@ ci-signoff: eco-rtl
 signoff-lock: eco-rtl
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock --out $(BUILD)/signoff/lock
 
-# the 833 ps grade's testbench runs at its own period, on the same RTL
+# the 833 ps grade's testbench runs at its own period, on the same RTL in its own build folder (FLOW_BUILD
+# is exported by the flow, so it is given here)
 .PHONY: ci-grade
 ci-grade:
-	$(MAKE) --no-print-directory GRADE=833 CI_CHECKS=lock,design,bench ci-signoff
+	$(MAKE) --no-print-directory GRADE=833 FLOW_BUILD=$(BUILD)/g833 CI_CHECKS=lock,design,bench ci-signoff
 
 ci: ci-signoff ci-grade ci-flow
 
