@@ -96,6 +96,14 @@ clock check read the routed SRAM offsets at 66.9 to 86.6 ps at SS and 37.9
 to 53.0 ps at FF, against 64 to 96 ps and 36.8 to 55.2 ps; u_mem_residual0 at
 FF is 1.1 ps inside the lower end.
 
+``make GRADE=833 views-timing`` timed the grade's hand-off views alone
+(netlist, SPEF and each mode's SDC, one session a mode and corner): no
+unconstrained endpoint and no unclocked register in any mode or corner;
+func and bist setup +0.7 ps at SS and +129.0 ps at FF, hold +34.4 ps at SS
+and +9.6 ps at FF; shift setup +5,637.3 ps at SS and +5,755.4 ps at FF, hold
++8.1 ps at FF. The hand-off session reads func setup 3.9 ps below the
+sign-off's +4.6 ps, on the hand-off SPEF.
+
 Not run here: check-xprop-netlist runs one case (smoke) without timing, and
 the BIST of the grade was simulated only by the sign-off's bench and gate
 runs.
