@@ -35,7 +35,18 @@ had passed lock, design, placement, size, grid, structure, crossings, lvs,
 macros and equiv. The make call was started again on the same build, where
 every flow stage was up to date.
 
-The second make call had not ended when this record was written.
+The second make call ran the sign-off in 71 minutes and the own checks in
+14 (85 minutes)::
+
+    signoff run signoff/ipred_833.toml -j 4 --out build/signoff/ipred_833 --release
+    SIGNOFF PASS ipred_833: 32 passed; not applicable: antenna, levels
+
+Rebuilt 3 of 3 (views/g833), frozen 4 of 4 (ports, pins, pin order and
+outline equal those of release 1.1's routed layout), record 20 of 20 and
+goals 6 of 6 (period_ns 0.833) passed, and ``make GRADE=833 checks`` passed
+7 of 7. The figures equal those of runs/grade833-signoff.rst: setup +4.6 ps
+at SS, hold +7.5 ps (shift at FF; +9.2 ps in func and bist), 95,385 cells,
+104.94 mW, IR drop 1.32 %, port skew 20.9 ps, clock slew 32.3 ps.
 
 Hand-off views
 --------------

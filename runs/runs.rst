@@ -320,6 +320,24 @@ the macros.
      - 
      - 0 (drc)
      - 39,453
+   * - `release-1.2 <release-1.2.rst>`_, release 1.1 configuration
+     - 1a7c77a with eco/ready_gates.patch
+     - whole sign-off with release bars at 39491c1, from an empty build, SIGNOFF PASS
+     - +34.2
+     - 
+     - +11.8
+     - 
+     - 0 (drc)
+     - 38,949
+   * - `release-1.2 <release-1.2.rst>`_, the 833 ps grade
+     - 1a7c77a with eco/ready_gates.patch
+     - whole sign-off with release bars at 39491c1, from an empty build, SIGNOFF PASS
+     - +4.6
+     - 
+     - +7.5
+     - 
+     - 0 (drc)
+     - 39,453
 
 ``runs/signoff.csv`` holds the figures of release 1.1 (rows ``ipred``) and
 of the 833 ps grade (rows ``ipred_833``). The grade's rows were written by
