@@ -1349,6 +1349,182 @@ SRAM write (+10.2 ps)                 early offset at SS lowered to about 80 ps
 ====================================  =========================================================
 
 
+Low-power revision
+==================
+
+The low-power revision (release 1.3) is a second implementation of release
+1.1 at 943 ps for the same slot in the decode core. The function is the same
+cycle for cycle at the ports, and the outline, the pins and their order, the
+macro field and the power grid are those of release 1.1. Every limit of this
+specification stands as it is. Its target is the total power of the
+sign-off's workload run: at most 70.0 mW, against 93.52 mW for release 1.1.
+The workload, its window, the power corner and mode, the 1.5 mW added for
+each macro, the clock, the uncertainty and the derates are those of release
+1.1.
+
+``make REVISION=lp ...`` builds the revision in build/lp from the RTL of
+release 1.1 with the patch eco/lp/macro_gates.patch, the constraints of
+release 1.1 and the settings of flow/revisions/lp/. signoff/ipred_lp.toml
+signs it off.
+
+Where the power goes
+--------------------
+
+The sign-off's power check on the routed layout of release 1.1
+(runs/power-1.1.rst) reads 93.52 mW on the workload run, whose activity covers
+9,285 cycles of clk at 943 ps (8,880 of them from the first command to the
+last beat). The macro view is typical only, so every macro figure is an
+estimate.
+
+=======================================  ======  ================================
+part                                     mW      changes with
+=======================================  ======  ================================
+macros' clock pins (1.345 pJ an edge)    45.64   the clock edges that reach them
+1.5 mW added for each macro              24.00   nothing
+macros' leakage                           2.06   nothing
+macros' other pins and read data nets     0.27   the macros' input and read toggles
+clock network                             7.28   the tree and its gates
+registers                                 8.61   the registers' clock and data
+combinational logic                       5.66   the data
+total                                    93.52
+=======================================  ======  ================================
+
+The clock network holds 0.82 mW in the repeater chains from the tree to the
+macros. Cell leakage is 0.05 mW in all, 0.04 mW of it on LVT.
+
+Each macro's Liberty view charges 1.345 pJ of internal power on every rising
+edge of clk, whatever ce_in is. Release 1.1 clocks all sixteen macros in every
+cycle from an ungated branch, so most of the block's power is spent on macros
+that are not enabled. On the workload the residual macros are enabled in 15.3
+to 16.5% of the cycles, the CCP macros in 12.5 to 15.2% and the six line
+macros in 0.15%, a mean duty of 0.095.
+
+Levers
+------
+
+==============================  ===============================================================
+lever                           expected effect on the workload run
+==============================  ===============================================================
+a clock gate for each macro     the macros' clock-pin power falls with each macro's duty, to
+                                47.9 + 45.6 x d mW in all at a mean duty d: 52.2 mW at 0.095,
+                                and at most 70.0 mW for any d up to 0.485
+clock tree of the gated         the repeater chains from the tree keep running up to each
+branches                        gate (0.82 mW), since the gate sits beside its macro to keep
+                                its output wire short; the gates add about 0.05 mW
+register gating where an        not taken: the unit gates of release 1.1 already stop each
+enable exists                   unit's registers while the unit is idle, and the macro gates
+                                alone reach the target
+RVT in place of LVT             not taken: cell leakage at TT is 0.05 mW in all, and a swap
+                                costs setup margin at SS
+holding idle macro inputs       not taken: the macros' other pins take 0.27 mW, less than the
+                                logic that would hold them
+==============================  ===============================================================
+
+The 1.5 mW added for each macro (24.0 mW) and the macros' leakage
+(2.06 mW) do not change with the design.
+
+SRAM clock gates
+----------------
+
+The SRAM wrapper holds a clock gate behind the clock gate wrapper, between the
+clock and the macro's clk pin. Its enable is the macro's ce after the BIST
+mux, so it follows ce in functional mode and bist_ce in BIST. Its test enable
+is scan_en, as at the unit gates. Its reset input is held inactive, since the
+macro has no reset and the gate need not open in reset. A cycle in which ce
+is 0 gives the macro no clock edge, and its read data hold as they do when
+ce_in is 0 with the clock running, so the wrapper's behaviour at its ports is
+unchanged. The gate's latch holds the enable while the clock is high, so a ce
+that changes in a cycle takes effect at the next rising edge, as ce_in does.
+
+The gate drives only the macro's clk pin, about 28 fF with its wire. An ICGx1
+would give about 300 ps of slew there at SS, over the macro's limit of 227 ps
+and the clock-pin limit of 60 ps at TT, so the floorplan sizes each gate to an
+ICGx5 on LVT (43 to 50 ps at TT, 51 to 56 ps of delay at SS) and fixes it in
+the logic band just below the macro's clk pin, which lies at the macro's
+south corner on the channel side.
+
+Enable budget
+~~~~~~~~~~~~~
+
+The enable must reach the gate's ENA a setup time (up to 51 ps at SS) before
+the edge at the gate's own CLK pin, which comes the macro's early offset and
+the gate's delay before the register mean, about 75 + 55 = 130 ps at SS. For
+an enable launched by a register the time left for the BIST mux, the wire and
+the ce logic is
+
+    (943 - 28 - 130 - 51 - 55) / 1.05 = 647 ps
+
+with 55 ps of clock-to-output. In release 1.1 the same paths ended at the
+macro's ce_in, whose setup is 55 ps with the derate, at an offset of about
+90 ps, and had at least 232 ps of slack at SS, so the gate takes about 25 ps
+of that. Every ce and bist_ce is a register output, so no enable of a macro comes from a
+port.
+
+Hold at the gate's ENA is met by construction: its clock comes about 70 ps
+before the register mean at FF, and the enable is launched at the mean.
+
+SRAM clock offsets behind the gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree stage takes each gate's CLK pin off the clock net before the tree is
+built, and hangs it on the ungated tree by a repeater chain, as release 1.1
+hangs the macro's own pin. The gate takes the place of the chain's last
+repeater, and adds about 20 ps to the branch. The offset is measured at the
+macro's clk pin, behind the gate, and trimmed by delay cells at the input of
+the chain's last repeater.
+
+The far macros of release 1.1 already hung from the earliest ungated nets, so
+the early offset at SS comes down from about 90 ps to about 75 ps. The ratio
+of the FF to the SS offset is 0.60 to 0.65 on the short branches near the
+root and 0.52 to 0.55 on the long ones, and a delay cell moves FF by only
+half its SS delay, so a short branch whose FF offset is high can not be
+brought down without taking its SS offset below the floor. The FF target is
+therefore 48 ps, 0.64 of the SS one. The tree stage trims each macro until it
+is within 8 ps of 75 ps at SS and 6 ps of 48 ps at FF, and no delay cell may
+take it below 66 ps at SS or 42 ps at FF. These floors lie 6 ps and 3.6 ps
+inside the lower ends of the own clock check's ranges (20% under each target:
+60 ps at SS, 38.4 ps at FF), because a cell at a repeater's input has moved
+the SS offset up to 6 ps more than its estimate. The own clock check judges
+the routed offsets against 75 ps at SS and 48 ps at FF with its tolerance of
+20% (60 to 90 ps and 38.4 to 57.6 ps).
+
+==================  ==================================================================
+SRAM path           budget at 943 ps with the gates
+==================  ==================================================================
+read, SS            218 ps access plus 10% is 240 ps, which leaves 943 - 28 - 240 =
+                    675 ps (643 ps after the 5% derate) for the wire out of the macro
+                    band, at most one mux or adder and the flop's setup, less the
+                    gate's share of the branch and plus the early offset. In release
+                    1.1 the worst read path had about 600 ps of slack.
+write, SS           flop, BIST mux and wire to the macro pin, against a setup of
+                    55 ps and the early offset: 943 - 28 - 55 - 75 = 785 ps (748 ps
+                    after derate), 15 ps more than at 90 ps.
+hold at the macro   hold of 55 ps and 8 ps of uncertainty, less the early offset at
+                    FF: 15 ps at 48 ps and 21 ps at the own check's lower end of
+                    38.4 ps, which the flop, the BIST mux and the wire must cover at
+                    FF. Hold repair pads the shorter inputs.
+==================  ==================================================================
+
+Reset, BIST and scan shift
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A reset does not open the macro gates. The macro has no reset, and in release
+1.1 a clock edge with ce_in at 0 left it unchanged, so stopping that edge
+changes nothing: in reset as at any other time, a macro sees an edge exactly
+when its ce is 1, and does then what it did in release 1.1.
+
+BIST entry and exit switch each macro's mux with its bist_mode register, and
+the gate's enable follows the mux output. The latch of the gate holds the
+enable while the clock is high, so a change of the mux in any cycle gives
+either a whole clock pulse or none to the macro, and never a short one. In
+BIST every macro sees an edge exactly in the cycles in which bist_ce is 1.
+
+In scan shift, scan_en opens every macro gate as it opens the unit gates, so
+the macros see every edge of scan_clk, as in release 1.1. Their contents are
+not kept through shift in either release. In capture, with scan_en at 0, the
+gates follow ce as in functional mode.
+
+
 Floorplan
 =========
 
