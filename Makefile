@@ -2,18 +2,29 @@
 
 BUILD ?= build
 
-# Speed grades: make GRADE=833 builds and signs off the 833 ps grade of release 1.1 in a build folder
-# of its own; without GRADE, make builds release 1.1
+# Variants of release 1.1, each in a build folder of its own: make GRADE=833 builds and signs off
+# the 833 ps grade, make REVISION=lp the low-power revision at 943 ps; without either, make builds
+# release 1.1
 GRADE ?=
-ifeq ($(GRADE),)
+REVISION ?=
+ifneq ($(GRADE),)
+ifneq ($(REVISION),)
+$(error GRADE and REVISION name two variants; give one)
+endif
+VARIANT := g$(GRADE)
+else
+VARIANT := $(REVISION)
+endif
+ifeq ($(VARIANT),)
 FLOW_BUILD ?= $(BUILD)/flow
 VIEWS_FROM ?= feco
 else
-FLOW_BUILD ?= $(BUILD)/g$(GRADE)
+FLOW_BUILD ?= $(BUILD)/$(VARIANT)
 VIEWS_FROM ?= eco
 endif
 export FLOW_GRADE := $(GRADE)
-DESIGN_JSON := design$(if $(GRADE),_$(GRADE)).json
+export FLOW_REVISION := $(REVISION)
+DESIGN_JSON := design$(if $(GRADE),_$(GRADE))$(if $(REVISION),_$(REVISION)).json
 SDC_DIR := constraints$(if $(GRADE),/g$(GRADE))
 export VIEWS_FROM
 PYTHON ?= python3

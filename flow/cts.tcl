@@ -2,7 +2,7 @@
 
 source flow/backend.tcl
 source flow/settings/cts.tcl
-grade_settings cts
+variant_settings cts
 set_thread_count $flow_threads
 open_corners place 0
 set block [ord::get_db_block]
@@ -21,19 +21,31 @@ proc is_register_clock {iterm} {
   expr {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [$master getName]] && [$master getType] ne "BLOCK"}
 }
 
-# Take the SRAM clock pins off the clock net, so that the tree builder puts no macro tree under them
+# Take the SRAM clock pins off the clock net, so that the tree builder puts no macro tree under them.
+# Where a clock gate drives a macro's clock pin, the gate's clock pin is taken off instead, and the
+# SRAM clock is hung and trimmed there but measured at the macro's pin.
 set macro_clocks {}
+set hung_pins [dict create]
+set gated_count 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $macro_master} {
     set iterm [$inst findITerm clk]
-    if {[$iterm getNet] ne [$mux_output getNet]} {
+    set hung $iterm
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        set hung [[$driver getInst] findITerm CLK]
+        incr gated_count
+      }
+    }
+    if {[$hung getNet] ne [$mux_output getNet]} {
       error "cts: [$inst getName] is not clocked from the clock mux"
     }
-    $iterm disconnect
+    $hung disconnect
     lappend macro_clocks $iterm
+    dict set hung_pins $iterm $hung
   }
 }
-puts "cts: [llength $macro_clocks] SRAM clock pins taken off the tree"
+puts "cts: [llength $macro_clocks] SRAM clock pins taken off the tree, $gated_count of them behind a gate of their own"
 
 # Free the loop cluster's cells from their region once they are placed. The tree builder keeps
 # its buffers out of a region that they are not members of, and put the cluster's tree buffers on
@@ -147,7 +159,8 @@ proc delay_pin {iterm cell name} {
 
 # Move a pin to another tree net through a chain of repeaters, one beside the net's driver, so
 # that no long wire loads the tree, one every step along the way and one beside the pin, so that
-# the pin's slew is the repeater's own; returns the repeaters
+# the pin's slew is the repeater's own; returns the repeaters. A clock gate's pin takes no repeater
+# beside it, since the gate itself drives the macro.
 proc hang_pin {iterm net driver} {
   global chain_step chain_buffer
   set dbu [[ord::get_db_block] getDefUnits]
@@ -159,9 +172,13 @@ proc hang_pin {iterm net driver} {
   $iterm connect $net
   set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
   set stages [expr {int(ceil($length / $chain_step))}]
+  set first $stages
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    set first [expr {max($stages - 1, 0)}]
+  }
   set load $iterm
   set repeaters {}
-  for {set stage $stages} {$stage >= 0} {incr stage -1} {
+  for {set stage $first} {$stage >= 0} {incr stage -1} {
     set share [expr {$stage / double(max($stages, 1))}]
     set x [expr {($x0 + $share * ($x1 - $x0)) / double($dbu)}]
     set y [expr {($y0 + $share * ($y1 - $y0)) / double($dbu)}]
@@ -181,9 +198,12 @@ proc hang_pin {iterm net driver} {
 # is within its tolerance; otherwise it takes the cell that leaves the smaller of the larger
 # relative errors, among the cells that leave neither corner's offset below its lowest, and
 # stops when no cell is better than none
-proc delay_macro_clock {iterm targets} {
+proc delay_macro_clock {iterm targets {hung ""}} {
   global delay_estimates macro_clock_offset macro_clock_tolerance macro_clock_lowest
-  set delay_input [[[driver_of [$iterm getNet]] getInst] findITerm A]
+  if {$hung eq ""} {
+    set hung $iterm
+  }
+  set delay_input [[[driver_of [$hung getNet]] getInst] findITerm A]
   estimate_parasitics -placement
   set arrival [dict create slow [slow_arrival $iterm] fast [fast_arrival $iterm]]
   for {set step 0} {$step < 8} {incr step} {
@@ -270,14 +290,19 @@ dict for {net domain} $nets {
   }
 }
 foreach iterm $macro_clocks {
+  set hung [dict get $hung_pins $iterm]
+  set gate_delay 0
+  if {$hung ne $iterm} {
+    set gate_delay [expr {$macro_gate_delay - $chain_stage_delay}]
+  }
   set best ""
   set best_distance 1e9
   set earliest ""
   set earliest_arrival 1e9
   foreach item $root_drivers {
     lassign $item net driver arrival
-    set length [distance $driver $iterm]
-    set estimate [expr {$arrival + [chain_delay $length]}]
+    set length [distance $driver $hung]
+    set estimate [expr {$arrival + [chain_delay $length] + $gate_delay}]
     if {$estimate <= $target - $tolerance && $length < $best_distance} {
       set best $net
       set best_distance $length
@@ -296,8 +321,8 @@ foreach iterm $macro_clocks {
       [[$iterm getInst] getName] [expr {$earliest_arrival - $target}]]
   }
 
-  hang_pin $iterm $best $best_driver
-  delay_macro_clock $iterm $targets
+  hang_pin $hung $best $best_driver
+  delay_macro_clock $iterm $targets $hung
   puts [format "cts: %s hangs %.0f um from the ungated tree, %.1f ps after the target at SS, %.1f ps at FF" \
     [[$iterm getInst] getName] $best_distance [expr {[slow_arrival $iterm] - $target}] \
     [expr {[fast_arrival $iterm] - [dict get $targets fast]}]]
@@ -440,7 +465,7 @@ unset_timing_derate
 estimate_parasitics -placement
 set targets [macro_targets $nets]
 foreach iterm $macro_clocks {
-  delay_macro_clock $iterm $targets
+  delay_macro_clock $iterm $targets [dict get $hung_pins $iterm]
 }
 detailed_placement
 check_placement -verbose

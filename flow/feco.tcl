@@ -2,7 +2,7 @@
 
 source flow/backend.tcl
 source flow/settings/eco.tcl
-grade_settings eco
+variant_settings eco
 set_thread_count $flow_threads
 open_corners eco 1
 set_extraction_rules_file $platform_dir/rcx_patterns.rules

@@ -58,10 +58,10 @@ for {set offset 0} {$offset < 8 && $core_rows == 0} {incr offset} {
     }
   }
 }
-# A speed grade keeps the release's outline: its settings give the core width and the row count
+# A speed grade or a revision keeps the release's outline: its settings give the core width and the row count
 if {[info exists core_fixed] && [llength $core_fixed] == 2} {
   lassign $core_fixed core_width core_rows
-  puts "floorplan: core of [format %.3f $core_width] um and $core_rows rows from the grade's settings"
+  puts "floorplan: core of [format %.3f $core_width] um and $core_rows rows from the settings"
 }
 set core_height [expr {$core_rows * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
@@ -169,8 +169,8 @@ proc abstract_pins {path} {
 
 set band_top [expr {$macro_y - $macro_halo}]
 if {[info exists pin_reference] && $pin_reference ne ""} {
-  # A speed grade takes every signal pin from the release's abstract, shape for shape, so that
-  # either grade fits the same slot
+  # A speed grade or a revision takes every signal pin from the release's abstract, shape for shape, so that
+  # either fits the same slot
   set placed 0
   foreach pin [abstract_pins $pin_reference] {
     lassign $pin name layer x0 y0 x1 y1
@@ -305,6 +305,34 @@ foreach inst [$block getInsts] {
   }
 }
 puts "floorplan: $clock_cells clock gates and clock mux cells moved to $primary_tag"
+
+# Size the clock gate of each SRAM that has one for the macro's clock pin, and fix it in the logic
+# band just below that pin, so that the gated branch is a short wire. The release has no such gate.
+set macro_gates 0
+foreach inst $macros {
+  set pin [$inst findITerm clk]
+  set gate ""
+  foreach iterm [[$pin getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate eq ""} {
+    continue
+  }
+  if {![$gate swapMaster [[ord::get_db] findMaster $macro_gate_cell]]} {
+    error "floorplan: [$gate getName] could not take $macro_gate_cell"
+  }
+  lassign [$pin getAvgXY] ok pin_x pin_y
+  set gate_width [expr {[[$gate getMaster] getWidth] / double($dbu)}]
+  set x [expr {$pin_x / double($dbu)}]
+  if {[$inst getOrient] eq "MX"} {
+    set x [expr {$x - $gate_width}]
+  }
+  fix_cell $gate $x [expr {$band_top - $row_height / 2}]
+  incr macro_gates
+}
+puts "floorplan: $macro_gates SRAM clock gates sized to $macro_gate_cell and fixed below their clock pins"
 
 # Gather the loop cluster into a region under the line macros, wide enough for its cells at the
 # cluster density; the scan flops must be in place first, since a swap drops group members

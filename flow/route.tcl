@@ -2,7 +2,7 @@
 
 source flow/backend.tcl
 source flow/settings/route.tcl
-grade_settings route
+variant_settings route
 set_thread_count $flow_threads
 open_corners cts 1
 set_extraction_rules_file $platform_dir/rcx_patterns.rules

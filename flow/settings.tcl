@@ -21,16 +21,19 @@ if {[info exists ::env(FLOW_THREADS)]} {
 # Threshold voltages: the first gives the flops, the clock tree and the taps
 set flow_vts {LVT RVT}
 
-# Speed grades: make GRADE=NNN sets FLOW_GRADE, and the files of flow/grades/NNN/ then change the
-# release's settings, base.tcl here and STAGE.tcl after each stage's own settings
-set flow_grade ""
-if {[info exists ::env(FLOW_GRADE)]} {
-  set flow_grade $::env(FLOW_GRADE)
+# Variants: make GRADE=NNN sets FLOW_GRADE and make REVISION=NAME sets FLOW_REVISION, and the files
+# of flow/grades/NNN/ or flow/revisions/NAME/ then change the release's settings, base.tcl here and
+# STAGE.tcl after each stage's own settings
+set flow_variant ""
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
+  set flow_variant flow/grades/$::env(FLOW_GRADE)
+} elseif {[info exists ::env(FLOW_REVISION)] && $::env(FLOW_REVISION) ne ""} {
+  set flow_variant flow/revisions/$::env(FLOW_REVISION)
 }
-proc grade_settings {stage} {
-  global flow_grade
-  if {$flow_grade ne "" && [file exists flow/grades/$flow_grade/$stage.tcl]} {
-    uplevel #0 [list source flow/grades/$flow_grade/$stage.tcl]
+proc variant_settings {stage} {
+  global flow_variant
+  if {$flow_variant ne "" && [file exists $flow_variant/$stage.tcl]} {
+    uplevel #0 [list source $flow_variant/$stage.tcl]
   }
 }
 
@@ -39,7 +42,7 @@ set sdc_dir constraints
 
 # Library cells that layout may not use beyond the synthesis's own bars, none in the release
 set layout_dont_use {}
-grade_settings base
+variant_settings base
 set vt_tags {LVT L RVT R SLVT SL}
 set primary_tag [dict get $vt_tags [lindex $flow_vts 0]]
 
@@ -82,5 +85,5 @@ set clock_layers M5-M7
 # Settings by stage
 foreach stage {synth floorplan pdn place} {
   source flow/settings/$stage.tcl
-  grade_settings $stage
+  variant_settings $stage
 }

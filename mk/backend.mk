@@ -22,7 +22,7 @@ finish: route
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/signoff_picture.tcl)
 
 # Layout picture of the documents, drawn from the layout that the views and the sign-off read
-LAYOUT_PICTURE := doc/images/layout$(if $(GRADE),_$(GRADE)).png
+LAYOUT_PICTURE := doc/images/layout$(if $(GRADE),_$(GRADE))$(if $(REVISION),_$(REVISION)).png
 .PHONY: layout-picture
 layout-picture: $(VIEWS_FROM)
 	PICTURE_STAGE=$(VIEWS_FROM) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/signoff_picture.tcl

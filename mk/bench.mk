@@ -1,6 +1,6 @@
 # Top-level testbench
 
-BENCH_DIR := $(BUILD)/bench
+BENCH_DIR := $(BUILD)/bench$(if $(VARIANT),_$(VARIANT))
 BENCH_BIN := $(BENCH_DIR)/obj/ipred_tb
 BENCH_THREADS ?= 4
 BENCH_TIMEOUT ?= 120

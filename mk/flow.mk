@@ -77,7 +77,7 @@ equiv-gplace: gplace
 
 # Floorplan and scan targets of the placed design
 check-floorplan: gplace
-	$(PYTHON) scripts/check_floorplan.py $(if $(GRADE),--grade $(GRADE)) --floorplan $(FLOW_BUILD)/floorplan/ipred.def $(FLOW_BUILD)/gplace/ipred.def
+	$(PYTHON) scripts/check_floorplan.py $(if $(GRADE),--grade $(GRADE))$(if $(REVISION),--revision $(REVISION)) --floorplan $(FLOW_BUILD)/floorplan/ipred.def $(FLOW_BUILD)/gplace/ipred.def
 
 # The same check must fail on a DEF with a wrong macro orientation
 check-floorplan-bad: gplace

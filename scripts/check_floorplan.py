@@ -27,12 +27,16 @@ def check(condition, text):
         failures.append(text)
 
 
-def settings(grade=None):
+def settings(grade=None, revision=None):
     names = list(SETTINGS)
+    folder = None
     if grade:
         folder = "flow/grades/%s" % grade
+    elif revision:
+        folder = "flow/revisions/%s" % revision
+    if folder:
         if not os.path.isdir(folder):
-            sys.exit("check_floorplan: no settings of grade %s in %s" % (grade, folder))
+            sys.exit("check_floorplan: no settings in %s" % folder)
         names += sorted(os.path.join(folder, name) for name in os.listdir(folder) if name.endswith(".tcl"))
     values = {}
     for line in (line for name in names for line in open(name)):
@@ -119,12 +123,13 @@ def main():
     parser.add_argument("--floorplan", help="DEF of the floorplan stage, for the starting utilization")
     parser.add_argument("--spoil", action="store_true", help="write a copy with a wrong macro orientation")
     parser.add_argument("--grade", help="a speed grade, whose settings in flow/grades/GRADE/ follow the release's")
+    parser.add_argument("--revision", help="a revision, whose settings in flow/revisions/NAME/ follow the release's")
     args = parser.parse_args()
     if args.spoil:
         spoil(args.def_file, args.target)
         return
 
-    values = settings(args.grade)
+    values = settings(args.grade, args.revision)
     vts = values["flow_vts"].split()
     sizes = lef_sizes(vts)
     die, components, pins, blockages, rows, nets, routed_layers = read_def(args.def_file)
@@ -147,7 +152,7 @@ def main():
         start_components = read_def(args.floorplan)[1]
         start = sum(sizes[c[1]][0] * sizes[c[1]][1] for c in start_components if c[1] in sizes) / (width * height)
         if values.get("core_fixed"):
-            # A grade keeps the release's outline, so its core is given and its utilization follows
+            # A grade or a revision keeps the release's outline, so its core is given and its utilization follows
             fixed_width, fixed_rows = (float(v) for v in values["core_fixed"].split())
             row_height = float(values["row_height"])
             check(abs(width - fixed_width) < 0.001 and abs(height - fixed_rows * row_height) < 0.001,

@@ -26,6 +26,10 @@ set chain_buffer BUFx12f_ASAP7_75t_$primary_tag
 set chain_step 80
 set chain_stage_delay 35
 
+# Delay of an SRAM's own clock gate driving the macro's clock pin at the slow corner, which takes the
+# place of the chain's last repeater (an ICGx5 takes 51 to 56 ps)
+set macro_gate_delay 55
+
 # Cells that delay an SRAM clock pin to its offset, with their first delay estimates at the slow
 # and the fast corner before a repeater's input (the measured delays replace them). BUFx4f is the
 # smallest step, since the FF offset tracks the SS one at 0.60 to 0.64 and a 25 ps step at SS

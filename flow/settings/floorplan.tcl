@@ -41,3 +41,7 @@ set mux_row 2
 
 # Boundary flops of the reset and BIST controls, fixed beside their pins
 set boundary_flops {reset_n_q bist_mode_q bist_start_q}
+
+# Clock gate of an SRAM, where one drives the macro's clock pin (about 28 fF with its wire): an
+# ICGx1 would give about 300 ps of slew there at SS, an ICGx5 about 50 ps at TT
+set macro_gate_cell ICGx5_ASAP7_75t_$primary_tag
