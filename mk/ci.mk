@@ -1,6 +1,6 @@
 # Continuous integration and sign-off entry points
 
-SIGNOFF_NAME := ipred$(if $(GRADE),_$(GRADE))
+SIGNOFF_NAME := ipred$(if $(GRADE),_$(GRADE))$(if $(REVISION),_$(REVISION))
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 SIGNOFF_JOBS ?= 8
 CI_CHECKS ?= lock,design,bench,coverage,mutants
@@ -9,7 +9,7 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 # run the bench checks of the sign-off command
 ci-signoff: eco-rtl
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci$(if $(GRADE),_$(GRADE))
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci$(if $(GRADE),_$(GRADE))$(if $(REVISION),_$(REVISION))
 
 # compare the project with the locked limits
 signoff-lock: eco-rtl
@@ -21,7 +21,12 @@ signoff-lock: eco-rtl
 ci-grade:
 	$(MAKE) --no-print-directory GRADE=833 FLOW_BUILD=$(BUILD)/g833 CI_CHECKS=lock,design,bench ci-signoff
 
-ci: ci-signoff ci-grade ci-flow
+# the low-power revision's testbench runs on its own RTL in its own build folder
+.PHONY: ci-revision
+ci-revision:
+	$(MAKE) --no-print-directory REVISION=lp FLOW_BUILD=$(BUILD)/lp CI_CHECKS=lock,design,bench ci-signoff
+
+ci: ci-signoff ci-grade ci-revision ci-flow
 
 .PHONY: signoff
 
