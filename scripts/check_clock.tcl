@@ -211,6 +211,11 @@ if {[llength $macro_pins]} {
   foreach item [lsort -index 1 $offsets] {
     puts [format "offset: %s: %s %.1f ps" $label [lindex $item 1] [lindex $item 0]]
   }
+
+  # Report the slew at each macro clock pin, which a gate of its own or a repeater drives
+  foreach pin [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} $macro_pins] {
+    puts [format "macro_slew: %s: %s %.1f ps" $label [get_full_name $pin] [get_property $pin slew_max]]
+  }
   lassign [lindex $offsets 0] smallest smallest_pin
   lassign [lindex $offsets end] largest largest_pin
   puts [format "check_clock: %s: %d macro clock pins, early offset %.1f ps (%s) to %.1f ps (%s)" \

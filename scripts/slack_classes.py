@@ -21,6 +21,7 @@ csv.field_size_limit(1 << 30)
 
 # Path classes, the first that matches wins: (name, test of endpoint and startpoint)
 MACRO = re.compile(r"^(u_mem_\w+?)\.u_macro/")
+MACRO_GATE = re.compile(r"^(u_mem_\w+?)\.u_cg_macro\.u_icg/ENA$")
 CLASSES = [
     ("rst_n and cmd_valid into the unit gates' enables",
      lambda e, s: re.match(r"u_cg_(residual|command)\.u_icg/ENA$", e) and not "/" in s),
@@ -34,6 +35,8 @@ CLASSES = [
      lambda e, s: MACRO.match(e)),
     ("SRAM read: from macro pins",
      lambda e, s: MACRO.match(s)),
+    ("SRAM clock gate enables",
+     lambda e, s: MACRO_GATE.match(e)),
     ("unit and entry clock gate enables",
      lambda e, s: e.endswith("/ENA")),
     ("memory BIST",
@@ -92,6 +95,21 @@ def report(out, mode, corner):
                 lines.append((low[4], name, fails, len(members), low))
         for slack, name, fails, count, low in sorted(lines)[:14 if kind == "max" else 6]:
             print(f"  {slack:+8.1f} ps  {fails:5d} of {count:6d} failing  {name}: {low[3]} -> {low[2]}")
+        gates = {}
+        inputs = {}
+        for row in chosen:
+            gate = MACRO_GATE.match(row[2])
+            if gate:
+                gates[gate.group(1)] = min(gates.get(gate.group(1), 1e9), row[4])
+            pin = MACRO.match(row[2])
+            if pin:
+                inputs[pin.group(1)] = min(inputs.get(pin.group(1), 1e9), row[4])
+        if gates:
+            print(f"  SRAM {title} slack: inputs = worst endpoint at the macro's input pins; gate = its clock gate's ENA")
+            for name in sorted(set(gates) | set(inputs)):
+                shown = [f"{side} " + (f"{table[name]:+7.1f} ps" if name in table else "    none")
+                         for side, table in (("inputs", inputs), ("gate", gates))]
+                print(f"    {name:20s} {'   '.join(shown)}")
         if kind == "max":
             macros = {}
             for row in chosen:
