@@ -298,6 +298,123 @@ planned, and G3 to G10 by that reading. The section was then fixed.
        ports 317 ps.
      - sign-off setup in bist; bench bist run at 833 ps
 
+Low-power revision
+==================
+
+The section on the low-power revision in *Mendozite-IPRED specification* was
+read against the requirements and the rest of the specification alone, by
+working its power figures, budgets and mode changes through again. P1 to P4
+were found while the revision was planned, and L1 to L10 by that reading. The
+section was then fixed. The runs named below are those of the revision's
+layout and sign-off (runs/lp-layouts.rst, runs/lp-signoff.rst) and the
+breakdown of release 1.1 (runs/power-1.1.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - P1
+     - The total at a mean macro duty d follows 47.9 + 45.6 x d mW, so a duty of 0.5
+       would miss 70.0 mW (70.7 mW).
+     - minor
+     - The duty of every macro is measured: 0.0015 to 0.165, mean 0.095.
+     - runs/power-1.1.rst (duty of every macro); sign-off goal on power_mw
+   * - P2
+     - Macro leakage (2.06 mW) leaves only about 0.3 mW on the other macro pins, so
+       holding the inputs of an idle macro is not worth its logic.
+     - minor
+     - Not a lever: the other pins take 0.27 mW in the sign-off's figures.
+     - runs/power-1.1.rst (macro power by pin group)
+   * - P3
+     - An ICGx1 driving the macro's clk pin (about 28 fF with its wire) gives 187 to
+       224 ps of slew at TT and 291 to 348 ps at SS, over the clock-pin limit of 60 ps
+       and the macro's 227 ps.
+     - minor
+     - The floorplan sizes each macro gate to an ICGx5 on LVT and fixes it below the
+       macro's clk pin.
+     - sign-off clocks (clock slew); make REVISION=lp check-clock (slew at every
+       macro clock pin)
+   * - P4
+     - An RVT swap saves almost nothing at TT (an LVT INVx1 leaks 486 pW, RVT 49 pW) and
+       spends setup margin at SS.
+     - minor
+     - Not a lever: cell leakage at TT is 0.049 mW, 0.040 mW of it on LVT.
+     - runs/power-1.1.rst (leakage by threshold voltage, logic by group)
+   * - L1
+     - The far macros already hung from the earliest ungated nets, and the gate adds
+       about 20 ps to their branch, so at the first targets (75 ps at SS and 0.57 of it at
+       FF) their FF offsets, at 0.52 to 0.55 of the SS one, would fall below the own
+       check's lower end at FF.
+     - serious
+     - The targets are set from the two kinds of branch measured in the revision's
+       layouts: 80 ps at SS and 48 ps at FF. The floors keep a trim from taking a macro
+       below either corner's range, and a macro that can meet one corner only stays
+       where it is.
+     - make REVISION=lp check-clock (offset of every macro at SS and FF); sign-off hold
+       at FF at the macro inputs
+   * - L2
+     - The gate's slew into the macro's clk pin was shown only at TT; scaled to SS it
+       may be 56 to 75 ps.
+     - serious
+     - The slew at every macro clock pin is measured at SS, TT and FF. The limits are
+       the sign-off's 60 ps at TT and the macro's 227 ps; the constraints set no
+       clock-path limit.
+     - make REVISION=lp check-clock (macro_slew lines); sign-off clocks
+   * - L3
+     - Hold at the macro inputs at the check's lower FF offset is 24.6 ps, not 21 ps,
+       and the 5% derate on the unshared clock paths adds up to about 17 ps.
+     - minor
+     - Corrected in the section.
+     - sign-off hold at FF at the macro inputs (runs/lp-signoff.rst)
+   * - L4
+     - 16 x 1.345 pJ / 0.943 ns is 22.8 mW, half of the 45.64 mW in the breakdown.
+     - minor
+     - The view charges 1.345 pJ on both edges of clk; the section says so.
+     - runs/power-1.1.rst (clk pin power, 2.853 mW a macro)
+   * - L5
+     - With the gates' 0.05 mW, 70.0 mW is reached at d = 0.4836, not 0.485.
+     - minor
+     - Corrected to 0.483.
+     - runs/power-1.1.rst (the formula's terms)
+   * - L6
+     - The gate takes more of the enable paths' slack than about 25 ps: 41 to 54 ps at
+       the targets of 80 ps (SS) that the section now sets.
+     - minor
+     - Corrected in the section.
+     - sign-off setup at SS at the 16 gates' ENA pins (runs/lp-signoff.rst)
+   * - L7
+     - The read budget subtracted the gate's delay, which the offset measured behind the
+       gate already holds.
+     - minor
+     - Corrected in the section.
+     - sign-off setup at SS on the read paths
+   * - L8
+     - No power figure for BIST, where every macro is enabled (about 93.5 mW), or for
+       shift, where every macro gate is open (about 4.3 mW on the macro clocks).
+     - minor
+     - Both figures are given in the section and the integration guide, as estimates
+       from the breakdown.
+     - none: no run measures power in BIST or shift
+   * - L9
+     - The section did not say that the power check simulates the revision's own
+       netlist, that ce_in is still driven, or which runs show the same behaviour.
+     - minor
+     - Stated in the section.
+     - sign-off power, equiv, bench and gatesim; runs/lp-signoff.rst (clock-pin toggles
+       of every macro against its duty)
+   * - L10
+     - From an unknown start the gate latches an unknown enable for up to two edges, so
+       the macro clock pin is unknown in four-state simulation.
+     - minor
+     - Stated in the section; the same held for ce_in in release 1.1, and no read data
+       are used before their word is written.
+     - make REVISION=lp check-xprop and check-xprop-netlist
+
 Runs passed so far
 ==================
 

@@ -1392,8 +1392,9 @@ total                                    93.52
 The clock network holds 0.82 mW in the repeater chains from the tree to the
 macros. Cell leakage is 0.05 mW in all, 0.04 mW of it on LVT.
 
-Each macro's Liberty view charges 1.345 pJ of internal power on every rising
-edge of clk, whatever ce_in is. Release 1.1 clocks all sixteen macros in every
+Each macro's Liberty view charges 1.345 pJ of internal power on every edge of
+clk, rising and falling, whatever ce_in is, which is 2.85 mW a macro at 943
+ps. Release 1.1 clocks all sixteen macros in every
 cycle from an ungated branch, so most of the block's power is spent on macros
 that are not enabled. On the workload the residual macros are enabled in 15.3
 to 16.5% of the cycles, the CCP macros in 12.5 to 15.2% and the six line
@@ -1407,7 +1408,8 @@ lever                           expected effect on the workload run
 ==============================  ===============================================================
 a clock gate for each macro     the macros' clock-pin power falls with each macro's duty, to
                                 47.9 + 45.6 x d mW in all at a mean duty d: 52.2 mW at 0.095,
-                                and at most 70.0 mW for any d up to 0.485
+                                and at most 70.0 mW for any d up to 0.483 with the gates' own
+                                power
 clock tree of the gated         the repeater chains from the tree keep running up to each
 branches                        gate (0.82 mW), since the gate sits beside its macro to keep
                                 its output wire short; the gates add about 0.05 mW
@@ -1448,19 +1450,20 @@ Enable budget
 
 The enable must reach the gate's ENA a setup time (up to 51 ps at SS) before
 the edge at the gate's own CLK pin, which comes the macro's early offset and
-the gate's delay before the register mean, about 75 + 55 = 130 ps at SS. For
+the gate's delay before the register mean, about 80 + 55 = 135 ps at SS. For
 an enable launched by a register the time left for the BIST mux, the wire and
 the ce logic is
 
-    (943 - 28 - 130 - 51 - 55) / 1.05 = 647 ps
+    (943 - 28 - 135 - 51 - 55) / 1.05 = 642 ps
 
 with 55 ps of clock-to-output. In release 1.1 the same paths ended at the
 macro's ce_in, whose setup is 55 ps with the derate, at an offset of about
-90 ps, and had at least 232 ps of slack at SS, so the gate takes about 25 ps
-of that. Every ce and bist_ce is a register output, so no enable of a macro comes from a
+90 ps, and had at least 232 ps of slack at SS. The enable must now arrive by
+943 - 28 - 135 - 51 = 729 ps against 770 ps there, or by 716 ps for the
+earliest macro (93 ps), so the gate takes 41 to 54 ps of that slack. Every ce and bist_ce is a register output, so no enable of a macro comes from a
 port.
 
-Hold at the gate's ENA is met by construction: its clock comes about 70 ps
+Hold at the gate's ENA is met by construction: its clock comes about 75 ps
 before the register mean at FF, and the enable is launched at the mean.
 
 SRAM clock offsets behind the gates
@@ -1473,36 +1476,47 @@ repeater, and adds about 20 ps to the branch. The offset is measured at the
 macro's clk pin, behind the gate, and trimmed by delay cells at the input of
 the chain's last repeater.
 
-The far macros of release 1.1 already hung from the earliest ungated nets, so
-the early offset at SS comes down from about 90 ps to about 75 ps. The ratio
-of the FF to the SS offset is 0.60 to 0.65 on the short branches near the
-root and 0.52 to 0.55 on the long ones, and a delay cell moves FF by only
-half its SS delay, so a short branch whose FF offset is high can not be
-brought down without taking its SS offset below the floor. The FF target is
-therefore 48 ps, 0.64 of the SS one. The tree stage trims each macro until it
-is within 8 ps of 75 ps at SS and 6 ps of 48 ps at FF, and no delay cell may
-take it below 66 ps at SS or 42 ps at FF. These floors lie 6 ps and 3.6 ps
-inside the lower ends of the own clock check's ranges (20% under each target:
-60 ps at SS, 38.4 ps at FF), because a cell at a repeater's input has moved
-the SS offset up to 6 ps more than its estimate. The own clock check judges
-the routed offsets against 75 ps at SS and 48 ps at FF with its tolerance of
-20% (60 to 90 ps and 38.4 to 57.6 ps).
+The far macros of release 1.1 already hung from the earliest ungated nets,
+and the gate adds about 20 ps to every branch. The two kinds of branch keep
+different shares of their SS offset at FF: about 0.51 on the long chains to
+the far macros and 0.62 to 0.69 on the short branches near the root, while a
+delay cell moves FF by about half its SS delay. In the third layout of the
+revision (runs/lp-layouts.rst) the far macros therefore stayed at 88 to 93 ps
+at SS with 44 to 47 ps at FF, since any further cell would have taken their FF
+offset below its floor, and the near ones came to 68 to 80 ps at SS with up to
+55 ps at FF. The targets lie between the two kinds: 80 ps at SS and 48 ps at
+FF. The tree stage trims each macro until it is within 8 ps of 80 ps at SS and
+6 ps of 48 ps at FF, and no delay cell may take it below 70 ps at SS or 42 ps
+at FF. These floors lie 6 ps and 3.6 ps inside the lower ends of the own clock
+check's ranges (20% under each target: 64 ps at SS, 38.4 ps at FF), because a
+cell at a repeater's input has moved the SS offset up to 6 ps more than its
+estimate. A macro that can meet only one
+corner's window stays where the next cell would take either corner below its
+floor. The own clock check judges the routed offsets against 80 ps at SS and
+48 ps at FF with its tolerance of 20% (64 to 96 ps and 38.4 to 57.6 ps), and
+reports the slew at every macro clock pin at SS, TT and FF. The constraints
+set no clock-path slew limit, so the limit on that slew is the sign-off's
+60 ps at TT, and the macro's own 227 ps at every corner.
 
 ==================  ==================================================================
 SRAM path           budget at 943 ps with the gates
 ==================  ==================================================================
 read, SS            218 ps access plus 10% is 240 ps, which leaves 943 - 28 - 240 =
                     675 ps (643 ps after the 5% derate) for the wire out of the macro
-                    band, at most one mux or adder and the flop's setup, less the
-                    gate's share of the branch and plus the early offset. In release
-                    1.1 the worst read path had about 600 ps of slack.
+                    band, at most one mux or adder and the flop's setup, plus the
+                    early offset, which is measured behind the gate and so holds its
+                    delay. In release 1.1 the worst read path had about 600 ps of
+                    slack.
 write, SS           flop, BIST mux and wire to the macro pin, against a setup of
-                    55 ps and the early offset: 943 - 28 - 55 - 75 = 785 ps (748 ps
-                    after derate), 15 ps more than at 90 ps.
+                    55 ps and the early offset: 943 - 28 - 55 - 80 = 780 ps (743 ps
+                    after derate), 10 ps more than at 90 ps.
 hold at the macro   hold of 55 ps and 8 ps of uncertainty, less the early offset at
-                    FF: 15 ps at 48 ps and 21 ps at the own check's lower end of
+                    FF: 15 ps at 48 ps and 24.6 ps at the own check's lower end of
                     38.4 ps, which the flop, the BIST mux and the wire must cover at
-                    FF. Hold repair pads the shorter inputs.
+                    FF, plus the 5% derate on the clock paths that the launching
+                    register and the macro branch do not share, up to about 17 ps
+                    for a branch that leaves the tree at its first nets. Hold repair
+                    pads the shorter inputs.
 ==================  ==================================================================
 
 Reset, BIST and scan shift
@@ -1511,7 +1525,12 @@ Reset, BIST and scan shift
 A reset does not open the macro gates. The macro has no reset, and in release
 1.1 a clock edge with ce_in at 0 left it unchanged, so stopping that edge
 changes nothing: in reset as at any other time, a macro sees an edge exactly
-when its ce is 1, and does then what it did in release 1.1.
+when its ce is 1, and does then what it did in release 1.1. From an unknown
+start, the ce registers are cleared one edge after the internal reset is
+known, so in a four-state simulation the gate latches an unknown enable for
+up to two edges and the macro's clock pin is unknown there, as ce_in was in
+release 1.1. No read data are used before the word is written, so no output
+that the interface fixes after reset depends on them.
 
 BIST entry and exit switch each macro's mux with its bist_mode register, and
 the gate's enable follows the mux output. The latch of the gate holds the
@@ -1524,6 +1543,29 @@ the macros see every edge of scan_clk, as in release 1.1. Their contents are
 not kept through shift in either release. In capture, with scan_en at 0, the
 gates follow ce as in functional mode.
 
+
+Power in other modes
+~~~~~~~~~~~~~~~~~~~~
+
+The figure of 70.0 mW is that of the workload run. In BIST every macro is
+enabled in every cycle of a March element, so its duty is about 1 and the
+block draws about as much as release 1.1, about 93.5 mW with the BIST logic.
+In scan shift every macro gate is open and the macros see every edge of
+scan_clk, about 16 x 2.69 pJ x 100 MHz = 4.3 mW for their clock pins. These
+two figures are estimates from the breakdown of release 1.1 and no run
+measures them.
+
+Checks of the revision
+~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's power check simulates the workload on the revision's own
+routed netlist, so the gated clock nets carry their own activity, and the
+record of the revision gives each macro's clock-pin toggles against its
+duty. ce_in is still driven by ce after the BIST mux. The sign-off's
+equivalence check compares the revision's netlist with the patched RTL, and
+its bench runs every case of the testbench on that RTL and on the routed
+netlist, BIST among them. The own four-state run covers the reset from an
+unknown start on the RTL and the routed netlist.
 
 Floorplan
 =========
