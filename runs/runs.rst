@@ -338,9 +338,57 @@ the macros.
      - 
      - 0 (drc)
      - 39,453
+   * - `power-1.1 <power-1.1.rst>`_, power breakdown of release 1.1
+     - 1a7c77a with eco/ready_gates.patch
+     - sign-off power check alone on the routed layout of 1.1: 93.52 mW
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `lp-layouts <lp-layouts.rst>`_ a2, offsets 75 / 43 ps
+     - 1a7c77a with eco/ready_gates.patch and eco/lp/macro_gates.patch
+     - routed, ECO; 51.78 mW at the sign-off's power check; own clock check missed
+     - +10.9
+     - 0
+     - +10.1
+     - 
+     - 0
+     - 
+   * - `lp-layouts <lp-layouts.rst>`_ a3, offsets 75 / 48 ps
+     - 1a7c77a with eco/ready_gates.patch and eco/lp/macro_gates.patch
+     - routed, ECO; own clock check missed at SS
+     - +2.7
+     - 0
+     - +10.2
+     - 
+     - 0
+     - 
+   * - `lp-layouts <lp-layouts.rst>`_ a4, offsets 80 / 48 ps
+     - 1a7c77a with eco/ready_gates.patch and eco/lp/macro_gates.patch
+     - routed, ECO (placed -51.0 ps, TNS -314 ps)
+     - +12.3
+     - 0
+     - +10.1
+     - 
+     - 0
+     - 
+   * - `lp-signoff <lp-signoff.rst>`_, the revision at 75269e9
+     - 1a7c77a with eco/ready_gates.patch and eco/lp/macro_gates.patch
+     - whole sign-off of the working build with --record, SIGNOFF PASS, 51.67 mW
+     - +18.5
+     - 0
+     - +8.3
+     - 
+     - 0 (drc)
+     - 38,698
 
-``runs/signoff.csv`` holds the figures of release 1.1 (rows ``ipred``) and
-of the 833 ps grade (rows ``ipred_833``). The grade's rows were written by
+``runs/signoff.csv`` holds the figures of release 1.1 (rows ``ipred``), of
+the 833 ps grade (rows ``ipred_833``) and of the low-power revision (rows
+``ipred_lp``, written by ``make REVISION=lp signoff SIGNOFF_ARGS=--record``
+on the working build at 75269e9, whose layout is the one of
+``lp-signoff``). The grade's rows were written by
 ``signoff run signoff/ipred_833.toml --only
 bench,size,placement,routing,power,slack,constrained,exceptions --record``
 on the working build of the grade at 22bc554, whose layout is the one of
