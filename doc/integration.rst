@@ -18,8 +18,9 @@ gave SIGNOFF PASS with the sign-off command's release bars
 (``runs/release-1.1.rst``, with the sha256 sums of the views). Figures that
 the ECO does not change still name the runs of release 1.0
 (``runs/release-1.0.rst`` and ``runs/signoff-65a2337.rst``). Every figure
-below names the run that gave it. The 833 ps grade, a second implementation
-of release 1.1 for the same slot, is described in section The 833 ps grade.
+below names the run that gave it. The 833 ps grade and the low-power
+revision, two more implementations of release 1.1 for the same slot, are
+described in sections The 833 ps grade and The low-power revision.
 
 Changes from release 1.0
 ========================
@@ -110,6 +111,70 @@ inputs must meet the same external delays as in release 1.1 at the shorter
 period, so a neighbor has 110 ps less for its own logic on each path into
 or out of the block. The power of the grade is higher at its faster clock
 (section Power and IR drop of the grade's record, ``runs/grade833-signoff.rst``).
+
+
+The low-power revision
+======================
+
+The low-power revision (release 1.3) is a second implementation of release
+1.1 at 943 ps for the same slot. Its function is the same cycle for cycle at
+the ports, and its outline, pins, pin order, macro field and power pins are
+those of release 1.1: the sign-off's frozen check compares its ports, pins,
+pin order and outline with the routed layout of release 1.1. Each SRAM has a
+clock gate of its own in its wrapper, so a macro is clocked only in the
+cycles in which it is enabled. Everything in this guide applies to the
+revision unless this section says otherwise.
+
+``make REVISION=lp views`` builds it in ``build/lp/`` and writes its views
+into ``build/lp/views/``, with the same file names as the release's views.
+The abstract and the two timing models are committed under ``views/lp/``.
+The constraints are those of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 34 34
+
+   * - item
+     - release 1.1
+     - low-power revision
+   * - power on the workload run (sign-off, estimate)
+     - 93.5 mW (``runs/power-1.1.rst``)
+     - 51.7 mW (``runs/lp-signoff.rst``)
+   * - power in BIST and in scan shift (estimate, not measured)
+     - about 93.5 mW in BIST
+     - about 93.5 mW in BIST, where every macro is enabled; about 4.3 mW on the
+       macro clocks in shift
+   * - clk period, scan_clk period, constraints
+     - 943 ps, 10 ns, ``constraints/func.sdc``, ``bist.sdc``, ``shift.sdc``
+     - the same
+   * - abstract
+     - ``views/ipred.lef``
+     - ``views/lp/ipred.lef``: the same pins and outline
+   * - timing models
+     - ``views/ipred_slow.lib``, ``views/ipred_fast.lib``
+     - ``views/lp/ipred_slow.lib``, ``views/lp/ipred_fast.lib``, with the same
+       library names, so load one implementation's pair in a session
+   * - netlist, SPEF, GDS, hand-off SDC
+     - ``build/flow/views/``
+     - ``build/lp/views/``; the netlist holds sixteen more clock gates
+       (``u_mem_*.u_cg_macro``)
+   * - mean insertion delay, routed (check-clock)
+     - about 334 ps at SS, 199 ps at FF
+     - 336.3 ps at SS, 200.2 ps at FF
+   * - SRAM clock early offset, routed (check-clock)
+     - 76.3 to 93.4 ps at SS, 48.3 to 58.3 ps at FF
+     - 70.9 to 91.6 ps at SS, 45.9 to 57.2 ps at FF, measured behind the gates
+   * - static IR drop with 1.5 mW a macro
+     - 1.22 % (release run)
+     - 0.75 % (``runs/lp-signoff.rst``)
+
+The timing models differ from those of release 1.1 because the layout is
+new, not because the boundary changed: the external delays, the port budgets
+and the clock structure at the pins are the same. Build the decode core's
+tree for the revision's insertion delay as for release 1.1. The power figure
+is that of the sign-off's workload run, an intra region with residuals
+offered every cycle, where the macros are enabled in 9.5% of the cycles on
+average. A stream that uses the line buffers more, or BIST, draws more.
 
 
 Views
@@ -655,6 +720,10 @@ If the decode core's limit of 3% counts from its supply bumps, the two levels
 must share it out, and on the run above your grid may drop at most 1.82% on
 VDD and 1.78% on VSS up to the block's pins. The specification does not set
 that split yet.
+
+The low-power revision has the same grid and pins, and draws 51.7 mW on the
+same workload with a drop of 0.75% (``runs/lp-signoff.rst``), which leaves
+your grid more of the 3% if you place the revision.
 
 
 Estimates from the typical-only macro view
