@@ -105,6 +105,24 @@ limit of 227 ps and the sign-off's 60 ps at TT. The enables have at least
 neighbor store. At FF every write has over 460 ps and every read over 460
 ps.
 
+Hand-off views timed alone
+--------------------------
+
+``make REVISION=lp views-timing`` timed each mode's hand-off constraints with
+the revision's hand-off netlist and SPEF, one corner a session:
+
+=====  ==========================  ==========================
+mode   slow                        fast
+=====  ==========================  ==========================
+func   setup +12.3 ps, hold +32.7  setup +180.8, hold +10.1
+bist   setup +12.3 ps, hold +32.7  setup +180.8, hold +10.1
+shift  setup +5,501.8, hold +32.7  setup +5,745.6, hold +10.1
+=====  ==========================  ==========================
+
+Figures in ps. No mode has an unconstrained endpoint or an unclocked register
+pin. The hand-off session reads func setup 6.2 ps below the sign-off, as the
+flow's own timing does.
+
 Other figures
 -------------
 
