@@ -383,6 +383,15 @@ the macros.
      - 
      - 0 (drc)
      - 38,698
+   * - `release-1.3 <release-1.3.rst>`_, the low-power revision
+     - 1a7c77a with eco/ready_gates.patch and eco/lp/macro_gates.patch
+     - whole sign-off with release bars at 74a963d, from an empty build, SIGNOFF PASS
+     - +18.5
+     - 0
+     - +8.3
+     - 
+     - 0 (drc)
+     - 38,698
 
 ``runs/signoff.csv`` holds the figures of release 1.1 (rows ``ipred``), of
 the 833 ps grade (rows ``ipred_833``) and of the low-power revision (rows
