@@ -1481,10 +1481,10 @@ and the gate adds about 20 ps to every branch. The two kinds of branch keep
 different shares of their SS offset at FF: about 0.51 on the long chains to
 the far macros and 0.62 to 0.69 on the short branches near the root, while a
 delay cell moves FF by about half its SS delay. In the third layout of the
-revision (runs/lp-layouts.rst) the far macros therefore stayed at 88 to 93 ps
-at SS with 44 to 47 ps at FF, since any further cell would have taken their FF
-offset below its floor, and the near ones came to 68 to 80 ps at SS with up to
-55 ps at FF. The targets lie between the two kinds: 80 ps at SS and 48 ps at
+revision (runs/lp-layouts.rst) three far macros (u_mem_residual1, u_mem_ccp2
+and u_mem_ccp3) therefore stayed at 88 to 93 ps at SS with 44 to 47 ps at FF,
+since any further cell would have taken their FF offset below its floor, and
+the near ones came to 68 to 80 ps at SS with up to 55 ps at FF. The targets lie between the two kinds: 80 ps at SS and 48 ps at
 FF. The tree stage trims each macro until it is within 8 ps of 80 ps at SS and
 6 ps of 48 ps at FF, and no delay cell may take it below 70 ps at SS or 42 ps
 at FF. These floors lie 6 ps and 3.6 ps inside the lower ends of the own clock
