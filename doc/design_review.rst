@@ -432,3 +432,9 @@ mode at SS, TT and FF, hold at the macro inputs, IR drop, DRC and LVS
 (runs/signoff-65a2337.rst), and every own check after it, the scan shift
 simulation through the 16 chains of its netlist and the SRAM clock offsets
 at SS and FF among them. R7 to R10 are covered by these runs.
+
+The low-power revision (commit 74a963d) passed every check of the whole
+sign-off with the release bars and every own check, the clock check's SRAM
+offsets behind the gates and the slew at each macro clock pin among them
+(runs/release-1.3.rst, runs/lp-signoff.rst). L1 to L3, L6, L9 and L10 are
+covered by these runs.
