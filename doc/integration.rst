@@ -116,7 +116,7 @@ or out of the block. The power of the grade is higher at its faster clock
 The low-power revision
 ======================
 
-The low-power revision (release 1.3) is a second implementation of release
+The low-power revision (release 1.3) is another implementation of release
 1.1 at 943 ps for the same slot. Its function is the same cycle for cycle at
 the ports, and its outline, pins, pin order, macro field and power pins are
 those of release 1.1: the sign-off's frozen check compares its ports, pins,

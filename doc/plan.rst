@@ -1352,7 +1352,7 @@ SRAM write (+10.2 ps)                 early offset at SS lowered to about 80 ps
 Low-power revision
 ==================
 
-The low-power revision (release 1.3) is a second implementation of release
+The low-power revision (release 1.3) is another implementation of release
 1.1 at 943 ps for the same slot in the decode core. The function is the same
 cycle for cycle at the ports, and the outline, the pins and their order, the
 macro field and the power grid are those of release 1.1. Every limit of this
