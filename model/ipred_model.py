@@ -430,8 +430,8 @@ def plane_parameters(ref):
                  for j in range(-1, height))
     shift_w = PLANE_SHIFT[lw - 2]
     shift_h = PLANE_SHIFT[lh - 2]
-    b = (grad_h * PLANE_MUL[lw - 2] + (1 << (shift_w - 1))) >> shift_w
-    c = (grad_v * PLANE_MUL[lh - 2] + (1 << (shift_h - 1))) >> shift_h
+    b = ((grad_h << 5) * PLANE_MUL[lw - 2] + (1 << (shift_w - 1))) >> shift_w
+    c = ((grad_v << 5) * PLANE_MUL[lh - 2] + (1 << (shift_h - 1))) >> shift_h
     a = (ref.left[height - 1] + ref.top[width - 1]) << 4
     return a, b, c
 
