@@ -17,7 +17,7 @@ VARIANT := $(REVISION)
 endif
 ifeq ($(VARIANT),)
 FLOW_BUILD ?= $(BUILD)/flow
-VIEWS_FROM ?= feco
+VIEWS_FROM ?= eco
 else
 FLOW_BUILD ?= $(BUILD)/$(VARIANT)
 VIEWS_FROM ?= eco
@@ -30,7 +30,7 @@ export VIEWS_FROM
 PYTHON ?= python3
 export TMPDIR ?= /tmp
 
-# Release 1.1 is built from the RTL of release 1.0 in rtl/ with the patches of eco/ applied to a copy
+# Every implementation is built from the RTL of release 1.0 in rtl/ with the patches of eco/ applied to a copy
 RELEASED_RTL_LIST := rtl/files.f
 ECO_RTL_DIR := $(FLOW_BUILD)/eco_rtl
 ECO_RTL_LIST := $(ECO_RTL_DIR)/files.f

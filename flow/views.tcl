@@ -26,8 +26,8 @@ proc stamp_view {path open close text} {
 foreach lib [liberty_files [dict get {slow SS fast FF} $corner] $flow_vts] {
   read_liberty $lib
 }
-# The layout of the views: the functional ECO's for the release, another stage's for a grade
-set views_from feco
+# The layout of the views, after the scripted ECO unless another stage is named
+set views_from eco
 if {[info exists ::env(VIEWS_FROM)]} {
   set views_from $::env(VIEWS_FROM)
 }

@@ -9,9 +9,9 @@ KIT_VERILOG := $(PLATFORM_DIR)/verilog/stdcell
 KIT_LEF := $(PLATFORM_DIR)/lef
 
 # Latest layout stage first; the chains exist from global placement on
-LAYOUT_STAGES ?= feco eco final route cts place gplace pdn floorplan
-STITCHED_STAGES ?= feco eco final route cts place gplace
-ROUTED_STAGES ?= feco eco final route
+LAYOUT_STAGES ?= eco final route cts place gplace pdn floorplan
+STITCHED_STAGES ?= eco final route cts place gplace
+ROUTED_STAGES ?= eco final route
 latest = $(firstword $(foreach stage,$(1),$(wildcard $(FLOW_BUILD)/$(stage)/$(2))) $(FLOW_BUILD)/$(lastword $(1))/$(2))
 SCAN_NETLIST ?= $(call latest,$(STITCHED_STAGES),ipred.v)
 LAYOUT_DEF ?= $(call latest,$(LAYOUT_STAGES),ipred.def)
@@ -144,11 +144,15 @@ check-xprop-netlist: $(CELL_MODELS)
 	@echo "check-xprop-netlist: $(ROUTED_NETLIST), case $(XCHECK_CASE), log in $(CHECKS_BUILD)/xcheck/netlist.log"
 	@$(call xcheck_sim,$(CHECKS_BUILD)/xcheck/netlist.log,$(XCHECK_NETLIST_SOURCES) $(ROUTED_NETLIST),)
 
-# Bad input: the routed netlist of release 1.0, whose readies are unknown in the cycle after the
+# Bad input: the synthesized netlist of release 1.0, whose readies are unknown in the cycle after the
 # first reset edge
-RELEASED_NETLIST ?= $(BUILD)/flow/eco/ipred.v
-check-xprop-netlist-bad: $(CELL_MODELS)
-	$(call need_file,$(RELEASED_NETLIST),the release 1.0 layout comes from make eco without GRADE or REVISION)
+RELEASED_NETLIST ?= $(BUILD)/release10/synth/ipred.v
+.PHONY: release10-netlist
+release10-netlist:
+	$(MAKE) --no-print-directory GRADE= REVISION= FLOW_BUILD=$(BUILD)/release10 RTL_LIST=$(RELEASED_RTL_LIST) synth
+
+check-xprop-netlist-bad: $(CELL_MODELS) release10-netlist
+	$(call need_file,$(RELEASED_NETLIST),the release 1.0 netlist comes from make release10-netlist)
 	@mkdir -p $(CHECKS_BUILD)/xcheck
 	$(call expect_fail,reset X check of the release 1.0 netlist,$(call xcheck_sim,$(CHECKS_BUILD)/xcheck/netlist_bad.log,$(XCHECK_NETLIST_SOURCES) $(RELEASED_NETLIST),),$(CHECKS_BUILD)/xcheck/netlist_bad_check.log,cmd_ready x. res_ready x unknown)
 

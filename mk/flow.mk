@@ -2,9 +2,8 @@
 
 FLOW_BUILD ?= $(BUILD)/flow
 FLOW_THREADS ?= 8
-RTL_LIST ?= rtl/files.f
 RTL_FILES = $(shell grep -v -e '^\s*$$' -e '^\s*\#' -e '^\s*//' $(RTL_LIST))
-FLOW_COMMON = flow/settings.tcl tools/tools.mk $(wildcard constraints/*.sdc)
+FLOW_COMMON = flow/settings.tcl tools/tools.mk $(wildcard constraints/*.sdc) views/ipred.lef
 LAYOUT_COMMON = $(FLOW_COMMON) flow/open.tcl
 export FLOW_BUILD FLOW_THREADS
 

@@ -19,7 +19,7 @@ synth: eco-rtl
 # The routed layout of release 1.1, which the grade's [frozen] table starts from
 .PHONY: release-layout
 release-layout:
-	$(MAKE) --no-print-directory GRADE= FLOW_BUILD=$(BUILD)/flow VIEWS_FROM=feco feco
+	$(MAKE) --no-print-directory GRADE= FLOW_BUILD=$(BUILD)/flow VIEWS_FROM=eco eco
 
 signoff signoff-slack signoff-full: release-layout
 endif

@@ -28,7 +28,7 @@ synth: eco-rtl
 # and the revision's routed layout, which the compact derivative's starts from
 .PHONY: release-layout revision-layout
 release-layout:
-	$(MAKE) --no-print-directory REVISION= FLOW_BUILD=$(BUILD)/flow VIEWS_FROM=feco feco
+	$(MAKE) --no-print-directory REVISION= FLOW_BUILD=$(BUILD)/flow VIEWS_FROM=eco eco
 revision-layout:
 	$(MAKE) --no-print-directory REVISION=lp FLOW_BUILD=$(BUILD)/lp VIEWS_FROM=eco eco
 

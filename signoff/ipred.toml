@@ -3,21 +3,9 @@ include = "signoff/ipred.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/eco_synth/ipred.v"
-def = "build/flow/feco/ipred.def"
-gds = "build/flow/feco/ipred.gds"
-
-# Release 1.1 is a functional ECO on the routed layout of release 1.0, which make rebuilds
-[frozen]
-start = "build/flow/eco/ipred.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = [
-  # Enable logic of u_cg_command.u_icg in release 1.0, replaced by the resynthesized cone
-  "_27435_", "_31386_", "_35096_", "_35099_",
-  # Enable logic of u_cg_residual.u_icg in release 1.0, replaced by the resynthesized cone
-  "_25699_", "_26079_", "_29422_", "_33587_", "_33812_", "load_slew16120", "remap28143", "remap28144", "remap29003",
-]
-reason = "the ECO opens the two ready registers' clock gates on rst_n as well; the cells listed are the old enable logic of those two gates, which the ECO's cones replace and the sweep removes, and the ECO adds only new cells (feco_cell_* and the repair's buffers) on the new cones"
+synth = "build/flow/synth/ipred.v"
+def = "build/flow/eco/ipred.def"
+gds = "build/flow/eco/ipred.gds"
 
 # Modes
 [[mode]]

@@ -13,7 +13,7 @@ gds = "$layout/ipred.gds"
 
 # A drop-in for release 1.1: same outline, ports, pins and pin order as the routed layout of release 1.1
 [frozen]
-start = "build/flow/feco/ipred.def"
+start = "build/flow/eco/ipred.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the grade is a second implementation of release 1.1 for the same slot in the decode core: only its cells and wires may differ, never its outline or its pins"
 

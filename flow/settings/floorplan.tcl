@@ -6,6 +6,13 @@ set core_aspect 0.5
 set core_margin 2.7
 set row_height 0.27
 
+# The outline fixed at RTL freeze, which 56% gave for release 1.0: core 364.176 um wide in 674
+# rows of 0.27 um
+set core_fixed {364.176 674}
+
+# Every signal pin where the abstract of release 1.1 has it
+set pin_reference views/ipred.lef
+
 # Macro band along the north edge, west to east, in facing pairs
 set macro_order {u_mem_residual u_mem_luma_line u_mem_chroma_line u_mem_ccp}
 set macro_halo 1.0
