@@ -107,7 +107,10 @@ check-constraints: gplace
 	  if [ $$status -ne 0 ]; then echo "check-constraints: $$mode FAILED, see $(FLOW_BUILD)/gplace/check_$$mode.log"; exit 1; fi; \
 	done
 
-# The same check must fail on constraints that name a port the design lacks
+# The same check must fail on constraints that name a port the design lacks, and on shift
+# constraints that leave scan_out[3] without an output delay (copies of the shift files)
+SHIFT_BAD = $(FLOW_BUILD)/check_bad/shift
+SHIFT_SOURCES = $(addprefix constraints/,$(shell sed -n 's/^source $$constraints\///p' constraints/shift.sdc))
 check-constraints-bad: gplace
 	@mkdir -p $(FLOW_BUILD)/check_bad
 	@printf 'source constraints/func.sdc\nset_input_delay 10 -clock clk [get_ports cmd_missing]\n' > $(FLOW_BUILD)/check_bad/func.sdc
@@ -117,6 +120,23 @@ check-constraints-bad: gplace
 	else \
 	  grep '^check_constraints:' $(FLOW_BUILD)/check_bad/constraints.log; \
 	  echo "check-constraints-bad: the check failed the bad constraints, as it must"; \
+	fi
+	@rm -rf $(SHIFT_BAD) && mkdir -p $(SHIFT_BAD)
+	@cp constraints/shift.sdc $(filter-out constraints/shift_interfaces.sdc,$(SHIFT_SOURCES)) $(SHIFT_BAD)/
+	@sed 's/^set shift_out .*/&\nset shift_out [lsearch -all -inline -not -exact $$shift_out [get_ports {scan_out[3]}]]/' \
+	  constraints/shift_interfaces.sdc > $(SHIFT_BAD)/shift_interfaces.sdc
+	@grep -q 'scan_out\[3\]' $(SHIFT_BAD)/shift_interfaces.sdc || \
+	  { echo "check-constraints-bad: no shift output list in constraints/shift_interfaces.sdc to cut"; exit 1; }
+	@if CHECK_MODE=shift CHECK_SDC=$(SHIFT_BAD)/shift.sdc CHECK_DEF=$(FLOW_BUILD)/gplace/ipred.def \
+	    $(OPENROAD) -no_init -exit scripts/check_constraints.tcl > $(SHIFT_BAD)/constraints.log 2>&1; then \
+	  echo "check-constraints-bad: the check passed shift constraints without an output delay on scan_out[3]"; exit 1; \
+	elif ! grep -q '^check_constraints: FAIL shift: 1 unconstrained endpoint' $(SHIFT_BAD)/constraints.log; then \
+	  grep '^check_constraints:' $(SHIFT_BAD)/constraints.log; \
+	  echo "check-constraints-bad: the check failed the shift constraints, but not on the one unconstrained endpoint"; exit 1; \
+	else \
+	  grep -A1 'unconstrained endpoint\.' $(SHIFT_BAD)/constraints.log; \
+	  grep '^check_constraints: FAIL' $(SHIFT_BAD)/constraints.log; \
+	  echo "check-constraints-bad: the check failed the shift constraints without an output delay on scan_out[3], as it must"; \
 	fi
 
 # Constraints and taps of the placed design in every mode

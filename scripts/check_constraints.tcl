@@ -34,17 +34,31 @@ if {$warnings ne ""} {
 }
 puts "check_constraints: ok   $mode: every constraint matches"
 
-# Fail on unconstrained endpoints. In shift, OpenSTA passes no clock through a clock gate whose test
-# enable is held at 1, so the registers behind the gates stay untimed there and are not counted.
-set checks {-no_clock -multiple_clock -loops -generated_clocks}
-if {$mode ne "shift"} {
-  lappend checks -unconstrained_endpoints
+# Hold scan_en at the scan flops' SE pins instead of the port in shift. The kit's clock gates
+# give CLK to GCLK one unconditioned arc, the only rising one, beside a falling arc when
+# (ENA) + (!ENA * SE), and OpenSTA drops the unconditioned arc while that condition is held at 1,
+# so with SE held the registers behind every gate would be unconstrained. scan_en does not change
+# in shift, so its paths to the gates' SE pins are false.
+if {$mode eq "shift"} {
+  set scan_enables [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == SE"]
+  set gate_enables [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "name == SE"]
+  if {![llength $scan_enables] || ![llength $gate_enables]} {
+    puts "check_constraints: FAIL $mode: no scan flop or clock gate SE pin found"
+    exit 1
+  }
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 $scan_enables
+  set_false_path -to $gate_enables
+  puts "check_constraints: ok   $mode: scan_en held on [llength $scan_enables] scan flops, false path to [llength $gate_enables] clock gate SE pins"
 }
+
+# Fail on unconstrained endpoints
+set checks {-no_clock -multiple_clock -loops -generated_clocks -unconstrained_endpoints}
 sta::redirect_string_begin
 check_setup -verbose {*}$checks
 set report [sta::redirect_string_end]
 set unconstrained 0
-regexp {There are (\d+) unconstrained endpoints} $report -> unconstrained
+regexp {There (?:is|are) (\d+) unconstrained endpoint} $report -> unconstrained
 if {$unconstrained > 0} {
   puts $report
   puts "check_constraints: FAIL $mode: $unconstrained unconstrained endpoints"
@@ -54,8 +68,5 @@ if {[regexp -line {^Warning: There (is|are) \d+ (register|clock|combinational|ge
   puts $report
   puts "check_constraints: FAIL $mode: unclocked registers, several clocks on one pin, loops or lost generated clocks"
   exit 1
-}
-if {$mode eq "shift"} {
-  puts "check_constraints: note $mode: endpoints behind the clock gates held open are not judged"
 }
 puts "check_constraints: ok   $mode: endpoints constrained, no unclocked register, loop or clash of clocks"
