@@ -541,6 +541,12 @@ output with more than the load above, or the budgets no longer hold. The
 clock reaches the port registers within 22.3 ps of the mean arrival at SS
 (``runs/signoff-65a2337.rst``, the release run).
 
+rst_n, cmd_valid and res_valid also drive clock gate enables, and rst_n the
+D inputs of the two ready flops, directly from their pins (*Mendozite-IPRED
+interface*, section Ports). These are the block's tightest input paths, and
+they have the budgets above and no more. rst_n to ``u_cg_residual`` is the
+worst setup path of release 1.1, with +34.2 ps at SS (``runs/feco-1.1.rst``).
+
 
 Timing model against the flat layout
 ====================================
@@ -683,9 +689,11 @@ Reset
 
 ``rst_n`` is synchronous to clk and active low, and comes from the decode
 core's reset controller. The block registers it at the boundary with one flop,
-placed beside the pin, which drives the internal reset. There is no
-asynchronous reset. Hold rst_n low for at least 4 cycles of clk at the port.
-The logic needs two of them and the other two are margin.
+placed beside the pin, which drives the internal reset. rst_n also drives the
+D inputs of the cmd_ready and res_ready flops and, with the internal reset, the
+enables of the command and residual unit clock gates directly from the pin.
+There is no asynchronous reset. Hold rst_n low for at least 4 cycles of clk at
+the port. The logic needs two of them and the other two are margin.
 
 A transfer in the cycle in which rst_n is first sampled low is void.
 cmd_ready and res_ready are 0 from the next cycle, and the first transfer

@@ -15,8 +15,24 @@ is in *Mendozite-IPRED specification*.
 Ports
 =====
 
-Every input is registered at the boundary before use, and every output comes
-straight from a flop.
+Every output comes straight from a flop. cmd_data, res_data, bist_mode and
+bist_start are registered at the boundary before use. rst_n, cmd_valid and
+res_valid have boundary registers too, but they also drive these gates and
+flops directly:
+
+=========  ===============================================================
+input      drives directly
+=========  ===============================================================
+rst_n      the D inputs of the cmd_ready and res_ready flops, and, with the
+           internal reset, the enables of the clock gates of the command
+           unit and the residual unit
+cmd_valid  the enable of the command unit's clock gate
+res_valid  the enable of the clock gate of the res\_ port register
+=========  ===============================================================
+
+These are the block's tightest input paths. They have the budgets of the
+specification's limits and no more (*Mendozite-IPRED specification*, section
+Timing budgets).
 
 .. list-table::
    :header-rows: 1

@@ -952,7 +952,9 @@ Reset
 -----
 
 ``rst_n`` is synchronous to ``clk``, active low, and is registered at the
-boundary by one flop, which drives the internal reset. There is one reset for
+boundary by one flop, which drives the internal reset. ``rst_n`` also drives the
+D inputs of both ready flops and, with the internal reset, the enables of the
+command and residual unit gates directly from the port. There is one reset for
 the one functional clock domain. ``scan_clk`` has none, since ``rst_n`` is held
 at 1 in shift.
 
@@ -1091,10 +1093,11 @@ Timing budgets
 
 The limits are the specification's: 943 ps at SS, 0.63 V, 100 C, with 5% OCV,
 setup uncertainty 28 ps and hold uncertainty 8 ps, and hold checked at SS and
-FF. Every port is registered at the boundary, and cmd_ready and res_ready come
-straight from flops. The budget of a port path is the period less its external
-delay and the setup uncertainty. With the 5% late derate on the path inside the
-block, the path itself gets that budget divided by 1.05.
+FF. Every input but the test pins is registered at the boundary, and cmd_ready
+and res_ready come straight from flops. The budget of a port path is the
+period less its external delay and the setup uncertainty. With the 5% late
+derate on the path inside the block, the path itself gets that budget divided
+by 1.05.
 
 =================================  ========  ===========  ===============
 path                               external  budget       after derate
@@ -1107,6 +1110,12 @@ flop to res_ready                  377 ps    538 ps       512 ps
 flop to pix\_                      424 ps    491 ps       468 ps
 bist\_ to or from flop             472 ps    443 ps       422 ps
 =================================  ========  ===========  ===============
+
+rst_n also reaches the ready flops and two unit gates directly (section
+Reset). cmd_valid drives the enable of the command unit's gate and res_valid
+that of the res\_ port register's gate. These are the block's tightest input
+paths, and they have the budgets above and no more. For a gate enable the budget is shorter by the lead
+of the gate's clock over the register mean.
 
 The external delays count from the mean clock arrival at the block's
 registers, so a port flop clocked later than the mean gains the difference on
