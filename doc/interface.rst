@@ -171,12 +171,12 @@ Each transfer carries one command word or one residual beat.
 
 cmd_ready is 1 whenever the command skid buffer has room and the block is
 neither in reset nor in BIST. res_ready is 1 whenever the residual buffer has
-room, whatever the commands do, and it is also 0 in reset and in BIST. Both
-come from flops. The residual buffer holds exactly 1,536 beats, and res_ready
-falls when the beats held and the one that can still be accepted would exceed
-that, so residuals can run exactly 1,536 beats ahead of reconstruction. The
-command skid buffer keeps entries in hand in the same way, and its depth is not
-part of this specification.
+room for the beat that res_ready may still admit and one more, whatever the
+commands do, so it can be 0 for a cycle with one place left. It is also 0 in
+reset and in BIST. Both come from flops. The residual buffer holds exactly
+1,536 beats, so residuals can run exactly 1,536 beats ahead of reconstruction.
+The command skid buffer keeps entries in hand in the same way, and its depth is
+not part of this specification.
 
 When the residual buffer is full, res_ready stays 0 until reconstruction takes
 a beat, and rises in the cycle after. Reconstruction takes beats only for the
@@ -295,8 +295,8 @@ Illegal values
 ==============
 
 The command decoder reads every illegal value as a legal one, and the reference
-model applies the same rules in the same order. Luma modes are legalized first,
-then dt_split, then SAWP and IPF.
+model applies the same rules in the same order. Sizes are legalized first, then
+luma modes, then dt_split, then SAWP and IPF.
 
 .. list-table::
    :header-rows: 1
@@ -315,7 +315,8 @@ then dt_split, then SAWP and IPF.
    * - mode0 to mode3, dm_mode
      - 0 (DC) when above 65, or in 33 to 65 with eipm_en = 0
    * - dt_split
-     - 0 when it is 7, when dt_en = 0, or when W or H is not in {16, 32, 64}
+     - 0 when it is 7, when dt_en = 0, or when W or H, after the size legalization, is not
+       in {16, 32, 64}
    * - sawp_partition of 56 to 63
      - 0
    * - SAWP
@@ -420,7 +421,9 @@ and res_ready unknown in cycle k+1 (the block settles from any two-valued
 state), and they are known from cycle k+2. scan_out is not fixed in func. A reset
 does not end BIST mode. If bist_mode is 1, cmd_ready, res_ready and pix_valid
 stay 0 through the reset and after it, cycle m+2 included, until bist_mode
-falls.
+falls. A bist_start that is still 1 when the reset ends, with bist_mode 1,
+starts a run as if it had risen in cycle m, so bist_done rises in cycle
+m+2,565.
 
 
 Modes and BIST
@@ -438,7 +441,8 @@ Raise bist_mode only when the block is idle, that is with no command, residual
 or beat in flight, and with cmd_valid and res_valid low. bist_mode and
 bist_start are registered at the boundary, and every SRAM wrapper takes the
 BIST side of its mux while the registered bist_mode is 1. Raise bist_start
-only while bist_mode is 1. Its rising edge starts March C- on all sixteen
+only while bist_mode is 1. It may rise in the same cycle as bist_mode. Its
+rising edge starts March C- on all sixteen
 macros, and a rising edge during a run restarts it. In the table, cycle b is
 the cycle at whose end bist_mode is first sampled 1, cycle s the one at whose
 end bist_start is first sampled 1, and cycle f the one at whose end bist_mode
@@ -543,9 +547,13 @@ the outcome at pix\_ is not specified:
 
 * a CU or chroma-only node that reaches past the picture's edge or crosses a
   CTU boundary, so that a CU is never larger than the CTU,
-* CUs that do not tile the picture in a legal decoding order. Every picture
-  starts at CTU (0, 0) and goes through its CTUs in raster order without
-  skipping one, though it may end early at the next configuration packet.
+* CUs that do not tile the picture in a legal decoding order. A legal CTU is
+  split into CUs of 4 to 64 luma samples a side by quad splits of square nodes
+  and by binary and extended quad-tree splits, its CUs come in the tree's
+  depth-first order, and every CU narrower or lower than 8 lies inside a
+  chroma-only node. Every picture starts at CTU (0, 0) and goes through its
+  CTUs in raster order without skipping one, though it may end early at the
+  next configuration packet.
 * a chroma-only node packet with no open node, with a position other than the
   node's origin, or outside the current CTU,
 * a CU with chroma (after legalization) that arrives while a chroma-only node is
