@@ -832,8 +832,10 @@ measured at the ports::
 ``Hn`` is the cycle of the handshake of block n's last residual beat. It is
 left out when block n's coded-block flag is 0, and S then counts from the cycle
 two before block n's last predicted beat reaches reconstruction, which is when
-its last residual would have been accepted. No register can be added inside
-the loop without adding a cycle to the interval.
+its last residual would have been accepted. The interval is 10 cycles when
+block n+1's first residual beat, if it has one, is accepted by cycle S + 2.
+Each cycle later adds one, so the bound needs that beat by cycle S + 3. No
+register can be added inside the loop without adding a cycle to the interval.
 
 
 Memories
@@ -1069,23 +1071,26 @@ Throughput
 
 8K60 4:2:0 10-bit is 7,680 x 4,320 x 1.5 x 60 = 2,985,984,000 samples a second,
 which is 2.817 samples a cycle at 1.06 GHz. The datapath gives 8 samples a
-cycle, so it has a margin of 2.84 over the stream for the cases that run below
-full rate:
+cycle, 2.84 times that, and these cases run below full rate:
 
 * a 64x64 luma CU with one direction takes 512 cycles back to back, and a whole
   64x64 CU in 4:2:0 takes 768 cycles (6,144 samples at 8 a cycle),
 * a SAWP block takes two cycles a beat, and TSCPM chroma runs at 4 samples a
   cycle,
 * a block whose mode reads the last row or column of the block just before it
-  waits for the loop of section Derived-tree loop (10 cycles), which weighs
-  most on small blocks,
+  waits at least 10 cycles for the loop of section Derived-tree loop, more
+  where its load must wait for the block just before it to finish
+  reconstruction (section Loading and the bypass), which weighs most on small
+  blocks,
 * the first luma block of a TSCPM owner loads for up to six more cycles, for
   the luma capture,
 * a CTU start waits for the bottom-row write and the line read (section CTU
   transitions).
 
-The testbench measures the sustained rate on an intra region of random splits
-down to 4x4, section Verification.
+The rate of 2.817 holds for the sustained workload of section Verification, an
+intra region of random splits down to 4x4, which the testbench measures. A
+stream made only of the smallest dependent blocks, or only of TSCPM chroma,
+runs below it.
 
 
 Timing budgets
