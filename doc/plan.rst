@@ -404,6 +404,9 @@ The top is available when y0 > 0 and the left when x0 > 0. With
     left only:  dc = (sL + H/2) >> log2H
     neither:    dc = 1 << (bd-1)
 
+For a non-square block with both sides available, dc is the mean of the two
+side means. This rule is this block's own and differs from AVS3.
+
 Plane
 -----
 
@@ -425,6 +428,8 @@ Bilinear
     TR = T[W]    BL = L[H]
     wx = ((x + 1) << 5) >> log2W    wy = ((y + 1) << 5) >> log2H
     pred = ((32 - wx)*L[y] + wx*TR + (32 - wy)*T[x] + wy*BL + 32) >> 6
+
+This bilinear mode is this block's own and differs from AVS3.
 
 IPF
 ---
