@@ -404,6 +404,9 @@ The top is available when y0 > 0 and the left when x0 > 0. With
     left only:  dc = (sL + H/2) >> log2H
     neither:    dc = 1 << (bd-1)
 
+For a non-square block with both sides available, dc is the mean of the two
+side means. This rule is this block's own and differs from AVS3.
+
 Plane
 -----
 
@@ -425,6 +428,8 @@ Bilinear
     TR = T[W]    BL = L[H]
     wx = ((x + 1) << 5) >> log2W    wy = ((y + 1) << 5) >> log2H
     pred = ((32 - wx)*L[y] + wx*TR + (32 - wy)*T[x] + wy*BL + 32) >> 6
+
+This bilinear mode is this block's own and differs from AVS3.
 
 IPF
 ---
@@ -832,8 +837,10 @@ measured at the ports::
 ``Hn`` is the cycle of the handshake of block n's last residual beat. It is
 left out when block n's coded-block flag is 0, and S then counts from the cycle
 two before block n's last predicted beat reaches reconstruction, which is when
-its last residual would have been accepted. No register can be added inside
-the loop without adding a cycle to the interval.
+its last residual would have been accepted. The interval is 10 cycles when
+block n+1's first residual beat, if it has one, is accepted by cycle S + 2.
+Each cycle later adds one, so the bound needs that beat by cycle S + 3. No
+register can be added inside the loop without adding a cycle to the interval.
 
 
 Memories
@@ -952,7 +959,9 @@ Reset
 -----
 
 ``rst_n`` is synchronous to ``clk``, active low, and is registered at the
-boundary by one flop, which drives the internal reset. There is one reset for
+boundary by one flop, which drives the internal reset. ``rst_n`` also drives the
+D inputs of both ready flops and, with the internal reset, the enables of the
+command and residual unit gates directly from the port. There is one reset for
 the one functional clock domain. ``scan_clk`` has none, since ``rst_n`` is held
 at 1 in shift.
 
@@ -1067,23 +1076,26 @@ Throughput
 
 8K60 4:2:0 10-bit is 7,680 x 4,320 x 1.5 x 60 = 2,985,984,000 samples a second,
 which is 2.817 samples a cycle at 1.06 GHz. The datapath gives 8 samples a
-cycle, so it has a margin of 2.84 over the stream for the cases that run below
-full rate:
+cycle, 2.84 times that, and these cases run below full rate:
 
 * a 64x64 luma CU with one direction takes 512 cycles back to back, and a whole
   64x64 CU in 4:2:0 takes 768 cycles (6,144 samples at 8 a cycle),
 * a SAWP block takes two cycles a beat, and TSCPM chroma runs at 4 samples a
   cycle,
 * a block whose mode reads the last row or column of the block just before it
-  waits for the loop of section Derived-tree loop (10 cycles), which weighs
-  most on small blocks,
+  waits at least 10 cycles for the loop of section Derived-tree loop, more
+  where its load must wait for the block just before it to finish
+  reconstruction (section Loading and the bypass), which weighs most on small
+  blocks,
 * the first luma block of a TSCPM owner loads for up to six more cycles, for
   the luma capture,
 * a CTU start waits for the bottom-row write and the line read (section CTU
   transitions).
 
-The testbench measures the sustained rate on an intra region of random splits
-down to 4x4, section Verification.
+The rate of 2.817 holds for the sustained workload of section Verification, an
+intra region of random splits down to 4x4, which the testbench measures. A
+stream made only of the smallest dependent blocks, or only of TSCPM chroma,
+runs below it.
 
 
 Timing budgets
@@ -1091,10 +1103,11 @@ Timing budgets
 
 The limits are the specification's: 943 ps at SS, 0.63 V, 100 C, with 5% OCV,
 setup uncertainty 28 ps and hold uncertainty 8 ps, and hold checked at SS and
-FF. Every port is registered at the boundary, and cmd_ready and res_ready come
-straight from flops. The budget of a port path is the period less its external
-delay and the setup uncertainty. With the 5% late derate on the path inside the
-block, the path itself gets that budget divided by 1.05.
+FF. Every input but the test pins is registered at the boundary, and cmd_ready
+and res_ready come straight from flops. The budget of a port path is the
+period less its external delay and the setup uncertainty. With the 5% late
+derate on the path inside the block, the path itself gets that budget divided
+by 1.05.
 
 =================================  ========  ===========  ===============
 path                               external  budget       after derate
@@ -1107,6 +1120,12 @@ flop to res_ready                  377 ps    538 ps       512 ps
 flop to pix\_                      424 ps    491 ps       468 ps
 bist\_ to or from flop             472 ps    443 ps       422 ps
 =================================  ========  ===========  ===============
+
+rst_n also reaches the ready flops and two unit gates directly (section
+Reset). cmd_valid drives the enable of the command unit's gate and res_valid
+that of the res\_ port register's gate. These are the block's tightest input
+paths, and they have the budgets above and no more. For a gate enable the budget is shorter by the lead
+of the gate's clock over the register mean.
 
 The external delays count from the mean clock arrival at the block's
 registers, so a port flop clocked later than the mean gains the difference on
