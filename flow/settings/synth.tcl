@@ -2,7 +2,7 @@
 
 set synth_corner SS
 set synth_sdc $sdc_dir/func.sdc
-set synth_extra_sdc {}
+set synth_extra_sdc constraints/synthesis.sdc
 if {[info exists ::env(SYNTH_EXTRA_SDC)]} {
   set synth_extra_sdc $::env(SYNTH_EXTRA_SDC)
 }
