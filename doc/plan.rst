@@ -412,10 +412,14 @@ With ``T[-1] = C`` and ``L[-1] = C``::
     gh = sum over i = -1 .. W-1 of (i - W/2 + 1) * T[i]
     gv = sum over j = -1 .. H-1 of (j - H/2 + 1) * L[j]
     MUL = {13, 17, 5, 11, 23}    SH = {7, 10, 11, 15, 19}    (index log2(size) - 2)
-    b = (gh * MUL[log2W-2] + (1 << (SH[log2W-2] - 1))) >> SH[log2W-2]
-    c = (gv * MUL[log2H-2] + (1 << (SH[log2H-2] - 1))) >> SH[log2H-2]
+    b = ((gh << 5) * MUL[log2W-2] + (1 << (SH[log2W-2] - 1))) >> SH[log2W-2]
+    c = ((gv << 5) * MUL[log2H-2] + (1 << (SH[log2H-2] - 1))) >> SH[log2H-2]
     a = (L[H-1] + T[W-1]) << 4
     pred = clip((a + b*(x - W/2 + 1) + c*(y - H/2 + 1) + 16) >> 5)
+
+Here a is in 1/32 sample, and b and c in 1/32 sample per column and per row.
+The slopes reach the lanes as 17-bit signed values. Their magnitude is at most
+9,974 (10-bit samples, a 4-wide block for b or a 4-high block for c).
 
 Bilinear
 --------
