@@ -20,6 +20,7 @@ def reference(corner, top, left):
 # Hand-worked references
 REF_DC = reference(150, [100, 102, 104, 106, 110, 110, 110, 110], [200, 200, 200, 204, 0, 0, 0, 0])
 REF_PLANE = reference(100, [110, 120, 130, 140, 0, 0, 0, 0], [90, 80, 70, 60, 0, 0, 0, 0])
+REF_PLANE_RAMP = reference(392, [392 + 16 * i for i in range(16)] + [0] * 16, [392] * 32)
 REF_BILINEAR = reference(0, [100, 100, 100, 100, 200, 0, 0, 0], [50, 50, 50, 50, 10, 0, 0, 0])
 REF_ANGULAR = reference(100, [104, 108, 112, 116, 120, 124, 128, 132],
                         [96, 92, 88, 84, 80, 76, 72, 68])
@@ -39,17 +40,32 @@ def cases():
     # DC 8x4: (2560 + 1280 + 32) >> 6 = 3872 >> 6
     out.append(('dc 8x4', model.dc_value(REF_WIDE_DC, True, True, 10), 60))
 
-    # Plane 4x4: gh = 100, gv = -100, b = 1364 >> 7, c = -1236 >> 7, a = 200 << 4
+    # Plane 4x4: gh = 100, gv = -100, a = 200 << 4
+    # b = (3200 * 13 + 64) >> 7 = 41664 >> 7, c = (-3200 * 13 + 64) >> 7 = -41536 >> 7
     a, b, c = model.plane_parameters(REF_PLANE)
     out.append(('plane a', a, 3200))
-    out.append(('plane b', b, 10))
-    out.append(('plane c', c, -10))
+    out.append(('plane b', b, 325))
+    out.append(('plane c', c, -325))
     plane = model.predict_plane(REF_PLANE, 10)
-    # (3200 + b*(x-1) + c*(y-1) + 16) >> 5
-    out.append(('plane (0,0)', plane[0][0], 100))
-    out.append(('plane (3,0)', plane[0][3], 101))
-    out.append(('plane (0,3)', plane[3][0], 99))
-    out.append(('plane (2,1)', plane[1][2], 100))
+    # (3200 + 325*(x-1) - 325*(y-1) + 16) >> 5
+    out.append(('plane (0,0)', plane[0][0], 100))         # 3216 >> 5
+    out.append(('plane (3,0)', plane[0][3], 130))         # 4191 >> 5
+    out.append(('plane (0,3)', plane[3][0], 70))          # 2241 >> 5
+    out.append(('plane (2,1)', plane[1][2], 110))         # 3541 >> 5
+
+    # Plane 16x16 below a ramp T[i] = 392 + 16i, with L and C at 392. The gradient weights sum
+    # to 0, so 392 drops out: gh = 16 * (1240 - 7*120) = 6400, gv = 0, a = (392 + 632) << 4,
+    # b = (204800 * 5 + 1024) >> 11 = 1025024 >> 11
+    a, b, c = model.plane_parameters(REF_PLANE_RAMP)
+    out.append(('plane ramp a', a, 16384))
+    out.append(('plane ramp b', b, 500))
+    out.append(('plane ramp c', c, 0))
+    plane = model.predict_plane(REF_PLANE_RAMP, 10)
+    # (16384 + 500*(x-7) + 16) >> 5 on every row
+    out.append(('plane ramp (0,0)', plane[0][0], 403))    # 12900 >> 5
+    out.append(('plane ramp (1,0)', plane[0][1], 418))    # 13400 >> 5
+    out.append(('plane ramp (7,9)', plane[9][7], 512))    # 16400 >> 5
+    out.append(('plane ramp (15,15)', plane[15][15], 637))  # 20400 >> 5
 
     # Bilinear 4x4: TR = 200, BL = 10, wx = 8(x+1), wy = 8(y+1)
     bilinear = model.predict_bilinear(REF_BILINEAR)
