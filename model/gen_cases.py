@@ -309,6 +309,11 @@ class RandomResiduals:
         self.offset = offset
         self.block = None
         self.block_offset = 0
+        self.planned = []
+
+    def plan(self, comp, x0, y0, width, height, beats):
+        # Planned beats go to the first coded blocks of the case, before any drawn one
+        self.planned += [((comp, x0, y0, width, height), beat) for beat in beats]
 
     def sample(self):
         draw = self.rng.random()
@@ -319,6 +324,11 @@ class RandomResiduals:
         return clip12(self.block_offset + self.rng.randint(-self.small, self.small))
 
     def next_beat(self, block):
+        if self.planned:
+            key, beat = self.planned.pop(0)
+            if key != (block.comp, block.x0, block.y0, block.width, block.height):
+                raise SystemExit('residuals planned for block %s went to %s' % (key, block.describe()))
+            return beat
         if block is not self.block:
             self.block = block
             self.block_offset = self.rng.randint(-self.offset, self.offset)
@@ -457,9 +467,26 @@ def corner_columns():
     return splits, forced
 
 
+def plane_ramp(case):
+    # Reconstruct a 16x16 CU to the ramp 392 + 16x on every row (prediction 512, nothing being
+    # available), and predict the 16x16 plane CU below it: gh = 6400 and b = 500, so its rows
+    # run from 403 to 637, where a slope without the factor of 32 gives 509 to 516
+    case.config(bit_depth=10, ctu=32, width=16, height=32, ipf=0, sawp=0, tscpm=0, dt=0, eipm=0)
+    fields = {'w': 16, 'h': 16, 'dt': 0, 'chroma': 1, 'ipf': 0, 'sawp': 0, 'partition': 0,
+              'cbf_cb': 0, 'cbf_cr': 0, 'chroma_mode': 0}
+    case.words += pack_cu(dict(fields, x=0, y=0, cbf=1, modes=[24, 0, 0, 0]))
+    case.words += pack_cu(dict(fields, x=0, y=16, cbf=0, modes=[1, 0, 0, 0]))
+    ramp = [[16 * (x + k) - 120 for k in range(8)] for x, _, _ in model.block_beats(16, 16)]
+    case.residuals.plan(0, 0, 0, 16, 16, ramp)
+
+
 def case_modes(case):
     rng = case.rng
     covered = set()
+
+    # A plane block with a steep slope, first in the stream, since its residuals are planned
+    plane_ramp(case)
+
     sizes = set()
     for bit_depth in (8, 10):
         pairs = mode_deck(rng, [(m, f) for m in range(66) for f in (0, 1)])
