@@ -13,8 +13,8 @@ module angular_predictor_tb;
   reg  [639:0] ref_ext1;
   reg    [9:0] dc_value;
   reg   [10:0] plane_a;
-  reg   [10:0] plane_b;
-  reg   [10:0] plane_c;
+  reg   [16:0] plane_b;
+  reg   [16:0] plane_c;
   reg          beat_valid;
   reg          beat_pass;
   reg    [5:0] beat_x;
@@ -105,8 +105,8 @@ module angular_predictor_tb;
   reg         sums_pending;
   reg   [9:0] next_dc_value;
   reg  [10:0] next_plane_a;
-  reg  [10:0] next_plane_b;
-  reg  [10:0] next_plane_c;
+  reg  [16:0] next_plane_b;
+  reg  [16:0] next_plane_c;
 
   always @(posedge clk) begin
     if (sums_pending) begin
@@ -268,8 +268,8 @@ module angular_predictor_tb;
               next_dc_value = vectors[base + 387][9:0];
               // The vector holds a = (L + T) * 16, the port L + T
               next_plane_a = vectors[base + 388][14:4];
-              next_plane_b = vectors[base + 389][10:0];
-              next_plane_c = vectors[base + 390][10:0];
+              next_plane_b = vectors[base + 389][16:0];
+              next_plane_c = vectors[base + 390][16:0];
               sums_pending = 1'b1;
             end
           end

@@ -91,7 +91,7 @@ def block_record(rng, spec):
     words += padded(ref.left, 128, rng, bit_depth)
     words += extension_words(ref, mode, rng, bit_depth)
     words += extension_words(ref, mode1, rng, bit_depth) if spec.get('sawp') else [0] * 64
-    words += [dc, plane[0] & 0xffff, plane[1] & 0xffff, plane[2] & 0xffff]
+    words += [dc, plane[0] & 0xffff, plane[1] & 0x1ffff, plane[2] & 0x1ffff]
     for x, y, shape in beats:
         words += model.beat_samples(pred, x, y, shape)
     return words
@@ -255,7 +255,7 @@ def trace_records(path, rng):
         words += body.get('ext0', [0] * 64)
         words += body.get('ext1', [0] * 64)
         dc, plane_a, plane_b, plane_c = body['dc']
-        words += [dc, plane_a & 0xffff, plane_b & 0xffff, plane_c & 0xffff]
+        words += [dc, plane_a & 0xffff, plane_b & 0x1ffff, plane_c & 0x1ffff]
         for x, y, shape in beats:
             words += model.beat_samples(rows, x, y, shape)
         blocks += 1

@@ -1,10 +1,15 @@
 #!/bin/bash
 # Unit checks of the prediction datapath
-# Usage: run_pred_unit.sh BUILD_DIR, with VERILATOR, SIM, YOSYS and PYTHON naming the tools.
+# Usage: run_pred_unit.sh BUILD_DIR RTL_DIR, with VERILATOR, SIM, YOSYS and PYTHON naming the tools.
 set -u
 cd "$(dirname "$0")/../.."
 
 build="$1"
+rtl="${2:-}"
+if [ ! -f "$rtl/angular_lane.v" ]; then
+  echo "FAIL no RTL in $rtl"
+  exit 1
+fi
 mkdir -p "$build"
 build="$(cd "$build" && pwd)"
 root="$(pwd)"
@@ -36,8 +41,8 @@ judge() {
   fi
 }
 
-predictor="rtl/mode_table.v rtl/window_shifter.v rtl/angular_lane.v rtl/weighting.v rtl/angular_predictor.v"
-cross="rtl/sram_256x128.v tb/fakeram_256x128.v rtl/clock_gate.v tb/unit/kit_cells.v $predictor rtl/cross_component.v"
+predictor="$rtl/mode_table.v $rtl/window_shifter.v $rtl/angular_lane.v $rtl/weighting.v $rtl/angular_predictor.v"
+cross="$rtl/sram_256x128.v tb/fakeram_256x128.v $rtl/clock_gate.v tb/unit/kit_cells.v $predictor $rtl/cross_component.v"
 libs="$FLOW_HOME/platforms/asap7/lib/NLDM"
 
 # Check the generated tables against their generator
@@ -51,8 +56,8 @@ fi
 # Lint with every warning on
 for top in angular_predictor cross_component; do
   echo "lint $top"
-  if "$VERILATOR" --lint-only -Wall --top-module "$top" rtl/lint.vlt $predictor rtl/cross_component.v \
-      rtl/clock_gate.v tb/unit/kit_cells.v > "$build/lint_$top.log" 2>&1; then
+  if "$VERILATOR" --lint-only -Wall --top-module "$top" "$rtl/lint.vlt" $predictor "$rtl/cross_component.v" \
+      "$rtl/clock_gate.v" tb/unit/kit_cells.v > "$build/lint_$top.log" 2>&1; then
     result "lint_$top" pass
   else
     result "lint_$top" fail
@@ -63,7 +68,7 @@ done
 for top in angular_predictor cross_component; do
   echo "yosys $top"
   if "$YOSYS" -p "read_liberty -lib $libs/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib; \
-      read_slang $predictor rtl/cross_component.v rtl/clock_gate.v --top $top; hierarchy -check -top $top; \
+      read_slang $predictor $rtl/cross_component.v $rtl/clock_gate.v --top $top; hierarchy -check -top $top; \
       proc; select -assert-none t:\$dlatch* t:\$sr t:\$adff*; check -assert" > "$build/yosys_$top.log" 2>&1; then
     result "yosys_$top" pass
   else
@@ -130,7 +135,12 @@ four_state() {
 
 absolute() {
   local file out=""
-  for file in "$@"; do out="$out $root/$file"; done
+  for file in "$@"; do
+    case "$file" in
+      /*) out="$out $file" ;;
+      *) out="$out $root/$file" ;;
+    esac
+  done
   echo "$out"
 }
 
