@@ -2046,10 +2046,12 @@ stalls     random gaps on cmd_valid and res_valid, residuals ahead of and behind
 reset      four resets in mid-traffic at the minimum length, with a transfer in the
            first reset cycle, one reset while a gated unit holds state, and the first
            cycle after each reset (segments reset_a and reset_b)
-bist       traffic with a test_mode freeze in mid-traffic (segment bist_a), four BIST
-           runs (whole, restarted, stopped by a reset, stopped by bist_mode falling),
-           reset, traffic again (bist_b), bist_macros_passed, and a stuck bit in the
-           macro model that must fail
+bist       traffic with a test_mode freeze in mid-traffic (segment bist_a), ten BIST
+           runs (whole, restarted, stopped by a reset, stopped by bist_mode falling
+           early, late and at the last operation and entered again without a start,
+           bist_start falling and rising with bist_mode), reset, traffic again
+           (bist_b), bist_macros_passed, and a stuck bit in the macro model that must
+           fail
 config     configuration changes with blocks in flight, illegal values and dropped
            packets, the widest picture at CTU 32
 narrow     pictures one and two CTUs wide at each CTU size

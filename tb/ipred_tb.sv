@@ -18,6 +18,9 @@ module ipred_tb;
   localparam int BIST_WATCHDOG_CYCLES = 4000;
   localparam int BIST_RUN_CYCLES = 2565;
   localparam int BIST_CLEAR_CYCLES = 8;
+  localparam int BIST_SETTLE_CYCLES = 8;
+  localparam int BIST_REENTRY_CYCLES = 50;
+  localparam int BIST_LAST_STOP = 2560;
   localparam int FREEZE_CYCLES = 40;
   localparam int PROGRESS_CYCLES = 4000;
   localparam int CYCLE_LIMIT = 4000000;
@@ -150,6 +153,8 @@ module ipred_tb;
   logic [15:0]   bist_held;
   int            bist_rise = -1;
   int            bist_fall = -1;
+  int            bist_stop = -1;
+  logic          bist_idle = 1'b0;
 
   // test-mode freeze state
   logic          freeze_armed = 1'b0;
@@ -380,6 +385,9 @@ module ipred_tb;
       if (bist_rise >= 0 && cycle >= bist_rise + 2 && (bist_fall < 0 || cycle <= bist_fall + 1)
           && (cmd_ready !== 1'b0 || res_ready !== 1'b0))
         error($sformatf("cmd_ready %b res_ready %b while bist_mode is high", cmd_ready, res_ready));
+      if (bist_idle && cycle >= bist_fall + 2 && (cmd_ready !== 1'b1 || res_ready !== 1'b1))
+        error($sformatf("cmd_ready %b res_ready %b while idle after bist_mode fell at cycle %0d",
+                        cmd_ready, res_ready, bist_fall));
       if (cmd_valid && cmd_ready !== 1'b1)
         cmd_waits = cmd_waits + 1;
       if (res_valid && res_ready !== 1'b1)
@@ -442,7 +450,14 @@ module ipred_tb;
     if (bist_expect == BIST_ZERO && cycle >= reset_cycle + 2 && (bist_done !== 1'b0 || bist_fail !== 16'h0))
       error($sformatf("bist_done %b bist_fail %04h, expected 0 after reset", bist_done, bist_fail));
     if (bist_expect == BIST_STOPPED && bist_done !== 1'b0)
-      error("bist_done set although the run was stopped");
+      error($sformatf("bist_done set although the run was stopped at cycle %0d", bist_stop));
+
+    // A stopped run may still finish the compares in flight, so bist_fail is taken as held from
+    // BIST_SETTLE_CYCLES after the fall
+    if (bist_expect == BIST_STOPPED && cycle == bist_stop + BIST_SETTLE_CYCLES)
+      bist_held = bist_fail;
+    if (bist_expect == BIST_STOPPED && cycle > bist_stop + BIST_SETTLE_CYCLES && bist_fail !== bist_held)
+      error($sformatf("bist_fail %04h changed (%04h) after the run was stopped", bist_fail, bist_held));
     if (bist_expect == BIST_HOLD && (bist_done !== 1'b1 || bist_fail !== bist_held))
       error($sformatf("bist_done %b bist_fail %04h not held (%04h) after the run", bist_done, bist_fail, bist_held));
   endtask
@@ -485,6 +500,7 @@ module ipred_tb;
                   || (cmd_ready === 1'b1 && (res_ready === 1'b1 || !reset_void_res)));
     if (start_reset) begin
       reset_armed = 1'b0;
+      bist_idle = 1'b0;
       rst_n = 1'b0;
       reset_cycle = cycle;
       reset_count = reset_count + 1;
@@ -823,20 +839,59 @@ module ipred_tb;
     print_figures();
   endtask
 
-  // pulse bist_start; bist_done must fall within 8 cycles unless it is already 0
-  task automatic bist_pulse(output int start);
+  // raise bist_start, for 2 cycles or held; bist_done must fall within 8 cycles unless it is already 0
+  task automatic bist_pulse(output int start, input logic held = 1'b0);
     bist_start = 1'b1;
     start = cycle;
     bist_expect = BIST_RUNNING;
     tick();
     tick();
-    bist_start = 1'b0;
+    if (!held)
+      bist_start = 1'b0;
     while (bist_done !== 1'b0 && cycle - start < BIST_CLEAR_CYCLES)
       tick();
     if (bist_done !== 1'b0) begin
       error($sformatf("bist_done not cleared %0d cycles after bist_start", BIST_CLEAR_CYCLES));
       finish_fail();
     end
+  endtask
+
+  // raise bist_mode from idle
+  task automatic bist_enter();
+    bist_mode = 1'b1;
+    bist_rise = cycle;
+    bist_fall = -1;
+    bist_idle = 1'b0;
+  endtask
+
+  // lower bist_mode, and bist_start with it; both buffers are empty, so both readies must return
+  task automatic bist_leave();
+    bist_mode = 1'b0;
+    bist_start = 1'b0;
+    bist_fall = cycle;
+    bist_idle = 1'b1;
+  endtask
+
+  // stop a run with bist_mode at start + offset, then enter BIST again without a start, after
+  // which bist_done must stay 0 and bist_fail hold for a whole run's length
+  task automatic bist_stopped_run(int run, int offset);
+    int start;
+    bist_pulse(start);
+    while (cycle - start < offset)
+      tick();
+    bist_leave();
+    bist_stop = cycle;
+    bist_expect = BIST_STOPPED;
+    $display("tb: bist run %0d: stopped by bist_mode falling at cycle %0d, %0d cycles after bist_start",
+             run, cycle, offset);
+    while (cycle - bist_fall < BIST_REENTRY_CYCLES)
+      tick();
+    bist_enter();
+    $display("tb: bist run %0d: bist_mode raised again at cycle %0d without bist_start", run, cycle);
+    while (cycle - bist_rise < BIST_RUN_CYCLES + 64)
+      tick();
+    $display("tb: bist run %0d: bist_done %b bist_fail %04h held for %0d cycles after the entry",
+             run, bist_done, bist_fail, cycle - bist_rise);
   endtask
 
   // wait for bist_done, which must rise exactly BIST_RUN_CYCLES after the start
@@ -883,8 +938,7 @@ module ipred_tb;
     finish_segment();
 
     // enter BIST from idle
-    bist_mode = 1'b1;
-    bist_rise = cycle;
+    bist_enter();
     $display("tb: bist_mode raised at cycle %0d", cycle);
     repeat (8)
       tick();
@@ -899,15 +953,6 @@ module ipred_tb;
     $display("tb: bist run 1: restarted at cycle %0d", cycle);
     bist_pulse(start);
     bist_finish(start, 1, failed);
-    passed = 0;
-    for (int i = 0; i < 16; i++)
-      if (!failed[i])
-        passed = passed + 1;
-
-    // list each macro's verdict of runs 0 and 1
-    for (int i = 0; i < 16; i++)
-      $display("tb: bist macro %0d %s: bist_fail %b, %s", i, bist_macro_name(i), failed[i],
-               failed[i] ? "FAIL" : "pass");
 
     // a run stopped by a reset, with no traffic after it
     bist_pulse(start);
@@ -918,16 +963,53 @@ module ipred_tb;
     while (cycle - start < BIST_RUN_CYCLES + 64)
       tick();
 
-    // a run stopped by bist_mode falling
+    // runs stopped by bist_mode early, late and at the last operation, each entered again without
+    // a start; a whole run follows the first
+    bist_stopped_run(3, 165);
     bist_pulse(start);
-    while (cycle - start < 300)
+    bist_finish(start, 4, failed);
+    bist_stopped_run(5, 2550);
+    bist_stopped_run(6, BIST_LAST_STOP);
+
+    // a fall after the last operation lets the run end, and bist_done and bist_fail hold
+    // while idle and after the next entry
+    bist_pulse(start);
+    while (cycle - start < BIST_LAST_STOP + 1)
       tick();
-    bist_mode = 1'b0;
-    bist_fall = cycle;
-    bist_expect = BIST_STOPPED;
-    $display("tb: bist run 3: stopped by bist_mode falling at cycle %0d", cycle);
-    while (cycle - start < BIST_RUN_CYCLES + 64)
+    bist_leave();
+    $display("tb: bist run 7: bist_mode fell at cycle %0d, %0d cycles after bist_start", cycle, cycle - start);
+    bist_finish(start, 7, failed);
+    while (cycle - bist_fall < BIST_REENTRY_CYCLES)
       tick();
+    bist_enter();
+    $display("tb: bist_mode raised again at cycle %0d without bist_start", cycle);
+    repeat (64)
+      tick();
+
+    // bist_start held until bist_mode falls with it; a start that rises with bist_mode at the
+    // next entry must begin a run
+    bist_pulse(start, 1'b1);
+    bist_finish(start, 8, failed);
+    bist_leave();
+    $display("tb: bist run 8: bist_mode and bist_start fell together at cycle %0d", cycle);
+    while (cycle - bist_fall < BIST_REENTRY_CYCLES)
+      tick();
+    bist_enter();
+    $display("tb: bist run 9: bist_mode and bist_start raised together at cycle %0d", cycle);
+    bist_pulse(start);
+    bist_finish(start, 9, failed);
+    bist_leave();
+    repeat (64)
+      tick();
+
+    // list each macro's verdict over the whole runs
+    passed = 0;
+    for (int i = 0; i < 16; i++)
+      if (!failed[i])
+        passed = passed + 1;
+    for (int i = 0; i < 16; i++)
+      $display("tb: bist macro %0d %s: bist_fail %b, %s", i, bist_macro_name(i), failed[i],
+               failed[i] ? "FAIL" : "pass");
 
     // reset before traffic
     arm_reset("bist_b", 1'b1, 1'b1, 0);
