@@ -437,6 +437,15 @@ the macros.
      - 
      - 0 (drc)
      - 39,154
+   * - `bist-stopped-b35cf7a <bist-stopped-b35cf7a.rst>`_, stopped BIST runs in the bench
+     - 1a7c77a with eco/ready_gates.patch, slope_scale.patch and stopped_bist.patch
+     - bench sign-off, 12 of 12 runs pass, and the bist run fails without stopped_bist.patch
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 ``runs/signoff.csv`` holds the figures of release 1.1 (rows ``ipred``), of
 the 833 ps grade (rows ``ipred_833``), of the low-power revision (rows
