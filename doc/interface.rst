@@ -466,10 +466,8 @@ is first sampled 0 again.
 bist_done and bist_fail hold between runs, and a bist_fail bit holds until the
 next start or a reset. If bist_mode falls during a run, the
 run stops without bist_done.
-A fall stops the run only up to f = s+2,560. With a later fall the run's last
-operation has been issued, and the run completes with bist_done at s+2,565,
-although with f = s+2,561 that last read never reaches the macros and is not
-compared.
+A fall stops the run up to f = s+2,563. A fall at s+2,564 comes too late, and
+the run completes with bist_done at s+2,565.
 
 A run leaves every macro holding the March background. After bist_mode falls,
 cmd_ready and res_ready may return to 1, but you must assert a reset before any

@@ -2071,7 +2071,7 @@ reset      four resets in mid-traffic at the minimum length, with a transfer in 
            cycle after each reset (segments reset_a and reset_b)
 bist       traffic with a test_mode freeze in mid-traffic (segment bist_a), ten BIST
            runs (whole, restarted, stopped by a reset, stopped by bist_mode falling
-           early, late and at the last operation and entered again without a start,
+           early, late and in the last cycle that stops a run, and entered again without a start,
            bist_start falling and rising with bist_mode), reset, traffic again
            (bist_b), bist_macros_passed, and a stuck bit in the macro model that must
            fail

@@ -34,7 +34,23 @@
  );
  
    localparam MACROS = 16;
-@@ -124,7 +125,8 @@
+@@ -88,9 +89,13 @@
+       end
+       else begin
+         running <= 1'b0;
+-        if (drain != 2'd0)
++        // A fall of bist_mode in the drain stops the run too, since its last reads may not have
++        // reached the macros
++        if (!bist_mode)
++          drain <= 2'd0;
++        else if (drain != 2'd0)
+           drain <= drain - 2'd1;
+-        if (drain == 2'd1)
++        if (drain == 2'd1 && bist_mode)
+           done_q <= 1'b1;
+       end
+     end
+@@ -124,7 +129,8 @@
      else begin
        read1 <= issue & ~write_operation;
        expected1 <= read_value;
@@ -44,7 +60,7 @@
        read3 <= read2;
        macro_expected <= {MACROS{expected1}};
      end
-@@ -163,4 +165,8 @@
+@@ -163,4 +169,8 @@
    assign done = done_q;
    assign fail = fail_q;
  

@@ -137,3 +137,20 @@ Not run
 
 No netlist was simulated, and mutants, coverage and the other sign-off groups
 were not run.
+
+A fall in the drain
+-------------------
+
+In the sweep above, a fall at s + 2,561 to s + 2,563 let the run end with
+bist_done although the last read had not reached its macro. The patch was
+then changed so that a fall of bist_mode while the drain counts also stops
+the run: memory_bist clears the drain and raises bist_done only with bist_mode
+still 1. The bench's BIST_LAST_STOP went to 2,563 (run 6), and run 7 falls at
+s + 2,564. With that RTL the whole bench passed (``signoff run
+signoff/ipred.toml --only bench``, 16 of 16 items). With BIST_LAST_STOP at
+2,562 run 6 passed and run 7, falling at s + 2,563, failed as it must
+(``bist watchdog: bist_done not set 4000 cycles after bist_start``), and at
+2,564 run 6 failed (``bist_done set although the run was stopped``). A fall
+first sampled up to s + 2,563 stops the run, and one at s + 2,564 lets it end
+with bist_done at s + 2,565, the registered bist_mode being one cycle behind
+the port. The other rows of the sweep were not run again.

@@ -20,7 +20,7 @@ module ipred_tb;
   localparam int BIST_CLEAR_CYCLES = 8;
   localparam int BIST_SETTLE_CYCLES = 8;
   localparam int BIST_REENTRY_CYCLES = 50;
-  localparam int BIST_LAST_STOP = 2560;
+  localparam int BIST_LAST_STOP = 2563;
   localparam int FREEZE_CYCLES = 40;
   localparam int PROGRESS_CYCLES = 4000;
   localparam int CYCLE_LIMIT = 4000000;
@@ -963,7 +963,7 @@ module ipred_tb;
     while (cycle - start < BIST_RUN_CYCLES + 64)
       tick();
 
-    // runs stopped by bist_mode early, late and at the last operation, each entered again without
+    // runs stopped by bist_mode early, late and in the last cycle that stops one, each entered again without
     // a start; a whole run follows the first
     bist_stopped_run(3, 165);
     bist_pulse(start);
@@ -971,7 +971,7 @@ module ipred_tb;
     bist_stopped_run(5, 2550);
     bist_stopped_run(6, BIST_LAST_STOP);
 
-    // a fall after the last operation lets the run end, and bist_done and bist_fail hold
+    // a fall one cycle later lets the run end, and bist_done and bist_fail hold
     // while idle and after the next entry
     bist_pulse(start);
     while (cycle - start < BIST_LAST_STOP + 1)
