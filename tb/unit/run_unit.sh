@@ -1,10 +1,15 @@
 #!/bin/bash
 # Unit checks of the memory and clock modules
-# Usage: run_unit.sh BUILD_DIR, with VERILATOR, SIM and YOSYS naming the tools.
+# Usage: run_unit.sh BUILD_DIR RTL_DIR, with VERILATOR, SIM and YOSYS naming the tools.
 set -u
 cd "$(dirname "$0")/../.."
 
 build="$1"
+rtl="${2:-}"
+if [ ! -f "$rtl/memory_bist.v" ]; then
+  echo "FAIL no RTL in $rtl"
+  exit 1
+fi
 mkdir -p "$build"
 passed=0
 failed=0
@@ -41,7 +46,7 @@ lint() {
   local name="lint_$1" top="$1"
   shift
   echo "lint $top"
-  "$VERILATOR" --lint-only -Wall --top-module "$top" rtl/lint.vlt "$@" > "$build/$name.log" 2>&1
+  "$VERILATOR" --lint-only -Wall --top-module "$top" $rtl/lint.vlt "$@" > "$build/$name.log" 2>&1
   if [ $? -eq 0 ]; then result "$name" pass; else result "$name" fail; fi
 }
 
@@ -89,27 +94,27 @@ root="$(pwd)"
 model="$root/tb/fakeram_256x128.v"
 models="$root/tb/unit/kit_cells.v"
 
-lint sram_256x128 rtl/sram_256x128.v tb/fakeram_256x128.v
-lint clock_gate rtl/clock_gate.v tb/unit/kit_cells.v
-lint clock_mux rtl/clock_mux.v tb/unit/kit_cells.v
-lint residual_buffer rtl/residual_buffer.v rtl/clock_gate.v tb/unit/kit_cells.v
-lint memory_bist rtl/memory_bist.v
+lint sram_256x128 $rtl/sram_256x128.v tb/fakeram_256x128.v
+lint clock_gate $rtl/clock_gate.v tb/unit/kit_cells.v
+lint clock_mux $rtl/clock_mux.v tb/unit/kit_cells.v
+lint residual_buffer $rtl/residual_buffer.v $rtl/clock_gate.v tb/unit/kit_cells.v
+lint memory_bist $rtl/memory_bist.v
 
-synthesis sram_256x128 rtl/sram_256x128.v
-synthesis clock_gate rtl/clock_gate.v
-synthesis clock_mux rtl/clock_mux.v
-synthesis residual_buffer rtl/residual_buffer.v rtl/clock_gate.v
-synthesis memory_bist rtl/memory_bist.v
+synthesis sram_256x128 $rtl/sram_256x128.v
+synthesis clock_gate $rtl/clock_gate.v
+synthesis clock_mux $rtl/clock_mux.v
+synthesis residual_buffer $rtl/residual_buffer.v $rtl/clock_gate.v
+synthesis memory_bist $rtl/memory_bist.v
 
-sram="$root/rtl/sram_256x128.v $model $root/tb/unit/sram_256x128_tb.v"
+sram="$root/$rtl/sram_256x128.v $model $root/tb/unit/sram_256x128_tb.v"
 two_state sram_v pass sram_256x128_tb "" $sram
 four_state sram_4s pass sram_256x128_tb "" $sram
 
 # Show that the bench rejects the kit's model, which ORs writes
 four_state sram_kit_model_rejected fail sram_256x128_tb "" \
-  "$root/rtl/sram_256x128.v" "$kit/verilog/fakeram_256x128.v" "$root/tb/unit/sram_256x128_tb.v"
+  "$root/$rtl/sram_256x128.v" "$kit/verilog/fakeram_256x128.v" "$root/tb/unit/sram_256x128_tb.v"
 
-clock="$root/rtl/clock_gate.v $root/rtl/clock_mux.v $root/tb/unit/clock_tb.v"
+clock="$root/$rtl/clock_gate.v $root/$rtl/clock_mux.v $root/tb/unit/clock_tb.v"
 two_state clock_v pass clock_tb "" $clock $models
 four_state clock_4s pass clock_tb "" $clock $models
 
@@ -118,7 +123,7 @@ four_state clock_kit_cells pass clock_tb "" $clock \
   -v "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" -v "$cells/asap7sc7p5t_AO_RVT_TT_201020.v" \
   -v "$cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v"
 
-residual="$root/rtl/residual_buffer.v $root/rtl/sram_256x128.v $root/rtl/clock_gate.v $models"
+residual="$root/$rtl/residual_buffer.v $root/$rtl/sram_256x128.v $root/$rtl/clock_gate.v $models"
 two_state residual_v1 pass residual_buffer_tb +seed=1 $residual $model "$root/tb/unit/residual_buffer_tb.v"
 for seed in 2 3 4; do
   echo "verilator residual_v$seed"
@@ -131,7 +136,7 @@ four_state residual_4s pass residual_buffer_tb +seed=5 $residual $model "$root/t
 four_state residual_kit_model_rejected fail residual_buffer_tb +seed=1 $residual \
   "$kit/verilog/fakeram_256x128.v" "$root/tb/unit/residual_buffer_tb.v"
 
-bist="$root/rtl/memory_bist.v $root/rtl/sram_256x128.v $model $root/tb/unit/memory_bist_tb.v"
+bist="$root/$rtl/memory_bist.v $root/$rtl/sram_256x128.v $model $root/tb/unit/memory_bist_tb.v"
 two_state bist_v pass memory_bist_tb "" $bist
 four_state bist_4s pass memory_bist_tb "" $bist
 
