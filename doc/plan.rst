@@ -2090,9 +2090,8 @@ not yet accepted.
 
 The unit benches (``make unit``) check the residual buffer, filled to exactly
 1,536 beats, the memory BIST, the SRAM wrapper, the clock gate and clock mux,
-and the prediction datapath against the model's vectors. The datapath benches
-read the release's RTL (the copy of rtl/ with the patches of eco/ applied), and
-the others read rtl/. The project's own
+and the prediction datapath against the model's vectors. They read the
+release's RTL, the copy of rtl/ with the patches of eco/ applied. The project's own
 scripts add a scan shift simulation through all 16 chains on
 the final netlist, a four-state simulation in which no control output is
 unknown after reset, the SLVT share (at most 25% of cells), the utilization,
