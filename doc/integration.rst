@@ -3,45 +3,42 @@ Mendozite-IPRED integration
 ===========================
 
 ``ipred`` reaches you as one flat hard block for the decode core. It holds
-93,836 standard cells from the synthesis of release 1.0, 44 more after the ECO
-of release 1.1, and sixteen ``fakeram_256x128`` macros
+94,085 cells from synthesis, sixteen of them ``fakeram_256x128`` macros,
 on ASAP7, in a 2:1 die of 369.576 x 187.380 um, and runs on one functional
 clock of 943 ps (1.06 GHz) with its own power grid up to M9. The function and
 the ports are specified in *Mendozite-IPRED specification* and
 *Mendozite-IPRED interface*. This guide gives what you need to place, connect,
 time and test the block in the decode core.
 
-This guide describes release 1.1, commit 2e96892: the layout of release 1.0
-(commit 65a2337, frozen RTL of commit 1a7c77a) with a functional ECO, and the
-views under ``views/``. The release run built it from an empty folder and
-gave SIGNOFF PASS with the sign-off command's release bars
-(``runs/release-1.1.rst``, with the sha256 sums of the views). Figures that
-the ECO does not change still name the runs of release 1.0
-(``runs/release-1.0.rst`` and ``runs/signoff-65a2337.rst``). Every figure
-below names the run that gave it. The 833 ps grade and the low-power
-revision, two more implementations of release 1.1 for the same slot, are
-described in sections The 833 ps grade and The low-power revision.
+This guide describes release 1.1 and the views under ``views/``. Release 1.1
+is the RTL frozen at commit 1a7c77a (``rtl/``) with every patch of ``eco/``
+applied to a copy, synthesized and laid out anew on the outline frozen at RTL
+freeze, with every signal pin where ``views/ipred.lef`` has it. Its views come
+from the routed layout after the ECO stage (``build/flow/eco``). The 833 ps
+grade, the low-power revision and the compact derivative are built the same
+way with settings of their own, and are described in the sections of those
+names. The figures of the flow for these layouts are in
+``runs/mended-layouts.rst``. Their sign-off figures are not in this guide
+yet, so a figure that names a run of an earlier layout, such as
+``runs/signoff-65a2337.rst``, ``runs/release-1.1.rst`` or
+``runs/lp-signoff.rst``, describes that layout and not this one. Every
+figure below names the run that gave it.
 
-Changes from release 1.0
-========================
+Changes in this layout
+======================
 
-* In a four-state gate-level simulation that starts every register unknown,
-  cmd_ready and res_ready of release 1.0 are unknown in the cycle after the
-  first edge that samples rst_n low, and known from the cycle after that. In
-  release 1.1 they are known and 0 from that cycle, as the interface states.
-  Two-valued simulation and the block's behaviour in silicon are the same in
-  both releases.
-* The logic that enables two clock gates (``u_cg_command`` and
-  ``u_cg_residual``) changed: 13 cells removed, 57 added. No other cell moved
-  or changed size, and the outline, pins, power grid and clock tree are
-  those of 1.0, so ``views/ipred.lef`` is byte for byte the 1.0 abstract.
-* The timing models are written again from the ECO's database and differ
-  from those of 1.0. The worst setup path, rst_n to ``u_cg_residual``, gained
-  14.8 ps at sign-off (+19.4 to +34.2 ps at SS).
-* ``ipred_shift.sdc`` now times every scan path (section Timing of the
-  hand-off constraints). Read it again if you merged the 1.0 file.
-* The netlist, SPEF and GDS are rebuilt from the ECO's database, so their
-  sha256 sums differ from 1.0 (``runs/release-1.1.rst``).
+Against the previous layout of release 1.1, the following changes reach you:
+
+* Plane prediction scales its slopes by 32 as AVS3 does (*Mendozite-IPRED
+  specification*, section Plane), so the samples of every plane block on
+  pix_data change.
+* A BIST run stopped by bist_mode falling no longer resumes at the next BIST
+  entry. A fall first sampled up to cycle s+2,563 stops the run
+  (*Mendozite-IPRED interface*, section Modes and BIST).
+* The timing models are written again from the new layout. The abstract
+  ``views/ipred.lef`` is byte for byte the previous one, so the outline, the
+  pins and their order are unchanged.
+* The netlist, SPEF and GDS are new.
 
 
 The 833 ps grade
@@ -52,8 +49,10 @@ faster decode core. Its function is the same cycle for cycle at the ports,
 and its outline, pins, pin order, macro field and power pins are those of
 release 1.1, so it goes into the same slot: the sign-off's frozen check
 compares its ports, pins, pin order and outline with the routed layout of
-release 1.1. Everything in this guide applies to the grade unless this
-section says otherwise.
+release 1.1 after the ECO stage (``build/flow/eco``). Everything in this
+guide applies to the grade unless this section says otherwise. The grade's
+layout is not signed off: its route ends with 17 router violations within
+8 by 14 um near the south edge (``runs/mended-layouts.rst``).
 
 ``make GRADE=833 views`` builds it in ``build/g833/`` and writes its views
 into ``build/g833/views/``, with the same file names as the release's views.
@@ -120,7 +119,8 @@ The low-power revision (release 1.3) is another implementation of release
 1.1 at 943 ps for the same slot. Its function is the same cycle for cycle at
 the ports, and its outline, pins, pin order, macro field and power pins are
 those of release 1.1: the sign-off's frozen check compares its ports, pins,
-pin order and outline with the routed layout of release 1.1. Each SRAM has a
+pin order and outline with the routed layout of release 1.1 after the ECO
+stage (``build/flow/eco``). Each SRAM has a
 clock gate of its own in its wrapper, so a macro is clocked only in the
 cycles in which it is enabled. Everything in this guide applies to the
 revision unless this section says otherwise.
@@ -184,7 +184,8 @@ The compact derivative (release 1.4) is the low-power revision on a smaller
 die, for a smaller slot in the decode core. Its function is the revision's
 cycle for cycle at the ports, and its ports are the revision's, on the same
 edges and in the same order along each edge: the sign-off's frozen check
-compares its ports and pin order with the revision's routed layout. Its
+compares its ports and pin order with the revision's routed layout after the
+ECO stage (``build/lp/eco``). Its
 outline, its pin positions, its power pins and its timing models differ.
 Everything in this guide applies to the derivative unless this section says
 otherwise.
@@ -299,8 +300,9 @@ all), and are estimates.
 Views
 =====
 
-``make views`` runs the ECO stage on the finished layout and writes the
-hand-off views into ``build/flow/views/``. Each corner's parasitics and
+``make views`` runs the ECO stage on the routed layout and writes the
+hand-off views from its database (``build/flow/eco``) into
+``build/flow/views/``. Each corner's parasitics and
 timing model are written in a session of its own that reads only that
 corner's libraries, so no delay of the other corner reaches its view.
 
@@ -790,8 +792,9 @@ this way:
 A new rising edge of bist_start restarts the run. bist_mode falling or a
 reset stops it without bist_done. *Mendozite-IPRED interface*, section Modes
 and BIST, gives every cycle. The testbench's bist run requires bist_done
-exactly 2,565 cycles after each start. The BIST result of the release, with
-the cycles measured in simulation, is ``runs/bist-aadebbd.rst``.
+exactly 2,565 cycles after each whole run's start. The BIST result of the
+release's RTL, with the cycles measured in simulation, is
+``runs/bist-stopped-b35cf7a.rst``.
 
 =========  ===================  ===================================
 bist_fail  macro group          instances
@@ -894,8 +897,8 @@ which use estimated wires and, before the clock tree, ideal clocks.
      - pass, BIST on 16 of 16 macros
      - measured in simulation
    * - cells after synthesis
-     - 93,836, locked ceiling 100,000
-     - measured
+     - 94,085, locked ceiling 100,000
+     - measured (``runs/mended-layouts.rst``)
    * - outline
      - core 364.176 x 181.980 um, die 369.576 x 187.380 um, 55.9 %
      - frozen at RTL 1a7c77a
