@@ -1128,8 +1128,11 @@ bist\_ to or from flop             472 ps    443 ps       422 ps
 rst_n also reaches the ready flops and two unit gates directly (section
 Reset). cmd_valid drives the enable of the command unit's gate and res_valid
 that of the res\_ port register's gate. These are the block's tightest input
-paths, and they have the budgets above and no more. For a gate enable the budget is shorter by the lead
-of the gate's clock over the register mean.
+paths, and they have the budgets above and no more. For a gate enable the
+budget is shorter by the lead of the gate's clock over the register mean.
+Synthesis sees no clock tree, so it reads constraints/synthesis.sdc after the
+functional constraints, which gives rst_n, cmd_valid and res_valid 150 ps more
+input delay, about the lead of the unit gates' clock over the register mean.
 
 The external delays count from the mean clock arrival at the block's
 registers, so a port flop clocked later than the mean gains the difference on
@@ -1171,7 +1174,7 @@ stage trims each macro against both corners.
 Speed grade of 833 ps
 =====================
 
-Release 1.1 is signed off at 943 ps. The 833 ps grade (1.20 GHz) is a second
+Release 1.1 runs at 943 ps. The 833 ps grade (1.20 GHz) is a second
 implementation of the same RTL for a faster decode core: the function is the
 same cycle for cycle at the ports, and the outline, the pins and their order,
 the macro field and the power grid are those of release 1.1, so that an
@@ -1186,6 +1189,8 @@ external delay of the test pins (40% of the period, 333 ps).
 ``make GRADE=833 ...`` builds the grade in build/g833 from the RTL of release
 1.1 (rtl/ with the patches of eco/), with the settings of flow/grades/833/ and
 the constraints of constraints/g833/. signoff/ipred_833.toml signs it off.
+The figures of release 1.1 in this section are those of its layout at commit
+2e96892, on which the grade was planned.
 
 Starting point
 --------------
@@ -1388,7 +1393,8 @@ each macro, the clock, the uncertainty and the derates are those of release
 ``make REVISION=lp ...`` builds the revision in build/lp from the RTL of
 release 1.1 with the patch eco/lp/macro_gates.patch, the constraints of
 release 1.1 and the settings of flow/revisions/lp/. signoff/ipred_lp.toml
-signs it off.
+signs it off. The figures of release 1.1 in this section are those of its
+layout at commit 2e96892, on which the revision was planned.
 
 Where the power goes
 --------------------
@@ -1596,7 +1602,7 @@ Compact derivative
 
 The compact derivative (release 1.4) is the low-power revision on a smaller
 die, for a smaller slot in the decode core. Its RTL is that of the revision
-(rtl/ with eco/ready_gates.patch and eco/lp/macro_gates.patch), so it is the
+(rtl/ with every patch of eco/ and eco/lp/macro_gates.patch), so it is the
 same cycle for cycle at the ports. Every limit of this specification stands:
 943 ps, the port budgets, 28 ps and 8 ps of uncertainty, the 5% derate, hold
 at SS and FF, shift at 10 ns, BIST at 943 ps, static IR drop within 3% at
@@ -1758,8 +1764,9 @@ wires delay the registers, and with them the register mean, more than the
 estimate. The tree stage therefore aims at 77 ps at SS (within 8 ps) and 42
 ps at FF (within 4 ps), with floors of 67 ps and 36 ps, so that the routed
 offsets land on the targets. The targets of the own clock check are
-unchanged. The ECO stage swaps delay cells that the settings name in a
-chain whose routed offset leaves the check's window.
+unchanged. The ECO stage swaps any delay cell that the settings name
+(eco_cell_swaps) in a chain whose routed offset leaves the check's window,
+and the derivative's settings name none.
 
 The residual unit's clock gate takes its enable from rst_n at the port,
 through the input buffer and four cells, against an enable setup of about
@@ -1932,18 +1939,19 @@ The channel width follows from the core width, so it moves with the logic area
 until RTL freeze. The core height is the row count nearest the target at which
 the north-flush macros have their M4 pins on the M4 tracks.
 
-The next table gives the synthesis of 1a7c77a (``make synth``) by unit. You can
-print it again with ``python3 scripts/unit_size.py build/flow/synth/ipred.v``,
-which sums the cell areas of the slow-corner LVT and RVT Liberty files and the
-macro's Liberty file. The netlist is flat, so a cell is counted with a unit
-when its instance name starts with that unit's instance (``u_neighbor_store``,
-for example). Synthesis leaves most combinational cells of the smaller units
-unnamed at the top level, so the top-level row holds them. The two columns by
-fanout count each unnamed cell with the unit whose named cells it reaches
-first, which puts the cells that drive the macro pins, the BIST muxes among
-them, with the SRAM wrappers. The SRAM wrapper area is that of the 16 macros.
-The totals are those of synthesis. The sign-off size check reports 93,820
-cells, which is the same count without the 16 macros.
+The next table gives the synthesis of 1a7c77a by unit.
+``python3 scripts/unit_size.py build/flow/synth/ipred.v`` prints it for the
+netlist of ``make synth``, which is that of the patched RTL, and sums the cell
+areas of the slow-corner LVT and RVT Liberty files and the macro's Liberty
+file. The netlist is flat, so a cell is counted with a unit when its instance
+name starts with that unit's instance (``u_neighbor_store``, for example).
+Synthesis leaves most combinational cells of the smaller units unnamed at the
+top level, so the top-level row holds them. The two columns by fanout count
+each unnamed cell with the unit whose named cells it reaches first, which puts
+the cells that drive the macro pins, the BIST muxes among them, with the SRAM
+wrappers. The SRAM wrapper area is that of the 16 macros. The totals are those
+of synthesis. The sign-off size check reports 93,820 cells, which is the same
+count without the 16 macros.
 
 ==========================  ======  ======  ==========  ===============  ====================
 unit                        cells   flops   area (um2)  cells by fanout  area by fanout (um2)
@@ -2010,7 +2018,13 @@ width, since the chains are stitched in vertical strips from west to east.
 The RTL is frozen at commit 1a7c77a. The frozen outline is a core of
 364.176 x 181.980 um (66,273 um2) inside a die of 369.576 x 187.380 um
 (69,251 um2), at 56.0% starting utilization. After freeze, an RTL change
-needs a reason from a report, a review finding or a failing test.
+needs a reason from a report, a review finding or a failing test, and is a
+patch in eco/. make applies every patch of eco/ to a copy of rtl/
+(mk/eco_rtl.mk), and every implementation is synthesized from that copy and
+laid out anew. Release 1.1 is laid out on the frozen outline (``core_fixed``
+in flow/settings/floorplan.tcl) with every signal pin where views/ipred.lef
+has it (``pin_reference``), and its views come from the routed layout after
+the ECO stage.
 
 
 Verification
