@@ -446,6 +446,51 @@ the macros.
      - 
      - 
      - 
+   * - `mended-layouts <mended-layouts.rst>`_, first layouts, release 1.1 and the grade
+     - 1a7c77a with eco/ready_gates.patch, slope_scale.patch and the first stopped_bist.patch
+     - routing; the grade after the ECO (release 1.1 stopped in routing)
+     - -34.7 (grade)
+     - 
+     - +12.5 (grade)
+     - 
+     - 0
+     - 
+   * - `mended-layouts <mended-layouts.rst>`_, release 1.1 at 1d02003
+     - 1a7c77a with eco/ready_gates.patch, slope_scale.patch and stopped_bist.patch
+     - ECO stage
+     - +13.5
+     - 0
+     - +13.0
+     - 0
+     - 0
+     - 
+   * - `mended-layouts <mended-layouts.rst>`_, 833 ps grade at 1d02003
+     - the same
+     - ECO stage, router violations left
+     - +5.5
+     - 0
+     - +10.2
+     - 0
+     - 17
+     - 
+   * - `mended-layouts <mended-layouts.rst>`_, low-power revision at 1d02003
+     - the same with eco/lp/macro_gates.patch
+     - ECO stage
+     - +4.4
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 
+   * - `mended-layouts <mended-layouts.rst>`_, compact derivative at 1d02003
+     - the same with eco/lp/macro_gates.patch
+     - ECO stage
+     - -0.2
+     - 
+     - +11.7
+     - 0
+     - 0
+     - 
 
 ``runs/signoff.csv`` holds the figures of release 1.1 (rows ``ipred``), of
 the 833 ps grade (rows ``ipred_833``), of the low-power revision (rows
