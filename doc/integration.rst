@@ -18,8 +18,10 @@ from the routed layout after the ECO stage (``build/flow/eco``). The 833 ps
 grade, the low-power revision and the compact derivative are built the same
 way with settings of their own, and are described in the sections of those
 names. The figures of the flow for these layouts are in
-``runs/mended-layouts.rst``. Their sign-off figures are not in this guide
-yet, so a figure that names a run of an earlier layout, such as
+``runs/mended-layouts.rst``, and what their sign-off runs judged is in
+``runs/mended-signoff.rst``. None of these layouts is signed off yet (see
+``signoff/pending``), and the 833 ps grade's layout has router violations and
+no views. A figure below that names a run of an earlier layout, such as
 ``runs/signoff-65a2337.rst``, ``runs/release-1.1.rst`` or
 ``runs/lp-signoff.rst``, describes that layout and not this one. Every
 figure below names the run that gave it.
@@ -708,7 +710,7 @@ contents. rst_n must be 1 in shift, and scan_clk has no reset.
 Scan
 ====
 
-Every flop of the block is a scan flop, 22,308 in 16 chains. The flops are cut
+Every flop of the block is a scan flop, 22,463 in 16 chains. The flops are cut
 into 16 strips of equal count from west to east, chain 0 the westmost, and
 each chain runs north through the west half of its strip and back south
 through the east half, so that scan_in[i] and scan_out[i] both stand on the
@@ -718,8 +720,8 @@ memory BIST tests them.
 
 Shift with test_mode and scan_en at 1, bist_mode at 0 and rst_n at 1, at
 10 ns (100 MHz) from scan_clk. scan_en is also the test enable of every clock
-gate, so every gate is open in shift. Loading one pattern takes 1,395 cycles
-at 10 ns, 13.95 us, and the previous pattern is unloaded in the same cycles.
+gate, so every gate is open in shift. Loading one pattern takes 1,404 cycles
+at 10 ns, 14.04 us, and the previous pattern is unloaded in the same cycles.
 
 The ASAP7 scan flops have only an inverted output, so each flop's QN drives
 the next one's scan input and the data inverts at every flop. A bit comes out
@@ -734,18 +736,18 @@ inverted from a chain of odd length.
      - flops
      - pins
      - a bit at scan_out is
-   * - 0 to 3
-     - 1,395
-     - scan_in[3:0], scan_out[3:0]
-     - inverted
-   * - 4 to 15
-     - 1,394
-     - scan_in[15:4], scan_out[15:4]
+   * - 0 to 14
+     - 1,404
+     - scan_in[14:0], scan_out[14:0]
      - as shifted in
+   * - 15
+     - 1,403
+     - scan_in[15], scan_out[15]
+     - inverted
 
 The chain lengths and their order were traced from the hand-off netlist of
-the layout of 65a2337. They are the same as on the layout of 863a1f9, through
-which ``make check-scan`` shifted every chain in simulation. That check writes
+release 1.1's layout of 1d02003 by ``make check-scan``, which also shifted
+every chain in simulation. That check writes
 each chain's flops in order from scan_in to scan_out into
 ``build/checks/scan/chains.txt``. Outside shift, scan_out carries the last
 flop of its chain and no function. The constraints define shift only, so no
@@ -918,11 +920,11 @@ which use estimated wires and, before the clock tree, ideal clocks.
      - 0 router violations, every check passed
      - passed sign-off
    * - ECO stage and hand-off views
-     - ECO mended 7 slew and load misses, views written, and the abstract
+     - ECO mended 34 slew and load misses (layout of 1d02003), views written, and the abstract
        and timing models committed under ``views/`` equal the rebuilt ones
      - run with make views
    * - scan shift through the 16 chains of the final netlist
-     - 16 chains of 1,394 or 1,395 flops
+     - 16 chains of 1,403 or 1,404 flops (check-scan on the layout of 1d02003)
      - passed (make checks)
 
 The run table and the records of the flow runs are in ``runs/``.
