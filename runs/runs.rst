@@ -491,8 +491,37 @@ the macros.
      - 0
      - 0
      - 
+   * - `mended-signoff <mended-signoff.rst>`_, release 1.1 at 1d02003
+     - 1a7c77a with eco/ready_gates.patch, slope_scale.patch and stopped_bist.patch
+     - whole sign-off stopped in drc by the machine's memory, 23 checks passed
+     - +18.6
+     - 0
+     - +12.4
+     - 
+     - not reached
+     - 
+   * - `mended-signoff <mended-signoff.rst>`_, low-power revision at 1d02003
+     - the same with eco/lp/macro_gates.patch
+     - whole sign-off with --record, not ended in the session
+     - +11.3
+     - 0
+     - +7.7
+     - 
+     - not reached
+     - 
+   * - `mended-signoff <mended-signoff.rst>`_, compact derivative at 1d02003
+     - the same with eco/lp/macro_gates.patch
+     - slack, clocks, electrical and power only
+     - +6.7
+     - 0
+     - +8.0
+     - 
+     - 
+     - 
 
-``runs/signoff.csv`` holds the figures of release 1.1 (rows ``ipred``), of
+``runs/signoff.csv`` still holds the figures of the release 1.4 layouts: no
+whole run with ``--record`` reached its end on the new layouts of
+``mended-layouts`` (``mended-signoff``). It holds the figures of release 1.1 (rows ``ipred``), of
 the 833 ps grade (rows ``ipred_833``), of the low-power revision (rows
 ``ipred_lp``, written by ``make REVISION=lp signoff SIGNOFF_ARGS=--record``
 on the working build at 75269e9, whose layout is the one of
