@@ -4,7 +4,7 @@ Mended RTL: sign-off runs of the new layouts
 The layouts of runs/mended-layouts.rst (commit 1d02003 with
 ``constraints/synthesis.sdc``, 8 threads in every stage) were taken to the
 sign-off command on the working build. None of the whole runs reached its
-verdict in the session, for the reasons below, so no implementation is signed
+verdict in the time available, for the reasons below, so no implementation is signed
 off on these layouts yet. What each run judged before it stopped is listed
 here; every check that ran passed.
 
@@ -18,8 +18,8 @@ release 1.1                      ``make signoff`` (whole, ``-j 4``)          23 
                                                                              stopped in drc after 95 minutes
 low-power revision, first run    ``make REVISION=lp signoff``                13 checks passed; stopped in drc
 low-power revision, second run   ``signoff run signoff/ipred_lp.toml -j 3``  22 checks passed, 1 not applicable;
-                                                                             stopped in drc (44 of 141 windows)
-                                                                             at the end of the session
+                                                                             stopped in drc (44 of 141
+                                                                             windows)
                                  ``--record``
 compact derivative               ``signoff run signoff/ipred_compact.toml``  slack, electrical and power passed;
                                                                              clocks had not ended
@@ -67,8 +67,9 @@ The second whole run (``--record``) passed lock, rebuilt, size, structure,
 design, grid, frozen (ports, pins, pin order and outline equal to those of
 release 1.1's new routed layout), crossings, lvs, placement, equiv, macros,
 power, parasitics, electrical, slack, corners, bench, ir, routing, coverage
-and rtl; antenna was not applicable. It was stopped at the end of the
-session in drc (44 of 141 windows), gatesim and mutants, and had not reached
+and rtl; antenna was not applicable. It was stopped in drc
+(44 of 141 windows, about one a minute), gatesim and mutants, since the drc
+could not end in the time left, and had not reached
 clocks, sdc, constrained, exceptions, goals, faults and record. From its
 reports::
 
@@ -94,7 +95,7 @@ electrical and power. From its reports::
 
 Its instance powers sum to 29.03 mW, about 53.0 mW with the macros (goal at
 most 70.0 mW; 51.88 mW on the release 1.4 layout).
-Its clocks check was still in the timing audit when the session's records
+Its clocks check was still in the timing audit when these records
 were written, so port skew and clock slew are not judged on this layout.
 
 The own checks
