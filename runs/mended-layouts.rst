@@ -94,5 +94,34 @@ global route reported horizontal congestion of 2 to 3 tracks on gcells there
   in the ECO stage: the router's passes stayed between 100 and 200
   violations and the run was stopped.
 
-The grade's layout is the scripted ECO's, with its 17 violations, and stands
-in ``signoff/pending``.
+That layout was not kept.
+
+The grade with a wider loop cluster
+-----------------------------------
+
+The spot lies under the supply via stacks where an M5 strap pair (x 229.8 to
+230.1 um) crosses an M8 strap (y 26.3 um); the violations line up along x
+229.6 to 230.6 um. Cell density in 8 by 7 um windows of the loop cluster was
+73 to 94% in the grade and 74 to 91% in release 1.1, so the spot was not
+denser than the rest, but it held 207 AOI22xp33 cells against 96 at the same
+place in release 1.1. Commit b542b97 sets the grade's loop cluster region to
+a density of 0.55 in place of 0.6 (90.2 to 324.9 um wide in place of 100.0 to
+315.1 um), which gives every cluster cell more room; ``make GRADE=833
+views`` at b542b97:
+
+================================  ============
+figure                            833 ps grade
+================================  ============
+placed setup                      -45.8 ps
+setup after the tree              +10.0 ps
+SS offset after the tree          68.0-100.6
+FF offset after the tree          41.2-50.3
+global route, then repaired       -36.0, +4.8 ps
+routed setup / hold               +5.2 / 10.1
+router violations, routed         0
+finished setup / hold             +4.8 / 10.0
+================================  ============
+
+The scripted ECO found nothing to mend and copied the finished layout
+through. Its views are in ``views/g833`` (the abstract came out byte for byte
+equal to the committed one) and its picture in ``doc/images/layout_833.png``.

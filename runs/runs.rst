@@ -491,6 +491,15 @@ the macros.
      - 0
      - 0
      - 
+   * - `mended-layouts <mended-layouts.rst>`_, 833 ps grade at b542b97, loop cluster at 0.55
+     - the same as the grade at 1d02003
+     - finishing stage (the ECO mends nothing)
+     - +4.8
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 
    * - `mended-signoff <mended-signoff.rst>`_, release 1.1 at 1d02003
      - 1a7c77a with eco/ready_gates.patch, slope_scale.patch and stopped_bist.patch
      - whole sign-off stopped in drc by the machine's memory, 23 checks passed
