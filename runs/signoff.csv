@@ -23,18 +23,18 @@ ipred_833,bench_cu64_cycles,512
 ipred_833,bench_cycles,8880
 ipred_833,bench_dt_loop_cycles,10
 ipred_833,bench_samples_per_cycle,5.535
-ipred_833,cell_area_um2,16981.8
+ipred_833,cell_area_um2,17006.8
 ipred_833,core_area_um2,35299.6
 ipred_833,die_area_um2,69251.2
 ipred_833,excepted_endpoints,0
 ipred_833,exceptions,10
-ipred_833,hold_slack_ns,0.007519
+ipred_833,hold_slack_ns,0.012406
 ipred_833,period_ns,0.833
-ipred_833,power_mw,104.944
-ipred_833,setup_slack_ns,0.004584
-ipred_833,synth_cells,95385
-ipred_833,timed_endpoints,147758
-ipred_833,wire_length_um,1.2735e+06
+ipred_833,power_mw,105.484
+ipred_833,setup_slack_ns,0.003261
+ipred_833,synth_cells,92979
+ipred_833,timed_endpoints,148784
+ipred_833,wire_length_um,1.29639e+06
 ipred_compact,bench_beats,6144
 ipred_compact,bench_bist_macros_passed,16
 ipred_compact,bench_cu64_cycles,512
