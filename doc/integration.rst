@@ -17,14 +17,15 @@ freeze, with every signal pin where ``views/ipred.lef`` has it. Its views come
 from the routed layout after the ECO stage (``build/flow/eco``). The 833 ps
 grade, the low-power revision and the compact derivative are built the same
 way with settings of their own, and are described in the sections of those
-names. The figures of the flow for these layouts are in
+names. Their abstracts and timing models are committed under ``views/g833/``,
+``views/lp/`` and ``views/compact/``, and every committed view is that of
+the new layout. The figures of the flow for these layouts are in
 ``runs/mended-layouts.rst``, and what their sign-off runs judged is in
-``runs/mended-signoff.rst``. None of these layouts is signed off yet (see
-``signoff/pending``), and the 833 ps grade's layout has router violations and
-no views. A figure below that names a run of an earlier layout, such as
-``runs/signoff-65a2337.rst``, ``runs/release-1.1.rst`` or
-``runs/lp-signoff.rst``, describes that layout and not this one. Every
-figure below names the run that gave it.
+``runs/mended-signoff.rst``. What is still open for each implementation is
+listed in ``signoff/pending``. TBD-STATUS(all:sign-off status). Every figure
+below names the run that gave it. A figure that comes from the previous
+layout of an implementation is marked as such, and describes that layout and
+not this one.
 
 Changes in this layout
 ======================
@@ -52,9 +53,7 @@ and its outline, pins, pin order, macro field and power pins are those of
 release 1.1, so it goes into the same slot: the sign-off's frozen check
 compares its ports, pins, pin order and outline with the routed layout of
 release 1.1 after the ECO stage (``build/flow/eco``). Everything in this
-guide applies to the grade unless this section says otherwise. The grade's
-layout is not signed off: its route ends with 17 router violations within
-8 by 14 um near the south edge (``runs/mended-layouts.rst``).
+guide applies to the grade unless this section says otherwise.
 
 ``make GRADE=833 views`` builds it in ``build/g833/`` and writes its views
 into ``build/g833/views/``, with the same file names as the release's views.
@@ -96,22 +95,25 @@ The abstract and the two timing models are committed under ``views/g833/``.
      - 47.2 ps (5% of the period)
      - 41.6 ps
    * - mean insertion delay, routed (check-clock)
-     - about 334 ps at SS, 199 ps at FF
-     - 317.0 ps at SS, 188.9 ps at FF
+     - 350.2 ps at SS, 209.2 ps at FF
+     - 321.0 ps at SS, 190.7 ps at FF
    * - clock tree path in the timing model, rise, smallest input slew
-     - 229 to 377 ps at SS, 135 to 236 ps at FF
-     - 219 to 354 ps at SS, 131 to 219 ps at FF
+     - 241 to 384 ps at SS, 146 to 237 ps at FF
+     - 219 to 360 ps at SS, 132 to 216 ps at FF
    * - SRAM clock early offset, routed (check-clock)
-     - 76.3 to 93.4 ps at SS, 48.3 to 58.3 ps at FF
-     - 66.9 to 86.6 ps at SS, 37.9 to 53.0 ps at FF
+     - 77.1 to 97.5 ps at SS, 48.8 to 59.1 ps at FF
+     - 72.2 to 91.2 ps at SS, 44.7 to 54.4 ps at FF
+   * - power on the workload run (sign-off, estimate)
+     - 94.0 mW (``runs/mended-signoff.rst``)
+     - TBD-SIGNOFF(g833:power)
 
-Build the decode core's tree for the grade's insertion delay: the flops that
-exchange data with the block are clocked at the arrival at the clk pin plus
-the mean insertion delay, about 317 ps at SS and 189 ps at FF. The block's
-inputs must meet the same external delays as in release 1.1 at the shorter
-period, so a neighbor has 110 ps less for its own logic on each path into
-or out of the block. The power of the grade is higher at its faster clock
-(section Power and IR drop of the grade's record, ``runs/grade833-signoff.rst``).
+The insertion delays and offsets are those of the own clock check on each
+routed layout after its ECO stage. Build the decode core's tree for the grade's
+insertion delay: the flops that exchange data with the block are clocked at
+the arrival at the clk pin plus the mean insertion delay, about 321 ps at SS
+and 191 ps at FF. The block's inputs must meet the same external delays as
+in release 1.1 at the shorter period, so a neighbor has 110 ps less for its
+own logic on each path into or out of the block.
 
 
 The low-power revision
@@ -140,11 +142,11 @@ The constraints are those of release 1.1.
      - release 1.1
      - low-power revision
    * - power on the workload run (sign-off, estimate)
-     - 93.5 mW (``runs/power-1.1.rst``)
-     - 51.7 mW (``runs/lp-signoff.rst``)
+     - 94.0 mW (``runs/mended-signoff.rst``)
+     - TBD-SIGNOFF(lp:power)
    * - power in BIST and in scan shift (estimate, not measured)
-     - about 93.5 mW in BIST
-     - about 93.5 mW in BIST, where every macro is enabled; about 4.3 mW on the
+     - about 94 mW in BIST
+     - about 94 mW in BIST, where every macro is enabled; about 4.3 mW on the
        macro clocks in shift
    * - clk period, scan_clk period, constraints
      - 943 ps, 10 ns, ``constraints/func.sdc``, ``bist.sdc``, ``shift.sdc``
@@ -161,14 +163,17 @@ The constraints are those of release 1.1.
      - ``build/lp/views/``; the netlist holds sixteen more clock gates
        (``u_mem_*.u_cg_macro``)
    * - mean insertion delay, routed (check-clock)
-     - about 334 ps at SS, 199 ps at FF
-     - 336.3 ps at SS, 200.2 ps at FF
+     - 350.2 ps at SS, 209.2 ps at FF
+     - 332.6 ps at SS, 196.9 ps at FF
    * - SRAM clock early offset, routed (check-clock)
-     - 76.3 to 93.4 ps at SS, 48.3 to 58.3 ps at FF
-     - 70.9 to 91.6 ps at SS, 45.9 to 57.2 ps at FF, measured behind the gates
+     - 77.1 to 97.5 ps at SS, 48.8 to 59.1 ps at FF
+     - 66.5 to 92.8 ps at SS, 39.0 to 57.2 ps at FF, measured behind the gates
    * - static IR drop with 1.5 mW a macro
-     - 1.22 % (release run)
-     - 0.75 % (``runs/lp-signoff.rst``)
+     - 1.22 % (``runs/mended-signoff.rst``)
+     - TBD-SIGNOFF(lp:ir)
+   * - scan chains (check-scan)
+     - 22,463 flops, chains 0 to 14 of 1,404, chain 15 of 1,403
+     - 22,464 flops, all 16 chains of 1,404, so no chain inverts
 
 The timing models differ from those of release 1.1 because the layout is
 new, not because the boundary changed: the external delays, the port budgets
@@ -233,24 +238,26 @@ release's views. The abstract and the two timing models are committed under
      - ``build/lp/views/``
      - ``build/compact/views/``
    * - power on the workload run (sign-off, estimate)
-     - 51.7 mW (``runs/lp-signoff.rst``)
-     - 51.9 mW (``runs/compact-signoff.rst``)
+     - as in section The low-power revision
+     - TBD-SIGNOFF(compact:power)
    * - power in BIST (estimate)
      - not measured
-     - 74.1 mW over the first BIST run of the testbench's bist run
-       (``runs/compact-signoff.rst``)
+     - 74.1 mW on the previous layout, see Power in the test modes
    * - power in scan shift (estimate)
-     - 40.9 mW (``make REVISION=lp power-shift``)
-     - 41.2 mW (``make REVISION=compact power-shift``)
+     - 40.9 mW on the previous layout (``make REVISION=lp power-shift``)
+     - 41.2 mW on the previous layout (``make REVISION=compact power-shift``)
    * - mean insertion delay, routed (check-clock)
-     - 336.3 ps at SS, 200.2 ps at FF
-     - 343.6 ps at SS, 200.0 ps at FF
+     - 332.6 ps at SS, 196.9 ps at FF
+     - 346.7 ps at SS, 200.8 ps at FF
    * - SRAM clock early offset, routed (check-clock)
-     - 70.9 to 91.6 ps at SS, 45.9 to 57.2 ps at FF
-     - 68.8 to 83.9 ps at SS, 44.7 to 56.3 ps at FF, measured behind the gates
+     - 66.5 to 92.8 ps at SS, 39.0 to 57.2 ps at FF
+     - 69.1 to 88.8 ps at SS, 42.1 to 55.9 ps at FF, measured behind the gates
    * - static IR drop with 1.5 mW a macro
-     - 0.75 % (``runs/lp-signoff.rst``)
-     - 0.97 % (``runs/compact-signoff.rst``)
+     - as in section The low-power revision
+     - TBD-SIGNOFF(compact:ir)
+   * - scan chains (check-scan)
+     - 22,464 flops, all 16 chains of 1,404
+     - the same
 
 Every pin moves, so the decode core must route to the derivative's abstract,
 not to the revision's: the pins keep their edges and their order, and their
@@ -269,11 +276,12 @@ constraints set no clock-path slew limit, so the limits are the sign-off's
 Power in the test modes
 -----------------------
 
-The specification's target of 70.0 mW is that of the workload run. BIST and
-scan shift were measured on the derivative's routed layout at the sign-off's
-power corner (TT). All three figures rest on the macro's typical-only view
-and on the 1.5 mW that the specification adds for each macro (24.0 mW in
-all), and are estimates.
+The specification's target of 70.0 mW is that of the workload run, whose
+figure is in the table above. BIST and scan shift were measured on the
+derivative's previous layout at the sign-off's power corner (TT), and have
+not been measured on this layout. Both figures rest on the macro's
+typical-only view and on the 1.5 mW that the specification adds for each
+macro (24.0 mW in all), and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -281,17 +289,13 @@ all), and are estimates.
 
    * - mode
      - power
-     - run
-   * - workload (func)
-     - 51.9 mW
-     - the sign-off's power check on the workload run (``runs/compact-signoff.rst``)
+     - run, on the previous layout (``runs/compact-signoff.rst``)
    * - BIST
      - 74.1 mW
      - the sign-off's power check in ``signoff/ipred_compact_bist.toml``: the
        testbench's bist run in mode bist, over the window of its first BIST run
        (1,170 to 3,560 ns, all sixteen macros in March elements), with a static
-       IR drop of 1.15%; over the whole bist run, with its traffic before and
-       after BIST, the same check read 51.6 mW on the derivative's first layout
+       IR drop of 1.15%
    * - scan shift
      - 41.2 mW
      - ``make REVISION=compact power-shift``: the own scan shift run through all
@@ -458,27 +462,27 @@ macro clock pin is than the register mean.
      - FF
      - source
    * - mean insertion delay, routed
-     - about 334 ps
-     - about 199 ps
-     - check-clock (``make checks``) on the routed layout of 65a2337,
-       extracted wires
+     - 350.2 ps
+     - 209.2 ps
+     - check-clock (``make checks``) on the routed layout after the ECO
+       stage, extracted wires
    * - mean insertion delay, tree stage
-     - 354.5 ps
-     - 198.6 ps
+     - 369.6 ps
+     - 209.1 ps
      - the tree stage (``make cts``) of the same layout, estimated wires
        without derate
    * - SRAM clock early offset, routed
-     - 76.3 to 93.4 ps
-     - 48.3 to 58.3 ps
-     - check-clock on the routed layout of 65a2337, against 72 to 108 ps
-       at SS and 40 to 60 ps at FF
+     - 77.1 to 97.5 ps
+     - 48.8 to 59.1 ps
+     - check-clock on the routed layout, against 72 to 108 ps at SS and 40
+       to 60 ps at FF
    * - SRAM clock early offset, tree stage
-     - 78.5 to 97.5 ps
-     - 45.0 to 54.9 ps
-     - the tree stage of commit beeaecd, which trims the offsets
+     - 79.9 to 99.3 ps
+     - 44.1 to 54.7 ps
+     - the tree stage of the same layout, which trims the offsets
    * - clock tree path in the timing model, rise, smallest input slew
-     - 229 to 377 ps
-     - 135 to 236 ps
+     - 241 to 384 ps
+     - 146 to 237 ps
      - ``min_clock_tree_path`` and ``max_clock_tree_path`` of pin clk in
        ``views/ipred_slow.lib`` and ``views/ipred_fast.lib``
 
@@ -487,7 +491,7 @@ the latest register, both with the 5% derate. The port budgets count from the
 mean register arrival, which is the arrival at the clk pin plus the mean
 insertion delay. Build the decode core's tree so that the flops that exchange
 data with the block are clocked at that arrival, which means that the clk pin
-is reached about 334 ps (SS) and 199 ps (FF) ahead of them.
+is reached about 350 ps (SS) and 209 ps (FF) ahead of them.
 
 
 Port budgets
@@ -542,14 +546,15 @@ and its outputs change no earlier than the mean arrival plus its own
 clock-to-output delay, so a neighbor that captures them must not be clocked
 later than that. Drive no input more weakly than BUFx4_ASAP7_75t_L and load no
 output with more than the load above, or the budgets no longer hold. The
-clock reaches the port registers within 22.3 ps of the mean arrival at SS
-(``runs/signoff-65a2337.rst``, the release run).
+clock reaches the port registers within 23.9 ps of the mean arrival at SS,
+against a limit of 47.2 ps (release 1.1's whole sign-off run on its new layout,
+``runs/mended-signoff.rst``).
 
 rst_n, cmd_valid and res_valid also drive clock gate enables, and rst_n the
 D inputs of the two ready flops, directly from their pins (*Mendozite-IPRED
 interface*, section Ports). These are the block's tightest input paths, and
 they have the budgets above and no more. rst_n to ``u_cg_residual`` is the
-worst setup path of release 1.1, with +34.2 ps at SS (``runs/feco-1.1.rst``).
+worst setup path of release 1.1, with +18.6 ps at SS in the same run.
 
 
 Timing model against the flat layout
@@ -557,8 +562,10 @@ Timing model against the flat layout
 
 The timing models cover mode func. The table compares each model, timed as
 one instance with the func constraints, with flat timing of the hand-off
-netlist and SPEF on the same paths (``scripts/compare_model.tcl`` on the views
-of the release, ``runs/views-08d9dd1.rst``). For an input the figure is how
+netlist and SPEF on the same paths. It was made by ``scripts/compare_model.tcl``
+on the views of the previous layout of release 1.1 (``runs/views-08d9dd1.rst``),
+and the comparison has not been run on the views of this layout, whose
+models are written by the same flow. For an input the figure is how
 long before (setup) or after (hold) the clock edge at clk the data must be
 stable; for an output it is the arrival after the edge. Both sides include the
 uncertainty and the BUFx4 drivers. Differences are model less flat, in ps.
@@ -627,15 +634,16 @@ uncertainty and the BUFx4 drivers. Differences are model less flat, in ps.
      - 138.6, 240.4
      - 131.5, 252.3
 
-Inputs agree within 0.8 ps. Outputs and the clock insertion differ by 7 to
-36 ps because the model's delays are written without the 5% on-chip
-variation. With the constraints' derate of 0.95 and 1.05 applied to the
-model instance as cell delay, every output agrees within 0.5 ps, so you must
-derate the block instance as a cell delay at the top, or its outputs read 15
-to 36 ps optimistic. The earliest clock insertion is at an SRAM clock pin,
-which the tree clocks early on purpose, so the model's insertion range is not
-the register spread. Balance your tree to the register mean given under
-Clocks.
+On those views, inputs agreed within 0.8 ps. Outputs and the clock insertion
+differed by 7 to 36 ps because the model's delays are written without the 5%
+on-chip variation. With the constraints' derate of 0.95 and 1.05 applied to
+the model instance as cell delay, every output agreed within 0.5 ps. The
+models of this layout are written without the variation too, so you must
+derate the block instance as a cell delay at the top, or its outputs read
+optimistic, by 15 to 36 ps on the previous views. The earliest clock
+insertion is at an SRAM clock pin, which the tree clocks early on purpose, so
+the model's insertion range is not the register spread. Balance your tree to
+the register mean given under Clocks.
 
 In bist, flat timing equals func for every port group at both corners, so the
 func model also serves bist_start, bist_done and bist_fail, and no bist model
@@ -651,29 +659,32 @@ Timing of the hand-off constraints
 that corner's SPEF in a fresh timing session, one mode and corner at a time.
 It fails on any SDC error, a missing file, a missing clock, an unconstrained
 endpoint, an unclocked register or a register clock pin without a clock
-arrival, in every mode. On the views of release 1.1, against the sign-off run
-of the same layout (``runs/release-1.1.rst``):
+arrival, in every mode. On the views of release 1.1, against release 1.1's
+whole sign-off run on the same layout (``runs/mended-signoff.rst``):
 
 =====  ======  ==========  ========  ==================  =============
 mode   corner  setup       hold      sign-off            unconstrained
                                      (setup, hold)       endpoints
 =====  ======  ==========  ========  ==================  =============
-func   SS      +25.3 ps    +34.5 ps  +34.2, +34.5 ps     0
-func   FF      +196.4 ps   +12.1 ps  +199.2, +11.8 ps    0
-bist   SS      +25.3 ps    +34.5 ps  +34.2, +34.5 ps     0
-bist   FF      +196.4 ps   +12.1 ps  +199.2, +11.8 ps    0
-shift  SS      +5,593 ps   +34.5 ps  +5,598, +34.5 ps    0
-shift  FF      +5,741 ps   +12.1 ps  +5,747, +11.8 ps    0
+func   SS      +13.5 ps    +34.2 ps  +18.6, +34.0 ps     0
+func   FF      +188.6 ps   +13.0 ps  +183.5, +12.4 ps    0
+bist   SS      +13.5 ps    +34.2 ps  +18.6, +34.0 ps     0
+bist   FF      +188.6 ps   +13.0 ps  +183.5, +12.4 ps    0
+shift  SS      +5,566 ps   +34.2 ps  +5,577, +34.0 ps    0
+shift  FF      +5,745 ps   +13.0 ps  +5,759, +12.4 ps    0
 =====  ======  ==========  ========  ==================  =============
 
-Hold agrees within 0.3 ps in every mode. Setup reads less slack than
-sign-off, by 8.9 ps at SS in func and bist and by about 5 ps in shift, so the
-hand-off views err on the safe side. In func the worst hand-off path
-(``u_cross_component.alpha[2]`` to ``result_high[15]``) is sign-off's second
-path, whose data path is 5.6 ps slower and capture clock 4.0 ps earlier on
-the hand-off SPEF. In shift the worst paths run from ``u_reconstruction`` to
-the pix\_ ports, and the gap comes from the hand-off SPEF and from the port
-budgets' reference register (``runs/views-shift-e1f1f12.rst``).
+Hold agrees within 0.6 ps in every mode, the hand-off views reading slightly
+more slack than sign-off. At SS, setup reads less slack than sign-off, by
+5.1 ps in func and bist and by 10.4 ps in shift, so the hand-off views err
+on the safe side there. In func the worst hand-off path
+(``u_angular_predictor.lane[5]``, ``coefficient1[2]`` to ``inner_sum[24]``)
+reads +30.6 ps in sign-off, whose worst path is rst_n to ``u_cg_residual``.
+In shift the worst paths run from ``u_reconstruction`` to the pix\_ ports in
+both, and the gap comes from the port budgets' reference register, whose
+clock arrives 13.0 ps earlier in the hand-off session. At FF the hand-off
+session reads 5.1 ps more setup slack than sign-off on the same rst_n path,
+which keeps more than 180 ps.
 
 In ``ipred_shift.sdc``, scan_en is held at 1 on the SE pin of every scan flop
 rather than at its port, and the clock gates' SE pins carry a false path,
@@ -681,7 +692,7 @@ because scan_en does not change in shift. The kit's clock gate model has its
 only rising CLK to GCLK arc without a condition, beside a falling arc with
 the condition (ENA) + (!ENA * SE). OpenSTA disables the unconditioned arc
 whenever that condition is held at 1, so with scan_en held at its port it
-clocks no register behind a gate, and 43,479 shift endpoints go untimed.
+clocks no register behind a gate, and their shift endpoints go untimed.
 Keep this form if you merge the block's shift constraints into your own, and
 never hold scan_en, or a clock gate's ENA, at 1 on a net that reaches the
 gates. The guide of release 1.0 said that the sign-off command alone could
@@ -747,11 +758,14 @@ inverted from a chain of odd length.
 
 The chain lengths and their order were traced from the hand-off netlist of
 release 1.1's layout of 1d02003 by ``make check-scan``, which also shifted
-every chain in simulation. That check writes
-each chain's flops in order from scan_in to scan_out into
-``build/checks/scan/chains.txt``. Outside shift, scan_out carries the last
-flop of its chain and no function. The constraints define shift only, so no
-capture mode is timed and no test patterns exist.
+every chain in simulation. That check writes each chain's flops in order
+from scan_in to scan_out into ``build/checks/scan/chains.txt``. The 833 ps
+grade's chains have the same lengths (``make GRADE=833 check-scan``). The
+low-power revision and the compact derivative hold 22,464 flops, so all 16 of
+their chains hold 1,404 flops and none inverts (``make REVISION=lp
+check-scan`` and ``make REVISION=compact check-scan``). Outside shift,
+scan_out carries the last flop of its chain and no function. The constraints
+define shift only, so no capture mode is timed and no test patterns exist.
 
 
 Memory BIST
@@ -829,11 +843,15 @@ decode core's grid to every strap.
      - value
      - source
    * - power at the workload's activity
-     - 93.5 mW
-     - ``runs/signoff-65a2337.rst``, the release run, estimate
-   * - of it in the sixteen macros
+     - 94.0 mW
+     - release 1.1's whole sign-off run on its new layout
+       (``runs/mended-signoff.rst``), estimate
+   * - of it in the sixteen macros, with 1.5 mW added for each
      - 72.0 mW
      - same run, estimate
+   * - of it in the clock network, the registers and the other logic
+     - 7.5, 8.8 and 5.7 mW
+     - same run
    * - static IR drop, VDD
      - 1.18 % of 3 %
      - same run
@@ -853,9 +871,10 @@ must share it out, and on the run above your grid may drop at most 1.82% on
 VDD and 1.78% on VSS up to the block's pins. The specification does not set
 that split yet.
 
-The low-power revision has the same grid and pins, and draws 51.7 mW on the
-same workload with a drop of 0.75% (``runs/lp-signoff.rst``), which leaves
-your grid more of the 3% if you place the revision.
+The low-power revision has the same grid and pins, and its power and drop on
+the same workload are given in section The low-power revision. It gates the
+macro clocks, so it draws less than release 1.1 and leaves your grid more of
+the 3% if you place it.
 
 
 Estimates from the typical-only macro view
@@ -868,7 +887,7 @@ The ``fakeram_256x128`` macro has a Liberty view at the typical corner only
   on cell delay and timing checks, early and late, against 5% for the rest
   of the block. The timing models and the hand-off constraints carry these
   derates.
-* the macros' share of the power, 72.0 mW of 93.5 mW, and through it the IR
+* the macros' share of the power, 72.0 mW of 94.0 mW, and through it the IR
   drop.
 * the BIST result, which rests on the project's own simulation model of the
   macro (``tb/fakeram_256x128.v``). It shows that the controller, the
@@ -882,8 +901,8 @@ box with its LEF pins.
 Status
 ======
 
-Unless a row names another run, the figures below come from the release run
-of commit 65a2337 (``runs/signoff-65a2337.rst``).
+Unless a row names another run, the figures below come from release 1.1's
+whole sign-off run on its new layout (``runs/mended-signoff.rst``).
 Figures through the macros rest on the macro's typical-only timing view,
 derated by 10%, and are estimates, and so are all figures before routing,
 which use estimated wires and, before the clock tree, ideal clocks.
@@ -902,23 +921,27 @@ which use estimated wires and, before the clock tree, ideal clocks.
      - 94,085, locked ceiling 100,000
      - measured (``runs/mended-layouts.rst``)
    * - outline
-     - core 364.176 x 181.980 um, die 369.576 x 187.380 um, 55.9 %
+     - core 364.176 x 181.980 um, die 369.576 x 187.380 um, 56.2 % at the
+       floorplan (``runs/mended-layouts.rst``)
      - frozen at RTL 1a7c77a
    * - setup and hold, every mode at SS, TT and FF, extracted wires
-     - setup +19.4 ps, hold +11.8 ps
+     - setup +18.6 ps, hold +12.4 ps
      - passed sign-off, macro paths are estimates
    * - clock tree at SS (tree stage)
-     - 26.4 ps of skew, 354.5 ps mean insertion delay
-     - estimate, clock slew and port skew passed sign-off
-   * - SRAM clock early offset, layout of 65a2337
-     - 76.3 to 93.4 ps at SS, 48.3 to 58.3 ps at FF
+     - 22.6 ps of skew, 369.6 ps mean insertion delay
+     - estimate
+   * - port skew at SS, clock slew at TT
+     - 23.9 ps of 47.2 ps, 32.6 ps of 60 ps
+     - passed sign-off
+   * - SRAM clock early offset, routed layout
+     - 77.1 to 97.5 ps at SS, 48.8 to 59.1 ps at FF
      - passed check-clock
    * - power and IR drop
-     - 93.5 mW, 1.22 % on VSS and 1.18 % on VDD
+     - 94.0 mW, 1.22 % on VSS and 1.18 % on VDD
      - passed sign-off, estimates through the macro
-   * - DRC, LVS, routing, antenna, electrical
-     - 0 router violations, every check passed
-     - passed sign-off
+   * - DRC, LVS, routing, electrical
+     - 0 router violations, 0 DRC violations in the 141 windows checked
+     - passed sign-off, antenna not applicable (the kit has no antenna rules)
    * - ECO stage and hand-off views
      - ECO mended 34 slew and load misses (layout of 1d02003), views written, and the abstract
        and timing models committed under ``views/`` equal the rebuilt ones
@@ -927,5 +950,5 @@ which use estimated wires and, before the clock tree, ideal clocks.
      - 16 chains of 1,403 or 1,404 flops (check-scan on the layout of 1d02003)
      - passed (make checks)
 
-The run table and the records of the flow runs are in ``runs/``.
-``signoff/pending`` is empty.
+The run table and the records of the flow runs are in ``runs/``. What is
+still open is listed in ``signoff/pending``.
