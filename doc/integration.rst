@@ -22,7 +22,9 @@ names. Their abstracts and timing models are committed under ``views/g833/``,
 the new layout. The figures of the flow for these layouts are in
 ``runs/mended-layouts.rst``, and what their sign-off runs judged is in
 ``runs/mended-signoff.rst``. What is still open for each implementation is
-listed in ``signoff/pending``. TBD-STATUS(all:sign-off status). Every figure
+listed in ``signoff/pending``. Release 1.1, the 833 ps grade and the
+low-power revision are signed off on these layouts; the compact derivative
+is not yet. Every figure
 below names the run that gave it. A figure that comes from the previous
 layout of an implementation is marked as such, and describes that layout and
 not this one.
@@ -105,7 +107,7 @@ The abstract and the two timing models are committed under ``views/g833/``.
      - 72.2 to 91.2 ps at SS, 44.7 to 54.4 ps at FF
    * - power on the workload run (sign-off, estimate)
      - 94.0 mW (``runs/mended-signoff.rst``)
-     - TBD-SIGNOFF(g833:power)
+     - 105.5 mW (``runs/mended-signoff.rst``)
 
 The insertion delays and offsets are those of the own clock check on each
 routed layout after its ECO stage. Build the decode core's tree for the grade's
@@ -114,6 +116,15 @@ the arrival at the clk pin plus the mean insertion delay, about 321 ps at SS
 and 191 ps at FF. The block's inputs must meet the same external delays as
 in release 1.1 at the shorter period, so a neighbor has 110 ps less for its
 own logic on each path into or out of the block.
+
+The inputs of the command port have the least margin. The sign-off's worst
+setup path at SS is cmd_data[37] into the command decoder's port register
+(+3.3 ps), and the hand-off views timed alone (``make GRADE=833
+views-timing``) read the same paths at -0.4 ps (TNS -1.0 ps over three
+paths), because the hand-off SDC starts the input delay at a clock arrival
+of 361.9 ps where the sign-off starts it at 359.0 ps. Keep the decode core's
+``cmd_`` data paths into the grade a few picoseconds inside their external
+delay.
 
 
 The low-power revision
@@ -143,7 +154,7 @@ The constraints are those of release 1.1.
      - low-power revision
    * - power on the workload run (sign-off, estimate)
      - 94.0 mW (``runs/mended-signoff.rst``)
-     - TBD-SIGNOFF(lp:power)
+     - 52.4 mW (``runs/mended-signoff.rst``)
    * - power in BIST and in scan shift (estimate, not measured)
      - about 94 mW in BIST
      - about 94 mW in BIST, where every macro is enabled; about 4.3 mW on the
@@ -170,7 +181,7 @@ The constraints are those of release 1.1.
      - 66.5 to 92.8 ps at SS, 39.0 to 57.2 ps at FF, measured behind the gates
    * - static IR drop with 1.5 mW a macro
      - 1.22 % (``runs/mended-signoff.rst``)
-     - TBD-SIGNOFF(lp:ir)
+     - 0.76 % (``runs/mended-signoff.rst``)
    * - scan chains (check-scan)
      - 22,463 flops, chains 0 to 14 of 1,404, chain 15 of 1,403
      - 22,464 flops, all 16 chains of 1,404, so no chain inverts
@@ -239,7 +250,7 @@ release's views. The abstract and the two timing models are committed under
      - ``build/compact/views/``
    * - power on the workload run (sign-off, estimate)
      - as in section The low-power revision
-     - TBD-SIGNOFF(compact:power)
+     - about 53.0 mW, the sum of the power check's instance powers and the macros (``runs/mended-signoff.rst``)
    * - power in BIST (estimate)
      - not measured
      - 74.1 mW on the previous layout, see Power in the test modes
@@ -254,7 +265,7 @@ release's views. The abstract and the two timing models are committed under
      - 69.1 to 88.8 ps at SS, 42.1 to 55.9 ps at FF, measured behind the gates
    * - static IR drop with 1.5 mW a macro
      - as in section The low-power revision
-     - TBD-SIGNOFF(compact:ir)
+     - 0.84 % (``runs/mended-signoff.rst``)
    * - scan chains (check-scan)
      - 22,464 flops, all 16 chains of 1,404
      - the same

@@ -500,54 +500,67 @@ the macros.
      - 0
      - 0
      - 
-   * - `mended-signoff <mended-signoff.rst>`_, release 1.1 at 1d02003
+   * - `mended-layouts <mended-layouts.rst>`_, 833 ps grade at 8cb10f7, two clock cells swapped in the ECO stage
+     - the same as the grade at 1d02003
+     - ECO stage
+     - +4.8
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 
+   * - `mended-signoff <mended-signoff.rst>`_, release 1.1, whole run at 0983782
      - 1a7c77a with eco/ready_gates.patch, slope_scale.patch and stopped_bist.patch
-     - whole sign-off stopped in drc by the machine's memory, 23 checks passed
+     - whole sign-off, every check passed; SIGNOFF FAIL on seven stale pending rows
      - +18.6
      - 0
      - +12.4
      - 
-     - not reached
+     - 0
+     - 16,796
+   * - `mended-signoff <mended-signoff.rst>`_, 833 ps grade, whole run at 8cb10f7
+     - the same
+     - whole sign-off, SIGNOFF PASS
+     - +3.3
+     - 0
+     - +12.4
      - 
-   * - `mended-signoff <mended-signoff.rst>`_, low-power revision at 1d02003
+     - 0
+     - 17,007
+   * - `mended-signoff <mended-signoff.rst>`_, low-power revision, whole run at f4f4b31
      - the same with eco/lp/macro_gates.patch
-     - whole sign-off with --record, not ended in the session
+     - whole sign-off, SIGNOFF PASS
      - +11.3
      - 0
      - +7.7
      - 
-     - not reached
-     - 
-   * - `mended-signoff <mended-signoff.rst>`_, compact derivative at 1d02003
+     - 0
+     - 16,509
+   * - `mended-signoff <mended-signoff.rst>`_, compact derivative, whole run at ddd6587
      - the same with eco/lp/macro_gates.patch
-     - slack, clocks, electrical and power only
+     - whole sign-off stopped by the kernel (out of memory) after 24 checks, drc among them
      - +6.7
      - 0
      - +8.0
      - 
+     - 0
      - 
+   * - `mended-signoff <mended-signoff.rst>`_, release 1.1, second whole run at ddd6587
+     - 1a7c77a with eco/ready_gates.patch, slope_scale.patch and stopped_bist.patch
+     - whole sign-off, SIGNOFF PASS
+     - +18.6
+     - 0
+     - +12.4
      - 
+     - 0
+     - 16,796
 
-``runs/signoff.csv`` still holds the figures of the release 1.4 layouts: no
-whole run with ``--record`` reached its end on the new layouts of
-``mended-layouts`` (``mended-signoff``). It holds the figures of release 1.1 (rows ``ipred``), of
-the 833 ps grade (rows ``ipred_833``), of the low-power revision (rows
-``ipred_lp``, written by ``make REVISION=lp signoff SIGNOFF_ARGS=--record``
-on the working build at 75269e9, whose layout is the one of
-``lp-signoff``) and of the compact derivative (rows ``ipred_compact``,
-written by ``signoff run signoff/ipred_compact.toml --record`` on the
-working build at 0e06046, whose layout is the one of ``compact-signoff``). The grade's rows were written by
-``signoff run signoff/ipred_833.toml --only
-bench,size,placement,routing,power,slack,constrained,exceptions --record``
-on the working build of the grade at 22bc554, whose layout is the one of
-``grade833-signoff``.
-
-The rows of release 1.1 were written by
-``signoff run signoff/ipred.toml --only
-bench,size,placement,routing,power,slack,constrained,exceptions --record``
-on the working build, whose layout and views have the sums of the release
-run (``release-1.1``), because the sign-off command does not record in a
-release run. Every recorded figure equals that of the release run.
+``runs/signoff.csv`` holds the figures that the whole runs of
+``mended-signoff`` wrote with ``--record``: release 1.1 (rows ``ipred``),
+the 833 ps grade (rows ``ipred_833``) and the low-power revision (rows
+``ipred_lp``). The rows of the compact derivative (``ipred_compact``) are
+still those of its release 1.4 layout, since its whole run on the new layout
+was stopped before its end.
 
 The runs on c08cc3f used a stand-in for the memory BIST, which that
 commit did not have yet.
