@@ -23,8 +23,8 @@ low-power revision   f4f4b31     12           SIGNOFF PASS
 compact derivative   ddd6587     12           stopped by the kernel (out of memory)
                                               after 24 checks had passed
 release 1.1, second  ddd6587     12           SIGNOFF PASS
-compact derivative,  ddd6587     12           not ended when this record was written
-the rest
+compact derivative,  ddd6587     12           rtl passed; the others had not ended
+the rest                                      when this record was written
 ===================  ==========  ===========  ==========================================
 
 The derivative's whole run was in its rtl and clocks checks when release
@@ -143,7 +143,13 @@ applicable. The kernel stopped it in rtl and clocks::
 Its figures above come from the check folders of that run
 (``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``, ``ir/VDD.log`` and
 ``ir/VSS.log``, ``power/instances.tsv``), since it wrote no
-``report.json``. The run of the rest had not ended when this record was written.
+``report.json``. The run of the rest passed rtl::
+
+    PASS  rtl          7 of 7 items passed, 1754 s
+
+Its clocks, sdc, constrained, exceptions, goals and faults checks were still
+in the timing audit after 33 minutes, when this record was written, and
+stand in ``signoff/pending`` with the record of the derivative's figures.
 
 The own checks
 --------------
