@@ -350,7 +350,8 @@ is clipped to the bit depth.
 
 The residual buffer holds up to 1,536 beats. Residuals are accepted ahead of
 their commands until it is full, and they are consumed in order. A block whose
-residuals have not arrived waits at reconstruction. Nothing is dropped, and the
+residuals have not arrived waits at reconstruction, where up to six of its
+predicted beats are held until their residuals arrive. Nothing is dropped, and the
 block does not realign the stream. If you leave a command out, or a CU word 0
 is dropped, leave out its residuals too, or they are taken as the residuals of
 the blocks that follow.

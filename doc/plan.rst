@@ -758,10 +758,22 @@ Pipeline
 
 A beat is issued to the lanes at most once a cycle. The predicted beat reaches
 reconstruction exactly 5 cycles after its issue for every mode (for SAWP, 5
-cycles after its second pass). ``PIX_DEPTH = 2``: a predicted beat presented to
-reconstruction in cycle t leaves on pix\_ in cycle t+2, and the residual beat
-that it meets was accepted on res\_ in cycle t-2 at the latest. The RTL asserts
-``PIX_DEPTH``.
+cycles after its second pass). There it meets its residual beat, which can reach
+reconstruction two cycles after its handshake on res\_. A beat whose residual is
+not there yet waits in a queue of six beats at reconstruction, and the beats
+that arrive after it join the queue in order. In each cycle reconstruction takes
+the oldest beat when its residual is there or its block's coded-block flag is 0.
+``PIX_DEPTH = 2``: a beat taken by reconstruction in cycle t leaves on pix\_ in
+cycle t+2.
+
+The block sequencer counts the residual beats accepted against the beats of
+coded blocks that it has issued, and issues the beats of a coded block up to six
+ahead of their residuals. A beat of a block whose coded-block flag is 0 is issued
+only when every coded beat before it has its residual, since it would otherwise
+wait behind them. At most six beats can therefore wait, and the RTL asserts that
+the queue never overflows. Six is the smallest lead at which a block whose
+residuals arrive one a cycle with none ahead has its last beat at reconstruction
+when that beat's residual reaches it, which the derived-tree loop needs.
 
 The beats of a block are issued in raster order, and the two passes of a SAWP
 beat in consecutive cycles. The window shifter's coarse stage starts at the
@@ -828,24 +840,31 @@ IPF, predicted sample of block n+1 at reconstruction            8       10
 Every dependent block thus takes 10 cycles, one under the bound. The DC and
 plane sums take the bypassed edge in two stages after the reconstruction
 register, so the values are formed a cycle after activation, and the lanes
-read them in the cycle after the beat's issue, which is that cycle. The dt run
-measures 10 cycles on every one of its 60 transitions.
+read them in the cycle after the beat's issue, which is that cycle.
+
+The table holds also when block n's last residual beat is the last input to
+arrive. Block n's last predicted beat is then already waiting at reconstruction
+(section Pipeline) and is taken in cycle 2, when the residual reaches it.
 
 For consecutive luma blocks n and n+1 of a derived-tree CU the interval is
 measured at the ports::
 
     E = (cycle of the first pix_valid of block n+1) - PIX_DEPTH
-    S = max(Hn, (cycle of the last pix_valid of block n) - PIX_DEPTH - 2)
+    S = Hn, when block n's last residual beat is accepted after the pix_valid
+        of block n's preceding beat
+    S = (cycle of the last pix_valid of block n) - PIX_DEPTH - 2, otherwise
     interval = E - S, at most 11
 
-``Hn`` is the cycle of the handshake of block n's last residual beat. It is
-left out when block n's coded-block flag is 0, and S then counts from the cycle
+``Hn`` is the cycle of the handshake of block n's last residual beat. In the
+first case that residual is the last input that block n+1 depends on, and the
+interval counts from its handshake as the bound does. In the second, block n's
+residuals were ahead, or its coded-block flag is 0, and S counts from the cycle
 two before block n's last predicted beat reaches reconstruction, which is when
-its last residual would have been accepted. The interval is 10 cycles when
-block n+1's first residual beat, if it has one, is accepted by cycle S + 2.
-Each cycle later adds one, so the bound needs that beat by cycle S + 3. No
-register can be added inside the loop without adding a cycle to the interval.
-
+its last residual would have been accepted. The interval is 10 cycles when block
+n+1's first residual beat, if it has one, is accepted by cycle S + 8, since block
+n+1's first beat waits at reconstruction for it. Each cycle later adds one, so
+the bound needs that beat by cycle S + 9. No register can be added inside the
+loop without adding a cycle to the interval.
 
 Memories
 ========
@@ -2070,7 +2089,8 @@ smoke      a short stream of every block kind, every field of every beat
 modes      every luma mode with IPF off and on, and every chroma mode, at 8 and 10
            bits, blocks from 4x4 to 64x64, picture and CTU edges
 dt         all six derived-tree splits at 16, 32 and 64, blocks with coded-block
-           flag 0, dt_loop_cycles
+           flag 0, residuals ahead and last residuals that come last,
+           dt_loop_cycles
 sawp       SAWP over all 56 partitions, direction pairs with negative angles
 tscpm      TSCPM with derived-tree owners and every kind of chroma-only node, partial
            CTUs at the picture edges
