@@ -935,7 +935,7 @@ only for scan shift. Every unit has a ``clock_gate``, an ICG cell whose test
 enable is ``scan_en``. The register banks have their own gates, opened by their
 writes: every store entry group, the top groups and left entries of the next
 copy, the active copy, its DC and plane values, the extension, the residual
-slots and window, the CCP staging and read captures, the line SRAM write word
+slots and window, the queue of beats at reconstruction, the CCP staging and read captures, the line SRAM write word
 and read capture, the skid buffer entries and the block descriptors. A unit's
 ``clock_gate`` ORs the internal reset into its enable, so a reset reaches every
 register with a reset, also in a unit whose clock is gated off. The gates of
