@@ -571,6 +571,11 @@ def case_dt(case):
         cu['partition'] = 0
         cu['modes'] = [tools.luma_mode() for _ in range(4)]
         cu['cbf'] = tools.cbf_bits(4, 0.6)
+        # Code at least two of blocks 0 to 2 without a further draw, so that the bench can give every
+        # split and size a transition with the last residual behind and one with it ahead
+        for index in range(3):
+            if bin(cu['cbf'] & 7).count('1') < 2:
+                cu['cbf'] |= 1 << index
         case.words += pack_cu(cu)
 
 
