@@ -24,6 +24,14 @@ module ipred_tb;
   localparam int FREEZE_CYCLES = 40;
   localparam int PROGRESS_CYCLES = 4000;
   localparam int CYCLE_LIMIT = 4000000;
+  localparam int LOOP_BOUND = 11;
+  localparam int HOLD_DELAY_MAX = 40;
+  localparam int LOOP_ERRORS_SHOWN = 8;
+
+  // derived-tree transition conditions
+  localparam int RESIDUAL_LAST = 0;
+  localparam int RESIDUALS_AHEAD = 1;
+  localparam int CBF_ZERO = 2;
 
   // stream policies
   localparam int POLICY_STEADY = 0;
@@ -132,6 +140,14 @@ module ipred_tb;
   int            cmd_waits = 0;
   int            res_waits = 0;
   logic [31:0]   rng;
+
+  // residual beats held back in the dt run, and the split and CU size of each derived-tree block
+  int            hold_residual [0:BLK_CAP-1];
+  int            hold_after_beat [0:BLK_CAP-1];
+  int            hold_delay [0:BLK_CAP-1];
+  int            hold_count = 0;
+  int            hold_next = 0;
+  int            blk_class [0:BLK_CAP-1];
 
   // stall phases
   int            phase_end = 0;
@@ -331,7 +347,99 @@ module ipred_tb;
     last_pix_cycle = -1;
     last_progress = cycle;
     bist_expect = BIST_ZERO;
+    hold_count = 0;
+    hold_next = 0;
+    if (test_name == "dt")
+      plan_residual_holds();
   endtask
+
+  // consecutive luma blocks of one derived-tree CU
+  function automatic logic dt_transition(int index);
+    logic [31:0] word;
+    logic [31:0] next_word;
+    if (index + 1 >= blk_count)
+      return 1'b0;
+    word = blk_mem[index][31:0];
+    next_word = blk_mem[index+1][31:0];
+    return word[31:28] == 4'd1 && next_word[31:28] == 4'd1 && word[19:18] != 2'd3
+           && next_word[19:18] == word[19:18] + 2'd1;
+  endfunction
+
+  // class of a derived-tree CU: split * 64 + log2 width * 8 + log2 height
+  function automatic string class_text(int index);
+    return $sformatf("split %0d %0dx%0d", index / 64, 1 << ((index / 8) % 8), 1 << (index % 8));
+  endfunction
+
+  // Hold back the last residual beat of block n on every other transition after a coded block,
+  // counted within each split and CU size from a seeded start. The beat is offered 1 to
+  // HOLD_DELAY_MAX cycles after the beat before it has left, and block n+1's residuals follow it.
+  task automatic plan_residual_holds();
+    int first;
+    int residual_end;
+    int command;
+    int cu_class;
+    int coded;
+    logic [63:0] cu_word;
+    logic [31:0] word;
+    logic hold_choice [0:511];
+
+    for (int c = 0; c < 512; c++)
+      hold_choice[c] = random_range(0, 1) == 1;
+    first = 0;
+    residual_end = 0;
+    command = 0;
+    cu_class = -1;
+    coded = 0;
+    for (int b = 0; b < blk_count; b++) begin
+      word = blk_mem[b][31:0];
+      blk_class[b] = -1;
+      if (word[17])
+        residual_end = residual_end + int'(word[15:0]);
+
+      // take the split and size of block 0 from the next derived-tree CU command
+      if (word[31:28] == 4'd1 && word[19:18] == 2'd0) begin
+        while (command < cmd_count && !(cmd_mem[command][63:60] == 4'd1 && cmd_mem[command][31:29] != 3'd0))
+          command = command + 1;
+        if (command == cmd_count) begin
+          error($sformatf("dt: no derived-tree CU command for %s", block_text(b)));
+          finish_fail();
+        end
+        cu_word = cmd_mem[command][63:0];
+        cu_class = int'(cu_word[31:29]) * 64 + (int'(cu_word[37:35]) + 2) * 8 + int'(cu_word[34:32]) + 2;
+        if (int'(word[25:23]) + int'(word[22:20]) + 2 != int'(cu_word[37:35]) + int'(cu_word[34:32]) + 4) begin
+          error($sformatf("dt: %s does not fit the CU of command word %0d (%016h)", block_text(b), command, cu_word));
+          finish_fail();
+        end
+        command = command + 1;
+      end
+      if (word[31:28] == 4'd1)
+        blk_class[b] = cu_class;
+
+      if (dt_transition(b) && word[17]) begin
+        coded = coded + 1;
+        if (hold_choice[cu_class]) begin
+          hold_residual[hold_count] = residual_end - 1;
+          hold_after_beat[hold_count] = first + int'(word[15:0]) - 2;
+          hold_delay[hold_count] = random_range(1, HOLD_DELAY_MAX);
+          hold_count = hold_count + 1;
+        end
+        hold_choice[cu_class] = !hold_choice[cu_class];
+      end
+      first = first + int'(word[15:0]);
+    end
+    $display("tb: dt: last residual beat held back after %0d of %0d coded blocks that a derived-tree block follows",
+             hold_count, coded);
+  endtask
+
+  // the next residual beat waits for the beat before it in its block to leave, then for its delay
+  function automatic logic residual_held();
+    while (hold_next < hold_count && hold_residual[hold_next] < res_index)
+      hold_next = hold_next + 1;
+    if (hold_next >= hold_count || hold_residual[hold_next] != res_index)
+      return 1'b0;
+    return pix_index <= hold_after_beat[hold_next]
+           || cycle < pix_cycle[hold_after_beat[hold_next]] + hold_delay[hold_next];
+  endfunction
 
   function automatic string beat_text(logic [109:0] beat);
     return $sformatf("comp %0d x %0d y %0d shape %0d last %0d data %020h",
@@ -345,6 +453,14 @@ module ipred_tb;
     word = blk_mem[index][31:0];
     return $sformatf("block %0d: kind %0d comp %0d %0dx%0d index %0d cbf %0d, %0d beats", index, word[31:28],
                      word[27:26], 1 << word[25:23], 1 << word[22:20], word[19:18], word[17], word[15:0]);
+  endfunction
+
+  function automatic string dt_block_text(int index, int first);
+    logic [31:0] word;
+    word = blk_mem[index][31:0];
+    return $sformatf("block %0d (%0dx%0d at %0d,%0d, index %0d, cbf %0d, %s)", index, 1 << word[25:23],
+                     1 << word[22:20], pix_mem[first][107:95], pix_mem[first][94:82], word[19:18], word[17],
+                     class_text(blk_class[index]));
   endfunction
 
   function automatic logic [129:0] output_word();
@@ -535,7 +651,7 @@ module ipred_tb;
 
     // residuals
     if (!(res_valid && !res_fire)) begin
-      if (res_index < res_limit && offer(res_chance)) begin
+      if (res_index < res_limit && offer(res_chance) && !residual_held()) begin
         res_valid = 1'b1;
         res_data = res_mem[res_index][95:0];
       end
@@ -690,68 +806,141 @@ module ipred_tb;
     $display("FIGURE cu64_cycles %0d", worst);
   endtask
 
+  function automatic string condition_text(int condition);
+    case (condition)
+      RESIDUAL_LAST: return "residual last";
+      RESIDUALS_AHEAD: return "residuals ahead";
+      default: return "cbf 0";
+    endcase
+  endfunction
+
+  // S is block n's last residual handshake where that residual came after the beat before the
+  // last had left, else two cycles before block n's last beat reached reconstruction
   task automatic figure_dt_loop_cycles();
     int first;
+    int last;
     int last_res;
-    int worst;
-    int worst_block;
-    int worst_gap;
-    logic worst_from_res;
-    int found;
+    int condition;
     int start;
     int finish;
+    int interval;
+    int found;
+    int worst;
+    int worst_block;
+    int worst_first;
+    int worst_condition;
+    int worst_gap;
     int histogram [0:63];
+    int condition_count [0:2];
+    int condition_worst [0:2];
+    int class_count [0:511][0:2];
+    int class_worst [0:511];
+    int over_block [$];
+    int over_first [$];
+    int over_interval [$];
+    int over_condition [$];
     string counts;
-    string origin;
     logic [31:0] word;
-    logic [31:0] next_word;
 
     for (int i = 0; i < 64; i++)
       histogram[i] = 0;
+    for (int k = 0; k < 3; k++) begin
+      condition_count[k] = 0;
+      condition_worst[k] = 0;
+    end
+    for (int c = 0; c < 512; c++) begin
+      for (int k = 0; k < 3; k++)
+        class_count[c][k] = 0;
+      class_worst[c] = 0;
+    end
     first = 0;
     last_res = -1;
     worst = -1000000;
     worst_block = -1;
+    worst_first = 0;
+    worst_condition = CBF_ZERO;
+    worst_gap = 0;
     found = 0;
+
+    // time every transition
     for (int b = 0; b < blk_count; b++) begin
       word = blk_mem[b][31:0];
+      last = first + int'(word[15:0]) - 1;
       if (word[17])
         last_res = last_res + int'(word[15:0]);
-      if (b + 1 < blk_count) begin
-        next_word = blk_mem[b+1][31:0];
-        if (word[31:28] == 4'd1 && next_word[31:28] == 4'd1 && word[19:18] != 2'd3
-            && next_word[19:18] == word[19:18] + 2'd1) begin
-          start = pix_cycle[first + int'(word[15:0]) - 1] - PIX_DEPTH - 2;
-          if (word[17] && res_cycle[last_res] > start)
-            start = res_cycle[last_res];
-          finish = pix_cycle[first + int'(word[15:0])] - PIX_DEPTH;
-          found = found + 1;
-          histogram[(finish - start) < 0 ? 0 : ((finish - start) > 63 ? 63 : finish - start)] += 1;
-          if (finish - start > worst) begin
-            worst = finish - start;
-            worst_block = b;
-            worst_gap = pix_cycle[first + int'(word[15:0])] - pix_cycle[first + int'(word[15:0]) - 1];
-            worst_from_res = word[17] && res_cycle[last_res] > pix_cycle[first + int'(word[15:0]) - 1] - PIX_DEPTH - 2;
-          end
+      if (dt_transition(b)) begin
+        if (!word[17])
+          condition = CBF_ZERO;
+        else if (last > 0 && res_cycle[last_res] > pix_cycle[last-1])
+          condition = RESIDUAL_LAST;
+        else
+          condition = RESIDUALS_AHEAD;
+        start = condition == RESIDUAL_LAST ? res_cycle[last_res] : pix_cycle[last] - PIX_DEPTH - 2;
+        finish = pix_cycle[last+1] - PIX_DEPTH;
+        interval = finish - start;
+        found = found + 1;
+        histogram[interval < 0 ? 0 : (interval > 63 ? 63 : interval)] += 1;
+        condition_count[condition] += 1;
+        if (interval > condition_worst[condition])
+          condition_worst[condition] = interval;
+        class_count[blk_class[b]][condition] += 1;
+        if (interval > class_worst[blk_class[b]])
+          class_worst[blk_class[b]] = interval;
+        if (interval > worst) begin
+          worst = interval;
+          worst_block = b;
+          worst_first = first;
+          worst_condition = condition;
+          worst_gap = pix_cycle[last+1] - pix_cycle[last];
+        end
+        if (interval > LOOP_BOUND) begin
+          over_block.push_back(b);
+          over_first.push_back(first);
+          over_interval.push_back(interval);
+          over_condition.push_back(condition);
         end
       end
-      first = first + int'(word[15:0]);
+      first = last + 1;
     end
     if (found == 0) begin
       error("dt: the case has no derived-tree block transition");
       finish_fail();
     end
+
+    // histogram, conditions and classes
     counts = "";
     for (int i = 0; i < 64; i++)
       if (histogram[i] != 0)
         counts = {counts, $sformatf(" %0d:%0d", i, histogram[i])};
     $display("tb: dt: intervals (cycles:transitions)%s", counts);
-    word = blk_mem[worst_block][31:0];
-    origin = worst_from_res ? "counted from the last residual handshake" : "counted from the last beat";
-    $display("tb: dt: %0d transitions, longest %0d cycles after block %0d (%0dx%0d, index %0d, cbf %0d), %s, %0d cycles between the beats",
-             found, worst, worst_block, 1 << word[25:23], 1 << word[22:20], word[19:18], word[17],
-             origin, worst_gap);
+    for (int k = 0; k < 3; k++)
+      $display("tb: dt: %s: %0d transitions, longest %0d cycles", condition_text(k), condition_count[k],
+               condition_worst[k]);
+    for (int c = 0; c < 512; c++)
+      if (class_count[c][0] + class_count[c][1] + class_count[c][2] != 0)
+        $display("tb: dt: %s: %0d residual last, %0d residuals ahead, %0d cbf 0, longest %0d cycles", class_text(c),
+                 class_count[c][RESIDUAL_LAST], class_count[c][RESIDUALS_AHEAD], class_count[c][CBF_ZERO], class_worst[c]);
+    $display("tb: dt: %0d transitions, longest %0d cycles after %s, %s, %0d cycles between the beats",
+             found, worst, dt_block_text(worst_block, worst_first), condition_text(worst_condition), worst_gap);
     $display("FIGURE dt_loop_cycles %0d", worst);
+
+    // bound of the requirement, every transition
+    for (int i = 0; i < over_block.size(); i++)
+      if (i < LOOP_ERRORS_SHOWN)
+        error($sformatf("dt: %0d cycles from %s to the first predicted sample of block %0d (%s), over the bound of %0d",
+                        over_interval[i], dt_block_text(over_block[i], over_first[i]), over_block[i] + 1,
+                        condition_text(over_condition[i]), LOOP_BOUND));
+    if (over_block.size() > LOOP_ERRORS_SHOWN)
+      $display("tb: dt: %0d more transitions over the bound", over_block.size() - LOOP_ERRORS_SHOWN);
+
+    // both residual orders in every split and CU size
+    for (int c = 0; c < 512; c++)
+      if (class_count[c][0] + class_count[c][1] + class_count[c][2] != 0)
+        for (int k = RESIDUAL_LAST; k <= RESIDUALS_AHEAD; k++)
+          if (class_count[c][k] == 0)
+            error($sformatf("dt: no transition with %s in the CUs of %s", condition_text(k), class_text(c)));
+    if (errors != 0)
+      finish_fail();
   endtask
 
   // runs
