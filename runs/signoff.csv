@@ -41,18 +41,18 @@ ipred_compact,bench_cu64_cycles,512
 ipred_compact,bench_cycles,8880
 ipred_compact,bench_dt_loop_cycles,10
 ipred_compact,bench_samples_per_cycle,5.535
-ipred_compact,cell_area_um2,16682.3
+ipred_compact,cell_area_um2,17157.9
 ipred_compact,core_area_um2,27570.8
 ipred_compact,die_area_um2,58786.6
 ipred_compact,excepted_endpoints,0
 ipred_compact,exceptions,10
-ipred_compact,hold_slack_ns,0.010209
+ipred_compact,hold_slack_ns,0.008034
 ipred_compact,period_ns,0.943
-ipred_compact,power_mw,51.8835
-ipred_compact,setup_slack_ns,0.009663
-ipred_compact,synth_cells,93635
-ipred_compact,timed_endpoints,143033
-ipred_compact,wire_length_um,1.29651e+06
+ipred_compact,power_mw,53.0344
+ipred_compact,setup_slack_ns,0.006717
+ipred_compact,synth_cells,93990
+ipred_compact,timed_endpoints,143969
+ipred_compact,wire_length_um,1.37416e+06
 ipred_lp,bench_beats,6144
 ipred_lp,bench_bist_macros_passed,16
 ipred_lp,bench_cu64_cycles,512
