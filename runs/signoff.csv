@@ -5,18 +5,18 @@ ipred,bench_cu64_cycles,512
 ipred,bench_cycles,8880
 ipred,bench_dt_loop_cycles,10
 ipred,bench_samples_per_cycle,5.535
-ipred,cell_area_um2,16796.2
+ipred,cell_area_um2,16979.1
 ipred,core_area_um2,35299.6
 ipred,die_area_um2,69251.2
 ipred,excepted_endpoints,0
 ipred,exceptions,10
-ipred,hold_slack_ns,0.012417
+ipred,hold_slack_ns,0.009252
 ipred,period_ns,0.943
-ipred,power_mw,94.0026
-ipred,setup_slack_ns,0.018572
-ipred,synth_cells,94069
-ipred,timed_endpoints,143915
-ipred,wire_length_um,1.31105e+06
+ipred,power_mw,94.8647
+ipred,setup_slack_ns,0.017834
+ipred,synth_cells,96457
+ipred,timed_endpoints,146900
+ipred,wire_length_um,1.27208e+06
 ipred_833,bench_beats,6144
 ipred_833,bench_bist_macros_passed,16
 ipred_833,bench_cu64_cycles,512
