@@ -9,7 +9,11 @@ the design's own hazards. Only faults that could be shown with a failing case
 were kept. The plan was then fixed, and *Mendozite-IPRED specification*
 describes the fixed design. Rows S1 to S5 are cases found the same way after
 the plan was fixed, in the reference builder, the neighbor stores and the
-derived-tree loop.
+derived-tree loop. S6 is a later case in the loop, and S7 and S8 come from the
+same kind of reading of its fix, which lets predicted beats wait at
+reconstruction: queue overflow, deadlock, order, descriptor slots, reset,
+BIST, clock gates and throughput were worked through, and only these held a
+fault.
 
 R1 and R3 rest on a reading of the AVS3 derived-tree and chroma-only rules.
 The specification restates those rules as this block's own, and without
@@ -204,7 +208,34 @@ conformance streams they are not confirmed against the standard.
      - minor
      - DC and plane values are formed a cycle after activation, as angular windows are, so
        every dependent block takes 10 cycles.
-     - dt run: every one of its 60 transitions takes 10 cycles
+     - dt run: every transition with residuals ahead takes 10 cycles
+   * - S6
+     - A 16x16 CU of four 16x4 blocks whose 32 residual beats arrive one a cycle from cycle
+       r, with nothing ahead. The sequencer issued a coded beat only against a residual
+       credit, so block 0's last beat was predicted after its residual arrived at H = r+7,
+       and block 1's first sample reached reconstruction at H+16, over the bound of 11.
+       The loop figure counted from the last beat, so it read 10.
+     - serious
+     - Coded beats are issued up to six residuals ahead and wait in a six-beat queue at
+       reconstruction, and a beat of a block with coded-block flag 0 waits until every
+       residual owed has arrived. The interval counts from the last residual's handshake
+       when that residual comes last.
+     - dt run: every second transition after a coded block holds the last residual until
+       after the preceding beat has left on pix\_; 10 cycles, and the run fails above 11
+   * - S7
+     - No bench run filled the queue and then drained it while beats still arrived, so a
+       queue entry that is never written passed every run.
+     - moderate
+     - A run holds residuals in a coded block until six beats wait, then releases them.
+     - stalls run (see the testbench guide)
+   * - S8
+     - The specification still said that the RTL asserts the fixed depth from a beat's
+       arrival to pix\_, and gave the residual of block n+1 by S + 2, both untrue once beats
+       wait.
+     - minor
+     - Sections Pipeline and Derived-tree loop give the depth from the beat's acceptance
+       and the bound on block n+1's first residual (S + 8 for 10 cycles).
+     - text
 
 Speed grade of 833 ps
 =====================
