@@ -22,9 +22,9 @@ names. Their abstracts and timing models are committed under ``views/g833/``,
 the new layout. The figures of the flow for these layouts are in
 ``runs/mended-layouts.rst``, and what their sign-off runs judged is in
 ``runs/mended-signoff.rst``. What is still open for each implementation is
-listed in ``signoff/pending``. Release 1.1, the 833 ps grade and the
-low-power revision are signed off on these layouts; the compact derivative
-is not yet. Every figure
+listed in ``signoff/pending``. Release 1.1, the 833 ps grade, the
+low-power revision and the compact derivative are signed off on these
+layouts. Every figure
 below names the run that gave it. A figure that comes from the previous
 layout of an implementation is marked as such, and describes that layout and
 not this one.
@@ -250,7 +250,7 @@ release's views. The abstract and the two timing models are committed under
      - ``build/compact/views/``
    * - power on the workload run (sign-off, estimate)
      - as in section The low-power revision
-     - about 53.0 mW, the sum of the power check's instance powers and the macros (``runs/mended-signoff.rst``)
+     - 53.0 mW (``runs/mended-signoff.rst``, the derivative's second whole run)
    * - power in BIST (estimate)
      - not measured
      - 74.1 mW on the previous layout, see Power in the test modes

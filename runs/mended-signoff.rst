@@ -25,6 +25,8 @@ compact derivative   ddd6587     12           stopped by the kernel (out of memo
 release 1.1, second  ddd6587     12           SIGNOFF PASS
 compact derivative,  ddd6587     12           rtl, clocks, sdc, constrained, exceptions
 the rest                                      and faults passed; goals had no figures
+compact derivative,  d329b1e     12           SIGNOFF PASS
+second                                        
 ===================  ==========  ===========  ==========================================
 
 The derivative's whole run was in its rtl and clocks checks when release
@@ -51,16 +53,14 @@ port-register skew, SS            23.9 ps       22.6 ps       22.5 ps       22.9
 limit                             47.15 ps      41.65 ps      47.15 ps      47.15 ps
 clock slew at register pins, TT   32.6 ps       30.5 ps       34.8 ps       32.6 ps
 static IR drop (VDD, VSS)         1.18, 1.22 %  1.28, 1.32 %  0.76, 0.73 %  0.80, 0.84 %
-power, workload run               94.0 mW       105.5 mW      52.4 mW       about 53.0 mW
+power, workload run               94.0 mW       105.5 mW      52.4 mW       53.0 mW
 of which the macros               72.0 mW       78.0 mW       30.7 mW
 DRC violations (windows)          0 (141)       0 (141)       0 (141)       0 (126)
 cells after synthesis             94,069        92,979        93,990        93,990
 ================================  ============  ============  ============  ============
 
-The derivative's power is the sum of its power check's instance powers
-(29.03 mW) and 1.5 mW for each macro, since its whole run was stopped
-before the command printed the total; on the revision the same sum (28.42
-mW and 24 mW) equals the printed 52.42 mW.
+The derivative's figures are those of its second whole run, which gave the
+same setup, hold, skew, slew and IR drop as the stopped first run.
 
 Release 1.1
 -----------
@@ -152,8 +152,17 @@ Its figures above come from the check folders of that run
     ERROR goals        0 of 7 items passed, 0 s
 
 Port-register skew 22.9 ps, clock slew 32.6 ps at TT. goals can't be judged
-in a run that measures neither the bench, size nor power figures, so goals
-and the record of the derivative's figures stand in ``signoff/pending``.
+in a run that measures neither the bench, size nor power figures.
+
+A second whole run at d329b1e, alone on the machine, with both rows of the
+derivative taken out of ``signoff/pending``, ended in::
+
+    SIGNOFF PASS ipred_compact: 31 passed; not applicable: antenna, levels, record
+
+with setup +6.7 ps, hold +8.0 ps, IR drop 0.84 %, power 53.0 mW (goal at
+most 70.0) and the die of 58,787 um2 (goal at most 59,000). It wrote the
+derivative's rows of ``runs/signoff.csv``. ``make REVISION=compact checks``
+then passed 7 of 7 on the same layout.
 
 The own checks
 --------------
@@ -180,5 +189,4 @@ The grade's IR drop at 1.70 mW a macro (``signoff/ipred_833_fullrate.toml``)
 and the derivative's BIST power (``signoff/ipred_compact_bist.toml``) were
 not run on these layouts.
 
-The derivative has no whole run with a verdict: its checks passed across
-the stopped whole run and the run of the rest.
+The derivative's second whole run closed what the first had left open.

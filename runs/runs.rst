@@ -554,13 +554,21 @@ the macros.
      - 
      - 0
      - 16,796
+   * - `mended-signoff <mended-signoff.rst>`_, compact derivative, second whole run at d329b1e
+     - the same with eco/lp/macro_gates.patch
+     - whole sign-off, SIGNOFF PASS
+     - +6.7
+     - 0
+     - +8.0
+     - 
+     - 0
+     - 17,158
 
 ``runs/signoff.csv`` holds the figures that the whole runs of
 ``mended-signoff`` wrote with ``--record``: release 1.1 (rows ``ipred``),
-the 833 ps grade (rows ``ipred_833``) and the low-power revision (rows
-``ipred_lp``). The rows of the compact derivative (``ipred_compact``) are
-still those of its release 1.4 layout, since its whole run on the new layout
-was stopped before its end.
+the 833 ps grade (rows ``ipred_833``), the low-power revision (rows
+``ipred_lp``) and the compact derivative (rows ``ipred_compact``, from its
+second whole run).
 
 The runs on c08cc3f used a stand-in for the memory BIST, which that
 commit did not have yet.
