@@ -27,6 +27,9 @@ module ipred_tb;
   localparam int LOOP_BOUND = 11;
   localparam int HOLD_DELAY_MAX = 40;
   localparam int LOOP_ERRORS_SHOWN = 8;
+  localparam int FILL_HOLDS = 4;
+  localparam int FILL_MIN_BEATS = 32;
+  localparam int FILL_IDLE_CYCLES = 32;
 
   // derived-tree transition conditions
   localparam int RESIDUAL_LAST = 0;
@@ -148,6 +151,9 @@ module ipred_tb;
   int            hold_count = 0;
   int            hold_next = 0;
   int            blk_class [0:BLK_CAP-1];
+
+  // residuals offered in every cycle after a hold in the stalls run
+  logic          res_full_rate = 1'b0;
 
   // stall phases
   int            phase_end = 0;
@@ -651,7 +657,7 @@ module ipred_tb;
 
     // residuals
     if (!(res_valid && !res_fire)) begin
-      if (res_index < res_limit && offer(res_chance) && !residual_held()) begin
+      if (res_index < res_limit && (res_full_rate || offer(res_chance)) && !residual_held()) begin
         res_valid = 1'b1;
         res_data = res_mem[res_index][95:0];
       end
@@ -953,6 +959,88 @@ module ipred_tb;
       figure_cu64_cycles();
     if (test_name == "dt")
       figure_dt_loop_cycles();
+  endtask
+
+  // Stop the residuals in the middle of a coded block of FILL_MIN_BEATS beats or more until no
+  // beat has left for FILL_IDLE_CYCLES, so that six predicted beats wait at reconstruction, then
+  // offer them in every cycle while the block's later beats still join the queue. Every hold uses
+  // up the residuals' lead, so the holds start only once the residual buffer has been full.
+  task automatic run_stalls();
+    int held;
+    int start;
+    int threshold;
+    int block;
+    int first;
+    int res_first;
+    int beats;
+    int hold_beat;
+    logic [31:0] word;
+
+    // start once the residuals have filled their buffer, or half of them are in
+    while (res_waits == 0 && res_index < res_count / 2)
+      tick();
+    start = res_index;
+    $display("tb: stalls: holds start at cycle %0d after residual beat %0d, res_ refused in %0d cycles",
+             cycle, start, res_waits);
+
+    held = 0;
+    for (int hold = 0; hold < FILL_HOLDS; hold++) begin
+      threshold = start + random_range(hold * (res_count - start) / FILL_HOLDS,
+                                       (hold + 1) * (res_count - start) / FILL_HOLDS - 1);
+      while (res_index < threshold)
+        tick();
+
+      // find the next block whose middle residual beat is not offered yet
+      block = -1;
+      first = 0;
+      res_first = 0;
+      for (int b = 0; b < blk_count && block < 0; b++) begin
+        word = blk_mem[b][31:0];
+        if (word[17] && int'(word[15:0]) >= FILL_MIN_BEATS && res_first + int'(word[15:0]) / 2 > res_index)
+          block = b;
+        else begin
+          first = first + int'(word[15:0]);
+          if (word[17])
+            res_first = res_first + int'(word[15:0]);
+        end
+      end
+      if (block < 0)
+        break;
+      beats = int'(blk_mem[block][15:0]);
+      hold_beat = first + beats / 2;
+
+      // stop the residuals at the middle beat
+      res_limit = res_first + beats / 2;
+      while (res_index < res_limit)
+        tick();
+      $display("tb: stalls: hold %0d from residual beat %0d in %s (beats %0d..%0d) at cycle %0d, %0d beats had left",
+               hold + 1, res_limit, block_text(block), first, first + beats - 1, cycle, pix_index);
+      while (pix_index < hold_beat || cycle - last_pix_cycle < FILL_IDLE_CYCLES)
+        tick();
+      if (pix_index != hold_beat) begin
+        error($sformatf("stalls: beat %0d left before its residual beat %0d was offered", pix_index - 1, res_limit));
+        finish_fail();
+      end
+
+      // release at full rate until the block's last residual is in
+      res_limit = res_count;
+      res_full_rate = 1'b1;
+      $display("tb: stalls: hold %0d: no beat for %0d cycles after beat %0d, residuals released at full rate at cycle %0d",
+               hold + 1, FILL_IDLE_CYCLES, pix_index - 1, cycle);
+      while (res_index < res_first + beats)
+        tick();
+      res_full_rate = 1'b0;
+      held = held + 1;
+    end
+    if (held == 0) begin
+      error($sformatf("stalls: no coded block of %0d beats or more to hold, so the queue at reconstruction was never filled",
+                      FILL_MIN_BEATS));
+      finish_fail();
+    end
+
+    finish_segment();
+    print_figures();
+    $display("tb: stalls: queue at reconstruction filled and drained %0d times", held);
   endtask
 
   task automatic run_reset();
@@ -1261,6 +1349,7 @@ module ipred_tb;
     case (test_name)
       "reset": run_reset();
       "bist": run_bist();
+      "stalls": run_stalls();
       default: run_single();
     endcase
 
