@@ -1,0 +1,117 @@
+Beats that wait at reconstruction: the layouts of every implementation
+======================================================================
+
+``eco/wait_for_residual.patch`` lets the block sequencer issue a coded
+block's beats up to six residuals ahead and holds the beats that arrive
+before their residual in a six-entry queue at reconstruction, so a
+derived-tree block whose last residual comes last is followed in 10 cycles
+(16 before). It changes the RTL of every implementation, so each was laid out
+again from the synthesis of its patched copy, with the settings of
+``runs/mended-layouts.rst`` unless this record says otherwise. Figures are
+the flow's own (setup at SS with scan flops, clock gates, 5% derates and the
+uncertainty, hold at FF). All runs used 8 threads.
+
+First synthesis of the patch
+----------------------------
+
+Release 1.1 from the first version of the patch placed at -22.1 ps, against
++18.7 ps before, and its worst path was new::
+
+    u_reconstruction.wait_count[1]  ->  AND3 (queue not empty)  ->  head slot select
+      ->  descriptor cbf lookup  ->  BUFx6f, fanout 32  ->  residual zeroing
+      ->  12-bit add and clip  ->  rec_data[20]           arrival 900.7 ps, slack -22.1 ps
+
+The queue's occupancy count decoded the head select, and the coded-block flag
+of the head beat, looked up through that select, zeroed the residual ahead
+of the adder. In the second version the queue keeps its not-empty state in
+a flop of its own, each queued beat carries its block's flag, and the flag
+selects between the clipped sum and the predicted sample after the adder.
+That layout and the revision's, already in routing and tree building, were
+stopped. Every figure below is from the second version (commit b34bc9a).
+
+Layouts
+-------
+
+================================  ============  ============  ============  ============
+figure                            release 1.1   833 ps grade  revision      derivative
+================================  ============  ============  ============  ============
+cells after synthesis             96,473        94,058        100,270       100,270
+utilization at the floorplan      56.61%        56.36%        56.97%        67.34%
+placed setup                      -284.0 ps     -15.5 ps      -20.7 ps      -55.3 ps
+placed global route overflow      5             3             1             1
+setup after the tree              -9.3 ps       +0.3 ps       +17.1 ps      +16.9 ps
+routed setup / hold               +15.9 / 10.1  +4.5 / 10.1   +2.9 / 10.2   +4.2 / 10.2
+router violations, routed         0             0             0             0
+after the scripted ECO            +15.7 / 10.1  +4.4 / 12.8   +2.5 / 10.2   +3.8 / 10.2
+================================  ============  ============  ============  ============
+
+The utilization at the floorplan is that of the own check ``check-util``
+(synthesized cells with their scan flops and taps, and the macros, over the
+core). Every abstract came out byte for byte equal to the committed one, so
+outline, pins and pin order are those of the releases; the timing models were
+written again.
+
+Release 1.1 placed at -284.0 ps (TNS -12.2 ns), far beyond the flow's working
+target of 5% of the period. The worst path ran from the reference builder's
+state register (load done) through the block sequencer's activation to the
+mode table lookup of ``blk_mode_entry``, and 390 ps of it were in a chain of
+slew repair buffers (HB1xp67 and BUFx2 at 180 to 224 ps of slew) on the
+activation net, which drives about a hundred enables. Nothing in that logic
+changed. The tree stage's repair took it to -9.3 ps (TNS -14.7 ps), and
+routing to +15.9 ps, so the layout was kept.
+
+The derivative at a cluster density of 0.6
+-------------------------------------------
+
+The derivative's first layout of the second version, with the loop cluster at
+the density of 0.6 of every other implementation, placed at +13.4 ps and had
++18.1 ps after the tree, but its global route read -220.5 ps, and after the
+route stage's repair the incremental global route kept an overflow of 7,043
+tracks. The congestion report put it at x 218 to 230 um, y 3 to 8 um along
+the south edge, among the reference builder's and the lanes' small cells
+inside the loop cluster. The detailed route ended with 101 violations and
+its repair rounds with 17 and then 10, and the run was stopped.
+
+The queue adds about 500 flops and their multiplexers to u_reconstruction,
+which the cluster holds. ``flow/revisions/compact/floorplan.tcl`` now sets
+the cluster's density to 0.55 (commit 81fefb0), as the grade's routed clean
+after the same spread. The region is then 44.3 to 337.7 um wide and holds
+82,051 cells (12,425 um2). The layout placed at -55.3 ps (TNS -4.1 ns), 5.9%
+of the period and above the working target, and routed with no violation at
++4.2 ps.
+
+The grade's SRAM clocks
+-----------------------
+
+The grade's ECO stage had swapped two clock-chain cells of the previous layout
+by their instance names; the new synthesis names its cells afresh, so those
+settings moved to ``flow/retired/grade833_eco.tcl`` (they run at commit
+8cb10f7). On the new routed layout the own clock check then read
+u_mem_luma_line1 at 63.6 ps at SS, under the window of 64 to 96 ps (every
+other offset 68.4 to 90.4 ps at SS and 42.2 to 53.4 ps at FF inside their
+windows). Its chain holds an HB3xp67, two BUFx4f and a BUFx12f. Two swaps were
+timed with the check's own script on a copy of the routed DEF and its
+extracted wires:
+
+=========================  ===========  ===========
+swap                       SS           FF
+=========================  ===========  ===========
+none                       63.6 ps      in window
+HB3xp67 to HB2xp67         75.9 ps      50.3 ps
+a BUFx4f to BUFx6f         65.4 ps      44.3 ps
+=========================  ===========  ===========
+
+``flow/grades/833/eco.tcl`` now swaps the HB3xp67 (instance
+``macro_clock_delay37445``). A settings file of the grade enters every
+stage's inputs, so the grade was built again from synthesis; it came out
+equal to the first build (the same figures through the finished layout), and
+the ECO stage's swap raised the hold slack at FF to +12.8 ps.
+
+Misses
+------
+
+The own check ``check-util`` fails on release 1.1 (56.61%), the revision
+(56.97%) and the derivative (67.34% against its 66%), since the outlines and
+the derivative's core stay as they were frozen and the queue and the
+synthesis add cells. The grade's 56.36% rounds to 56% and passes.
+``signoff/pending`` lists the miss.
