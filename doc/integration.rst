@@ -3,7 +3,7 @@ Mendozite-IPRED integration
 ===========================
 
 ``ipred`` reaches you as one flat hard block for the decode core. It holds
-94,085 cells from synthesis, sixteen of them ``fakeram_256x128`` macros,
+96,473 cells from synthesis, sixteen of them ``fakeram_256x128`` macros,
 on ASAP7, in a 2:1 die of 369.576 x 187.380 um, and runs on one functional
 clock of 943 ps (1.06 GHz) with its own power grid up to M9. The function and
 the ports are specified in *Mendozite-IPRED specification* and
@@ -18,32 +18,41 @@ from the routed layout after the ECO stage (``build/flow/eco``). The 833 ps
 grade, the low-power revision and the compact derivative are built the same
 way with settings of their own, and are described in the sections of those
 names. Their abstracts and timing models are committed under ``views/g833/``,
-``views/lp/`` and ``views/compact/``, and every committed view is that of
-the new layout. The figures of the flow for these layouts are in
-``runs/mended-layouts.rst``, and what their sign-off runs judged is in
-``runs/mended-signoff.rst``. What is still open for each implementation is
-listed in ``signoff/pending``. Release 1.1, the 833 ps grade, the
-low-power revision and the compact derivative are signed off on these
-layouts. Every figure
+``views/lp/`` and ``views/compact/``.
+
+Every implementation is laid out from the RTL in which predicted beats wait
+at reconstruction for late residuals (``eco/wait_for_residual.patch``). The
+figures of the flow for these layouts are in ``runs/wait-layouts.rst``.
+Release 1.1's whole sign-off run on its layout gave SIGNOFF PASS at commit
+53ef531 (``runs/wait-signoff.rst``). The sign-off runs of the 833 ps grade,
+the low-power revision and the compact derivative on their new layouts are
+not done yet, so they are not signed off on these layouts, and their sign-off
+and check figures in this guide are those of their previous layouts
+(``runs/mended-layouts.rst`` and ``runs/mended-signoff.rst``). What is still
+open for each implementation is listed in ``signoff/pending``. Every figure
 below names the run that gave it. A figure that comes from the previous
-layout of an implementation is marked as such, and describes that layout and
-not this one.
+layout of an implementation, or from an earlier one, is marked as such, and
+describes that layout and not this one.
 
 Changes in this layout
 ======================
 
-Against the previous layout of release 1.1, the following changes reach you:
+Against the previous layout of every implementation, the following changes
+reach you:
 
-* Plane prediction scales its slopes by 32 as AVS3 does (*Mendozite-IPRED
-  specification*, section Plane), so the samples of every plane block on
-  pix_data change.
-* A BIST run stopped by bist_mode falling no longer resumes at the next BIST
-  entry. A fall first sampled up to cycle s+2,563 stops the run
-  (*Mendozite-IPRED interface*, section Modes and BIST).
-* The timing models are written again from the new layout. The abstract
-  ``views/ipred.lef`` is byte for byte the previous one, so the outline, the
-  pins and their order are unchanged.
-* The netlist, SPEF and GDS are new.
+* When a block's residuals arrive late, up to six of its predicted beats wait
+  at reconstruction until their residuals arrive (*Mendozite-IPRED
+  specification*, section Pipeline, and *Mendozite-IPRED interface*, section
+  Residual stream).
+* A derived-tree block whose last residual beat is the last input to arrive
+  is followed by the block that depends on it in 10 cycles, against 16 before
+  (*Mendozite-IPRED specification*, section Derived-tree loop).
+* After a late residual, the beats that waited for it can leave on pix\_
+  earlier than before. Their order on pix\_ is unchanged.
+* The timing models are written again from the new layouts, and the netlist,
+  SPEF and GDS are new.
+* Every abstract is byte for byte the previous one, so the outlines, the pins
+  and their order are unchanged.
 
 
 The 833 ps grade
@@ -97,34 +106,53 @@ The abstract and the two timing models are committed under ``views/g833/``.
      - 47.2 ps (5% of the period)
      - 41.6 ps
    * - mean insertion delay, routed (check-clock)
-     - 350.2 ps at SS, 209.2 ps at FF
-     - 321.0 ps at SS, 190.7 ps at FF
+     - 325.8 ps at SS, 194.0 ps at FF
+     - 321.0 ps at SS, 190.7 ps at FF on the previous layout
    * - clock tree path in the timing model, rise, smallest input slew
-     - 241 to 384 ps at SS, 146 to 237 ps at FF
-     - 219 to 360 ps at SS, 132 to 216 ps at FF
+     - 221 to 363 ps at SS, 133 to 225 ps at FF
+     - 226 to 359 ps at SS, 137 to 223 ps at FF
    * - SRAM clock early offset, routed (check-clock)
-     - 77.1 to 97.5 ps at SS, 48.8 to 59.1 ps at FF
-     - 72.2 to 91.2 ps at SS, 44.7 to 54.4 ps at FF
+     - 76.3 to 93.2 ps at SS, 44.3 to 56.4 ps at FF
+     - 72.2 to 91.2 ps at SS, 44.7 to 54.4 ps at FF on the previous layout
+   * - cells after synthesis (``runs/wait-layouts.rst``)
+     - 96,473
+     - 94,058
+   * - setup and hold after the ECO stage, flow (``runs/wait-layouts.rst``)
+     - +15.7 ps, +10.1 ps
+     - +4.4 ps, +12.8 ps
+   * - whole sign-off run on this layout
+     - SIGNOFF PASS at 53ef531 (``runs/wait-signoff.rst``)
+     - not done
    * - power on the workload run (sign-off, estimate)
-     - 94.0 mW (``runs/mended-signoff.rst``)
-     - 105.5 mW (``runs/mended-signoff.rst``)
+     - 94.9 mW (``runs/wait-signoff.rst``)
+     - 105.5 mW on the previous layout (``runs/mended-signoff.rst``)
 
 The insertion delays and offsets are those of the own clock check on each
-routed layout after its ECO stage. Build the decode core's tree for the grade's
-insertion delay: the flops that exchange data with the block are clocked at
-the arrival at the clk pin plus the mean insertion delay, about 321 ps at SS
-and 191 ps at FF. The block's inputs must meet the same external delays as
-in release 1.1 at the shorter period, so a neighbor has 110 ps less for its
-own logic on each path into or out of the block.
+routed layout after its ECO stage, for release 1.1 in its ``make signoff``
+run at 53ef531, and the clock tree paths are read from the committed timing
+models. No clock check of the grade's finished new layout is recorded yet.
+Before its ECO stage the check read u_mem_luma_line1 at 63.6 ps at SS, under
+the window of 64 to 96 ps, and every other macro at 68.4 to 90.4 ps at SS
+and 42.2 to 53.4 ps at FF. The ECO stage swaps one cell of that macro's
+clock chain, which the check's script timed at 75.9 ps at SS and 50.3 ps at
+FF on a copy of the routed layout (``runs/wait-layouts.rst``).
 
-The inputs of the command port have the least margin. The sign-off's worst
-setup path at SS is cmd_data[37] into the command decoder's port register
-(+3.3 ps), and the hand-off views timed alone (``make GRADE=833
-views-timing``) read the same paths at -0.4 ps (TNS -1.0 ps over three
-paths), because the hand-off SDC starts the input delay at a clock arrival
-of 361.9 ps where the sign-off starts it at 359.0 ps. Keep the decode core's
-``cmd_`` data paths into the grade a few picoseconds inside their external
-delay.
+Build the decode core's tree for the grade's insertion delay: the flops that
+exchange data with the block are clocked at the arrival at the clk pin plus
+the mean insertion delay, about 321 ps at SS and 191 ps at FF on the previous
+layout. The block's inputs must meet the same external delays as in release
+1.1 at the shorter period, so a neighbor has 110 ps less for its own logic on
+each path into or out of the block.
+
+On the grade's previous layout the inputs of the command port had the least
+margin. The sign-off's worst setup path at SS was cmd_data[37] into the
+command decoder's port register (+3.3 ps), and the hand-off views timed alone
+(``make GRADE=833 views-timing``) read the same paths at -0.4 ps (TNS -1.0 ps
+over three paths), because the hand-off SDC started the input delay at a
+clock arrival of 361.9 ps where the sign-off started it at 359.0 ps
+(``runs/mended-signoff.rst``). Neither has been run on the new layout. Keep
+the decode core's ``cmd_`` data paths into the grade a few picoseconds inside
+their external delay.
 
 
 The low-power revision
@@ -152,13 +180,22 @@ The constraints are those of release 1.1.
    * - item
      - release 1.1
      - low-power revision
+   * - cells after synthesis (``runs/wait-layouts.rst``)
+     - 96,473
+     - 100,270
+   * - setup and hold after the ECO stage, flow (``runs/wait-layouts.rst``)
+     - +15.7 ps, +10.1 ps
+     - +2.5 ps, +10.2 ps
+   * - whole sign-off run on this layout
+     - SIGNOFF PASS at 53ef531 (``runs/wait-signoff.rst``)
+     - not done
    * - power on the workload run (sign-off, estimate)
-     - 94.0 mW (``runs/mended-signoff.rst``)
-     - 52.4 mW (``runs/mended-signoff.rst``)
+     - 94.9 mW (``runs/wait-signoff.rst``)
+     - 52.4 mW on the previous layout (``runs/mended-signoff.rst``)
    * - power in BIST and in scan shift (estimate, not measured)
-     - about 94 mW in BIST
+     - about 94 mW in BIST, from the previous layout's figures
      - about 94 mW in BIST, where every macro is enabled; about 4.3 mW on the
-       macro clocks in shift
+       macro clocks in shift, from the previous layout's figures
    * - clk period, scan_clk period, constraints
      - 943 ps, 10 ns, ``constraints/func.sdc``, ``bist.sdc``, ``shift.sdc``
      - the same
@@ -174,25 +211,28 @@ The constraints are those of release 1.1.
      - ``build/lp/views/``; the netlist holds sixteen more clock gates
        (``u_mem_*.u_cg_macro``)
    * - mean insertion delay, routed (check-clock)
-     - 350.2 ps at SS, 209.2 ps at FF
-     - 332.6 ps at SS, 196.9 ps at FF
+     - 325.8 ps at SS, 194.0 ps at FF
+     - 332.6 ps at SS, 196.9 ps at FF on the previous layout
    * - SRAM clock early offset, routed (check-clock)
-     - 77.1 to 97.5 ps at SS, 48.8 to 59.1 ps at FF
-     - 66.5 to 92.8 ps at SS, 39.0 to 57.2 ps at FF, measured behind the gates
+     - 76.3 to 93.2 ps at SS, 44.3 to 56.4 ps at FF
+     - 66.5 to 92.8 ps at SS, 39.0 to 57.2 ps at FF on the previous layout,
+       measured behind the gates
    * - static IR drop with 1.5 mW a macro
-     - 1.22 % (``runs/mended-signoff.rst``)
-     - 0.76 % (``runs/mended-signoff.rst``)
+     - 1.22 % (``runs/wait-signoff.rst``)
+     - 0.76 % on the previous layout (``runs/mended-signoff.rst``)
    * - scan chains (check-scan)
-     - 22,463 flops, chains 0 to 14 of 1,404, chain 15 of 1,403
-     - 22,464 flops, all 16 chains of 1,404, so no chain inverts
+     - 22,960 flops, all 16 chains of 1,435, so every chain inverts
+     - 22,464 flops, all 16 chains of 1,404, so no chain inverts, on the
+       previous layout
 
 The timing models differ from those of release 1.1 because the layout is
 new, not because the boundary changed: the external delays, the port budgets
 and the clock structure at the pins are the same. Build the decode core's
 tree for the revision's insertion delay as for release 1.1. The power figure
-is that of the sign-off's workload run, an intra region with residuals
-offered every cycle, where the macros are enabled in 9.5% of the cycles on
-average. A stream that uses the line buffers more, or BIST, draws more.
+is that of the sign-off's workload run on the previous layout, an intra
+region with residuals offered every cycle, where the macros were enabled in
+9.5% of the cycles on average. A stream that uses the line buffers more, or
+BIST, draws more.
 
 
 The compact derivative
@@ -248,27 +288,41 @@ release's views. The abstract and the two timing models are committed under
    * - netlist, SPEF, GDS, hand-off SDC
      - ``build/lp/views/``
      - ``build/compact/views/``
+   * - cells after synthesis (``runs/wait-layouts.rst``)
+     - 100,270
+     - 100,270
+   * - utilization at the floorplan (``runs/wait-layouts.rst``)
+     - 56.97 %, against a target of 56 %
+     - 67.34 %, against a target of 66 %
+   * - setup and hold after the ECO stage, flow (``runs/wait-layouts.rst``)
+     - +2.5 ps, +10.2 ps
+     - +3.8 ps, +10.2 ps
+   * - whole sign-off run on this layout
+     - not done
+     - not done
    * - power on the workload run (sign-off, estimate)
      - as in section The low-power revision
-     - 53.0 mW (``runs/mended-signoff.rst``, the derivative's second whole run)
+     - 53.0 mW on the previous layout (``runs/mended-signoff.rst``, the
+       derivative's second whole run)
    * - power in BIST (estimate)
      - not measured
-     - 74.1 mW on the previous layout, see Power in the test modes
+     - 74.1 mW on an earlier layout, see Power in the test modes
    * - power in scan shift (estimate)
-     - 40.9 mW on the previous layout (``make REVISION=lp power-shift``)
-     - 41.2 mW on the previous layout (``make REVISION=compact power-shift``)
+     - 40.9 mW on an earlier layout (``make REVISION=lp power-shift``)
+     - 41.2 mW on an earlier layout (``make REVISION=compact power-shift``)
    * - mean insertion delay, routed (check-clock)
-     - 332.6 ps at SS, 196.9 ps at FF
-     - 346.7 ps at SS, 200.8 ps at FF
+     - 332.6 ps at SS, 196.9 ps at FF on the previous layout
+     - 346.7 ps at SS, 200.8 ps at FF on the previous layout
    * - SRAM clock early offset, routed (check-clock)
-     - 66.5 to 92.8 ps at SS, 39.0 to 57.2 ps at FF
-     - 69.1 to 88.8 ps at SS, 42.1 to 55.9 ps at FF, measured behind the gates
+     - 66.5 to 92.8 ps at SS, 39.0 to 57.2 ps at FF on the previous layout
+     - 69.1 to 88.8 ps at SS, 42.1 to 55.9 ps at FF on the previous layout,
+       measured behind the gates
    * - static IR drop with 1.5 mW a macro
      - as in section The low-power revision
-     - 0.84 % (``runs/mended-signoff.rst``)
+     - 0.84 % on the previous layout (``runs/mended-signoff.rst``)
    * - scan chains (check-scan)
-     - 22,464 flops, all 16 chains of 1,404
-     - the same
+     - 22,464 flops, all 16 chains of 1,404, on the previous layout
+     - the same, on the previous layout
 
 Every pin moves, so the decode core must route to the derivative's abstract,
 not to the revision's: the pins keep their edges and their order, and their
@@ -279,18 +333,19 @@ external delays, the port budgets and the clock structure at the pins are
 those of release 1.1. Build the decode core's tree for the derivative's
 insertion delay.
 
-Each macro clock pin is driven by its ICGx5 gate and sees at most 52.1 ps of
-slew at SS and 34.7 ps at TT (``make REVISION=compact check-clock``). The
-constraints set no clock-path slew limit, so the limits are the sign-off's
-60 ps at TT and the macro's own 227 ps at every corner.
+Each macro clock pin is driven by its ICGx5 gate. On the previous layout it
+saw at most 52.1 ps of slew at SS and 34.7 ps at TT (``make REVISION=compact
+check-clock``). The constraints set no clock-path slew limit, so the limits
+are the sign-off's 60 ps at TT and the macro's own 227 ps at every corner.
 
 Power in the test modes
 -----------------------
 
 The specification's target of 70.0 mW is that of the workload run, whose
-figure is in the table above. BIST and scan shift were measured on the
-derivative's previous layout at the sign-off's power corner (TT), and have
-not been measured on this layout. Both figures rest on the macro's
+figure is in the table above. BIST and scan shift were measured on an
+earlier layout of the derivative, before its previous one, at the sign-off's
+power corner (TT), and have not been measured on the previous layout or on
+this one. Both figures rest on the macro's
 typical-only view and on the 1.5 mW that the specification adds for each
 macro (24.0 mW in all), and are estimates.
 
@@ -300,7 +355,7 @@ macro (24.0 mW in all), and are estimates.
 
    * - mode
      - power
-     - run, on the previous layout (``runs/compact-signoff.rst``)
+     - run, on an earlier layout (``runs/compact-signoff.rst``)
    * - BIST
      - 74.1 mW
      - the sign-off's power check in ``signoff/ipred_compact_bist.toml``: the
@@ -473,27 +528,27 @@ macro clock pin is than the register mean.
      - FF
      - source
    * - mean insertion delay, routed
-     - 350.2 ps
-     - 209.2 ps
-     - check-clock (``make checks``) on the routed layout after the ECO
-       stage, extracted wires
+     - 325.8 ps
+     - 194.0 ps
+     - check-clock (``make checks``, run by ``make signoff`` at 53ef531) on
+       the routed layout after the ECO stage, extracted wires
    * - mean insertion delay, tree stage
      - 369.6 ps
      - 209.1 ps
-     - the tree stage (``make cts``) of the same layout, estimated wires
+     - the tree stage (``make cts``) of the previous layout, estimated wires
        without derate
    * - SRAM clock early offset, routed
-     - 77.1 to 97.5 ps
-     - 48.8 to 59.1 ps
+     - 76.3 to 93.2 ps
+     - 44.3 to 56.4 ps
      - check-clock on the routed layout, against 72 to 108 ps at SS and 40
        to 60 ps at FF
    * - SRAM clock early offset, tree stage
      - 79.9 to 99.3 ps
      - 44.1 to 54.7 ps
-     - the tree stage of the same layout, which trims the offsets
+     - the tree stage of the previous layout, which trims the offsets
    * - clock tree path in the timing model, rise, smallest input slew
-     - 241 to 384 ps
-     - 146 to 237 ps
+     - 221 to 363 ps
+     - 133 to 225 ps
      - ``min_clock_tree_path`` and ``max_clock_tree_path`` of pin clk in
        ``views/ipred_slow.lib`` and ``views/ipred_fast.lib``
 
@@ -502,7 +557,7 @@ the latest register, both with the 5% derate. The port budgets count from the
 mean register arrival, which is the arrival at the clk pin plus the mean
 insertion delay. Build the decode core's tree so that the flops that exchange
 data with the block are clocked at that arrival, which means that the clk pin
-is reached about 350 ps (SS) and 209 ps (FF) ahead of them.
+is reached about 326 ps (SS) and 194 ps (FF) ahead of them.
 
 
 Port budgets
@@ -557,15 +612,16 @@ and its outputs change no earlier than the mean arrival plus its own
 clock-to-output delay, so a neighbor that captures them must not be clocked
 later than that. Drive no input more weakly than BUFx4_ASAP7_75t_L and load no
 output with more than the load above, or the budgets no longer hold. The
-clock reaches the port registers within 23.9 ps of the mean arrival at SS,
+clock reaches the port registers within 26.0 ps of the mean arrival at SS,
 against a limit of 47.2 ps (release 1.1's whole sign-off run on its new layout,
-``runs/mended-signoff.rst``).
+``runs/wait-signoff.rst``).
 
 rst_n, cmd_valid and res_valid also drive clock gate enables, and rst_n the
 D inputs of the two ready flops, directly from their pins (*Mendozite-IPRED
 interface*, section Ports). These are the block's tightest input paths, and
 they have the budgets above and no more. rst_n to ``u_cg_residual`` is the
-worst setup path of release 1.1, with +18.6 ps at SS in the same run.
+worst setup path of release 1.1, with +17.8 ps at SS in the same run, and
+cmd_valid to ``u_cg_command`` follows at +29.0 ps.
 
 
 Timing model against the flat layout
@@ -574,9 +630,9 @@ Timing model against the flat layout
 The timing models cover mode func. The table compares each model, timed as
 one instance with the func constraints, with flat timing of the hand-off
 netlist and SPEF on the same paths. It was made by ``scripts/compare_model.tcl``
-on the views of the previous layout of release 1.1 (``runs/views-08d9dd1.rst``),
-and the comparison has not been run on the views of this layout, whose
-models are written by the same flow. For an input the figure is how
+on the views of an earlier layout of release 1.1 (``runs/views-08d9dd1.rst``),
+and the comparison has not been run on the views of the previous layout or of
+this one, whose models are written by the same flow. For an input the figure is how
 long before (setup) or after (hold) the clock edge at clk the data must be
 stable; for an output it is the arrival after the edge. Both sides include the
 uncertainty and the BUFx4 drivers. Differences are model less flat, in ps.
@@ -651,7 +707,7 @@ on-chip variation. With the constraints' derate of 0.95 and 1.05 applied to
 the model instance as cell delay, every output agreed within 0.5 ps. The
 models of this layout are written without the variation too, so you must
 derate the block instance as a cell delay at the top, or its outputs read
-optimistic, by 15 to 36 ps on the previous views. The earliest clock
+optimistic, by 15 to 36 ps on those views. The earliest clock
 insertion is at an SRAM clock pin, which the tree clocks early on purpose, so
 the model's insertion range is not the register spread. Balance your tree to
 the register mean given under Clocks.
@@ -670,8 +726,9 @@ Timing of the hand-off constraints
 that corner's SPEF in a fresh timing session, one mode and corner at a time.
 It fails on any SDC error, a missing file, a missing clock, an unconstrained
 endpoint, an unclocked register or a register clock pin without a clock
-arrival, in every mode. On the views of release 1.1, against release 1.1's
-whole sign-off run on the same layout (``runs/mended-signoff.rst``):
+arrival, in every mode. It has not been run to its end on the views of this
+layout. On the views of release 1.1's previous layout, against that layout's
+whole sign-off run (``runs/mended-signoff.rst``), it read:
 
 =====  ======  ==========  ========  ==================  =============
 mode   corner  setup       hold      sign-off            unconstrained
@@ -685,17 +742,17 @@ shift  SS      +5,566 ps   +34.2 ps  +5,577, +34.0 ps    0
 shift  FF      +5,745 ps   +13.0 ps  +5,759, +12.4 ps    0
 =====  ======  ==========  ========  ==================  =============
 
-Hold agrees within 0.6 ps in every mode, the hand-off views reading slightly
-more slack than sign-off. At SS, setup reads less slack than sign-off, by
-5.1 ps in func and bist and by 10.4 ps in shift, so the hand-off views err
-on the safe side there. In func the worst hand-off path
+On that layout hold agreed within 0.6 ps in every mode, the hand-off views
+reading slightly more slack than sign-off. At SS, setup read less slack than
+sign-off, by 5.1 ps in func and bist and by 10.4 ps in shift, so the hand-off
+views erred on the safe side there. In func the worst hand-off path
 (``u_angular_predictor.lane[5]``, ``coefficient1[2]`` to ``inner_sum[24]``)
-reads +30.6 ps in sign-off, whose worst path is rst_n to ``u_cg_residual``.
-In shift the worst paths run from ``u_reconstruction`` to the pix\_ ports in
-both, and the gap comes from the port budgets' reference register, whose
-clock arrives 13.0 ps earlier in the hand-off session. At FF the hand-off
-session reads 5.1 ps more setup slack than sign-off on the same rst_n path,
-which keeps more than 180 ps.
+read +30.6 ps in sign-off, whose worst path was rst_n to ``u_cg_residual``.
+In shift the worst paths ran from ``u_reconstruction`` to the pix\_ ports in
+both, and the gap came from the port budgets' reference register, whose
+clock arrived 13.0 ps earlier in the hand-off session. At FF the hand-off
+session read 5.1 ps more setup slack than sign-off on the same rst_n path,
+which kept more than 180 ps.
 
 In ``ipred_shift.sdc``, scan_en is held at 1 on the SE pin of every scan flop
 rather than at its port, and the clock gates' SE pins carry a false path,
@@ -732,7 +789,7 @@ contents. rst_n must be 1 in shift, and scan_clk has no reset.
 Scan
 ====
 
-Every flop of the block is a scan flop, 22,463 in 16 chains. The flops are cut
+Every flop of the block is a scan flop, 22,960 in 16 chains. The flops are cut
 into 16 strips of equal count from west to east, chain 0 the westmost, and
 each chain runs north through the west half of its strip and back south
 through the east half, so that scan_in[i] and scan_out[i] both stand on the
@@ -742,8 +799,8 @@ memory BIST tests them.
 
 Shift with test_mode and scan_en at 1, bist_mode at 0 and rst_n at 1, at
 10 ns (100 MHz) from scan_clk. scan_en is also the test enable of every clock
-gate, so every gate is open in shift. Loading one pattern takes 1,404 cycles
-at 10 ns, 14.04 us, and the previous pattern is unloaded in the same cycles.
+gate, so every gate is open in shift. Loading one pattern takes 1,435 cycles
+at 10 ns, 14.35 us, and the previous pattern is unloaded in the same cycles.
 
 The ASAP7 scan flops have only an inverted output, so each flop's QN drives
 the next one's scan input and the data inverts at every flop. A bit comes out
@@ -758,23 +815,22 @@ inverted from a chain of odd length.
      - flops
      - pins
      - a bit at scan_out is
-   * - 0 to 14
-     - 1,404
-     - scan_in[14:0], scan_out[14:0]
-     - as shifted in
-   * - 15
-     - 1,403
-     - scan_in[15], scan_out[15]
+   * - 0 to 15
+     - 1,435
+     - scan_in[15:0], scan_out[15:0]
      - inverted
 
 The chain lengths and their order were traced from the hand-off netlist of
-release 1.1's layout of 1d02003 by ``make check-scan``, which also shifted
-every chain in simulation. That check writes each chain's flops in order
-from scan_in to scan_out into ``build/checks/scan/chains.txt``. The 833 ps
-grade's chains have the same lengths (``make GRADE=833 check-scan``). The
-low-power revision and the compact derivative hold 22,464 flops, so all 16 of
-their chains hold 1,404 flops and none inverts (``make REVISION=lp
-check-scan`` and ``make REVISION=compact check-scan``). Outside shift,
+release 1.1's new layout by ``make check-scan``, run by ``make signoff`` at
+53ef531, which also shifted every chain in simulation with no mismatch. That
+check writes each chain's flops in order from scan_in to scan_out into
+``build/checks/scan/chains.txt``. The other implementations' chains have not
+been traced on their new layouts. On their previous layouts the 833 ps
+grade's chains had the lengths of release 1.1's previous layout (15 chains
+of 1,404 flops and one of 1,403, which inverted), and the low-power revision
+and the compact derivative held 22,464 flops, so all 16 of their chains held
+1,404 flops and none inverted (``make GRADE=833 check-scan``, ``make
+REVISION=lp check-scan`` and ``make REVISION=compact check-scan``). Outside shift,
 scan_out carries the last flop of its chain and no function. The constraints
 define shift only, so no capture mode is timed and no test patterns exist.
 
@@ -854,14 +910,14 @@ decode core's grid to every strap.
      - value
      - source
    * - power at the workload's activity
-     - 94.0 mW
+     - 94.9 mW
      - release 1.1's whole sign-off run on its new layout
-       (``runs/mended-signoff.rst``), estimate
+       (``runs/wait-signoff.rst``), estimate
    * - of it in the sixteen macros, with 1.5 mW added for each
      - 72.0 mW
      - same run, estimate
    * - of it in the clock network, the registers and the other logic
-     - 7.5, 8.8 and 5.7 mW
+     - 8.0, 9.1 and 5.7 mW
      - same run
    * - static IR drop, VDD
      - 1.18 % of 3 %
@@ -883,7 +939,8 @@ VDD and 1.78% on VSS up to the block's pins. The specification does not set
 that split yet.
 
 The low-power revision has the same grid and pins, and its power and drop on
-the same workload are given in section The low-power revision. It gates the
+the same workload, measured on its previous layout, are given in section The
+low-power revision. It gates the
 macro clocks, so it draws less than release 1.1 and leaves your grid more of
 the 3% if you place it.
 
@@ -898,7 +955,7 @@ The ``fakeram_256x128`` macro has a Liberty view at the typical corner only
   on cell delay and timing checks, early and late, against 5% for the rest
   of the block. The timing models and the hand-off constraints carry these
   derates.
-* the macros' share of the power, 72.0 mW of 94.0 mW, and through it the IR
+* the macros' share of the power, 72.0 mW of 94.9 mW, and through it the IR
   drop.
 * the BIST result, which rests on the project's own simulation model of the
   macro (``tb/fakeram_256x128.v``). It shows that the controller, the
@@ -913,10 +970,11 @@ Status
 ======
 
 Unless a row names another run, the figures below come from release 1.1's
-whole sign-off run on its new layout (``runs/mended-signoff.rst``).
-Figures through the macros rest on the macro's typical-only timing view,
-derated by 10%, and are estimates, and so are all figures before routing,
-which use estimated wires and, before the clock tree, ideal clocks.
+whole sign-off run on its new layout, which gave SIGNOFF PASS at commit
+53ef531 (``runs/wait-signoff.rst``). Figures through the macros rest on the
+macro's typical-only timing view, derated by 10%, and are estimates, and so
+are all figures before routing, which use estimated wires and, before the
+clock tree, ideal clocks.
 
 .. list-table::
    :header-rows: 1
@@ -925,41 +983,55 @@ which use estimated wires and, before the clock tree, ideal clocks.
    * - item
      - figure
      - state
-   * - testbench, all twelve runs, RTL and routed netlist
+   * - testbench, all twelve runs, RTL, synthesized and routed netlist
      - pass, BIST on 16 of 16 macros
      - measured in simulation
+   * - derived-tree loop, dt run
+     - 10 cycles, bound 11
+     - passed sign-off
    * - cells after synthesis
-     - 94,085, locked ceiling 100,000
-     - measured (``runs/mended-layouts.rst``)
+     - 96,473 (96,457 in the sign-off's count), against the locked 100,000
+     - measured (``runs/wait-layouts.rst``)
    * - outline
-     - core 364.176 x 181.980 um, die 369.576 x 187.380 um, 56.2 % at the
-       floorplan (``runs/mended-layouts.rst``)
+     - core 364.176 x 181.980 um, die 369.576 x 187.380 um
      - frozen at RTL 1a7c77a
+   * - utilization at the floorplan (check-util)
+     - 56.61 % against a target of 56 % (``runs/wait-layouts.rst``)
+     - missed, because the outline stays frozen and the queue at
+       reconstruction adds cells
    * - setup and hold, every mode at SS, TT and FF, extracted wires
-     - setup +18.6 ps, hold +12.4 ps
+     - setup +17.8 ps, hold +9.3 ps
      - passed sign-off, macro paths are estimates
    * - clock tree at SS (tree stage)
-     - 22.6 ps of skew, 369.6 ps mean insertion delay
+     - 22.6 ps of skew, 369.6 ps mean insertion delay, on the previous layout
      - estimate
    * - port skew at SS, clock slew at TT
-     - 23.9 ps of 47.2 ps, 32.6 ps of 60 ps
+     - 26.0 ps of 47.2 ps, 28.4 ps of 60 ps
      - passed sign-off
    * - SRAM clock early offset, routed layout
-     - 77.1 to 97.5 ps at SS, 48.8 to 59.1 ps at FF
-     - passed check-clock
+     - 76.3 to 93.2 ps at SS, 44.3 to 56.4 ps at FF
+     - passed check-clock in func at SS, TT and FF and in bist at SS, the run
+       stopped before the other modes and corners
    * - power and IR drop
-     - 94.0 mW, 1.22 % on VSS and 1.18 % on VDD
+     - 94.9 mW, 1.22 % on VSS and 1.18 % on VDD
      - passed sign-off, estimates through the macro
    * - DRC, LVS, routing, electrical
      - 0 router violations, 0 DRC violations in the 141 windows checked
      - passed sign-off, antenna not applicable (the kit has no antenna rules)
    * - ECO stage and hand-off views
-     - ECO mended 34 slew and load misses (layout of 1d02003), views written, and the abstract
-       and timing models committed under ``views/`` equal the rebuilt ones
-     - run with make views
+     - setup +15.7 ps and hold +10.1 ps after the ECO stage
+       (``runs/wait-layouts.rst``), views written, and the abstract and timing
+       models committed under ``views/`` equal the rebuilt ones
+     - passed sign-off (rebuilt)
+   * - hand-off views timed alone (views-timing)
+     - on the previous layout, see Timing of the hand-off constraints
+     - not run to its end on this layout
    * - scan shift through the 16 chains of the final netlist
-     - 16 chains of 1,403 or 1,404 flops (check-scan on the layout of 1d02003)
-     - passed (make checks)
+     - 16 chains of 1,435 flops, 0 mismatches
+     - passed check-scan
 
-The run table and the records of the flow runs are in ``runs/``. What is
-still open is listed in ``signoff/pending``.
+The own checks ran in ``make signoff`` at 53ef531 after the sign-off command.
+check-scan, check-xprop, check-xprop-netlist, check-slvt and check-floorplan
+passed, and check-util missed as above. check-clock was stopped after bist
+at SS, so it gave no verdict. The run table and the records of the flow runs
+are in ``runs/``. What is still open is listed in ``signoff/pending``.
