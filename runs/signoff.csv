@@ -59,15 +59,15 @@ ipred_lp,bench_cu64_cycles,512
 ipred_lp,bench_cycles,8880
 ipred_lp,bench_dt_loop_cycles,10
 ipred_lp,bench_samples_per_cycle,5.535
-ipred_lp,cell_area_um2,16509.2
+ipred_lp,cell_area_um2,17081.9
 ipred_lp,core_area_um2,35299.6
 ipred_lp,die_area_um2,69251.2
 ipred_lp,excepted_endpoints,0
 ipred_lp,exceptions,10
-ipred_lp,hold_slack_ns,0.007731
+ipred_lp,hold_slack_ns,0.00917
 ipred_lp,period_ns,0.943
-ipred_lp,power_mw,52.4249
-ipred_lp,setup_slack_ns,0.011344
-ipred_lp,synth_cells,93990
-ipred_lp,timed_endpoints,143969
-ipred_lp,wire_length_um,1.24484e+06
+ipred_lp,power_mw,53.0059
+ipred_lp,setup_slack_ns,0.019361
+ipred_lp,synth_cells,100254
+ipred_lp,timed_endpoints,147104
+ipred_lp,wire_length_um,1.31599e+06
