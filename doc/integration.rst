@@ -23,11 +23,12 @@ names. Their abstracts and timing models are committed under ``views/g833/``,
 Every implementation is laid out from the RTL in which predicted beats wait
 at reconstruction for late residuals (``eco/wait_for_residual.patch``). The
 figures of the flow for these layouts are in ``runs/wait-layouts.rst``.
-Release 1.1's whole sign-off run on its layout gave SIGNOFF PASS at commit
-53ef531 (``runs/wait-signoff.rst``). The sign-off runs of the 833 ps grade,
-the low-power revision and the compact derivative on their new layouts are
-not done yet, so they are not signed off on these layouts, and their sign-off
-and check figures in this guide are those of their previous layouts
+The whole sign-off runs of release 1.1 (commit 53ef531) and of the low-power
+revision (commit d3f6592) on their layouts gave SIGNOFF PASS
+(``runs/wait-signoff.rst``). Those of the 833 ps grade and the compact
+derivative on their new layouts were not made, so they are not signed off on
+these layouts, and their sign-off and check figures in this guide are those
+of their previous layouts
 (``runs/mended-layouts.rst`` and ``runs/mended-signoff.rst``). What is still
 open for each implementation is listed in ``signoff/pending``. Every figure
 below names the run that gave it. A figure that comes from the previous
@@ -188,10 +189,10 @@ The constraints are those of release 1.1.
      - +2.5 ps, +10.2 ps
    * - whole sign-off run on this layout
      - SIGNOFF PASS at 53ef531 (``runs/wait-signoff.rst``)
-     - not done
+     - SIGNOFF PASS at d3f6592 (``runs/wait-signoff.rst``)
    * - power on the workload run (sign-off, estimate)
      - 94.9 mW (``runs/wait-signoff.rst``)
-     - 52.4 mW on the previous layout (``runs/mended-signoff.rst``)
+     - 53.0 mW (``runs/wait-signoff.rst``)
    * - power in BIST and in scan shift (estimate, not measured)
      - about 94 mW in BIST, from the previous layout's figures
      - about 94 mW in BIST, where every macro is enabled; about 4.3 mW on the
@@ -219,7 +220,7 @@ The constraints are those of release 1.1.
        measured behind the gates
    * - static IR drop with 1.5 mW a macro
      - 1.22 % (``runs/wait-signoff.rst``)
-     - 0.76 % on the previous layout (``runs/mended-signoff.rst``)
+     - 0.82 % (``runs/wait-signoff.rst``)
    * - scan chains (check-scan)
      - 22,960 flops, all 16 chains of 1,435, so every chain inverts
      - 22,464 flops, all 16 chains of 1,404, so no chain inverts, on the

@@ -563,12 +563,84 @@ the macros.
      - 
      - 0
      - 17,158
+   * - `wait-layouts <wait-layouts.rst>`_, release 1.1, first version of the queue
+     - 1a7c77a with eco/ready_gates, slope_scale, stopped_bist and the first wait_for_residual.patch
+     - placement (stopped in routing)
+     - -22.1
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `wait-layouts <wait-layouts.rst>`_, release 1.1
+     - the same with wait_for_residual.patch of b34bc9a
+     - ECO and views
+     - +15.7 (placed -284.0)
+     - 0
+     - +10.1
+     - 5
+     - 0
+     - 
+   * - `wait-layouts <wait-layouts.rst>`_, 833 ps grade, with its SRAM clock swap
+     - the same, settings of 624ef3f
+     - ECO and views
+     - +4.4 (placed -15.5)
+     - 0
+     - +12.8
+     - 3
+     - 0
+     - 
+   * - `wait-layouts <wait-layouts.rst>`_, low-power revision
+     - the same with eco/lp/macro_gates.patch
+     - ECO and views
+     - +2.5 (placed -20.7)
+     - 0
+     - +10.2
+     - 1
+     - 0
+     - 
+   * - `wait-layouts <wait-layouts.rst>`_, compact derivative, cluster density 0.6
+     - the same as the revision
+     - detailed route, stopped at 101 violations
+     - -32.7 (global route, repaired)
+     - -453.9
+     - +10.1
+     - 7,043 (after repair)
+     - 101
+     - 
+   * - `wait-layouts <wait-layouts.rst>`_, compact derivative, density 0.55 and two SRAM clock swaps
+     - the same, settings of d3f6592
+     - ECO and views
+     - +3.7 (placed -55.3)
+     - 0
+     - +12.9
+     - 1
+     - 0
+     - 
+   * - `wait-signoff <wait-signoff.rst>`_, release 1.1, whole run at 53ef531
+     - the same as release 1.1 above
+     - whole sign-off, SIGNOFF PASS
+     - +17.8
+     - 0
+     - +9.3
+     - 
+     - 0
+     - 16,979
+   * - `wait-signoff <wait-signoff.rst>`_, low-power revision, whole run at d3f6592
+     - the same as the revision above
+     - whole sign-off, SIGNOFF PASS
+     - +19.4
+     - 0
+     - +9.2
+     - 
+     - 0
+     - 17,082
 
-``runs/signoff.csv`` holds the figures that the whole runs of
-``mended-signoff`` wrote with ``--record``: release 1.1 (rows ``ipred``),
-the 833 ps grade (rows ``ipred_833``), the low-power revision (rows
-``ipred_lp``) and the compact derivative (rows ``ipred_compact``, from its
-second whole run).
+``runs/signoff.csv`` holds the figures that the whole runs wrote with
+``--record``: release 1.1 (rows ``ipred``) and the low-power revision (rows
+``ipred_lp``) from ``wait-signoff``, and the 833 ps grade (rows
+``ipred_833``) and the compact derivative (rows ``ipred_compact``) from
+``mended-signoff``, on their previous layouts.
 
 The runs on c08cc3f used a stand-in for the memory BIST, which that
 commit did not have yet.

@@ -42,7 +42,7 @@ placed global route overflow      5             3             1             1
 setup after the tree              -9.3 ps       +0.3 ps       +17.1 ps      +16.9 ps
 routed setup / hold               +15.9 / 10.1  +4.5 / 10.1   +2.9 / 10.2   +4.2 / 10.2
 router violations, routed         0             0             0             0
-after the scripted ECO            +15.7 / 10.1  +4.4 / 12.8   +2.5 / 10.2   +3.8 / 10.2
+after the scripted ECO            +15.7 / 10.1  +4.4 / 12.8   +2.5 / 10.2   +3.7 / 12.9
 ================================  ============  ============  ============  ============
 
 The utilization at the floorplan is that of the own check ``check-util``
@@ -106,6 +106,29 @@ a BUFx4f to BUFx6f         65.4 ps      44.3 ps
 stage's inputs, so the grade was built again from synthesis; it came out
 equal to the first build (the same figures through the finished layout), and
 the ECO stage's swap raised the hold slack at FF to +12.8 ps.
+
+The derivative's SRAM clocks
+----------------------------
+
+The own clock check read the derivative's u_mem_residual5 at 59.4 ps at SS
+and 36.5 ps at FF, under the windows of 64 to 96 ps and 38.4 to 57.6 ps, and
+u_mem_chroma_line2 at about 63 ps at SS. Each chain runs from the tree
+through an HB1xp67, two BUFx4f and a BUFx12f to the macro's ICGx5. Timed the
+same way as the grade's:
+
+=============================================  ===========  ===========
+swap                                           SS           FF
+=============================================  ===========  ===========
+residual5's HB1xp67 to BUFx2                   67.6 ps      43.3 ps
+residual5's HB1xp67 to BUFx4f                  70.7 ps      44.8 ps
+both HB1xp67 to BUFx4f, every macro            65.5-78.3    42.0-49.8
+=============================================  ===========  ===========
+
+With the first swap alone chroma_line2 stayed at 63.0 ps, so
+``flow/revisions/compact/eco.tcl`` swaps both (commit d3f6592). The
+derivative was built again from synthesis, came out equal through the
+finished layout, and its ECO stage's repair after the swaps touched 8,116
+nets, for setup +3.7 ps and hold +12.9 ps with no router violation.
 
 Misses
 ------
