@@ -31,7 +31,7 @@ layout-picture: $(VIEWS_FROM)
 
 # Scripted ECO on the finished layout, run only where it left violations
 eco: finish
-	$(call flow_stage,eco,$(FLOW_BUILD)/final/ipred.odb $(FLOW_BUILD)/final/ipred.gds flow/eco.tcl flow/settings/eco.tcl flow/gds_merge.py $(BACKEND_COMMON),\
+	$(call flow_stage,eco,$(FLOW_BUILD)/final/ipred.odb $(FLOW_BUILD)/final/ipred.gds flow/eco.tcl flow/settings/eco.tcl $(VARIANT_ECO_SETTINGS) flow/gds_merge.py $(BACKEND_COMMON),\
 	  $(PNR_RUN) flow/eco.tcl && \
 	  if [ -f $(FLOW_BUILD)/eco/changed ]; then $(PYTHON) flow/gds_merge.py $(FLOW_BUILD)/eco; \
 	  else cp $(FLOW_BUILD)/final/ipred.gds $(FLOW_BUILD)/eco/ipred.gds; fi)

@@ -12,7 +12,10 @@ $(error GRADE=$(GRADE): flow/grades/$(GRADE)/ holds no settings)
 endif
 ECO_PATCHES += $(sort $(wildcard eco/g$(GRADE)/*.patch))
 RTL_LIST := $(ECO_RTL_LIST)
-FLOW_COMMON += $(GRADE_SETTINGS) $(GRADE_SDC) views/ipred.lef
+# eco.tcl is read by the ECO stage alone, so it is an input of that stage and not of the stages
+# before it: a new ECO swap then reruns the ECO stage and the views, and not the layout
+VARIANT_ECO_SETTINGS := $(filter %/eco.tcl,$(GRADE_SETTINGS))
+FLOW_COMMON += $(filter-out $(VARIANT_ECO_SETTINGS),$(GRADE_SETTINGS)) $(GRADE_SDC) views/ipred.lef
 
 synth: eco-rtl
 
