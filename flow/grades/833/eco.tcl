@@ -8,9 +8,10 @@
 # command inputs into their port registers (cmd_data[12], [20], [57] and [46]; [50], [36] and [27]
 # passed by 0.7 to 2.3 ps). Each of those seven runs through an HB4xp67, an HB2xp67 and the input
 # buffer, which hold repair strung for the command gate's late clock; the other command inputs carry
-# one hold cell fewer and passed by 4.0 ps or more. Each HB2xp67 becomes an HB1xp67, about 15 ps
-# less at SS. The same run read hold on these inputs at 30.8 to 31.8 ps at FF in func and 27.0 ps
-# in shift, so they keep more than 20 ps after the swap.
+# one hold cell fewer and passed by 4.0 ps or more. Each HB2xp67 becomes an HB1xp67. The same run
+# read hold on these inputs at 30.8 to 31.8 ps at FF in func and 27.0 ps in shift. The whole run
+# after the swap (commit c2fc59a) read them at +24.6 to +28.1 ps of setup at SS, and at 20.6 ps of
+# hold at FF in func and 15.7 ps in shift.
 set eco_cell_swaps {
   macro_clock_delay37445 HB2xp67_ASAP7_75t_L
   hold46350 HB1xp67_ASAP7_75t_R
