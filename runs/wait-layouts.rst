@@ -107,6 +107,35 @@ stage's inputs, so the grade was built again from synthesis; it came out
 equal to the first build (the same figures through the finished layout), and
 the ECO stage's swap raised the hold slack at FF to +12.8 ps.
 
+The grade's command inputs
+--------------------------
+
+The grade's whole sign-off run on the layout above (``runs/wait-signoff.rst``)
+missed setup at SS by up to 1.3 ps on four command inputs into their port
+registers (cmd_data[12], [20], [57] and [46], 3.4 ps over the four), where
+the flow's ECO stage had read +4.4 ps as its worst. The seven slowest command
+inputs (those four, and [50], [36] and [27] at +0.7 to +2.3 ps) each run
+through an HB4xp67, an HB2xp67 and the input buffer, which the hold repair
+strung for the command gate's clock, set 25 ps late; every other command
+input carries one hold cell fewer and passed by 4.0 ps or more. The same run
+read hold on those seven at +30.8 to +31.8 ps at FF in func and +27.0 ps in
+shift. The finished layout has a BUFx2 in each middle place, which the ECO
+stage's hold repair had made an HB2xp67.
+
+``flow/grades/833/eco.tcl`` now swaps each of those seven cells to an
+HB1xp67 ahead of the repair (commit ef1e378); the repair left them as they
+were, touched 7,934 nets, and read setup +4.4 ps and hold +12.8 ps with no
+router violation, as before. The grade's second whole run on that layout
+read those seven inputs at +24.6 to +28.1 ps of setup at SS, and at 20.6 ps
+of hold at FF in func and 15.7 ps in shift; the command port's worst setup is
+then cmd_data[52] at +4.0 ps (``runs/wait-signoff.rst``).
+
+The ECO settings had been an input of every stage of the grade, though only
+the ECO stage reads them; they are now an input of the ECO stage alone
+(``mk/grade.mk``). The stages up to the finished
+layout were not run again: with the ECO settings out of their lists, their
+inputs are unchanged, so their stamps were written anew for the new lists.
+
 The derivative's SRAM clocks
 ----------------------------
 
