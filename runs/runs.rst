@@ -635,12 +635,47 @@ the macros.
      - 
      - 0
      - 17,082
+   * - `wait-signoff <wait-signoff.rst>`_, 833 ps grade, whole run at 52ae2e9
+     - the same as the grade above
+     - whole sign-off, SIGNOFF FAIL (slack)
+     - -1.3
+     - -3.4
+     - +12.4
+     - 
+     - 0
+     - 17,535
+   * - `wait-layouts <wait-layouts.rst>`_, 833 ps grade, ECO stage with the command-input hold swaps
+     - the same as the grade above
+     - ECO stage and views (c2fc59a)
+     - +4.4
+     - 0
+     - +12.8
+     - 
+     - 0
+     - 
+   * - `wait-signoff <wait-signoff.rst>`_, compact derivative, whole run at 52ae2e9
+     - the same as the derivative above
+     - whole sign-off, SIGNOFF PASS
+     - +19.1
+     - 0
+     - +12.8
+     - 
+     - 0
+     - 17,643
+   * - `wait-signoff <wait-signoff.rst>`_, 833 ps grade, whole run at c2fc59a
+     - the same as the grade above
+     - whole sign-off, SIGNOFF PASS
+     - +3.7
+     - 0
+     - +12.4
+     - 
+     - 0
+     - 17,535
 
 ``runs/signoff.csv`` holds the figures that the whole runs wrote with
-``--record``: release 1.1 (rows ``ipred``) and the low-power revision (rows
-``ipred_lp``) from ``wait-signoff``, and the 833 ps grade (rows
-``ipred_833``) and the compact derivative (rows ``ipred_compact``) from
-``mended-signoff``, on their previous layouts.
+``--record``, all from ``wait-signoff``: release 1.1 (rows ``ipred``), the
+low-power revision (rows ``ipred_lp``), the compact derivative (rows
+``ipred_compact``) and the 833 ps grade (rows ``ipred_833``, its second run).
 
 The runs on c08cc3f used a stand-in for the memory BIST, which that
 commit did not have yet.

@@ -23,36 +23,36 @@ ipred_833,bench_cu64_cycles,512
 ipred_833,bench_cycles,8880
 ipred_833,bench_dt_loop_cycles,10
 ipred_833,bench_samples_per_cycle,5.535
-ipred_833,cell_area_um2,17006.8
+ipred_833,cell_area_um2,17534.5
 ipred_833,core_area_um2,35299.6
 ipred_833,die_area_um2,69251.2
 ipred_833,excepted_endpoints,0
 ipred_833,exceptions,10
-ipred_833,hold_slack_ns,0.012406
+ipred_833,hold_slack_ns,0.012399
 ipred_833,period_ns,0.833
-ipred_833,power_mw,105.484
-ipred_833,setup_slack_ns,0.003261
-ipred_833,synth_cells,92979
-ipred_833,timed_endpoints,148784
-ipred_833,wire_length_um,1.29639e+06
+ipred_833,power_mw,106.436
+ipred_833,setup_slack_ns,0.003686
+ipred_833,synth_cells,94042
+ipred_833,timed_endpoints,151664
+ipred_833,wire_length_um,1.33105e+06
 ipred_compact,bench_beats,6144
 ipred_compact,bench_bist_macros_passed,16
 ipred_compact,bench_cu64_cycles,512
 ipred_compact,bench_cycles,8880
 ipred_compact,bench_dt_loop_cycles,10
 ipred_compact,bench_samples_per_cycle,5.535
-ipred_compact,cell_area_um2,17157.9
+ipred_compact,cell_area_um2,17643
 ipred_compact,core_area_um2,27570.8
 ipred_compact,die_area_um2,58786.6
 ipred_compact,excepted_endpoints,0
 ipred_compact,exceptions,10
-ipred_compact,hold_slack_ns,0.008034
+ipred_compact,hold_slack_ns,0.012822
 ipred_compact,period_ns,0.943
-ipred_compact,power_mw,53.0344
-ipred_compact,setup_slack_ns,0.006717
-ipred_compact,synth_cells,93990
-ipred_compact,timed_endpoints,143969
-ipred_compact,wire_length_um,1.37416e+06
+ipred_compact,power_mw,53.8703
+ipred_compact,setup_slack_ns,0.019068
+ipred_compact,synth_cells,100254
+ipred_compact,timed_endpoints,147104
+ipred_compact,wire_length_um,1.48601e+06
 ipred_lp,bench_beats,6144
 ipred_lp,bench_bist_macros_passed,16
 ipred_lp,bench_cu64_cycles,512
