@@ -23,14 +23,12 @@ names. Their abstracts and timing models are committed under ``views/g833/``,
 Every implementation is laid out from the RTL in which predicted beats wait
 at reconstruction for late residuals (``eco/wait_for_residual.patch``). The
 figures of the flow for these layouts are in ``runs/wait-layouts.rst``.
-The whole sign-off runs of release 1.1 (commit 53ef531) and of the low-power
-revision (commit d3f6592) on their layouts gave SIGNOFF PASS
-(``runs/wait-signoff.rst``). Those of the 833 ps grade and the compact
-derivative on their new layouts were not made, so they are not signed off on
-these layouts, and their sign-off and check figures in this guide are those
-of their previous layouts
-(``runs/mended-layouts.rst`` and ``runs/mended-signoff.rst``). What is still
-open for each implementation is listed in ``signoff/pending``. Every figure
+The whole sign-off runs of every implementation on its layout gave SIGNOFF PASS
+(``runs/wait-signoff.rst``): release 1.1 at commit 53ef531, the low-power
+revision at d3f6592, the compact derivative at 52ae2e9 and the 833 ps grade,
+whose ECO stage also swaps seven hold cells on its command inputs, at
+c2fc59a. What is still open for each implementation is listed in
+``signoff/pending``. Every figure
 below names the run that gave it. A figure that comes from the previous
 layout of an implementation, or from an earlier one, is marked as such, and
 describes that layout and not this one.
@@ -108,13 +106,14 @@ The abstract and the two timing models are committed under ``views/g833/``.
      - 41.6 ps
    * - mean insertion delay, routed (check-clock)
      - 325.8 ps at SS, 194.0 ps at FF
-     - 321.0 ps at SS, 190.7 ps at FF on the previous layout
+     - 327.8 ps at SS, 194.8 ps at FF
    * - clock tree path in the timing model, rise, smallest input slew
      - 221 to 363 ps at SS, 133 to 225 ps at FF
-     - 226 to 359 ps at SS, 137 to 223 ps at FF
+     - 226 to 359 ps at SS, 137 to 223 ps at FF, read from the timing models
+       committed before the command-input swaps (commit 7ff9b55)
    * - SRAM clock early offset, routed (check-clock)
      - 76.3 to 93.2 ps at SS, 44.3 to 56.4 ps at FF
-     - 72.2 to 91.2 ps at SS, 44.7 to 54.4 ps at FF on the previous layout
+     - 68.5 to 90.4 ps at SS, 42.2 to 53.4 ps at FF
    * - cells after synthesis (``runs/wait-layouts.rst``)
      - 96,473
      - 94,058
@@ -123,38 +122,34 @@ The abstract and the two timing models are committed under ``views/g833/``.
      - +4.4 ps, +12.8 ps
    * - whole sign-off run on this layout
      - SIGNOFF PASS at 53ef531 (``runs/wait-signoff.rst``)
-     - not done
+     - SIGNOFF PASS at c2fc59a (``runs/wait-signoff.rst``): setup +3.7 ps, hold +12.4 ps
    * - power on the workload run (sign-off, estimate)
      - 94.9 mW (``runs/wait-signoff.rst``)
-     - 105.5 mW on the previous layout (``runs/mended-signoff.rst``)
+     - 106.4 mW (``runs/wait-signoff.rst``)
 
 The insertion delays and offsets are those of the own clock check on each
-routed layout after its ECO stage, for release 1.1 in its ``make signoff``
-run at 53ef531, and the clock tree paths are read from the committed timing
-models. No clock check of the grade's finished new layout is recorded yet.
-Before its ECO stage the check read u_mem_luma_line1 at 63.6 ps at SS, under
-the window of 64 to 96 ps, and every other macro at 68.4 to 90.4 ps at SS
-and 42.2 to 53.4 ps at FF. The ECO stage swaps one cell of that macro's
-clock chain, which the check's script timed at 75.9 ps at SS and 50.3 ps at
-FF on a copy of the routed layout (``runs/wait-layouts.rst``).
+routed layout after its ECO stage, in the ``make signoff`` runs at 53ef531
+(release 1.1) and c2fc59a (the grade), and the clock tree paths are read
+from the timing models. The grade's ECO stage swaps one cell of
+u_mem_luma_line1's clock chain, which the check had read at 63.6 ps at SS
+before it (``runs/wait-layouts.rst``).
 
 Build the decode core's tree for the grade's insertion delay: the flops that
 exchange data with the block are clocked at the arrival at the clk pin plus
-the mean insertion delay, about 321 ps at SS and 191 ps at FF on the previous
-layout. The block's inputs must meet the same external delays as in release
-1.1 at the shorter period, so a neighbor has 110 ps less for its own logic on
-each path into or out of the block.
+the mean insertion delay, about 328 ps at SS and 195 ps at FF. The block's inputs must meet the
+same external delays as in release 1.1 at the shorter period, so a neighbor
+has 110 ps less for its own logic on each path into or out of the block.
 
-On the grade's previous layout the inputs of the command port had the least
-margin. The sign-off's worst setup path at SS was cmd_data[37] into the
-command decoder's port register (+3.3 ps), and the hand-off views timed alone
-(``make GRADE=833 views-timing``) read the same paths at -0.4 ps (TNS -1.0 ps
-over three paths), because the hand-off SDC started the input delay at a
-clock arrival of 361.9 ps where the sign-off started it at 359.0 ps
-(``runs/mended-signoff.rst``). Neither has been run on the new layout. Keep
+The inputs of the command port have the least margin in the grade. Its first
+whole sign-off run on this layout missed setup at SS by up to 1.3 ps on four
+cmd_data inputs into the command decoder's port registers; the ECO stage now
+swaps a hold cell on each of the seven slowest, and the signed-off layout
+reads those at +24.6 to +28.1 ps, the port's worst input at +4.0 ps
+(cmd_data[52]) and the block's worst path at +3.7 ps (rst_n into a copy of
+the command gate). The hand-off views timed alone (``make GRADE=833
+views-timing``) read setup at +4.3 ps at SS (``runs/wait-signoff.rst``). Keep
 the decode core's ``cmd_`` data paths into the grade a few picoseconds inside
 their external delay.
-
 
 The low-power revision
 ======================
@@ -213,26 +208,27 @@ The constraints are those of release 1.1.
        (``u_mem_*.u_cg_macro``)
    * - mean insertion delay, routed (check-clock)
      - 325.8 ps at SS, 194.0 ps at FF
-     - 332.6 ps at SS, 196.9 ps at FF on the previous layout
+     - 328.0 ps at SS, 195.0 ps at FF
    * - SRAM clock early offset, routed (check-clock)
      - 76.3 to 93.2 ps at SS, 44.3 to 56.4 ps at FF
-     - 66.5 to 92.8 ps at SS, 39.0 to 57.2 ps at FF on the previous layout,
-       measured behind the gates
+     - 65.9 to 90.7 ps at SS, 38.3 to 57.1 ps at FF, measured behind the gates:
+       u_mem_residual0 at FF is 0.1 ps under the own check's window of 38.4 to
+       57.6 ps, and check-clock fails (``runs/wait-signoff.rst``)
    * - static IR drop with 1.5 mW a macro
      - 1.22 % (``runs/wait-signoff.rst``)
      - 0.82 % (``runs/wait-signoff.rst``)
    * - scan chains (check-scan)
      - 22,960 flops, all 16 chains of 1,435, so every chain inverts
-     - 22,464 flops, all 16 chains of 1,404, so no chain inverts, on the
-       previous layout
+     - 22,986 flops, 6 chains of 1,436, which do not invert, and 10 of 1,437,
+       which invert
 
 The timing models differ from those of release 1.1 because the layout is
 new, not because the boundary changed: the external delays, the port budgets
 and the clock structure at the pins are the same. Build the decode core's
 tree for the revision's insertion delay as for release 1.1. The power figure
-is that of the sign-off's workload run on the previous layout, an intra
-region with residuals offered every cycle, where the macros were enabled in
-9.5% of the cycles on average. A stream that uses the line buffers more, or
+is that of the sign-off's workload run, an intra region with residuals
+offered every cycle; on the previous layout the macros were enabled in 9.5%
+of the cycles of that run on average. A stream that uses the line buffers more, or
 BIST, draws more.
 
 
@@ -297,14 +293,14 @@ release's views. The abstract and the two timing models are committed under
      - 67.34 %, against a target of 66 %
    * - setup and hold after the ECO stage, flow (``runs/wait-layouts.rst``)
      - +2.5 ps, +10.2 ps
-     - +3.8 ps, +10.2 ps
+     - +3.7 ps, +12.9 ps
    * - whole sign-off run on this layout
-     - not done
-     - not done
+     - SIGNOFF PASS at d3f6592 (``runs/wait-signoff.rst``)
+     - SIGNOFF PASS at 52ae2e9 (``runs/wait-signoff.rst``): setup +19.1 ps,
+       hold +12.8 ps
    * - power on the workload run (sign-off, estimate)
      - as in section The low-power revision
-     - 53.0 mW on the previous layout (``runs/mended-signoff.rst``, the
-       derivative's second whole run)
+     - 53.9 mW (``runs/wait-signoff.rst``)
    * - power in BIST (estimate)
      - not measured
      - 74.1 mW on an earlier layout, see Power in the test modes
@@ -312,18 +308,17 @@ release's views. The abstract and the two timing models are committed under
      - 40.9 mW on an earlier layout (``make REVISION=lp power-shift``)
      - 41.2 mW on an earlier layout (``make REVISION=compact power-shift``)
    * - mean insertion delay, routed (check-clock)
-     - 332.6 ps at SS, 196.9 ps at FF on the previous layout
-     - 346.7 ps at SS, 200.8 ps at FF on the previous layout
+     - 328.0 ps at SS, 195.0 ps at FF
+     - 349.0 ps at SS, 206.7 ps at FF
    * - SRAM clock early offset, routed (check-clock)
-     - 66.5 to 92.8 ps at SS, 39.0 to 57.2 ps at FF on the previous layout
-     - 69.1 to 88.8 ps at SS, 42.1 to 55.9 ps at FF on the previous layout,
-       measured behind the gates
+     - 65.9 to 90.7 ps at SS, 38.3 to 57.1 ps at FF (below the window at FF)
+     - 65.8 to 78.6 ps at SS, 42.3 to 50.0 ps at FF, measured behind the gates
    * - static IR drop with 1.5 mW a macro
      - as in section The low-power revision
-     - 0.84 % on the previous layout (``runs/mended-signoff.rst``)
+     - 0.93 % (``runs/wait-signoff.rst``)
    * - scan chains (check-scan)
-     - 22,464 flops, all 16 chains of 1,404, on the previous layout
-     - the same, on the previous layout
+     - 22,986 flops, 6 chains of 1,436 and 10 of 1,437
+     - 22,986 flops, 6 chains of 1,436 and 10 of 1,437
 
 Every pin moves, so the decode core must route to the derivative's abstract,
 not to the revision's: the pins keep their edges and their order, and their
@@ -334,9 +329,8 @@ external delays, the port budgets and the clock structure at the pins are
 those of release 1.1. Build the decode core's tree for the derivative's
 insertion delay.
 
-Each macro clock pin is driven by its ICGx5 gate. On the previous layout it
-saw at most 52.1 ps of slew at SS and 34.7 ps at TT (``make REVISION=compact
-check-clock``). The constraints set no clock-path slew limit, so the limits
+Each macro clock pin is driven by its ICGx5 gate. On this layout it saw at most 52.2 ps of slew at SS and 34.8 ps at TT
+(``make REVISION=compact check-clock``). The constraints set no clock-path slew limit, so the limits
 are the sign-off's 60 ps at TT and the macro's own 227 ps at every corner.
 
 Power in the test modes
@@ -727,8 +721,33 @@ Timing of the hand-off constraints
 that corner's SPEF in a fresh timing session, one mode and corner at a time.
 It fails on any SDC error, a missing file, a missing clock, an unconstrained
 endpoint, an unclocked register or a register clock pin without a clock
-arrival, in every mode. It has not been run to its end on the views of this
-layout. On the views of release 1.1's previous layout, against that layout's
+arrival, in every mode. On the views of these layouts it read (``make views-timing`` of each, one
+session a mode and corner; bist reads as func in every implementation):
+
+=====================  ======  =========  =========  =============
+implementation         mode    setup, SS  hold, FF   unconstrained
+                                                     endpoints
+=====================  ======  =========  =========  =============
+release 1.1            func    -1.7 ps    +10.1 ps   0
+release 1.1            shift   +5,576 ps  +10.1 ps   0
+833 ps grade           func    +4.3 ps    +12.8 ps   0
+833 ps grade           shift   +5,629 ps  +12.8 ps   0
+low-power revision     func    +2.5 ps    +10.2 ps   0
+low-power revision     shift   +5,577 ps  +10.2 ps   0
+compact derivative     func    +4.3 ps    +10.4 ps   0
+compact derivative     shift   +5,566 ps  +7.1 ps    0
+=====================  ======  =========  =========  =============
+
+Against each implementation's sign-off (the tables of
+``runs/wait-signoff.rst``), the views alone read setup at SS 15 to 20 ps
+worse on release 1.1, the revision and the derivative, and 0.6 ps better on
+the grade, since the hand-off SDC's port budgets start from
+a reference register clocked later than the sign-off's (385.9 ps against
+367.2 ps at SS on release 1.1), and release 1.1's rst_n path into
+``u_cg_residual`` reads -1.7 ps. The check fails only on unconstrained
+endpoints, so it passes on every implementation.
+
+The table of the previous layout follows for comparison. On the views of release 1.1's previous layout, against that layout's
 whole sign-off run (``runs/mended-signoff.rst``), it read:
 
 =====  ======  ==========  ========  ==================  =============
@@ -1011,8 +1030,7 @@ clock tree, ideal clocks.
      - passed sign-off
    * - SRAM clock early offset, routed layout
      - 76.3 to 93.2 ps at SS, 44.3 to 56.4 ps at FF
-     - passed check-clock in func at SS, TT and FF and in bist at SS, the run
-       stopped before the other modes and corners
+     - passed check-clock in every mode and corner, run again alone
    * - power and IR drop
      - 94.9 mW, 1.22 % on VSS and 1.18 % on VDD
      - passed sign-off, estimates through the macro
@@ -1025,8 +1043,9 @@ clock tree, ideal clocks.
        models committed under ``views/`` equal the rebuilt ones
      - passed sign-off (rebuilt)
    * - hand-off views timed alone (views-timing)
-     - on the previous layout, see Timing of the hand-off constraints
-     - not run to its end on this layout
+     - no unconstrained endpoint in any mode; setup -1.7 ps in func and bist at
+       SS, see Timing of the hand-off constraints
+     - passed (the check fails only on unconstrained endpoints)
    * - scan shift through the 16 chains of the final netlist
      - 16 chains of 1,435 flops, 0 mismatches
      - passed check-scan
@@ -1034,5 +1053,5 @@ clock tree, ideal clocks.
 The own checks ran in ``make signoff`` at 53ef531 after the sign-off command.
 check-scan, check-xprop, check-xprop-netlist, check-slvt and check-floorplan
 passed, and check-util missed as above. check-clock was stopped after bist
-at SS, so it gave no verdict. The run table and the records of the flow runs
+at SS in that run, and passed in every mode and corner when run again alone. The run table and the records of the flow runs
 are in ``runs/``. What is still open is listed in ``signoff/pending``.
