@@ -135,6 +135,10 @@ the ECO stage reads them; they are now an input of the ECO stage alone
 (``mk/grade.mk``). The stages up to the finished
 layout were not run again: with the ECO settings out of their lists, their
 inputs are unchanged, so their stamps were written anew for the new lists.
+After the second whole run, the comment of ``flow/grades/833/eco.tcl`` took
+that run's figures (commit ceba7a2). The ECO stage's inputs then changed, so
+the next ``make GRADE=833 views`` runs the ECO stage and the views again;
+that run was not made.
 
 The derivative's SRAM clocks
 ----------------------------
